@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the
+plan. Each finding below was worked through as a concrete case, and the plan was fixed. No requirement was eased. The
+last column names the test or run that covers the finding and its state at the commit that last changed this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - After an odd number of slice completions the core's toggle and the ring's copy are both 1. A core reset alone
+       clears the core toggle, and the ring side sees a false slice-done and raises ``ring_irq``. In the mirror case a
+       ring reset alone makes the core start a slice on reset parameters.
+     - high
+     - Each side receives the other side's reset through a synchronizer and ignores the handshake while it is
+       asserted. Events in flight are dropped.
+     - Bench run ``resets``: each reset alone after odd and even event counts on every crossing.
+   * - DR-02
+     - The ring has no back-pressure. A toggle handshake passes one word per two to three ring cycles, and init reads
+       block table writes for about twelve ring cycles, so a back-to-back load of 920 words keeps about one in three.
+     - high
+     - A 16-entry asynchronous FIFO with Gray pointers carries every ring write into ``clk``. ``ctx_init`` drains it
+       between init reads.
+     - Bench run ``ring``: back-to-back packets and a packet landing during slice-start init, then a slice decoded
+       against the model.
+   * - DR-03
+     - ``tdo`` is launched on the falling edge at 25 ns and captured at the next rising edge with a 25 ns output
+       budget, which leaves about -0.9 ns of slack at slow and -0.5 ns at fast in every mode.
+     - high
+     - The output budget of ``tdo`` is referenced to the falling edge of ``tck``, with the reason in the SDC.
+     - ``signoff run --early`` on the placed design, then setup and hold in all four modes at both corners.
+   * - DR-04
+     - A reset synchronizer on a chain asserts its reset when a 0 is shifted through it: a 0 in the ``rst_n``
+       synchronizer clears every ``clk`` flop mid-load, and a 0 in the ``trst_n`` synchronizer resets the TAP and
+       drops scan mode mid-shift.
+     - high
+     - In scan mode each reset synchronizer passes its raw reset port. The ``trst_n`` synchronizer stays off the chains
+       with the TAP.
+     - Scan shift simulation of the routed netlist through every chain with all-zero, all-one and 0011 patterns.
+   * - DR-05
+     - The TAP sets ``bist_mode`` asynchronously to ``clk`` while the macros are read, against the datasheet's idle cycle
+       around an ``A_BIST_EN`` change. After March C- or scan the init tables hold background values (m = n = 0 gives
+       pStateIdx 62 and valMPS 0 for every context), and the next slice decodes wrongly without an error.
+     - medium
+     - ``bist_mode`` is synchronized into ``clk`` and holds the decode side as a reset. ``A_BIST_EN`` changes only
+       between idle cycles. ``tables_valid`` is cleared on scan or BIST entry, and a slice start is refused until the
+       tables are reloaded.
+     - Bench run ``bist``: BIST through the TAP started during traffic, the enable-rule assertion in every SRAM
+       wrapper, a refused start before reload and a correct slice after it.
+   * - DR-06
+     - An inter B macroblock needs 104 bits of bottom-row mvd if the vertical magnitude is kept to 66 (a field
+       macroblock halves a frame neighbor's value), plus reference flags and the rest: 131 bits, over the 128 of the
+       store.
+     - high
+     - The vertical magnitude is coded in 6 bits as 51 classes (0 to 33 exact, 34 to 65 in pairs, 66 and above). The
+       bit map is in the interface specification.
+     - ``model/check_nbr_record.py`` over every field/frame and top/bottom combination and magnitudes 0 to 200; the
+       ``mbaff`` case with vertical mvds of 16, 17 and 64 to 67 across field/frame pairs.
+   * - DR-07
+     - After a dense I_NxN bottom macroblock the 16-word working set has evicted the words of mb_field_decoding_flag
+       and mb_skip_flag. A bank fetch takes three cycles, so the first bin of the next pair lands in cycle 8, or 9 if
+       the bank gate had closed.
+     - high
+     - The three pair-start context words, fixed by the slice type, are fetched at every pair start in parallel with
+       the neighbor read.
+     - Assertion in ``bin_seq`` that every pair reaches its first bin within six cycles, on the ``mbaff`` case of dense
+       intra pairs followed by P and B pairs; ``PAIR_START_MAX`` read by the bench; the scheduling model's count.
+   * - DR-08
+     - The single-port FIFO carries at most 0.5 words a cycle. A dense 4x4 block of levels of 1 needs 0.52 words a
+       cycle at two bins a cycle, and one-word header elements fill the skid, taking the rate to about 1.38 bins a
+       cycle.
+     - medium
+     - Bound stated as 0.5 words a cycle through the macros, bypass from the write skid to the output skid while the
+       FIFO is empty, at most one word per level, and busy header groups share words.
+     - Scheduling model's words per cycle and FIFO stalls; bench ``workload`` with ``se_ready`` high; the
+       ``dense_level1`` case.
+   * - DR-09
+     - A dense 4x4 luma block cycles through 10 to 11 context words. At 8 words every block misses every word, about
+       1.17 bins a cycle, so sizing the working set to the cell count alone can lose the rate.
+     - medium
+     - The size is chosen first by the scheduling model for 1.5 bins a cycle with margin, then among those that reach
+       it, the one nearest 31,000 cells.
+     - Scheduling model at 8, 16 and 32 words; bench ``bins_per_cycle`` at the chosen size.
+   * - DR-10
+     - Stacked macro rows 60 um apart leave no rows between two 40 um halos, so the outer row's read registers and
+       ``ctx_init`` have nowhere to go.
+     - medium
+     - Stacked rows stand at least 120 um apart, leaving 40 um of rows between the halos. The band depths and core
+       height were recomputed.
+     - Floorplan check script in CI: placeable rows in every channel, read register distance to its macro; global
+       route overflow at the channel mouths.
+   * - DR-11
+     - A turned macro's Metal4 supply pins run parallel to the horizontal Metal5 straps, so no via is made and the
+       bitstream buffer and FIFO macros stay unpowered.
+     - high
+     - Turned macros get their own grid with vertical TopMetal1 straps stacked to Metal4, or stay unturned.
+     - ``check_power_grid`` after the grid step in the CI flow; sign-off grid checks.
+   * - DR-12
+     - The loop budget assumed plain flops. With scan flops (clock-to-output 0.36 ns, setup 0.34 ns) and leaf skew the
+       two-bin loop has about 6.2 ns of logic, not 6.4.
+     - medium
+     - Budget restated as 6.2 ns with scan flops.
+     - Trial synthesis of the engine and working set with scan flops at slow; sign-off setup in ``func`` at slow.
+   * - DR-13
+     - At-speed BIST of all 13 macros draws about 94 mW of macro power alone, more than the decode workload, so an IR
+       check on the decode run does not cover the requirement. Mid-slice starvation also kept three regions clocked.
+     - medium
+     - The sign-off power workload is the heavier run, and the project's script gives the other. Regions also close
+       when the bit window cannot supply a pair.
+     - Power script on both runs with the ratio in runs/; sign-off IR at the heavier run; idle runs mid-slice and
+       between slices.
+
+A second reading of the plan found these cases. They were taken into the specification and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-14
+     - A transmission error leaves the decoder short of end_of_slice_flag when the word flagged ``bs_last`` is used. If
+       the regions only wait for more words, the block hangs or decodes the next slice as part of the broken one. A
+       false early end leaves the rest of the slice at the head of the next one, and legal cabac_zero_words do the same.
+     - high
+     - ``bs_last`` is the slice boundary. Data running out or a macroblock address beyond the picture ends the slice
+       with an error in the SLICE_END record, and after every slice end the input is discarded through ``bs_last``.
+     - Case ``damaged`` (a cut slice and a slice with cabac_zero_words), in the bench run ``frame``.
+   * - DR-15
+     - A core reset of three ``clk`` cycles between two ``ring_clk`` edges returns the FIFO's read pointer to 0 while the
+       write pointer stays at 5, so the core executes the last five ring writes again, a slice start among them.
+     - high
+     - Either reset clears both FIFO pointers asynchronously, each side is released through its own synchronizer, and
+       transfers wait until both sides have seen the clear.
+     - Bench run ``resets``: a three-cycle ``rst_n`` pulse after ring writes; no command is replayed.
+   * - DR-16
+     - An asynchronous reset that falls just before a clock edge during an init read or a table write changes a macro
+       address or enable inside its setup window, which can corrupt the tables that ``rst_n`` must keep. Recovery and
+       removal checks cover only the release.
+     - medium
+     - Flops that drive the macro pins and clock-gate enables take a synchronous reset, synchronized to ``clk`` on
+       assertion too, so that these paths are timed.
+     - Sign-off setup and hold on the synchronous reset paths; bench run ``resets`` decodes after ``rst_n`` alone with
+       the old tables.
+   * - DR-17
+     - A core reset of 1 us during the first table load drops about 25 ring words, but the load runs on to word 920 and
+       ``tables_valid`` is set with holes in the tables.
+     - medium
+     - ``rst_n`` also cancels a load in progress. ``tables_valid`` is cleared when a load begins and set only when the
+       core has written all 920 words in order with no reset in between.
+     - Bench run ``ring``: a load interrupted by ``rst_n`` leaves ``tables_valid`` clear and starts are refused.
+   * - DR-18
+     - High profile allows monochrome (chroma_format_idc 0). A monochrome stream has no intra_chroma_pred_mode and no
+       chroma part in coded_block_pattern, so a 4:2:0-only sequencer takes the wrong bins and every later element of the
+       slice is wrong.
+     - high
+     - A monochrome bit in the slice parameters makes ``bin_seq`` skip intra_chroma_pred_mode, the chroma part of
+       coded_block_pattern, the chroma residual and the chroma I_PCM samples.
+     - Case ``monochrome`` from the model, in the bench run ``field``.

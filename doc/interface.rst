@@ -1,0 +1,326 @@
+Nampula-CABAC interface specification
+=====================================
+
+This specification gives what is seen at the ports and registers of ``cabac_dec``, fully enough to verify the block
+from it. Where two requests can meet on one address or resource, it gives the outcome or says that the order is free.
+Syntax element names and clause numbers are those of ITU-T Rec. H.264, Advanced video coding for generic audiovisual
+services.
+
+Ports
+-----
+
+Every input is captured in a flop next to its pin and every output comes straight from a flop. Inputs are driven by
+the equivalent of ``sg13g2_buf_4`` and outputs are loaded with 10 fF. Minimum input and output delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget (ns)
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - south centre
+     - core clock, 133 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - south centre
+     - core reset, active low
+   * - ``bs_data``
+     - in
+     - 64
+     - ``clk``
+     - 3.0
+     - west
+     - slice data, first bit in bit 63
+   * - ``bs_last``
+     - in
+     - 1
+     - ``clk``
+     - 3.0
+     - west
+     - the word is the last of a slice
+   * - ``bs_valid``
+     - in
+     - 1
+     - ``clk``
+     - 3.0
+     - west
+     - word valid
+   * - ``bs_ready``
+     - out
+     - 1
+     - ``clk``
+     - 3.0
+     - west
+     - word accepted when ``bs_valid`` and ``bs_ready`` are both high at a rising edge
+   * - ``se_data``
+     - out
+     - 64
+     - ``clk``
+     - 3.4
+     - east
+     - output record
+   * - ``se_last``
+     - out
+     - 1
+     - ``clk``
+     - 3.4
+     - east
+     - the word is the SLICE_END record
+   * - ``se_valid``
+     - out
+     - 1
+     - ``clk``
+     - 3.4
+     - east
+     - record valid
+   * - ``se_ready``
+     - in
+     - 1
+     - ``clk``
+     - 3.4
+     - east
+     - record taken when ``se_valid`` and ``se_ready`` are both high at a rising edge
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     -
+     - south
+     - ring clock, 25 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - south
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_sop``, ``ring_in_data[31:0]``
+     - in
+     - 34
+     - ``ring_clk``
+     - 20
+     - south
+     - ring packets in
+   * - ``ring_out_valid``, ``ring_out_sop``, ``ring_out_data[31:0]``
+     - out
+     - 34
+     - ``ring_clk``
+     - 20
+     - south
+     - ring packets out
+   * - ``ring_irq``
+     - out
+     - 1
+     - ``ring_clk``
+     - 20
+     - south
+     - interrupt, the OR of the enabled pending status bits
+   * - ``tck``
+     - in
+     - 1
+     -
+     -
+     - south
+     - test clock, 20 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     -
+     - south
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 2
+     - ``tck``
+     - 25
+     - south
+     - TAP inputs, sampled on the rising edge
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck`` falling
+     - 25
+     - south
+     - TAP output, changes on the falling edge
+   * - ``scan_en``
+     - in
+     - 1
+     - ``tck``
+     - 25
+     - south
+     - scan shift enable
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - ``tck``
+     - 25
+     - south
+     - chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - ``tck``
+     - 25
+     - south
+     - chain outputs, 0 unless ``scan_mode`` is set
+
+Bitstream input
+---------------
+
+Slice data enters as 64-bit words, the first bit of the slice in bit 63 of the first word. The word flagged
+``bs_last`` ends the slice, and bits after the slice's ``rbsp_stop_one_bit`` in that word are ignored. The block
+accepts words as long as its buffer has room, also ahead of the slice-start command. ``bs_last`` is the slice
+boundary: after every slice end the block discards input through the next word flagged ``bs_last``, so a slice that
+ends early (a damaged slice, or cabac_zero_words after the stop bit) never leaves words at the head of the next slice,
+and a slice whose data run out before end_of_slice_flag ends with an error record at ``bs_last``.
+
+Output records
+--------------
+
+Every record is one 64-bit word. The kind is in bits 63:60, except for the payload words that an MB record announces.
+``se_last`` is set on the SLICE_END record only. Unused bits are 0, and signed fields are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Record
+     - Fields
+   * - 0x1
+     - MB
+     - [59:44] mb_addr (CurrMbAddr), [43] mb_skip_flag, [42] field (mb_field_decoding_flag, decoded or inferred;
+       field_pic_flag outside MBAFF), [41:36] mb_type as the standard numbers it for the slice type (I 0 to 25; P 0 to
+       4 and intra 5 to 30; B 0 to 22 and intra 23 to 48; 0 when skipped), [35] transform_size_8x8_flag of an I_NxN
+       macroblock, else 0
+   * - payload
+     - MODES
+     - one word after an MB record of I_NxN: nibble k (bits 4k+3:4k) for 4x4 block k, or for 8x8 block k (k 0 to 3,
+       upper nibbles 0): bit 3 prev_intra_pred_mode_flag, bits 2:0 rem_intra_pred_mode (0 when the flag is 1)
+   * - payload
+     - PCM
+     - 48 words after an MB record of I_PCM (32 when monochrome): the pcm sample bytes in stream order, the first byte
+       in bits 63:56
+   * - 0x4
+     - SUB
+     - [15:0] sub_mb_type of partition k in bits 4k+3:4k
+   * - 0x5
+     - REF
+     - [56] list, [23:0] ref_idx of partition k in bits 6k+5:6k (0 where not parsed); one record per list that has at
+       least one parsed ref_idx
+   * - 0x6
+     - MVD
+     - [56] list, [55:54] mbPartIdx, [53:52] subMbPartIdx, [31:16] horizontal mvd, [15:0] vertical mvd (16-bit
+       signed, saturated)
+   * - 0x7
+     - CODED
+     - [5:0] coded_block_pattern (luma in 3:0, chroma in 5:4, derived from mb_type for Intra16x16), [6]
+       transform_size_8x8_flag, [8:7] intra_chroma_pred_mode, [16:9] mb_qp_delta, [17] mb_qp_delta parsed; one for
+       every macroblock that is neither skipped nor I_PCM, after its last header element
+   * - 0x8
+     - BLOCK
+     - [59:56] ctxBlockCat (0 to 5), [55:48] block index (luma4x4BlkIdx for categories 1 and 2, luma8x8BlkIdx for 5,
+       iCbCr for 3, 4 iCbCr + blk for 4, 0 for 0), [47:40] number of nonzero coefficients; only for blocks whose
+       coded_block_flag is 1, decoded or inferred
+   * - 0x9
+     - LEVEL
+     - [55:50] index i of coeffLevel[i] in residual_block_cabac, [23:0] level (signed); the BLOCK record's count of
+       LEVEL records follows, in decoding order (highest index first)
+   * - 0xE
+     - SLICE_END
+     - [56] error, [55:53] cause (0 none, 1 data ran out before end_of_slice_flag, 2 macroblock address beyond the
+       picture, 3 value out of range), [15:0] address of the next macroblock; ``se_last`` is 1
+
+Within a macroblock the order is: MB, then MODES, PCM or SUB, REF of list 0, REF of list 1, MVD records in stream
+order, CODED, then BLOCK and LEVEL records in stream order. A skipped macroblock gives one MB record.
+
+Registers
+---------
+
+The registers are 32 bits wide at 12-bit word addresses, reached over the ring (packet format under Ring node below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ID
+     - R
+     - 0x0CABAC01
+   * - 0x001
+     - CONTROL
+     - W
+     - bit 0 SLICE_START, bit 1 LOAD_BEGIN (clears ``tables_valid`` and starts a table load)
+   * - 0x002
+     - STATUS
+     - R, W1C
+     - bit 0 tables_valid, bit 1 slice_busy, bit 2 slice_done, bit 3 slice_error, bit 4 start_refused, bit 5
+       load_cancelled; bits 2 to 5 are cleared by writing 1
+   * - 0x003
+     - IRQ_ENABLE
+     - RW
+     - enables for STATUS bits 2 to 5, at the same positions
+   * - 0x010
+     - SLICE_CFG0
+     - RW
+     - [1:0] slice_type (0 P, 1 B, 2 I), [3:2] cabac_init_idc, [9:4] SliceQPY, [10] MbaffFrameFlag, [11]
+       field_pic_flag, [12] bottom_field_flag, [13] transform_8x8_mode_flag, [14] direct_8x8_inference_flag, [15]
+       monochrome (chroma_format_idc 0), [20:16] num_ref_idx_l0_active_minus1, [25:21] num_ref_idx_l1_active_minus1
+   * - 0x011
+     - SLICE_CFG1
+     - RW
+     - [15:0] first macroblock address (first_mb_in_slice times 1 + MbaffFrameFlag), [23:16] PicWidthInMbs - 1,
+       [31:24] PicHeightInMbs - 1 of the frame or field
+   * - 0x020
+     - SLICE_BINS
+     - R
+     - bins decoded in the last slice
+   * - 0x021
+     - SLICE_CYCLES
+     - R
+     - core cycles from the first bin to the slice end
+   * - 0x022
+     - INIT_CYCLES
+     - R
+     - core cycles from the slice-start command to the first bin
+   * - 0x023
+     - PAIR_START_MAX
+     - R
+     - largest pair-start latency of the last slice, in cycles
+   * - 0x024
+     - SLICE_MBS
+     - R
+     - macroblocks decoded in the last slice
+   * - 0x025
+     - SLICE_STATUS
+     - R
+     - [0] error, [3:1] cause, [31:16] macroblock address at the end
+   * - 0x400 to 0x7FF
+     - TABLE
+     - W
+     - table t (0 for I slices, 1 to 3 for cabac_init_idc 0 to 2), word w (0 to 229) at 0x400 + 256 t + w; word w
+       holds contexts 2w and 2w + 1 as [7:0] m(2w), [15:8] n(2w), [23:16] m(2w+1), [31:24] n(2w+1), signed
+
+A table load is a write of LOAD_BEGIN followed by the 920 table words in order, table 0 word 0 first. The load
+completes when the core has written the 920th word, and ``tables_valid`` is then set. A reset of either domain or an
+out-of-order word cancels the load and sets load_cancelled. SLICE_START is refused (start_refused) while
+``tables_valid`` is clear. Entry to scan mode or BIST mode clears ``tables_valid``.
+
+A slice is decoded by writing SLICE_CFG0 and SLICE_CFG1, then SLICE_START. The parameters are latched at the start, so
+they can be rewritten for the next slice while one decodes. A SLICE_START while a slice is busy waits in the ring FIFO
+until the slice ends.
