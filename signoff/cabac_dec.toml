@@ -1,0 +1,70 @@
+include = "signoff/cabac_dec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after the first placement; the scan ports stand in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to another"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset ports, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "in scan mode each reset synchronizer passes its raw port, which the tester drives from tck"
+
+# POWER
+# The all-macro BIST run draws more than the decode workload, so it sets the drop. Each rail is fed at three
+# TopMetal2 taps on its lowest strap and three on its highest.
+[power]
+workload = "test=bist"
+mode = "bist"
+sources.VDD = [["TopMetal2", 356.16, 60.18], ["TopMetal2", 1068.48, 60.18], ["TopMetal2", 1780.8, 60.18],
+               ["TopMetal2", 356.16, 1380.18], ["TopMetal2", 1068.48, 1380.18], ["TopMetal2", 1780.8, 1380.18]]
+sources.VSS = [["TopMetal2", 356.16, 30.18], ["TopMetal2", 1068.48, 30.18], ["TopMetal2", 1780.8, 30.18],
+               ["TopMetal2", 356.16, 1350.18], ["TopMetal2", 1068.48, 1350.18], ["TopMetal2", 1780.8, 1350.18]]
