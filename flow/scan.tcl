@@ -1,0 +1,204 @@
+# Scan insertion by odb: the router's tools have no scan commands.
+
+proc scan_excluded {name} {
+    foreach pattern $::scan_exclude {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc inst_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { return "" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    return $net
+}
+
+proc new_net {name} {
+    set block [ord::get_db_block]
+    set base $name
+    set n 0
+    while {[$block findNet $name] ne "NULL"} { set name ${base}_[incr n] }
+    odb::dbNet_create $block $name
+}
+
+proc new_inst {master_name name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set base $name
+    set n 0
+    while {[$block findInst $name] ne "NULL"} { set name ${base}_[incr n] }
+    odb::dbInst_create $block $master $name
+}
+
+# SWAP
+# Each flop is rebuilt on its scan twin under the same name; its scan input is tied low until the chains are stitched.
+proc swap_scan_flops {} {
+    global scan_flop_map
+    set block [ord::get_db_block]
+    set swapped 0
+    set kept 0
+    set low [new_net scan_tie_low]
+    set tie [new_inst sg13g2_tielo scan_tie_low_cell]
+    [$tie findITerm L_LO] connect $low
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $scan_flop_map $master]} continue
+        set name [$inst getName]
+        if {[scan_excluded $name]} { incr kept; continue }
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { lappend connections [[$iterm getMTerm] getName] $net }
+        }
+        set status [$inst getPlacementStatus]
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_flop_map $master]] $name]
+        foreach {pin net} $connections { [$twin findITerm $pin] connect $net }
+        [$twin findITerm SCD] connect $low
+        [$twin findITerm SCE] connect $low
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped, $kept kept off the chains"
+}
+
+# CLOCK ROOT
+# A flop's tree is found by walking back from its clock pin through buffers, inverters and gates to a port or a clock mux.
+proc clock_root {inst} {
+    set net [inst_net $inst CLK]
+    for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        switch -glob $master {
+            sg13g2_mux2_* { return [$cell getName] }
+            sg13g2_*lgcp_* { set net [inst_net $cell CLK] }
+            sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set net [inst_net $cell A] }
+            default { return [$cell getName] }
+        }
+    }
+    return unknown
+}
+
+# STITCH
+# Flops are taken tree by tree in a serpentine over the die and cut into chains of equal length. A chain that
+# passes from one tree to another gets a lockup latch on the launching tree's clock.
+proc stitch_scan_chains {} {
+    global scan_chain_count scan_sync_first_stage scan_lockup_cell scan_gate_cell scan_tie_cell scan_flop_map
+    set block [ord::get_db_block]
+    set twins [dict values $scan_flop_map]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $twins} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list [clock_root $inst] $x $y $inst]
+    }
+    set count [llength $flops]
+    if {$count < $scan_chain_count} { error "scan: only $count flops" }
+
+    set roots [lsort -unique [lmap flop $flops { lindex $flop 0 }]]
+    set band [expr {max(1, [[$block getCoreArea] dy] / (2 * $scan_chain_count))}]
+    set order {}
+    foreach root $roots {
+        set members [lmap flop $flops { if {[lindex $flop 0] ne $root} continue; set flop }]
+        set keyed [lmap flop $members {
+            set stripe [expr {[lindex $flop 2] / $band}]
+            set along [expr {$stripe % 2 ? -[lindex $flop 1] : [lindex $flop 1]}]
+            list $stripe $along [lindex $flop 3] $root
+        }]
+        foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend order $flop }
+    }
+
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set scan_mode [$block findNet scan_mode]
+    set high [new_net scan_tie_high]
+    set tie [new_inst $scan_tie_cell scan_tie_high_cell]
+    [$tie findITerm L_HI] connect $high
+
+    set lockups 0
+    set start 0
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set end [expr {($count * ($chain + 1)) / $scan_chain_count}]
+        set members [lrange $order $start [expr {$end - 1}]]
+        set start $end
+
+        # A chain never ends on a synchronizer's first stage: such a flop trades places with its neighbour.
+        set last [lindex $members end 2]
+        foreach pattern $scan_sync_first_stage {
+            if {[string match $pattern [$last getName]]} {
+                set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+                break
+            }
+        }
+
+        set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+        set previous_root ""
+        set previous_clock ""
+        foreach member $members {
+            lassign $member stripe along inst root
+            if {$previous_root ne "" && $root ne $previous_root} {
+                set latch [new_inst $scan_lockup_cell scan_lockup_$chain]
+                set latched [new_net scan_lockup_${chain}_q]
+                [$latch findITerm D] connect $previous
+                [$latch findITerm GATE_N] connect $previous_clock
+                [$latch findITerm RESET_B] connect $high
+                [$latch findITerm Q] connect $latched
+                set previous $latched
+                incr lockups
+            }
+            [$inst findITerm SCD] disconnect
+            [$inst findITerm SCD] connect $previous
+            [$inst findITerm SCE] disconnect
+            [$inst findITerm SCE] connect $scan_enable
+            set output [inst_net $inst Q]
+            if {$output eq ""} {
+                set output [new_net scan_q_[$inst getName]]
+                [$inst findITerm Q] connect $output
+            }
+            set previous $output
+            set previous_root $root
+            set previous_clock [inst_net $inst CLK]
+        }
+
+        # The chain's output reaches its port only in scan mode, so the port stays constant in the other modes.
+        set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} { $iterm disconnect }
+        }
+        set gate [new_inst $scan_gate_cell scan_out_gate_$chain]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_mode
+        [$gate findITerm X] connect $port_net
+        puts "scan: chain $chain has [llength $members] flops"
+    }
+
+    # Clock gates that synthesis added take scan_en on their test enable, as the region gates do in the RTL.
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        set enable [inst_net $inst SCE]
+        if {$enable eq "" || $enable ne $scan_enable} {
+            set drivers [lmap iterm [expr {$enable eq "" ? {} : [$enable getITerms]}] { if {![$iterm isOutputSignal]} continue; [[$iterm getInst] getMaster] getName }]
+            if {$enable eq "" || [lsearch -glob $drivers sg13g2_tielo] >= 0} {
+                [$inst findITerm SCE] disconnect
+                [$inst findITerm SCE] connect $scan_enable
+            }
+        }
+    }
+
+    # Tie cells and nets that the stitching left without loads are removed.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+        set net [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getNet }] 0]
+        if {$net eq "" || $net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            if {$net ne "" && $net ne "NULL"} { odb::dbNet_destroy $net }
+        }
+    }
+    puts "scan: $count flops in $scan_chain_count chains, $lockups lockup latches over [llength $roots] clock trees"
+}
