@@ -229,7 +229,9 @@ Status from the core
 
 The core reports three events: the end of a slice (with its counters), ``load_done`` after the 920th in-order table
 word, and ``load_abort`` when ``ctx_init`` drops a load for an out-of-order word. An event reaches the ring registers
-between 3 and 5 ``ring_clk`` cycles after its ``clk`` pulse.
+at the third ``ring_clk`` edge after the ``clk`` edge that samples its pulse (the fourth if the synchronizer resolves
+late). A second event of the same kind within 20 ``clk`` cycles of the first is dropped. The core never produces one,
+because slice starts are at least an initialization apart and a load takes 920 words.
 
 .. list-table::
    :header-rows: 1
