@@ -61,11 +61,11 @@ module sram_256x64 (
   always @(posedge clk) begin
     if (bist_en_changed) begin
       assert (!men_q && !bist_men_q && !men && !bist_men)
-        else $error("%m: A_BIST_EN changed next to an access (men %b/%b, bist_men %b/%b)", men_q, men, bist_men_q, bist_men);
+        else $error("A_BIST_EN changed next to an access (men %b/%b, bist_men %b/%b)", men_q, men, bist_men_q, bist_men);
     end
     if (after_change) begin
       assert (!men && !bist_men)
-        else $error("%m: access in the cycle after an A_BIST_EN change");
+        else $error("access in the cycle after an A_BIST_EN change");
     end
     after_change <= bist_en_changed;
     bist_en_q <= bist_en;
