@@ -30,7 +30,7 @@ set core_box {33.6 22.68 2103.36 1402.38}
 set site CoreSite
 set macro_halo 40.0
 set macro_gap 20.0
-set stack_gap 120.0
+set stack_gap 121.0                 ;# 120 um and room for the site grid
 set south_band 345.0
 set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
