@@ -20,7 +20,14 @@ module rst_sync (
   end
 
   // In scan mode the raw reset passes, so a pattern shifted through these
-  // flops can never reset the domain in the middle of a load.
-  assign rst_n_out = scan_mode ? rst_n_in : held;
+  // flops can never reset the domain in the middle of a load. The mux is a
+  // kit cell because a gate-built one can pulse low when scan_mode switches
+  // with both inputs high, which would reset the domain (or the TAP itself).
+  sg13g2_mux2_1 u_bypass (
+    .A0 (held),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
