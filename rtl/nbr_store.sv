@@ -70,6 +70,8 @@ module nbr_store
   logic                   top_done;
 
   // current pair
+  logic                   mbaff_q;             // MbaffFrameFlag of the pair's slice
+  logic                   single_column_q;     // picture one pair wide
   logic [7:0]             col_q;
   logic [7:0]             row_q;
   logic                   avail_step_q;
@@ -110,10 +112,9 @@ module nbr_store
   logic [RECORD_BITS-1:0] rdata_top;
   logic [RECORD_BITS-1:0] rdata_bottom;
 
-  logic [8:0]             width;
   logic [16:0]            pair_addr;
-  logic [16:0]            above_addr;
   logic [15:0]            first_unit;
+  logic [16:0]            first_below;         // first address whose above pair is in the slice, less one
 
   nbr_edge_t              left_top;
   nbr_edge_t              left_bottom;
@@ -121,8 +122,8 @@ module nbr_store
   nbr_edge_t              above_bottom;
   nbr_edge_t              pair_top;
 
-  assign mbaff = slice_param.mbaff;
-  assign single_column = (slice_param.width_mbs_minus1 == 8'd0);
+  assign mbaff = mbaff_q;
+  assign single_column = single_column_q;
   assign pair_end = mb_done && (cur_bottom || !mbaff);
   assign top_done = mb_done && mbaff && !cur_bottom;
 
@@ -143,13 +144,14 @@ module nbr_store
   // PAIR POSITION AND AVAILABILITY
   // Slices hold consecutive addresses, so a neighbor pair is in the slice when its address is at least the
   // slice's first (H.264, clause 6.4.9).
-  assign width = {1'b0, slice_param.width_mbs_minus1} + 9'd1;
-  assign pair_addr = 17'(row_q) * 17'(width) + 17'(col_q);
-  assign above_addr = pair_addr - 17'(width);
+  assign pair_addr = 17'(row_q) * 17'(slice_param.width_mbs_minus1) + 17'(row_q) + 17'(col_q);
   assign first_unit = mbaff ? {1'b0, slice_param.first_mb[15:1]} : slice_param.first_mb;
+  assign first_below = 17'(first_unit) + 17'(slice_param.width_mbs_minus1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      mbaff_q <= 1'b0;
+      single_column_q <= 1'b0;
       col_q <= '0;
       row_q <= '0;
       avail_step_q <= 1'b0;
@@ -157,13 +159,15 @@ module nbr_store
       left_avail_q <= 1'b0;
       above_avail_q <= 1'b0;
     end else if (pair_start) begin
+      mbaff_q <= slice_param.mbaff;
+      single_column_q <= (slice_param.width_mbs_minus1 == 8'd0);
       col_q <= pair_col;
       row_q <= pair_row;
       avail_step_q <= 1'b1;
       placed_q <= 1'b0;
     end else if (avail_step_q) begin
       left_avail_q <= (col_q != 8'd0) && (pair_addr > 17'(first_unit));
-      above_avail_q <= (row_q != 8'd0) && (above_addr >= 17'(first_unit));
+      above_avail_q <= (row_q != 8'd0) && (pair_addr > first_below);
       avail_step_q <= 1'b0;
       placed_q <= 1'b1;
     end else if (pair_end) begin
@@ -203,7 +207,7 @@ module nbr_store
       prefetch_req_q <= 1'b0;
       prefetch_col_q <= '0;
     end else if (pair_start) begin
-      prefetch_req_q <= !single_column;
+      prefetch_req_q <= (slice_param.width_mbs_minus1 != 8'd0);
       prefetch_col_q <= (pair_col == slice_param.width_mbs_minus1) ? 8'd0 : pair_col + 8'd1;
     end else if (read_issue) begin
       prefetch_req_q <= 1'b0;
