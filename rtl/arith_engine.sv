@@ -35,418 +35,509 @@ module arith_engine
 );
 
   // TABLES
-  // rangeTabLPS, H.264 Table 9-44, row pStateIdx, quarters 0 to 3 in bytes 0 to 3
-  function automatic logic [31:0] lps_row(input logic [5:0] p);
-    case (p)
-      6'd0:  lps_row = {8'd240, 8'd208, 8'd176, 8'd128};
-      6'd1:  lps_row = {8'd227, 8'd197, 8'd167, 8'd128};
-      6'd2:  lps_row = {8'd216, 8'd187, 8'd158, 8'd128};
-      6'd3:  lps_row = {8'd205, 8'd178, 8'd150, 8'd123};
-      6'd4:  lps_row = {8'd195, 8'd169, 8'd142, 8'd116};
-      6'd5:  lps_row = {8'd185, 8'd160, 8'd135, 8'd111};
-      6'd6:  lps_row = {8'd175, 8'd152, 8'd128, 8'd105};
-      6'd7:  lps_row = {8'd166, 8'd144, 8'd122, 8'd100};
-      6'd8:  lps_row = {8'd158, 8'd137, 8'd116, 8'd95};
-      6'd9:  lps_row = {8'd150, 8'd130, 8'd110, 8'd90};
-      6'd10: lps_row = {8'd142, 8'd123, 8'd104, 8'd85};
-      6'd11: lps_row = {8'd135, 8'd117, 8'd99,  8'd81};
-      6'd12: lps_row = {8'd128, 8'd111, 8'd94,  8'd77};
-      6'd13: lps_row = {8'd122, 8'd105, 8'd89,  8'd73};
-      6'd14: lps_row = {8'd116, 8'd100, 8'd85,  8'd69};
-      6'd15: lps_row = {8'd110, 8'd95,  8'd80,  8'd66};
-      6'd16: lps_row = {8'd104, 8'd90,  8'd76,  8'd62};
-      6'd17: lps_row = {8'd99,  8'd86,  8'd72,  8'd59};
-      6'd18: lps_row = {8'd94,  8'd81,  8'd69,  8'd56};
-      6'd19: lps_row = {8'd89,  8'd77,  8'd65,  8'd53};
-      6'd20: lps_row = {8'd85,  8'd73,  8'd62,  8'd51};
-      6'd21: lps_row = {8'd80,  8'd69,  8'd59,  8'd48};
-      6'd22: lps_row = {8'd76,  8'd66,  8'd56,  8'd46};
-      6'd23: lps_row = {8'd72,  8'd63,  8'd53,  8'd43};
-      6'd24: lps_row = {8'd69,  8'd59,  8'd50,  8'd41};
-      6'd25: lps_row = {8'd65,  8'd56,  8'd48,  8'd39};
-      6'd26: lps_row = {8'd62,  8'd54,  8'd45,  8'd37};
-      6'd27: lps_row = {8'd59,  8'd51,  8'd43,  8'd35};
-      6'd28: lps_row = {8'd56,  8'd48,  8'd41,  8'd33};
-      6'd29: lps_row = {8'd53,  8'd46,  8'd39,  8'd32};
-      6'd30: lps_row = {8'd50,  8'd43,  8'd37,  8'd30};
-      6'd31: lps_row = {8'd48,  8'd41,  8'd35,  8'd29};
-      6'd32: lps_row = {8'd45,  8'd39,  8'd33,  8'd27};
-      6'd33: lps_row = {8'd43,  8'd37,  8'd31,  8'd26};
-      6'd34: lps_row = {8'd41,  8'd35,  8'd30,  8'd24};
-      6'd35: lps_row = {8'd39,  8'd33,  8'd28,  8'd23};
-      6'd36: lps_row = {8'd37,  8'd32,  8'd27,  8'd22};
-      6'd37: lps_row = {8'd35,  8'd30,  8'd26,  8'd21};
-      6'd38: lps_row = {8'd33,  8'd29,  8'd24,  8'd20};
-      6'd39: lps_row = {8'd31,  8'd27,  8'd23,  8'd19};
-      6'd40: lps_row = {8'd30,  8'd26,  8'd22,  8'd18};
-      6'd41: lps_row = {8'd28,  8'd25,  8'd21,  8'd17};
-      6'd42: lps_row = {8'd27,  8'd23,  8'd20,  8'd16};
-      6'd43: lps_row = {8'd25,  8'd22,  8'd19,  8'd15};
-      6'd44: lps_row = {8'd24,  8'd21,  8'd18,  8'd14};
-      6'd45: lps_row = {8'd23,  8'd20,  8'd17,  8'd14};
-      6'd46: lps_row = {8'd22,  8'd19,  8'd16,  8'd13};
-      6'd47: lps_row = {8'd21,  8'd18,  8'd15,  8'd12};
-      6'd48: lps_row = {8'd20,  8'd17,  8'd14,  8'd12};
-      6'd49: lps_row = {8'd19,  8'd16,  8'd14,  8'd11};
-      6'd50: lps_row = {8'd18,  8'd15,  8'd13,  8'd11};
-      6'd51: lps_row = {8'd17,  8'd15,  8'd12,  8'd10};
-      6'd52: lps_row = {8'd16,  8'd14,  8'd12,  8'd10};
-      6'd53: lps_row = {8'd15,  8'd13,  8'd11,  8'd9};
-      6'd54: lps_row = {8'd14,  8'd12,  8'd11,  8'd9};
-      6'd55: lps_row = {8'd14,  8'd12,  8'd10,  8'd8};
-      6'd56: lps_row = {8'd13,  8'd11,  8'd9,   8'd8};
-      6'd57: lps_row = {8'd12,  8'd11,  8'd9,   8'd7};
-      6'd58: lps_row = {8'd12,  8'd10,  8'd9,   8'd7};
-      6'd59: lps_row = {8'd11,  8'd10,  8'd8,   8'd7};
-      6'd60: lps_row = {8'd11,  8'd9,   8'd8,   8'd6};
-      6'd61: lps_row = {8'd10,  8'd9,   8'd7,   8'd6};
-      6'd62: lps_row = {8'd9,   8'd8,   8'd7,   8'd6};
-      default: lps_row = {8'd2, 8'd2, 8'd2, 8'd2};
-    endcase
-  endfunction
+  typedef logic [31:0] row_table_t [64];
+  typedef logic [5:0]  index_table_t [64];
+  typedef logic [11:0] shift_table_t [64];
+
+  // rangeTabLPS, H.264 Table 9-44, one row per pStateIdx, qCodIRangeIdx 3 down to 0
+  localparam row_table_t RANGE_LPS = '{
+    {8'd240, 8'd208, 8'd176, 8'd128},
+    {8'd227, 8'd197, 8'd167, 8'd128},
+    {8'd216, 8'd187, 8'd158, 8'd128},
+    {8'd205, 8'd178, 8'd150, 8'd123},
+    {8'd195, 8'd169, 8'd142, 8'd116},
+    {8'd185, 8'd160, 8'd135, 8'd111},
+    {8'd175, 8'd152, 8'd128, 8'd105},
+    {8'd166, 8'd144, 8'd122, 8'd100},
+    {8'd158, 8'd137, 8'd116, 8'd95},
+    {8'd150, 8'd130, 8'd110, 8'd90},
+    {8'd142, 8'd123, 8'd104, 8'd85},
+    {8'd135, 8'd117, 8'd99,  8'd81},
+    {8'd128, 8'd111, 8'd94,  8'd77},
+    {8'd122, 8'd105, 8'd89,  8'd73},
+    {8'd116, 8'd100, 8'd85,  8'd69},
+    {8'd110, 8'd95,  8'd80,  8'd66},
+    {8'd104, 8'd90,  8'd76,  8'd62},
+    {8'd99,  8'd86,  8'd72,  8'd59},
+    {8'd94,  8'd81,  8'd69,  8'd56},
+    {8'd89,  8'd77,  8'd65,  8'd53},
+    {8'd85,  8'd73,  8'd62,  8'd51},
+    {8'd80,  8'd69,  8'd59,  8'd48},
+    {8'd76,  8'd66,  8'd56,  8'd46},
+    {8'd72,  8'd63,  8'd53,  8'd43},
+    {8'd69,  8'd59,  8'd50,  8'd41},
+    {8'd65,  8'd56,  8'd48,  8'd39},
+    {8'd62,  8'd54,  8'd45,  8'd37},
+    {8'd59,  8'd51,  8'd43,  8'd35},
+    {8'd56,  8'd48,  8'd41,  8'd33},
+    {8'd53,  8'd46,  8'd39,  8'd32},
+    {8'd50,  8'd43,  8'd37,  8'd30},
+    {8'd48,  8'd41,  8'd35,  8'd29},
+    {8'd45,  8'd39,  8'd33,  8'd27},
+    {8'd43,  8'd37,  8'd31,  8'd26},
+    {8'd41,  8'd35,  8'd30,  8'd24},
+    {8'd39,  8'd33,  8'd28,  8'd23},
+    {8'd37,  8'd32,  8'd27,  8'd22},
+    {8'd35,  8'd30,  8'd26,  8'd21},
+    {8'd33,  8'd29,  8'd24,  8'd20},
+    {8'd31,  8'd27,  8'd23,  8'd19},
+    {8'd30,  8'd26,  8'd22,  8'd18},
+    {8'd28,  8'd25,  8'd21,  8'd17},
+    {8'd27,  8'd23,  8'd20,  8'd16},
+    {8'd25,  8'd22,  8'd19,  8'd15},
+    {8'd24,  8'd21,  8'd18,  8'd14},
+    {8'd23,  8'd20,  8'd17,  8'd14},
+    {8'd22,  8'd19,  8'd16,  8'd13},
+    {8'd21,  8'd18,  8'd15,  8'd12},
+    {8'd20,  8'd17,  8'd14,  8'd12},
+    {8'd19,  8'd16,  8'd14,  8'd11},
+    {8'd18,  8'd15,  8'd13,  8'd11},
+    {8'd17,  8'd15,  8'd12,  8'd10},
+    {8'd16,  8'd14,  8'd12,  8'd10},
+    {8'd15,  8'd13,  8'd11,  8'd9},
+    {8'd14,  8'd12,  8'd11,  8'd9},
+    {8'd14,  8'd12,  8'd10,  8'd8},
+    {8'd13,  8'd11,  8'd9,   8'd8},
+    {8'd12,  8'd11,  8'd9,   8'd7},
+    {8'd12,  8'd10,  8'd9,   8'd7},
+    {8'd11,  8'd10,  8'd8,   8'd7},
+    {8'd11,  8'd9,   8'd8,   8'd6},
+    {8'd10,  8'd9,   8'd7,   8'd6},
+    {8'd9,   8'd8,   8'd7,   8'd6},
+    {8'd2,   8'd2,   8'd2,   8'd2}
+  };
 
   // transIdxLPS, H.264 Table 9-45
-  function automatic logic [5:0] trans_lps(input logic [5:0] p);
-    case (p)
-      6'd0:  trans_lps = 6'd0;
-      6'd1:  trans_lps = 6'd0;
-      6'd2:  trans_lps = 6'd1;
-      6'd3:  trans_lps = 6'd2;
-      6'd4:  trans_lps = 6'd2;
-      6'd5:  trans_lps = 6'd4;
-      6'd6:  trans_lps = 6'd4;
-      6'd7:  trans_lps = 6'd5;
-      6'd8:  trans_lps = 6'd6;
-      6'd9:  trans_lps = 6'd7;
-      6'd10: trans_lps = 6'd8;
-      6'd11: trans_lps = 6'd9;
-      6'd12: trans_lps = 6'd9;
-      6'd13: trans_lps = 6'd11;
-      6'd14: trans_lps = 6'd11;
-      6'd15: trans_lps = 6'd12;
-      6'd16: trans_lps = 6'd13;
-      6'd17: trans_lps = 6'd13;
-      6'd18: trans_lps = 6'd15;
-      6'd19: trans_lps = 6'd15;
-      6'd20: trans_lps = 6'd16;
-      6'd21: trans_lps = 6'd16;
-      6'd22: trans_lps = 6'd18;
-      6'd23: trans_lps = 6'd18;
-      6'd24: trans_lps = 6'd19;
-      6'd25: trans_lps = 6'd19;
-      6'd26: trans_lps = 6'd21;
-      6'd27: trans_lps = 6'd21;
-      6'd28: trans_lps = 6'd22;
-      6'd29: trans_lps = 6'd22;
-      6'd30: trans_lps = 6'd23;
-      6'd31: trans_lps = 6'd24;
-      6'd32: trans_lps = 6'd24;
-      6'd33: trans_lps = 6'd25;
-      6'd34: trans_lps = 6'd26;
-      6'd35: trans_lps = 6'd26;
-      6'd36: trans_lps = 6'd27;
-      6'd37: trans_lps = 6'd27;
-      6'd38: trans_lps = 6'd28;
-      6'd39: trans_lps = 6'd29;
-      6'd40: trans_lps = 6'd29;
-      6'd41: trans_lps = 6'd30;
-      6'd42: trans_lps = 6'd30;
-      6'd43: trans_lps = 6'd30;
-      6'd44: trans_lps = 6'd31;
-      6'd45: trans_lps = 6'd32;
-      6'd46: trans_lps = 6'd32;
-      6'd47: trans_lps = 6'd33;
-      6'd48: trans_lps = 6'd33;
-      6'd49: trans_lps = 6'd33;
-      6'd50: trans_lps = 6'd34;
-      6'd51: trans_lps = 6'd34;
-      6'd52: trans_lps = 6'd35;
-      6'd53: trans_lps = 6'd35;
-      6'd54: trans_lps = 6'd35;
-      6'd55: trans_lps = 6'd36;
-      6'd56: trans_lps = 6'd36;
-      6'd57: trans_lps = 6'd36;
-      6'd58: trans_lps = 6'd37;
-      6'd59: trans_lps = 6'd37;
-      6'd60: trans_lps = 6'd37;
-      6'd61: trans_lps = 6'd38;
-      6'd62: trans_lps = 6'd38;
-      default: trans_lps = 6'd63;
-    endcase
+  localparam index_table_t TRANS_LPS = '{
+    6'd0, 6'd0, 6'd1, 6'd2, 6'd2, 6'd4, 6'd4, 6'd5,
+    6'd6, 6'd7, 6'd8, 6'd9, 6'd9, 6'd11, 6'd11, 6'd12,
+    6'd13, 6'd13, 6'd15, 6'd15, 6'd16, 6'd16, 6'd18, 6'd18,
+    6'd19, 6'd19, 6'd21, 6'd21, 6'd22, 6'd22, 6'd23, 6'd24,
+    6'd24, 6'd25, 6'd26, 6'd26, 6'd27, 6'd27, 6'd28, 6'd29,
+    6'd29, 6'd30, 6'd30, 6'd30, 6'd31, 6'd32, 6'd32, 6'd33,
+    6'd33, 6'd33, 6'd34, 6'd34, 6'd35, 6'd35, 6'd35, 6'd36,
+    6'd36, 6'd36, 6'd37, 6'd37, 6'd37, 6'd38, 6'd38, 6'd63
+  };
+
+  function automatic logic [5:0] mps_index(input logic [5:0] p);
+    return (p < 6'd62) ? p + 6'd1 : p;
   endfunction
 
-  // State after an MPS (transIdxMPS), state bit 6 is valMPS
-  function automatic logic [6:0] next_mps(input logic [6:0] s);
-    if (s[5:0] < 6'd62)
-      next_mps = {s[6], s[5:0] + 6'd1};
-    else
-      next_mps = s;
-  endfunction
-
-  // State after an LPS, with the valMPS swap at pStateIdx 0 (clause 9.3.3.2.1.1)
-  function automatic logic [6:0] next_lps(input logic [6:0] s);
-    next_lps = {s[6] ^ (s[5:0] == 6'd0), trans_lps(s[5:0])};
-  endfunction
-
-  // Renormalization shift of an LPS range (rLPS is below 256, so at least 1)
+  // Renormalization shift of an LPS range, which is below 256
   function automatic logic [2:0] lps_shift(input logic [7:0] r);
-    if (r[7])
-      lps_shift = 3'd1;
-    else if (r[6])
-      lps_shift = 3'd2;
-    else if (r[5])
-      lps_shift = 3'd3;
-    else if (r[4])
-      lps_shift = 3'd4;
-    else if (r[3])
-      lps_shift = 3'd5;
-    else if (r[2])
-      lps_shift = 3'd6;
-    else
-      lps_shift = 3'd7;
+    logic [2:0] sh;
+    sh = 3'd7;
+    for (int b = 2; b < 8; b++)
+      if (r[b])
+        sh = 3'(8 - b);
+    return sh;
+  endfunction
+
+  // Rows of the state reached after an MPS or an LPS, so that forwarding costs no second lookup
+  function automatic row_table_t rows_after(input logic after_lps);
+    row_table_t rows;
+    for (int p = 0; p < 64; p++) begin
+      if (after_lps)
+        rows[p] = RANGE_LPS[TRANS_LPS[p]];
+      else
+        rows[p] = RANGE_LPS[mps_index(6'(p))];
+    end
+    return rows;
+  endfunction
+
+  // Renormalized LPS ranges without their leading one, and their shifts
+  function automatic row_table_t norm_rows();
+    row_table_t rows;
+    for (int p = 0; p < 64; p++) begin
+      logic [31:0] row;
+      row = '0;
+      for (int q = 0; q < 4; q++) begin
+        logic [7:0] rlps;
+        rlps = RANGE_LPS[p][8*q +: 8];
+        row = row | (32'(8'(rlps << lps_shift(rlps))) << (8 * q));
+      end
+      rows[p] = row;
+    end
+    return rows;
+  endfunction
+
+  function automatic shift_table_t shift_rows();
+    shift_table_t rows;
+    for (int p = 0; p < 64; p++) begin
+      logic [11:0] row;
+      row = '0;
+      for (int q = 0; q < 4; q++)
+        row = row | (12'(lps_shift(RANGE_LPS[p][8*q +: 8])) << (3 * q));
+      rows[p] = row;
+    end
+    return rows;
+  endfunction
+
+  localparam row_table_t   RANGE_LPS_AFTER_MPS = rows_after(1'b0);
+  localparam row_table_t   RANGE_LPS_AFTER_LPS = rows_after(1'b1);
+  localparam row_table_t   RANGE_NORM          = norm_rows();
+  localparam shift_table_t RANGE_SHIFT         = shift_rows();
+
+  function automatic logic [6:0] next_mps(input logic [6:0] s);
+    return {s[6], mps_index(s[5:0])};
+  endfunction
+
+  // The LPS at pStateIdx 0 swaps valMPS (clause 9.3.3.2.1.1)
+  function automatic logic [6:0] next_lps(input logic [6:0] s);
+    return {s[6] ^ (s[5:0] == 6'd0), TRANS_LPS[s[5:0]]};
   endfunction
 
   // Offset shifted left by sh with the next window bits entering at the bottom
   function automatic logic [8:0] shift_in(input logic [8:0] x, input logic [2:0] sh, input logic [6:0] bits);
     logic [15:0] joined;
     joined = {x, bits} << sh;
-    shift_in = joined[15:7];
+    return joined[15:7];
+  endfunction
+
+  typedef struct packed {
+    logic       val;
+    logic [8:0] range;
+    logic [8:0] offset;
+    logic [2:0] used;
+    logic       lps;
+  } step_t;
+
+  // One bin from a known range, offset and offset minus range
+  function automatic step_t bin_step(input logic [1:0] kind, input logic [8:0] range, input logic [8:0] offset,
+                                     input logic [9:0] diff, input logic [31:0] row, input logic mps,
+                                     input logic [6:0] bits);
+    step_t      step;
+    logic [7:0] rlps;
+    logic [2:0] sh;
+    logic [9:0] sum;
+    logic [8:0] rmps;
+    logic [9:0] shifted;
+    logic [9:0] bypass_diff;
+    logic [8:0] trm_range;
+    logic       trm_sh;
+
+    rlps        = row[8*range[7:6] +: 8];
+    sh          = lps_shift(rlps);
+    sum         = diff + {2'b00, rlps};
+    rmps        = range - {1'b0, rlps};
+    shifted     = {offset, bits[6]};
+    bypass_diff = shifted - {1'b0, range};
+    trm_range   = range - 9'd2;
+    trm_sh      = ~trm_range[8];
+
+    step = '0;
+    case (kind)
+      BIN_REGULAR: begin
+        step.lps = ~sum[9];
+        step.val = mps ^ step.lps;
+        if (step.lps) begin
+          step.range  = 9'({1'b0, rlps} << sh);
+          step.offset = shift_in(sum[8:0], sh, bits);
+          step.used   = sh;
+        end else begin
+          step.range  = rmps[8] ? rmps : {rmps[7:0], 1'b0};
+          step.offset = shift_in(offset, {2'b00, ~rmps[8]}, bits);
+          step.used   = {2'b00, ~rmps[8]};
+        end
+      end
+      BIN_BYPASS: begin
+        step.val    = ~bypass_diff[9];
+        step.offset = step.val ? bypass_diff[8:0] : shifted[8:0];
+        step.used   = 3'd1;
+        step.range  = range;
+      end
+      default: begin
+        // offset >= range - 2 exactly when offset minus range is -1 or -2
+        step.val = &diff[9:1];
+        if (step.val) begin
+          step.range  = trm_range;
+          step.offset = offset;
+        end else begin
+          step.range  = trm_sh ? {trm_range[7:0], 1'b0} : trm_range;
+          step.offset = shift_in(offset, {2'b00, trm_sh}, bits);
+          step.used   = {2'b00, trm_sh};
+        end
+      end
+    endcase
+    return step;
   endfunction
 
   // REGISTERS
   logic [8:0] range_q;
   logic [8:0] offset_q;
 
-  // PRECOMPUTED FROM REGISTERS AND STATES
-  // Everything in this group depends on registers and the looked-up states only,
-  // so it runs in parallel with bin 0's subtraction.
-  logic [1:0]  quarter0;
-  logic [9:0]  diff0;
-  logic [6:0]  bits0;
-  logic [31:0] row0;
-  logic [7:0]  rlps0;
-  logic [2:0]  sh_lps0;
-  logic [8:0]  rnorm0;
+  // BIN 0 TERMS FROM REGISTERS AND STATES
+  logic [1:0] quarter0;
+  logic [9:0] diff0;
+  logic [6:0] bits0;
+  logic       mps0;
+  logic [7:0] rlps0;
+  logic [7:0] rnorm0;
+  logic [2:0] sh0;
+  logic [9:0] sum0;
+  logic [8:0] rmps0;
+  logic       lps0;
 
   assign quarter0 = range_q[7:6];
   assign diff0    = {1'b0, offset_q} - {1'b0, range_q};
   assign bits0    = win_data[95:89];
-  assign row0     = lps_row(state_bin0[5:0]);
-  assign rlps0    = row0[8*quarter0 +: 8];
-  assign sh_lps0  = lps_shift(rlps0);
-  assign rnorm0   = 9'({1'b0, rlps0} << sh_lps0);
+  assign mps0     = state_bin0[6];
+  assign rlps0    = RANGE_LPS[state_bin0[5:0]][8*quarter0 +: 8];
+  assign rnorm0   = RANGE_NORM[state_bin0[5:0]][8*quarter0 +: 8];
+  assign sh0      = RANGE_SHIFT[state_bin0[5:0]][3*quarter0 +: 3];
+  assign sum0     = diff0 + {2'b00, rlps0};
+  assign rmps0    = range_q - {1'b0, rlps0};
+  assign lps0     = ~sum0[9];
 
-  // Bin 1 candidate states, forwarded from bin 0 when both bins use one context
-  logic       bin0_regular;
-  logic       same_zero;
-  logic       same_one;
-  logic [6:0] after_mps0;
-  logic [6:0] after_lps0;
-  logic [6:0] cand_state [2];
+  // BIN 1 CANDIDATES
+  // Bin 1 on the MPS path of bin 0 uses the descriptor for value valMPS, on the LPS
+  // path the other one. A candidate on bin 0's context takes the state bin 0 leaves.
+  logic [6:0]  after_mps0;
+  logic [6:0]  after_lps0;
+  logic        same_zero;
+  logic        same_one;
+  logic [31:0] row_zero;
+  logic [31:0] row_one;
 
-  assign bin0_regular = (cmd.bin0.kind == BIN_REGULAR);
-  assign same_zero    = bin0_regular && (cmd.bin1_zero.ctx == cmd.bin0.ctx);
-  assign same_one     = bin0_regular && (cmd.bin1_one.ctx == cmd.bin0.ctx);
-  assign after_mps0   = next_mps(state_bin0);
-  assign after_lps0   = next_lps(state_bin0);
+  assign after_mps0 = next_mps(state_bin0);
+  assign after_lps0 = next_lps(state_bin0);
+  assign same_zero  = (cmd.bin0.kind == BIN_REGULAR) && (cmd.bin1_zero.ctx == cmd.bin0.ctx);
+  assign same_one   = (cmd.bin0.kind == BIN_REGULAR) && (cmd.bin1_one.ctx == cmd.bin0.ctx);
+  assign row_zero   = RANGE_LPS[state_zero[5:0]];
+  assign row_one    = RANGE_LPS[state_one[5:0]];
 
-  // Bin 0 decodes to value v after an MPS when v equals valMPS, else after an LPS
+  bin_desc_t   mps_desc1;
+  logic        mps_same;
+  logic [6:0]  mps_state1;
+  logic [31:0] mps_row1;
+  bin_desc_t   lps_desc1;
+  logic        lps_same;
+  logic [6:0]  lps_state1;
+  logic [31:0] lps_row1;
+
+  assign mps_desc1  = mps0 ? cmd.bin1_one : cmd.bin1_zero;
+  assign mps_same   = mps0 ? same_one : same_zero;
+  assign mps_state1 = mps_same ? after_mps0 : (mps0 ? state_one : state_zero);
+  assign mps_row1   = mps_same ? RANGE_LPS_AFTER_MPS[state_bin0[5:0]] : (mps0 ? row_one : row_zero);
+  assign lps_desc1  = mps0 ? cmd.bin1_zero : cmd.bin1_one;
+  assign lps_same   = mps0 ? same_zero : same_one;
+  assign lps_state1 = lps_same ? after_lps0 : (mps0 ? state_zero : state_one);
+  assign lps_row1   = lps_same ? RANGE_LPS_AFTER_LPS[state_bin0[5:0]] : (mps0 ? row_zero : row_one);
+
+  // PATH A: BIN 0 REGULAR, LPS
+  // The range comes from the table, so bin 1 starts before bin 0's compare ends
+  logic [8:0]  lps_range1;
+  logic [8:0]  lps_offset1;
+  logic [9:0]  lps_diff1;
+  logic [13:0] lps_window;
+  step_t       lps_step1;
+
+  assign lps_range1  = {1'b1, rnorm0};
+  assign lps_offset1 = shift_in(sum0[8:0], sh0, bits0);
+  assign lps_diff1   = {1'b1, shift_in(diff0[8:0], sh0, bits0)};
+  assign lps_window  = 14'(win_data[95:82] << sh0);
+  assign lps_step1   = bin_step(lps_desc1.kind, lps_range1, lps_offset1, lps_diff1, lps_row1, lps_state1[6],
+                                lps_window[13:7]);
+
+  // PATH B: BIN 0 REGULAR, MPS
+  // Bin 1's sums are formed for both renormalization shifts and all four quarters
+  // as three-input adds, then picked by bin 0's rMPS.
+  logic        mps_sh0;
+  logic [8:0]  mps_offset1;
+  logic [6:0]  mps_bits1;
+  logic [1:0]  mps_quarter1;
+  logic [9:0]  spec_sum  [2][4];
+  logic [9:0]  spec_rmps [2][4];
+  logic [9:0]  spec_bypass [2];
+  logic [9:0]  base_sum  [2];
+  logic [9:0]  base_rmps [2];
+  logic [9:0]  base_bypass [2];
+  logic [9:0]  rlps0_shifted [2];
+
+  assign mps_sh0      = ~rmps0[8];
+  assign mps_offset1  = mps_sh0 ? {offset_q[7:0], bits0[6]} : offset_q;
+  assign mps_bits1    = mps_sh0 ? win_data[94:88] : win_data[95:89];
+  assign mps_quarter1 = mps_sh0 ? rmps0[6:5] : rmps0[7:6];
+
   always_comb begin
-    if (same_zero)
-      cand_state[0] = state_bin0[6] ? after_lps0 : after_mps0;
-    else
-      cand_state[0] = state_zero;
-    if (same_one)
-      cand_state[1] = state_bin0[6] ? after_mps0 : after_lps0;
-    else
-      cand_state[1] = state_one;
-  end
-
-  logic [31:0] cand_row     [2];
-  logic [11:0] cand_shift   [2];
-  logic [6:0]  cand_mps     [2];
-  logic [6:0]  cand_lps     [2];
-
-  always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      cand_row[v] = lps_row(cand_state[v][5:0]);
-      for (int q = 0; q < 4; q++)
-        cand_shift[v][3*q +: 3] = lps_shift(cand_row[v][8*q +: 8]);
-      cand_mps[v] = next_mps(cand_state[v]);
-      cand_lps[v] = next_lps(cand_state[v]);
+    base_sum[0]      = diff0;
+    base_sum[1]      = {diff0[8:0], bits0[6]};
+    base_rmps[0]     = {1'b0, range_q};
+    base_rmps[1]     = {range_q, 1'b0};
+    base_bypass[0]   = {offset_q, bits0[6]} - {1'b0, range_q};
+    base_bypass[1]   = {offset_q[7:0], bits0[6], bits0[5]} - {range_q, 1'b0};
+    rlps0_shifted[0] = {2'b00, rlps0};
+    rlps0_shifted[1] = {1'b0, rlps0, 1'b0};
+    for (int s = 0; s < 2; s++) begin
+      for (int q = 0; q < 4; q++) begin
+        spec_sum[s][q]  = base_sum[s] + rlps0_shifted[s] + {2'b00, mps_row1[8*q +: 8]};
+        spec_rmps[s][q] = base_rmps[s] - rlps0_shifted[s] - {2'b00, mps_row1[8*q +: 8]};
+      end
+      spec_bypass[s] = base_bypass[s] + rlps0_shifted[s];
     end
   end
 
-  // BIN 0
-  // Regular
-  logic [8:0] rmps0;
-  logic [9:0] sum0;
-  logic       lps0;
-  logic       mps_sh0;
+  logic [7:0] mps_rlps1;
+  logic [2:0] mps_sh_lps1;
+  logic [9:0] mps_sum1;
+  logic [9:0] mps_rmps1;
+  logic [9:0] mps_bypass1;
+  logic [9:0] mps_diff1;
+  logic [8:0] mps_range1;
+  logic [8:0] mps_trm_range1;
+  step_t      mps_step1;
 
-  assign rmps0   = range_q - {1'b0, rlps0};
-  assign sum0    = diff0 + {2'b00, rlps0};
-  assign lps0    = ~sum0[9];
-  assign mps_sh0 = ~rmps0[8];
+  assign mps_rlps1      = mps_row1[8*mps_quarter1 +: 8];
+  assign mps_sh_lps1    = lps_shift(mps_rlps1);
+  assign mps_sum1       = spec_sum[mps_sh0][mps_quarter1];
+  assign mps_rmps1      = spec_rmps[mps_sh0][mps_quarter1];
+  assign mps_bypass1    = spec_bypass[mps_sh0];
+  assign mps_diff1      = mps_sh0 ? {sum0[8:0], bits0[6]} : sum0;
+  assign mps_range1     = mps_sh0 ? {rmps0[7:0], 1'b0} : rmps0;
+  assign mps_trm_range1 = mps_range1 - 9'd2;
 
-  // Bypass
+  always_comb begin
+    mps_step1 = '0;
+    case (mps_desc1.kind)
+      BIN_REGULAR: begin
+        mps_step1.lps = ~mps_sum1[9];
+        mps_step1.val = mps_state1[6] ^ mps_step1.lps;
+        if (mps_step1.lps) begin
+          mps_step1.range  = 9'({1'b0, mps_rlps1} << mps_sh_lps1);
+          mps_step1.offset = shift_in(mps_sum1[8:0], mps_sh_lps1, mps_bits1);
+          mps_step1.used   = mps_sh_lps1;
+        end else begin
+          mps_step1.range  = mps_rmps1[8] ? mps_rmps1[8:0] : {mps_rmps1[7:0], 1'b0};
+          mps_step1.offset = shift_in(mps_offset1, {2'b00, ~mps_rmps1[8]}, mps_bits1);
+          mps_step1.used   = {2'b00, ~mps_rmps1[8]};
+        end
+      end
+      BIN_BYPASS: begin
+        mps_step1.val    = ~mps_bypass1[9];
+        mps_step1.offset = mps_step1.val ? mps_bypass1[8:0] : {mps_offset1[7:0], mps_bits1[6]};
+        mps_step1.range  = mps_range1;
+        mps_step1.used   = 3'd1;
+      end
+      default: begin
+        mps_step1.val = &mps_diff1[9:1];
+        if (mps_step1.val) begin
+          mps_step1.range  = mps_trm_range1;
+          mps_step1.offset = mps_offset1;
+        end else begin
+          mps_step1.range  = mps_trm_range1[8] ? mps_trm_range1 : {mps_trm_range1[7:0], 1'b0};
+          mps_step1.offset = shift_in(mps_offset1, {2'b00, ~mps_trm_range1[8]}, mps_bits1);
+          mps_step1.used   = {2'b00, ~mps_trm_range1[8]};
+        end
+      end
+    endcase
+  end
+
+  // PATH C: BIN 0 BYPASS OR TERMINATE
+  // Everything up to bin 1's table row comes from registers
   logic [9:0] byp_shifted0;
   logic [9:0] byp_diff0;
   logic       byp_val0;
-
-  assign byp_shifted0 = {offset_q, win_data[95]};
-  assign byp_diff0    = byp_shifted0 - {1'b0, range_q};
-  assign byp_val0     = ~byp_diff0[9];
-
-  // Terminate
   logic [8:0] trm_range0;
   logic [9:0] trm_diff0;
   logic       trm_val0;
   logic       trm_sh0;
 
-  assign trm_range0 = range_q - 9'd2;
-  assign trm_diff0  = {1'b0, offset_q} - {1'b0, trm_range0};
-  assign trm_val0   = ~trm_diff0[9];
-  assign trm_sh0    = ~trm_range0[8];
+  assign byp_shifted0 = {offset_q, win_data[95]};
+  assign byp_diff0    = byp_shifted0 - {1'b0, range_q};
+  assign byp_val0     = ~byp_diff0[9];
+  assign trm_range0   = range_q - 9'd2;
+  assign trm_diff0    = {1'b0, offset_q} - {1'b0, trm_range0};
+  assign trm_val0     = ~trm_diff0[9];
+  assign trm_sh0      = ~trm_range0[8];
 
-  // Bin 0 result: value, range, offset, offset minus range, bits taken
-  logic       val0;
-  logic [8:0] range1;
-  logic [8:0] offset1;
-  logic [9:0] diff1;
-  logic [2:0] used0;
-  logic       ends0;
+  logic       other_val0;
+  logic       other_ends0;
+  logic [8:0] other_range1;
+  logic [8:0] other_offset1;
+  logic [9:0] other_diff1;
+  logic [2:0] other_used0;
 
   always_comb begin
-    val0    = 1'b0;
-    range1  = range_q;
-    offset1 = offset_q;
-    diff1   = diff0;
-    used0   = 3'd0;
-    ends0   = 1'b0;
-    case (cmd.bin0.kind)
-      BIN_REGULAR: begin
-        val0 = state_bin0[6] ^ lps0;
-        if (lps0) begin
-          range1  = rnorm0;
-          offset1 = shift_in(sum0[8:0], sh_lps0, bits0);
-          diff1   = {1'b1, shift_in(diff0[8:0], sh_lps0, bits0)};
-          used0   = sh_lps0;
-        end else begin
-          range1  = mps_sh0 ? {rmps0[7:0], 1'b0} : rmps0;
-          offset1 = shift_in(offset_q, {2'b00, mps_sh0}, bits0);
-          diff1   = mps_sh0 ? {sum0[8:0], bits0[6]} : sum0;
-          used0   = {2'b00, mps_sh0};
-        end
+    other_ends0 = 1'b0;
+    if (cmd.bin0.kind == BIN_BYPASS) begin
+      other_val0    = byp_val0;
+      other_range1  = range_q;
+      other_offset1 = byp_val0 ? byp_diff0[8:0] : byp_shifted0[8:0];
+      other_diff1   = byp_val0 ? {diff0[8:0], win_data[95]} : byp_diff0;
+      other_used0   = 3'd1;
+    end else begin
+      // A terminate bin of 1 ends the arithmetic segment without renormalization
+      other_val0  = trm_val0;
+      other_ends0 = trm_val0;
+      if (trm_val0) begin
+        other_range1  = trm_range0;
+        other_offset1 = offset_q;
+        other_diff1   = trm_diff0;
+        other_used0   = 3'd0;
+      end else begin
+        other_range1  = trm_sh0 ? {trm_range0[7:0], 1'b0} : trm_range0;
+        other_offset1 = shift_in(offset_q, {2'b00, trm_sh0}, bits0);
+        other_diff1   = trm_sh0 ? {trm_diff0[8:0], bits0[6]} : trm_diff0;
+        other_used0   = {2'b00, trm_sh0};
       end
-      BIN_BYPASS: begin
-        val0    = byp_val0;
-        offset1 = byp_val0 ? byp_diff0[8:0] : byp_shifted0[8:0];
-        diff1   = byp_val0 ? {diff0[8:0], win_data[95]} : byp_diff0;
-        used0   = 3'd1;
-      end
-      default: begin
-        val0   = trm_val0;
-        ends0  = trm_val0;
-        range1 = (trm_sh0 && !trm_val0) ? {trm_range0[7:0], 1'b0} : trm_range0;
-        if (!trm_val0) begin
-          offset1 = shift_in(offset_q, {2'b00, trm_sh0}, bits0);
-          diff1   = trm_sh0 ? {trm_diff0[8:0], bits0[6]} : trm_diff0;
-          used0   = {2'b00, trm_sh0};
-        end
-      end
-    endcase
+    end
   end
 
-  // BIN 1
+  bin_desc_t   other_desc1;
+  logic [6:0]  other_state1;
+  logic [31:0] other_row1;
+  logic [13:0] other_window;
+  step_t       other_step1;
+
+  assign other_desc1  = other_val0 ? cmd.bin1_one : cmd.bin1_zero;
+  assign other_state1 = other_val0 ? state_one : state_zero;
+  assign other_row1   = other_val0 ? row_one : row_zero;
+  assign other_window = 14'(win_data[95:82] << other_used0);
+  assign other_step1  = bin_step(other_desc1.kind, other_range1, other_offset1, other_diff1, other_row1,
+                                 other_state1[6], other_window[13:7]);
+
+  // PATH SELECTION
+  logic       val0;
+  logic       ends0;
+  logic [8:0] range1;
+  logic [8:0] offset1;
+  logic [2:0] used0;
   bin_desc_t  desc1;
   logic [6:0] state1;
-  logic [6:0] bits1;
-  logic [13:0] window_after0;
-  logic [1:0] quarter1;
-  logic [7:0] rlps1;
-  logic [2:0] sh_lps1;
-  logic [8:0] rnorm1;
-
-  assign desc1         = val0 ? cmd.bin1_one : cmd.bin1_zero;
-  assign state1        = val0 ? cand_state[1] : cand_state[0];
-  assign window_after0 = 14'(win_data[95:82] << used0);
-  assign bits1         = window_after0[13:7];
-  assign quarter1      = range1[7:6];
-  assign rlps1         = val0 ? cand_row[1][8*quarter1 +: 8] : cand_row[0][8*quarter1 +: 8];
-  assign sh_lps1       = val0 ? cand_shift[1][3*quarter1 +: 3] : cand_shift[0][3*quarter1 +: 3];
-  assign rnorm1        = 9'({1'b0, rlps1} << sh_lps1);
-
-  // Regular
-  logic [8:0] rmps1;
-  logic [9:0] sum1;
-  logic       lps1;
-  logic       mps_sh1;
-
-  assign rmps1   = range1 - {1'b0, rlps1};
-  assign sum1    = diff1 + {2'b00, rlps1};
-  assign lps1    = ~sum1[9];
-  assign mps_sh1 = ~rmps1[8];
-
-  // Bypass
-  logic [9:0] byp_shifted1;
-  logic [9:0] byp_diff1;
-  logic       byp_val1;
-
-  assign byp_shifted1 = {offset1, bits1[6]};
-  assign byp_diff1    = byp_shifted1 - {1'b0, range1};
-  assign byp_val1     = ~byp_diff1[9];
-
-  // Terminate: offset >= range - 2 exactly when offset - range is -1 or -2
-  logic [8:0] trm_range1;
-  logic       trm_val1;
-  logic       trm_sh1;
-
-  assign trm_range1 = range1 - 9'd2;
-  assign trm_val1   = &diff1[9:1];
-  assign trm_sh1    = ~trm_range1[8];
-
-  logic       val1;
-  logic [8:0] range2;
-  logic [8:0] offset2;
-  logic [2:0] used1;
+  step_t      step1;
 
   always_comb begin
-    val1    = 1'b0;
-    range2  = range1;
-    offset2 = offset1;
-    used1   = 3'd0;
-    case (desc1.kind)
-      BIN_REGULAR: begin
-        val1 = state1[6] ^ lps1;
-        if (lps1) begin
-          range2  = rnorm1;
-          offset2 = shift_in(sum1[8:0], sh_lps1, bits1);
-          used1   = sh_lps1;
-        end else begin
-          range2  = mps_sh1 ? {rmps1[7:0], 1'b0} : rmps1;
-          offset2 = shift_in(offset1, {2'b00, mps_sh1}, bits1);
-          used1   = {2'b00, mps_sh1};
-        end
-      end
-      BIN_BYPASS: begin
-        val1    = byp_val1;
-        offset2 = byp_val1 ? byp_diff1[8:0] : byp_shifted1[8:0];
-        used1   = 3'd1;
-      end
-      default: begin
-        val1   = trm_val1;
-        range2 = (trm_sh1 && !trm_val1) ? {trm_range1[7:0], 1'b0} : trm_range1;
-        if (!trm_val1) begin
-          offset2 = shift_in(offset1, {2'b00, trm_sh1}, bits1);
-          used1   = {2'b00, trm_sh1};
-        end
-      end
-    endcase
+    if (cmd.bin0.kind != BIN_REGULAR) begin
+      val0    = other_val0;
+      ends0   = other_ends0;
+      range1  = other_range1;
+      offset1 = other_offset1;
+      used0   = other_used0;
+      desc1   = other_desc1;
+      state1  = other_state1;
+      step1   = other_step1;
+    end else if (lps0) begin
+      val0    = ~mps0;
+      ends0   = 1'b0;
+      range1  = lps_range1;
+      offset1 = lps_offset1;
+      used0   = sh0;
+      desc1   = lps_desc1;
+      state1  = lps_state1;
+      step1   = lps_step1;
+    end else begin
+      val0    = mps0;
+      ends0   = 1'b0;
+      range1  = mps_range1;
+      offset1 = mps_offset1;
+      used0   = {2'b00, mps_sh0};
+      desc1   = mps_desc1;
+      state1  = mps_state1;
+      step1   = mps_step1;
+    end
   end
 
   // COMMAND RESULT
-  // A terminate bin 0 of 1 ends the arithmetic segment, so bin 1 is dropped
   logic       two_bins;
   logic [4:0] pair_bits;
   logic [4:0] raw_count;
@@ -454,9 +545,10 @@ module arith_engine
   logic [4:0] need_bits;
   logic       window_full;
   logic       window_short;
+  logic       ctx_ok;
 
   assign two_bins  = desc1.valid && !ends0;
-  assign pair_bits = two_bins ? ({2'b00, used0} + {2'b00, used1}) : {2'b00, used0};
+  assign pair_bits = two_bins ? ({2'b00, used0} + {2'b00, step1.used}) : {2'b00, used0};
   assign raw_count = cmd.raw_bits;
 
   always_comb begin
@@ -476,35 +568,44 @@ module arith_engine
     endcase
   end
 
-  // Normal operation waits for the worst case of the command. Once the last
-  // word of the slice is in the window the exact count decides.
+  // Normal operation waits for the worst case of the command. Once the last word of
+  // the slice is in the window, the exact bit count decides one cycle later from a
+  // register, to keep res_valid off the decode path. The command and the window hold
+  // meanwhile because nothing is consumed.
+  logic tail_wait;
+  logic tail_known_q;
+  logic tail_short_q;
+
   assign window_full  = (win_count >= {2'b00, need_bits});
   assign window_short = ({2'b00, total_bits} > win_count);
+  assign ctx_ok       = (cmd.op != CMD_PAIR) || ctx_ready;
+  assign tail_wait    = cmd_valid && ctx_ok && !window_full && win_last;
+  assign res_valid    = cmd_valid && ctx_ok && (window_full || (tail_wait && tail_known_q && !tail_short_q));
+  assign underrun     = tail_wait && tail_known_q && tail_short_q;
+  assign consume      = res_valid ? total_bits : 5'd0;
+  assign res_count    = two_bins ? 2'd2 : 2'd1;
+  assign res_bin0     = val0;
+  assign res_bin1     = step1.val;
+  assign res_raw      = 16'({16'h0000, win_data[95:80]} >> (5'd16 - raw_count));
 
-  logic ctx_ok;
-
-  assign ctx_ok    = (cmd.op != CMD_PAIR) || ctx_ready;
-  assign res_valid = cmd_valid && ctx_ok && (window_full || (win_last && !window_short));
-  assign underrun  = cmd_valid && ctx_ok && !window_full && win_last && window_short;
-  assign consume   = res_valid ? total_bits : 5'd0;
-  assign res_count = two_bins ? 2'd2 : 2'd1;
-  assign res_bin0  = val0;
-  assign res_bin1  = val1;
-  assign res_raw   = 16'({16'h0000, win_data[95:80]} >> (5'd16 - raw_count));
-
-  assign update0       = res_valid && (cmd.op == CMD_PAIR) && bin0_regular;
+  assign update0       = res_valid && (cmd.op == CMD_PAIR) && (cmd.bin0.kind == BIN_REGULAR);
   assign update0_state = lps0 ? after_lps0 : after_mps0;
   assign update1       = res_valid && (cmd.op == CMD_PAIR) && two_bins && (desc1.kind == BIN_REGULAR);
-
-  always_comb begin
-    if (val0)
-      update1_state = lps1 ? cand_lps[1] : cand_mps[1];
-    else
-      update1_state = lps1 ? cand_lps[0] : cand_mps[0];
-  end
+  assign update1_state = step1.lps ? next_lps(state1) : next_mps(state1);
 
   // Stalls on a short window need no clock, so the region can close then
   assign active = cmd_valid && (window_full || win_last);
+
+  // TAIL CHECK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_known_q <= 1'b0;
+      tail_short_q <= 1'b0;
+    end else begin
+      tail_known_q <= tail_wait && !res_valid;
+      tail_short_q <= window_short;
+    end
+  end
 
   // RANGE AND OFFSET
   always_ff @(posedge clk or negedge rst_n) begin
@@ -514,8 +615,8 @@ module arith_engine
     end else if (res_valid) begin
       case (cmd.op)
         CMD_PAIR: begin
-          range_q  <= two_bins ? range2 : range1;
-          offset_q <= two_bins ? offset2 : offset1;
+          range_q  <= two_bins ? step1.range : range1;
+          offset_q <= two_bins ? step1.offset : offset1;
         end
         CMD_INIT: begin
           range_q  <= 9'd510;
