@@ -64,8 +64,6 @@ module nbr_store
   // Records are held in 127 flops: bit 63 of the 128-bit word is reserved and tied to 0 at the macros.
   localparam int RECORD_BITS = 127;
 
-  logic                   mbaff;
-  logic                   single_column;
   logic                   pair_end;
   logic                   top_done;
 
@@ -122,10 +120,8 @@ module nbr_store
   nbr_edge_t              above_bottom;
   nbr_edge_t              pair_top;
 
-  assign mbaff = mbaff_q;
-  assign single_column = single_column_q;
-  assign pair_end = mb_done && (cur_bottom || !mbaff);
-  assign top_done = mb_done && mbaff && !cur_bottom;
+  assign pair_end = mb_done && (cur_bottom || !mbaff_q);
+  assign top_done = mb_done && mbaff_q && !cur_bottom;
 
   // INCOMING RECORDS
   nbr_pack u_pack_bottom (
@@ -145,7 +141,7 @@ module nbr_store
   // Slices hold consecutive addresses, so a neighbor pair is in the slice when its address is at least the
   // slice's first (H.264, clause 6.4.9).
   assign pair_addr = 17'(row_q) * 17'(slice_param.width_mbs_minus1) + 17'(row_q) + 17'(col_q);
-  assign first_unit = mbaff ? {1'b0, slice_param.first_mb[15:1]} : slice_param.first_mb;
+  assign first_unit = mbaff_q ? {1'b0, slice_param.first_mb[15:1]} : slice_param.first_mb;
   assign first_below = 17'(first_unit) + 17'(slice_param.width_mbs_minus1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,10 +176,10 @@ module nbr_store
     if (top_done) begin
       right_top_q <= right_record;
     end
-    if (top_done || (pair_end && !mbaff)) begin
+    if (top_done || (pair_end && !mbaff_q)) begin
       din_top_q <= bottom_record;
     end
-    if (pair_end && mbaff) begin
+    if (pair_end && mbaff_q) begin
       din_bottom_q <= bottom_record;
     end
   end
@@ -191,7 +187,7 @@ module nbr_store
   // LEFT PAIR
   always_ff @(posedge clk) begin
     if (pair_end) begin
-      left_top_q <= mbaff ? right_top_q : right_record;
+      left_top_q <= mbaff_q ? right_top_q : right_record;
       left_bottom_q <= right_record;
     end
   end
@@ -224,13 +220,13 @@ module nbr_store
       addr_q <= '0;
     end else if (pair_end) begin
       men_top_q <= 1'b1;
-      men_bottom_q <= mbaff;
+      men_bottom_q <= mbaff_q;
       wen_q <= 1'b1;
       ren_q <= 1'b0;
       addr_q <= col_q;
     end else if (read_issue) begin
       men_top_q <= 1'b1;
-      men_bottom_q <= mbaff;
+      men_bottom_q <= mbaff_q;
       wen_q <= 1'b0;
       ren_q <= 1'b1;
       addr_q <= prefetch_col_q;
@@ -241,7 +237,7 @@ module nbr_store
   end
 
   // READ TRACKING
-  assign take_prefetch = landed_q && (pair_end || above_wait_q) && !single_column;
+  assign take_prefetch = landed_q && (pair_end || above_wait_q) && !single_column_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,7 +263,7 @@ module nbr_store
     if (!rst_n) begin
       above_valid_q <= 1'b0;
       above_wait_q <= 1'b0;
-    end else if (pair_end && single_column) begin
+    end else if (pair_end && single_column_q) begin
       above_valid_q <= 1'b1;
       above_wait_q <= 1'b0;
     end else if (take_prefetch) begin
@@ -280,8 +276,8 @@ module nbr_store
   end
 
   always_ff @(posedge clk) begin
-    if (pair_end && single_column) begin
-      above_top_q <= mbaff ? din_top_q : bottom_record;
+    if (pair_end && single_column_q) begin
+      above_top_q <= mbaff_q ? din_top_q : bottom_record;
       above_bottom_q <= bottom_record;
     end else if (take_prefetch) begin
       above_top_q <= rdata_top;
@@ -381,7 +377,7 @@ module nbr_store
   );
 
   nbr_remap u_remap (
-    .mbaff          (mbaff),
+    .mbaff          (mbaff_q),
     .cur_field      (cur_field),
     .cur_bottom     (cur_bottom),
     .left_avail     (left_avail_q),
@@ -407,12 +403,8 @@ module nbr_store
 
 `ifndef SYNTHESIS
   // PROTOCOL CHECKS
-  always @(posedge clk) begin
-    if (rst_n && mb_done) begin
-      assert (nbr_ready)
-        else $error("%m: mb_done while the neighbors are not ready");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) mb_done |-> nbr_ready)
+    else $error("%m: mb_done while the neighbors are not ready");
 `endif
 
 endmodule
