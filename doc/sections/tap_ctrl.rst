@@ -257,9 +257,9 @@ Running BIST and reading the result:
 #. Scan 17 bits ``0x1FFFD``: ``bist_mode`` 1, start 0, both backgrounds, all 13 macros. The decode side is held from
    a few ``clk`` cycles later.
 #. Scan 17 bits ``0x1FFFF`` (the same with start 1). The captured value shifted out in this scan is ``0x1FFFD``.
-#. Stay in Run-Test/Idle for at least 800 ``tck`` cycles at 20 MHz. A full run takes 5,141 ``clk`` cycles, 38.7 us
-   at 133 MHz, see the mbist section. Or poll instead: scan MBIST_CTRL with ``0x1FFFD`` until captured bit 1 (busy)
-   reads 0.
+#. Stay in Run-Test/Idle for at least 1,000 ``tck`` cycles at 20 MHz (50 us). A full run takes 5,137 ``clk``
+   cycles from the start toggle to the completion toggle, 38.6 us at 133 MHz, see the mbist section. Or poll
+   instead: scan MBIST_CTRL with ``0x1FFFD`` until captured bit 1 (busy) reads 0.
 #. Load instruction ``0x4`` (MBIST_STATUS) and scan 131 bits (``tdi`` any value). A clean run reads bit 0 = 1, bits
    13:1 all ones and bits 130:14 all zeros.
 #. Load MBIST_CTRL and scan ``0x00000`` to leave BIST mode, or reset the TAP, which also clears the result. Then
@@ -272,4 +272,6 @@ Resets
 
 ``trst_n`` or Test-Logic-Reset clears ``scan_mode`` and ``bist_mode``, which aborts a BIST run. ``trst_n`` and the core
 reset each clear the start and completion toggles on both sides of the crossing, so a reset of either domain alone
-drops a run in flight and never starts or completes one. ``trst_n`` also clears the result held in ``mbist``.
+drops a run in flight and never starts or completes one. Either of the two resets also clears the result held in
+``mbist``. Test-Logic-Reset entered by TMS clears neither, so the aborted run is answered and its result keeps the
+fail bits found before the abort, with every done bit at 0.
