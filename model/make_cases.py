@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+"""Write the test cases under tests/cases from fixed seeds."""
+
+import argparse
+import random
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+from generate import Profile, SliceGenerator
+from syntax import B_SLICE, I_SLICE, P_SLICE, SliceParam, decode_slice, encode_slice
+from tables import INIT_TABLES
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+WAIT = (0xFFF, 0)
+REG_CONTROL = 0x001
+REG_SLICE_CFG0 = 0x010
+REG_SLICE_CFG1 = 0x011
+
+
+def to_words(data):
+    padded = bytes(data) + bytes(-len(data) % 8)
+    return [int.from_bytes(padded[i:i + 8], "big") for i in range(0, len(padded), 8)]
+
+
+class Slice:
+    def __init__(self, param, words, note=""):
+        self.param = param
+        self.words = words
+        self.note = note
+        decoder = decode_slice(param, b"".join(w.to_bytes(8, "big") for w in words))
+        self.output = decoder.words
+        self.bins = decoder.bins
+        self.cause = decoder.cause
+
+
+def build(param, profile, seed, count=None, edit=None, zero_words=0, cut_words=None, phases=None):
+    """Encode one slice and return it as bitstream words with its expected output."""
+    generator = SliceGenerator(param, profile, seed)
+    if phases:
+        source = []
+        for index, (phase_profile, phase_count) in enumerate(phases):
+            generator.profile = phase_profile
+            source += generator.macroblocks(phase_count, end=index == len(phases) - 1)
+    else:
+        source = generator.macroblocks(count if count is not None else param.pic_size - param.first_mb)
+    if edit:
+        edit(source)
+    encoder, data = encode_slice(param, source)
+    data += bytes(2 * zero_words)
+    words = to_words(data)
+    if cut_words is not None:
+        words = words[:cut_words]
+    return Slice(param, words)
+
+
+# CASES
+
+def dense_intra(**changes):
+    base = Profile(intra16=0.1, pcm=0.0, transform_8x8=0.5, field_pair=0.5, cbp_bit=0.95,
+                   chroma=0.9, block_coded=0.95, coeff=0.55, large_level=0.02, qp_delta=0.2)
+    return replace(base, **changes)
+
+
+def case_workload():
+    param = SliceParam(I_SLICE, slice_qp=22, mbaff=True, transform_8x8_mode=True,
+                       width_mbs=6, height_mbs=6)
+    return [build(param, dense_intra(), "workload")]
+
+
+def case_short():
+    slices = []
+    param = SliceParam(I_SLICE, slice_qp=30, width_mbs=2, height_mbs=2, transform_8x8_mode=True)
+    slices.append(build(param, dense_intra(coeff=0.2), "short-i", count=2))
+    param = SliceParam(P_SLICE, cabac_init_idc=1, slice_qp=28, width_mbs=2, height_mbs=2,
+                       num_ref_l0_minus1=1, transform_8x8_mode=True)
+    slices.append(build(param, Profile(skip=0.3, coeff=0.2), "short-p", count=4))
+    param = SliceParam(B_SLICE, cabac_init_idc=2, slice_qp=32, mbaff=True, width_mbs=2, height_mbs=2,
+                       num_ref_l0_minus1=1, num_ref_l1_minus1=0, transform_8x8_mode=True)
+    slices.append(build(param, Profile(skip=0.2, coeff=0.2), "short-b", count=4))
+    return slices
+
+
+def case_frame():
+    slices = []
+    common = dict(width_mbs=11, height_mbs=9, transform_8x8_mode=True)
+    param = SliceParam(I_SLICE, slice_qp=27, **common)
+    slices.append(build(param, dense_intra(coeff=0.3, pcm=0.02, intra16=0.3), "frame-i", count=22))
+    param = SliceParam(P_SLICE, cabac_init_idc=0, slice_qp=26, num_ref_l0_minus1=2, first_mb=22, **common)
+    slices.append(build(param, Profile(coeff=0.25), "frame-p", count=33))
+    param = SliceParam(B_SLICE, cabac_init_idc=1, slice_qp=30, num_ref_l0_minus1=1, num_ref_l1_minus1=1,
+                       direct_8x8_inference=False, first_mb=60, **common)
+    slices.append(build(param, Profile(coeff=0.2, direct=0.25), "frame-b", count=39))
+    return slices
+
+
+def case_field():
+    slices = []
+    common = dict(field_pic=True, width_mbs=9, height_mbs=4, transform_8x8_mode=True)
+    param = SliceParam(I_SLICE, slice_qp=29, **common)
+    slices.append(build(param, dense_intra(coeff=0.3, intra16=0.3), "field-i", count=18))
+    param = SliceParam(P_SLICE, cabac_init_idc=2, slice_qp=25, bottom_field=True, num_ref_l0_minus1=3,
+                       first_mb=5, **common)
+    slices.append(build(param, Profile(coeff=0.25), "field-p", count=31))
+    param = SliceParam(B_SLICE, cabac_init_idc=0, slice_qp=33, num_ref_l0_minus1=1, num_ref_l1_minus1=1,
+                       **common)
+    slices.append(build(param, Profile(coeff=0.2, skip=0.4), "field-b"))
+    return slices
+
+
+def case_mbaff():
+    slices = []
+    common = dict(mbaff=True, width_mbs=8, height_mbs=10, transform_8x8_mode=True)
+    inter = Profile(coeff=0.2, field_pair=0.5, mvd_edge=0.35, mvd_large=0.1, skip=0.25)
+    dense = dense_intra(transform_8x8=0.7, coeff=0.6)
+    param = SliceParam(P_SLICE, cabac_init_idc=0, slice_qp=27, num_ref_l0_minus1=1, **common)
+    slices.append(build(param, inter, "mbaff-p", phases=[(replace(dense, intra=1.0, skip=0.0), 6), (inter, 24)]))
+    param = SliceParam(B_SLICE, cabac_init_idc=1, slice_qp=29, num_ref_l0_minus1=1, num_ref_l1_minus1=0,
+                       first_mb=30, **common)
+    slices.append(build(param, inter, "mbaff-b", phases=[(replace(dense, intra=1.0, skip=0.0), 4), (inter, 28)]))
+    param = SliceParam(P_SLICE, cabac_init_idc=2, slice_qp=24, num_ref_l0_minus1=0, first_mb=62, **common)
+    slices.append(build(param, replace(inter, skip=0.5), "mbaff-p-skip"))
+    return slices
+
+
+def case_pcm():
+    slices = []
+
+    def pcm_at(*indices):
+        def edit(source):
+            rng = random.Random(len(source))
+            for index in indices:
+                mb = source[index]
+                mb.skip = False
+                mb.mb_type = {I_SLICE: 25, P_SLICE: 30, B_SLICE: 48}[slice_type]
+                mb.pcm = bytes(rng.randrange(256) for _ in range(384))
+                mb.blocks = {}
+        return edit
+
+    profile = Profile(pcm=0.15, coeff=0.2)
+    slice_type = I_SLICE
+    param = SliceParam(I_SLICE, slice_qp=26, mbaff=True, width_mbs=3, height_mbs=4, transform_8x8_mode=True)
+    slices.append(build(param, dense_intra(pcm=0.2, coeff=0.2), "pcm-i", count=12, edit=pcm_at(0, 3, 4, 5, 11)))
+    slice_type = P_SLICE
+    param = SliceParam(P_SLICE, slice_qp=26, width_mbs=4, height_mbs=3, num_ref_l0_minus1=1)
+    slices.append(build(param, replace(profile, intra=0.3), "pcm-p", count=12, edit=pcm_at(1, 2, 11)))
+    slice_type = B_SLICE
+    param = SliceParam(B_SLICE, slice_qp=26, mbaff=True, width_mbs=2, height_mbs=4, first_mb=2,
+                       num_ref_l0_minus1=1, num_ref_l1_minus1=1)
+    slices.append(build(param, replace(profile, intra=0.3), "pcm-b", count=6, edit=pcm_at(0, 1, 5)))
+    return slices
+
+
+def case_width():
+    slices = []
+    param = SliceParam(P_SLICE, slice_qp=28, mbaff=True, width_mbs=1, height_mbs=8, num_ref_l0_minus1=1,
+                       transform_8x8_mode=True)
+    slices.append(build(param, Profile(coeff=0.2, skip=0.3, intra=0.2), "width-1"))
+    sparse = Profile(skip=0.85, skip_run=0.95, coeff=0.1, intra=0.1, cbp_bit=0.3)
+    param = SliceParam(P_SLICE, slice_qp=30, mbaff=True, width_mbs=256, height_mbs=4, num_ref_l0_minus1=0)
+    slices.append(build(param, sparse, "width-256"))
+    param = SliceParam(B_SLICE, slice_qp=30, mbaff=True, width_mbs=256, height_mbs=4, first_mb=2 * 200,
+                       num_ref_l0_minus1=0, num_ref_l1_minus1=0)
+    slices.append(build(param, sparse, "width-256-mid"))
+    return slices
+
+
+def case_damaged():
+    slices = []
+    param = SliceParam(P_SLICE, slice_qp=26, width_mbs=5, height_mbs=4, num_ref_l0_minus1=1,
+                       transform_8x8_mode=True)
+    good = build(param, Profile(coeff=0.3), "damaged-cut", count=20)
+    slices.append(Slice(param, good.words[:len(good.words) // 2]))
+    slices.append(build(param, Profile(coeff=0.3), "damaged-zero-words", count=20, zero_words=13))
+
+    def past_end(source):
+        source[-1].end_of_slice = False
+    slices.append(build(replace(param, first_mb=14), Profile(coeff=0.2), "damaged-beyond", count=6,
+                        edit=past_end))
+
+    def bad_ref(source):
+        for mb in source:
+            if not mb.skip and mb.mb_type in (0, 1, 2):
+                mb.ref[0][0] = 2
+                return
+    slices.append(build(param, Profile(coeff=0.2, intra=0.0), "damaged-ref", count=10, edit=bad_ref))
+
+    def bad_qp(source):
+        for mb in source:
+            if not mb.skip and (mb.cbp_luma or mb.cbp_chroma):
+                mb.qp_delta = 26
+                return
+    slices.append(build(param, Profile(coeff=0.3, skip=0.0), "damaged-qp", count=10, edit=bad_qp))
+    slices.append(build(param, Profile(coeff=0.3), "damaged-after", count=20))
+    return slices
+
+
+def case_dense_level1():
+    param = SliceParam(I_SLICE, slice_qp=20, width_mbs=4, height_mbs=3)
+    profile = Profile(intra16=0.0, pcm=0.0, level_one=True)
+    return [build(param, profile, "dense-level1")]
+
+
+def case_monochrome():
+    slices = []
+    common = dict(monochrome=True, width_mbs=6, height_mbs=4, transform_8x8_mode=True)
+    param = SliceParam(I_SLICE, slice_qp=28, mbaff=True, **common)
+    slices.append(build(param, dense_intra(pcm=0.1, intra16=0.3, coeff=0.3), "mono-i"))
+    param = SliceParam(P_SLICE, slice_qp=28, num_ref_l0_minus1=1, **common)
+    slices.append(build(param, Profile(coeff=0.3, intra=0.2, pcm=0.2), "mono-p"))
+    param = SliceParam(B_SLICE, slice_qp=28, field_pic=True, num_ref_l0_minus1=0, num_ref_l1_minus1=1,
+                       width_mbs=6, height_mbs=2, monochrome=True, transform_8x8_mode=True)
+    slices.append(build(param, Profile(coeff=0.3, intra=0.2, pcm=0.1), "mono-b"))
+    return slices
+
+
+ALL = {
+    "workload": case_workload,
+    "short": case_short,
+    "frame": case_frame,
+    "field": case_field,
+    "mbaff": case_mbaff,
+    "pcm": case_pcm,
+    "width": case_width,
+    "damaged": case_damaged,
+    "dense_level1": case_dense_level1,
+    "monochrome": case_monochrome,
+}
+
+
+# FILE WRITERS
+
+def write_lines(path, lines):
+    path.write_text(f"{len(lines):x}\n" + "".join(line + "\n" for line in lines))
+
+
+def write_case(name, slices):
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    ring = []
+    stream = []
+    output = []
+    for item in slices:
+        ring += [(REG_SLICE_CFG0, item.param.cfg0()), (REG_SLICE_CFG1, item.param.cfg1()),
+                 (REG_CONTROL, 1), WAIT]
+        stream += [f"{int(i == len(item.words) - 1)}{w:016x}" for i, w in enumerate(item.words)]
+        output += [f"{int(i == len(item.output) - 1)}{w:016x}" for i, w in enumerate(item.output)]
+    write_lines(folder / "ring.hex", [f"{address:03x}{data:08x}" for address, data in ring])
+    write_lines(folder / "in.hex", stream)
+    write_lines(folder / "out.hex", output)
+    write_lines(folder / "bins.hex", [f"{item.bins:x}" for item in slices])
+
+
+def write_tables():
+    lines = []
+    for table in INIT_TABLES:
+        for w in range(230):
+            (m0, n0), (m1, n1) = table[2 * w], table[2 * w + 1]
+            value = (m0 & 0xFF) | (n0 & 0xFF) << 8 | (m1 & 0xFF) << 16 | (n1 & 0xFF) << 24
+            lines.append(f"{value:08x}")
+    write_lines(CASES / "tables.hex", lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    args = parser.parse_args()
+    CASES.mkdir(parents=True, exist_ok=True)
+    write_tables()
+    for name in args.names or ALL:
+        slices = ALL[name]()
+        write_case(name, slices)
+        summary = ", ".join(f"{s.bins} bins cause {s.cause}" for s in slices)
+        print(f"{name}: {len(slices)} slices, {sum(len(s.words) for s in slices)} words in, "
+              f"{sum(len(s.output) for s in slices)} words out ({summary})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
