@@ -276,10 +276,12 @@ module mbist (
           first_fail_addr[i] <= '0;
         end
       end else begin
-        fail <= fail | fail_now;
         for (int i = 0; i < MACROS; i++) begin
-          if (fail_now[i] && !fail[i]) begin
-            first_fail_addr[i] <= read_addr2;
+          if (fail_now[i]) begin
+            fail[i] <= 1'b1;
+            if (!fail[i]) begin
+              first_fail_addr[i] <= read_addr2;
+            end
           end
         end
         if ((state == FINISH) && running) begin
@@ -447,12 +449,16 @@ module mbist (
   end
 
   always_ff @(posedge clk) begin
-    expect_even1 <= din_even;
-    expect_odd1 <= din_odd;
-    read_addr1 <= bist_addr;
-    expect_even <= expect_even1;
-    expect_odd <= expect_odd1;
-    read_addr2 <= read_addr1;
+    if (bist_ren) begin
+      expect_even1 <= din_even;
+      expect_odd1 <= din_odd;
+      read_addr1 <= bist_addr;
+    end
+    if (read_valid1) begin
+      expect_even <= expect_even1;
+      expect_odd <= expect_odd1;
+      read_addr2 <= read_addr1;
+    end
   end
 
   // MACRO PORTS
