@@ -112,7 +112,8 @@ module nbr_store
 
   logic [16:0]            pair_addr;
   logic [15:0]            first_unit;
-  logic [16:0]            first_below;         // first address whose above pair is in the slice, less one
+  logic [15:0]            first_q;             // first pair address of the slice
+  logic [16:0]            first_below_q;       // first address whose above pair is in the slice, less one
 
   nbr_edge_t              left_top;
   nbr_edge_t              left_bottom;
@@ -141,8 +142,7 @@ module nbr_store
   // Slices hold consecutive addresses, so a neighbor pair is in the slice when its address is at least the
   // slice's first (H.264, clause 6.4.9).
   assign pair_addr = 17'(row_q) * 17'(slice_param.width_mbs_minus1) + 17'(row_q) + 17'(col_q);
-  assign first_unit = mbaff_q ? {1'b0, slice_param.first_mb[15:1]} : slice_param.first_mb;
-  assign first_below = 17'(first_unit) + 17'(slice_param.width_mbs_minus1);
+  assign first_unit = slice_param.mbaff ? {1'b0, slice_param.first_mb[15:1]} : slice_param.first_mb;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,6 +150,8 @@ module nbr_store
       single_column_q <= 1'b0;
       col_q <= '0;
       row_q <= '0;
+      first_q <= '0;
+      first_below_q <= '0;
       avail_step_q <= 1'b0;
       placed_q <= 1'b0;
       left_avail_q <= 1'b0;
@@ -159,11 +161,13 @@ module nbr_store
       single_column_q <= (slice_param.width_mbs_minus1 == 8'd0);
       col_q <= pair_col;
       row_q <= pair_row;
+      first_q <= first_unit;
+      first_below_q <= 17'(first_unit) + 17'(slice_param.width_mbs_minus1);
       avail_step_q <= 1'b1;
       placed_q <= 1'b0;
     end else if (avail_step_q) begin
-      left_avail_q <= (col_q != 8'd0) && (pair_addr > 17'(first_unit));
-      above_avail_q <= (row_q != 8'd0) && (pair_addr > first_below);
+      left_avail_q <= (col_q != 8'd0) && (pair_addr > 17'(first_q));
+      above_avail_q <= (row_q != 8'd0) && (pair_addr > first_below_q);
       avail_step_q <= 1'b0;
       placed_q <= 1'b1;
     end else if (pair_end) begin
