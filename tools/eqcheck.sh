@@ -24,10 +24,15 @@ done
 # The scan outputs leave both sides: the reference drops the port, the netlist keeps it as an inner net.
 gatesyn ref --top "$top" "${libs[@]}" --remove-port 'scan_out' --findings "$work/in/ref.findings" \
     -o "$work/in/ref.v" $(cat "$file_list")
-sed -e 's/^\(\s*\)output\(\s.*\bscan_out\b\)/\1wire\2/' -e 's/^\(\s*\)output\(\s*\[15:0\]\s*scan_out\)/\1wire\2/' \
-    -e '/^module /s/\bscan_out\b,\?\s*//' "$netlist" > "$work/in/net.v"
-
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+header, rest = text.split(");", 1)
+header = re.sub(r"\s*\bscan_out\b\s*,?", "", header).rstrip().rstrip(",")
+rest = re.sub(r"^(\s*)output(\s*\[15:0\]\s*scan_out\s*;)", r"\1wire\2", rest, count=1, flags=re.M)
+open(sys.argv[2], "w").write(header + ");" + rest)
+PYTHON
 lib_list=$(cd "$work" && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)
-sed -e "s/@TOP@/$top/" -e "s|\['in/cells.lib'\]|[$lib_list]|" "$(dirname "$0")/eqcheck_job.yaml" > "$work/job.yaml"
+sed -e "s/@TOP@/$top/" -e "s/@THREADS@/${THREADS:-4}/" -e "s|\['in/cells.lib'\]|[$lib_list]|" "$(dirname "$0")/eqcheck_job.yaml" > "$work/job.yaml"
 cd "$work"
 eqcheck --config job.yaml --keep proof
