@@ -1,0 +1,121 @@
+Floorplan
+=========
+
+The block is one flat level in a 1.5:1 outline. The 13 macros line the edges of the core with their pins
+facing the logic, and the decode core fills the middle. The flow places them by query from their wrapper
+instance names, so the scripts hold no coordinates that depend on the netlist.
+
+Outline
+-------
+
+The macro area is fixed by the plan and the cell area is an estimate until the first full synthesis.
+
+=================================  ===========  =====  ==============
+Macro                              Size (um)    Count  Area (um2)
+=================================  ===========  =====  ==============
+RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x     5      465,903
+                                   118.78
+RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x     2      100,977
+                                   64.36
+RM_IHPSG13_1P_256x32_c2_bm_bist    416.64 x     6      296,929
+                                   118.78
+Total                                           13     863,810
+=================================  ===========  =====  ==============
+
+With 0.60 to 0.65 mm2 of cells (31,000 cells, scan flops included) the core needs 2.76 to 2.86 mm2 at
+53% utilization. We take the upper end, so the first placement has room for the clock tree and repair:
+
+- The core is 4,312 sites of 0.48 um by 365 rows of 3.78 um, which is 2,069.76 by 1,379.70 um
+  (2.856 mm2).
+- The die adds 33.6 um at the sides and 22.68 um at the top and bottom for the pins, which gives
+  2,136.96 by 1,425.06 um, a ratio of 1.4996.
+
+Utilization counts cells and macros over the core. The CI check holds it to 53% within 3 points.
+
+Bands
+-----
+
+Stacked macro rows stand 121 um apart (120 um and the snapping to the site grid), so 40 um of rows
+remain between the two 40 um halos. That channel takes the read registers of the outer row.
+
+===========  =====================================  ===========  ====================
+Band         Macros                                 Orientation  Depth (um)
+===========  =====================================  ===========  ====================
+North outer  ``u_nbr_ram_top_lo``, ``_hi``          R0           118.78
+North inner  ``u_nbr_ram_bot_lo``, ``_hi``          R0           118.78 + 121 channel
+South outer  ``u_init_ram0`` to ``u_init_ram3``     MX           118.78
+South inner  ``u_ctx_ram0``, ``u_ctx_ram1``         MX           64.36 + 121 channel
+West         ``u_bsbuf_ram``                        R90          118.78 wide
+East         ``u_fifo_ram_lo``, ``u_fifo_ram_hi``   R270         118.78 wide
+===========  =====================================  ===========  ====================
+
+With the 40 um halo on the core side the north band is 398.6 um deep and the south band 344.1 um, which
+leaves 637 um of height for the decode core. The north rows are centred with 20 um between the two
+banks. The south rows are flush with the core's sides and leave a centre gap of 363 um in the outer row
+and 501 um in the inner row. The gap carries the south pins, the clock root and region gates,
+``ring_node``, ``tap_ctrl`` and ``mbist``. The bitstream buffer stands on the west edge from the top of
+the south band, and the two FIFO banks stand on the east edge at the same height. Both clear the north
+band by more than 40 um.
+
+The kit needs no well taps, so the tap step only cuts the rows under the macros and their halos.
+
+Pins
+----
+
+==========================================  ======  ======================================
+Ports                                       Edge    Stretch
+==========================================  ======  ======================================
+``bs_*``                                    west    beside the bitstream buffer
+``se_*``                                    east    beside the FIFO banks
+``ring_*``, TAP, ``scan_*``                 south   the centre gap of the init tables
+``clk``, ``rst_n``                          south   20 um at the centre
+==========================================  ======  ======================================
+
+Horizontal pins are on Metal3 and vertical ones on Metal2. Signals route on Metal2 to Metal5.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 over the macros, TopMetal1 and TopMetal2. Metal5 is horizontal in
+this kit, and the SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are vertical Metal4 stripes, so
+the macros in R0 and MX get Metal5 straps across them. The turned macros have horizontal Metal4
+pins, so their macro grid has vertical TopMetal1 straps stacked down to Metal4.
+
+==========  ================  ==========  ==========  ==================================
+Layer       Use               Width (um)  Pitch (um)  Connects to
+==========  ================  ==========  ==========  ==================================
+Metal1      rails             0.44        row         TopMetal1
+TopMetal1   core straps       6.0         75.6        Metal1, TopMetal2
+TopMetal2   core straps       8.0         60.0        TopMetal1
+Metal5      upright macros    2.0         12.0        Metal4 pins, TopMetal1
+TopMetal1   turned macros     2.0         12.0        Metal4 pins, TopMetal2
+==========  ================  ==========  ==========  ==================================
+
+Each rail enters at six TopMetal2 taps, three on its lowest strap and three on its highest, at one
+sixth, one half and five sixths of the die width. The taps are block pins of the supply nets, and the
+sign-off power sources name the same points.
+
+=====  ======================  =====================
+Rail   South taps (y, um)      North taps (y, um)
+=====  ======================  =====================
+VDD    60.18                   1380.18
+VSS    30.18                   1350.18
+=====  ======================  =====================
+
+The x positions are 356.16, 1068.48 and 1780.80 um. ``check_power_grid`` runs on both nets after the
+grid step.
+
+Scan
+----
+
+Flops are swapped for their scan twins after the floorplan, and the chains are stitched after the
+first global placement, by location. The flops of each clock tree (the ``clk`` mux, the ``ring_clk``
+mux and ``tck``) are taken in a serpentine of horizontal stripes and cut into 16 chains of equal length.
+Where a chain passes from one tree to the next, a lockup latch (``sg13g2_dllrq_1``) on the launching
+tree's clock is inserted. A chain that would end on a synchronizer's first stage trades its last two
+flops. Each chain output reaches its ``scan_out`` port through an AND gate with ``scan_mode``, so the
+port is constant outside scan mode. The clock gates that synthesis adds get ``scan_en`` on their test
+enable, like the region gates.
+
+The TAP state machine, its instruction register, the ``scan_mode`` and ``bist_mode`` registers, the
+falling-edge ``tdo`` register and the ``trst_n`` synchronizer stay off the chains.
