@@ -3,7 +3,7 @@ mbist
 
 ``mbist`` tests all 13 macros at once through their BIST ports with March C-, at the full 133 MHz. It runs on the
 ungated ``clk``, because its synchronizers must see ``bist_mode`` and a start request while every region clock is
-stopped. When no run is in progress its registers hold their values and synthesis gates their clocks. The TAP
+stopped. Outside a run most of its registers hold their values, so synthesis can gate their clocks. The TAP
 starts a run and reads its result (see the tap_ctrl section for the registers and the tester sequences).
 
 Algorithm

@@ -262,8 +262,8 @@ Running BIST and reading the result:
    instead: scan MBIST_CTRL with ``0x1FFFD`` until captured bit 1 (busy) reads 0.
 #. Load instruction ``0x4`` (MBIST_STATUS) and scan 131 bits (``tdi`` any value). A clean run reads bit 0 = 1, bits
    13:1 all ones and bits 130:14 all zeros.
-#. Load MBIST_CTRL and scan ``0x00000`` to leave BIST mode, or reset the TAP, which also clears the result. Then
-   apply all three resets and reload the init tables, since the macros hold test patterns.
+#. Load MBIST_CTRL and scan ``0x00000`` to leave BIST mode, or reset the TAP. Then apply all three resets and reload
+   the init tables, since the macros hold test patterns.
 
 To test some macros only, set only their bits in 16:4. A run on one background reads the same way.
 
