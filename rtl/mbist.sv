@@ -242,6 +242,8 @@ module mbist (
   assign hold_ready = (hold_age == 3'd7);
 
   // REQUEST AND STATUS
+  // The result is complete one cycle before the acknowledge toggles, so the
+  // TAP never samples it while it changes.
   assign take = (state == IDLE) && pending && (hold_ready || !mode_seen);
 
   assign read_in_range = ~SMALL_MACROS | {MACROS{read_addr2[7:6] == 2'b00}};
@@ -284,11 +286,13 @@ module mbist (
             end
           end
         end
+        if ((state == QUIET) && (wait_count == 2'd0)) begin
+          overall_done <= march_complete;
+          done <= march_complete ? select : '0;
+        end
         if ((state == FINISH) && running) begin
           running <= 1'b0;
           bist_ack <= request_last;
-          overall_done <= march_complete;
-          done <= march_complete ? select : '0;
         end
       end
     end

@@ -109,6 +109,47 @@ mask and background bits until the result returns. ``mbist`` synchronizes the to
 and answers by setting ``bist_ack`` equal to it once the result is written. The TAP synchronizes ``bist_ack`` and
 reads the result only while the two toggles are equal, so the 131 result bits are stable when it samples them.
 
+Every signal between ``tap_ctrl`` and ``mbist`` crosses between ``tck`` and ``clk``, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Kind
+     - Received by
+   * - ``bist_mode``
+     - ``tck`` to ``clk``
+     - level
+     - ``sync_2ff``
+   * - ``bist_request``
+     - ``tck`` to ``clk``
+     - toggle
+     - ``sync_2ff``
+   * - ``bist_select``, ``bist_solid``, ``bist_checker``
+     - ``tck`` to ``clk``
+     - held data, launched with ``bist_request``
+     - registers loaded on the synchronized toggle edge
+   * - ``tap_rst_n``
+     - ``tck`` to ``clk``
+     - reset
+     - ``rst_sync``
+   * - ``bist_ack``
+     - ``clk`` to ``tck``
+     - toggle
+     - ``sync_2ff``
+   * - ``bist_status``
+     - ``clk`` to ``tck``
+     - held data, stable one cycle before ``bist_ack`` changes
+     - the TAP's data register, at Capture-DR while the toggles are equal
+   * - ``core_rst_n``
+     - ``clk`` to ``tck``
+     - reset
+     - ``rst_sync``
+
+The held data must reach its registers within the synchronizer delay, two periods of the receiving clock
+(15 ns into ``clk``, 100 ns into ``tck``).
+
 Enable rule
 -----------
 
