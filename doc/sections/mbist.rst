@@ -73,18 +73,16 @@ Cycle count
 
    * - Phase
      - Cycles
-   * - memory clocks opened before ``A_BIST_EN`` rises
-     - 3
-   * - ``A_BIST_EN`` rises, then one idle cycle
+   * - memory clocks on, ``A_BIST_EN`` still 0
+     - 4
+   * - ``A_BIST_EN`` 1, no access yet
      - 2
    * - March C-, 10 operations x 256 words x 2 backgrounds
      - 5,120
-   * - last read compared, idle cycles before ``A_BIST_EN`` falls
+   * - after the last operation, ``A_BIST_EN`` still 1
      - 3
-   * - ``A_BIST_EN`` falls, then idle cycles
+   * - ``A_BIST_EN`` 0, result written, acknowledge toggled
      - 4
-   * - result written, memory clocks released
-     - 1
    * - total with the memory clocks on
      - 5,133
 
@@ -101,8 +99,8 @@ top holds the decode side as a reset does: ``bs_ready`` and ``se_valid`` low and
 ``bist_hold`` stays 1 until the run has finished and ``A_BIST_EN`` has been 0 for at least four cycles.
 
 A run starts only after ``bist_hold`` has been 1 for eight cycles, so the top has at most eight cycles to bring the
-functional enables to 0. ``bist_clock_on`` is 1 from three cycles before ``A_BIST_EN`` rises until the result is
-written. The top ORs it into the enables of every memory clock gate, and it must reach the gates within two cycles.
+functional enables to 0. ``bist_clock_on`` is 1 from four cycles before ``A_BIST_EN`` rises until the acknowledge
+toggles. The top ORs it into the enables of every memory clock gate, and it must reach the gates within two cycles.
 
 The start request crosses from ``tck`` as a held-data toggle. The TAP flips ``bist_request`` and holds the select
 mask and background bits until the result returns. ``mbist`` synchronizes the toggle, takes the settings on its edge,
