@@ -6,5 +6,9 @@ foreach macro $macro_masters {
     read_lef [view lef $macro.lef]
 }
 read_def $::env(DEF)
-save_image -width 720 $::env(IMAGE)
+# The supply wires would hide the cells, so this session drops them before drawing. It writes no database.
+foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] { odb::dbSWire_destroy $swire }
+}
+save_image -width 640 $::env(IMAGE)
 exit
