@@ -105,7 +105,6 @@ module mbist (
   output logic [7:0]   fifo_ram_hi_bist_addr,
   output logic [31:0]  fifo_ram_hi_bist_din,
   input  logic [31:0]  fifo_ram_hi_rdata
-
 );
 
   typedef enum logic [3:0] {
@@ -224,7 +223,7 @@ module mbist (
 
   // DECODE HOLD
   // The hold rises with the synchronized bist_mode and falls only once the
-  // sequencer is idle, which is three quiet cycles after A_BIST_EN fell.
+  // sequencer is idle, at least four cycles after A_BIST_EN fell.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_hold <= 1'b0;
@@ -242,13 +241,13 @@ module mbist (
   assign hold_ready = (hold_age == 3'd7);
 
   // REQUEST AND STATUS
-  // The result is complete one cycle before the acknowledge toggles, so the
-  // TAP never samples it while it changes.
   assign take = (state == IDLE) && pending && (hold_ready || !mode_seen);
 
   assign read_in_range = ~SMALL_MACROS | {MACROS{read_addr2[7:6] == 2'b00}};
   assign fail_now = {MACROS{read_valid2}} & select & read_in_range & mismatch;
 
+  // The result is complete one cycle before the acknowledge toggles, so the
+  // TAP never samples it while it changes.
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       request_last <= 1'b0;
@@ -286,7 +285,7 @@ module mbist (
             end
           end
         end
-        if ((state == QUIET) && (wait_count == 2'd0)) begin
+        if ((state == QUIET) && (wait_count == 2'd0) && running) begin
           overall_done <= march_complete;
           done <= march_complete ? select : '0;
         end
