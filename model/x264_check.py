@@ -33,6 +33,14 @@ STREAMS = [
     ("mbaff_mono", ["--tff", "--qp", "22", "--bframes", "2", "--output-csp", "i400"], "i420"),
 ]
 
+# Streams through the library for cabac_init_idc 1 and 2: name, idc, qp, interlaced
+LIBRARY_STREAMS = [
+    ("mbaff_idc1", 1, 22, 1),
+    ("mbaff_idc2", 2, 18, 1),
+    ("frame_idc1", 1, 16, 0),
+    ("frame_idc2", 2, 12, 0),
+]
+
 
 def pattern(frames, width, height, seed=7):
     """Interlaced test pattern: panning texture, moving blocks, field offset and noise."""
@@ -78,9 +86,40 @@ def encode(name, options, work):
     return target.read_bytes()
 
 
-def check_stream(name, stream, flip=False):
+def encode_library(name, idc, qp, interlaced, work):
+    helper = work / "x264_idc"
+    source_file = Path(__file__).resolve().parent / "x264_idc.c"
+    if not helper.exists() or helper.stat().st_mtime < source_file.stat().st_mtime:
+        subprocess.run(["cc", "-O1", "-o", str(helper), str(source_file), "-lx264"], check=True)
+    source = work / "pattern.yuv"
+    if not source.exists():
+        source.write_bytes(pattern(FRAMES, WIDTH, HEIGHT))
+    target = work / f"{name}.264"
+    subprocess.run([str(helper), str(source), str(WIDTH), str(HEIGHT), str(FRAMES), str(idc), str(qp),
+                    str(interlaced), str(target)], check=True, capture_output=True)
+    return target.read_bytes()
+
+
+class ContextUse:
+    def __init__(self):
+        self.used = set()
+        self.table = 0
+
+    def bin(self, kind, ctx, value):
+        if ctx is not None:
+            self.used.add((self.table, ctx))
+
+    def element(self, name):
+        pass
+
+    def word(self):
+        pass
+
+
+def check_stream(name, stream, flip=False, usage=None):
     counts = {"slices": 0, "bins": 0, "mbs": 0, "failed": 0, "field_mbs": 0}
     types = set()
+    idcs = set()
     for header in h264_stream.slices(stream):
         data = header.data
         if flip:
@@ -88,13 +127,17 @@ def check_stream(name, stream, flip=False):
             data = bytearray(data)
             data[middle // 8] ^= 0x80 >> (middle % 8)
             data = bytes(data)
-        coder = decode_slice(header.param, data)
+        if usage is not None:
+            usage.table = 0 if header.param.slice_type == 2 else 1 + header.param.cabac_init_idc
+        coder = decode_slice(header.param, data, trace=usage)
         consumed = coder.reader.pos
         counts["slices"] += 1
         counts["bins"] += coder.bins
         counts["mbs"] += len(coder.syntax)
         counts["field_mbs"] += sum(1 for mb in coder.syntax if mb.field)
         types.add("PBI"[header.param.slice_type])
+        if header.param.slice_type != 2:
+            idcs.add(str(header.param.cabac_init_idc))
         if coder.cause or consumed not in header.stop_ends:
             counts["failed"] += 1
             if counts["failed"] <= 3:
@@ -102,6 +145,7 @@ def check_stream(name, stream, flip=False):
                       f"cause {coder.cause}, end mb {coder.end_addr}, consumed {consumed} of "
                       f"{'/'.join(map(str, header.stop_ends))} bits")
     counts["types"] = "".join(sorted(types))
+    counts["idc"] = ",".join(sorted(idcs))
     return counts
 
 
@@ -117,20 +161,32 @@ def main():
         return 1
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    if not Path("/usr/include/x264.h").exists():
+        print("x264.h not found (apt-get install libx264-dev)")
+        return 1
+    jobs = [(name, lambda name=name, options=options: encode(name, options, work))
+            for name, options, _ in STREAMS]
+    jobs += [(name, lambda name=name, idc=idc, qp=qp, inter=inter: encode_library(name, idc, qp, inter, work))
+             for name, idc, qp, inter in LIBRARY_STREAMS]
+    usage = ContextUse()
     passed = failed = 0
-    for name, options, _ in STREAMS:
+    for name, make in jobs:
         if args.only and name not in args.only:
             continue
-        stream = encode(name, options, work)
-        counts = check_stream(name, stream, flip=args.flip)
+        stream = make()
+        counts = check_stream(name, stream, flip=args.flip, usage=usage)
         ok = counts["failed"] == 0 if not args.flip else counts["failed"] == counts["slices"]
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {counts['slices']} slices ({counts['types']}), "
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {counts['slices']} slices ({counts['types']}, "
+              f"cabac_init_idc {counts['idc']}), "
               f"{counts['mbs']} macroblocks, {counts['field_mbs']} in field pairs, {counts['bins']} bins, "
               f"{counts['failed']} slices off their stop bit")
         if ok:
             passed += 1
         else:
             failed += 1
+    for table, label in enumerate(("I", "cabac_init_idc 0", "cabac_init_idc 1", "cabac_init_idc 2")):
+        used = sum(1 for key in usage.used if key[0] == table)
+        print(f"contexts decoded with the {label} table: {used}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
