@@ -1,13 +1,15 @@
+#####################################
 Nampula-CABAC interface specification
-=====================================
+#####################################
 
 This specification gives what is seen at the ports and registers of ``cabac_dec``, fully enough to verify the block
 from it. Where two requests can meet on one address or resource, it gives the outcome or says that the order is free.
 Syntax element names and clause numbers are those of ITU-T Rec. H.264, Advanced video coding for generic audiovisual
 services.
 
+*****
 Ports
------
+*****
 
 Every input is captured in a flop next to its pin and every output comes straight from a flop. Inputs are driven by
 the equivalent of ``sg13g2_buf_4`` and outputs are loaded with 10 fF. Minimum input and output delays are 0 ns.
@@ -177,8 +179,9 @@ the equivalent of ``sg13g2_buf_4`` and outputs are loaded with 10 fF. Minimum in
      - south
      - chain outputs, 0 unless ``scan_mode`` is set
 
+***************
 Bitstream input
----------------
+***************
 
 Slice data enters as 64-bit words, the first bit of the slice in bit 63 of the first word. The word flagged
 ``bs_last`` ends the slice, and bits after the slice's ``rbsp_stop_one_bit`` in that word are ignored. The block
@@ -187,8 +190,9 @@ boundary: after every slice end the block discards input through the next word f
 ends early (a damaged slice, or cabac_zero_words after the stop bit) never leaves words at the head of the next slice,
 and a slice whose data run out before end_of_slice_flag ends with an error record at ``bs_last``.
 
+**************
 Output records
---------------
+**************
 
 Every record is one 64-bit word. The kind is in bits 63:60, except for the payload words that an MB record announces.
 ``se_last`` is set on the SLICE_END record only. Unused bits are 0, and signed fields are two's complement.
@@ -246,8 +250,9 @@ Every record is one 64-bit word. The kind is in bits 63:60, except for the paylo
 Within a macroblock the order is: MB, then MODES, PCM or SUB, REF of list 0, REF of list 1, MVD records in stream
 order, CODED, then BLOCK and LEVEL records in stream order. A skipped macroblock gives one MB record.
 
+*********
 Registers
----------
+*********
 
 The registers are 32 bits wide at 12-bit word addresses, reached over the ring (packet format under Ring node below).
 
@@ -324,3 +329,15 @@ out-of-order word cancels the load and sets load_cancelled. SLICE_START is refus
 A slice is decoded by writing SLICE_CFG0 and SLICE_CFG1, then SLICE_START. The parameters are latched at the start, so
 they can be rewritten for the next slice while one decodes. A SLICE_START while a slice is busy waits in the ring FIFO
 until the slice ends.
+
+***************
+Unit interfaces
+***************
+
+The ring node, the TAP and the neighbor store's record are specified below as the units implement them.
+
+.. include:: sections/ring_node.rst
+
+.. include:: sections/tap_ctrl.rst
+
+.. include:: sections/nbr_store.rst

@@ -1,5 +1,6 @@
+#########################
 Nampula-CABAC design plan
-=========================
+#########################
 
 Nampula-CABAC is the entropy-decode stage of a single-stream H.264 High-profile decoder for interlaced broadcast
 pictures up to 4096 pixels wide (256 macroblock columns). It takes CABAC slice data as 64-bit words, decodes two bins
@@ -13,8 +14,9 @@ gives the architecture, the clocking, the test structure, the floorplan and the 
 Upstream, the NAL parser removes emulation prevention bytes and the stream parser decodes the slice header in
 software, so the input carries slice data only, starting at the first byte after ``cabac_alignment_one_bit``.
 
+*********
 Data flow
----------
+*********
 
 .. code-block:: text
 
@@ -31,8 +33,9 @@ The decode core (bit window, engine, context working set, ``bin_seq``, ``ctx_sel
 cluster in the middle of the die. Every memory sits at the die's edge behind a wrapper with a read register along its
 pin edge.
 
+*****
 Units
------
+*****
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +80,9 @@ Units
      - ``clk_gate``, ``clk_mux``, ``sync_2ff``, ``rst_sync``, ``sram_256x64``, ``sram_64x64``, ``sram_256x32``
      -
 
+*****************
 Clocks and resets
------------------
+*****************
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +137,9 @@ A reset of one domain alone has this outcome:
 No port accepts a transfer while the logic behind it is in reset: ``bs_ready`` and ``se_valid`` are low, and the ring
 node forwards nothing.
 
+*****
 Modes
------
+*****
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +168,9 @@ four init tables reloaded. Entry to scan or BIST clears ``tables_valid``, and a 
 Each mode is closed at the slow corner (``slow_1p08V_125C``, maximum RC) and the fast corner (``fast_1p32V_m40C``,
 minimum RC).
 
+***********
 Decode loop
------------
+***********
 
 The engine resolves a bin pair each cycle. A pair command gives bin 0 (kind and context) and bin 1 for each value of
 bin 0, so both candidate states of bin 1 are in registers when the cycle starts. In the loop, bin 0's subtract and
@@ -201,8 +207,9 @@ The same arithmetic bounds every macro read. The macros give data 5.15 to 5.46 n
 register's setup of 0.34 ns and the uncertainty leave about 1.2 ns for the wire from the macro pin, so every macro read
 lands in a read register placed along the macro's pin edge, and nothing else lies on that path.
 
+*********************************
 Context memory and initialization
----------------------------------
+*********************************
 
 The 460 contexts are stored eight to a 64-bit word, 58 words over the two 64x64 banks by word parity. The working set
 is fully associative with least-recently-used replacement, a prefetch hint from ``bin_seq`` per syntax group and a
@@ -216,8 +223,9 @@ values, two pairs to a 32-bit word, 230 words. Each table is striped word by wor
 read of all four gives eight contexts. Initialization takes 58 reads plus the pipeline, well under the limit of 240
 cycles from the slice-start command in the core to the first bin.
 
+******************************
 Neighbors and macroblock pairs
-------------------------------
+******************************
 
 Each macroblock leaves a record of at most 128 bits in the above-pair store for the pair row below it. The four banks
 hold the top and bottom macroblocks of the previous pair row (low and high 64-bit halves), all read at the pair column.
@@ -227,8 +235,9 @@ a pair to its first bin takes at most six cycles: read issue, read register, fie
 command, state select, first bin. An assertion in ``bin_seq`` holds every pair to it, and the largest latency of a
 slice is readable in ``PAIR_START_MAX``.
 
+******
 Output
-------
+******
 
 ``se_fifo`` holds 256 words in two 256x32 macros used as one 64-bit array. Reads and writes take turns on the single
 port, so the macros carry at most 0.5 words a cycle. While the FIFO is empty a word passes from the write skid straight
@@ -237,8 +246,9 @@ costs at most one word per coefficient level, and the intra prediction modes of 
 4x4 block of levels of 1 (16 levels in about 62 bins) needs 0.52 words a cycle at two bins a cycle, so at full rate the
 consumer must take about one word every two cycles for the bypass to carry the load.
 
+***************************
 Clock gating and idle power
----------------------------
+***************************
 
 The idle limit (standard-cell power with the input empty at most 15% of full-load power) is met by gating near the
 root. The ``clk`` pin enters at the centre of the south edge, and one root gate per region sits there, each driving its
@@ -248,8 +258,9 @@ registered enables when input arrives or work is pending, and close when their r
 cannot supply the next pair, the decode, neighbor and context regions close too, and reopen when words arrive. The BIST
 controller forces the memory gates open in ``bist`` mode. Synthesis adds leaf gates inside each region.
 
+****
 Test
-----
+****
 
 The design is full scan with muxed scan flops on 16 chains, ordered by placement and balanced to within 2% in length.
 A chain that passes from the ``clk`` tree to the ``ring_clk`` tree or to the ``tck`` flops does so through a lockup
@@ -264,8 +275,9 @@ takes about 5,200 cycles, well under the limit of 20,000. ``bist_mode`` is synch
 decode side as a reset does, and ``mbist`` changes ``A_BIST_EN`` only with a cycle of ``A_MEN`` and ``A_BIST_MEN`` low
 before and after, as the SRAM datasheet requires.
 
+*********
 Floorplan
----------
+*********
 
 The die is a 1.5:1 rectangle at 53% utilization (cells, taps and macros over the core area), fixed from the first full
 layout at RTL freeze. The first estimate follows from the macro area and the planned cell count:
@@ -309,8 +321,9 @@ of height for the decode core.
 A turned macro's Metal4 supply pins run horizontally, parallel to the Metal5 straps, so the turned macros get their own
 grid of vertical TopMetal1 straps stacked down to Metal4.
 
+**********************
 Power grid and IR drop
-----------------------
+**********************
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5, TopMetal1 and TopMetal2, with Metal5 straps
 crossing each macro's Metal4 supply pins. Each rail enters at six TopMetal2 taps, three on the north edge and three on
@@ -319,8 +332,9 @@ the at-speed BIST of all macros. Static drop scales with current, so we hold it 
 own power. From the datasheets the all-macro BIST run is the heavier (about 94 mW of macro power alone), so the sign-off
 power run uses it, and a script of the project's own gives the power of the decode workload.
 
+************
 Verification
-------------
+************
 
 The specification and a Python reference model come before the RTL. The model contains a CABAC encoder and decoder
 that agree bit for bit, a random syntax generator for every element and picture structure, and a scheduling model of
@@ -328,3 +342,17 @@ the bin pairs that estimates the rate. The self-checking testbench reads model-g
 compares every output word. It has at most twelve runs: the intra residual workload (which prints ``FIGURE
 bins_per_cycle``), inter MBAFF, frame, field, I_PCM, back-pressure, each reset alone, ring access and table load, BIST
 through the TAP, scan entry through the TAP, idle, and width extremes.
+
+*************
+Unit designs
+*************
+
+.. include:: sections/bs_buffer.rst
+
+.. include:: sections/se_fifo.rst
+
+.. include:: sections/wrappers.rst
+
+.. include:: sections/mbist.rst
+
+.. include:: sections/floorplan.rst
