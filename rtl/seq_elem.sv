@@ -1,0 +1,996 @@
+// Bin-level decoder of one syntax element job, with the pair command chosen among prepared candidates.
+module seq_elem
+  import cabac_pkg::*;
+  import seq_pkg::*;
+#(
+  parameter bit PAIRING = 1'b1           // 0 issues single bins only
+)
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [1:0]  slice_type,
+
+  // JOB FROM THE MACROBLOCK SEQUENCER
+  input  logic        job_start,
+  input  logic [4:0]  job_kind,
+  input  logic [8:0]  job_ctx0,
+  input  logic        job_comp,
+  input  logic [7:0]  job_ext,
+  input  logic        job_mono,
+  input  logic        job_modes8,         // four 8x8 prediction modes instead of sixteen
+  input  logic [2:0]  job_cat,
+  input  logic [6:0]  job_coeffs,         // maxNumCoeff
+  input  logic        job_field,          // field-coded residual tables
+  input  logic [7:0]  job_block,
+
+  input  logic        raw_start,          // load CMD_RAW or CMD_INIT
+  input  logic [1:0]  raw_op,
+  input  logic [4:0]  raw_bits,
+  input  logic        abort,
+  input  logic        room,               // the record queue can take a word
+
+  // ENGINE
+  output pair_cmd_t   cmd,
+  output logic        cmd_valid,
+  input  logic        res_valid,
+  input  logic [1:0]  res_count,
+  input  logic        res_bin0,
+  input  logic        res_bin1,
+
+  // RESULT
+  output logic        done,
+  output logic [23:0] result,
+  output logic        error,
+  output logic [63:0] modes_word,
+  output logic        rec_push,
+  output logic [63:0] rec_word
+);
+
+  // STATE
+  typedef struct packed {
+    logic [4:0]  kind;
+    logic [2:0]  ph;
+    logic [5:0]  bin;
+    logic [23:0] val;
+    logic [4:0]  k;
+    logic [5:0]  i;
+    logic [6:0]  nc;                      // numCoeff
+    logic [6:0]  nz;
+    logic [2:0]  eq1;                     // numDecodAbsLevelEq1
+    logic [2:0]  gt1;                     // numDecodAbsLevelGt1
+    logic        err;
+  } elem_t;
+
+  typedef struct packed {
+    logic [1:0]  slice_type;
+    logic [8:0]  ctx0;
+    logic        comp;
+    logic [7:0]  ext;
+    logic        mono;
+    logic        modes8;
+    logic [2:0]  cat;
+    logic        field;
+  } param_t;
+
+  typedef struct packed {
+    logic        sig;
+    logic [5:0]  idx;
+    logic        block;
+    logic        level;
+    logic        neg;
+    logic [23:0] mag;
+    logic [6:0]  nz;
+    logic        mode;
+    logic [3:0]  nibble;
+  } event_t;
+
+  // Next significant index below the registered index, below that one, and below the registered index plus one.
+  // These are the only level indices a step can leave within one cycle (three bins deep).
+  typedef struct packed {
+    logic [5:0]  i0;
+    logic        v1;
+    logic [5:0]  n1;
+    logic        v2;
+    logic [5:0]  n2;
+    logic        v3;
+    logic [5:0]  n3;
+  } chain_t;
+
+  // 8x8 BLOCK TABLES (H.264, Table 9-43)
+  localparam logic [3:0] SIG8_FRAME [0:62] = '{
+    4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd5, 4'd4, 4'd4, 4'd3, 4'd3, 4'd4, 4'd4, 4'd4, 4'd5, 4'd5,
+    4'd4, 4'd4, 4'd4, 4'd4, 4'd3, 4'd3, 4'd6, 4'd7, 4'd7, 4'd7, 4'd8, 4'd9, 4'd10, 4'd9, 4'd8, 4'd7,
+    4'd7, 4'd6, 4'd11, 4'd12, 4'd13, 4'd11, 4'd6, 4'd7, 4'd8, 4'd9, 4'd14, 4'd10, 4'd9, 4'd8, 4'd6, 4'd11,
+    4'd12, 4'd13, 4'd11, 4'd6, 4'd9, 4'd14, 4'd10, 4'd9, 4'd11, 4'd12, 4'd13, 4'd11, 4'd14, 4'd10, 4'd12
+  };
+
+  localparam logic [3:0] SIG8_FIELD [0:62] = '{
+    4'd0, 4'd1, 4'd1, 4'd2, 4'd2, 4'd3, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd7, 4'd7, 4'd8, 4'd4, 4'd5,
+    4'd6, 4'd9, 4'd10, 4'd10, 4'd8, 4'd11, 4'd12, 4'd11, 4'd9, 4'd9, 4'd10, 4'd10, 4'd8, 4'd11, 4'd12, 4'd11,
+    4'd9, 4'd9, 4'd10, 4'd10, 4'd8, 4'd11, 4'd12, 4'd11, 4'd9, 4'd9, 4'd10, 4'd10, 4'd8, 4'd13, 4'd13, 4'd9,
+    4'd9, 4'd10, 4'd10, 4'd8, 4'd13, 4'd13, 4'd9, 4'd9, 4'd10, 4'd10, 4'd14, 4'd14, 4'd14, 4'd14, 4'd14
+  };
+
+  function automatic logic [3:0] last8(input logic [5:0] i);
+    if (i == 6'd0) begin
+      return 4'd0;
+    end else if (i < 6'd16) begin
+      return 4'd1;
+    end else if (i < 6'd32) begin
+      return 4'd2;
+    end else if (i < 6'd40) begin
+      return 4'd3;
+    end else if (i < 6'd48) begin
+      return 4'd4;
+    end else begin
+      return 4'd5 + 4'(i[3:2]);
+    end
+  endfunction
+
+  // CONTEXT BASES OF THE RESIDUAL BLOCK
+  function automatic logic [8:0] sig_ctx(input param_t p, input logic [5:0] i);
+    if (p.cat == 3'd5) begin
+      return (p.field ? CTX_SIG8_FIELD : CTX_SIG8_FRAME) + 9'(p.field ? SIG8_FIELD[i] : SIG8_FRAME[i]);
+    end else if (p.cat == 3'd3) begin
+      return (p.field ? CTX_SIG_FIELD : CTX_SIG_FRAME) + sig_cat_offset(p.cat) + ((i > 6'd2) ? 9'd2 : 9'(i));
+    end else begin
+      return (p.field ? CTX_SIG_FIELD : CTX_SIG_FRAME) + sig_cat_offset(p.cat) + 9'(i);
+    end
+  endfunction
+
+  function automatic logic [8:0] last_ctx(input param_t p, input logic [5:0] i);
+    if (p.cat == 3'd5) begin
+      return (p.field ? CTX_LAST8_FIELD : CTX_LAST8_FRAME) + 9'(last8(i));
+    end else if (p.cat == 3'd3) begin
+      return (p.field ? CTX_LAST_FIELD : CTX_LAST_FRAME) + sig_cat_offset(p.cat) + ((i > 6'd2) ? 9'd2 : 9'(i));
+    end else begin
+      return (p.field ? CTX_LAST_FIELD : CTX_LAST_FRAME) + sig_cat_offset(p.cat) + 9'(i);
+    end
+  endfunction
+
+  function automatic logic [8:0] abs_ctx(input param_t p, input elem_t e);
+    logic [8:0] base;
+    logic [2:0] gt1_cap;
+    base = (p.cat == 3'd5) ? CTX_ABS8 : (CTX_ABS + abs_cat_offset(p.cat));
+    gt1_cap = (p.cat == 3'd3) ? 3'd3 : 3'd4;
+    if (e.val == 24'd0) begin
+      if (e.gt1 != 3'd0) begin
+        return base;
+      end else begin
+        return base + ((e.eq1 >= 3'd3) ? 9'd4 : 9'(e.eq1) + 9'd1);
+      end
+    end else begin
+      return base + 9'd5 + ((e.gt1 > gt1_cap) ? 9'(gt1_cap) : 9'(e.gt1));
+    end
+  endfunction
+
+  // BIN DESCRIPTOR OF A STATE
+  function automatic bin_desc_t regular(input logic [8:0] ctx);
+    bin_desc_t d;
+    d.valid = 1'b1;
+    d.kind = BIN_REGULAR;
+    d.ctx = ctx;
+    return d;
+  endfunction
+
+  function automatic bin_desc_t desc(input elem_t e, input param_t p);
+    bin_desc_t d;
+    logic [8:0] suffix_base;
+    logic [8:0] mvd_base;
+    logic       cond_a;
+    logic       cond_b;
+    d = '0;
+    suffix_base = (p.slice_type == 2'd1) ? CTX_SUF_B : CTX_SUF_P;
+    mvd_base = p.comp ? CTX_MVD_Y : CTX_MVD_X;
+    cond_a = 1'b0;
+    cond_b = 1'b0;
+    case (e.kind)
+      EL_SKIP, EL_FIELD, EL_T8X8: begin
+        d = regular(p.ctx0);
+      end
+
+      EL_EOS: begin
+        d.valid = 1'b1;
+        d.kind = BIN_TERMINATE;
+      end
+
+      // ph 0 is the I-slice prefix (offset 3), ph 1 the intra suffix of P and B slices
+      EL_MB_I: begin
+        case (e.bin)
+          6'd0: d = regular(e.ph[0] ? suffix_base : p.ctx0);
+          6'd1: begin
+            d.valid = 1'b1;
+            d.kind = BIN_TERMINATE;
+          end
+          6'd2: d = regular(e.ph[0] ? suffix_base + 9'd1 : 9'd6);
+          6'd3: d = regular(e.ph[0] ? suffix_base + 9'd2 : 9'd7);
+          6'd4: d = regular(e.ph[0] ? (e.val[0] ? suffix_base + 9'd2 : suffix_base + 9'd3) : (e.val[0] ? 9'd8 : 9'd9));
+          6'd5: d = regular(e.ph[0] ? suffix_base + 9'd3 : (e.val[1] ? 9'd9 : 9'd10));
+          default: d = regular(e.ph[0] ? suffix_base + 9'd3 : 9'd10);
+        endcase
+      end
+
+      EL_MB_P: begin
+        case (e.bin)
+          6'd0: d = regular(CTX_MB_P);
+          6'd1: d = regular(CTX_MB_P + 9'd1);
+          default: d = regular(e.val[0] ? CTX_MB_P + 9'd3 : CTX_MB_P + 9'd2);
+        endcase
+      end
+
+      EL_MB_B: begin
+        case (e.bin)
+          6'd0: d = regular(p.ctx0);
+          6'd1: d = regular(CTX_MB_B + 9'd3);
+          6'd2: d = regular(e.val[0] ? CTX_MB_B + 9'd5 : CTX_MB_B + 9'd4);
+          default: d = regular(CTX_MB_B + 9'd5);
+        endcase
+      end
+
+      EL_SUB_P: begin
+        d = regular(CTX_SUB_P + 9'(e.bin[1:0]));
+      end
+
+      EL_SUB_B: begin
+        case (e.bin)
+          6'd0: d = regular(CTX_SUB_B);
+          6'd1: d = regular(CTX_SUB_B + 9'd1);
+          6'd2: d = regular(e.val[0] ? CTX_SUB_B + 9'd2 : CTX_SUB_B + 9'd3);
+          default: d = regular(CTX_SUB_B + 9'd3);
+        endcase
+      end
+
+      EL_REF: begin
+        if (e.val == 24'd0) begin
+          d = regular(p.ctx0);
+        end else begin
+          d = regular((e.val == 24'd1) ? CTX_REF + 9'd4 : CTX_REF + 9'd5);
+        end
+      end
+
+      EL_QPD: begin
+        if (e.val == 24'd0) begin
+          d = regular(p.ctx0);
+        end else begin
+          d = regular((e.val == 24'd1) ? CTX_QPD + 9'd2 : CTX_QPD + 9'd3);
+        end
+      end
+
+      EL_CHROMA: begin
+        d = regular((e.val == 24'd0) ? p.ctx0 : CTX_CHROMA + 9'd3);
+      end
+
+      EL_CBP: begin
+        case (e.bin)
+          6'd0: begin
+            cond_a = p.ext[2];
+            cond_b = p.ext[0];
+          end
+          6'd1: begin
+            cond_a = !e.val[0];
+            cond_b = p.ext[1];
+          end
+          6'd2: begin
+            cond_a = p.ext[3];
+            cond_b = !e.val[0];
+          end
+          6'd3: begin
+            cond_a = !e.val[2];
+            cond_b = !e.val[1];
+          end
+          6'd4: begin
+            cond_a = p.ext[5];
+            cond_b = p.ext[4];
+          end
+          default: begin
+            cond_a = p.ext[7];
+            cond_b = p.ext[6];
+          end
+        endcase
+        if (e.bin < 6'd4) begin
+          d = regular(CTX_CBP_LUMA + 9'(cond_a) + {7'd0, cond_b, 1'b0});
+        end else if (e.bin == 6'd4) begin
+          d = regular(CTX_CBP_CHROMA + 9'(cond_a) + {7'd0, cond_b, 1'b0});
+        end else begin
+          d = regular(CTX_CBP_CHROMA + 9'd4 + 9'(cond_a) + {7'd0, cond_b, 1'b0});
+        end
+      end
+
+      EL_MODES: begin
+        d = regular(e.ph[0] ? CTX_REM_MODE : CTX_PREV_MODE);
+      end
+
+      EL_MVD: begin
+        if (e.ph == PH_PRE) begin
+          case (e.val[3:0])
+            4'd0: d = regular(p.ctx0);
+            4'd1: d = regular(mvd_base + 9'd3);
+            4'd2: d = regular(mvd_base + 9'd4);
+            4'd3: d = regular(mvd_base + 9'd5);
+            default: d = regular(mvd_base + 9'd6);
+          endcase
+        end else begin
+          d.valid = 1'b1;
+          d.kind = BIN_BYPASS;
+        end
+      end
+
+      EL_RES: begin
+        case (e.ph)
+          PH_CBF:  d = regular(p.ctx0);
+          PH_SIG:  d = regular(sig_ctx(p, e.i));
+          PH_LAST: d = regular(last_ctx(p, e.i));
+          PH_PRE:  d = regular(abs_ctx(p, e));
+          default: begin
+            d.valid = 1'b1;
+            d.kind = BIN_BYPASS;
+          end
+        endcase
+      end
+
+      default: begin
+      end
+    endcase
+    return d;
+  endfunction
+
+  // STEP BY ONE BIN
+  function automatic logic [2:0] bump(input logic [2:0] count);
+    return (count == 3'd7) ? count : count + 3'd1;
+  endfunction
+
+  function automatic void start_levels(inout elem_t n, inout event_t ev, input logic [5:0] j);
+    n.i = j;
+    n.ph = PH_PRE;
+    n.val = '0;
+    n.k = '0;
+    ev.block = 1'b1;
+    ev.nz = n.nz;
+  endfunction
+
+  function automatic void step(input elem_t e, input logic b, input param_t p, input chain_t c,
+                               output elem_t n, output event_t ev);
+    logic [23:0] offset;
+    logic [5:0]  bits;
+    logic [4:0]  k_next;
+    logic        next_valid;
+    logic [5:0]  next_index;
+    n = e;
+    ev = '0;
+    offset = (p.slice_type == 2'd1) ? 24'd23 : ((p.slice_type == 2'd0) ? 24'd5 : 24'd0);
+    bits = 6'({e.val[4:0], b});
+    k_next = e.k - 5'd1;
+    next_valid = 1'b0;
+    next_index = '0;
+
+    case (e.kind)
+      EL_SKIP, EL_FIELD, EL_T8X8, EL_EOS: begin
+        n.val = 24'(b);
+        n.kind = EL_DONE;
+      end
+
+      EL_MB_I: begin
+        n.bin = e.bin + 6'd1;
+        n.val = 24'(bits);
+        case (e.bin)
+          6'd0: begin
+            if (!b) begin
+              n.kind = EL_DONE;
+              n.val = offset;
+            end else begin
+              n.val = '0;
+            end
+          end
+          6'd1: begin
+            if (b) begin
+              n.kind = EL_DONE;
+              n.val = offset + 24'd25;
+            end else begin
+              n.val = '0;
+            end
+          end
+          6'd5: begin
+            if (!e.val[1]) begin
+              n.kind = EL_DONE;
+              n.val = offset + 24'd1 + 24'(bits[1:0]) + (bits[3] ? 24'd12 : 24'd0);
+            end
+          end
+          6'd6: begin
+            n.kind = EL_DONE;
+            n.val = offset + 24'd1 + 24'(bits[1:0]) + (bits[2] ? 24'd8 : 24'd4) + (bits[4] ? 24'd12 : 24'd0);
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      EL_MB_P: begin
+        n.bin = e.bin + 6'd1;
+        case (e.bin)
+          6'd0: begin
+            if (b) begin
+              n.kind = EL_MB_I;
+              n.ph = 3'd1;
+              n.bin = '0;
+              n.val = '0;
+            end
+          end
+          6'd1: begin
+            n.val = 24'(b);
+          end
+          default: begin
+            n.kind = EL_DONE;
+            n.val = e.val[0] ? (b ? 24'd1 : 24'd2) : (b ? 24'd3 : 24'd0);
+          end
+        endcase
+      end
+
+      EL_MB_B: begin
+        n.bin = e.bin + 6'd1;
+        n.val = 24'(bits);
+        case (e.bin)
+          6'd0: begin
+            if (!b) begin
+              n.kind = EL_DONE;
+              n.val = '0;
+            end else begin
+              n.val = '0;
+            end
+          end
+          6'd2: begin
+            if (!e.val[0]) begin
+              n.kind = EL_DONE;
+              n.val = 24'd1 + 24'(b);
+            end
+          end
+          6'd5: begin
+            if (!bits[3]) begin
+              n.kind = EL_DONE;
+              n.val = 24'd3 + 24'(bits[2:0]);
+            end else if (bits[2]) begin
+              case (bits[1:0])
+                2'b10: begin
+                  n.kind = EL_DONE;
+                  n.val = 24'd11;
+                end
+                2'b11: begin
+                  n.kind = EL_DONE;
+                  n.val = 24'd22;
+                end
+                2'b01: begin
+                  n.kind = EL_MB_I;
+                  n.ph = 3'd1;
+                  n.bin = '0;
+                  n.val = '0;
+                end
+                default: begin
+                end
+              endcase
+            end
+          end
+          6'd6: begin
+            n.kind = EL_DONE;
+            n.val = bits[3] ? 24'd20 + 24'(b) : 24'd12 + 24'(bits[2:0]);
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      EL_SUB_P: begin
+        n.bin = e.bin + 6'd1;
+        case (e.bin)
+          6'd0: begin
+            if (b) begin
+              n.kind = EL_DONE;
+              n.val = '0;
+            end
+          end
+          6'd1: begin
+            if (!b) begin
+              n.kind = EL_DONE;
+              n.val = 24'd1;
+            end
+          end
+          default: begin
+            n.kind = EL_DONE;
+            n.val = b ? 24'd2 : 24'd3;
+          end
+        endcase
+      end
+
+      EL_SUB_B: begin
+        n.bin = e.bin + 6'd1;
+        n.val = 24'(bits);
+        case (e.bin)
+          6'd0: begin
+            if (!b) begin
+              n.kind = EL_DONE;
+              n.val = '0;
+            end else begin
+              n.val = '0;
+            end
+          end
+          6'd2: begin
+            if (!e.val[0]) begin
+              n.kind = EL_DONE;
+              n.val = 24'd1 + 24'(b);
+            end
+          end
+          6'd4: begin
+            if (!bits[2]) begin
+              n.kind = EL_DONE;
+              n.val = 24'd3 + 24'(bits[1:0]);
+            end else if (bits[1]) begin
+              n.kind = EL_DONE;
+              n.val = 24'd11 + 24'(b);
+            end
+          end
+          6'd5: begin
+            n.kind = EL_DONE;
+            n.val = 24'd7 + 24'(bits[1:0]);
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      // Unary values beyond the largest legal one end the job with an error
+      EL_REF, EL_QPD: begin
+        if (b) begin
+          n.val = e.val + 24'd1;
+          if (e.val == ((e.kind == EL_QPD) ? 24'd52 : 24'd63)) begin
+            n.kind = EL_DONE;
+            n.err = 1'b1;
+          end
+        end else begin
+          n.kind = EL_DONE;
+        end
+      end
+
+      EL_CHROMA: begin
+        if (b) begin
+          n.val = e.val + 24'd1;
+          if (e.val == 24'd2) begin
+            n.kind = EL_DONE;
+          end
+        end else begin
+          n.kind = EL_DONE;
+        end
+      end
+
+      EL_CBP: begin
+        n.bin = e.bin + 6'd1;
+        case (e.bin)
+          6'd0, 6'd1, 6'd2: begin
+            n.val[{3'd0, e.bin[1:0]}] = b;
+          end
+          6'd3: begin
+            n.val[3] = b;
+            if (p.mono) begin
+              n.kind = EL_DONE;
+            end
+          end
+          6'd4: begin
+            n.val[4] = b;
+            if (!b) begin
+              n.kind = EL_DONE;
+            end
+          end
+          default: begin
+            n.val[5:4] = b ? 2'd2 : 2'd1;
+            n.kind = EL_DONE;
+          end
+        endcase
+      end
+
+      EL_MODES: begin
+        if (!e.ph[0]) begin
+          if (b) begin
+            ev.mode = 1'b1;
+            ev.idx = e.i;
+            ev.nibble = 4'b1000;
+            n.i = e.i + 6'd1;
+            if (e.i == (p.modes8 ? 6'd3 : 6'd15)) begin
+              n.kind = EL_DONE;
+            end
+          end else begin
+            n.ph = 3'd1;
+            n.bin = '0;
+            n.val = '0;
+          end
+        end else begin
+          n.val[{3'd0, e.bin[1:0]}] = b;
+          n.bin = e.bin + 6'd1;
+          if (e.bin == 6'd2) begin
+            ev.mode = 1'b1;
+            ev.idx = e.i;
+            ev.nibble = {1'b0, b, e.val[1:0]};
+            n.i = e.i + 6'd1;
+            n.ph = 3'd0;
+            if (e.i == (p.modes8 ? 6'd3 : 6'd15)) begin
+              n.kind = EL_DONE;
+            end
+          end
+        end
+      end
+
+      // UEG3 with signedValFlag 1 and uCoff 9 (H.264, clause 9.3.2.3)
+      EL_MVD: begin
+        case (e.ph)
+          PH_PRE: begin
+            if (b) begin
+              n.val = e.val + 24'd1;
+              if (e.val == 24'd8) begin
+                n.ph = PH_SUFU;
+                n.k = 5'd3;
+              end
+            end else if (e.val == 24'd0) begin
+              n.kind = EL_DONE;
+            end else begin
+              n.ph = PH_SIGN;
+            end
+          end
+          PH_SUFU: begin
+            if (b) begin
+              n.val = e.val + (24'd1 << e.k);
+              n.k = e.k + 5'd1;
+              if (e.k == 5'd20) begin
+                n.kind = EL_DONE;
+                n.err = 1'b1;
+              end
+            end else begin
+              n.ph = PH_SUFB;
+            end
+          end
+          PH_SUFB: begin
+            n.val = e.val + (24'(b) << k_next);
+            n.k = k_next;
+            if (k_next == 5'd0) begin
+              n.ph = PH_SIGN;
+            end
+          end
+          default: begin
+            n.val = b ? 24'd0 - e.val : e.val;
+            n.kind = EL_DONE;
+          end
+        endcase
+      end
+
+      // Residual block: coded_block_flag, significance map, then levels from the highest index down
+      EL_RES: begin
+        case (e.ph)
+          PH_CBF: begin
+            if (b) begin
+              n.ph = PH_SIG;
+              n.i = '0;
+            end else begin
+              n.val = '0;
+              n.kind = EL_DONE;
+            end
+          end
+          PH_SIG: begin
+            if (b) begin
+              ev.sig = 1'b1;
+              ev.idx = e.i;
+              n.nz = e.nz + 7'd1;
+              n.ph = PH_LAST;
+            end else begin
+              n.i = e.i + 6'd1;
+              if (7'(e.i) + 7'd2 == e.nc) begin
+                ev.sig = 1'b1;
+                ev.idx = e.i + 6'd1;
+                n.nz = e.nz + 7'd1;
+                start_levels(n, ev, e.i + 6'd1);
+              end
+            end
+          end
+          PH_LAST: begin
+            if (b) begin
+              n.nc = 7'(e.i) + 7'd1;
+              start_levels(n, ev, e.i);
+            end else begin
+              n.i = e.i + 6'd1;
+              if (7'(e.i) + 7'd2 == e.nc) begin
+                ev.sig = 1'b1;
+                ev.idx = e.i + 6'd1;
+                n.nz = e.nz + 7'd1;
+                start_levels(n, ev, e.i + 6'd1);
+              end else begin
+                n.ph = PH_SIG;
+              end
+            end
+          end
+          PH_PRE: begin
+            if (b) begin
+              n.val = e.val + 24'd1;
+              if (e.val == 24'd13) begin
+                n.ph = PH_SUFU;
+                n.k = '0;
+              end
+            end else begin
+              n.ph = PH_SIGN;
+            end
+          end
+          PH_SUFU: begin
+            if (b) begin
+              n.val = e.val + (24'd1 << e.k);
+              n.k = e.k + 5'd1;
+              if (e.k == 5'd20) begin
+                n.kind = EL_DONE;
+                n.err = 1'b1;
+              end
+            end else if (e.k == 5'd0) begin
+              n.ph = PH_SIGN;
+            end else begin
+              n.ph = PH_SUFB;
+            end
+          end
+          PH_SUFB: begin
+            n.val = e.val + (24'(b) << k_next);
+            n.k = k_next;
+            if (k_next == 5'd0) begin
+              n.ph = PH_SIGN;
+            end
+          end
+          default: begin
+            ev.level = 1'b1;
+            ev.idx = e.i;
+            ev.neg = b;
+            ev.mag = e.val + 24'd1;
+            if (e.val == 24'd0) begin
+              n.eq1 = bump(e.eq1);
+            end else begin
+              n.gt1 = bump(e.gt1);
+            end
+            if (e.i == c.i0) begin
+              next_valid = c.v1;
+              next_index = c.n1;
+            end else if (c.v1 && (e.i == c.n1)) begin
+              next_valid = c.v2;
+              next_index = c.n2;
+            end else begin
+              next_valid = c.v3;
+              next_index = c.n3;
+            end
+            if (next_valid) begin
+              n.i = next_index;
+              n.ph = PH_PRE;
+              n.val = '0;
+              n.k = '0;
+            end else begin
+              n.val = 24'd1;
+              n.kind = EL_DONE;
+            end
+          end
+        endcase
+      end
+
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic pair_cmd_t make_cmd(input elem_t e, input elem_t after_zero, input elem_t after_one,
+                                         input param_t p);
+    pair_cmd_t c;
+    c = '0;
+    c.op = CMD_PAIR;
+    c.bin0 = desc(e, p);
+    if (PAIRING) begin
+      c.bin1_zero = desc(after_zero, p);
+      c.bin1_one = desc(after_one, p);
+    end
+    return c;
+  endfunction
+
+  function automatic logic [6:0] next_below(input logic [63:0] map, input logic [6:0] limit);
+    logic [6:0] found;
+    found = 7'h40;
+    for (int j = 0; j < 64; j++) begin
+      if (map[j] && (7'(j) < limit)) begin
+        found = 7'(j);
+      end
+    end
+    return found;
+  endfunction
+
+  // REGISTERS
+  elem_t       e_q;
+  param_t      p_q;
+  pair_cmd_t   cmd_q;
+  logic        pend_q;
+  logic [63:0] sig_map_q;
+  logic [63:0] modes_q;
+  logic [7:0]  block_q;
+
+  // CANDIDATES
+  chain_t      chain;
+  elem_t       s1 [2];
+  elem_t       s2 [2][2];
+  elem_t       s3 [2][2][2];
+  event_t      v1 [2];
+  event_t      v2 [2][2];
+  event_t      unused_v3 [2][2][2];
+  pair_cmd_t   cand1 [2];
+  pair_cmd_t   cand2 [2][2];
+
+  elem_t       e_init;
+  param_t      p_init;
+  elem_t       i_zero;
+  elem_t       i_one;
+  event_t      unused_i_zero;
+  event_t      unused_i_one;
+  pair_cmd_t   cmd_init;
+
+  logic [6:0]  n1;
+  logic [6:0]  n2;
+  logic [6:0]  n3;
+
+  assign n1 = next_below(sig_map_q, {1'b0, e_q.i});
+  assign n2 = next_below(sig_map_q, n1);
+  assign n3 = next_below(sig_map_q, {1'b0, e_q.i} + 7'd1);
+
+  always_comb begin
+    chain.i0 = e_q.i;
+    chain.v1 = !n1[6];
+    chain.n1 = n1[5:0];
+    chain.v2 = !n2[6];
+    chain.n2 = n2[5:0];
+    chain.v3 = !n3[6];
+    chain.n3 = n3[5:0];
+  end
+
+  always_comb begin
+    for (int b0 = 0; b0 < 2; b0++) begin
+      step(e_q, 1'(b0), p_q, chain, s1[b0], v1[b0]);
+      for (int b1 = 0; b1 < 2; b1++) begin
+        step(s1[b0], 1'(b1), p_q, chain, s2[b0][b1], v2[b0][b1]);
+        for (int b2 = 0; b2 < 2; b2++) begin
+          step(s2[b0][b1], 1'(b2), p_q, chain, s3[b0][b1][b2], unused_v3[b0][b1][b2]);
+        end
+      end
+    end
+    for (int b0 = 0; b0 < 2; b0++) begin
+      cand1[b0] = make_cmd(s1[b0], s2[b0][0], s2[b0][1], p_q);
+      for (int b1 = 0; b1 < 2; b1++) begin
+        cand2[b0][b1] = make_cmd(s2[b0][b1], s3[b0][b1][0], s3[b0][b1][1], p_q);
+      end
+    end
+  end
+
+  // JOB START
+  always_comb begin
+    p_init.slice_type = slice_type;
+    p_init.ctx0 = job_ctx0;
+    p_init.comp = job_comp;
+    p_init.ext = job_ext;
+    p_init.mono = job_mono;
+    p_init.modes8 = job_modes8;
+    p_init.cat = job_cat;
+    p_init.field = job_field;
+
+    e_init = '0;
+    e_init.kind = job_kind;
+    e_init.nc = job_coeffs;
+    if ((job_kind == EL_RES) && (job_cat == 3'd5)) begin
+      e_init.ph = PH_SIG;
+    end
+    if (job_kind == EL_MVD) begin
+      e_init.ph = PH_PRE;
+    end
+
+    step(e_init, 1'b0, p_init, chain, i_zero, unused_i_zero);
+    step(e_init, 1'b1, p_init, chain, i_one, unused_i_one);
+    cmd_init = make_cmd(e_init, i_zero, i_one, p_init);
+  end
+
+  // OUTCOME
+  logic        take;
+  logic        two;
+  elem_t       e_next;
+  pair_cmd_t   cmd_next;
+  event_t      ev0;
+  event_t      ev1;
+
+  assign take = res_valid && (cmd_q.op == CMD_PAIR);
+  assign two = (res_count == 2'd2);
+
+  always_comb begin
+    e_next = s1[res_bin0];
+    cmd_next = cand1[res_bin0];
+    ev0 = v1[res_bin0];
+    ev1 = '0;
+    if (two) begin
+      e_next = s2[res_bin0][res_bin1];
+      cmd_next = cand2[res_bin0][res_bin1];
+      ev1 = v2[res_bin0][res_bin1];
+    end
+  end
+
+  // UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e_q <= '0;
+      p_q <= '0;
+      cmd_q <= '0;
+      pend_q <= 1'b0;
+      block_q <= '0;
+    end else if (abort) begin
+      e_q <= '0;
+      pend_q <= 1'b0;
+    end else if (job_start) begin
+      e_q <= e_init;
+      p_q <= p_init;
+      cmd_q <= cmd_init;
+      pend_q <= cmd_init.bin0.valid;
+      block_q <= job_block;
+    end else if (raw_start) begin
+      cmd_q <= '0;
+      cmd_q.op <= raw_op;
+      cmd_q.raw_bits <= raw_bits;
+      pend_q <= 1'b1;
+    end else if (take) begin
+      e_q <= e_next;
+      cmd_q <= cmd_next;
+      pend_q <= cmd_next.bin0.valid;
+    end else if (res_valid) begin
+      pend_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sig_map_q <= '0;
+      modes_q <= '0;
+    end else if (job_start) begin
+      sig_map_q <= '0;
+      modes_q <= '0;
+    end else if (take) begin
+      if (ev0.sig) begin
+        sig_map_q[ev0.idx] <= 1'b1;
+      end
+      if (ev1.sig) begin
+        sig_map_q[ev1.idx] <= 1'b1;
+      end
+      if (ev0.mode) begin
+        modes_q[4 * ev0.idx[3:0] +: 4] <= ev0.nibble;
+      end
+      if (ev1.mode) begin
+        modes_q[4 * ev1.idx[3:0] +: 4] <= ev1.nibble;
+      end
+    end
+  end
+
+  // RECORDS
+  event_t      ev_rec;
+  logic [23:0] level;
+
+  assign ev_rec = (ev0.block || ev0.level) ? ev0 : ev1;
+  assign level = ev_rec.neg ? 24'd0 - ev_rec.mag : ev_rec.mag;
+  assign rec_push = take && (ev0.block || ev0.level || ev1.block || ev1.level);
+
+  always_comb begin
+    rec_word = '0;
+    if (ev_rec.block) begin
+      rec_word[63:60] = 4'h8;
+      rec_word[59:56] = {1'b0, p_q.cat};
+      rec_word[55:48] = block_q;
+      rec_word[47:40] = {1'b0, ev_rec.nz};
+    end else begin
+      rec_word[63:60] = 4'h9;
+      rec_word[55:50] = ev_rec.idx;
+      rec_word[23:0] = level;
+    end
+  end
+
+  // OUTPUTS
+  assign cmd = cmd_q;
+  assign cmd_valid = pend_q && room;
+  assign done = (e_q.kind == EL_DONE);
+  assign result = e_q.val;
+  assign error = e_q.err;
+  assign modes_word = modes_q;
+
+endmodule
