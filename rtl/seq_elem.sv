@@ -223,7 +223,7 @@ module seq_elem
         case (e.bin)
           6'd0: d = regular(p.ctx0);
           6'd1: d = regular(CTX_MB_B + 9'd3);
-          6'd2: d = regular(e.val[0] ? CTX_MB_B + 9'd5 : CTX_MB_B + 9'd4);
+          6'd2: d = regular(e.val[0] ? CTX_MB_B + 9'd4 : CTX_MB_B + 9'd5);
           default: d = regular(CTX_MB_B + 9'd5);
         endcase
       end
