@@ -377,6 +377,7 @@ module bin_seq
   logic        ref_present;
   logic [9:0]  part_region;
   logic [9:0]  mvd_region;
+  logic [7:0]  ref_limit;
   logic        small_parts;
   logic [3:0]  i16_cbp_luma;
   logic [1:0]  i16_cbp_chroma;
@@ -397,6 +398,13 @@ module bin_seq
                     && ((it_list_q ? slice_param.num_ref_l1_minus1 : slice_param.num_ref_l0_minus1) != 5'd0
                         || (mbaff && field_q));
   assign part_region = region(shape, it_part_q, 2'd0, 2'd0);
+
+  // Largest legal ref_idx: a field macroblock of an MBAFF frame addresses each field of a reference frame
+  always_comb begin
+    logic [4:0] count;
+    count = it_list_q ? slice_param.num_ref_l1_minus1 : slice_param.num_ref_l0_minus1;
+    ref_limit = (mbaff && field_q) ? {1'b0, count, 1'b1} : {3'b000, count};
+  end
   assign mvd_region = region(shape, it_part_q, cur_sshape, it_sub_q);
 
   // noSubMbPartSizeLessThan8x8Flag cleared
@@ -580,7 +588,7 @@ module bin_seq
     .job_kind    (req_kind),
     .job_ctx0    (sel_ctx0),
     .job_comp    (it_comp_q),
-    .job_ext     (sel_cbp_ext),
+    .job_ext     ((req_kind == EL_REF) ? ref_limit : sel_cbp_ext),
     .job_mono    (mono),
     .job_modes8  (t8_q),
     .job_cat     (res_cat),

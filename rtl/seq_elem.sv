@@ -536,16 +536,18 @@ module seq_elem
         endcase
       end
 
-      // Unary values beyond the largest legal one end the job with an error
+      // Values out of range end the job with an error: ref_idx above its limit (carried in the ext field), and
+      // mb_qp_delta beyond 52 ones or equal to 26 (51 ones). Exp-Golomb prefixes stop after 16 ones.
       EL_REF, EL_QPD: begin
         if (b) begin
           n.val = e.val + 24'd1;
-          if (e.val == ((e.kind == EL_QPD) ? 24'd52 : 24'd63)) begin
+          if (e.val == ((e.kind == EL_QPD) ? 24'd52 : {18'd0, p.ext[5:0]})) begin
             n.kind = EL_DONE;
             n.err = 1'b1;
           end
         end else begin
           n.kind = EL_DONE;
+          n.err = (e.kind == EL_QPD) && (e.val == 24'd51);
         end
       end
 
@@ -636,7 +638,7 @@ module seq_elem
             if (b) begin
               n.val = e.val + (24'd1 << e.k);
               n.k = e.k + 5'd1;
-              if (e.k == 5'd20) begin
+              if (e.k == 5'd19) begin
                 n.kind = EL_DONE;
                 n.err = 1'b1;
               end
@@ -717,7 +719,7 @@ module seq_elem
             if (b) begin
               n.val = e.val + (24'd1 << e.k);
               n.k = e.k + 5'd1;
-              if (e.k == 5'd20) begin
+              if (e.k == 5'd16) begin
                 n.kind = EL_DONE;
                 n.err = 1'b1;
               end
