@@ -15,7 +15,7 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # scan_mode is a TAP register, so it is held at its output pin rather than at the clock mux selects. From there the
 # value also reaches the reset bypasses and the scan output gates, which a case on the selects alone would leave free.
-set_case_analysis 1 [get_pins -of_objects [get_nets scan_mode] -filter "direction == output"]
+set_case_analysis 1 [get_pins -of_objects [get_nets u_tap_ctrl.scan_mode] -filter "direction == output"]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
