@@ -90,7 +90,7 @@ proc clock_root {inst} {
 # Flops are taken tree by tree in a serpentine over the die and cut into chains of equal length. A chain that
 # passes from one tree to another gets a lockup latch on the launching tree's clock.
 proc stitch_scan_chains {} {
-    global scan_chain_count scan_sync_first_stage scan_lockup_cell scan_gate_cell scan_tie_cell scan_flop_map
+    global scan_chain_count scan_mode_net scan_sync_first_stage scan_lockup_cell scan_gate_cell scan_tie_cell scan_flop_map
     set block [ord::get_db_block]
     set twins [dict values $scan_flop_map]
     set flops {}
@@ -116,7 +116,7 @@ proc stitch_scan_chains {} {
     }
 
     set scan_enable [[$block findBTerm scan_en] getNet]
-    set scan_mode [$block findNet scan_mode]
+    set scan_mode [$block findNet $scan_mode_net]
     set high [new_net scan_tie_high]
     set tie [new_inst $scan_tie_cell scan_tie_high_cell]
     [$tie findITerm L_HI] connect $high

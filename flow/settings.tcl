@@ -58,8 +58,9 @@ set scan_lockup_cell sg13g2_dllrq_1
 set scan_gate_cell sg13g2_and2_1
 set scan_tie_cell sg13g2_tiehi
 # The TAP, its mode registers and the trst_n synchronizer hold the test mode while the chains shift.
-set scan_exclude {u_tap_ctrl.* u_trst_sync.* scan_mode* bist_mode*}
-set scan_sync_first_stage {*u_sync*.s1* *sync*.s1*}
+set scan_exclude {u_tap_ctrl.state* u_tap_ctrl.ir_shift* u_tap_ctrl.instruction* u_tap_ctrl.scan_mode* u_tap_ctrl.bist_mode* u_tap_ctrl.tdo* u_trst_sync.*}
+set scan_mode_net u_tap_ctrl.scan_mode
+set scan_sync_first_stage {*.meta*}
 
 # PLACEMENT
 set place_density 0.62
