@@ -315,6 +315,7 @@ Verification
 
 A scratch bench runs ``bin_seq`` with the engine and the neighbor store of the design, a behavioral context array and
 bit window. It passes all ten model cases (frame, field, MBAFF, I_PCM, monochrome, width extremes, damaged slices,
-dense levels, workload, short) word for word, with the output always ready and with it stalled in 40% of the cycles, and with pairing on
-and off. It also passes over 300 random bitstreams against a bin-level reference of the syntax for frame and field
-pictures. The context memory, the bitstream buffer and the output FIFO of the design were not in the bench.
+dense levels, workload, short) word for word, with the output always ready and with it stalled in 40% of the cycles,
+and with pairing on and off. It also passes over 300 random bitstreams against a bin-level reference of the syntax for
+frame and field pictures. The context memory, the bitstream buffer and the output FIFO of the design were not in the
+bench.
