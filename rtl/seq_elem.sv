@@ -59,10 +59,13 @@ module seq_elem
     logic [6:0]  nz;
     logic [2:0]  eq1;                     // numDecodAbsLevelEq1
     logic [2:0]  gt1;                     // numDecodAbsLevelGt1
+    logic [19:0] sfx;                     // Exp-Golomb suffix bits
+    logic        neg;
     logic        err;
   } elem_t;
 
   typedef struct packed {
+    logic [4:0]  kind;
     logic [1:0]  slice_type;
     logic [8:0]  ctx0;
     logic        comp;
@@ -79,7 +82,9 @@ module seq_elem
     logic        block;
     logic        level;
     logic        neg;
-    logic [23:0] mag;
+    logic [3:0]  pre;
+    logic [4:0]  k;
+    logic [19:0] sfx;
     logic [6:0]  nz;
     logic        mode;
     logic [3:0]  nibble;
@@ -351,16 +356,14 @@ module seq_elem
 
   function automatic void step(input elem_t e, input logic b, input param_t p, input chain_t c,
                                output elem_t n, output event_t ev);
-    logic [23:0] offset;
+    logic [5:0]  offset;
     logic [5:0]  bits;
-    logic [4:0]  k_next;
     logic        next_valid;
     logic [5:0]  next_index;
     n = e;
     ev = '0;
-    offset = (p.slice_type == 2'd1) ? 24'd23 : ((p.slice_type == 2'd0) ? 24'd5 : 24'd0);
+    offset = (p.slice_type == 2'd1) ? 6'd23 : ((p.slice_type == 2'd0) ? 6'd5 : 6'd0);
     bits = 6'({e.val[4:0], b});
-    k_next = e.k - 5'd1;
     next_valid = 1'b0;
     next_index = '0;
 
@@ -377,7 +380,7 @@ module seq_elem
           6'd0: begin
             if (!b) begin
               n.kind = EL_DONE;
-              n.val = offset;
+              n.val = 24'(offset);
             end else begin
               n.val = '0;
             end
@@ -385,7 +388,7 @@ module seq_elem
           6'd1: begin
             if (b) begin
               n.kind = EL_DONE;
-              n.val = offset + 24'd25;
+              n.val = 24'(offset + 6'd25);
             end else begin
               n.val = '0;
             end
@@ -393,12 +396,12 @@ module seq_elem
           6'd5: begin
             if (!e.val[1]) begin
               n.kind = EL_DONE;
-              n.val = offset + 24'd1 + 24'(bits[1:0]) + (bits[3] ? 24'd12 : 24'd0);
+              n.val = 24'(offset + 6'd1 + 6'(bits[1:0]) + (bits[3] ? 6'd12 : 6'd0));
             end
           end
           6'd6: begin
             n.kind = EL_DONE;
-            n.val = offset + 24'd1 + 24'(bits[1:0]) + (bits[2] ? 24'd8 : 24'd4) + (bits[4] ? 24'd12 : 24'd0);
+            n.val = 24'(offset + 6'd1 + 6'(bits[1:0]) + (bits[2] ? 6'd8 : 6'd4) + (bits[4] ? 6'd12 : 6'd0));
           end
           default: begin
           end
@@ -447,7 +450,7 @@ module seq_elem
           6'd5: begin
             if (!bits[3]) begin
               n.kind = EL_DONE;
-              n.val = 24'd3 + 24'(bits[2:0]);
+              n.val = 24'(6'd3 + 6'(bits[2:0]));
             end else if (bits[2]) begin
               case (bits[1:0])
                 2'b10: begin
@@ -471,7 +474,7 @@ module seq_elem
           end
           6'd6: begin
             n.kind = EL_DONE;
-            n.val = bits[3] ? 24'd20 + 24'(b) : 24'd12 + 24'(bits[2:0]);
+            n.val = 24'(bits[3] ? 6'd20 + 6'(b) : 6'd12 + 6'(bits[2:0]));
           end
           default: begin
           end
@@ -521,7 +524,7 @@ module seq_elem
           6'd4: begin
             if (!bits[2]) begin
               n.kind = EL_DONE;
-              n.val = 24'd3 + 24'(bits[1:0]);
+              n.val = 24'(6'd3 + 6'(bits[1:0]));
             end else if (bits[1]) begin
               n.kind = EL_DONE;
               n.val = 24'd11 + 24'(b);
@@ -529,7 +532,7 @@ module seq_elem
           end
           6'd5: begin
             n.kind = EL_DONE;
-            n.val = 24'd7 + 24'(bits[1:0]);
+            n.val = 24'(6'd7 + 6'(bits[1:0]));
           end
           default: begin
           end
@@ -540,21 +543,21 @@ module seq_elem
       // mb_qp_delta beyond 52 ones or equal to 26 (51 ones). Exp-Golomb prefixes stop after 16 ones.
       EL_REF, EL_QPD: begin
         if (b) begin
-          n.val = e.val + 24'd1;
-          if (e.val == ((e.kind == EL_QPD) ? 24'd52 : {18'd0, p.ext[5:0]})) begin
+          n.val = 24'(e.val[6:0] + 7'd1);
+          if (e.val[6:0] == ((e.kind == EL_QPD) ? 7'd52 : {1'b0, p.ext[5:0]})) begin
             n.kind = EL_DONE;
             n.err = 1'b1;
           end
         end else begin
           n.kind = EL_DONE;
-          n.err = (e.kind == EL_QPD) && (e.val == 24'd51);
+          n.err = (e.kind == EL_QPD) && (e.val[6:0] == 7'd51);
         end
       end
 
       EL_CHROMA: begin
         if (b) begin
-          n.val = e.val + 24'd1;
-          if (e.val == 24'd2) begin
+          n.val = 24'(e.val[1:0] + 2'd1);
+          if (e.val[1:0] == 2'd2) begin
             n.kind = EL_DONE;
           end
         end else begin
@@ -623,12 +626,12 @@ module seq_elem
         case (e.ph)
           PH_PRE: begin
             if (b) begin
-              n.val = e.val + 24'd1;
-              if (e.val == 24'd8) begin
+              n.val = 24'(e.val[3:0] + 4'd1);
+              if (e.val[3:0] == 4'd8) begin
                 n.ph = PH_SUFU;
                 n.k = 5'd3;
               end
-            end else if (e.val == 24'd0) begin
+            end else if (e.val[3:0] == 4'd0) begin
               n.kind = EL_DONE;
             end else begin
               n.ph = PH_SIGN;
@@ -636,7 +639,6 @@ module seq_elem
           end
           PH_SUFU: begin
             if (b) begin
-              n.val = e.val + (24'd1 << e.k);
               n.k = e.k + 5'd1;
               if (e.k == 5'd19) begin
                 n.kind = EL_DONE;
@@ -644,17 +646,18 @@ module seq_elem
               end
             end else begin
               n.ph = PH_SUFB;
+              n.bin = 6'(e.k);
             end
           end
           PH_SUFB: begin
-            n.val = e.val + (24'(b) << k_next);
-            n.k = k_next;
-            if (k_next == 5'd0) begin
+            n.sfx = {e.sfx[18:0], b};
+            n.bin = e.bin - 6'd1;
+            if (e.bin == 6'd1) begin
               n.ph = PH_SIGN;
             end
           end
           default: begin
-            n.val = b ? 24'd0 - e.val : e.val;
+            n.neg = b;
             n.kind = EL_DONE;
           end
         endcase
@@ -706,8 +709,8 @@ module seq_elem
           end
           PH_PRE: begin
             if (b) begin
-              n.val = e.val + 24'd1;
-              if (e.val == 24'd13) begin
+              n.val = 24'(e.val[3:0] + 4'd1);
+              if (e.val[3:0] == 4'd13) begin
                 n.ph = PH_SUFU;
                 n.k = '0;
               end
@@ -717,7 +720,6 @@ module seq_elem
           end
           PH_SUFU: begin
             if (b) begin
-              n.val = e.val + (24'd1 << e.k);
               n.k = e.k + 5'd1;
               if (e.k == 5'd16) begin
                 n.kind = EL_DONE;
@@ -727,12 +729,13 @@ module seq_elem
               n.ph = PH_SIGN;
             end else begin
               n.ph = PH_SUFB;
+              n.bin = 6'(e.k);
             end
           end
           PH_SUFB: begin
-            n.val = e.val + (24'(b) << k_next);
-            n.k = k_next;
-            if (k_next == 5'd0) begin
+            n.sfx = {e.sfx[18:0], b};
+            n.bin = e.bin - 6'd1;
+            if (e.bin == 6'd1) begin
               n.ph = PH_SIGN;
             end
           end
@@ -740,8 +743,10 @@ module seq_elem
             ev.level = 1'b1;
             ev.idx = e.i;
             ev.neg = b;
-            ev.mag = e.val + 24'd1;
-            if (e.val == 24'd0) begin
+            ev.pre = e.val[3:0];
+            ev.k = e.k;
+            ev.sfx = e.sfx;
+            if (e.val[3:0] == 4'd0) begin
               n.eq1 = bump(e.eq1);
             end else begin
               n.gt1 = bump(e.gt1);
@@ -761,6 +766,7 @@ module seq_elem
               n.ph = PH_PRE;
               n.val = '0;
               n.k = '0;
+              n.sfx = '0;
             end else begin
               n.val = 24'd1;
               n.kind = EL_DONE;
@@ -864,6 +870,7 @@ module seq_elem
 
   // JOB START
   always_comb begin
+    p_init.kind = job_kind;
     p_init.slice_type = slice_type;
     p_init.ctx0 = job_ctx0;
     p_init.comp = job_comp;
@@ -966,11 +973,14 @@ module seq_elem
   end
 
   // RECORDS
+  // coeff_abs_level_minus1 + 1 is the prefix count plus 2^k plus the suffix bits, k counting the prefix ones
   event_t      ev_rec;
+  logic [23:0] magnitude;
   logic [23:0] level;
 
   assign ev_rec = (ev0.block || ev0.level) ? ev0 : ev1;
-  assign level = ev_rec.neg ? 24'd0 - ev_rec.mag : ev_rec.mag;
+  assign magnitude = 24'(ev_rec.pre) + (24'd1 << ev_rec.k) + 24'(ev_rec.sfx);
+  assign level = ev_rec.neg ? 24'd0 - magnitude : magnitude;
   assign rec_push = take && (ev0.block || ev0.level || ev1.block || ev1.level);
 
   always_comb begin
@@ -991,7 +1001,11 @@ module seq_elem
   assign cmd = cmd_q;
   assign cmd_valid = pend_q && room;
   assign done = (e_q.kind == EL_DONE);
-  assign result = e_q.val;
+  // An mvd of the escape is 9 + 2^k - 8 + the suffix bits, k starting at 3
+  logic [23:0] mvd_magnitude;
+
+  assign mvd_magnitude = 24'(e_q.val[3:0]) + ((e_q.k >= 5'd3) ? (24'd1 << e_q.k) - 24'd8 : 24'd0) + 24'(e_q.sfx);
+  assign result = (p_q.kind == EL_MVD) ? (e_q.neg ? 24'd0 - mvd_magnitude : mvd_magnitude) : e_q.val;
   assign error = e_q.err;
   assign modes_word = modes_q;
 
