@@ -186,12 +186,18 @@ module nbr_store
     if (pair_end && mbaff_q) begin
       din_bottom_q <= bottom_record;
     end
+
+    // A skipped top macroblock leaves with the inferred field flag, and the bottom one may decode another. The
+    // pair's flag is the bottom's, so it replaces bit 51 (field) of the top records at the pair end.
+    if (pair_end && mbaff_q) begin
+      din_top_q[51] <= bottom_record[51];
+    end
   end
 
   // LEFT PAIR
   always_ff @(posedge clk) begin
     if (pair_end) begin
-      left_top_q <= mbaff_q ? right_top_q : right_record;
+      left_top_q <= mbaff_q ? {right_top_q[126:52], right_record[51], right_top_q[50:0]} : right_record;
       left_bottom_q <= right_record;
     end
   end
@@ -281,7 +287,7 @@ module nbr_store
 
   always_ff @(posedge clk) begin
     if (pair_end && single_column_q) begin
-      above_top_q <= mbaff_q ? din_top_q : bottom_record;
+      above_top_q <= mbaff_q ? {din_top_q[126:52], bottom_record[51], din_top_q[50:0]} : bottom_record;
       above_bottom_q <= bottom_record;
     end else if (take_prefetch) begin
       above_top_q <= rdata_top;
