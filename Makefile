@@ -13,7 +13,7 @@ SDC_FILES := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 
 export RESULTS THREADS
 
-.PHONY: all synth floorplan place early check-floorplan ci-flow eqcheck picture sim cases model-check clean
+.PHONY: ci bench-check nbr-check all synth floorplan place early check-floorplan ci-flow eqcheck picture sim cases model-check clean
 
 all: place
 
@@ -58,7 +58,7 @@ early: place
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(RESULTS)/place.def --settings flow/settings.tcl \
-	    --limits signoff/$(TOP).limits.toml
+	    --limits signoff/$(TOP).limits.toml --pending signoff/pending
 
 ci-flow: place
 	@for mode in $(MODES); do \
@@ -70,6 +70,17 @@ ci-flow: place
 
 eqcheck: place
 	tools/eqcheck.sh $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/eqcheck
+
+# CI
+# The sign-off's function checks, the flow through global placement with its checks, the equivalence of that netlist
+# with the RTL, the early sign-off on the placed design and the neighbor record check.
+ci: bench-check ci-flow eqcheck early nbr-check
+
+bench-check:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci-function
+
+nbr-check:
+	python3 model/check_nbr_record.py
 
 # VERIFICATION
 # The testbench, case generation and model checks come with their own scripts in tb/ and model/.

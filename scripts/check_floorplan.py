@@ -107,11 +107,22 @@ def box(component, sizes):
     return (x, y, x + width, y + height)
 
 
+def read_pending(path):
+    keys = {}
+    if path:
+        for line in open(path):
+            fields = line.split(None, 1)
+            if fields and not line.startswith("#") and ":" not in fields[0]:
+                keys[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--pending", help="open items, one key and its reason a line")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -120,10 +131,11 @@ def main():
     sizes = lef_sizes([view("lef", "sg13g2_stdcell.lef")] + [view("lef", master + ".lef") for master in macro_masters])
     die, rows, components, pins, nets = sections(arguments.def_path)
     misses = []
+    pending = read_pending(arguments.pending)
 
-    def miss(text):
-        misses.append(text)
-        print(f"MISS {text}")
+    def miss(key, text):
+        misses.append(key)
+        print(f"{'OPEN' if key in pending else 'MISS'} {key}: {text}")
 
     # OUTLINE AND UTILIZATION
     die_width, die_height = die[2] - die[0], die[3] - die[1]
@@ -134,7 +146,7 @@ def main():
     core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     aspect = die_width / die_height
     if abs(aspect - ASPECT) > 0.01 * ASPECT:
-        miss(f"die aspect {aspect:.3f}, target {ASPECT}")
+        miss("floorplan_aspect", f"die aspect {aspect:.3f}, target {ASPECT}")
     macros = {name: value for name, value in components.items() if value[0] in macro_masters}
     cells = {name: value for name, value in components.items() if value[0] not in macro_masters and value[0] in sizes}
     cell_area = sum(sizes[value[0]][0] * sizes[value[0]][1] for value in cells.values())
@@ -143,10 +155,10 @@ def main():
     print(f"die {die_width:.2f} x {die_height:.2f} um, core {core_box[2] - core_box[0]:.2f} x {core_box[3] - core_box[1]:.2f} um, "
           f"cells {len(cells)} ({cell_area:.0f} um2), macros {len(macros)} ({macro_area:.0f} um2), utilization {100 * utilization:.1f}%")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        miss(f"utilization {100 * utilization:.1f}%, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}")
+        miss("floorplan_utilization", f"utilization {100 * utilization:.1f}%, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}")
     unplaced = [name for name, value in components.items() if value[1] is None]
     if unplaced:
-        miss(f"{len(unplaced)} instances unplaced, such as {unplaced[:3]}")
+        miss("floorplan_placed", f"{len(unplaced)} instances unplaced, such as {unplaced[:3]}")
 
     # MACROS
     def wrapper_of(name):
@@ -156,22 +168,22 @@ def main():
 
     boxes = {name: box(value, sizes) for name, value in macros.items()}
     if len(macros) != 13:
-        miss(f"{len(macros)} macros, expected 13")
+        miss("floorplan_macros", f"{len(macros)} macros, expected 13")
     for name, value in macros.items():
         wrapper = wrapper_of(name)
         expected = [(orientation, where) for pattern, orientation, where in MACRO_PLACES if fnmatch.fnmatch(wrapper, pattern)]
         if not expected:
-            miss(f"macro {name} has no place in the floorplan")
+            miss("floorplan_macros", f"macro {name} has no place in the floorplan")
             continue
         orientation, where = expected[0]
         if value[3] != orientation:
-            miss(f"macro {wrapper} ({where}) is {value[3]}, expected {orientation}")
+            miss("floorplan_macros", f"macro {wrapper} ({where}) is {value[3]}, expected {orientation}")
         left, bottom, right, top = boxes[name]
         edges = {"north": core_box[3] - top, "south": bottom - core_box[1], "west": left - core_box[0], "east": core_box[2] - right}
         side = where.split()[0]
         if where.endswith("outer") or where in ("west", "east"):
             if edges[side] > 1.0:
-                miss(f"macro {wrapper} stands {edges[side]:.1f} um off the {side} edge")
+                miss("floorplan_macros", f"macro {wrapper} stands {edges[side]:.1f} um off the {side} edge")
 
     # KEEP-OUTS AND CHANNELS
     halo = float(settings["macro_halo"])
@@ -184,7 +196,7 @@ def main():
                 inside += 1
                 break
     if inside:
-        miss(f"{inside} cells inside a macro halo of {halo} um")
+        miss("floorplan_halos", f"{inside} cells inside a macro halo of {halo} um")
     for outer_pattern, inner_pattern in STACKS:
         outer = [boxes[n] for n in boxes if fnmatch.fnmatch(wrapper_of(n), outer_pattern)]
         inner = [boxes[n] for n in boxes if fnmatch.fnmatch(wrapper_of(n), inner_pattern)]
@@ -192,14 +204,14 @@ def main():
             continue
         gap = max(min(b[1] for b in outer) - max(b[3] for b in inner), min(b[1] for b in inner) - max(b[3] for b in outer))
         if gap < STACK_GAP:
-            miss(f"rows {outer_pattern} and {inner_pattern} stand {gap:.1f} um apart, at least {STACK_GAP} needed")
+            miss("floorplan_channels", f"rows {outer_pattern} and {inner_pattern} stand {gap:.1f} um apart, at least {STACK_GAP} needed")
         low = min(max(b[3] for b in inner), max(b[3] for b in outer))
         high = low + gap
         left = max(min(b[0] for b in outer), min(b[0] for b in inner))
         right = min(max(b[2] for b in outer), max(b[2] for b in inner))
         channel = sorted({r[1] for r in rows if r[1] >= low and r[1] + 3.78 <= high and r[0] < right and r[0] + r[2] > left})
         if len(channel) * 3.78 < 0.75 * (gap - 2 * halo):
-            miss(f"channel between {outer_pattern} and {inner_pattern} has {len(channel)} rows")
+            miss("floorplan_channels", f"channel between {outer_pattern} and {inner_pattern} has {len(channel)} rows")
         print(f"channel {outer_pattern} / {inner_pattern}: {gap:.1f} um, {len(channel)} rows")
 
     # PINS
@@ -211,22 +223,22 @@ def main():
         side = min(distances, key=distances.get)
         expected = [edge for pattern, edge in PIN_EDGES if fnmatch.fnmatch(name.replace("\\", ""), pattern)]
         if not expected:
-            miss(f"pin {name} has no edge in the floorplan")
+            miss("floorplan_pins", f"pin {name} has no edge in the floorplan")
             continue
         if side != expected[0].split()[0]:
-            miss(f"pin {name} is on the {side} edge, expected {expected[0]}")
+            miss("floorplan_pins", f"pin {name} is on the {side} edge, expected {expected[0]}")
         if expected[0].endswith("centre") and abs(x - (die[0] + die[2]) / 2) > CENTRE_REACH:
-            miss(f"pin {name} is {abs(x - (die[0] + die[2]) / 2):.0f} um from the centre of the south edge")
+            miss("floorplan_pins", f"pin {name} is {abs(x - (die[0] + die[2]) / 2):.0f} um from the centre of the south edge")
         if layer and LAYER_ORDER.index(layer) > LAYER_ORDER.index(limits["routing"]["top_layer"]):
-            miss(f"pin {name} is on {layer}, above {limits['routing']['top_layer']}")
+            miss("floorplan_pins", f"pin {name} is on {layer}, above {limits['routing']['top_layer']}")
 
     # ROUTING LAYERS
     top_signal = settings["signal_layers"].split("-")[-1]
     if top_signal != limits["routing"]["top_layer"]:
-        miss(f"signal layers end at {top_signal}, the limit is {limits['routing']['top_layer']}")
+        miss("floorplan_layers", f"signal layers end at {top_signal}, the limit is {limits['routing']['top_layer']}")
     supply_layers = re.findall(r"-layer (\w+)", open(os.path.join(os.path.dirname(arguments.settings), "grid.tcl")).read())
     if "TopMetal2" not in supply_layers or limits["routing"]["top_supply_layer"] != "TopMetal2":
-        miss(f"grid layers {sorted(set(supply_layers))} against the supply limit {limits['routing']['top_supply_layer']}")
+        miss("floorplan_layers", f"grid layers {sorted(set(supply_layers))} against the supply limit {limits['routing']['top_supply_layer']}")
 
     # SCAN CHAINS
     drivers = {}
@@ -293,9 +305,9 @@ def main():
                 elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_inv")) and following not in visited:
                     frontier.append(following)
         if not ends_on_port:
-            miss(f"chain {chain} does not reach scan_out[{chain}]")
+            miss("floorplan_chains", f"chain {chain} does not reach scan_out[{chain}]")
         if last and any(fnmatch.fnmatch(last.replace("\\", ""), pattern) for pattern in first_stage):
-            miss(f"chain {chain} ends on a synchronizer's first stage, {last}")
+            miss("floorplan_chains", f"chain {chain} ends on a synchronizer's first stage, {last}")
         lengths.append(length)
     scan_flops = [name for name, value in components.items() if value[0].startswith("sg13g2_sdf")]
     plain_flops = [name for name, value in components.items() if value[0].startswith(("sg13g2_dfrbp", "sg13g2_dfrbpq"))]
@@ -303,16 +315,22 @@ def main():
     print(f"chains {len(lengths)}: lengths {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0}, "
           f"{len(scan_flops)} scan flops, {len(plain_flops)} off the chains")
     if len(lengths) != chain_count or not lengths or min(lengths) == 0:
-        miss(f"{len([n for n in lengths if n])} chains found, {chain_count} expected")
+        miss("floorplan_chains", f"{len([n for n in lengths if n])} chains found, {chain_count} expected")
     elif (max(lengths) - min(lengths)) > CHAIN_SPREAD * max(lengths):
-        miss(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {100 * CHAIN_SPREAD:.0f}%")
+        miss("floorplan_chains", f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {100 * CHAIN_SPREAD:.0f}%")
     if len(chained) != len(scan_flops):
-        miss(f"{len(scan_flops) - len(chained)} scan flops on no chain")
+        miss("floorplan_chains", f"{len(scan_flops) - len(chained)} scan flops on no chain")
     if stray:
-        miss(f"{len(stray)} flops are neither scanned nor excluded, such as {stray[:3]}")
+        miss("floorplan_chains", f"{len(stray)} flops are neither scanned nor excluded, such as {stray[:3]}")
 
-    print(f"{'FAIL' if misses else 'PASS'}: {len(misses)} misses")
-    return 1 if misses else 0
+    # A listed item that no longer misses must leave the list.
+    unlisted = [key for key in misses if key not in pending]
+    stale = [key for key in pending if key.startswith("floorplan_") and key not in misses]
+    for key in stale:
+        print(f"STALE {key}: listed as open but met")
+    failed = bool(unlisted or stale)
+    print(f"{'FAIL' if failed else 'PASS'}: {len(unlisted)} misses, {len(set(misses) - set(unlisted))} open items, {len(stale)} stale")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
