@@ -308,6 +308,7 @@ class SliceCoder:
             prev_skipped = False
             while True:
                 self.cur_addr = addr
+                self._element("pair_start" if (not p.mbaff or addr % 2 == 0) else "mb_start")
                 src = source[index] if source is not None else None
                 index += 1
                 top = addr % 2 == 0
