@@ -18,3 +18,10 @@ EQUIV_JOB = tools/eqcheck_job.yaml
 
 # simulation of the testbench
 SIM_CMD = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# layout steps after placement: options of the place and route tool beyond OpenROAD's, read by flow/setup.tcl
+# The tree builder spends skew on timing unless bounded; 0.15 ns is 2% of the clk period. It keeps the clock muxes single.
+export CTS_TOOL_ARGS := -max_skew 0.15 -no_gate_clones
+export REPAIR_TOOL_ARGS :=
+export GRT_TOOL_ARGS :=
+export DRT_TOOL_ARGS :=
