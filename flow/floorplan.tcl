@@ -104,6 +104,34 @@ set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region bottom:[expr {
 set_io_pin_constraint -pin_names [port_names {ring_* tck trst_n tms tdi tdo scan_*}] -region bottom:$gap_left-$gap_right
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
 
+# CLOCK ROOT
+# The mux and the region gates are fixed in a row centred on the clk pin before placement, so that every region's
+# tree starts at the pin and the placer pulls the enable registers towards them.
+set clock_port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_port_x [expr {([$clock_port_box xMin] + [$clock_port_box xMax]) / 2}]
+set root_cells [lmap name $clock_root_cells { $block findInst $name.u_cell }]
+if {"NULL" in $root_cells} { error "clock root: missing one of $clock_root_cells" }
+set root_width 0
+foreach inst $root_cells { incr root_width [[$inst getMaster] getWidth] }
+set row_site [[lindex [$block getRows] 0] getSite]
+set x [expr {$clock_port_x - $root_width / 2}]
+set x [expr {$x - ($x - [$core xMin]) % [$row_site getWidth]}]
+set root_y [expr {[$core yMin] + $clock_root_row * [$row_site getHeight]}]
+set root_orient ""
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $root_y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $root_width} {
+        set root_orient [$row getOrient]
+    }
+}
+if {$root_orient eq ""} { error "clock root: no row at [ord::dbu_to_microns $root_y] um spans the gates" }
+foreach inst $root_cells {
+    $inst setOrient $root_orient
+    $inst setLocation $x $root_y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+}
+
 # SCAN FLOPS
 swap_scan_flops
 

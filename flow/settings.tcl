@@ -23,10 +23,15 @@ set corner_libs {
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
+set rcx_rules $platform/rcx_patterns.rules
+set layout_tech $platform/sg13g2.lyt
+set layer_map $platform/sg13g2.map
 
 # FLOORPLAN
-set die_box {0 0 2136.96 1425.06}
+# The core box is the one size to change when the outline grows. The die keeps a fixed margin around it.
 set core_box {33.6 22.68 2103.36 1402.38}
+set core_margin {33.6 22.68}
+set die_box [list 0 0 [expr {[lindex $core_box 2] + [lindex $core_margin 0]}] [expr {[lindex $core_box 3] + [lindex $core_margin 1]}]]
 set site CoreSite
 set macro_halo 40.0
 set macro_gap 20.0
@@ -65,3 +70,35 @@ set scan_sync_first_stage {*.meta*}
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+
+# CLOCK TREE
+# The clock mux and the six region gates stand in one row above the clk pin.
+set clock_root_cells {u_cg_core u_cg_nbr u_cg_ctx u_clk_mux_core u_cg_init u_cg_bsbuf u_cg_fifo}
+set clock_root_row 1                ;# rows above the core's south edge
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_fanout 8                  ;# the library's fanout limit binds clock nets too
+set setup_margin 0.0
+set hold_margin 0.1                 ;# hold into the SRAM pins needs more than the flops
+set repair_reach 0.75               ;# ns of setup miss that timing repair on routes takes on
+
+# GLOBAL ROUTE
+# Metal2 is the crowded pin layer and Metal3 carries most of the rest, so both keep spare tracks for the detailed router.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set clock_layers Metal3-Metal5
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30               ;# percent below the antenna ratio limits
+
+# DETAILED ROUTE
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+set route_seed 1
+
+# FILL
+# Decap cells go in before detailed routing, because placed later they can break the Metal1 spacing rule.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# STREAM
+# The SRAM layouts hold empty placeholder cells, which come once for each macro layout that has them.
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$\d+)?}

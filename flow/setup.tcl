@@ -44,3 +44,8 @@ proc write_stage {name} {
     write_db $results/$name.odb
     write_def $results/$name.def
 }
+
+# Options of the installed tools beyond OpenROAD's own come from the environment, one variable a step.
+proc tool_args {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
