@@ -1,5 +1,3 @@
-"""Arithmetic decoding and encoding engines of H.264, clauses 9.3.1.2, 9.3.3.2 and 9.3.4."""
-
 from tables import (INIT_TABLES, RANGE_TAB_LPS, TRANS_IDX_LPS, TRANS_IDX_MPS,
                     init_state, init_table_index)
 

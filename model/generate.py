@@ -1,5 +1,3 @@
-"""Random macroblock syntax for every element and picture structure."""
-
 import random
 from dataclasses import dataclass
 

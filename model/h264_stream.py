@@ -1,5 +1,3 @@
-"""Byte stream, parameter set and slice header parsing (H.264 Annex B, clauses 7.3.1 to 7.3.3)."""
-
 from dataclasses import dataclass
 
 from syntax import SliceParam

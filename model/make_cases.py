@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the test cases under tests/cases from fixed seeds."""
-
 import argparse
 import random
 import sys

@@ -1,5 +1,3 @@
-"""Packing of the 64-bit output records."""
-
 KIND_MB = 0x1
 KIND_SUB = 0x4
 KIND_REF = 0x5

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Cycle model of the bin-pair decoder, driven by the bin trace of a test case."""
-
 import argparse
 import sys
 from collections import OrderedDict

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Encode random slices, decode them again and require the two to agree bit for bit."""
-
 import argparse
 import sys
 
@@ -38,7 +36,7 @@ def make_param(rng, slice_type, structure):
     return param, size - first
 
 
-def check(seed, slice_type, structure, verbose=False):
+def check(seed, slice_type, structure, verbose=False, flip=False):
     import random
     rng = random.Random(seed)
     param, count = make_param(rng, slice_type, structure)
@@ -52,6 +50,10 @@ def check(seed, slice_type, structure, verbose=False):
     source = SliceGenerator(param, profile, seed).macroblocks(count)
     encoder, data = encode_slice(param, source)
     written = encoder.written_bits
+    if flip:
+        data = bytearray(data)
+        data[written // 16] ^= 0x80 >> (written // 2 % 8)
+        data = bytes(data)
     decoder = decode_slice(param, data)
     problems = []
     if encoder.cause or decoder.cause:
@@ -80,12 +82,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", type=int, default=40)
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--flip", action="store_true",
+                        help="flip one bit in the middle of every slice; every round trip must then fail")
     args = parser.parse_args()
     passed = failed = 0
     for seed in range(args.seeds):
         for slice_type in (I_SLICE, P_SLICE, B_SLICE):
             for structure in STRUCTURES:
-                if check(seed * 16 + slice_type * 4 + STRUCTURES.index(structure), slice_type, structure, args.verbose):
+                agreed = check(seed * 16 + slice_type * 4 + STRUCTURES.index(structure), slice_type, structure,
+                               args.verbose and not args.flip, args.flip)
+                if agreed != args.flip:
                     passed += 1
                 else:
                     failed += 1

@@ -1,10 +1,3 @@
-"""Slice data syntax of H.264 (clauses 7.3.4, 7.3.5) with the CABAC context selection of clause 9.3.3.1.
-
-The same walker decodes a slice from bits or encodes it from syntax values, so
-both directions share one binarization and one context selection. The words it
-emits are the output records of the decoder.
-"""
-
 from dataclasses import dataclass, field as dc_field
 
 import records
@@ -177,6 +170,8 @@ class MbState:
         return self.kind in (I_NXN, I_16X16, I_PCM)
 
 
+# One walker decodes a slice from bits or encodes it from syntax values, so the
+# two directions share binarization, context selection and record output.
 class SliceCoder:
     def __init__(self, param, encode=False, trace=None):
         self.p = param
@@ -303,7 +298,7 @@ class SliceCoder:
             if addr >= p.pic_size:
                 self.end_addr = addr
                 raise SliceEnd(2)
-            self._start_engine()
+            self.engine.start()
             index = 0
             prev_skipped = False
             while True:
@@ -390,16 +385,7 @@ class SliceCoder:
         self._element("mb_word")
         self._emit(records.mb_word(top_mb.addr, True, top_mb.field, 0, False))
 
-    def _start_engine(self):
-        if self.encode:
-            self.engine.start()
-        else:
-            self.engine.start()
-
     # NEIGHBORS (clauses 6.4.10 to 6.4.12)
-
-    def _available(self, addr):
-        return addr is not None and self.p.first_mb <= addr < self.cur_addr + 1 and addr in self.mbs
 
     def _pair_neighbors(self, addr):
         """Top macroblock addresses of the left and above pairs, or None."""

@@ -1,6 +1,3 @@
-"""Constant tables of ITU-T Rec. H.264, clause 9.3, typed in by table number."""
-
-
 def _pairs(text):
     values = [int(v) for v in text.replace(",", " ").split()]
     return [(values[i], values[i + 1]) for i in range(0, len(values), 2)]

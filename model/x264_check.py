@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Parse streams from the x264 encoder with the model: every slice must end exactly at its stop bit."""
-
 import argparse
 import shutil
 import subprocess

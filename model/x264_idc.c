@@ -1,4 +1,3 @@
-/* Encodes a raw 4:2:0 file with libx264 at a chosen cabac_init_idc, which the x264 command line does not set. */
 #include <stdint.h>
 #include <stdio.h>
 #include <stdlib.h>
