@@ -250,6 +250,62 @@ Every record is one 64-bit word. The kind is in bits 63:60, except for the paylo
 Within a macroblock the order is: MB, then MODES, PCM or SUB, REF of list 0, REF of list 1, MVD records in stream
 order, CODED, then BLOCK and LEVEL records in stream order. A skipped macroblock gives one MB record.
 
+Records are emitted as soon as their last syntax element is decoded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Emitted after
+   * - MB
+     - mb_type, or transform_size_8x8_flag of an I_NxN macroblock when transform_8x8_mode_flag is set
+   * - MODES
+     - the last intra prediction mode
+   * - SUB
+     - the fourth sub_mb_type
+   * - REF
+     - the last ref_idx of its list
+   * - MVD
+     - the vertical component
+   * - CODED
+     - mb_qp_delta, or when that is absent, coded_block_pattern or transform_size_8x8_flag
+   * - BLOCK
+     - the significance map
+   * - LEVEL
+     - coeff_sign_flag
+   * - PCM
+     - the eighth byte of the word
+
+In MBAFF a skipped top macroblock takes the field flag of its pair, which is known only after the bottom macroblock's
+mb_skip_flag and, when the bottom is not skipped, its mb_field_decoding_flag. The top macroblock's MB record is emitted
+then, just before the bottom's first record. Until the flag is decoded, the context increments of both mb_skip_flag
+bins use the inferred flag (left pair, else above pair, else frame).
+
+A slice ends with an error in these cases, and SLICE_END then carries the address of the macroblock in which decoding
+stopped (for cause 2, the address beyond the picture). The records completed before the failing bin precede it, and a
+skipped top macroblock still waiting for its field flag is not emitted. A normal SLICE_END carries CurrMbAddr + 1 of the
+last macroblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Condition
+   * - 1
+     - a bin, a PCM byte or the 9-bit initialization needs a bit beyond the last bit of the word flagged ``bs_last``;
+       that bin is not counted
+   * - 2
+     - end_of_slice_flag is 0 (or a top macroblock in MBAFF ends) and the next address is PicSizeInMbs or more, or the
+       first macroblock address is already beyond the picture
+   * - 3
+     - ref_idx gets more 1 bins than its largest value (2 num_ref_idx_active + 1 for field macroblocks in MBAFF),
+       mb_qp_delta decodes outside -26 to 25 or gets a 53rd 1 bin, or an Exp-Golomb suffix (mvd or
+       coeff_abs_level_minus1) gets a 17th 1 bin; the offending bin is counted
+
+Levels beyond 24 bits and mvds beyond 16 bits are saturated in the records. The bin count of a slice (SLICE_BINS)
+counts regular, bypass and terminate bins, end_of_slice_flag included; PCM bytes and the 9 bits read at initialization
+are not bins.
+
 *********
 Registers
 *********
