@@ -1,6 +1,7 @@
 include tools/tools.mk
 
-THREADS ?= 4
+# The router's result depends on its thread count, so every layout stage runs with the same one.
+THREADS := 6
 TOP := cabac_dec
 BUILD := build/flow
 RESULTS := $(BUILD)/results
@@ -11,9 +12,11 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/scan.tcl
 SDC_FILES := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
 export RESULTS THREADS
 
-.PHONY: ci bench-check nbr-check all synth floorplan place early check-floorplan ci-flow eqcheck picture sim cases model-check clean
+.PHONY: ci bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff report early check-floorplan ci-flow eqcheck picture sim cases model-check clean
 
 all: place
 
@@ -49,8 +52,47 @@ place: floorplan
 	$(call stage,place,$(RESULTS)/floorplan.odb $(FLOW_COMMON) flow/place.tcl constraints/func.sdc,\
 	    $(PNR_CMD) flow/place.tcl,$(RESULTS)/place.log)
 
-picture: place
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/place.def IMAGE=$(CURDIR)/doc/layout.png openroad -no_init -exit flow/picture.tcl
+cts: place
+	$(call stage,cts,$(RESULTS)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl constraints/func.sdc tools/tools.mk,\
+	    THREADS=$(THREADS) $(PNR_CMD) flow/cts.tcl,$(RESULTS)/cts.log)
+
+grt: cts
+	$(call stage,grt,$(RESULTS)/cts.odb $(FLOW_COMMON) flow/global_route.tcl constraints/func.sdc tools/tools.mk,\
+	    THREADS=$(THREADS) $(PNR_CMD) flow/global_route.tcl,$(RESULTS)/grt.log)
+
+route: grt
+	$(call stage,route,$(RESULTS)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl constraints/func.sdc tools/tools.mk,\
+	    THREADS=$(THREADS) $(PNR_CMD) flow/detail_route.tcl,$(RESULTS)/route.log)
+
+eco: route
+	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl constraints/func.sdc tools/tools.mk,\
+	    THREADS=$(THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
+
+final: eco
+	$(call stage,final,$(RESULTS)/eco.odb $(FLOW_COMMON) flow/final.tcl flow/clock_report.tcl constraints/func.sdc tools/tools.mk,\
+	    THREADS=$(THREADS) $(PNR_CMD) flow/final.tcl,$(RESULTS)/final.log)
+
+gds: final
+	$(call stage,gds,$(RESULTS)/final.def $(RESULTS)/final_views.txt scripts/merge_gds.py,\
+	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESULTS)/final.def --out $(RESULTS)/final.gds @$(RESULTS)/final_views.txt,$(RESULTS)/gds.log)
+
+# The whole sign-off on the streamed layout, one run at a time.
+signoff: gds
+	signoff run signoff/$(TOP).toml --out build/signoff/full
+
+# Timing of one stage in every mode: make report STAGE=cts
+STAGE ?= place
+report:
+	@for mode in $(MODES); do \
+	    MODE=$$mode STAGE=$(STAGE) THREADS=$(THREADS) $(PNR_CMD) flow/report.tcl > $(RESULTS)/report_$(STAGE)_$$mode.log 2>&1 \
+	        || { tail -30 $(RESULTS)/report_$(STAGE)_$$mode.log; exit 1; }; \
+	    echo "$$mode: $$(grep -m1 '^wns' $(RESULTS)/report_$(STAGE)_$$mode.log), $$(grep -m1 '^worst slack min' $(RESULTS)/report_$(STAGE)_$$mode.log)"; \
+	done
+
+# The picture shows the last stage that has a DEF.
+PICTURE_DEF = $(firstword $(wildcard $(RESULTS)/final.def $(RESULTS)/route.def $(RESULTS)/grt.def $(RESULTS)/cts.def) $(RESULTS)/place.def)
+picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(CURDIR)/doc/layout.png openroad -no_init -exit flow/picture.tcl
 
 # CHECKS
 early: place

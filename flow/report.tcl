@@ -1,8 +1,19 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $results/$::env(STAGE).odb
+set stage $::env(STAGE)
+read_db $results/$stage.odb
+if {$stage ni {floorplan place}} { set ::clock_tree_built 1 }
 read_sdc $project/constraints/$::env(MODE).sdc
-estimate_parasitics -placement
+if {$stage in {floorplan place}} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    if {$stage in {cts grt}} {
+        estimate_parasitics -placement
+    } else {
+        extract_parasitics -ext_model_file $rcx_rules
+    }
+}
 
 report_tns
 report_wns

@@ -49,3 +49,14 @@ proc write_stage {name} {
 proc tool_args {name} {
     expr {[info exists ::env($name)] ? $::env($name) : ""}
 }
+
+# Decap cells close every gap of four sites or more. The placer insists on filling all gaps, so the narrow ones
+# take fill cells that are removed again at once and come back with the fill after routing.
+proc place_decaps {} {
+    global decap_cells
+    filler_placement -prefix DECAP_ [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+    global_connect
+}

@@ -1,0 +1,42 @@
+source [file dirname [info script]]/setup.tcl
+source $project/flow/clock_report.tcl
+
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# TIMING ON ROUTES
+extract_parasitics -ext_model_file $rcx_rules
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# FIXES
+# Hold buffers and resized cells need room, so the decap cells leave the rows and come back before the router
+# mends the touched nets. Setup is repaired by sizing alone, and only within reach.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin {*}[tool_args REPAIR_TOOL_ARGS]
+with_output_to_variable worst { report_worst_slack -max }
+regexp {worst slack max (\S+)} $worst -> setup_slack
+if {$setup_slack > -$repair_reach} {
+    repair_timing -setup -setup_margin $setup_margin -sequence size {*}[tool_args REPAIR_TOOL_ARGS]
+} else {
+    puts "eco: setup repair skipped, worst slack $setup_slack ns"
+}
+detailed_placement
+global_route -end_incremental
+place_decaps
+check_placement -verbose
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \
+    -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
+check_antennas -report_file $results/eco_antenna.rpt
+
+write_stage eco
