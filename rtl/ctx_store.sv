@@ -1,0 +1,464 @@
+// Context working set in flops in front of the two context banks.
+module ctx_store
+  import cabac_pkg::*;
+#(
+  parameter int CTX_WS_WORDS = 16
+) (
+  input  logic              clk,            // decode core region
+  input  logic              clk_bank,       // context bank region
+  input  logic              srst,
+
+  // LOOKUP FOR THE ENGINE
+  input  pair_cmd_t         cmd,
+  input  logic              cmd_valid,
+  output logic              ctx_ready,
+  output logic [6:0]        state_bin0,
+  output logic [6:0]        state_zero,
+  output logic [6:0]        state_one,
+
+  // UPDATES FROM THE ENGINE
+  input  logic              res_valid,
+  input  logic              res_bin0,
+  input  logic              update0,
+  input  logic [6:0]        update0_state,
+  input  logic              update1,
+  input  logic [6:0]        update1_state,
+  input  logic              engine_active,
+
+  // HINTS FROM THE BIN SEQUENCER
+  input  logic              pf_valid,
+  input  logic [8:0]        pf_ctx,
+  input  logic              ps_fetch,
+  input  logic [2:0][5:0]   ps_words,       // word 0 is fetched first
+
+  // SLICE-START INITIALIZATION
+  input  logic              init_busy,
+  input  logic              init_write,
+  input  logic [5:0]        init_word,
+  input  logic [63:0]       init_data,
+
+  // BIST
+  input  logic              ctx_ram0_bist_en,
+  input  logic              ctx_ram0_bist_men,
+  input  logic              ctx_ram0_bist_wen,
+  input  logic              ctx_ram0_bist_ren,
+  input  logic [5:0]        ctx_ram0_bist_addr,
+  input  logic [63:0]       ctx_ram0_bist_din,
+  output logic [63:0]       ctx_ram0_rdata,
+  input  logic              ctx_ram1_bist_en,
+  input  logic              ctx_ram1_bist_men,
+  input  logic              ctx_ram1_bist_wen,
+  input  logic              ctx_ram1_bist_ren,
+  input  logic [5:0]        ctx_ram1_bist_addr,
+  input  logic [63:0]       ctx_ram1_bist_din,
+  output logic [63:0]       ctx_ram1_rdata,
+
+  output logic              active,
+  output logic              bank_active
+);
+
+  localparam int N = CTX_WS_WORDS;
+  localparam int IW = $clog2(N);
+
+  // ENTRIES
+  logic [N-1:0]  entry_valid;       // tag in use, data present or in flight
+  logic [N-1:0]  entry_pending;     // bank read in flight
+  logic [N-1:0]  entry_dirty;
+  logic [5:0]    entry_tag [N];
+  logic [6:0]    entry_state [N][8];
+
+  logic [N-1:0]  present;
+
+  assign present = entry_valid & ~entry_pending;
+
+  // LOOKUP
+  // Tag compare and slot select run in parallel, then one AND-OR per result.
+  logic [N-1:0] tag_bin0;
+  logic [N-1:0] tag_zero;
+  logic [N-1:0] tag_one;
+  logic [N-1:0] hit_bin0;
+  logic [N-1:0] hit_zero;
+  logic [N-1:0] hit_one;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      tag_bin0[e] = (entry_tag[e] == cmd.bin0.ctx[8:3]);
+      tag_zero[e] = (entry_tag[e] == cmd.bin1_zero.ctx[8:3]);
+      tag_one[e]  = (entry_tag[e] == cmd.bin1_one.ctx[8:3]);
+    end
+  end
+
+  assign hit_bin0 = tag_bin0 & present;
+  assign hit_zero = tag_zero & present;
+  assign hit_one  = tag_one & present;
+
+  always_comb begin
+    state_bin0 = '0;
+    state_zero = '0;
+    state_one  = '0;
+    for (int e = 0; e < N; e++) begin
+      state_bin0 = state_bin0 | ({7{hit_bin0[e]}} & entry_state[e][cmd.bin0.ctx[2:0]]);
+      state_zero = state_zero | ({7{hit_zero[e]}} & entry_state[e][cmd.bin1_zero.ctx[2:0]]);
+      state_one  = state_one | ({7{hit_one[e]}} & entry_state[e][cmd.bin1_one.ctx[2:0]]);
+    end
+  end
+
+  logic need_bin0;
+  logic need_zero;
+  logic need_one;
+  logic [N-1:0] in_use;
+
+  assign need_bin0 = cmd_valid && (cmd.op == CMD_PAIR) && cmd.bin0.valid && (cmd.bin0.kind == BIN_REGULAR);
+  assign need_zero = cmd_valid && (cmd.op == CMD_PAIR) && cmd.bin1_zero.valid && (cmd.bin1_zero.kind == BIN_REGULAR);
+  assign need_one  = cmd_valid && (cmd.op == CMD_PAIR) && cmd.bin1_one.valid && (cmd.bin1_one.kind == BIN_REGULAR);
+  assign ctx_ready = (!need_bin0 || |hit_bin0) && (!need_zero || |hit_zero) && (!need_one || |hit_one);
+  assign in_use    = (hit_bin0 & {N{need_bin0}}) | (hit_zero & {N{need_zero}}) | (hit_one & {N{need_one}});
+
+  // REQUEST SELECTION
+  // A demand miss of the current command comes first, then the pair-start words
+  // in order, then the prefetch hint. A hint word already held is dropped.
+  logic       miss_bin0;
+  logic       miss_zero;
+  logic       miss_one;
+  logic [2:0] ps_pending;
+  logic [5:0] ps_pending_word [3];
+  logic       pf_pending;
+  logic [5:0] pf_pending_word;
+
+  assign miss_bin0 = need_bin0 && !(|(tag_bin0 & entry_valid));
+  assign miss_zero = need_zero && !(|(tag_zero & entry_valid));
+  assign miss_one  = need_one && !(|(tag_one & entry_valid));
+
+  logic       request;
+  logic       request_hint;
+  logic [5:0] request_word;
+  logic [1:0] ps_head;
+  logic       from_ps;
+  logic       from_pf;
+
+  always_comb begin
+    ps_head = 2'd0;
+    if (!ps_pending[0] && ps_pending[1])
+      ps_head = 2'd1;
+    else if (!ps_pending[0] && !ps_pending[1])
+      ps_head = 2'd2;
+  end
+
+  always_comb begin
+    request      = 1'b1;
+    request_hint = 1'b0;
+    from_ps      = 1'b0;
+    from_pf      = 1'b0;
+    request_word = cmd.bin0.ctx[8:3];
+    if (miss_bin0) begin
+      request_word = cmd.bin0.ctx[8:3];
+    end else if (miss_zero) begin
+      request_word = cmd.bin1_zero.ctx[8:3];
+    end else if (miss_one) begin
+      request_word = cmd.bin1_one.ctx[8:3];
+    end else if (|ps_pending) begin
+      request_hint = 1'b1;
+      from_ps      = 1'b1;
+      request_word = ps_pending_word[ps_head];
+    end else if (pf_pending) begin
+      request_hint = 1'b1;
+      from_pf      = 1'b1;
+      request_word = pf_pending_word;
+    end else begin
+      request = 1'b0;
+    end
+  end
+
+  logic hint_held;
+
+  always_comb begin
+    hint_held = 1'b0;
+    for (int e = 0; e < N; e++)
+      if (entry_valid[e] && entry_tag[e] == request_word)
+        hint_held = 1'b1;
+  end
+
+  // VICTIM SELECTION
+  // Free entries go first, else the least recently used entry that is neither in
+  // flight nor used by the current command. newer[i][j] is kept for i < j only.
+  logic [N-1:0] newer [N];
+  logic [N-1:0] candidate;
+  logic [N-1:0] free_entry;
+  logic [N-1:0] oldest;
+  logic [N-1:0] victim_onehot;
+  logic [IW-1:0] victim;
+  logic         victim_found;
+
+  function automatic logic is_newer(input int i, input int j, input logic [N-1:0] rows [N]);
+    if (i < j)
+      return rows[i][j];
+    else
+      return !rows[j][i];
+  endfunction
+
+  assign candidate  = ~entry_pending & ~in_use;
+  assign free_entry = candidate & ~entry_valid;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      oldest[e] = candidate[e];
+      for (int j = 0; j < N; j++)
+        if (j != e && candidate[j] && !is_newer(j, e, newer))
+          oldest[e] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    victim_onehot = '0;
+    victim        = '0;
+    victim_found  = 1'b0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (free_entry[e]) begin
+        victim_onehot = '0;
+        victim_onehot[e] = 1'b1;
+        victim = IW'(e);
+        victim_found = 1'b1;
+      end
+    end
+    if (!victim_found) begin
+      victim_onehot = oldest;
+      for (int e = 0; e < N; e++) begin
+        if (oldest[e]) begin
+          victim = IW'(e);
+          victim_found = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ACTIONS
+  // One action a cycle: allocate the request into the victim, reading the word and
+  // writing back a dirty victim on the other bank, or, when both fall on one bank,
+  // write the victim back alone and allocate in a later cycle.
+  logic       victim_dirty;
+  logic       victim_bank;
+  logic [5:0] victim_tag;
+  logic [63:0] victim_data;
+  logic       go;
+  logic       allocate;
+  logic       write_back;
+  logic       drop_hint;
+
+  assign victim_dirty = entry_valid[victim] && entry_dirty[victim];
+  assign victim_tag   = entry_tag[victim];
+  assign victim_bank  = victim_tag[0];
+  assign drop_hint    = !init_busy && request && request_hint && hint_held;
+  assign go           = !init_busy && request && !(request_hint && hint_held) && victim_found;
+  assign write_back   = go && victim_dirty;
+  assign allocate     = go && !(victim_dirty && (victim_bank == request_word[0]));
+
+  always_comb begin
+    victim_data = '0;
+    for (int e = 0; e < N; e++)
+      for (int s = 0; s < 8; s++)
+        victim_data[8*s +: 8] = victim_data[8*s +: 8] | ({8{victim_onehot[e]}} & {1'b0, entry_state[e][s]});
+  end
+
+  // FILL TRACKING
+  logic [3:1]    fill_valid;
+  logic [IW-1:0] fill_entry [3:1];
+  logic [3:1]    fill_bank;
+  logic [63:0]   fill_data;
+
+  assign fill_data = fill_bank[3] ? ctx_ram1_rdata : ctx_ram0_rdata;
+
+  always_ff @(posedge clk) begin
+    if (srst || init_busy) begin
+      fill_valid <= '0;
+    end else begin
+      fill_valid <= {fill_valid[2:1], allocate};
+    end
+    fill_entry[1] <= victim;
+    fill_entry[2] <= fill_entry[1];
+    fill_entry[3] <= fill_entry[2];
+    fill_bank     <= {fill_bank[2:1], request_word[0]};
+  end
+
+  // ENTRY CONTROL
+  logic [N-1:0] touched;
+  logic [N-1:0] filled;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      filled[e]  = fill_valid[3] && (fill_entry[3] == IW'(e));
+      touched[e] = (res_valid && in_use[e]) || (allocate && victim_onehot[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst || init_busy) begin
+      entry_valid   <= '0;
+      entry_pending <= '0;
+      entry_dirty   <= '0;
+    end else begin
+      for (int e = 0; e < N; e++) begin
+        if (allocate && victim_onehot[e]) begin
+          entry_valid[e]   <= 1'b1;
+          entry_pending[e] <= 1'b1;
+          entry_dirty[e]   <= 1'b0;
+        end else begin
+          if (filled[e])
+            entry_pending[e] <= 1'b0;
+          if (write_back && victim_onehot[e])
+            entry_dirty[e] <= 1'b0;
+          if (res_valid && ((update0 && hit_bin0[e]) || (update1 && (res_bin0 ? hit_one[e] : hit_zero[e]))))
+            entry_dirty[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++)
+      if (allocate && victim_onehot[e])
+        entry_tag[e] <= request_word;
+  end
+
+  // LRU ORDER
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      for (int i = 0; i < N; i++)
+        newer[i] <= '0;
+    end else begin
+      for (int i = 0; i < N; i++)
+        for (int j = i + 1; j < N; j++)
+          if (touched[i] && !touched[j])
+            newer[i][j] <= 1'b1;
+          else if (touched[j] && !touched[i])
+            newer[i][j] <= 1'b0;
+    end
+  end
+
+  // CONTEXT STATES
+  // A fill lands only in a pending entry, which no lookup hits, so fills and
+  // engine updates never meet. Bin 1's update wins when both bins use one context.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (filled[e])
+          entry_state[e][s] <= fill_data[8*s +: 7];
+        else if (update1 && (res_bin0 ? (hit_one[e] && cmd.bin1_one.ctx[2:0] == 3'(s))
+                                      : (hit_zero[e] && cmd.bin1_zero.ctx[2:0] == 3'(s))))
+          entry_state[e][s] <= update1_state;
+        else if (update0 && hit_bin0[e] && cmd.bin0.ctx[2:0] == 3'(s))
+          entry_state[e][s] <= update0_state;
+      end
+    end
+  end
+
+  // HINT QUEUES
+  always_ff @(posedge clk) begin
+    if (srst || init_busy) begin
+      ps_pending <= '0;
+      pf_pending <= 1'b0;
+    end else begin
+      if (ps_fetch) begin
+        ps_pending <= 3'b111;
+      end else if (from_ps && (drop_hint || allocate)) begin
+        ps_pending[ps_head] <= 1'b0;
+      end
+      if (pf_valid) begin
+        pf_pending <= 1'b1;
+      end else if (from_pf && (drop_hint || allocate)) begin
+        pf_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ps_fetch) begin
+      ps_pending_word[0] <= ps_words[0];
+      ps_pending_word[1] <= ps_words[1];
+      ps_pending_word[2] <= ps_words[2];
+    end
+    if (pf_valid)
+      pf_pending_word <= pf_ctx[8:3];
+  end
+
+  // BANK PORTS
+  // Words are split by parity, word w at address w/2 of bank w mod 2. Reads,
+  // write-backs and init writes issue in decision order on each bank, so a
+  // write-back always reaches the bank before a later read of the same word.
+  logic [1:0]       bank_men_q;
+  logic [1:0]       bank_wen_q;
+  logic [1:0]       bank_ren_q;
+  logic [1:0][4:0]  bank_addr_q;
+  logic [1:0][63:0] bank_din_q;
+  logic [1:0]       issue_read;
+  logic [1:0]       issue_write;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      issue_read[b]  = allocate && (request_word[0] == 1'(b));
+      issue_write[b] = (write_back && (victim_bank == 1'(b))) || (init_write && (init_word[0] == 1'(b)));
+    end
+  end
+
+  always_ff @(posedge clk_bank) begin
+    for (int b = 0; b < 2; b++) begin
+      if (srst) begin
+        bank_men_q[b]  <= 1'b0;
+        bank_wen_q[b]  <= 1'b0;
+        bank_ren_q[b]  <= 1'b0;
+        bank_addr_q[b] <= '0;
+        bank_din_q[b]  <= '0;
+      end else begin
+        bank_men_q[b] <= issue_read[b] || issue_write[b];
+        bank_wen_q[b] <= issue_write[b];
+        bank_ren_q[b] <= issue_read[b];
+        if (init_write && init_word[0] == 1'(b)) begin
+          bank_addr_q[b] <= init_word[5:1];
+          bank_din_q[b]  <= init_data;
+        end else if (issue_write[b]) begin
+          bank_addr_q[b] <= victim_tag[5:1];
+          bank_din_q[b]  <= victim_data;
+        end else if (issue_read[b]) begin
+          bank_addr_q[b] <= request_word[5:1];
+        end
+      end
+    end
+  end
+
+  sram_64x64 u_ctx_ram0 (
+    .clk       (clk_bank),
+    .men       (bank_men_q[0]),
+    .wen       (bank_wen_q[0]),
+    .ren       (bank_ren_q[0]),
+    .addr      ({1'b0, bank_addr_q[0]}),
+    .din       (bank_din_q[0]),
+    .rdata     (ctx_ram0_rdata),
+    .bist_en   (ctx_ram0_bist_en),
+    .bist_men  (ctx_ram0_bist_men),
+    .bist_wen  (ctx_ram0_bist_wen),
+    .bist_ren  (ctx_ram0_bist_ren),
+    .bist_addr (ctx_ram0_bist_addr),
+    .bist_din  (ctx_ram0_bist_din)
+  );
+
+  sram_64x64 u_ctx_ram1 (
+    .clk       (clk_bank),
+    .men       (bank_men_q[1]),
+    .wen       (bank_wen_q[1]),
+    .ren       (bank_ren_q[1]),
+    .addr      ({1'b0, bank_addr_q[1]}),
+    .din       (bank_din_q[1]),
+    .rdata     (ctx_ram1_rdata),
+    .bist_en   (ctx_ram1_bist_en),
+    .bist_men  (ctx_ram1_bist_men),
+    .bist_wen  (ctx_ram1_bist_wen),
+    .bist_ren  (ctx_ram1_bist_ren),
+    .bist_addr (ctx_ram1_bist_addr),
+    .bist_din  (ctx_ram1_bist_din)
+  );
+
+  // CLOCK REQUESTS
+  assign active = srst || engine_active || init_busy || pf_valid || ps_fetch || (|ps_pending) || pf_pending
+                  || (|fill_valid) || go || drop_hint;
+  assign bank_active = srst || allocate || write_back || init_write || (|bank_men_q) || fill_valid[2];
+
+endmodule
