@@ -57,9 +57,10 @@ The recovery check of the decode-side reset fails::
     u_decode_rst_sync.held$_DFF_PN0_/CLK -> u_arith_engine.range_q[7]$_DFFE_PN1P_/RESET_B
     8.99 arrival, 8.68 required, -0.31 slack (VIOLATED)
 
-The reset leaves the synchronizer's bypass mux through about 20 buffers in series, most of them single
-drive strength with 7 or 8 loads each, where a fanout-8 tree over its loads needs five levels. The chain
-came from the placement repair and was lengthened by setup repair. It is a fault of the flow, not the RTL,
-and is open: the reset net needs a balanced buffer tree before the clock trees are built.
+The reset leaves the synchronizer's bypass mux for 1,464 registers through 7 to 21 buffers in series,
+most of them single drive strength with 7 or 8 loads each, where a fanout-8 tree needs four levels. The
+synthesized netlist has no buffer on this net. The placement stage's design repair built it as chains 11
+to 27 deep, and setup repair here shortened them. It is a fault of the flow, not the RTL, and is open:
+the reset net needs a balanced buffer tree before the clock trees are built.
 
 Not checked: the shift, capture and bist modes after the tree, and slack on routed wires.

@@ -1,0 +1,135 @@
+Physical implementation
+=======================
+
+The block is placed and routed flat from the synthesized netlist. After global placement the flow has six
+stages, and each one starts from the database that the stage before it saved, so any stage can be run
+again alone.
+
+=========  ==========================  =============  ===========================================
+Stage      Script                      Reads          Writes
+=========  ==========================  =============  ===========================================
+cts        ``flow/cts.tcl``            place.odb      cts.odb, clock tree report
+grt        ``flow/global_route.tcl``   cts.odb        grt.odb, congestion report
+route      ``flow/detail_route.tcl``   grt.odb        route.odb, router violations
+eco        ``flow/eco.tcl``            route.odb      eco.odb
+final      ``flow/final.tcl``          eco.odb        final.odb, final.def, final.v
+gds        ``scripts/merge_gds.py``    final.def      final.gds
+=========  ==========================  =============  ===========================================
+
+Every stage writes a DEF beside its database. ``make signoff`` runs the whole sign-off on final.def and
+final.gds. The settings of all stages are in ``flow/settings.tcl``, grouped by stage.
+
+Clock trees
+-----------
+
+The ``clk`` pin enters at the centre of the south edge. The clock mux ``u_clk_mux_core`` (which selects
+``tck`` in scan mode) and the six region gates are fixed at the floorplan in one row directly above the
+pin, so every region's tree starts at the same point and the placer pulls the enable registers towards
+their gates. The mux output ``clk_root`` drives the gates and the always-on registers.
+
+==============  ===========  ==========================================  =========
+Gate            Region       Contents                                    Macros
+==============  ===========  ==========================================  =========
+(none)          clk_root     input skid, gate enables, crossings, mbist  0
+``u_cg_core``   core         engine, working set, context select, bins   0
+``u_cg_nbr``    nbr          neighbor store                              4
+``u_cg_ctx``    ctx          context banks                               2
+``u_cg_init``   init         init tables                                 4
+``u_cg_bsbuf``  bsbuf        bitstream buffer                            1
+``u_cg_fifo``   fifo         output FIFO                                 2
+==============  ===========  ==========================================  =========
+
+Synthesis adds nine leaf gates, seven on ``clk_root`` and two in the init region. ``ring_clk`` passes
+through ``u_clk_mux_ring`` and gets its own tree, and ``tck`` drives the TAP directly. In the functional
+mode the SDC holds ``scan_mode`` low, so the tree builder sees no ``tck`` path through the muxes.
+
+Every clock net drives at most 8 loads, because the library's fanout limit binds clocks too. The trees
+use ``sg13g2_buf_4``, ``_8`` and ``_16``, with ``sg13g2_buf_16`` at the roots, and their nets route on
+Metal3 to Metal5. The builder holds skew to 0.15 ns, 2% of the period. Without the bound it trades skew
+for slack, which moves the port registers away from the mean arrival that the port budgets count from.
+
+After the tree the SDC is read again with ``clock_tree_built`` set, so the input and output delays count
+from the mean clock arrival at the registers. Then design rules, setup and hold are repaired (hold with a
+0.1 ns margin, because the SRAM data inputs need more than the flops) and the cells are legalized.
+
+We measured the trees of run cts-1 with the project's report (``flow/clock_report.tcl``), which walks
+each tree from its root through buffers and gates to the register and macro clock pins and reads their
+late arrival. The insertion is the mean arrival from the clock port and the skew is the spread of the
+arrivals within the tree. Placement estimates the wires.
+
+==========  =========  ===========  ===========  ==========  ==========
+Tree        Registers  Insertion,   Insertion,   Skew,       Skew,
+                       slow (ns)    fast (ns)    slow (ns)   fast (ns)
+==========  =========  ===========  ===========  ==========  ==========
+clk_root    541        1.797        0.762        0.120       0.058
+core        2,661      1.795        0.772        0.088       0.051
+nbr         1,214      1.822        0.775        0.087       0.050
+ctx         272        1.806        0.769        0.096       0.064
+init        410        1.817        0.767        0.127       0.055
+bsbuf       344        1.821        0.793        0.067       0.029
+fifo        616        1.791        0.763        0.118       0.056
+clk, all    6,058      1.804        0.771        0.133       0.080
+ring_clk    1,030      1.328        0.547        0.066       0.029
+tck         169        1.865        0.803        0.071       0.028
+==========  =========  ===========  ===========  ==========  ==========
+
+The region gates sit 0.37 to 0.68 ns down the ``clk`` tree at the slow corner, and each region's tree
+then spans 1.1 to 1.4 ns across the die to its registers.
+
+Routing
+-------
+
+=========================  ===========================  ==============================================
+Setting                    Value                        Reason
+=========================  ===========================  ==============================================
+Tracks, Metal1 to Metal5   0.48 um across, 0.42 along   on the cells' pin grid, set at the floorplan
+Global route layers        Metal2 to Metal5             Metal1 carries the rails and the cell pins
+Clock layers               Metal3 to Metal5             lower resistance for trunks of over 1 mm
+Capacity held back         Metal2 0.65, Metal3 0.5,     Metal2 is the pin access layer and Metal3
+                           Metal4 and Metal5 0.15       takes most of the rest, so the detailed
+                                                        router needs spare tracks there
+Detailed route layers      Metal1 to Metal5             Metal1 only for pin access
+Antenna repair             ``sg13g2_antennanp``,        after global route, so that the detailed
+                           30% under the ratio limits   route does not have to add diodes
+Setup repair on routes     within 0.75 ns of the clock  a far miss costs hours and gains little
+Hold margin                0.1 ns                       the SRAM data inputs
+=========================  ===========================  ==============================================
+
+Decap cells (``sg13g2_decap_8`` and ``_4``) fill every gap of four sites or more before detailed routing,
+because decap placed after routing breaks the kit's Metal1 spacing rule. Fill cells (``sg13g2_fill_8``
+down to ``_1``) close the remaining gaps only after routing. A global route that overflows stops the flow
+and keeps its database and congestion report for diagnosis.
+
+The ECO stage reads the routed database, extracts it, takes the decap cells out, adds hold buffers and
+resizes cells on setup paths (sizing only), puts the decap back and lets the detailed router mend the
+touched nets. It runs in every build, so a routed design always passes through it before the fill.
+
+The GDS is streamed by KLayout from final.def with the technology LEF, the cell LEF and the macro LEFs
+given by full path, and the layouts of the standard cells and the three SRAM macros. The merge fails if a
+cell has no layout, apart from the SRAM layouts' empty placeholder cells.
+
+What was run
+------------
+
+=======  =============  =======================================================================
+Run      Stage reached  Result
+=======  =============  =======================================================================
+cts-1    clock tree     trees as above, WNS -1.92 ns after repair, hold met with 0.10 ns,
+                        recovery of the decode-side reset -0.31 ns
+grt-1    global route   7,517 tracks over the held-back capacity at the ends of the north macro
+                        band, WNS -3.73 ns on global-route parasitics
+=======  =============  =======================================================================
+
+Both runs used the 69,578-cell netlist at the planned outline, 72% utilization against 53%. The decode
+loop misses the clock by about half its period, so we stopped before detailed routing. Detailed routing,
+the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were exercised on a
+copy of the global-route database with the detailed router and extraction left out, which checks their
+commands but not their results. The shift, capture and bist modes have not been timed after the tree.
+
+Open items from these runs:
+
+- The decode-side reset reaches its 1,464 registers through 7 to 21 buffers in series, where a fanout-8
+  tree needs four levels. Synthesis leaves the net unbuffered, and the chains come from the design repair
+  after placement.
+- The north channel's ends and the strips beside the inner neighbor banks need room for wires (partial
+  placement blockages or a wider band when the outline grows).
