@@ -169,25 +169,41 @@ module ctx_store
     end
   end
 
+  // Hint words are checked against the tags from their registers, not behind the
+  // request mux.
+  logic ps_held;
+  logic pf_held;
   logic hint_held;
 
   always_comb begin
-    hint_held = 1'b0;
-    for (int e = 0; e < N; e++)
-      if (entry_valid[e] && entry_tag[e] == request_word)
-        hint_held = 1'b1;
+    ps_held = 1'b0;
+    pf_held = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      if (entry_valid[e] && entry_tag[e] == ps_pending_word[ps_head])
+        ps_held = 1'b1;
+      if (entry_valid[e] && entry_tag[e] == pf_pending_word)
+        pf_held = 1'b1;
+    end
   end
 
+  assign hint_held = from_ps ? ps_held : pf_held;
+
   // VICTIM SELECTION
-  // Free entries go first, else the least recently used entry that is neither in
-  // flight nor used by the current command. newer[i][j] is kept for i < j only.
-  logic [N-1:0] newer [N];
-  logic [N-1:0] candidate;
-  logic [N-1:0] free_entry;
-  logic [N-1:0] oldest;
-  logic [N-1:0] victim_onehot;
+  // The victim is chosen a cycle ahead from registers: a free entry first, else the
+  // least recently used entry that is neither in flight nor used by the command,
+  // nor allocated in this cycle. It is checked again when it is used, and a victim
+  // that has since come into use costs one cycle. newer[i][j] is kept for i < j only.
+  logic [N-1:0]  newer [N];
+  logic [N-1:0]  candidate;
+  logic [N-1:0]  free_entry;
+  logic [N-1:0]  oldest;
+  logic [N-1:0]  next_onehot;
+  logic          next_found;
+  logic [N-1:0]  victim_onehot;
   logic [IW-1:0] victim;
-  logic         victim_found;
+  logic          victim_found_q;
+  logic          victim_found;
+  logic          allocate;
 
   function automatic logic is_newer(input int i, input int j, input logic [N-1:0] rows [N]);
     if (i < j)
@@ -196,7 +212,7 @@ module ctx_store
       return !rows[j][i];
   endfunction
 
-  assign candidate  = ~entry_pending & ~in_use;
+  assign candidate  = ~entry_pending & ~in_use & ~(victim_onehot & {N{allocate}});
   assign free_entry = candidate & ~entry_valid;
 
   always_comb begin
@@ -209,42 +225,53 @@ module ctx_store
   end
 
   always_comb begin
-    victim_onehot = '0;
-    victim        = '0;
-    victim_found  = 1'b0;
+    next_onehot = '0;
+    next_found  = 1'b0;
     for (int e = N - 1; e >= 0; e--) begin
       if (free_entry[e]) begin
-        victim_onehot = '0;
-        victim_onehot[e] = 1'b1;
-        victim = IW'(e);
-        victim_found = 1'b1;
+        next_onehot = '0;
+        next_onehot[e] = 1'b1;
+        next_found = 1'b1;
       end
     end
-    if (!victim_found) begin
-      victim_onehot = oldest;
-      for (int e = 0; e < N; e++) begin
-        if (oldest[e]) begin
-          victim = IW'(e);
-          victim_found = 1'b1;
-        end
-      end
+    if (!next_found) begin
+      next_onehot = oldest;
+      next_found  = |oldest;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (srst || init_busy) begin
+      victim_onehot  <= '0;
+      victim_found_q <= 1'b0;
+    end else begin
+      victim_onehot  <= next_onehot;
+      victim_found_q <= next_found;
+    end
+  end
+
+  always_comb begin
+    victim = '0;
+    for (int e = 0; e < N; e++)
+      if (victim_onehot[e])
+        victim = IW'(e);
+  end
+
+  assign victim_found = victim_found_q && !(|(victim_onehot & (entry_pending | in_use)));
 
   // ACTIONS
   // One action a cycle: allocate the request into the victim, reading the word and
   // writing back a dirty victim on the other bank, or, when both fall on one bank,
   // write the victim back alone and allocate in a later cycle.
-  logic       victim_dirty;
-  logic       victim_bank;
-  logic [5:0] victim_tag;
+  logic        victim_dirty;
+  logic        victim_bank;
+  logic [5:0]  victim_tag;
   logic [63:0] victim_data;
-  logic       go;
-  logic       allocate;
-  logic       write_back;
-  logic       drop_hint;
+  logic        go;
+  logic        write_back;
+  logic        drop_hint;
 
-  assign victim_dirty = entry_valid[victim] && entry_dirty[victim];
+  assign victim_dirty = |(victim_onehot & entry_valid & entry_dirty);
   assign victim_tag   = entry_tag[victim];
   assign victim_bank  = victim_tag[0];
   assign drop_hint    = !init_busy && request && request_hint && hint_held;
@@ -411,15 +438,15 @@ module ctx_store
         bank_men_q[b] <= issue_read[b] || issue_write[b];
         bank_wen_q[b] <= issue_write[b];
         bank_ren_q[b] <= issue_read[b];
-        if (init_write && init_word[0] == 1'(b)) begin
+        // The data input follows the victim whether or not it is written, which
+        // keeps the action decision off the 64-bit data path.
+        bank_din_q[b] <= init_write ? init_data : victim_data;
+        if (init_write && init_word[0] == 1'(b))
           bank_addr_q[b] <= init_word[5:1];
-          bank_din_q[b]  <= init_data;
-        end else if (issue_write[b]) begin
+        else if (issue_write[b])
           bank_addr_q[b] <= victim_tag[5:1];
-          bank_din_q[b]  <= victim_data;
-        end else if (issue_read[b]) begin
+        else if (issue_read[b])
           bank_addr_q[b] <= request_word[5:1];
-        end
       end
     end
   end
