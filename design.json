@@ -2,6 +2,7 @@
   "top": "cabac_dec",
   "files": [
     "rtl/cabac_pkg.sv",
+    "rtl/eng_tables_pkg.sv",
     "rtl/seq_pkg.sv",
     "rtl/arith_engine.sv",
     "rtl/async_fifo.sv",
