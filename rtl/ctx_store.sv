@@ -29,7 +29,7 @@ module ctx_store
   input  logic              pf_valid,
   input  logic [8:0]        pf_ctx,
   input  logic              ps_fetch,
-  input  logic [2:0][5:0]   ps_words,       // word 0 is fetched first
+  input  logic [2:0][8:0]   ps_ctx,         // mb_type, mb_field_decoding_flag, mb_skip_flag
 
   // SLICE-START INITIALIZATION
   input  logic              init_busy,
@@ -136,11 +136,36 @@ module ctx_store
   logic       from_ps;
   logic       from_pf;
 
+  // A pair-start request is served from the cycle of ps_fetch on, so the first
+  // word is present in the fifth cycle of the pair.
+  logic [2:0] ps_valid;
+  logic [5:0] ps_word [3];
+
+  assign ps_valid   = ps_fetch ? 3'b111 : ps_pending;
+  assign ps_word[0] = ps_fetch ? ps_ctx[2][8:3] : ps_pending_word[0];
+  assign ps_word[1] = ps_fetch ? ps_ctx[1][8:3] : ps_pending_word[1];
+  assign ps_word[2] = ps_fetch ? ps_ctx[0][8:3] : ps_pending_word[2];
+
+  // Every pair-start word already held is dropped at once and the first live one
+  // is requested, so a held word costs no cycle.
+  logic [2:0] ps_held;
+  logic [2:0] ps_live;
+
+  always_comb begin
+    ps_held = '0;
+    for (int k = 0; k < 3; k++)
+      for (int e = 0; e < N; e++)
+        if (entry_valid[e] && entry_tag[e] == ps_word[k])
+          ps_held[k] = 1'b1;
+  end
+
+  assign ps_live = ps_valid & ~ps_held;
+
   always_comb begin
     ps_head = 2'd0;
-    if (!ps_pending[0] && ps_pending[1])
+    if (!ps_live[0] && ps_live[1])
       ps_head = 2'd1;
-    else if (!ps_pending[0] && !ps_pending[1])
+    else if (!ps_live[0] && !ps_live[1])
       ps_head = 2'd2;
   end
 
@@ -156,10 +181,10 @@ module ctx_store
       request_word = cmd.bin1_zero.ctx[8:3];
     end else if (miss_one) begin
       request_word = cmd.bin1_one.ctx[8:3];
-    end else if (|ps_pending) begin
+    end else if (|ps_live) begin
       request_hint = 1'b1;
       from_ps      = 1'b1;
-      request_word = ps_pending_word[ps_head];
+      request_word = ps_word[ps_head];
     end else if (pf_pending) begin
       request_hint = 1'b1;
       from_pf      = 1'b1;
@@ -171,22 +196,17 @@ module ctx_store
 
   // Hint words are checked against the tags from their registers, not behind the
   // request mux.
-  logic ps_held;
   logic pf_held;
   logic hint_held;
 
   always_comb begin
-    ps_held = 1'b0;
     pf_held = 1'b0;
-    for (int e = 0; e < N; e++) begin
-      if (entry_valid[e] && entry_tag[e] == ps_pending_word[ps_head])
-        ps_held = 1'b1;
+    for (int e = 0; e < N; e++)
       if (entry_valid[e] && entry_tag[e] == pf_pending_word)
         pf_held = 1'b1;
-    end
   end
 
-  assign hint_held = from_ps ? ps_held : pf_held;
+  assign hint_held = from_pf && pf_held;
 
   // VICTIM SELECTION
   // The victim is chosen a cycle ahead from registers: a free entry first, else the
@@ -384,11 +404,9 @@ module ctx_store
       ps_pending <= '0;
       pf_pending <= 1'b0;
     end else begin
-      if (ps_fetch) begin
-        ps_pending <= 3'b111;
-      end else if (from_ps && (drop_hint || allocate)) begin
+      ps_pending <= ps_live;
+      if (from_ps && allocate)
         ps_pending[ps_head] <= 1'b0;
-      end
       if (pf_valid) begin
         pf_pending <= 1'b1;
       end else if (from_pf && (drop_hint || allocate)) begin
@@ -398,10 +416,11 @@ module ctx_store
   end
 
   always_ff @(posedge clk) begin
+    // Fetched in decode order: mb_skip_flag, mb_field_decoding_flag, mb_type
     if (ps_fetch) begin
-      ps_pending_word[0] <= ps_words[0];
-      ps_pending_word[1] <= ps_words[1];
-      ps_pending_word[2] <= ps_words[2];
+      ps_pending_word[0] <= ps_word[0];
+      ps_pending_word[1] <= ps_word[1];
+      ps_pending_word[2] <= ps_word[2];
     end
     if (pf_valid)
       pf_pending_word <= pf_ctx[8:3];
