@@ -234,7 +234,6 @@ module cabac_dec
   logic [8:0]   pf_ctx;
   logic         ps_fetch;
   logic [2:0][8:0] ps_ctx;
-  logic [2:0][5:0] ps_words;
   logic         init_busy;
   logic         init_write;
   logic [5:0]   init_word;
@@ -422,10 +421,6 @@ module cabac_dec
   );
 
   // CONTEXT WORKING SET AND BANKS
-  assign ps_words[0] = ps_ctx[0][8:3];
-  assign ps_words[1] = ps_ctx[1][8:3];
-  assign ps_words[2] = ps_ctx[2][8:3];
-
   ctx_store #(
     .CTX_WS_WORDS (CTX_WS_WORDS)
   ) u_ctx_store (
@@ -448,7 +443,7 @@ module cabac_dec
     .pf_valid           (pf_valid),
     .pf_ctx             (pf_ctx),
     .ps_fetch           (ps_fetch),
-    .ps_words           (ps_words),
+    .ps_ctx             (ps_ctx),
     .init_busy          (init_busy),
     .init_write         (init_write),
     .init_word          (init_word),
