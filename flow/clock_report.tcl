@@ -109,3 +109,29 @@ proc report_clock_trees {file stage} {
     puts [read $handle]
     close $handle
 }
+
+# Buffer levels between a net's driver and its loads, for the reset trees.
+proc report_buffer_levels {nets} {
+    foreach net $nets {
+        set frontier [list $net]
+        set levels {}
+        for {set level 0} {[llength $frontier]} {incr level} {
+            set next {}
+            foreach current $frontier {
+                foreach iterm [$current getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                        lappend next [[$inst findITerm X] getNet]
+                    } else {
+                        dict incr levels $level
+                    }
+                }
+            }
+            set frontier $next
+        }
+        set driver [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; [$iterm getInst] getName }]
+        set counts [lmap {level count} $levels { string cat "$count at $level" }]
+        puts "buffer levels from $driver: [join $counts {, }]"
+    }
+}

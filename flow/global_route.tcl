@@ -24,16 +24,11 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# Setup repair on global routes is slow and gains little on a path that misses by far, so it runs only within reach.
+# Design repair splits wide nets with small buffers, which only setup repair sizes up again, so setup repair
+# runs here however far the clock is missed.
 global_route -start_incremental
 repair_design
-with_output_to_variable worst { report_worst_slack -max }
-regexp {worst slack max (\S+)} $worst -> setup_slack
-if {$setup_slack > -$repair_reach} {
-    repair_timing -setup -setup_margin $setup_margin {*}[tool_args REPAIR_TOOL_ARGS]
-} else {
-    puts "global route: setup repair skipped, worst slack $setup_slack ns"
-}
+repair_timing -setup -setup_margin $setup_margin {*}[tool_args REPAIR_TOOL_ARGS]
 repair_timing -hold -hold_margin $hold_margin {*}[tool_args REPAIR_TOOL_ARGS]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/grt_congestion_repair.rpt

@@ -72,6 +72,7 @@ set place_density 0.62
 set place_seed 1
 
 # CLOCK TREE
+set reset_tree_drivers {*rst_sync.u_bypass}   ;# each synchronizer's output mux drives its domain's resets
 # The clock mux and the six region gates stand in one row above the clk pin.
 set clock_root_cells {u_cg_core u_cg_nbr u_cg_ctx u_clk_mux_core u_cg_init u_cg_bsbuf u_cg_fifo}
 set clock_root_row 1                ;# rows above the core's south edge
@@ -80,7 +81,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8                  ;# the library's fanout limit binds clock nets too
 set setup_margin 0.0
 set hold_margin 0.1                 ;# hold into the SRAM pins needs more than the flops
-set repair_reach 0.75               ;# ns of setup miss that timing repair on routes takes on
+set repair_reach 0.75               ;# ns of setup miss that repair on extracted routes takes on
 
 # GLOBAL ROUTE
 # Metal2 is the crowded pin layer and Metal3 carries most of the rest, so both keep spare tracks for the detailed router.
