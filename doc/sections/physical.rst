@@ -48,11 +48,16 @@ use ``sg13g2_buf_4``, ``_8`` and ``_16``, with ``sg13g2_buf_16`` at the roots, a
 Metal3 to Metal5. The builder holds skew to 0.15 ns, 2% of the period. Without the bound it trades skew
 for slack, which moves the port registers away from the mean arrival that the port budgets count from.
 
+Before the clock trees, the output net of every reset synchronizer (``*rst_sync.u_bypass``) loses the
+buffers that placement gave it and gets a balanced fanout-8 tree from the same builder, with the clock
+buffers and no wide wires. Placement builds these nets as chains, up to 27 buffers deep for the 1,464
+decode-side registers, which missed recovery (run cts-1).
+
 After the tree the SDC is read again with ``clock_tree_built`` set, so the input and output delays count
 from the mean clock arrival at the registers. Then design rules, setup and hold are repaired (hold with a
 0.1 ns margin, because the SRAM data inputs need more than the flops) and the cells are legalized.
 
-We measured the trees of run cts-1 with the project's report (``flow/clock_report.tcl``), which walks
+We measured the trees of run cts-2 with the project's report (``flow/clock_report.tcl``), which walks
 each tree from its root through buffers and gates to the register and macro clock pins and reads their
 late arrival. The insertion is the mean arrival from the clock port and the skew is the spread of the
 arrivals within the tree. Placement estimates the wires.
@@ -61,20 +66,20 @@ arrivals within the tree. Placement estimates the wires.
 Tree        Registers  Insertion,   Insertion,   Skew,       Skew,
                        slow (ns)    fast (ns)    slow (ns)   fast (ns)
 ==========  =========  ===========  ===========  ==========  ==========
-clk_root    541        1.797        0.762        0.120       0.058
-core        2,661      1.795        0.772        0.088       0.051
-nbr         1,214      1.822        0.775        0.087       0.050
-ctx         272        1.806        0.769        0.096       0.064
-init        410        1.817        0.767        0.127       0.055
-bsbuf       344        1.821        0.793        0.067       0.029
-fifo        616        1.791        0.763        0.118       0.056
-clk, all    6,058      1.804        0.771        0.133       0.080
-ring_clk    1,030      1.328        0.547        0.066       0.029
-tck         169        1.865        0.803        0.071       0.028
+clk_root    541        1.877        0.790        0.101       0.055
+core        2,661      1.879        0.796        0.091       0.049
+nbr         1,214      1.867        0.793        0.092       0.067
+ctx         272        1.873        0.786        0.127       0.056
+init        410        1.880        0.785        0.118       0.054
+bsbuf       344        1.884        0.812        0.070       0.025
+fifo        616        1.862        0.801        0.114       0.045
+clk, all    6,058      1.874        0.795        0.147       0.078
+ring_clk    1,030      1.100        0.470        0.035       0.019
+tck         169        2.185        0.918        0.049       0.029
 ==========  =========  ===========  ===========  ==========  ==========
 
-The region gates sit 0.37 to 0.68 ns down the ``clk`` tree at the slow corner, and each region's tree
-then spans 1.1 to 1.4 ns across the die to its registers.
+The region gates sit 0.34 to 0.76 ns down the ``clk`` tree at the slow corner, and each region's tree
+then spans 1.1 to 1.5 ns across the die to its registers.
 
 Routing
 -------
@@ -91,7 +96,10 @@ Capacity held back         Metal2 0.65, Metal3 0.5,     Metal2 is the pin access
 Detailed route layers      Metal1 to Metal5             Metal1 only for pin access
 Antenna repair             ``sg13g2_antennanp``,        after global route, so that the detailed
                            30% under the ratio limits   route does not have to add diodes
-Setup repair on routes     within 0.75 ns of the clock  a far miss costs hours and gains little
+Global route setup repair  always                       design repair splits wide nets with small
+                                                        buffers that only setup repair sizes up
+ECO setup repair           within 0.75 ns of the clock  sizing on extracted routes gains little on
+                                                        a far miss
 Hold margin                0.1 ns                       the SRAM data inputs
 =========================  ===========================  ==============================================
 
@@ -118,9 +126,12 @@ cts-1    clock tree     trees as above, WNS -1.92 ns after repair, hold met with
                         recovery of the decode-side reset -0.31 ns
 grt-1    global route   7,517 tracks over the held-back capacity at the ends of the north macro
                         band, WNS -3.73 ns on global-route parasitics
+cts-2    clock tree     balanced reset trees, recovery +0.76 ns, WNS -1.73 ns
+grt-2    global route   setup repair on global routes, WNS -2.34 ns, 6,992 tracks over the
+                        held-back capacity at the same places
 =======  =============  =======================================================================
 
-Both runs used the 69,578-cell netlist at the planned outline, 72% utilization against 53%. The decode
+All four runs used the 69,578-cell netlist at the planned outline, 72% utilization against 53%. The decode
 loop misses the clock by about half its period, so we stopped before detailed routing. Detailed routing,
 the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were exercised on a
 copy of the global-route database with the detailed router and extraction left out, which checks their
@@ -128,8 +139,7 @@ commands but not their results. The shift, capture and bist modes have not been 
 
 Open items from these runs:
 
-- The decode-side reset reaches its 1,464 registers through 7 to 21 buffers in series, where a fanout-8
-  tree needs four levels. Synthesis leaves the net unbuffered, and the chains come from the design repair
-  after placement.
+- ``scan_en`` keeps the chains that placement builds (up to 44 buffers deep). It is held constant in
+  every mode, so no check sees them, but they cost area.
 - The north channel's ends and the strips beside the inner neighbor banks need room for wires (partial
   placement blockages or a wider band when the outline grows).
