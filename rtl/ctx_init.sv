@@ -91,6 +91,7 @@ module ctx_init
   // A slice start also waits for the slice before it to end.
   logic initializing;
   logic decoding;
+  logic slice_go_next;
   logic take;
   logic take_start;
   logic take_table;
@@ -366,8 +367,6 @@ module ctx_init
       end
     end
   end
-
-  logic slice_go_next;
 
   assign slice_go_next = init_write && (init_word == 6'(TABLE_ROWS - 1));
 
