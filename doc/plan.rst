@@ -347,6 +347,16 @@ through the TAP, scan entry through the TAP, idle, and width extremes.
 Unit designs
 *************
 
+.. include:: sections/arith_engine.rst
+
+.. include:: sections/ctx_store.rst
+
+.. include:: sections/ctx_init.rst
+
+.. include:: sections/bin_seq.rst
+
+.. include:: sections/ctx_select.rst
+
 .. include:: sections/bs_buffer.rst
 
 .. include:: sections/se_fifo.rst
@@ -356,3 +366,5 @@ Unit designs
 .. include:: sections/mbist.rst
 
 .. include:: sections/floorplan.rst
+
+.. include:: sections/physical.rst
