@@ -129,10 +129,13 @@ grt-1    global route   7,517 tracks over the held-back capacity at the ends of 
 cts-2    clock tree     balanced reset trees, recovery +0.76 ns, WNS -1.73 ns
 grt-2    global route   setup repair on global routes, WNS -2.34 ns, 6,992 tracks over the
                         held-back capacity at the same places
+grt-3    global route   71,609-cell netlist, WNS -2.13 ns after the tree and -3.09 ns on global
+                        routes, 1,685 tracks over the held-back capacity, spread out
 =======  =============  =======================================================================
 
-All four runs used the 69,578-cell netlist at the planned outline, 72% utilization against 53%. The decode
-loop misses the clock by about half its period, so we stopped before detailed routing. Detailed routing,
+The first four runs used the 69,578-cell netlist and grt-3 the 71,609-cell one, both at the planned
+outline with 72% utilization against 53%. The decode loop misses the clock by 2 to 3 ns and the global
+route spends the router's reserve, so we stopped before detailed routing. Detailed routing,
 the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were exercised on a
 copy of the global-route database with the detailed router and extraction left out, which checks their
 commands but not their results. The shift, capture and bist modes have not been timed after the tree.
@@ -141,5 +144,7 @@ Open items from these runs:
 
 - ``scan_en`` keeps the chains that placement builds (up to 44 buffers deep). It is held constant in
   every mode, so no check sees them, but they cost area.
-- The north channel's ends and the strips beside the inner neighbor banks need room for wires (partial
-  placement blockages or a wider band when the outline grows).
+- The global route spends the router's reserve at 72% utilization: at the north channel's ends and
+  beside the inner neighbor banks with the first netlist, and between the two inner banks and over the
+  west of the core with the second. The outline at RTL freeze decides whether partial placement
+  blockages are still needed there.
