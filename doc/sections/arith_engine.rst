@@ -160,11 +160,11 @@ engine with the working set (16 words, scan flops, slow corner, wire estimate, n
      - state to offset register
      - meets 7.518 ns with states arriving at 1.6 ns
    * - with the working set
-     - 18,858 (1,451 flops)
+     - 18,324 (1,451 flops)
      - command register to offset register
-     - arrives at 7.64 ns, about 7.2 ns of logic; least period 8.62 ns
+     - arrives at 7.72 ns, about 7.3 ns of logic; least period 8.53 ns
 
-The combined figure misses the 6.2 ns budget by about 1.0 ns. The working-set lookup, from the command register
+The combined figure misses the 6.2 ns budget by about 1.1 ns. The working-set lookup, from the command register
 through the tag compare and the state select, takes about 2.5 ns of it. These are estimates from synthesis, not
 from layout.
 
