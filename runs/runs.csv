@@ -5,3 +5,4 @@ grt-1,global route,-3.73,-4813.80,0.09,7517,,2046246,overflow is tracks over the
 cts-2,clock tree,-1.73,-1607.30,0.10,,,2041272,cts-1 netlist; reset nets rebuilt as balanced trees before the clock trees; recovery from -0.31 to +0.76
 grt-2,global route,-2.34,-2544.85,0.09,6992,,2063025,cts-2 database; setup repair now runs on global routes; channel-mouth overflow as in grt-1; detailed routing not run
 grt-3,global route,-3.09,-2872.94,0.00,1685,,2067605,71609-cell netlist through the flow of grt-2; overflow over the adjusted capacity down to 1138 edges; detailed routing not run
+eqcheck-2,equivalence,,,,,,,placed 71609-cell netlist against its RTL: no answer (exit 2) in 425 s; eqcheck-1 on the 69578-cell netlist ran out of budget at 891 s
