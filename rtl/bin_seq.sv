@@ -2,9 +2,6 @@
 module bin_seq
   import cabac_pkg::*;
   import seq_pkg::*;
-#(
-  parameter bit PAIRING = 1'b1
-)
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -31,7 +28,7 @@ module bin_seq
   output logic              pf_valid,
   output logic [8:0]        pf_ctx,
   output logic              ps_fetch,
-  output logic [2:0][8:0]   ps_ctx,             // mb_type, mb_field_decoding_flag, mb_skip_flag
+  output logic [2:0][8:0]   ps_ctx,             // fetched from [2] down, in decode order
 
   // NEIGHBOR STORE
   output logic              pair_start,
@@ -578,9 +575,7 @@ module bin_seq
   assign job_start = job_state && !jwait_q && req_wanted && !abort;
   assign take_raw = res_valid && (cmd.op != CMD_PAIR);
 
-  seq_elem #(
-    .PAIRING (PAIRING)
-  ) u_elem (
+  seq_elem u_elem (
     .clk         (clk),
     .rst_n       (rst_n),
     .slice_type  (slice_param.slice_type),
@@ -1425,9 +1420,27 @@ module bin_seq
 
   // PAIR-START FETCH
   assign ps_fetch = pair_start;
-  assign ps_ctx[0] = is_b ? CTX_MB_B : (is_p ? CTX_MB_P : CTX_MB_I);
-  assign ps_ctx[1] = CTX_FIELD;
-  assign ps_ctx[2] = is_b ? CTX_SKIP_B : CTX_SKIP_P;
+  // The words are fetched in decode order. mb_type's first bin shares the word of
+  // mb_skip_flag in P and B slices, and mb_field_decoding_flag spans words 8 and 9.
+  logic [8:0] mbtype_ctx;
+  logic [8:0] skip_ctx;
+  logic [8:0] field_ctx_high;
+
+  assign mbtype_ctx = is_b ? CTX_MB_B : (is_p ? CTX_MB_P : CTX_MB_I);
+  assign skip_ctx = is_b ? CTX_SKIP_B : CTX_SKIP_P;
+  assign field_ctx_high = CTX_FIELD + 9'd2;
+
+  always_comb begin
+    if (is_i && !mbaff) begin
+      ps_ctx = {mbtype_ctx, mbtype_ctx, mbtype_ctx};
+    end else if (is_i) begin
+      ps_ctx = {CTX_FIELD, field_ctx_high, mbtype_ctx};
+    end else if (mbaff) begin
+      ps_ctx = {skip_ctx, CTX_FIELD, field_ctx_high};
+    end else begin
+      ps_ctx = {skip_ctx, mbtype_ctx, mbtype_ctx};
+    end
+  end
 
   // PREFETCH HINT
   // Names the first context of the syntax group that follows the job being started.
@@ -1438,14 +1451,15 @@ module bin_seq
     end else begin
       pf_valid <= job_start;
       case (req_kind)
-        EL_SKIP, EL_FIELD: pf_ctx <= ps_ctx[0];
+        EL_SKIP, EL_FIELD: pf_ctx <= mbtype_ctx;
         EL_MB_I, EL_MB_P, EL_MB_B: pf_ctx <= is_i ? CTX_PREV_MODE : CTX_REF;
         EL_SUB_P, EL_SUB_B, EL_REF: pf_ctx <= CTX_MVD_X;
         EL_MODES, EL_CHROMA, EL_MVD, EL_T8X8: pf_ctx <= CTX_CBP_LUMA;
         EL_CBP: pf_ctx <= CTX_QPD;
         EL_QPD: pf_ctx <= CTX_CBF;
         EL_RES: pf_ctx <= (res_cat == 3'd5) ? CTX_ABS8 : CTX_ABS + abs_cat_offset(res_cat);
-        default: pf_ctx <= ps_ctx[2];
+        // the end of a pair, where an MBAFF I slice needs the second field flag word early
+        default: pf_ctx <= (is_i && mbaff) ? field_ctx_high : skip_ctx;
       endcase
     end
   end

@@ -161,6 +161,19 @@ module ctx_store
 
   assign ps_live = ps_valid & ~ps_held;
 
+  // Pair-start words already held move to the front of the LRU order at ps_fetch and
+  // are not replaced in that cycle, so they survive until the pair's first jobs.
+  logic [N-1:0] ps_guard;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      ps_guard[e] = 1'b0;
+      for (int k = 0; k < 3; k++)
+        if (ps_fetch && entry_valid[e] && entry_tag[e] == ps_word[k])
+          ps_guard[e] = 1'b1;
+    end
+  end
+
   always_comb begin
     ps_head = 2'd0;
     if (!ps_live[0] && ps_live[1])
@@ -232,7 +245,7 @@ module ctx_store
       return !rows[j][i];
   endfunction
 
-  assign candidate  = ~entry_pending & ~in_use & ~(victim_onehot & {N{allocate}});
+  assign candidate  = ~entry_pending & ~in_use & ~ps_guard & ~(victim_onehot & {N{allocate}});
   assign free_entry = candidate & ~entry_valid;
 
   always_comb begin
@@ -277,7 +290,7 @@ module ctx_store
         victim = IW'(e);
   end
 
-  assign victim_found = victim_found_q && !(|(victim_onehot & (entry_pending | in_use)));
+  assign victim_found = victim_found_q && !(|(victim_onehot & (entry_pending | in_use | ps_guard)));
 
   // ACTIONS
   // One action a cycle: allocate the request into the victim, reading the word and
@@ -333,7 +346,7 @@ module ctx_store
   always_comb begin
     for (int e = 0; e < N; e++) begin
       filled[e]  = fill_valid[3] && (fill_entry[3] == IW'(e));
-      touched[e] = (res_valid && in_use[e]) || (allocate && victim_onehot[e]);
+      touched[e] = (res_valid && in_use[e]) || (allocate && victim_onehot[e]) || ps_guard[e];
     end
   end
 

@@ -2,9 +2,6 @@
 module seq_elem
   import cabac_pkg::*;
   import seq_pkg::*;
-#(
-  parameter bit PAIRING = 1'b1           // 0 issues single bins only
-)
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -52,7 +49,7 @@ module seq_elem
     logic [4:0]  kind;
     logic [2:0]  ph;
     logic [5:0]  bin;
-    logic [23:0] val;
+    logic [7:0]  val;
     logic [4:0]  k;
     logic [5:0]  i;
     logic [6:0]  nc;                      // numCoeff
@@ -90,16 +87,18 @@ module seq_elem
     logic [3:0]  nibble;
   } event_t;
 
-  // Next significant index below the registered index, below that one, and below the registered index plus one.
-  // These are the only level indices a step can leave within one cycle (three bins deep).
+  // Levels that a step can leave within one cycle: the one at the registered index, whose next index is n1, and
+  // at depth three the one at n1, or at the registered index plus one after an inferred last coefficient. For
+  // these two only the presence of a next index matters, because no state three bins deep is registered.
   typedef struct packed {
     logic [5:0]  i0;
     logic        v1;
     logic [5:0]  n1;
     logic        v2;
-    logic [5:0]  n2;
     logic        v3;
-    logic [5:0]  n3;
+    logic [3:0]  at_end;                  // index i0 + k is the one before the last coefficient
+    logic [3:0][8:0] sig;                 // significance and last contexts of indices i0 to i0 + 3
+    logic [3:0][8:0] last;
   } chain_t;
 
   // 8x8 BLOCK TABLES (H.264, Table 9-43)
@@ -159,7 +158,7 @@ module seq_elem
     logic [2:0] gt1_cap;
     base = (p.cat == 3'd5) ? CTX_ABS8 : (CTX_ABS + abs_cat_offset(p.cat));
     gt1_cap = (p.cat == 3'd3) ? 3'd3 : 3'd4;
-    if (e.val == 24'd0) begin
+    if (e.val == 8'd0) begin
       if (e.gt1 != 3'd0) begin
         return base;
       end else begin
@@ -179,7 +178,7 @@ module seq_elem
     return d;
   endfunction
 
-  function automatic bin_desc_t desc(input elem_t e, input param_t p);
+  function automatic bin_desc_t desc(input elem_t e, input param_t p, input chain_t c);
     bin_desc_t d;
     logic [8:0] suffix_base;
     logic [8:0] mvd_base;
@@ -247,23 +246,23 @@ module seq_elem
       end
 
       EL_REF: begin
-        if (e.val == 24'd0) begin
+        if (e.val == 8'd0) begin
           d = regular(p.ctx0);
         end else begin
-          d = regular((e.val == 24'd1) ? CTX_REF + 9'd4 : CTX_REF + 9'd5);
+          d = regular((e.val == 8'd1) ? CTX_REF + 9'd4 : CTX_REF + 9'd5);
         end
       end
 
       EL_QPD: begin
-        if (e.val == 24'd0) begin
+        if (e.val == 8'd0) begin
           d = regular(p.ctx0);
         end else begin
-          d = regular((e.val == 24'd1) ? CTX_QPD + 9'd2 : CTX_QPD + 9'd3);
+          d = regular((e.val == 8'd1) ? CTX_QPD + 9'd2 : CTX_QPD + 9'd3);
         end
       end
 
       EL_CHROMA: begin
-        d = regular((e.val == 24'd0) ? p.ctx0 : CTX_CHROMA + 9'd3);
+        d = regular((e.val == 8'd0) ? p.ctx0 : CTX_CHROMA + 9'd3);
       end
 
       EL_CBP: begin
@@ -324,8 +323,8 @@ module seq_elem
       EL_RES: begin
         case (e.ph)
           PH_CBF:  d = regular(p.ctx0);
-          PH_SIG:  d = regular(sig_ctx(p, e.i));
-          PH_LAST: d = regular(last_ctx(p, e.i));
+          PH_SIG:  d = regular(c.sig[2'(e.i - c.i0)]);
+          PH_LAST: d = regular(c.last[2'(e.i - c.i0)]);
           PH_PRE:  d = regular(abs_ctx(p, e));
           default: begin
             d.valid = 1'b1;
@@ -369,18 +368,18 @@ module seq_elem
 
     case (e.kind)
       EL_SKIP, EL_FIELD, EL_T8X8, EL_EOS: begin
-        n.val = 24'(b);
+        n.val = 8'(b);
         n.kind = EL_DONE;
       end
 
       EL_MB_I: begin
         n.bin = e.bin + 6'd1;
-        n.val = 24'(bits);
+        n.val = 8'(bits);
         case (e.bin)
           6'd0: begin
             if (!b) begin
               n.kind = EL_DONE;
-              n.val = 24'(offset);
+              n.val = 8'(offset);
             end else begin
               n.val = '0;
             end
@@ -388,7 +387,7 @@ module seq_elem
           6'd1: begin
             if (b) begin
               n.kind = EL_DONE;
-              n.val = 24'(offset + 6'd25);
+              n.val = 8'(offset + 6'd25);
             end else begin
               n.val = '0;
             end
@@ -396,12 +395,12 @@ module seq_elem
           6'd5: begin
             if (!e.val[1]) begin
               n.kind = EL_DONE;
-              n.val = 24'(offset + 6'd1 + 6'(bits[1:0]) + (bits[3] ? 6'd12 : 6'd0));
+              n.val = 8'(offset + 6'd1 + 6'(bits[1:0]) + (bits[3] ? 6'd12 : 6'd0));
             end
           end
           6'd6: begin
             n.kind = EL_DONE;
-            n.val = 24'(offset + 6'd1 + 6'(bits[1:0]) + (bits[2] ? 6'd8 : 6'd4) + (bits[4] ? 6'd12 : 6'd0));
+            n.val = 8'(offset + 6'd1 + 6'(bits[1:0]) + (bits[2] ? 6'd8 : 6'd4) + (bits[4] ? 6'd12 : 6'd0));
           end
           default: begin
           end
@@ -420,18 +419,18 @@ module seq_elem
             end
           end
           6'd1: begin
-            n.val = 24'(b);
+            n.val = 8'(b);
           end
           default: begin
             n.kind = EL_DONE;
-            n.val = e.val[0] ? (b ? 24'd1 : 24'd2) : (b ? 24'd3 : 24'd0);
+            n.val = e.val[0] ? (b ? 8'd1 : 8'd2) : (b ? 8'd3 : 8'd0);
           end
         endcase
       end
 
       EL_MB_B: begin
         n.bin = e.bin + 6'd1;
-        n.val = 24'(bits);
+        n.val = 8'(bits);
         case (e.bin)
           6'd0: begin
             if (!b) begin
@@ -444,22 +443,22 @@ module seq_elem
           6'd2: begin
             if (!e.val[0]) begin
               n.kind = EL_DONE;
-              n.val = 24'd1 + 24'(b);
+              n.val = 8'd1 + 8'(b);
             end
           end
           6'd5: begin
             if (!bits[3]) begin
               n.kind = EL_DONE;
-              n.val = 24'(6'd3 + 6'(bits[2:0]));
+              n.val = 8'(6'd3 + 6'(bits[2:0]));
             end else if (bits[2]) begin
               case (bits[1:0])
                 2'b10: begin
                   n.kind = EL_DONE;
-                  n.val = 24'd11;
+                  n.val = 8'd11;
                 end
                 2'b11: begin
                   n.kind = EL_DONE;
-                  n.val = 24'd22;
+                  n.val = 8'd22;
                 end
                 2'b01: begin
                   n.kind = EL_MB_I;
@@ -474,7 +473,7 @@ module seq_elem
           end
           6'd6: begin
             n.kind = EL_DONE;
-            n.val = 24'(bits[3] ? 6'd20 + 6'(b) : 6'd12 + 6'(bits[2:0]));
+            n.val = 8'(bits[3] ? 6'd20 + 6'(b) : 6'd12 + 6'(bits[2:0]));
           end
           default: begin
           end
@@ -493,19 +492,19 @@ module seq_elem
           6'd1: begin
             if (!b) begin
               n.kind = EL_DONE;
-              n.val = 24'd1;
+              n.val = 8'd1;
             end
           end
           default: begin
             n.kind = EL_DONE;
-            n.val = b ? 24'd2 : 24'd3;
+            n.val = b ? 8'd2 : 8'd3;
           end
         endcase
       end
 
       EL_SUB_B: begin
         n.bin = e.bin + 6'd1;
-        n.val = 24'(bits);
+        n.val = 8'(bits);
         case (e.bin)
           6'd0: begin
             if (!b) begin
@@ -518,21 +517,21 @@ module seq_elem
           6'd2: begin
             if (!e.val[0]) begin
               n.kind = EL_DONE;
-              n.val = 24'd1 + 24'(b);
+              n.val = 8'd1 + 8'(b);
             end
           end
           6'd4: begin
             if (!bits[2]) begin
               n.kind = EL_DONE;
-              n.val = 24'(6'd3 + 6'(bits[1:0]));
+              n.val = 8'(6'd3 + 6'(bits[1:0]));
             end else if (bits[1]) begin
               n.kind = EL_DONE;
-              n.val = 24'd11 + 24'(b);
+              n.val = 8'd11 + 8'(b);
             end
           end
           6'd5: begin
             n.kind = EL_DONE;
-            n.val = 24'(6'd7 + 6'(bits[1:0]));
+            n.val = 8'(6'd7 + 6'(bits[1:0]));
           end
           default: begin
           end
@@ -543,7 +542,7 @@ module seq_elem
       // mb_qp_delta beyond 52 ones or equal to 26 (51 ones). Exp-Golomb prefixes stop after 16 ones.
       EL_REF, EL_QPD: begin
         if (b) begin
-          n.val = 24'(e.val[6:0] + 7'd1);
+          n.val = 8'(e.val[6:0] + 7'd1);
           if (e.val[6:0] == ((e.kind == EL_QPD) ? 7'd52 : {1'b0, p.ext[5:0]})) begin
             n.kind = EL_DONE;
             n.err = 1'b1;
@@ -556,7 +555,7 @@ module seq_elem
 
       EL_CHROMA: begin
         if (b) begin
-          n.val = 24'(e.val[1:0] + 2'd1);
+          n.val = 8'(e.val[1:0] + 2'd1);
           if (e.val[1:0] == 2'd2) begin
             n.kind = EL_DONE;
           end
@@ -626,7 +625,7 @@ module seq_elem
         case (e.ph)
           PH_PRE: begin
             if (b) begin
-              n.val = 24'(e.val[3:0] + 4'd1);
+              n.val = 8'(e.val[3:0] + 4'd1);
               if (e.val[3:0] == 4'd8) begin
                 n.ph = PH_SUFU;
                 n.k = 5'd3;
@@ -683,7 +682,7 @@ module seq_elem
               n.ph = PH_LAST;
             end else begin
               n.i = e.i + 6'd1;
-              if (7'(e.i) + 7'd2 == e.nc) begin
+              if (c.at_end[2'(e.i - c.i0)]) begin
                 ev.sig = 1'b1;
                 ev.idx = e.i + 6'd1;
                 n.nz = e.nz + 7'd1;
@@ -697,7 +696,7 @@ module seq_elem
               start_levels(n, ev, e.i);
             end else begin
               n.i = e.i + 6'd1;
-              if (7'(e.i) + 7'd2 == e.nc) begin
+              if (c.at_end[2'(e.i - c.i0)]) begin
                 ev.sig = 1'b1;
                 ev.idx = e.i + 6'd1;
                 n.nz = e.nz + 7'd1;
@@ -709,7 +708,7 @@ module seq_elem
           end
           PH_PRE: begin
             if (b) begin
-              n.val = 24'(e.val[3:0] + 4'd1);
+              n.val = 8'(e.val[3:0] + 4'd1);
               if (e.val[3:0] == 4'd13) begin
                 n.ph = PH_SUFU;
                 n.k = '0;
@@ -756,10 +755,8 @@ module seq_elem
               next_index = c.n1;
             end else if (c.v1 && (e.i == c.n1)) begin
               next_valid = c.v2;
-              next_index = c.n2;
             end else begin
               next_valid = c.v3;
-              next_index = c.n3;
             end
             if (next_valid) begin
               n.i = next_index;
@@ -768,7 +765,7 @@ module seq_elem
               n.k = '0;
               n.sfx = '0;
             end else begin
-              n.val = 24'd1;
+              n.val = 8'd1;
               n.kind = EL_DONE;
             end
           end
@@ -781,15 +778,13 @@ module seq_elem
   endfunction
 
   function automatic pair_cmd_t make_cmd(input elem_t e, input elem_t after_zero, input elem_t after_one,
-                                         input param_t p);
+                                         input param_t p, input chain_t ch);
     pair_cmd_t c;
     c = '0;
     c.op = CMD_PAIR;
-    c.bin0 = desc(e, p);
-    if (PAIRING) begin
-      c.bin1_zero = desc(after_zero, p);
-      c.bin1_one = desc(after_one, p);
-    end
+    c.bin0 = desc(e, p, ch);
+    c.bin1_zero = desc(after_zero, p, ch);
+    c.bin1_one = desc(after_one, p, ch);
     return c;
   endfunction
 
@@ -821,11 +816,11 @@ module seq_elem
   event_t      v1 [2];
   event_t      v2 [2][2];
   event_t      unused_v3 [2][2][2];
-  pair_cmd_t   cand1 [2];
   pair_cmd_t   cand2 [2][2];
 
   elem_t       e_init;
   param_t      p_init;
+  chain_t      chain_init;
   elem_t       i_zero;
   elem_t       i_one;
   event_t      unused_i_zero;
@@ -833,21 +828,38 @@ module seq_elem
   pair_cmd_t   cmd_init;
 
   logic [6:0]  n1;
-  logic [6:0]  n2;
-  logic [6:0]  n3;
+  logic [63:0] below;
+  logic        below_two;
 
   assign n1 = next_below(sig_map_q, {1'b0, e_q.i});
-  assign n2 = next_below(sig_map_q, n1);
-  assign n3 = next_below(sig_map_q, {1'b0, e_q.i} + 7'd1);
+  assign below = sig_map_q & ((64'd1 << e_q.i) - 64'd1);
+
+  // At least two significant indices below the registered one, by a tree of (any, two) pairs
+  always_comb begin
+    logic [63:0] any;
+    logic [63:0] two;
+    any = below;
+    two = '0;
+    for (int width = 64; width > 1; width = width / 2) begin
+      for (int j = 0; j < width / 2; j++) begin
+        two[j] = two[2 * j] || two[2 * j + 1] || (any[2 * j] && any[2 * j + 1]);
+        any[j] = any[2 * j] || any[2 * j + 1];
+      end
+    end
+    below_two = two[0];
+  end
 
   always_comb begin
     chain.i0 = e_q.i;
+    for (int k = 0; k < 4; k++) begin
+      chain.at_end[k] = (7'(e_q.i) + 7'(k) + 7'd2 == e_q.nc);
+      chain.sig[k] = sig_ctx(p_q, e_q.i + 6'(k));
+      chain.last[k] = last_ctx(p_q, e_q.i + 6'(k));
+    end
     chain.v1 = !n1[6];
     chain.n1 = n1[5:0];
-    chain.v2 = !n2[6];
-    chain.n2 = n2[5:0];
-    chain.v3 = !n3[6];
-    chain.n3 = n3[5:0];
+    chain.v2 = below_two;
+    chain.v3 = sig_map_q[e_q.i] || !n1[6];
   end
 
   always_comb begin
@@ -861,9 +873,8 @@ module seq_elem
       end
     end
     for (int b0 = 0; b0 < 2; b0++) begin
-      cand1[b0] = make_cmd(s1[b0], s2[b0][0], s2[b0][1], p_q);
       for (int b1 = 0; b1 < 2; b1++) begin
-        cand2[b0][b1] = make_cmd(s2[b0][b1], s3[b0][b1][0], s3[b0][b1][1], p_q);
+        cand2[b0][b1] = make_cmd(s2[b0][b1], s3[b0][b1][0], s3[b0][b1][1], p_q, chain);
       end
     end
   end
@@ -890,9 +901,15 @@ module seq_elem
       e_init.ph = PH_PRE;
     end
 
-    step(e_init, 1'b0, p_init, chain, i_zero, unused_i_zero);
-    step(e_init, 1'b1, p_init, chain, i_one, unused_i_one);
-    cmd_init = make_cmd(e_init, i_zero, i_one, p_init);
+    chain_init = '0;
+    for (int k = 0; k < 4; k++) begin
+      chain_init.sig[k] = sig_ctx(p_init, 6'(k));
+      chain_init.last[k] = last_ctx(p_init, 6'(k));
+    end
+
+    step(e_init, 1'b0, p_init, chain_init, i_zero, unused_i_zero);
+    step(e_init, 1'b1, p_init, chain_init, i_one, unused_i_one);
+    cmd_init = make_cmd(e_init, i_zero, i_one, p_init, chain_init);
   end
 
   // OUTCOME
@@ -907,8 +924,9 @@ module seq_elem
   assign two = (res_count == 2'd2);
 
   always_comb begin
+    // A single bin always ends the job, so no command follows it
     e_next = s1[res_bin0];
-    cmd_next = cand1[res_bin0];
+    cmd_next = '0;
     ev0 = v1[res_bin0];
     ev1 = '0;
     if (two) begin
@@ -1005,8 +1023,17 @@ module seq_elem
   logic [23:0] mvd_magnitude;
 
   assign mvd_magnitude = 24'(e_q.val[3:0]) + ((e_q.k >= 5'd3) ? (24'd1 << e_q.k) - 24'd8 : 24'd0) + 24'(e_q.sfx);
-  assign result = (p_q.kind == EL_MVD) ? (e_q.neg ? 24'd0 - mvd_magnitude : mvd_magnitude) : e_q.val;
+  assign result = (p_q.kind == EL_MVD) ? (e_q.neg ? 24'd0 - mvd_magnitude : mvd_magnitude) : 24'(e_q.val);
   assign error = e_q.err;
   assign modes_word = modes_q;
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n && take && !two) begin
+      assert (e_next.kind == EL_DONE)
+        else $error("%m: single-bin result in element %0d without the end of the job", e_q.kind);
+    end
+  end
+`endif
 
 endmodule
