@@ -128,13 +128,12 @@ module cabac_dec
   logic bs_active;
   logic fifo_active;
   logic slice_go;
-  logic wake_core;
-  logic enable_core_q;
-  logic enable_nbr_q;
-  logic enable_ctx_q;
-  logic enable_init_q;
-  logic enable_bsbuf_q;
-  logic enable_fifo_q;
+  logic enable_core;
+  logic enable_nbr;
+  logic enable_ctx;
+  logic enable_init;
+  logic enable_bsbuf;
+  logic enable_fifo;
   logic clk_core;
   logic clk_nbr;
   logic clk_ctx;
@@ -142,66 +141,54 @@ module cabac_dec
   logic clk_bsbuf;
   logic clk_fifo;
 
-  assign wake_core = engine_active || store_active || seq_active || nbr_active || slice_go || bs_active
-                     || fifo_active;
-
-  // Enables open during the synchronous reset, so that the regions' flops see it.
-  always_ff @(posedge clk_root) begin
-    if (srst) begin
-      enable_core_q  <= 1'b1;
-      enable_nbr_q   <= 1'b1;
-      enable_ctx_q   <= 1'b1;
-      enable_init_q  <= 1'b1;
-      enable_bsbuf_q <= 1'b1;
-      enable_fifo_q  <= 1'b1;
-    end else begin
-      enable_core_q  <= wake_core;
-      enable_nbr_q   <= wake_core || bist_clock_on;
-      enable_ctx_q   <= wake_core || bank_active || init_active || bist_clock_on;
-      enable_init_q  <= init_active || bist_clock_on;
-      enable_bsbuf_q <= wake_core || bist_clock_on;
-      enable_fifo_q  <= wake_core || bist_clock_on;
-    end
-  end
+  // Each unit's active output asks for the edge at the end of the same cycle, so the enables are combinations of
+  // registered state that the gate latches while the clock is low. A region that takes a handshake or a command
+  // from another region runs whenever that region runs, so that neither side sees a transfer the other missed.
+  assign enable_core  = srst || engine_active || store_active || seq_active || slice_go;
+  assign enable_nbr   = srst || enable_core || nbr_active || bist_clock_on;
+  assign enable_ctx   = srst || enable_core || bank_active || init_active || bist_clock_on;
+  assign enable_init  = srst || init_active || bist_clock_on;
+  assign enable_bsbuf = srst || enable_core || bs_active || bist_clock_on;
+  assign enable_fifo  = srst || enable_core || fifo_active || bist_clock_on;
 
   clk_gate u_cg_core (
     .clk         (clk_root),
-    .enable      (enable_core_q),
+    .enable      (enable_core),
     .test_enable (scan_en),
     .gclk        (clk_core)
   );
 
   clk_gate u_cg_nbr (
     .clk         (clk_root),
-    .enable      (enable_nbr_q),
+    .enable      (enable_nbr),
     .test_enable (scan_en),
     .gclk        (clk_nbr)
   );
 
   clk_gate u_cg_ctx (
     .clk         (clk_root),
-    .enable      (enable_ctx_q),
+    .enable      (enable_ctx),
     .test_enable (scan_en),
     .gclk        (clk_ctx)
   );
 
   clk_gate u_cg_init (
     .clk         (clk_root),
-    .enable      (enable_init_q),
+    .enable      (enable_init),
     .test_enable (scan_en),
     .gclk        (clk_init)
   );
 
   clk_gate u_cg_bsbuf (
     .clk         (clk_root),
-    .enable      (enable_bsbuf_q),
+    .enable      (enable_bsbuf),
     .test_enable (scan_en),
     .gclk        (clk_bsbuf)
   );
 
   clk_gate u_cg_fifo (
     .clk         (clk_root),
-    .enable      (enable_fifo_q),
+    .enable      (enable_fifo),
     .test_enable (scan_en),
     .gclk        (clk_fifo)
   );
