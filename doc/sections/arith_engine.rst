@@ -168,6 +168,39 @@ The combined figure misses the 6.2 ns budget by about 1.1 ns. The working-set lo
 through the tag compare and the state select, takes about 2.5 ns of it. These are estimates from synthesis, not
 from layout.
 
+A trial of the whole decode core (``bin_seq`` with ``seq_elem`` and ``ctx_select``, the engine and the working set,
+registers kept by name, plain flops, slow corner, wire estimate) gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Cells
+     - Worst path
+     - Slack
+   * - first sequencer
+     - 46,704
+     - element state to command register, through three steps
+     - -2.12 ns
+   * - candidates read from registers
+     - 43,308
+     - command register through lookup, engine and outcome select back to the command register
+     - -1.68 ns
+   * - states of the next command in registers, twelve candidate lookups
+     - 56,000
+     - element state through the candidate steps and a lookup port to the state registers
+     - -2.60 ns
+
+The last row puts the states of the next command into registers and looks up the contexts of the four candidate
+commands in parallel with the engine, with the updates of the current pair forwarded behind the outcome select. The
+engine then starts from registers, but the candidate contexts are ready only after about 7 ns of step logic, and the
+twelve lookup ports cost about 12,000 cells. That version passed the ten model cases at 1.68 bins a cycle and was not
+adopted. It first needs candidate contexts within about 3 ns of the clock edge.
+
+After placement of the whole design at the slow corner in ``func`` the worst path runs from the command register
+through the lookup, the engine and ``consume`` into the window register of ``bs_buffer``, with a slack of -3.73 ns
+(-4.63 ns in the first placement).
+
 Clock request and reset
 -----------------------
 

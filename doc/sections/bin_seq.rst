@@ -110,17 +110,27 @@ frame bottom macroblock takes the top one as its above neighbor.
 Element jobs and pair commands
 ------------------------------
 
-``seq_elem`` holds the job state (element, bin index, value, and for residual blocks the phase, coefficient index,
-numCoeff and the counts numDecodAbsLevelEq1 and numDecodAbsLevelGt1). A pure step function gives the state after one
-bin, and a descriptor function gives the bin descriptor of a state. The command register holds bin 0 for the current
+``seq_elem`` holds the job state (element, bin index, an 8-bit value, and for residual blocks the phase, coefficient
+index, numCoeff and the counts numDecodAbsLevelEq1 and numDecodAbsLevelGt1). A pure step function gives the state after
+one bin, and a descriptor function gives the bin descriptor of a state. The command register holds bin 0 for the current
 state and bin 1 for each value of bin 0. During the cycle the candidates for every outcome are formed from registers:
 
 - the states after one bin (two) and after two bins (four),
-- for each of these, the next command, which needs the states after a third bin (eight).
+- for each of the four states after two bins, the next command, which needs the descriptors after a third bin (eight).
 
 When the engine answers, ``res_count``, ``res_bin0`` and ``res_bin1`` select one state and one command, so the
-command register is loaded through a mux only. A job start forms its first command from the job parameters in the
-same way, so the first two bins of a job also pair.
+command register is loaded through a mux only. A single-bin result always ends the job (a bin 1 entry is invalid only
+after the last bin of an element, and a terminate bin of 1 ends the element), so it loads an empty command and needs no
+candidate. An assertion in ``seq_elem`` checks this in simulation. A job start forms its first command from the job
+parameters in the same way, so the first two bins of a job also pair.
+
+The candidates read as little as possible through the step chain:
+
+- the significance and last contexts (including the 8x8 tables of H.264, Table 9-43) are looked up once for the four
+  indices from the registered index up, and a candidate picks one by its offset from the registered index,
+- the compares of an index with numCoeff - 2 are made for the same four indices from registers,
+- the value field is 8 bits wide, which covers every element value except the mvd, whose result is formed from the
+  prefix, suffix and sign fields.
 
 Within a job every bin boundary pairs. A job boundary costs one bubble cycle, in which the sequencer takes the result
 and starts the next job with the context from ``ctx_select``. Records written by the sequencer cost a further cycle
@@ -153,17 +163,23 @@ each.
    * - I_PCM samples and re-initialization
      - raw commands, one a cycle
 
-On the intra workload case the rate is 1.80 bins a cycle with the engine and an ideal context memory, against 0.95
-with pairing turned off (parameter ``PAIRING`` = 0).
+On the intra workload case the rate is 1.80 bins a cycle with the engine and an ideal context memory, and 1.68 with
+the working set of the design.
 
 Next significant index
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Levels are decoded from the highest significant index down. The significance map is a 64-bit register written by the
 chosen path's events. A step that leaves a level's sign looks up the next set bit below the level's index. Within one
-cycle such a step can only start from the registered index, from the next significant index below it, or from the
-registered index plus one (a last coefficient inferred in this cycle), so three priority encoders on the registered
-map serve all candidates. Bits set in the current cycle always lie above every index looked up in it.
+cycle such a step can start from three places:
+
+- the registered index, whose next index n1 comes from a priority encoder on the registered map,
+- n1 itself, three bins deep,
+- the registered index plus one (a last coefficient inferred in this cycle), three bins deep.
+
+No state three bins deep is registered, so the last two need only to know whether a next index exists: at least two
+set bits below the registered index for the second, and the bit at the registered index or n1 for the third. Bits set
+in the current cycle always lie above every index looked up in it.
 
 Record emission points
 ----------------------
@@ -200,9 +216,27 @@ because a pair can write one record. The queue output holds while ``rec_ready`` 
 Pair-start budget
 -----------------
 
-``pair_start`` is cycle 1 and the first bin of the pair must resolve by cycle 6. The pair-start words of
-mb_skip_flag, mb_field_decoding_flag and mb_type (``ps_ctx``, fixed by the slice type) are requested with
-``ps_fetch`` in cycle 1, in parallel with the neighbor read.
+``pair_start`` is cycle 1 and the first bin of the pair must resolve by cycle 6. The pair-start words (``ps_ctx``, fixed
+by the slice type) are requested with ``ps_fetch`` in cycle 1, in parallel with the neighbor read, and the working set
+fetches them from ``ps_ctx[2]`` down. They are given in decode order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - ``ps_ctx[2]``, ``[1]``, ``[0]``
+   * - P or B
+     - mb_skip_flag (also the word of mb_type's first bin), then mb_type again
+   * - P or B, MBAFF
+     - mb_skip_flag, mb_field_decoding_flag (contexts 70, 71 in word 8), mb_field_decoding_flag (context 72 in word 9)
+   * - I
+     - mb_type three times
+   * - I, MBAFF
+     - mb_field_decoding_flag (word 8), mb_field_decoding_flag (word 9), mb_type
+
+The first word of a pair is present in cycle 5. In an MBAFF I slice the field flag of the top macroblock may need either
+of two words, so the prefetch hint given at the last job of a pair names context 72 (word 9), which is then already held
+when ``ps_fetch`` asks for word 8.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +256,8 @@ mb_skip_flag, mb_field_decoding_flag and mb_type (``ps_ctx``, fixed by the slice
    * - 6
      - margin
 
-The scratch bench measures 5 cycles on every pair of the model cases. An assertion in ``bin_seq`` fails the
-simulation when a first bin comes later than cycle 6, and ``PAIR_START_MAX`` holds the largest count of the slice.
-With the neighbor store's ``nbr_ready`` held back by four cycles the assertion fires at 8 cycles.
+An assertion in ``bin_seq`` fails the simulation when a first bin comes later than cycle 6, and ``PAIR_START_MAX``
+holds the largest count of the slice.
 
 Slice end and errors
 --------------------
@@ -313,9 +346,11 @@ when its clock stops, so a stopped clock is not counted.
 Verification
 ------------
 
-A scratch bench runs ``bin_seq`` with the engine and the neighbor store of the design, a behavioral context array and
-bit window. It passes all ten model cases (frame, field, MBAFF, I_PCM, monochrome, width extremes, damaged slices,
-dense levels, workload, short) word for word, with the output always ready and with it stalled in 40% of the cycles,
-and with pairing on and off. It also passes over 300 random bitstreams against a bin-level reference of the syntax for
-frame and field pictures. The context memory, the bitstream buffer and the output FIFO of the design were not in the
-bench.
+A scratch bench runs ``bin_seq`` with the engine, the working set with its banks and the neighbor store of the design, a
+behavioral bit window and a bench-side writer of the initialized context words. It keeps its own copy of every context
+from the engine's updates and checks each state that the engine is given. It passes all ten model cases (frame, field,
+MBAFF, I_PCM, monochrome, width extremes, damaged slices, dense levels, workload, short) word for word, with the output
+always ready and with it stalled in 40% of the cycles, with no pair over six cycles to its first bin. With
+``nbr_ready`` held back by four cycles the pair-start assertion fires at 8 cycles. An earlier version of the bench also
+passed over 300 random bitstreams against a bin-level reference of the syntax for frame and field pictures. The
+bitstream buffer and the output FIFO of the design were not in the bench.

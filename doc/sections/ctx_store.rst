@@ -76,7 +76,7 @@ Ports
    * - ``ps_fetch``, ``ps_ctx``
      - in
      - 1, 3x9
-     - pair start: the words of mb_type, mb_field_decoding_flag and mb_skip_flag (``ps_ctx[0]`` to ``[2]``)
+     - pair start: the first words of the pair, fetched from ``ps_ctx[2]`` down
    * - ``init_busy``
      - in
      - 1
@@ -108,11 +108,13 @@ Fetch and replacement
 One request is served a cycle, in this order:
 
 1. a word of the current command that is not in the working set (bin 0's, then ``bin1_zero``'s, then ``bin1_one``'s);
-2. the pair-start words, in decode order (mb_skip_flag, mb_field_decoding_flag, mb_type), the first of them in the
-   cycle of ``ps_fetch`` itself;
+2. the pair-start words from ``ps_ctx[2]`` down, which ``bin_seq`` gives in decode order for the slice type, the
+   first of them in the cycle of ``ps_fetch`` itself;
 3. the latest prefetch hint (a new hint replaces one not yet served).
 
-A hint word that is already held or in flight is dropped without costing a cycle. A request is allocated to the
+A hint word that is already held or in flight is dropped without costing a cycle. A pair-start word that is
+already held moves to the front of the LRU order in the cycle of ``ps_fetch`` and is not replaced in that cycle, so a
+word used at the end of the last pair is still there for the first jobs of the next. A request is allocated to the
 victim, which is chosen a cycle ahead from registers:
 
 - a free entry, the lowest numbered first;
@@ -126,8 +128,7 @@ dirty when the engine updates it, and a dirty victim is written back as it is ev
 A fetch decided in cycle A drives the bank pins in cycle A+1, the macro reads at the edge that ends A+1, the read
 register holds the word in cycle A+3, and the entry is present in cycle A+4. A command that misses therefore
 completes four cycles after it first appears, unless a prefetch hides the fetch. On a pair start with all three
-words absent, the mb_skip_flag word is present in cycle 5 of the pair (``ps_fetch`` in cycle 1) and the
-mb_field_decoding_flag word in cycle 6.
+words absent, the first word is present in cycle 5 of the pair (``ps_fetch`` in cycle 1) and the second in cycle 6.
 
 Bank ordering
 -------------
