@@ -977,7 +977,7 @@ module cabac_dec_tb;
       send_group(g);
       if (slices_started != target)
         fail($sformatf("case %s ring group %0d holds no single SLICE_START", case_name, g));
-      wait_slice_end(target, 400000);
+      wait_slice_end(target, 100000);
       check_slice_registers(target - 1);
     end
   endtask
@@ -1030,15 +1030,33 @@ module cabac_dec_tb;
   endtask
 
   // RUNS
-  task automatic run_stream(input string default_case);
-    string name;
+  // Case names come from +case (a comma-separated list) or the run's default.
+  task automatic case_list(input string default_cases, output string names [$]);
+    string text;
+    int start;
 
-    if (!$value$plusargs("case=%s", name))
-      name = default_case;
+    if (!$value$plusargs("case=%s", text))
+      text = default_cases;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start)
+          names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
+  task automatic run_stream(input string default_cases);
+    string names [$];
+
+    case_list(default_cases, names);
     load_table_file();
     setup_ring();
     load_tables();
-    play_case(name);
+    foreach (names[i])
+      play_case(names[i]);
   endtask
 
   task automatic run_workload();
@@ -1046,7 +1064,7 @@ module cabac_dec_tb;
     real rate;
 
     if (!$value$plusargs("case=%s", name))
-      name = "intra_residual";
+      name = "workload";
     load_table_file();
     setup_ring();
     load_tables();
@@ -1075,22 +1093,9 @@ module cabac_dec_tb;
     in_gap_pct = 30;
     out_stall_pct = 50;
     in_free = 1'b1;
-    run_stream("intra_residual");
+    run_stream("dense_level1,mbaff");
   endtask
 
-  task automatic run_width();
-    string name;
-
-    load_table_file();
-    setup_ring();
-    load_tables();
-    if ($value$plusargs("case=%s", name)) begin
-      play_case(name);
-    end else begin
-      play_case("width_1");
-      play_case("width_256");
-    end
-  endtask
 
   task automatic run_idle();
     string name;
@@ -1099,16 +1104,16 @@ module cabac_dec_tb;
     int half;
 
     if (!$value$plusargs("case=%s", name))
-      name = "frame";
+      name = "short";
     load_table_file();
     setup_ring();
     load_tables();
     load_case(name);
 
-    // empty input before any slice
+    note("empty input before any slice");
     quiet_idle_window(1000, "before the first slice");
 
-    // starve slice 0 half way
+    note("starve slice 0 half way");
     send_group(0);
     half = (in_slice_first[0] + in_slice_first[1]) / 2;
     in_limit = half;
@@ -1125,12 +1130,12 @@ module cabac_dec_tb;
     if (status_after !== status_before)
       fail($sformatf("STATUS changed from %h to %h while the slice waited for input", status_before, status_after));
 
-    // resume and finish
+    note("resume and finish");
     in_limit = in_slice_first[1];
-    wait_slice_end(1, 400000);
+    wait_slice_end(1, 100000);
     check_slice_registers(0);
 
-    // between slices
+    note("between slices");
     quiet_idle_window(1000, "between slices");
     play_groups(1, group_count - 1);
     wait_all_input();
@@ -1182,10 +1187,10 @@ module cabac_dec_tb;
     int forwarded_before;
 
     if (!$value$plusargs("case=%s", name))
-      name = "frame";
+      name = "short";
     load_table_file();
 
-    // reset values and read-only behaviour
+    note("reset values and read-only behaviour");
     expect_register(REG_ID, ID_VALUE, "ID");
     expect_status(32'h0, "STATUS after reset");
     ring_read_burst(REG_SLICE_BINS, 6, words);
@@ -1203,7 +1208,7 @@ module cabac_dec_tb;
     ring_write(REG_STATUS, 32'hFFFFFFFF);
     expect_status(32'h0, "STATUS after writing ones");
 
-    // read-write registers, one packet for both slice parameter words
+    note("read-write registers, one packet for both slice parameter words");
     words.delete();
     words.push_back(32'hFFFFFFFF);
     words.push_back(32'h89ABCDEF);
@@ -1214,12 +1219,12 @@ module cabac_dec_tb;
     ring_write(REG_IRQ_ENABLE, 32'hFFFFFFFF);
     expect_register(REG_IRQ_ENABLE, STATUS_PENDING, "IRQ_ENABLE after writing ones");
 
-    // address wraps within a packet
+    note("address wraps within a packet");
     ring_read_burst(12'hFFF, 2, words);
     if (words[0] !== 32'h0 || words[1] !== ID_VALUE)
       fail($sformatf("read across address FFF gave %h %h", words[0], words[1]));
 
-    // back-to-back packets with a read straight after a write
+    note("back-to-back packets with a read straight after a write");
     words.delete();
     words.push_back(32'h00000030);
     ring_queue_packet(NODE_ADDR, 2'd0, REG_IRQ_ENABLE, words);
@@ -1233,7 +1238,7 @@ module cabac_dec_tb;
       fail($sformatf("back-to-back read responses: %0d words", ring_rx.size()));
     ring_rx.delete();
 
-    // packets of other nodes and stray words pass unchanged
+    note("packets of other nodes and stray words pass unchanged");
     forwarded_before = ring_forwarded.size();
     ring_queue_words(4'd5, 2'd0, REG_SLICE_CFG0, 3);
     ring_queue_words(4'd0, 2'd1, REG_ID, 2);
@@ -1251,7 +1256,7 @@ module cabac_dec_tb;
                      4 + 3 + 3 + 2 + 1 + 256 + 5));
     expect_register(REG_SLICE_CFG0, 32'h03FFFFFF, "SLICE_CFG0 after packets for other nodes");
 
-    // a write split by idle cycles
+    note("a write split by idle cycles");
     ring_gap_pct = 50;
     words.delete();
     words.push_back(32'h12345678);
@@ -1262,7 +1267,7 @@ module cabac_dec_tb;
     if (words[0] !== 32'h02345678 || words[1] !== 32'h00ABCDEF)
       fail($sformatf("SLICE_CFG0/1 read %h %h after a write with gaps", words[0], words[1]));
 
-    // interrupt follows status and enable
+    note("interrupt follows status and enable");
     irq_enable = 32'h0;
     ring_write(REG_IRQ_ENABLE, 32'h0);
     ring_write(REG_CONTROL, 32'h1);
@@ -1282,14 +1287,14 @@ module cabac_dec_tb;
     ring_write(REG_IRQ_ENABLE, irq_enable);
     expect_refused_start("no tables loaded");
 
-    // out-of-order table word cancels the load
+    note("out-of-order table word cancels the load");
     ring_write(REG_CONTROL, 32'h2);
     ring_write(REG_TABLE + 12'd1, table_words[1]);
     ring_wait(12);
     expect_status(32'h1 << STATUS_LOAD_CANCELLED, "load with an out-of-order word");
     ring_write(REG_STATUS, STATUS_PENDING);
 
-    // load interrupted by the core reset
+    note("load interrupted by the core reset");
     words.delete();
     words.push_back(32'h2);
     ring_queue_packet(NODE_ADDR, 2'd0, REG_CONTROL, words);
@@ -1304,7 +1309,7 @@ module cabac_dec_tb;
     ring_write(REG_STATUS, STATUS_PENDING);
     expect_refused_start("load interrupted by rst_n");
 
-    // a second LOAD_BEGIN restarts the load, and a start in the same word is refused
+    note("a second LOAD_BEGIN restarts the load, and a start in the same word is refused");
     words.delete();
     words.push_back(32'h3);
     ring_queue_packet(NODE_ADDR, 2'd0, REG_CONTROL, words);
@@ -1331,7 +1336,7 @@ module cabac_dec_tb;
     ring_queue_words(4'd7, 2'd0, REG_ID, 2);
     ring_drain();
     ring_rx.delete();
-    wait_slice_end(2, 400000);
+    wait_slice_end(2, 100000);
     check_slice_registers(1);
     play_groups(2, group_count - 1);
     wait_all_input();
@@ -1471,14 +1476,14 @@ module cabac_dec_tb;
     logic [16:0] ctrl;
 
     if (!$value$plusargs("case=%s", name))
-      name = "frame";
+      name = "short";
     load_table_file();
     setup_ring();
     load_tables();
     load_case(name);
     next_group = 0;
 
-    // core reset at idle, after an even and an odd number of events
+    note("core reset at idle, after an even and an odd number of events");
     note_group_cfg(next_group);
     play_next();
     core_reset_at_idle(20, "rst_n at idle after an even event count");
@@ -1492,7 +1497,7 @@ module cabac_dec_tb;
     note_group_cfg(next_group);
     play_next();
 
-    // input offered through the reset and a start written at once after it
+    note("input offered through the reset and a start written at once after it");
     next_slice_ready();
     k = slices_started;
     in_hold_in_reset = 1'b1;
@@ -1509,7 +1514,7 @@ module cabac_dec_tb;
     note_group_cfg(next_group);
     play_next();
 
-    // core reset in mid-slice
+    note("core reset in mid-slice");
     next_slice_ready();
     k = slices_started;
     send_group(next_group);
@@ -1530,14 +1535,14 @@ module cabac_dec_tb;
     next_group++;
     play_next();
 
-    // ring reset at idle, after both event parities
+    note("ring reset at idle, after both event parities");
     ring_reset_at_idle("ring_rst_n at idle");
     note_group_cfg(next_group);
     play_next();
     ring_reset_at_idle("ring_rst_n at idle after one more slice");
     play_next();
 
-    // ring reset in mid-slice: the slice completes, its end is not reported
+    note("ring reset in mid-slice: the slice completes, its end is not reported");
     next_slice_ready();
     k = slices_started;
     send_group(next_group);
@@ -1547,14 +1552,14 @@ module cabac_dec_tb;
     assert_ring_rst();
     ring_wait(10);
     release_ring_rst();
-    wait_slice_end(k + 1, 400000);
+    wait_slice_end(k + 1, 100000);
     ring_wait(20);
     expect_status(32'h0, "ring_rst_n in mid-slice");
     expect_register(REG_SLICE_BINS, 32'h0, "ring_rst_n in mid-slice");
     irq_enable = 32'h0;
     setup_ring();
 
-    // ring reset in mid-load, then the rest of the words without LOAD_BEGIN
+    note("ring reset in mid-load, then the rest of the words without LOAD_BEGIN");
     begin
       logic [31:0] words [$];
 
@@ -1579,7 +1584,7 @@ module cabac_dec_tb;
     load_tables();
     play_next();
 
-    // TAP reset in mid-slice, with an access in its first cycle after
+    note("TAP reset in mid-slice, with an access in its first cycle after");
     next_slice_ready();
     k = slices_started;
     send_group(next_group);
@@ -1588,10 +1593,10 @@ module cabac_dec_tb;
     pulse_trst(4);
     tap_idle(4);
     expect_idcode("first access after trst_n");
-    wait_slice_end(k + 1, 400000);
+    wait_slice_end(k + 1, 100000);
     check_slice_registers(k);
 
-    // TAP reset clears bist mode, which held the decode side
+    note("TAP reset clears bist mode, which held the decode side");
     mbist_ctrl_access(MBIST_ENTER, ctrl);
     repeat (20) @(negedge clk);
     decode_held = 1'b1;
@@ -1640,7 +1645,7 @@ module cabac_dec_tb;
     int bist_cycles;
 
     if (!$value$plusargs("case=%s", name))
-      name = "frame";
+      name = "short";
     load_table_file();
     setup_ring();
     load_tables();
@@ -1648,7 +1653,7 @@ module cabac_dec_tb;
     next_group = 0;
     play_next();
 
-    // enter bist mode while a slice decodes
+    note("enter bist mode while a slice decodes");
     next_slice_ready();
     k = slices_started;
     send_group(next_group);
@@ -1666,13 +1671,13 @@ module cabac_dec_tb;
     in_stop = 1'b0;
     out_discard = 1'b0;
 
-    // scan mode is refused while bist mode is set
+    note("scan mode is refused while bist mode is set");
     scan_mode_access(1'b1, mode);
     scan_mode_access(1'b0, mode);
     if (mode !== 1'b0)
       fail("SCAN_MODE set while bist mode was on");
 
-    // full March C- run on every macro
+    note("full March C- run on every macro");
     mbist_ctrl_access(MBIST_START, ctrl);
     start_time = $realtime + TCK_PERIOD_NS / 4.0;
     if (ctrl !== MBIST_ENTER)
@@ -1696,10 +1701,9 @@ module cabac_dec_tb;
     if (captured[0] !== 1'b1 || captured[13:1] !== 13'h1FFF || captured[130:14] !== '0)
       fail($sformatf("MBIST_STATUS %h, expected done, every macro done and no failure", captured[130:0]));
 
-    // leave bist mode; the tables now hold test patterns
-    mbist_ctrl_access(17'h0, ctrl);
-    repeat (20) @(negedge clk);
+    note("leave bist mode; the tables now hold test patterns");
     decode_held = 1'b0;
+    mbist_ctrl_access(17'h0, ctrl);
     pulse_trst(4);
     tap_reset();
     pulse_rst(10);
@@ -1716,7 +1720,7 @@ module cabac_dec_tb;
     load_tables();
     play_next();
 
-    // a run cut short by trst_n leaves no result
+    note("a run cut short by trst_n leaves no result");
     mbist_ctrl_access(MBIST_ENTER, ctrl);
     repeat (20) @(negedge clk);
     decode_held = 1'b1;
@@ -1752,9 +1756,9 @@ module cabac_dec_tb;
     logic mode;
 
     if (!$value$plusargs("case=%s", name))
-      name = "frame";
+      name = "short";
 
-    // identification and bypass
+    note("identification and bypass");
     expect_idcode("IDCODE after Test-Logic-Reset");
     tap_instruction(IR_BYPASS);
     tap_data(9, 256'h0A5, captured);
@@ -1767,7 +1771,7 @@ module cabac_dec_tb;
     tap_instruction(IR_IDCODE);
     expect_idcode("IDCODE instruction");
 
-    // functional decode with scan inputs moving
+    note("functional decode with scan inputs moving");
     load_table_file();
     setup_ring();
     load_tables();
@@ -1777,7 +1781,7 @@ module cabac_dec_tb;
     play_next();
     scan_in_toggle = 1'b0;
 
-    // enter scan mode
+    note("enter scan mode");
     scan_mode_access(1'b1, mode);
     scan_active = 1'b1;
     if (mode !== 1'b0)
@@ -1790,7 +1794,7 @@ module cabac_dec_tb;
     if (ctrl[0] !== 1'b0)
       fail("bist mode set while scan mode was on");
 
-    // shift and capture clocks with TMS held at 0
+    note("shift and capture clocks with TMS held at 0");
     scan_en = 1'b1;
     scan_in_toggle = 1'b1;
     tap_idle(64);
@@ -1799,7 +1803,7 @@ module cabac_dec_tb;
     scan_in_toggle = 1'b0;
     scan_in = '0;
 
-    // leave scan mode, then all three resets
+    note("leave scan mode, then all three resets");
     scan_mode_access(1'b0, mode);
     if (mode !== 1'b1)
       fail("SCAN_MODE captured 0 while in scan mode");
@@ -1842,7 +1846,7 @@ module cabac_dec_tb;
     reset_acted = 1'b0;
     clk_cycles = 0;
     ring_cycles = 0;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 1.5e6;
     in_gap_pct = 0;
     out_stall_pct = 0;
     ring_gap_pct = 0;
@@ -1889,12 +1893,12 @@ module cabac_dec_tb;
     bring_up();
     case (test_name)
       "workload": run_workload();
-      "mbaff": run_stream("inter_mbaff");
-      "frame": run_stream("frame");
+      "mbaff": run_stream("mbaff");
+      "frame": run_stream("frame,monochrome,damaged");
       "field": run_stream("field");
       "pcm": run_stream("pcm");
       "backpressure": run_backpressure();
-      "width": run_width();
+      "width": run_stream("width");
       "idle": run_idle();
       "ring": run_ring();
       "resets": run_resets();

@@ -1,0 +1,277 @@
+testbench
+=========
+
+The top-level testbench ``cabac_dec_tb`` (tb/cabac_dec_tb.sv) checks ``cabac_dec`` from its ports alone. It was
+written from the interface specification and the unit sections, and it instantiates the design once as ``dut`` with
+no probes inside it, no DPI and no file writes. Every word the decoder emits is compared with the reference model's
+expected output, and every word that leaves the ring node is compared with a cycle model of the node. A run is chosen
+with ``+test=NAME``. It ends with ``BENCH PASS`` as its last line when every check passed, and otherwise prints
+``BENCH FAIL`` with the first reason. A mismatch is also reported through ``$error``.
+
+We build it with Verilator (``--binary --timing``) against the RTL, the kit's SRAM models with ``-DFUNCTIONAL`` and
+the kit's cell models for the clock gate and mux cells. ``tb/run.sh`` builds it and runs every entry of the bench's
+plusargs list in design.json, with the log of each run in build/tb/.
+
+Clocks and resets
+-----------------
+
+The three clocks start at unrelated phases and never share an edge by construction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - First rising edge
+   * - ``clk``
+     - ``+period_ns``, default 7.518 ns
+     - 1.3 ns plus half a period
+   * - ``ring_clk``
+     - 40 ns
+     - 27.1 ns
+   * - ``tck``
+     - 50 ns
+     - 38.7 ns
+
+All three resets go low 0.5 ns into the run, so that a netlist started from random state sees a falling edge, and
+no port is judged before then. They are released one by one after 200 ns, each a quarter period after a falling edge
+of its own clock. The TAP is then taken to Run-Test/Idle with five TMS ones and a zero.
+
+Drivers and monitors
+--------------------
+
+The ``clk`` and ``ring_clk`` ports are driven and sampled on the falling edge, half a period away from the edges the
+design uses. A transfer is counted for the rising edge that follows a falling edge at which both valid and ready were
+seen high. The TAP is driven and ``tdo`` sampled a quarter period before each rising edge of ``tck``.
+
+* The bitstream source offers the words of ``in.hex`` in order. A word is held until it is taken. Optional random
+  gaps (``bs_valid`` low between words) are set per run. Input of a slice is released when its SLICE_START write
+  has left the bench, except in the back-pressure run, where all input is offered from the start.
+* The syntax sink takes words with ``se_ready`` high or with random stalls, and compares every word and ``se_last``
+  with ``out.hex``. A word beyond the slices started so far, or any word inside a quiet window, is an error. While a
+  word is stalled, ``se_valid``, ``se_data`` and ``se_last`` must hold.
+* The ring master sends packets from a queue, one word per ring cycle unless a run asks for gaps. The ring monitor
+  runs a model of the node's packet parser: for every word sent it predicts what leaves the node two edges later
+  (nothing, the word forwarded unchanged, a read response header, or a response data word) and compares
+  ``ring_out_valid``, ``ring_out_sop`` and ``ring_out_data`` with it in every cycle. Response data words are handed
+  to the read task that asked for them.
+* The TAP driver walks the state machine with the sequences of the TAP section and checks that Capture-IR reads
+  ``0001`` on every instruction load.
+
+These checks run in every cycle of every run, outside scan mode:
+
+* ``bs_ready`` and ``se_valid`` are never unknown, and are low while ``rst_n`` is low or while the bench holds BIST
+  mode.
+* ``ring_out_valid`` and ``ring_irq`` are low while ``ring_rst_n`` is low.
+* ``scan_out`` is zero.
+* ``ring_irq`` is never unknown, and stays low in the quiet windows of the reset and idle runs.
+
+Cases
+-----
+
+The cases in tests/cases are written by the reference model. A case is played as follows.
+
+#. The ring writes of ``ring.hex`` are sent in order, each as a one-word write packet. The marker line
+   ``fff00000000`` closes a group, and each group must hold exactly one SLICE_START.
+#. The bench waits for the SLICE_END word of that slice, with a limit of 100,000 cycles.
+#. The ring registers are read back and compared with the slice, as listed below, and the pending status bits are
+   cleared.
+
+Tables are loaded before the first slice of a run from tests/cases/tables.hex: a LOAD_BEGIN write, then the 920 words
+as four write packets of 230 words at one word per ring cycle. The load must set tables_valid and leave
+load_cancelled clear.
+
+.. list-table:: Checks after every slice
+   :header-rows: 1
+
+   * - Register
+     - Expected
+   * - STATUS
+     - tables_valid and slice_done set, slice_busy clear, slice_error equal to the error bit of the SLICE_END word
+   * - ``ring_irq``
+     - high while slice_done is pending and enabled, low after the write of ones to STATUS bits 2 to 5
+   * - SLICE_BINS
+     - the slice's entry in ``bins.hex``
+   * - SLICE_CYCLES
+     - at least half of SLICE_BINS, since the engine decodes at most two bins a cycle
+   * - INIT_CYCLES
+     - from 1 to 239
+   * - PAIR_START_MAX
+     - at most 6
+   * - SLICE_MBS
+     - the number of MB records in the slice's expected output (MODES and PCM payload words skipped by mb_type)
+   * - SLICE_STATUS
+     - error and cause equal to the SLICE_END word
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - What it checks
+   * - ``workload``
+     - workload
+     - intra residual decode with ``bs_valid`` and ``se_ready`` held high; prints the rate and the start figures
+   * - ``mbaff``
+     - mbaff
+     - inter MBAFF pairs, field and frame neighbors
+   * - ``frame``
+     - frame, monochrome, damaged
+     - frame pictures, 4:0:0, and slices that end in error
+   * - ``field``
+     - field
+     - field pictures, top and bottom
+   * - ``pcm``
+     - pcm
+     - I_PCM alignment, samples and re-initialization
+   * - ``backpressure``
+     - dense_level1, mbaff
+     - 30% random gaps on ``bs_valid``, ``se_ready`` low in 50% of cycles, input offered ahead of the slice starts
+   * - ``width``
+     - width
+     - pictures one macroblock and 256 macroblocks wide
+   * - ``idle``
+     - short
+     - quiet windows with the clock running: before the first slice, a slice starved half way, and between slices
+   * - ``ring``
+     - short
+     - register access, packets of other nodes, interrupt, refused starts, cancelled loads, starts queued during init
+   * - ``resets``
+     - short
+     - each reset alone at idle and in mid-traffic, after both event parities, with an access in its first cycle after
+   * - ``bist``
+     - short
+     - March C- through the TAP during traffic, refused start without reload, a run cut short by ``trst_n``
+   * - ``scan``
+     - short
+     - TAP identification and bypass, scan entry and exit, resets and reload
+
+Ring run
+~~~~~~~~
+
+* Reset values of every register, reads of CONTROL, TABLE and an unmapped address (all 0), and writes to ID and to
+  the read-only STATUS bits without effect.
+* SLICE_CFG0 and SLICE_CFG1 written in one two-word packet and read back (bits 31:26 of SLICE_CFG0 read 0),
+  IRQ_ENABLE masked to bits 5:2, and a two-word read at address 0xFFF, which wraps to ID.
+* Back-to-back packets: a write followed at once by reads, including a read of length 0 (a header alone).
+* Packets for nodes 0, 2, 5 and 15, response and reserved opcodes addressed to this node, a stray data word, a
+  255-word packet and a packet with idle cycles between its words. All of them must leave unchanged, which the
+  monitor checks word by word and counts.
+* ``ring_irq`` against STATUS and IRQ_ENABLE: low with the enables clear, high one cycle after an enable is written,
+  low after the bit is cleared.
+* SLICE_START without tables is refused (start_refused set, no output for 400 cycles). An out-of-order table word
+  cancels the load. A load cut by a ``rst_n`` pulse, followed by the rest of its words, leaves tables_valid clear and
+  sets load_cancelled. A LOAD_BEGIN with SLICE_START in the same word refuses the start. A second LOAD_BEGIN restarts
+  the load without setting load_cancelled.
+* Two slices started back to back: the second slice's parameters and start are queued straight behind the first
+  start, so they reach the core during its initialization, together with a read and a packet for another node.
+  Both slices must decode against the model, and the registers then report the second.
+
+Reset run
+~~~~~~~~~
+
+The case has three short slices, replayed as often as needed. The decoder's status events and the ring's FIFO
+entries run at both parities across the steps below, because every slice adds one status event and three FIFO
+entries.
+
+* ``rst_n`` alone at idle, after an even and after an odd number of slices: no output, ``ring_irq`` low, STATUS shows
+  only tables_valid, and SLICE_CFG0, SLICE_CFG1 and IRQ_ENABLE keep their values. The next slice decodes without a
+  table reload.
+* A three-cycle ``rst_n`` pulse, which must not replay old ring writes: 600 quiet cycles, STATUS unchanged.
+* ``bs_valid`` held high through a ``rst_n`` pulse, so a word is offered in the first cycle after the release, and a
+  SLICE_START written at once after the release, which must be refused.
+* ``rst_n`` in mid-slice: the slice is abandoned, no SLICE_END, slice_busy clear, no interrupt, and the next slice
+  decodes.
+* ``ring_rst_n`` alone at idle, twice: the first read packet after the release meets the synchronizer and is dropped
+  (its data word is then forwarded as a stray word), the next read is answered. Every register reads its reset value,
+  SLICE_START is refused, and after a reload the next slice decodes.
+* ``ring_rst_n`` in mid-slice: the slice completes against the model, its end is not reported (STATUS and SLICE_BINS
+  read 0).
+* ``ring_rst_n`` in mid-load, then the rest of the words without LOAD_BEGIN: tables_valid stays clear and SLICE_START
+  is refused.
+* ``trst_n`` in mid-slice: the slice completes, and IDCODE reads correctly in the first TAP access after the release.
+* BIST mode entered without a run holds the decode side (``bs_ready`` and ``se_valid`` low), and ``trst_n`` clears it.
+  tables_valid reads clear afterwards, and the tables are reloaded.
+
+The bench assumes a two-flop release of the ring node's reset: a word sampled at the first rising edge after
+``ring_rst_n`` rises is still dropped (``RING_RELEASE_DROP``).
+
+BIST run
+~~~~~~~~
+
+A slice is started and, once it has given output, MBIST_CTRL is written with ``0x1FFFD`` (bist_mode, both
+backgrounds, all 13 macros). From 20 cycles later the decode side must stay held, and the slice is dropped from the
+expected output. SCAN_MODE is written with 1 and must read back 0. The run is started with ``0x1FFFF``, whose scan
+must capture ``0x1FFFD``. After 600 test clocks the bench polls MBIST_CTRL until busy reads 0, then reads MBIST_STATUS,
+which must show done, all 13 macros done and no failure. The run must take under 20,000 cycles.
+
+The bench then leaves BIST mode and applies ``trst_n`` and ``rst_n`` but not ``ring_rst_n``, so that tables_valid is
+seen clear because of the BIST entry alone. A slice start is refused, and after ``ring_rst_n`` and a reload the next
+slice decodes. Last, a second run is cut short by ``trst_n`` after 100 test clocks: it must have been busy, its done
+bits read 0 afterwards and MBIST_CTRL reads bist_mode and busy clear.
+
+Scan run
+~~~~~~~~
+
+IDCODE reads ``0x1CABA001`` after Test-Logic-Reset and under its own instruction. BYPASS and the unused code 7 delay
+``tdi`` by one bit and capture 0. A slice decodes while ``scan_in`` changes on every test clock, with ``scan_out``
+checked at 0. SCAN_MODE is then written with 1 and reads back 1, and BIST mode cannot be set while it is. With TMS
+held at 0, ``scan_en`` is raised for 64 test clocks. The bench writes SCAN_MODE to 0, checks that it reads 0, applies
+all three resets, checks that STATUS reads 0 and that SLICE_START is refused, then reloads the tables and decodes the
+remaining slices. Port checks are off from scan entry to the end of the resets, since the ``clk`` and ``ring_clk``
+trees then run on ``tck``. The chains themselves are checked by the scan shift simulation of the netlist, not here.
+
+Idle run
+~~~~~~~~
+
+After the table load, 1,000 cycles pass with no input. Slice 0 is then started with only the first half of its input
+words offered. Once neither input nor output has moved for 400 cycles, the bench checks that slice_busy is set and
+the slice has not ended, and holds a 4,000-cycle window in which no word may leave the decoder, ``ring_irq`` must stay
+low and STATUS must not change. The rest of the input then completes the slice against the model, and a further
+1,000 quiet cycles pass between slices before the rest of the case.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - How it is obtained
+   * - ``bins_per_cycle``
+     - workload
+     - bins of ``bins.hex`` over the core cycles from the first accepted input word of each slice to its SLICE_END
+       word, summed over the slices
+   * - ``cycles``
+     - workload
+     - the core cycles of that sum
+   * - ``init_cycles``
+     - workload
+     - largest INIT_CYCLES over the slices
+   * - ``pair_start_max``
+     - workload
+     - largest PAIR_START_MAX over the slices
+   * - ``bist_cycles``
+     - bist
+     - core cycles from the rising ``tck`` edge that leaves Update-DR with the start bit to the Capture-DR edge of the
+       first poll that reads busy clear; an upper bound within one poll (22 test clocks, about 146 core cycles)
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - idle
+     - the window of the starved slice, for the idle power figure
+
+Run time
+--------
+
+Every run has a watchdog of 1.5 ms of simulated time, and every wait for a slice end a limit of 100,000 core cycles.
+A watchdog or wait that expires is a failure.
+
+Not checked
+-----------
+
+* The scan chains, which exist only in the netlist.
+* SLICE_STATUS bits 31:16, whose relation to the SLICE_END address field is not defined.
+* The timing of ``tdo`` within a ``tck`` cycle, which the sign-off timing covers.
