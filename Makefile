@@ -53,8 +53,8 @@ place: floorplan
 	    $(PNR_CMD) flow/place.tcl,$(RESULTS)/place.log)
 
 cts: place
-	$(call stage,cts,$(RESULTS)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl constraints/func.sdc tools/tools.mk,\
-	    THREADS=$(THREADS) $(PNR_CMD) flow/cts.tcl,$(RESULTS)/cts.log)
+	$(call stage,cts,$(RESULTS)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl flow/test_hold.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk,\
+	    THREADS=$(THREADS) $(PNR_CMD) flow/cts.tcl && THREADS=$(THREADS) STAGE=cts $(PNR_CMD) flow/test_hold.tcl,$(RESULTS)/cts.log)
 
 grt: cts
 	$(call stage,grt,$(RESULTS)/cts.odb $(FLOW_COMMON) flow/global_route.tcl constraints/func.sdc tools/tools.mk,\
