@@ -6,3 +6,4 @@ cts-2,clock tree,-1.73,-1607.30,0.10,,,2041272,cts-1 netlist; reset nets rebuilt
 grt-2,global route,-2.34,-2544.85,0.09,6992,,2063025,cts-2 database; setup repair now runs on global routes; channel-mouth overflow as in grt-1; detailed routing not run
 grt-3,global route,-3.09,-2872.94,0.00,1685,,2067605,71609-cell netlist through the flow of grt-2; overflow over the adjusted capacity down to 1138 edges; detailed routing not run
 eqcheck-2,equivalence,,,,,,,placed 71609-cell netlist against its RTL: no answer (exit 2) in 425 s; eqcheck-1 on the 69578-cell netlist ran out of budget at 891 s
+cts-4,clock tree,-2.13,-1656.55,0.10,,,2055504,grt-3 netlist; hold repaired in shift mode too (shift -0.13 to +0.10 with 80 buffers); all four modes timed

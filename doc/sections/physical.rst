@@ -55,7 +55,9 @@ decode-side registers, which missed recovery (run cts-1).
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so the input and output delays count
 from the mean clock arrival at the registers. Then design rules, setup and hold are repaired (hold with a
-0.1 ns margin, because the SRAM data inputs need more than the flops) and the cells are legalized.
+0.1 ns margin, because the SRAM data inputs need more than the flops) and the cells are legalized. The
+functional SDC holds ``scan_en`` low, so a second session reads the same database with the shift SDC and
+repairs hold on the chain links and the test-mode reset paths (``flow/test_hold.tcl``).
 
 We measured the trees of run cts-2 with the project's report (``flow/clock_report.tcl``), which walks
 each tree from its root through buffers and gates to the register and macro clock pins and reads their
@@ -131,14 +133,16 @@ grt-2    global route   setup repair on global routes, WNS -2.34 ns, 6,992 track
                         held-back capacity at the same places
 grt-3    global route   71,609-cell netlist, WNS -2.13 ns after the tree and -3.09 ns on global
                         routes, 1,685 tracks over the held-back capacity, spread out
+cts-4    clock tree     hold repaired in shift mode as well, worst hold 0.10 ns in all four modes
 =======  =============  =======================================================================
 
-The first four runs used the 69,578-cell netlist and grt-3 the 71,609-cell one, both at the planned
+The first four runs used the 69,578-cell netlist and the last two the 71,609-cell one, both at the planned
 outline with 72% utilization against 53%. The decode loop misses the clock by 2 to 3 ns and the global
 route spends the router's reserve, so we stopped before detailed routing. Detailed routing,
 the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were exercised on a
 copy of the global-route database with the detailed router and extraction left out, which checks their
-commands but not their results. The shift, capture and bist modes have not been timed after the tree.
+commands but not their results. All four modes were timed after the tree (cts-4), but after global
+routing only the functional mode is repaired and reported.
 
 Open items from these runs:
 
