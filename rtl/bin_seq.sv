@@ -57,6 +57,8 @@ module bin_seq
   // COUNTERS
   output logic [31:0]       slice_bins,
   output logic [31:0]       slice_cycles,
+  input  logic              init_busy,
+  output logic [15:0]       init_cycles,
   output logic [7:0]        pair_start_max,
   output logic [15:0]       slice_mbs,
   output logic [31:0]       slice_status,
@@ -1477,13 +1479,35 @@ module bin_seq
     end
   end
 
+  // BIN TAKEN
+  logic take_pair;
+
+  assign take_pair = res_valid && (cmd.op == CMD_PAIR);
+
+  // INIT CYCLES
+  // Counting opens on the first cycle of init_busy, which follows the cycle that took the start command, so both
+  // count, and closes with the slice's first bin.
+  logic init_open_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_open_q <= 1'b0;
+      init_cycles <= '0;
+    end else if (init_busy && !init_open_q) begin
+      init_open_q <= 1'b1;
+      init_cycles <= 16'd2;
+    end else if (init_open_q) begin
+      if (take_pair) begin
+        init_open_q <= 1'b0;
+      end
+      init_cycles <= init_cycles + 16'd1;
+    end
+  end
+
   // COUNTERS
   logic        first_bin_q;
   logic        ps_open_q;
   logic [7:0]  ps_count_q;
-  logic        take_pair;
-
-  assign take_pair = res_valid && (cmd.op == CMD_PAIR);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -546,6 +546,8 @@ module cabac_dec
     .rec_ready           (rec_ready),
     .slice_bins          (slice_bins),
     .slice_cycles        (slice_cycles),
+    .init_busy           (init_busy),
+    .init_cycles         (init_cycles),
     .pair_start_max      (pair_start_max),
     .slice_mbs           (slice_mbs),
     .slice_status        (slice_status),
