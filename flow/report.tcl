@@ -8,8 +8,10 @@ if {$stage in {floorplan place}} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
-    if {$stage in {cts grt}} {
+    if {$stage eq "cts"} {
         estimate_parasitics -placement
+    } elseif {$stage eq "grt"} {
+        estimate_parasitics -global_routing
     } else {
         extract_parasitics -ext_model_file $rcx_rules
     }

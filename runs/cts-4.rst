@@ -32,4 +32,4 @@ bist       -2.13 ns, 0.10 ns           -2.13 ns, 0.10 ns
 Timing is at the slow corner for setup and at both corners for hold, on placement estimates. The
 functional figures are those of grt-3's tree stage, which this run repeated exactly before the new step.
 
-Not checked: test-mode hold after global routing, which still repairs in the functional mode only.
+Not checked: test-mode hold after global routing (run grt-4).

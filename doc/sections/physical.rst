@@ -134,15 +134,17 @@ grt-2    global route   setup repair on global routes, WNS -2.34 ns, 6,992 track
 grt-3    global route   71,609-cell netlist, WNS -2.13 ns after the tree and -3.09 ns on global
                         routes, 1,685 tracks over the held-back capacity, spread out
 cts-4    clock tree     hold repaired in shift mode as well, worst hold 0.10 ns in all four modes
+grt-4    global route   WNS -2.53 ns, hold 0.10 ns (func, bist) and 0.04 ns (shift, capture),
+                        1,851 tracks over the held-back capacity
 =======  =============  =======================================================================
 
-The first four runs used the 69,578-cell netlist and the last two the 71,609-cell one, both at the planned
+The first four runs used the 69,578-cell netlist and the last three the 71,609-cell one, both at the planned
 outline with 72% utilization against 53%. The decode loop misses the clock by 2 to 3 ns and the global
 route spends the router's reserve, so we stopped before detailed routing. Detailed routing,
 the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were exercised on a
 copy of the global-route database with the detailed router and extraction left out, which checks their
-commands but not their results. All four modes were timed after the tree (cts-4), but after global
-routing only the functional mode is repaired and reported.
+commands but not their results. All four modes were timed after the tree (cts-4) and after global
+routing (grt-4), but after global routing only the functional mode is repaired.
 
 Open items from these runs:
 
