@@ -35,13 +35,16 @@ fi
 endef
 
 # SYNTHESIS
-$(BUILD)/synth/files.txt: design.json
-	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@
+# Synthesis reads a copy of the RTL taken at its start, which the equivalence check reads too, so that an edit
+# during a run never mixes two versions.
+SYNTH_RTL := $(BUILD)/synth/rtl
+SNAPSHOT_RTL = rm -rf $(SYNTH_RTL) && mkdir -p $(SYNTH_RTL) && cp $(RTL_FILES) $(SYNTH_RTL)/ \
+    && printf '%s\n' $(addprefix $(SYNTH_RTL)/,$(notdir $(RTL_FILES))) > $(BUILD)/synth/files.txt
 
-synth: $(BUILD)/synth/files.txt
+synth:
+	@mkdir -p $(BUILD)/synth
 	$(call stage,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,\
-	    $(call SYNTH_CMD,$(BUILD)/synth,$(TOP),constraints/func.sdc,$(BUILD)/synth/files.txt),$(BUILD)/synth/synth.log)
+	    $(SNAPSHOT_RTL) && $(call SYNTH_CMD,$(BUILD)/synth,$(TOP),constraints/func.sdc,$(BUILD)/synth/files.txt),$(BUILD)/synth/synth.log)
 
 # LAYOUT
 floorplan: synth
