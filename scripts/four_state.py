@@ -53,9 +53,8 @@ def main():
         count, unknown = map(int, macros[0].groups())
         print(f"macros: {count} monitored, {unknown} unknown A_MEN, A_BIST_EN or A_BIST_MEN samples")
         passed = passed and count == MACRO_COUNT and unknown == 0
-        for line in lines:
-            if line.startswith("UNKNOWN"):
-                print(f"  {line}")
+        for line in [line for line in lines if line.startswith("UNKNOWN")][:5]:
+            print(f"  {line}")
 
     total = time.monotonic() - start
     print(f"four_state: {'PASS' if passed else 'FAIL'}, simulation {note}, total {total:.1f} s")

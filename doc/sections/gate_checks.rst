@@ -1,0 +1,161 @@
+gate_checks
+===========
+
+Three checks of our own run on the netlist that the layout flow writes: a scan shift through every chain, a
+four-state reset check and a full memory BIST run through the TAP. Sign-off does not trace the chains, look for
+unknown outputs after reset or run the BIST, so these checks cover that part of the exit criteria. Each takes the
+netlist path as an argument. Today that is the placed netlist, and the routed netlist will take its place once the
+flow writes one.
+
+Every check copies the netlist into its own work folder under ``build/gate/`` before it reads it, so a flow run in
+the meantime cannot change the input under it. The benches live in ``tb/gate/`` and run in four states through
+``tools/gatesim.sh``, with the kit's cell models, the macro models compiled with ``FUNCTIONAL`` and no timing.
+A check passes only when the simulator exits with 0, the bench prints its pass line and every result line the
+script expects is present and in range. A missing file, a crash, a time-out (600 s by default) or a missing line
+fails the check.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+   * - scan shift
+     - ``python3 scripts/scan_shift.py --netlist NETLIST``
+   * - four-state reset
+     - ``python3 scripts/four_state.py --netlist NETLIST``
+   * - memory BIST
+     - ``python3 scripts/gate_bist.py --netlist NETLIST``
+
+``scripts/gate_checks.mk`` holds the targets ``gate-scan``, ``gate-reset``, ``gate-bist`` and ``gate-checks`` (all
+three), with ``GATE_NETLIST`` defaulting to the placed netlist.
+
+Scan shift
+----------
+
+The chains are traced in the netlist first. Each chain is walked backwards from ``scan_out[k]`` through its
+scan-mode AND gate, then from flop to flop through the ``SCD`` pins, lockup latches, buffers and inverters, until it
+reaches ``scan_in[k]``. The trace fails on an open or foreign driver, a loop, a chain that inverts its data, a flop
+on two chains and a scan flop on no chain. The flop count of each chain is its expected shift length, since a
+lockup latch passes its bit in the same cycle.
+
+The bench releases the three resets, resets the TAP with TMS and enters scan mode with instruction ``0x2`` and a 1
+in the SCAN_MODE register, as the tap_ctrl section gives it. It then holds ``scan_en`` at 1 and TMS at 0, so the TAP
+stays in Run-Test/Idle, and shifts on ``tck``. ``clk`` and ``ring_clk`` keep running, because the clock muxes
+must take their trees over to ``tck``. ``rst_n`` and ``ring_rst_n`` stay high.
+
+Each chain of length L gets L zeros, L ones, L bits of ``0011`` repeated and L zeros to flush. ``scan_in``
+changes on the falling edge and ``scan_out`` is read on the next falling edge. The checks are:
+
+* from shift L on, every output bit equals the input bit of L shifts before, with no unknown bit,
+* the first 1 leaves the chain exactly L shifts after it entered,
+* ``u_tap_ctrl.scan_mode`` is 1 on every shift cycle (DR-04).
+
+The all-zero pattern passes through the reset synchronizers on the chains, so a missing scan bypass would reset
+the domain in the middle of the load and corrupt the ones that follow.
+
+Four-state reset
+----------------
+
+The netlist starts with every flop and latch unknown. The data inputs (``bs_data``, ``bs_last``,
+``ring_in_data``, ``ring_in_sop``) are driven unknown for the whole run, with their valid inputs low. The three
+resets are low from time 0 and released at 200 ns (``rst_n``), 260 ns (``ring_rst_n``) and 310 ns (``trst_n``), with
+all three clocks at their own frequencies, and the TAP is then reset by TMS. After 64 further ``clk`` cycles the
+bench samples on every falling edge of ``clk`` for 400 cycles:
+
+* the control outputs ``bs_ready``, ``se_valid``, ``se_last``, ``ring_out_valid``, ``ring_out_sop``, ``ring_irq``,
+  ``tdo`` and ``scan_out[15:0]``,
+* ``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` of every macro, through a monitor bound into each macro model.
+
+One unknown sample, or fewer than 13 monitored macros, fails the check. The script also reports the time from
+which each output has been known.
+
+Memory BIST
+-----------
+
+The bench follows the BIST sequence of the tap_ctrl section: MBIST_CTRL ``0x1FFFD``, then ``0x1FFFF``, whose
+capture must read ``0x1FFFD``. It then polls MBIST_CTRL with ``0x1FFFD`` after every 50 idle ``tck`` cycles until
+busy reads 0, and gives up 20,000 ``clk`` cycles after the start. MBIST_STATUS must read done, all 13 per-macro done
+bits, no fail bit and no failing address. The bench leaves BIST mode by writing 0 to MBIST_CTRL.
+
+The run length is counted in ``clk`` cycles while the start toggle (``u_tap_ctrl.bist_request``) differs from the
+completion toggle (``u_mbist.bist_ack``), and it must be under 20,000. The macro monitors also check the enable rule
+of the mbist section at the macro pins: no ``A_MEN`` or ``A_BIST_MEN`` in the cycle before, the cycle of and the
+cycle after a change of ``A_BIST_EN``.
+
+Results
+-------
+
+Placed netlist of the current flow (83,005 instances, 7,239 scan flops, 2 lockup latches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+     - Wall time
+   * - scan shift
+     - pass
+     - 16 chains of 452 and 453 flops, every length as traced, no mismatch, ``scan_mode`` 1 in all 1,812 shift
+       cycles
+     - 5.6 s
+   * - four-state reset
+     - fail
+     - ``se_last`` unknown in 400 of 400 samples. The other seven outputs are known from the first sample, and the
+       39 macro enables are known throughout.
+     - 0.5 s
+   * - memory BIST
+     - fail
+     - no acknowledge, ``A_BIST_EN`` never rises, every status bit 0 at the 20,000-cycle limit
+     - 5.2 s
+
+We also ran the scan shift and the four-state check on a netlist written from the DEF after the clock tree, with
+the same outcome (chains of 453 and 454 flops, 3.4 s of simulation). The clock tree buffers cause no races in the
+zero-delay simulation.
+
+``se_last`` is a data flop of ``se_fifo`` without reset. While ``se_valid`` is 0 it loads ``stage_in_last`` on every
+edge, and that flop has no reset either, so it stays unknown after reset. A reset on ``se_last`` alone is not
+enough, as a netlist copy with that change showed. It also needs to load only when a word moves.
+
+The BIST run never starts because the mbist sequencer's synchronous reset is the decode side's ``srst``. The top
+asserts the decode reset while ``bist_hold`` is 1, so the sequencer is held in IDLE for as long as BIST mode is on.
+The same bench on the RTL fails in the same way. With ``srst`` of ``mbist`` taken from the core reset alone (a
+copy of the top in ``build/``), the RTL and the synthesized netlist of that copy both pass: done on all 13 macros,
+no fail, 5,137 ``clk`` cycles from start to acknowledge, ``A_BIST_EN`` high for 5,125 cycles, no enable rule breach,
+3.2 s of simulation.
+
+Failing inputs
+--------------
+
+Each check was run on a damaged netlist made in ``build/gate/bad/`` and failed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Damage
+     - Outcome
+   * - scan shift
+     - ``SCD`` of flop 200 of chain 5 tied to 0
+     - trace fails: chain 5 reaches a net without driver, 252 flops from ``scan_out``
+   * - scan shift
+     - ``SCE`` of flop 100 of chain 7 tied to 0, chain intact
+     - simulation fails: 804 mismatches and 126 unknown bits on chain 7, all other chains clean
+   * - four-state reset
+     - ``A_MEN`` of ``u_ctx_ram1`` left open
+     - 400 unknown samples on that macro
+   * - memory BIST
+     - bit 63 of ``A_BIST_DIN`` of ``u_ctx_ram1`` tied to 0, in the synthesized netlist of the corrected top
+     - macro 6 fails at address 0x00, all others pass
+
+What is not checked
+-------------------
+
+* Timing. The simulation has no delays, so the lockup latches are checked for function only, and hold in shift
+  stays with the timing of the shift mode.
+* Capture. No pattern is captured with ``scan_en`` at 0, and the chains are not checked against an ATPG pattern set.
+* The routed netlist, which the flow does not write yet.
+* Functional traffic. The benches drive no bitstream or ring words, which the top-level testbench covers.
