@@ -29,6 +29,6 @@ for argument in "$@"; do
     esac
 done
 
-# Timing checks are off: the netlist carries no delays, and the cell models would flag every zero-width edge.
+# Timing checks are off because the netlist carries no delays.
 exec poppy sim -f "$work/sources.f" --top "$top" --seed 1 -DFUNCTIONAL -nospecify -notimingchecks \
     --timescale 1ns/10ps --threads 1 --cache "$work/cache" "${plusargs[@]}"
