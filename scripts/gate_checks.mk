@@ -1,5 +1,3 @@
-# Gate-level checks on the netlist of the last layout stage: make gate-checks GATE_NETLIST=build/flow/results/final.v
-
 GATE_NETLIST ?= build/flow/results/place.v
 GATE_BUILD := build/gate
 

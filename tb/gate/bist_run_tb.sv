@@ -1,4 +1,3 @@
-// March C- run of all 13 macros through the TAP, result read from MBIST_STATUS.
 `timescale 1ns/10ps
 module bist_run_tb;
 

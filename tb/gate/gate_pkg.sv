@@ -1,4 +1,3 @@
-// Shared state of the gate-level benches and the macro pin monitors.
 package gate_pkg;
   int unsigned macro_count;
   int unsigned unknown_errors;

@@ -1,4 +1,3 @@
-// Pin monitor bound into every SRAM macro of the netlist.
 module macro_watch (
   input logic clk,
   input logic men,

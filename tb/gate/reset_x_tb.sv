@@ -1,4 +1,3 @@
-// Four-state reset check: no control output or macro enable stays unknown after the three resets.
 `timescale 1ns/10ps
 module reset_x_tb;
 

@@ -1,4 +1,3 @@
-// Scan shift through all 16 chains after scan entry through the TAP.
 `timescale 1ns/10ps
 module scan_shift_tb;
 
@@ -100,7 +99,7 @@ module scan_shift_tb;
     $display("SCAN entered at %0t, captured SCAN_MODE %b", $time, captured[0]);
 
     // SHIFT
-    // Inputs change on the falling edge; the outputs are read on the next falling edge, after one shift.
+    // Inputs change on the falling edge, and the outputs are read on the next falling edge after one shift.
     mode_drops = 0;
     @(negedge tck);
     scan_en = 1'b1;
