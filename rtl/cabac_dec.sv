@@ -102,6 +102,19 @@ module cabac_dec
 
   assign srst = !decode_srst_n;
 
+  // The BIST controller runs while the decode side is held, so its own synchronous reset follows the core reset alone.
+  logic core_srst_n;
+  logic core_srst;
+
+  sync_2ff u_core_srst_sync (
+    .clk   (clk_root),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_srst_n)
+  );
+
+  assign core_srst = !core_srst_n;
+
   rst_sync u_ring_rst_sync (
     .clk       (ring_root),
     .rst_n_in  (ring_rst_n),
@@ -699,7 +712,7 @@ module cabac_dec
   mbist u_mbist (
     .clk                      (clk_root),
     .rst_n                    (core_rst_n),
-    .srst                     (srst),
+    .srst                     (core_srst),
     .tap_rst_n                (tap_rst_n),
     .scan_mode                (scan_mode),
     .bist_mode                (bist_mode),
