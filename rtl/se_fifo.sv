@@ -213,10 +213,12 @@ module se_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       se_valid <= 1'b0;
+      se_last <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (out_load) begin
         se_valid <= skid_valid || stage_in_valid;
+        se_last <= skid_valid ? skid_last : (stage_in_valid && stage_in_last);
         skid_valid <= 1'b0;
       end else if (stage_in_valid) begin
         skid_valid <= 1'b1;
@@ -227,7 +229,6 @@ module se_fifo (
   always_ff @(posedge clk) begin
     if (out_load) begin
       se_data <= skid_valid ? skid_data : stage_in_data;
-      se_last <= skid_valid ? skid_last : stage_in_last;
     end
     if (!out_load && stage_in_valid) begin
       skid_data <= stage_in_data;
