@@ -1,4 +1,5 @@
 include tools/tools.mk
+include scripts/gate_checks.mk
 
 # The router's result depends on its thread count, so every layout stage runs with the same one.
 THREADS := 6
@@ -80,8 +81,13 @@ gds: final
 	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESULTS)/final.def --out $(RESULTS)/final.gds @$(RESULTS)/final_views.txt,$(RESULTS)/gds.log)
 
 # The whole sign-off on the streamed layout, one run at a time.
+# The sign-off command, then the project's own checks on the final netlist; every one runs, and any miss fails.
 signoff: gds
-	signoff run signoff/$(TOP).toml --out build/signoff/full
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory gate-checks GATE_NETLIST=$(RESULTS)/final.v || status=1; \
+	python3 model/check_nbr_record.py || status=1; \
+	exit $$status
 
 # Timing of one stage in every mode: make report STAGE=cts
 STAGE ?= place

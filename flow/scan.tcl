@@ -87,6 +87,14 @@ proc clock_root {inst} {
 }
 
 # STITCH
+proc first_stage {inst} {
+    global scan_sync_first_stage
+    foreach pattern $scan_sync_first_stage {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+}
+
 # Flops are taken tree by tree in a serpentine over the die and cut into chains of equal length. A chain that
 # passes from one tree to another gets a lockup latch on the launching tree's clock.
 proc stitch_scan_chains {} {
@@ -128,13 +136,14 @@ proc stitch_scan_chains {} {
         set members [lrange $order $start [expr {$end - 1}]]
         set start $end
 
-        # A chain never ends on a synchronizer's first stage: such a flop trades places with its neighbour.
-        set last [lindex $members end 2]
-        foreach pattern $scan_sync_first_stage {
-            if {[string match $pattern [$last getName]]} {
-                set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-                break
-            }
+        # A chain never ends on a synchronizer's first stage: the nearest flop before the end that is not one
+        # moves to the end, since first stages of neighbouring synchronizers often lie next to each other.
+        set tail [expr {[llength $members] - 1}]
+        while {$tail >= 0 && [first_stage [lindex $members $tail 2]]} { incr tail -1 }
+        if {$tail < 0} { error "scan: chain $chain holds only synchronizer first stages" }
+        if {$tail != [llength $members] - 1} {
+            set moved [lindex $members $tail]
+            set members [linsert [lreplace $members $tail $tail] end $moved]
         }
 
         set previous [[$block findBTerm scan_in\[$chain\]] getNet]
