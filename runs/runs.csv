@@ -1,5 +1,6 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 place-1,global placement,-4.63,-4458.68,-0.63,0.150,,2042756,first full placement at 7.518 ns; func and bist at slow; 72% utilization
+place-2,global placement,-3.73,-3533.99,,,,,69273-cell netlist after the candidate-path and area cuts in seq_elem (commit 4c830e2); 70.6% utilization
 cts-1,clock tree,-1.92,-1440.84,0.10,,,2037790,trees per region after fixed root gates; 69578-cell netlist; repair took WNS from -3.66; decode reset recovery -0.31
 grt-1,global route,-3.73,-4813.80,0.09,7517,,2046246,overflow is tracks over the adjusted capacity at the north channel mouths; detailed routing not run
 cts-2,clock tree,-1.73,-1607.30,0.10,,,2041272,cts-1 netlist; reset nets rebuilt as balanced trees before the clock trees; recovery from -0.31 to +0.76
