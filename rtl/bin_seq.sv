@@ -623,7 +623,9 @@ module bin_seq
   logic [64:0] queue_in;
   logic        pop;
 
-  assign room = (queue_count_q < 3'(QUEUE_DEPTH));
+  // A record of the element decoder enters the queue a cycle after its bins, so it
+  // holds its place until then.
+  assign room = ({1'b0, queue_count_q} + 4'(elem_push)) < 4'(QUEUE_DEPTH);
   assign queue_push = (push && room) || elem_push;
   assign queue_in = elem_push ? {1'b0, elem_word} : {push_last, push_word};
   assign pop = rec_valid && rec_ready;

@@ -991,26 +991,42 @@ module seq_elem
   end
 
   // RECORDS
-  // coeff_abs_level_minus1 + 1 is the prefix count plus 2^k plus the suffix bits, k counting the prefix ones
+  // The event is registered and its word is built in the next cycle, which keeps the
+  // level arithmetic off the decode loop. The parameters and block index it reads
+  // change no earlier than the end of that cycle.
   event_t      ev_rec;
+  event_t      ev_rec_q;
+  logic        rec_push_q;
   logic [23:0] magnitude;
   logic [23:0] level;
 
   assign ev_rec = (ev0.block || ev0.level) ? ev0 : ev1;
-  assign magnitude = 24'(ev_rec.pre) + (24'd1 << ev_rec.k) + 24'(ev_rec.sfx);
-  assign level = ev_rec.neg ? 24'd0 - magnitude : magnitude;
-  assign rec_push = take && (ev0.block || ev0.level || ev1.block || ev1.level);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_push_q <= 1'b0;
+      ev_rec_q <= '0;
+    end else begin
+      rec_push_q <= take && (ev0.block || ev0.level || ev1.block || ev1.level);
+      ev_rec_q <= ev_rec;
+    end
+  end
+
+  // coeff_abs_level_minus1 + 1 is the prefix count plus 2^k plus the suffix bits, k counting the prefix ones
+  assign magnitude = 24'(ev_rec_q.pre) + (24'd1 << ev_rec_q.k) + 24'(ev_rec_q.sfx);
+  assign level = ev_rec_q.neg ? 24'd0 - magnitude : magnitude;
+  assign rec_push = rec_push_q;
 
   always_comb begin
     rec_word = '0;
-    if (ev_rec.block) begin
+    if (ev_rec_q.block) begin
       rec_word[63:60] = 4'h8;
       rec_word[59:56] = {1'b0, p_q.cat};
       rec_word[55:48] = block_q;
-      rec_word[47:40] = {1'b0, ev_rec.nz};
+      rec_word[47:40] = {1'b0, ev_rec_q.nz};
     end else begin
       rec_word[63:60] = 4'h9;
-      rec_word[55:50] = ev_rec.idx;
+      rec_word[55:50] = ev_rec_q.idx;
       rec_word[23:0] = level;
     end
   end

@@ -211,7 +211,10 @@ Record emission points
      - in END, with ``rec_last``
 
 Records pass through a four-word queue. A pair command is only presented (``cmd_valid``) while the queue has room,
-because a pair can write one record. The queue output holds while ``rec_ready`` is low.
+because a pair can write one record. ``seq_elem`` registers the event of a pair and writes its BLOCK or LEVEL record in
+the next cycle, which keeps the level sum and negation off the decode loop. A record in that register counts as
+queued when room is judged. The sequencer's own records come at least one cycle after the job's last pair, so the two
+writers never meet. The queue output holds while ``rec_ready`` is low.
 
 Pair-start budget
 -----------------
