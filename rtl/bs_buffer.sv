@@ -113,11 +113,21 @@ module bs_buffer (
   end
 
   // WINDOW STATE
+  // The registers hold the window before the engine's last count is taken off,
+  // and the view shifts by that registered count at the start of the cycle.
+  // This keeps consume, which settles at the end of the decode loop, off the
+  // 128-bit shift.
   logic [127:0] window;
   logic [7:0]   window_bits;
   logic         window_last;
   logic [2:0]   phase;
   logic         flushing;
+  logic [4:0]   consume_q;
+  logic [127:0] view;
+  logic [7:0]   view_bits;
+
+  assign view = window << consume_q;
+  assign view_bits = window_bits - 8'(consume_q);
 
   // READ PIPELINE
   // A read decided in cycle d sets the macro pins at edge d+1, the macro
@@ -142,12 +152,12 @@ module bs_buffer (
 
   assign drop_word = flushing && !buf_empty && !slice_flush;
   assign read_issue = !flushing && !slice_flush && !buf_empty && !last_ahead && !read_sent && !read_done && !word_held
-                      && (window_bits <= 8'd96);
+                      && (view_bits <= 8'd96);
   assign write_issue = !read_issue && (skid_fill != 2'd0) && !buf_full && !(skid_last[skid_rd[0]] && last_full);
   assign skid_pop = write_issue;
   assign last_push = write_issue && skid_last[skid_rd[0]];
   assign last_pop = (read_issue || drop_word) && last_at_read;
-  assign insert = word_held && (window_bits <= 8'd64) && !slice_flush;
+  assign insert = word_held && (view_bits <= 8'd64) && !slice_flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,13 +243,11 @@ module bs_buffer (
   assign bsbuf_rdata = ram_rdata;
 
   // BIT WINDOW
-  // The new word is placed behind the valid bits first, so consume, which
-  // arrives late from the engine, only drives the final shift.
   logic [127:0] window_filled;
   logic [7:0]   bits_filled;
 
-  assign window_filled = insert ? (window | ({ram_rdata, 64'd0} >> window_bits)) : window;
-  assign bits_filled = window_bits + (insert ? 8'd64 : 8'd0);
+  assign window_filled = insert ? (view | ({ram_rdata, 64'd0} >> view_bits)) : view;
+  assign bits_filled = view_bits + (insert ? 8'd64 : 8'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,16 +256,19 @@ module bs_buffer (
       window_last <= 1'b0;
       phase <= '0;
       flushing <= 1'b0;
+      consume_q <= '0;
     end else if (slice_flush) begin
       window <= '0;
       window_bits <= '0;
       window_last <= 1'b0;
       phase <= '0;
       flushing <= !last_ahead;
+      consume_q <= '0;
     end else begin
-      window <= window_filled << consume;
-      window_bits <= bits_filled - 8'(consume);
-      phase <= phase + consume[2:0];
+      window <= window_filled;
+      window_bits <= bits_filled;
+      consume_q <= consume;
+      phase <= phase + consume_q[2:0];
       if (insert && word_held_last) begin
         window_last <= 1'b1;
       end
@@ -267,14 +278,14 @@ module bs_buffer (
     end
   end
 
-  assign win_data = window[127:32];
-  assign win_count = (window_bits > 8'd96) ? 7'd96 : window_bits[6:0];
+  assign win_data = view[127:32];
+  assign win_count = (view_bits > 8'd96) ? 7'd96 : view_bits[6:0];
   assign win_last = window_last;
-  assign bit_phase = phase;
+  assign bit_phase = phase + consume_q[2:0];
 
   // CLOCK DEMAND
   assign active = (skid_fill != 2'd0) || read_sent || read_done || flushing
-                  || (word_held && (window_bits <= 8'd64))
-                  || (!buf_empty && !last_ahead && !word_held && (window_bits <= 8'd96));
+                  || (word_held && (view_bits <= 8'd64))
+                  || (!buf_empty && !last_ahead && !word_held && (view_bits <= 8'd96));
 
 endmodule

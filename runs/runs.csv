@@ -9,3 +9,4 @@ grt-3,global route,-3.09,-2872.94,0.00,1685,,2067605,71609-cell netlist through 
 eqcheck-2,equivalence,,,,,,,placed 71609-cell netlist against its RTL: no answer (exit 2) in 425 s; eqcheck-1 on the 69578-cell netlist ran out of budget at 891 s
 cts-4,clock tree,-2.13,-1656.55,0.10,,,2055504,grt-3 netlist; hold repaired in shift mode too (shift -0.13 to +0.10 with 80 buffers); all four modes timed
 grt-4,global route,-2.53,-2559.03,0.10,1851,,2071074,cts-4 database; shift and capture hold 0.04 after routing; a test-mode hold session after routing detoured functional nets and was taken out
+place-2,global placement,-2.63,-2065.84,-0.61,0.0996,,1992884,68677-cell netlist; consume registered in the bit window and level records a cycle late; worst path ring FIFO to ctx_init cfg1_q; decode loop -2.32 (was -3.73)

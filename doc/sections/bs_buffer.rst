@@ -87,9 +87,31 @@ Each cycle the region issues at most one macro access:
 
 A read decided in cycle d sets the macro pins at edge d + 1, the macro samples them at edge d + 2 and the word is in
 the read register from edge d + 3. It waits there until the window holds at most 64 bits, and is then placed behind
-the valid bits. The window shifts left by ``consume`` at every edge. The new word is merged before that shift, so
-``consume`` drives only a 5-level shifter and the bit count subtractor. From an empty buffer, the first bits of a word
-reach ``win_data`` five cycles after the edge that takes the word from the pins.
+the valid bits. From an empty buffer, the first bits of a word reach ``win_data`` five cycles after the edge that takes
+the word from the pins.
+
+``consume`` settles at the end of the decode loop, so it goes straight into a register (``consume_q``) and never into
+the window's shifter in the same cycle. The window register keeps the bits as they were before that count was taken
+off, and the outputs are formed from a view of it, shifted left by ``consume_q`` at the start of the cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Value
+   * - view
+     - window register shifted left by ``consume_q``
+   * - ``win_data``
+     - view bits 127 to 32
+   * - ``win_count``
+     - window bit count minus ``consume_q``, at most 96
+   * - ``bit_phase``
+     - phase register plus ``consume_q``, mod 8
+
+At each edge the window register takes the view, with a waiting word merged behind its valid bits, and ``consume_q``
+takes ``consume``. Read and insert decisions use the view's bit count. The engine sees the same bits in the same cycle
+as with a window shifted at the edge, so its behaviour is unchanged. The shifter now sits at the start of the engine's
+window path (a 5-level shift of registers) instead of at the end of the loop.
 
 The last flag is kept per word through a small queue of the buffer addresses of words flagged ``bs_last``. It holds
 four addresses, so a fifth slice end in the buffer holds back the skid until the first has been read.
@@ -101,7 +123,7 @@ No word of the next slice enters the window while the last word of the current s
 ``win_count`` is exactly the number of bits left in the slice once ``win_last`` is high (up to 96). A slice whose data
 run out is seen by the engine as ``win_last`` with too few bits.
 
-``slice_flush`` clears the window, the bit count and ``bit_phase`` at the next edge and drops a word waiting in the read
+``slice_flush`` clears the window, the bit count, ``consume_q`` and ``bit_phase`` at the next edge and drops a word waiting in the read
 register. If the last word had already entered the window or was in flight, the flush is complete. Otherwise the
 buffer drops words, one per cycle as they arrive, until the word flagged ``bs_last`` has been dropped. Meanwhile the
 window stays empty, so the engine waits. ``consume`` is ignored in the cycle of ``slice_flush``.
@@ -112,7 +134,8 @@ Clock gating and reset
 ``active`` is high while the skid holds a word, a read is in flight, a flush is running, a waiting word fits in the
 window or a read may be issued. The window shifts on ``consume``, so the top must also keep ``clk`` running in every
 cycle where the engine's region runs. If ``clk`` stops, words collect in the skid and ``bs_ready`` falls once it is
-full, and no state is lost.
+full, and no state is lost. A count held in ``consume_q`` while the clock is stopped stays applied to the view,
+which is formed from registers only.
 
 ``rst_n`` empties the skid, the buffer and the window. ``bs_ready`` is low while ``rst_n`` is asserted and rises at the
 first ``clk_io`` edge after release, so a word offered in that first cycle is taken at the second edge. The macro pins
