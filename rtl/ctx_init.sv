@@ -64,6 +64,33 @@ module ctx_init
   localparam int          TABLE_ROWS      = 58;     // 230 words striped over four macros
   localparam logic [7:0]  LAST_WORD       = 8'd229;
 
+  // FIFO HEAD REGISTER
+  // The oldest entry is held in flops before it is decoded, so the read of the FIFO's entries, which cross from
+  // ring_clk, ends at a register and the decode starts from one.
+  logic        head_valid_q;
+  logic [11:0] head_addr_q;
+  logic [31:0] head_data_q;
+  logic        take;
+
+  assign rfifo_pop = rfifo_valid && (!head_valid_q || take);
+
+  always_ff @(posedge clk) begin
+    if (srst || ring_down) begin
+      head_valid_q <= 1'b0;
+    end else if (rfifo_pop) begin
+      head_valid_q <= 1'b1;
+    end else if (take) begin
+      head_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rfifo_pop) begin
+      head_addr_q <= rfifo_addr;
+      head_data_q <= rfifo_data;
+    end
+  end
+
   // FIFO HEAD DECODE
   logic       is_control;
   logic       is_cfg0;
@@ -75,14 +102,14 @@ module ctx_init
   logic [7:0] table_word;
   logic       table_in_range;
 
-  assign is_control     = (rfifo_addr == ADDR_CONTROL);
-  assign is_cfg0        = (rfifo_addr == ADDR_SLICE_CFG0);
-  assign is_cfg1        = (rfifo_addr == ADDR_SLICE_CFG1);
-  assign is_table       = (rfifo_addr[11:10] == 2'b01);
-  assign start_request  = is_control && rfifo_data[0];
-  assign load_request   = is_control && rfifo_data[1];
-  assign table_index    = rfifo_addr[9:8];
-  assign table_word     = rfifo_addr[7:0];
+  assign is_control     = (head_addr_q == ADDR_CONTROL);
+  assign is_cfg0        = (head_addr_q == ADDR_SLICE_CFG0);
+  assign is_cfg1        = (head_addr_q == ADDR_SLICE_CFG1);
+  assign is_table       = (head_addr_q[11:10] == 2'b01);
+  assign start_request  = is_control && head_data_q[0];
+  assign load_request   = is_control && head_data_q[1];
+  assign table_index    = head_addr_q[9:8];
+  assign table_word     = head_addr_q[7:0];
   assign table_in_range = (table_word <= LAST_WORD);
 
   // SLICE STATE
@@ -92,14 +119,12 @@ module ctx_init
   logic initializing;
   logic decoding;
   logic slice_go_next;
-  logic take;
   logic take_start;
   logic take_table;
 
-  assign take       = rfifo_valid && !initializing && !(start_request && decoding);
+  assign take       = head_valid_q && !initializing && !(start_request && decoding);
   assign take_start = take && start_request;
   assign take_table = take && is_table;
-  assign rfifo_pop  = take;
 
   // PARAMETER COPIES
   // Cleared with the ring registers on a ring reset, kept through a core reset.
@@ -111,9 +136,9 @@ module ctx_init
       cfg0_q <= '0;
       cfg1_q <= '0;
     end else if (take && is_cfg0) begin
-      cfg0_q <= rfifo_data[25:0];
+      cfg0_q <= head_data_q[25:0];
     end else if (take && is_cfg1) begin
-      cfg1_q <= rfifo_data;
+      cfg1_q <= head_data_q;
     end
   end
 
@@ -237,7 +262,7 @@ module ctx_init
       ram_wen_q  <= 1'b1;
       ram_ren_q  <= 1'b0;
       ram_addr_q <= write_row;
-      ram_din_q  <= rfifo_data;
+      ram_din_q  <= head_data_q;
     end else begin
       ram_men_q <= '0;
       ram_wen_q <= 1'b0;
@@ -397,7 +422,7 @@ module ctx_init
   end
 
   // CLOCK REQUEST
-  assign active = srst || rfifo_valid || ring_down || slice_end || initializing || (|ram_men_q) || (|row_valid)
+  assign active = srst || rfifo_valid || head_valid_q || ring_down || slice_end || initializing || (|ram_men_q) || (|row_valid)
                   || init_write || slice_go || load_done || load_abort;
 
 endmodule
