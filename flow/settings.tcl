@@ -28,10 +28,23 @@ set layout_tech $platform/sg13g2.lyt
 set layer_map $platform/sg13g2.map
 
 # FLOORPLAN
-# The core box is the one size to change when the outline grows. The die keeps a fixed margin around it.
-set core_box {33.6 22.68 2103.36 1402.38}
+# The outline follows from the standard-cell area at placement (run place-2) and the 13 macros at 53% utilization.
+# The die is 1.5:1 and keeps a fixed margin around the core for the pins, so the core is a little under 1.5:1.
+set cell_area 1129000.0             ;# um2
+set macro_area 863812.0             ;# um2
+set target_utilization 0.53
+set die_aspect 1.5
 set core_margin {33.6 22.68}
-set die_box [list 0 0 [expr {[lindex $core_box 2] + [lindex $core_margin 0]}] [expr {[lindex $core_box 3] + [lindex $core_margin 1]}]]
+set site_width 0.48
+set row_height 3.78
+lassign $core_margin margin_x margin_y
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_offset [expr {2 * $margin_x - 2 * $die_aspect * $margin_y}]
+set core_height [expr {(sqrt($core_offset ** 2 + 4 * $die_aspect * $core_area) - $core_offset) / (2 * $die_aspect)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {round(($die_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
+set core_box [lmap value [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] { format %.2f $value }]
+set die_box [lmap value [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] { format %.2f $value }]
 set site CoreSite
 set macro_halo 40.0
 set macro_gap 20.0

@@ -139,10 +139,9 @@ def main():
 
     # OUTLINE AND UTILIZATION
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    core = [float(value) for value in settings["core_box"].split()]
-    core_area = sum(length * 3.78 for _, _, length in rows)
-    row_box = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 3.78)
-    core_box = (min(row_box[0], core[0]), min(row_box[1], core[1]), core[2], core[3])
+    # The flow derives the core from the die and a fixed margin, so the check does the same.
+    margin_x, margin_y = (float(value) for value in settings["core_margin"].split())
+    core_box = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     aspect = die_width / die_height
     if abs(aspect - ASPECT) > 0.01 * ASPECT:

@@ -64,7 +64,7 @@ reason = "in scan mode each reset synchronizer passes its raw port, which the te
 [power]
 workload = "test=bist"
 mode = "bist"
-sources.VDD = [["TopMetal2", 356.16, 60.18], ["TopMetal2", 1068.48, 60.18], ["TopMetal2", 1780.8, 60.18],
-               ["TopMetal2", 356.16, 1380.18], ["TopMetal2", 1068.48, 1380.18], ["TopMetal2", 1780.8, 1380.18]]
-sources.VSS = [["TopMetal2", 356.16, 30.18], ["TopMetal2", 1068.48, 30.18], ["TopMetal2", 1780.8, 30.18],
-               ["TopMetal2", 356.16, 1350.18], ["TopMetal2", 1068.48, 1350.18], ["TopMetal2", 1780.8, 1350.18]]
+sources.VDD = [["TopMetal2", 407.28, 60.18], ["TopMetal2", 1221.84, 60.18], ["TopMetal2", 2036.4, 60.18],
+               ["TopMetal2", 407.28, 1560.18], ["TopMetal2", 1221.84, 1560.18], ["TopMetal2", 2036.4, 1560.18]]
+sources.VSS = [["TopMetal2", 407.28, 30.18], ["TopMetal2", 1221.84, 30.18], ["TopMetal2", 2036.4, 30.18],
+               ["TopMetal2", 407.28, 1590.18], ["TopMetal2", 1221.84, 1590.18], ["TopMetal2", 2036.4, 1590.18]]
