@@ -83,6 +83,18 @@ set scan_sync_first_stage {*.meta*}
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+set place_repair_passes 5           ;# rounds of setup repair before the tree
+
+# The decode loop (working set, engine, element sequencer) is placed in one region above the context banks. Its
+# cells are the registers of these units and the logic between them with under 0.75 ns of slack on ideal wires.
+# The loop meets the clock on ideal wires, so only its wires are at stake. A wider selection (1 ns, 13,600 cells)
+# pulled so many outside nets into the region's edges that global routing overflowed there (run cluster-3).
+set loop_registers {u_arith_engine.* u_ctx_store.* u_bin_seq.u_elem.*}
+set loop_excluded {u_ctx_store.u_ctx_ram*}
+set loop_slack 0.75                 ;# ns, on ideal wires
+set loop_fanout 64                  ;# select and enable nets wider than this end the search
+set loop_density 0.6
+set loop_aspect 1.5
 
 # CLOCK TREE
 set reset_tree_drivers {*rst_sync.u_bypass}   ;# each synchronizer's output mux drives its domain's resets
