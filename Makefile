@@ -98,10 +98,12 @@ report:
 	    echo "$$mode: $$(grep -m1 '^wns' $(RESULTS)/report_$(STAGE)_$$mode.log), $$(grep -m1 '^worst slack min' $(RESULTS)/report_$(STAGE)_$$mode.log)"; \
 	done
 
-# The picture shows the last stage that has a DEF.
+# The picture shows the last stage that has a DEF. Below about 700 pixels the viewer leaves out the standard cells,
+# so it is drawn at 1280 and scaled down to a small palette image.
 PICTURE_DEF = $(firstword $(wildcard $(RESULTS)/final.def $(RESULTS)/route.def $(RESULTS)/grt.def $(RESULTS)/cts.def) $(RESULTS)/place.def)
 picture:
-	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(CURDIR)/doc/layout.png openroad -no_init -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(CURDIR)/$(RESULTS)/layout_full.png openroad -no_init -exit flow/picture.tcl
+	magick $(RESULTS)/layout_full.png -resize 720x -colors 32 doc/layout.png
 
 # CHECKS
 early: place

@@ -10,5 +10,5 @@ read_def $::env(DEF)
 foreach net {VDD VSS} {
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] { odb::dbSWire_destroy $swire }
 }
-save_image -width 640 $::env(IMAGE)
+save_image -width 1280 $::env(IMAGE)
 exit
