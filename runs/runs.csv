@@ -10,3 +10,9 @@ eqcheck-2,equivalence,,,,,,,placed 71609-cell netlist against its RTL: no answer
 cts-4,clock tree,-2.13,-1656.55,0.10,,,2055504,grt-3 netlist; hold repaired in shift mode too (shift -0.13 to +0.10 with 80 buffers); all four modes timed
 grt-4,global route,-2.53,-2559.03,0.10,1851,,2071074,cts-4 database; shift and capture hold 0.04 after routing; a test-mode hold session after routing detoured functional nets and was taken out
 place-2,global placement,-2.63,-2065.84,-0.61,0.0996,,1992884,68677-cell netlist; consume registered in the bit window and level records a cycle late; worst path ring FIFO to ctx_init cfg1_q; decode loop -2.32 (was -3.73)
+cluster-1,global placement,-1.04,-552.43,-0.61,969,,1988696,49dd15f netlist (67740 cells); outline for 53% (2443.68 x 1629.18 um die); setup repair at placement; no loop region; overflow is tracks over the adjusted capacity in a trial global route; 52.8% utilization
+cluster-2,global placement,-0.83,-614.03,-0.59,85697,,2037520,cluster-1 with the loop region (13599 cells at 0.6) and legalization before setup repair; loop from entry_state -0.70; trial global route fails inside and around the region
+cluster-3,global placement,-0.97,-471.53,-0.62,60329,,2043150,cluster-2 with a timing-driven first placement (no -skip_io); worst path from ctx_init slice_param through a weak cell on a 0.17 pF net
+cluster-4,global placement,-1.16,-991.97,-0.61,54022,,2048519,cluster-3 with the region at 0.4; the loop's cells pile on the region's edges; overflow at the edges
+cluster-5,global placement,-0.96,-553.74,-0.58,1074,,2005164,cluster-3 without a region; loop from entry_state -0.83
+cluster-6,global placement,-0.82,-621.28,-0.59,4598,,2050829,region for the loop's core only (4203 cells under 0.75 ns of ideal-wire slack) at 0.6; loop from entry_state -0.74; 54.5% utilization

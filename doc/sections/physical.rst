@@ -1,13 +1,15 @@
 Physical implementation
 =======================
 
-The block is placed and routed flat from the synthesized netlist. After global placement the flow has six
-stages, and each one starts from the database that the stage before it saved, so any stage can be run
+The block is placed and routed flat from the synthesized netlist. The flow has eight stages after
+synthesis, and each one starts from the database that the stage before it saved, so any stage can be run
 again alone.
 
 =========  ==========================  =============  ===========================================
 Stage      Script                      Reads          Writes
 =========  ==========================  =============  ===========================================
+floorplan  ``flow/floorplan.tcl``      synth.v        floorplan.odb, supply_taps.txt
+place      ``flow/place.tcl``          floorplan.odb  place.odb, place.v
 cts        ``flow/cts.tcl``            place.odb      cts.odb, clock tree report
 grt        ``flow/global_route.tcl``   cts.odb        grt.odb, congestion report
 route      ``flow/detail_route.tcl``   grt.odb        route.odb, router violations
@@ -18,6 +20,32 @@ gds        ``scripts/merge_gds.py``    final.def      final.gds
 
 Every stage writes a DEF beside its database. ``make signoff`` runs the whole sign-off on final.def and
 final.gds. The settings of all stages are in ``flow/settings.tcl``, grouped by stage.
+
+Placement
+---------
+
+Placement runs in this order:
+
+- The decode loop's cells are chosen and given a region (below).
+- A timing-driven global placement places every cell. The pins are already placed at the floorplan, so it
+  runs without ``-skip_io``, which would also leave out the timing weights (run cluster-3).
+- The scan chains are stitched by location, and an incremental timing-driven placement places the cells
+  that stitching adds.
+- Design repair, legalization, a setup repair of at most five rounds, and legalization again. Setup repair
+  starts from legal places because the legalizer after a repair of unlegalized cells moved them up to
+  256 um and lost 2.7 ns (run cluster-2).
+
+Synthesis is flat, so only registers keep their unit names. The loop's cells are found from its registers
+(``u_arith_engine``, ``u_ctx_store`` without its bank wrappers, and ``u_bin_seq.u_elem``): the flow walks
+the logic forward and backward from them, through nets of up to 64 loads, and keeps the cells reached both
+ways. Of these it keeps the cells whose outputs or data inputs have under 0.75 ns of slack with ideal wires,
+read before any parasitics are loaded. The loop meets the clock with ideal wires, so its miss after
+placement is wire, and these are the cells whose nets must be short.
+
+The cells of the selection form one group in an inclusive region. Other cells may be placed inside it, and
+repair buffers join no group. A larger selection does not route: with 13,599 cells (1 ns) the region
+overflowed in a trial global route at 0.6 and at 0.4 density, because its cells pile up along the region's
+edges towards the logic outside (runs cluster-2 to cluster-4).
 
 Clock trees
 -----------
@@ -121,36 +149,47 @@ cell has no layout, apart from the SRAM layouts' empty placeholder cells.
 What was run
 ------------
 
-=======  =============  =======================================================================
-Run      Stage reached  Result
-=======  =============  =======================================================================
-cts-1    clock tree     trees as above, WNS -1.92 ns after repair, hold met with 0.10 ns,
-                        recovery of the decode-side reset -0.31 ns
-grt-1    global route   7,517 tracks over the held-back capacity at the ends of the north macro
-                        band, WNS -3.73 ns on global-route parasitics
-cts-2    clock tree     balanced reset trees, recovery +0.76 ns, WNS -1.73 ns
-grt-2    global route   setup repair on global routes, WNS -2.34 ns, 6,992 tracks over the
-                        held-back capacity at the same places
-grt-3    global route   71,609-cell netlist, WNS -2.13 ns after the tree and -3.09 ns on global
-                        routes, 1,685 tracks over the held-back capacity, spread out
-cts-4    clock tree     hold repaired in shift mode as well, worst hold 0.10 ns in all four modes
-grt-4    global route   WNS -2.53 ns, hold 0.10 ns (func, bist) and 0.04 ns (shift, capture),
-                        1,851 tracks over the held-back capacity
-=======  =============  =======================================================================
+=========  =============  ================================================================
+Run        Stage reached  Result
+=========  =============  ================================================================
+cts-1      clock tree     trees as above, WNS -1.92 ns after repair, hold met with 0.10 ns,
+                          recovery of the decode-side reset -0.31 ns
+grt-1      global route   7,517 tracks over the held-back capacity at the ends of the north
+                          macro band, WNS -3.73 ns on global-route parasitics
+cts-2      clock tree     balanced reset trees, recovery +0.76 ns, WNS -1.73 ns
+grt-2      global route   setup repair on global routes, WNS -2.34 ns, 6,992 tracks over the
+                          held-back capacity at the same places
+grt-3      global route   71,609-cell netlist, WNS -2.13 ns after the tree and -3.09 ns on
+                          global routes, 1,685 tracks over the held-back capacity
+cts-4      clock tree     hold repaired in shift mode as well, worst hold 0.10 ns in all
+                          four modes
+grt-4      global route   WNS -2.53 ns, hold 0.10 ns (func, bist) and 0.04 ns (shift,
+                          capture), 1,851 tracks over the held-back capacity
+cluster-1  placement      outline for 53%, setup repair at placement: WNS -1.04 ns,
+                          52.8% utilization
+cluster-6  placement      timing-driven placement, loop region of 4,203 cells: WNS -0.82 ns,
+                          TNS -621 ns, 54.5% utilization, trial global route 4,598 tracks
+                          over the held-back capacity
+=========  =============  ================================================================
 
-The first four runs used the 69,578-cell netlist and the last three the 71,609-cell one, both at the planned
-outline with 72% utilization against 53%. The decode loop misses the clock by 2 to 3 ns and the global
-route spends the router's reserve, so we stopped before detailed routing. Detailed routing,
-the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were exercised on a
-copy of the global-route database with the detailed router and extraction left out, which checks their
-commands but not their results. All four modes were timed after the tree (cts-4) and after global
-routing (grt-4), but after global routing only the functional mode is repaired.
+The runs up to grt-4 used the planned outline at 72% utilization. The cluster runs use the derived outline
+and the netlist of commit 49dd15f, and their record lists the steps between cluster-1 and cluster-6. In
+cluster-6 the worst path runs from the command register back into the working set (-0.82 ns) and the loop
+from the working set misses by 0.74 ns. Both are sized inverter pairs and small gates without an outlier,
+so the rest is logic depth. The clock tree and routing have not been run on the new outline, because
+placement is still 0.8 ns from timing.
+
+Detailed routing, the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were
+exercised on a copy of the global-route database with the detailed router and extraction left out, which
+checks their commands but not their results. All four modes were timed after the tree (cts-4) and after
+global routing (grt-4), but after global routing only the functional mode is repaired.
 
 Open items from these runs:
 
 - ``scan_en`` keeps the chains that placement builds (up to 44 buffers deep). It is held constant in
   every mode, so no check sees them, but they cost area.
-- The global route spends the router's reserve at 72% utilization: at the north channel's ends and
-  beside the inner neighbor banks with the first netlist, and between the two inner banks and over the
-  west of the core with the second. The outline at RTL freeze decides whether partial placement
-  blockages are still needed there.
+- The trial global route of cluster-6 has 3,217 gcell edges over the held-back capacity, at the loop
+  region's south-west corner and in the centre gap of the south band. Routing has to confirm that the
+  router's reserve covers them.
+- The macro data outputs (``A_DOUT``) show as capacitance violations at every placement (448 drivers in
+  cluster-6), since the timing views give them a limit that reads 0.00 pF. Design repair cannot mend them.
