@@ -16,3 +16,4 @@ cluster-3,global placement,-0.97,-471.53,-0.62,60329,,2043150,cluster-2 with a t
 cluster-4,global placement,-1.16,-991.97,-0.61,54022,,2048519,cluster-3 with the region at 0.4; the loop's cells pile on the region's edges; overflow at the edges
 cluster-5,global placement,-0.96,-553.74,-0.58,1074,,2005164,cluster-3 without a region; loop from entry_state -0.83
 cluster-6,global placement,-0.82,-621.28,-0.59,4598,,2050829,region for the loop's core only (4203 cells under 0.75 ns of ideal-wire slack) at 0.6; loop from entry_state -0.74; 54.5% utilization
+cluster-7,global placement,-1.02,-873.31,-0.60,30112,,2029353,cluster-6 with every loop register in the region (1718 registers and 4003 logic cells at 0.6); worse on both; not kept
