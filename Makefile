@@ -125,9 +125,10 @@ eqcheck: place
 	tools/eqcheck.sh $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/eqcheck
 
 # CI
-# The sign-off's function checks, the flow through global placement with its checks, the equivalence of that netlist
-# with the RTL, the early sign-off on the placed design and the neighbor record check.
-ci: bench-check ci-flow eqcheck early nbr-check
+# The sign-off's function checks, the flow through global placement with its checks, the gate-level scan, reset and
+# BIST runs on the placed netlist, the equivalence of that netlist with the RTL, the early sign-off on the placed
+# design and the neighbor record check.
+ci: bench-check ci-flow gate-checks eqcheck early nbr-check
 
 bench-check:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci-function
