@@ -17,3 +17,6 @@ cluster-4,global placement,-1.16,-991.97,-0.61,54022,,2048519,cluster-3 with the
 cluster-5,global placement,-0.96,-553.74,-0.58,1074,,2005164,cluster-3 without a region; loop from entry_state -0.83
 cluster-6,global placement,-0.82,-621.28,-0.59,4598,,2050829,region for the loop's core only (4203 cells under 0.75 ns of ideal-wire slack) at 0.6; loop from entry_state -0.74; 54.5% utilization
 cluster-7,global placement,-1.02,-873.31,-0.60,30112,,2029353,cluster-6 with every loop register in the region (1718 registers and 4003 logic cells at 0.6); worse on both; not kept
+place-loop3-1,global placement,-0.94,-116.27,-0.59,,,2267259,registered context states with six working-set word reads and a two-step element lookahead; 84665 cells; 60% utilization; not landed
+place-loop3-2,global placement,-0.64,-127.04,-0.60,,,2219517,place-loop3-1 with the first-command and retry reads restricted to their words; 81893 cells; 59% utilization; not landed
+place-loop3-3,global placement,-0.47,-28.32,-0.58,,,2271215,place-loop3-2 with the level step and map events formed per outcome; engine loop -0.34; element path -0.47; 84093 cells against 67740; not landed
