@@ -24,6 +24,19 @@ module bin_seq
   input  logic              underrun,
   input  logic [2:0]        bit_phase,
 
+  // CONTEXT STATES
+  output logic [5:0][5:0]      word_tag,
+  input  logic [5:0]           word_hit,
+  input  logic [5:0][7:0][6:0] word_state,
+  input  logic                 update0,
+  input  logic [6:0]           update0_state,
+  input  logic                 update1,
+  input  logic [6:0]           update1_state,
+  output logic [6:0]           state_bin0,
+  output logic [6:0]           state_zero,
+  output logic [6:0]           state_one,
+  output logic                 state_ready,
+
   // CONTEXT WORKING SET HINTS
   output logic              pf_valid,
   output logic [8:0]        pf_ctx,
@@ -329,7 +342,7 @@ module bin_seq
   logic        qpd_parsed_q;
   logic        prev_qp_nz_q;
   logic [3:0][3:0] sub_q;
-  logic [1:0][3:0][5:0] ref_q;
+  logic [1:0][5:0][5:0] ref_q;
   logic [1:0][3:0] ref_parsed_q;
   logic [15:0] mvd_h_q;
   logic [15:0] mvd_v_q;
@@ -603,6 +616,17 @@ module bin_seq
     .res_count   (res_count),
     .res_bin0    (res_bin0),
     .res_bin1    (res_bin1),
+    .word_tag    (word_tag),
+    .word_hit    (word_hit),
+    .word_state  (word_state),
+    .update0     (update0),
+    .update0_state (update0_state),
+    .update1     (update1),
+    .update1_state (update1_state),
+    .state_bin0  (state_bin0),
+    .state_zero  (state_zero),
+    .state_one   (state_one),
+    .state_ready (state_ready),
     .done        (elem_done),
     .result      (elem_result),
     .error       (elem_error),

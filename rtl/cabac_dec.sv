@@ -226,6 +226,10 @@ module cabac_dec
   logic [6:0]   state_bin0;
   logic [6:0]   state_zero;
   logic [6:0]   state_one;
+  logic         state_ready;
+  logic [5:0][5:0]      word_tag;
+  logic [5:0]           word_hit;
+  logic [5:0][7:0][6:0] word_state;
   logic         update0;
   logic [6:0]   update0_state;
   logic         update1;
@@ -429,10 +433,11 @@ module cabac_dec
     .srst               (srst),
     .cmd                (cmd),
     .cmd_valid          (cmd_valid),
+    .state_ready        (state_ready),
     .ctx_ready          (ctx_ready),
-    .state_bin0         (state_bin0),
-    .state_zero         (state_zero),
-    .state_one          (state_one),
+    .word_tag           (word_tag),
+    .word_hit           (word_hit),
+    .word_state         (word_state),
     .res_valid          (res_valid),
     .res_bin0           (res_bin0),
     .update0            (update0),
@@ -533,6 +538,17 @@ module cabac_dec
     .res_raw             (res_raw),
     .underrun            (underrun),
     .bit_phase           (bit_phase),
+    .word_tag            (word_tag),
+    .word_hit            (word_hit),
+    .word_state          (word_state),
+    .update0             (update0),
+    .update0_state       (update0_state),
+    .update1             (update1),
+    .update1_state       (update1_state),
+    .state_bin0          (state_bin0),
+    .state_zero          (state_zero),
+    .state_one           (state_one),
+    .state_ready         (state_ready),
     .pf_valid            (pf_valid),
     .pf_ctx              (pf_ctx),
     .ps_fetch            (ps_fetch),

@@ -8,13 +8,16 @@ module ctx_store
   input  logic              clk_bank,       // context bank region
   input  logic              srst,
 
-  // LOOKUP FOR THE ENGINE
+  // COMMAND OF THE ENGINE
   input  pair_cmd_t         cmd,
   input  logic              cmd_valid,
+  input  logic              state_ready,    // the sequencer holds the command's states
   output logic              ctx_ready,
-  output logic [6:0]        state_bin0,
-  output logic [6:0]        state_zero,
-  output logic [6:0]        state_one,
+
+  // WORD READS FOR THE SEQUENCER
+  input  logic [5:0][5:0]      word_tag,
+  output logic [5:0]           word_hit,
+  output logic [5:0][7:0][6:0] word_state,
 
   // UPDATES FROM THE ENGINE
   input  logic              res_valid,
@@ -71,8 +74,9 @@ module ctx_store
 
   assign present = entry_valid & ~entry_pending;
 
-  // LOOKUP
-  // Tag compare and slot select run in parallel, then one AND-OR per result.
+  // HITS OF THE COMMAND
+  // The engine runs only while the words of its command are present, so that its
+  // updates land and the words are not replaced under it.
   logic [N-1:0] tag_bin0;
   logic [N-1:0] tag_zero;
   logic [N-1:0] tag_one;
@@ -92,17 +96,6 @@ module ctx_store
   assign hit_zero = tag_zero & present;
   assign hit_one  = tag_one & present;
 
-  always_comb begin
-    state_bin0 = '0;
-    state_zero = '0;
-    state_one  = '0;
-    for (int e = 0; e < N; e++) begin
-      state_bin0 = state_bin0 | ({7{hit_bin0[e]}} & entry_state[e][cmd.bin0.ctx[2:0]]);
-      state_zero = state_zero | ({7{hit_zero[e]}} & entry_state[e][cmd.bin1_zero.ctx[2:0]]);
-      state_one  = state_one | ({7{hit_one[e]}} & entry_state[e][cmd.bin1_one.ctx[2:0]]);
-    end
-  end
-
   logic need_bin0;
   logic need_zero;
   logic need_one;
@@ -111,7 +104,7 @@ module ctx_store
   assign need_bin0 = cmd_valid && (cmd.op == CMD_PAIR) && cmd.bin0.valid && (cmd.bin0.kind == BIN_REGULAR);
   assign need_zero = cmd_valid && (cmd.op == CMD_PAIR) && cmd.bin1_zero.valid && (cmd.bin1_zero.kind == BIN_REGULAR);
   assign need_one  = cmd_valid && (cmd.op == CMD_PAIR) && cmd.bin1_one.valid && (cmd.bin1_one.kind == BIN_REGULAR);
-  assign ctx_ready = (!need_bin0 || |hit_bin0) && (!need_zero || |hit_zero) && (!need_one || |hit_one);
+  assign ctx_ready = state_ready && (!need_bin0 || |hit_bin0) && (!need_zero || |hit_zero) && (!need_one || |hit_one);
   assign in_use    = (hit_bin0 & {N{need_bin0}}) | (hit_zero & {N{need_zero}}) | (hit_one & {N{need_one}});
 
   // REQUEST SELECTION
@@ -322,6 +315,7 @@ module ctx_store
   // FILL TRACKING
   logic [3:1]    fill_valid;
   logic [IW-1:0] fill_entry [3:1];
+  logic [5:0]    fill_word [3:1];
   logic [3:1]    fill_bank;
   logic [63:0]   fill_data;
 
@@ -336,7 +330,32 @@ module ctx_store
     fill_entry[1] <= victim;
     fill_entry[2] <= fill_entry[1];
     fill_entry[3] <= fill_entry[2];
+    fill_word[1]  <= request_word;
+    fill_word[2]  <= fill_word[1];
+    fill_word[3]  <= fill_word[2];
     fill_bank     <= {fill_bank[2:1], request_word[0]};
+  end
+
+  // WORD READS
+  // Tags compare against registered words, and one AND-OR per port gives the whole word.
+  // A word landing from the bank in this cycle is read from the bank register, a cycle
+  // before its entry holds it.
+  logic [N-1:0] word_match [6];
+  logic [5:0]   word_landing;
+
+  always_comb begin
+    for (int w = 0; w < 6; w++) begin
+      word_landing[w] = fill_valid[3] && (fill_word[3] == word_tag[w]);
+      word_state[w] = '0;
+      for (int s = 0; s < 8; s++)
+        word_state[w][s] = {7{word_landing[w]}} & fill_data[8*s +: 7];
+      for (int e = 0; e < N; e++) begin
+        word_match[w][e] = present[e] && (entry_tag[e] == word_tag[w]);
+        for (int s = 0; s < 8; s++)
+          word_state[w][s] = word_state[w][s] | ({7{word_match[w][e]}} & entry_state[e][s]);
+      end
+      word_hit[w] = (|word_match[w]) || word_landing[w];
+    end
   end
 
   // ENTRY CONTROL

@@ -35,6 +35,19 @@ module seq_elem
   input  logic        res_bin0,
   input  logic        res_bin1,
 
+  // CONTEXT STATES
+  output logic [5:0][5:0]      word_tag,       // working-set words read this cycle
+  input  logic [5:0]           word_hit,
+  input  logic [5:0][7:0][6:0] word_state,
+  input  logic                 update0,
+  input  logic [6:0]           update0_state,
+  input  logic                 update1,
+  input  logic [6:0]           update1_state,
+  output logic [6:0]           state_bin0,
+  output logic [6:0]           state_zero,
+  output logic [6:0]           state_one,
+  output logic                 state_ready,
+
   // RESULT
   output logic        done,
   output logic [23:0] result,
@@ -51,7 +64,8 @@ module seq_elem
     logic [5:0]  bin;
     logic [7:0]  val;
     logic [4:0]  k;
-    logic [5:0]  i;
+    logic [5:0]  i;                       // map index, or mode index
+    logic [5:0]  li;                      // level index, equal to i within a map
     logic [6:0]  nc;                      // numCoeff
     logic [6:0]  nz;
     logic [2:0]  eq1;                     // numDecodAbsLevelEq1
@@ -88,14 +102,17 @@ module seq_elem
   } event_t;
 
   // Levels that a step can leave within one cycle: the one at the registered index, whose next index is n1, and
-  // at depth three the one at n1, or at the registered index plus one after an inferred last coefficient. For
-  // these two only the presence of a next index matters, because no state three bins deep is registered.
+  // at depth three the one at n1 (next index n2), or the one at the registered index plus one after an inferred
+  // last coefficient (next index n3). Depth three is registered as the next cycle's lookahead, so these indices
+  // must be exact.
   typedef struct packed {
     logic [5:0]  i0;
     logic        v1;
     logic [5:0]  n1;
     logic        v2;
+    logic [5:0]  n2;
     logic        v3;
+    logic [5:0]  n3;
     logic [3:0]  at_end;                  // index i0 + k is the one before the last coefficient
     logic [3:0][8:0] sig;                 // significance and last contexts of indices i0 to i0 + 3
     logic [3:0][8:0] last;
@@ -346,6 +363,7 @@ module seq_elem
 
   function automatic void start_levels(inout elem_t n, inout event_t ev, input logic [5:0] j);
     n.i = j;
+    n.li = j;
     n.ph = PH_PRE;
     n.val = '0;
     n.k = '0;
@@ -669,6 +687,7 @@ module seq_elem
             if (b) begin
               n.ph = PH_SIG;
               n.i = '0;
+              n.li = '0;
             end else begin
               n.val = '0;
               n.kind = EL_DONE;
@@ -682,6 +701,7 @@ module seq_elem
               n.ph = PH_LAST;
             end else begin
               n.i = e.i + 6'd1;
+              n.li = e.i + 6'd1;
               if (c.at_end[2'(e.i - c.i0)]) begin
                 ev.sig = 1'b1;
                 ev.idx = e.i + 6'd1;
@@ -696,6 +716,7 @@ module seq_elem
               start_levels(n, ev, e.i);
             end else begin
               n.i = e.i + 6'd1;
+              n.li = e.i + 6'd1;
               if (c.at_end[2'(e.i - c.i0)]) begin
                 ev.sig = 1'b1;
                 ev.idx = e.i + 6'd1;
@@ -740,7 +761,7 @@ module seq_elem
           end
           default: begin
             ev.level = 1'b1;
-            ev.idx = e.i;
+            ev.idx = e.li;
             ev.neg = b;
             ev.pre = e.val[3:0];
             ev.k = e.k;
@@ -750,16 +771,18 @@ module seq_elem
             end else begin
               n.gt1 = bump(e.gt1);
             end
-            if (e.i == c.i0) begin
+            if (e.li == c.i0) begin
               next_valid = c.v1;
               next_index = c.n1;
-            end else if (c.v1 && (e.i == c.n1)) begin
+            end else if (c.v1 && (e.li == c.n1)) begin
               next_valid = c.v2;
+              next_index = c.n2;
             end else begin
               next_valid = c.v3;
+              next_index = c.n3;
             end
             if (next_valid) begin
-              n.i = next_index;
+              n.li = next_index;
               n.ph = PH_PRE;
               n.val = '0;
               n.k = '0;
@@ -788,19 +811,42 @@ module seq_elem
     return c;
   endfunction
 
-  function automatic logic [6:0] next_below(input logic [63:0] map, input logic [6:0] limit);
-    logic [6:0] found;
-    found = 7'h40;
+  // Highest two set indices of a map, by a tree of pairs
+  typedef struct packed {
+    logic       v1;
+    logic [5:0] n1;
+    logic       v2;
+    logic [5:0] n2;
+  } top_t;
+
+  function automatic top_t top_two(input logic [63:0] map);
+    top_t node [64];
     for (int j = 0; j < 64; j++) begin
-      if (map[j] && (7'(j) < limit)) begin
-        found = 7'(j);
+      node[j] = '0;
+      node[j].v1 = map[j];
+      node[j].n1 = 6'(j);
+    end
+    for (int width = 64; width > 1; width = width / 2) begin
+      for (int j = 0; j < width / 2; j++) begin
+        top_t hi;
+        top_t lo;
+        hi = node[2 * j + 1];
+        lo = node[2 * j];
+        if (!hi.v1) begin
+          node[j] = lo;
+        end else if (hi.v2) begin
+          node[j] = hi;
+        end else begin
+          node[j] = {1'b1, hi.n1, lo.v1, lo.n1};
+        end
       end
     end
-    return found;
+    return node[0];
   endfunction
 
   // REGISTERS
   elem_t       e_q;
+  elem_t       look_q [2];                // element after one more bin of 0 and of 1
   param_t      p_q;
   pair_cmd_t   cmd_q;
   logic        pend_q;
@@ -827,46 +873,57 @@ module seq_elem
   event_t      unused_i_one;
   pair_cmd_t   cmd_init;
 
-  logic [6:0]  n1;
-  logic [63:0] below;
-  logic        below_two;
+  // LEVEL ORDER
+  // The significant indices below the level index are registered, so the next levels come
+  // from priority encoders on a register.
+  logic [63:0] below_q;
+  logic [63:0] below_rest;
+  logic [63:0] below_next;
+  top_t        below_top;
 
-  assign n1 = next_below(sig_map_q, {1'b0, e_q.i});
-  assign below = sig_map_q & ((64'd1 << e_q.i) - 64'd1);
+  assign below_top = top_two(below_q);
+  assign below_rest = below_q & ~(64'd1 << below_top.n1);
 
-  // At least two significant indices below the registered one, by a tree of (any, two) pairs
+  // MAP CONTEXTS
+  // The significance and last contexts of indices i to i + 3 are registered. Within a map the
+  // next command starts at most two indices further, so the next set is taken from a run of
+  // six indices computed from the registers.
+  logic [3:0][8:0] map_sig_q;
+  logic [3:0][8:0] map_last_q;
+  logic [3:0]      map_end_q;
+  logic [5:0][8:0] sig_run;
+  logic [5:0][8:0] last_run;
+  logic [5:0]      end_run;
+  logic [1:0]      map_shift;
+
   always_comb begin
-    logic [63:0] any;
-    logic [63:0] two;
-    any = below;
-    two = '0;
-    for (int width = 64; width > 1; width = width / 2) begin
-      for (int j = 0; j < width / 2; j++) begin
-        two[j] = two[2 * j] || two[2 * j + 1] || (any[2 * j] && any[2 * j + 1]);
-        any[j] = any[2 * j] || any[2 * j + 1];
-      end
+    for (int j = 0; j < 6; j++) begin
+      sig_run[j] = sig_ctx(p_q, e_q.i + 6'(j));
+      last_run[j] = last_ctx(p_q, e_q.i + 6'(j));
+      end_run[j] = (7'(e_q.i) + 7'(j) + 7'd2 == e_q.nc);
     end
-    below_two = two[0];
   end
 
   always_comb begin
-    chain.i0 = e_q.i;
-    for (int k = 0; k < 4; k++) begin
-      chain.at_end[k] = (7'(e_q.i) + 7'(k) + 7'd2 == e_q.nc);
-      chain.sig[k] = sig_ctx(p_q, e_q.i + 6'(k));
-      chain.last[k] = last_ctx(p_q, e_q.i + 6'(k));
-    end
-    chain.v1 = !n1[6];
-    chain.n1 = n1[5:0];
-    chain.v2 = below_two;
-    chain.v3 = sig_map_q[e_q.i] || !n1[6];
+    chain.i0 = e_q.li;
+    chain.at_end = map_end_q;
+    chain.sig = map_sig_q;
+    chain.last = map_last_q;
+    chain.v1 = below_top.v1;
+    chain.n1 = below_top.n1;
+    chain.v2 = below_top.v2;
+    chain.n2 = below_top.n2;
+    chain.v3 = sig_map_q[e_q.li] || below_top.v1;
+    chain.n3 = sig_map_q[e_q.li] ? e_q.li : below_top.n1;
   end
 
+  // The states one bin ahead come from registers, so the next command is two steps deep.
+  // The step from the element register itself only gives the first bin's event.
   always_comb begin
     for (int b0 = 0; b0 < 2; b0++) begin
       step(e_q, 1'(b0), p_q, chain, s1[b0], v1[b0]);
       for (int b1 = 0; b1 < 2; b1++) begin
-        step(s1[b0], 1'(b1), p_q, chain, s2[b0][b1], v2[b0][b1]);
+        step(look_q[b0], 1'(b1), p_q, chain, s2[b0][b1], v2[b0][b1]);
         for (int b2 = 0; b2 < 2; b2++) begin
           step(s2[b0][b1], 1'(b2), p_q, chain, s3[b0][b1][b2], unused_v3[b0][b1][b2]);
         end
@@ -903,6 +960,7 @@ module seq_elem
 
     chain_init = '0;
     for (int k = 0; k < 4; k++) begin
+      chain_init.at_end[k] = (7'(k) + 7'd2 == job_coeffs);
       chain_init.sig[k] = sig_ctx(p_init, 6'(k));
       chain_init.last[k] = last_ctx(p_init, 6'(k));
     end
@@ -925,7 +983,7 @@ module seq_elem
 
   always_comb begin
     // A single bin always ends the job, so no command follows it
-    e_next = s1[res_bin0];
+    e_next = look_q[res_bin0];
     cmd_next = '0;
     ev0 = v1[res_bin0];
     ev1 = '0;
@@ -936,10 +994,41 @@ module seq_elem
     end
   end
 
+  // Outside a map the shift is unused, and a larger one is cut to two bits
+  // Index steps are formed for each outcome from the two-bin states and picked with it
+  logic [1:0] shift_of [2][2];
+  logic [1:0] below_of [2][2];              // 0 to 2 steps within the map, 3 for the next level
+  logic [63:0] event_of [2][2];
+
+  always_comb begin
+    for (int b0 = 0; b0 < 2; b0++) begin
+      for (int b1 = 0; b1 < 2; b1++) begin
+        logic [6:0] step_size;
+        shift_of[b0][b1] = 2'(s2[b0][b1].i - e_q.i);
+        step_size = {1'b0, s2[b0][b1].li} - {1'b0, e_q.li};
+        below_of[b0][b1] = (step_size < 7'd3) ? step_size[1:0] : 2'd3;
+        event_of[b0][b1] = '0;
+        if (v1[b0].sig) begin
+          event_of[b0][b1][v1[b0].idx] = 1'b1;
+        end
+        if (v2[b0][b1].sig) begin
+          event_of[b0][b1][v2[b0][b1].idx] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign map_shift = two ? shift_of[res_bin0][res_bin1] : 2'(look_q[res_bin0].i - e_q.i);
+
   // UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_q <= '0;
+      look_q[0] <= '0;
+      look_q[1] <= '0;
+      map_sig_q <= '0;
+      map_last_q <= '0;
+      map_end_q <= '0;
       p_q <= '0;
       cmd_q <= '0;
       pend_q <= 1'b0;
@@ -949,6 +1038,11 @@ module seq_elem
       pend_q <= 1'b0;
     end else if (job_start) begin
       e_q <= e_init;
+      look_q[0] <= i_zero;
+      look_q[1] <= i_one;
+      map_sig_q <= chain_init.sig;
+      map_last_q <= chain_init.last;
+      map_end_q <= chain_init.at_end;
       p_q <= p_init;
       cmd_q <= cmd_init;
       pend_q <= cmd_init.bin0.valid;
@@ -960,6 +1054,13 @@ module seq_elem
       pend_q <= 1'b1;
     end else if (take) begin
       e_q <= e_next;
+      look_q[0] <= s3[res_bin0][res_bin1][0];
+      look_q[1] <= s3[res_bin0][res_bin1][1];
+      for (int k = 0; k < 4; k++) begin
+        map_sig_q[k] <= sig_run[k + int'(map_shift)];
+        map_last_q[k] <= last_run[k + int'(map_shift)];
+        map_end_q[k] <= end_run[k + int'(map_shift)];
+      end
       cmd_q <= cmd_next;
       pend_q <= cmd_next.bin0.valid;
     end else if (res_valid) begin
@@ -967,20 +1068,36 @@ module seq_elem
     end
   end
 
+  // The map after this pair's events, and the indices below the next level index: a run of
+  // two indices further within the map, else the next significant index below.
+  // A single bin ends the job, which clears both maps at the next start
+  logic [63:0] sig_map_next;
+  logic [1:0]  below_pick;
+
+  assign sig_map_next = sig_map_q | event_of[res_bin0][res_bin1];
+  assign below_pick = below_of[res_bin0][res_bin1];
+
+  always_comb begin
+    below_next = below_rest;
+    for (int k = 0; k < 3; k++) begin
+      if (below_pick == 2'(k)) begin
+        below_next = sig_map_next & ((64'd1 << (e_q.li + 6'(k))) - 64'd1);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sig_map_q <= '0;
+      below_q <= '0;
       modes_q <= '0;
     end else if (job_start) begin
       sig_map_q <= '0;
+      below_q <= '0;
       modes_q <= '0;
     end else if (take) begin
-      if (ev0.sig) begin
-        sig_map_q[ev0.idx] <= 1'b1;
-      end
-      if (ev1.sig) begin
-        sig_map_q[ev1.idx] <= 1'b1;
-      end
+      sig_map_q <= sig_map_next;
+      below_q <= below_next;
       if (ev0.mode) begin
         modes_q[4 * ev0.idx[3:0] +: 4] <= ev0.nibble;
       end
@@ -989,6 +1106,253 @@ module seq_elem
       end
     end
   end
+
+  // CONTEXT STATES
+  // The engine starts from registered states. Each cycle six working-set words are read:
+  // the words the element can reach in its next command, the words of a job's first command,
+  // or, after a miss, the words of the registered command. The outcome of the pair picks the
+  // next command's states from these words, with the states the pair itself leaves forwarded.
+  typedef struct packed {
+    logic       found;
+    logic [6:0] state;
+  } lookup_t;
+
+  function automatic logic needs_state(input bin_desc_t d);
+    return d.valid && (d.kind == BIN_REGULAR);
+  endfunction
+
+  // Only the words in the mask are searched
+  function automatic lookup_t find_state(input bin_desc_t d, input logic [5:0][5:0] tags, input logic [5:0] hits,
+                                         input logic [5:0][7:0][6:0] words, input logic [5:0] mask = 6'b111111);
+    lookup_t f;
+    f = '0;
+    f.found = !needs_state(d);
+    for (int w = 0; w < 6; w++) begin
+      if (mask[w] && hits[w] && (tags[w] == d.ctx[8:3])) begin
+        f.found = 1'b1;
+        f.state = f.state | words[w][d.ctx[2:0]];
+      end
+    end
+    return f;
+  endfunction
+
+  // Home word of a header element; its contexts lie in this word and the next
+  function automatic logic [5:0] home_word(input logic [4:0] kind, input logic suffix, input logic [1:0] slice_type);
+    logic [8:0] first;
+    case (kind)
+      EL_SKIP:   first = (slice_type == 2'd1) ? CTX_SKIP_B : CTX_SKIP_P;
+      EL_FIELD:  first = CTX_FIELD;
+      EL_MB_I:   first = suffix ? ((slice_type == 2'd1) ? CTX_SUF_B : CTX_SUF_P) : CTX_MB_I;
+      EL_MB_P:   first = CTX_MB_P;
+      EL_MB_B:   first = CTX_MB_B;
+      EL_SUB_P:  first = CTX_SUB_P;
+      EL_SUB_B:  first = CTX_SUB_B;
+      EL_REF:    first = CTX_REF;
+      EL_MVD:    first = CTX_MVD_X;
+      EL_QPD:    first = CTX_QPD;
+      EL_CHROMA: first = CTX_CHROMA;
+      EL_MODES:  first = CTX_PREV_MODE;
+      EL_CBP:    first = CTX_CBP_LUMA;
+      EL_T8X8:   first = CTX_T8X8;
+      default:   first = CTX_MB_I;
+    endcase
+    return first[8:3];
+  endfunction
+
+  function automatic logic [5:0][5:0] word_run(input logic [5:0] first);
+    return {first + 6'd5, first + 6'd4, first + 6'd3, first + 6'd2, first + 6'd1, first};
+  endfunction
+
+  function automatic logic [8:0] level_base(input logic [2:0] cat);
+    return (cat == 3'd5) ? CTX_ABS8 : (CTX_ABS + abs_cat_offset(cat));
+  endfunction
+
+  logic [2:0][6:0] state_q;
+  logic            ready_q;
+  logic [5:0][5:0] ahead_tag;
+  logic [5:0][5:0] start_tag;
+  logic [5:0][5:0] retry_tag;
+
+  // From index i of a significance map the next command uses significance contexts of
+  // i + 1 to i + 3, last contexts of i to i + 2, or the first level's two prefix contexts.
+  // An 8x8 map whose significance contexts of i + 1 to i + 3 span three words costs a cycle.
+  always_comb begin
+    logic [8:0] first_level;
+    logic [8:0] second_bin;
+    first_level = level_base(p_q.cat) + 9'd1;
+    second_bin = level_base(p_q.cat) + 9'd5;
+    ahead_tag = word_run(home_word(e_q.kind, e_q.ph[0], p_q.slice_type));
+    if (e_q.kind == EL_RES) begin
+      if ((e_q.ph == PH_CBF) || (e_q.ph == PH_SIG) || (e_q.ph == PH_LAST)) begin
+        ahead_tag = {second_bin[8:3], first_level[8:3], chain.last[2][8:3], chain.last[0][8:3], chain.sig[3][8:3],
+                     chain.sig[1][8:3]};
+      end else begin
+        ahead_tag = word_run(level_base(p_q.cat) >> 3);
+      end
+    end
+  end
+
+  // A job's first command: bin 0 in words 0 and 1 (or 2 for an 8x8 map), bin 1 after a zero in
+  // words 0, 1 or 4, bin 1 after a one in words 0 to 3.
+  always_comb begin
+    logic [8:0] cbf_first;
+    cbf_first = CTX_CBF + cbf_cat_offset(job_cat);
+    start_tag = word_run(home_word(job_kind, 1'b0, slice_type));
+    if (job_kind == EL_RES) begin
+      start_tag = {chain_init.sig[1][8:3], chain_init.sig[1][8:3], chain_init.last[0][8:3], chain_init.sig[0][8:3],
+                   cbf_first[8:3] + 6'd1, cbf_first[8:3]};
+    end
+  end
+
+  // After a miss each bin of the registered command reads its own word
+  assign retry_tag = {cmd_q.bin0.ctx[8:3], cmd_q.bin0.ctx[8:3], cmd_q.bin0.ctx[8:3], cmd_q.bin1_one.ctx[8:3],
+                      cmd_q.bin1_zero.ctx[8:3], cmd_q.bin0.ctx[8:3]};
+
+  // With no command registered the words serve the next job's first command
+  always_comb begin
+    if (!pend_q) begin
+      word_tag = start_tag;
+    end else if (ready_q) begin
+      word_tag = ahead_tag;
+    end else begin
+      word_tag = retry_tag;
+    end
+  end
+
+  // STATES OF EACH OUTCOME
+  // A context of the registered command takes the state the pair leaves it: bin 1's update,
+  // else bin 0's update, else the registered state of an unused bin-1 context.
+  lookup_t   ahead_state [2][2][3];
+  logic      carry0 [2][2][3];
+  logic      carry1 [2][2][3];
+  logic      ahead_ready [2][2];
+
+  always_comb begin
+    for (int b0 = 0; b0 < 2; b0++) begin
+      for (int b1 = 0; b1 < 2; b1++) begin
+        bin_desc_t used1;
+        logic      used1_regular;
+        used1 = b0 ? cmd_q.bin1_one : cmd_q.bin1_zero;
+        used1_regular = needs_state(used1);
+        ahead_ready[b0][b1] = 1'b1;
+        for (int k = 0; k < 3; k++) begin
+          bin_desc_t d;
+          lookup_t   f;
+          d = (k == 0) ? cand2[b0][b1].bin0 : ((k == 1) ? cand2[b0][b1].bin1_zero : cand2[b0][b1].bin1_one);
+          f = find_state(d, word_tag, word_hit, word_state);
+          carry1[b0][b1][k] = used1_regular && (d.ctx == used1.ctx);
+          carry0[b0][b1][k] = needs_state(cmd_q.bin0) && (d.ctx == cmd_q.bin0.ctx);
+          if (needs_state(cmd_q.bin1_zero) && (d.ctx == cmd_q.bin1_zero.ctx)) begin
+            f.found = 1'b1;
+            f.state = state_q[1];
+          end
+          if (needs_state(cmd_q.bin1_one) && (d.ctx == cmd_q.bin1_one.ctx)) begin
+            f.found = 1'b1;
+            f.state = state_q[2];
+          end
+          if (carry0[b0][b1][k] || carry1[b0][b1][k]) begin
+            f.found = 1'b1;
+          end
+          ahead_state[b0][b1][k] = f;
+          ahead_ready[b0][b1] = ahead_ready[b0][b1] && f.found;
+        end
+      end
+    end
+  end
+
+  // FIRST COMMAND OF A JOB
+  // The neighbor increment of the first context arrives late, so the states of the four
+  // contexts it can pick are found first. No later bin of the first command uses job_ctx0,
+  // so bin 1 is looked up from a command built without it.
+  function automatic logic [8:0] first_ctx(input logic [4:0] kind, input logic [1:0] slice_type, input logic comp,
+                                           input logic [2:0] cat);
+    case (kind)
+      EL_SKIP:   return (slice_type == 2'd1) ? CTX_SKIP_B : CTX_SKIP_P;
+      EL_FIELD:  return CTX_FIELD;
+      EL_MB_I:   return CTX_MB_I;
+      EL_MB_B:   return CTX_MB_B;
+      EL_CHROMA: return CTX_CHROMA;
+      EL_T8X8:   return CTX_T8X8;
+      EL_QPD:    return CTX_QPD;
+      EL_REF:    return CTX_REF;
+      EL_MVD:    return comp ? CTX_MVD_Y : CTX_MVD_X;
+      default:   return CTX_CBF + cbf_cat_offset(cat);
+    endcase
+  endfunction
+
+  logic       start_inc;
+  logic [8:0] start_first;
+  logic [1:0] start_offset;
+  param_t     p_blind;
+  pair_cmd_t  cmd_blind;
+  lookup_t    inc_state [4];
+
+  always_comb begin
+    case (job_kind)
+      EL_SKIP, EL_FIELD, EL_MB_I, EL_MB_B, EL_CHROMA, EL_T8X8, EL_QPD, EL_REF, EL_MVD: start_inc = 1'b1;
+      EL_RES: start_inc = (job_cat != 3'd5);
+      default: start_inc = 1'b0;
+    endcase
+    start_first = first_ctx(job_kind, slice_type, job_comp, job_cat);
+    start_offset = job_ctx0[1:0] - start_first[1:0];
+    p_blind = p_init;
+    p_blind.ctx0 = '0;
+    cmd_blind = make_cmd(e_init, i_zero, i_one, p_blind, chain_init);
+    for (int j = 0; j < 4; j++) begin
+      inc_state[j] = find_state(regular(start_first + 9'(j)), word_tag, word_hit, word_state, 6'b000011);
+    end
+  end
+
+  logic [2:0][6:0] next_state;
+  lookup_t         start_state [3];
+  lookup_t         retry_state [3];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      next_state[k] = ahead_state[res_bin0][res_bin1][k].state;
+      if (carry1[res_bin0][res_bin1][k]) begin
+        next_state[k] = update1_state;
+      end else if (carry0[res_bin0][res_bin1][k]) begin
+        next_state[k] = update0_state;
+      end
+    end
+    start_state[0] = start_inc ? inc_state[start_offset]
+                               : find_state(cmd_blind.bin0, word_tag, word_hit, word_state, 6'b000111);
+    start_state[1] = find_state(cmd_blind.bin1_zero, word_tag, word_hit, word_state, 6'b010011);
+    start_state[2] = find_state(cmd_blind.bin1_one, word_tag, word_hit, word_state, 6'b001111);
+    retry_state[0] = find_state(cmd_q.bin0, word_tag, word_hit, word_state, 6'b000001);
+    retry_state[1] = find_state(cmd_q.bin1_zero, word_tag, word_hit, word_state, 6'b000010);
+    retry_state[2] = find_state(cmd_q.bin1_one, word_tag, word_hit, word_state, 6'b000100);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= '0;
+      ready_q <= 1'b0;
+    end else if (abort) begin
+      ready_q <= 1'b0;
+    end else if (job_start) begin
+      for (int k = 0; k < 3; k++) begin
+        state_q[k] <= start_state[k].state;
+      end
+      ready_q <= start_state[0].found && start_state[1].found && start_state[2].found;
+    end else if (raw_start) begin
+      ready_q <= 1'b0;
+    end else if (take) begin
+      state_q <= next_state;
+      ready_q <= ahead_ready[res_bin0][res_bin1];
+    end else if (!ready_q) begin
+      for (int k = 0; k < 3; k++) begin
+        state_q[k] <= retry_state[k].state;
+      end
+      ready_q <= retry_state[0].found && retry_state[1].found && retry_state[2].found;
+    end
+  end
+
+  assign state_bin0 = state_q[0];
+  assign state_zero = state_q[1];
+  assign state_one = state_q[2];
+  assign state_ready = ready_q;
 
   // RECORDS
   // The event is registered and its word is built in the next cycle, which keeps the
@@ -1045,6 +1409,28 @@ module seq_elem
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    if (rst_n && pend_q && (cmd_q.op == CMD_PAIR) && (e_q.kind != EL_DONE) && (e_q.kind != EL_IDLE)) begin
+      assert ((look_q[0] == s1[0]) && (look_q[1] == s1[1]))
+        else $error("%m: registered lookahead differs from the element step in element %0d: e %h l0 %h s0 %h l1 %h s1 %h", e_q.kind, e_q, look_q[0], s1[0], look_q[1], s1[1]);
+    end
+    if (rst_n && pend_q && (e_q.kind == EL_RES) && ((e_q.ph == PH_SIG) || (e_q.ph == PH_LAST))) begin
+      assert ((map_sig_q == sig_run[3:0]) && (map_last_q == last_run[3:0]) && (map_end_q == end_run[3:0]))
+        else $error("%m: registered map contexts differ at index %0d", e_q.i);
+    end
+    if (rst_n && pend_q && (e_q.kind == EL_RES)) begin
+      assert (below_q == (sig_map_q & ((64'd1 << e_q.li) - 64'd1)))
+        else $error("%m: registered significant indices below level %0d differ", e_q.li);
+    end
+    if (rst_n && job_start) begin
+      assert (!pend_q)
+        else $error("%m: job start with a command pending");
+      assert ((cmd_blind.bin1_zero == cmd_init.bin1_zero) && (cmd_blind.bin1_one == cmd_init.bin1_one))
+        else $error("%m: first command of element %0d uses the neighbor context after bin 0", job_kind);
+      assert (!start_inc || (cmd_init.bin0.ctx - start_first < 9'd4))
+        else $error("%m: first context %0d of element %0d outside its increment range", cmd_init.bin0.ctx, job_kind);
+      assert (start_inc || (cmd_blind.bin0 == cmd_init.bin0))
+        else $error("%m: first command of element %0d uses the neighbor context", job_kind);
+    end
     if (rst_n && take && !two) begin
       assert (e_next.kind == EL_DONE)
         else $error("%m: single-bin result in element %0d without the end of the job", e_q.kind);

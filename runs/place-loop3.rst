@@ -3,8 +3,12 @@ Registered context states in the decode loop
 
 We tried a decode loop in which the engine starts from registered context states instead of looking them up
 in the working set. The lookup took about 2.4 ns of the loop in place-2. The change is exact and reaches
--0.47 ns after placement, against -0.82 ns for the current netlist in the same flow. It was not landed,
-because it adds 16,353 cells and still misses the -0.376 ns that the loop has to reach before the clock tree.
+-0.47 ns after placement, against -0.82 ns for the current netlist in the same flow. It adds 16,353 cells and
+still misses the -0.376 ns that the loop has to reach before the clock tree. It was kept out at first for its
+size, then landed: its total negative slack (-28 ns against -621 ns) leaves the clock tree and routing stages a
+few paths on the element side instead of hundreds through the lookup, the top-level testbench gives the same
+results with it as without, and 84,093 cells stay under the size check's bar of 1.5 times the planned
+62,000.
 
 Design
 ------
