@@ -121,8 +121,8 @@ holding between the two cycles, which they do because nothing is consumed.
 Loop structure
 --------------
 
-The loop is range and offset through two bins back to range and offset, with the working-set lookup in front of it
-and ``bin_seq``'s descriptor mux behind it. Everything that does not depend on the range is formed from registers
+The loop is range and offset through two bins back to range and offset, from registered context states (run
+place-loop3, below) to ``bin_seq``'s outcome select behind it. Everything that does not depend on the range is formed from registers
 and looked-up states in parallel with bin 0:
 
 - bin 0's rLPS, its renormalized value and shift (per state, with the quarter from the range register);
@@ -197,7 +197,14 @@ engine then starts from registers, but the candidate contexts are ready only aft
 twelve lookup ports cost about 12,000 cells. That version passed the ten model cases at 1.68 bins a cycle and was not
 adopted. It first needs candidate contexts within about 3 ns of the clock edge.
 
-After placement of the whole design at the slow corner in ``func`` the worst path runs from the command register
+The registered-state loop that was adopted reads six working-set words by tag each cycle and picks the next
+command's states per outcome from them, with a one-bin element lookahead and the map contexts of four indices in
+registers, so the candidate contexts come early enough. After placement (run place-loop3-3, func, slow, ideal
+clocks) the engine loop from the states back to the state registers is at -0.34 ns and the lookup has 2.05 ns of
+slack. The worst path, at -0.47 ns, runs on the element side through two element steps and the state pick. The
+change costs 16,353 cells (84,093 in all at synthesis).
+
+Before that change, after placement of the whole design at the slow corner in ``func`` the worst path ran from the command register
 through the lookup, the engine and ``consume`` into the window register of ``bs_buffer``, with a slack of -3.73 ns
 (-4.63 ns in the first placement).
 

@@ -14,10 +14,14 @@ pStateIdx in bits 5:0 and bit 7 zero. The 58 words are split by parity: word ``w
 Lookup and updates
 ------------------
 
-Each entry holds a tag (the word number), eight states, and valid, pending and dirty flags. For the contexts of
-``cmd.bin0``, ``cmd.bin1_zero`` and ``cmd.bin1_one`` the tag compare and the slot select run in parallel and one
-AND-OR gives each state. ``ctx_ready`` is high when every regular bin of a valid pair command hits an entry whose
-data is present. Both bin 1 candidates must be present, since bin 1 is chosen in the same cycle.
+Each entry holds a tag (the word number), eight states, and valid, pending and dirty flags. The engine does not
+look states up. Each cycle the working set reads six words by tag: the words that the element can reach in its next
+command, the words of a job's first command, or the words of the registered command after a miss. For each of the
+four outcomes of the current pair the three states of the next command are picked from these words, the states that
+the current pair writes are forwarded into them, and the outcome loads the command, its states and a ready bit into
+registers. The engine therefore starts every cycle from registered states. A command whose states were not all
+found is not ready, waits one cycle and reads its own words. Both bin 1 candidates must be present, since bin 1 is
+chosen in the same cycle.
 
 Updates are written at the edge that ends the cycle, so the next command reads them from the flops and no bypass is
 needed. When both bins use one context, bin 1's update is written. An entry whose fill is pending is never hit, so
