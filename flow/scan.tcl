@@ -65,6 +65,8 @@ proc swap_scan_flops {} {
 
 # CLOCK ROOT
 # A flop's tree is found by walking back from its clock pin through buffers, inverters and gates to a port or a clock mux.
+# Each clock gate counts as a tree of its own, so a chain that passes from one gated branch to another, or to the
+# ungated branch, does so through a lockup latch and never depends on the skew between branches.
 proc clock_root {inst} {
     set net [inst_net $inst CLK]
     for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
@@ -78,7 +80,7 @@ proc clock_root {inst} {
         set master [[$cell getMaster] getName]
         switch -glob $master {
             sg13g2_mux2_* { return [$cell getName] }
-            sg13g2_*lgcp_* { set net [inst_net $cell CLK] }
+            sg13g2_*lgcp_* { return [$cell getName] }
             sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set net [inst_net $cell A] }
             default { return [$cell getName] }
         }
