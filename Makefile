@@ -17,7 +17,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 export RESULTS THREADS
 
-.PHONY: ci bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff report early check-floorplan ci-flow eqcheck picture sim cases model-check clean
+.PHONY: ci ci-gate ci-eqcheck bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff report early check-floorplan ci-flow eqcheck picture sim cases model-check clean
 
 all: place
 
