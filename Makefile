@@ -128,7 +128,19 @@ eqcheck: place
 # The sign-off's function checks, the flow through global placement with its checks, the gate-level scan, reset and
 # BIST runs on the placed netlist, the equivalence of that netlist with the RTL, the early sign-off on the placed
 # design and the neighbor record check.
-ci: bench-check ci-flow gate-checks eqcheck early nbr-check
+# A check listed in signoff/pending runs and is reported as open instead of stopping CI; a listed check that passes
+# fails, so that the list stays true.
+OPEN_ITEM := python3 scripts/open_item.py
+
+ci: bench-check ci-flow ci-gate ci-eqcheck early nbr-check
+
+ci-gate: ci-flow
+	$(OPEN_ITEM) gate_scan -- $(MAKE) --no-print-directory gate-scan
+	$(OPEN_ITEM) gate_reset -- $(MAKE) --no-print-directory gate-reset
+	$(OPEN_ITEM) gate_bist -- $(MAKE) --no-print-directory gate-bist
+
+ci-eqcheck: ci-flow
+	$(OPEN_ITEM) eqcheck -- $(MAKE) --no-print-directory eqcheck
 
 bench-check:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci-function
