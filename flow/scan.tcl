@@ -64,7 +64,7 @@ proc swap_scan_flops {} {
 }
 
 # CLOCK ROOT
-# A flop's tree is found by walking back from its clock pin through buffers, inverters and gates to a port or a clock mux.
+# A flop's tree is found by walking back from its clock pin through buffers and inverters to a port, a clock mux or a clock gate.
 # Each clock gate counts as a tree of its own, so a chain that passes from one gated branch to another, or to the
 # ungated branch, does so through a lockup latch and never depends on the skew between branches.
 proc clock_root {inst} {
