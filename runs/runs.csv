@@ -20,3 +20,4 @@ cluster-7,global placement,-1.02,-873.31,-0.60,30112,,2029353,cluster-6 with eve
 place-loop3-1,global placement,-0.94,-116.27,-0.59,,,2267259,registered context states with six working-set word reads and a two-step element lookahead; 84665 cells; 60% utilization; not landed
 place-loop3-2,global placement,-0.64,-127.04,-0.60,,,2219517,place-loop3-1 with the first-command and retry reads restricted to their words; 81893 cells; 59% utilization; not landed
 place-loop3-3,global placement,-0.47,-28.32,-0.58,,,2271215,place-loop3-2 with the level step and map events formed per outcome; engine loop -0.34; element path -0.47; 84093 cells against 67740; not landed
+cluster-8,equivalence,,,,,,,placed netlist of cluster-6 (setup repair at placement rebuilds logic cones) against its RTL: no answer (exit 2) after 899 s of search, as eqcheck-2 on the earlier flow
