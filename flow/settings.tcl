@@ -28,9 +28,9 @@ set layout_tech $platform/sg13g2.lyt
 set layer_map $platform/sg13g2.map
 
 # FLOORPLAN
-# The outline follows from the standard-cell area at placement (run place-2) and the 13 macros at 53% utilization.
+# The outline follows from the standard-cell area at placement (run place-loop3-3) and the 13 macros at 53% utilization.
 # The die is 1.5:1 and keeps a fixed margin around the core for the pins, so the core is a little under 1.5:1.
-set cell_area 1129000.0             ;# um2
+set cell_area 1407400.0             ;# um2
 set macro_area 863812.0             ;# um2
 set target_utilization 0.53
 set die_aspect 1.5

@@ -64,7 +64,7 @@ reason = "in scan mode each reset synchronizer passes its raw port, which the te
 [power]
 workload = "test=bist"
 mode = "bist"
-sources.VDD = [["TopMetal2", 407.28, 60.18], ["TopMetal2", 1221.84, 60.18], ["TopMetal2", 2036.4, 60.18],
-               ["TopMetal2", 407.28, 1560.18], ["TopMetal2", 1221.84, 1560.18], ["TopMetal2", 2036.4, 1560.18]]
-sources.VSS = [["TopMetal2", 407.28, 30.18], ["TopMetal2", 1221.84, 30.18], ["TopMetal2", 2036.4, 30.18],
-               ["TopMetal2", 407.28, 1590.18], ["TopMetal2", 1221.84, 1590.18], ["TopMetal2", 2036.4, 1590.18]]
+sources.VDD = [["TopMetal2", 433.76, 60.18], ["TopMetal2", 1301.28, 60.18], ["TopMetal2", 2168.8, 60.18],
+               ["TopMetal2", 433.76, 1680.18], ["TopMetal2", 1301.28, 1680.18], ["TopMetal2", 2168.8, 1680.18]]
+sources.VSS = [["TopMetal2", 433.76, 30.18], ["TopMetal2", 1301.28, 30.18], ["TopMetal2", 2168.8, 30.18],
+               ["TopMetal2", 433.76, 1710.18], ["TopMetal2", 1301.28, 1710.18], ["TopMetal2", 2168.8, 1710.18]]
