@@ -228,8 +228,8 @@ Idle run
 ~~~~~~~~
 
 After the table load, 1,000 cycles pass with no input. Slice 0 is then started with only the first half of its input
-words offered. Once neither input nor output has moved for 400 cycles, the bench checks that slice_busy is set and
-the slice has not ended, and holds a 4,000-cycle window in which no word may leave the decoder, ``ring_irq`` must stay
+words offered. Once the slice has given output and neither input nor output has moved for 400 cycles, the bench
+checks that slice_busy is set and the slice has not ended, and holds a 4,000-cycle window in which no word may leave the decoder, ``ring_irq`` must stay
 low and STATUS must not change. The rest of the input then completes the slice against the model, and a further
 1,000 quiet cycles pass between slices before the rest of the case.
 
@@ -267,7 +267,51 @@ Run time
 --------
 
 Every run has a watchdog of 1.5 ms of simulated time, and every wait for a slice end a limit of 100,000 core cycles.
-A watchdog or wait that expires is a failure.
+A watchdog or wait that expires is a failure. The table below gives the simulated time and the Verilator run time of
+each run on the RTL, built once (about a minute with two threads). All twelve runs take about 4.5 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Run time
+   * - ``workload``
+     - 216 us
+     - 0.49 s
+   * - ``mbaff``
+     - 189 us
+     - 0.36 s
+   * - ``frame``
+     - 400 us
+     - 0.6 s
+   * - ``field``
+     - 152 us
+     - 0.19 s
+   * - ``pcm``
+     - 89 us
+     - 0.23 s
+   * - ``backpressure``
+     - 345 us
+     - 0.69 s
+   * - ``width``
+     - 276 us
+     - 0.60 s
+   * - ``idle``
+     - 107 us
+     - 0.24 s
+   * - ``ring``
+     - 128 us
+     - 0.21 s
+   * - ``resets``
+     - 344 us
+     - 0.47 s
+   * - ``bist``
+     - 212 us
+     - 0.35 s
+   * - ``scan``
+     - 116 us
+     - 0.11 s
 
 Not checked
 -----------
