@@ -88,6 +88,57 @@ proc clock_root {inst} {
     return unknown
 }
 
+# CONSTANTS
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# 1 if the net is a tie-low constant, through any buffers and inverters.
+proc tied_low {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return 0 }
+        set cell [$driver getInst]
+        switch -glob [[$cell getMaster] getName] {
+            sg13g2_tielo { return [expr {!$inverted}] }
+            sg13g2_tiehi { return $inverted }
+            sg13g2_buf_* - sg13g2_dlygate* { set net [inst_net $cell A] }
+            sg13g2_inv_* { set inverted [expr {!$inverted}]; set net [inst_net $cell A] }
+            default { return 0 }
+        }
+        if {$net eq ""} { return 0 }
+    }
+    return 0
+}
+
+# Buffers and inverters left without loads are removed back towards their source.
+proc remove_unloaded {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} return
+    while {$net ne ""} {
+        if {[llength [$net getBTerms]]} return
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} return
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} { odb::dbNet_destroy $net; return }
+        set cell [$driver getInst]
+        switch -glob [[$cell getMaster] getName] {
+            sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* {}
+            default return
+        }
+        set source [inst_net $cell A]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        set net $source
+    }
+}
+
 # STITCH
 proc first_stage {inst} {
     global scan_sync_first_stage
@@ -190,17 +241,23 @@ proc stitch_scan_chains {} {
     }
 
     # Clock gates that synthesis added take scan_en on their test enable, as the region gates do in the RTL.
+    # Their tie-low net may already be buffered by the timing-driven first placement, so the constant is traced back
+    # through the buffers; a gate left on the tie stops its branch's clock whenever its functional enable, itself a
+    # chain flop, shifts a 0.
+    set released {}
+    set hooked 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
         set enable [inst_net $inst SCE]
-        if {$enable eq "" || $enable ne $scan_enable} {
-            set drivers [lmap iterm [expr {$enable eq "" ? {} : [$enable getITerms]}] { if {![$iterm isOutputSignal]} continue; [[$iterm getInst] getMaster] getName }]
-            if {$enable eq "" || [lsearch -glob $drivers sg13g2_tielo] >= 0} {
-                [$inst findITerm SCE] disconnect
-                [$inst findITerm SCE] connect $scan_enable
-            }
+        if {$enable eq "" || [tied_low $enable]} {
+            [$inst findITerm SCE] disconnect
+            [$inst findITerm SCE] connect $scan_enable
+            if {$enable ne ""} { lappend released [$enable getName] }
+            incr hooked
         }
     }
+    foreach net [lsort -unique $released] { remove_unloaded $net }
+    puts "scan: $hooked clock gates take scan_en on their test enable"
 
     # Tie cells and nets that the stitching left without loads are removed.
     foreach inst [$block getInsts] {
