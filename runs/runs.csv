@@ -21,3 +21,6 @@ place-loop3-1,global placement,-0.94,-116.27,-0.59,,,2267259,registered context 
 place-loop3-2,global placement,-0.64,-127.04,-0.60,,,2219517,place-loop3-1 with the first-command and retry reads restricted to their words; 81893 cells; 59% utilization; not landed
 place-loop3-3,global placement,-0.47,-28.32,-0.58,,,2271215,place-loop3-2 with the level step and map events formed per outcome; engine loop -0.34; element path -0.47; 84093 cells against 67740; not landed
 cluster-8,equivalence,,,,,,,placed netlist of cluster-6 (setup repair at placement rebuilds logic cones) against its RTL: no answer (exit 2) after 899 s of search, as eqcheck-2 on the earlier flow
+cluster-9,global placement,-0.59,-12.90,-0.59,,,2248624,bcbbfd1 netlist (84093 cells at synthesis) on the outline derived from its cell area (2602.56 x 1735.02 um die); loop region 861 cells; 52.5% utilization
+cluster-9,clock tree,-0.67,-43.35,0.10,,,2292803,cluster-9 placement; worst path u_bin_seq.u_elem.below_q to state_q; test-mode hold 0.01
+cluster-9,global route,-1.32,-307.08,0.09,2726,,2291222,cluster-9 tree; -1.88 before repair on global routes; overflow over the adjusted capacity with free tracks everywhere; detailed routing not run

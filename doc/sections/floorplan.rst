@@ -24,17 +24,18 @@ RM_IHPSG13_1P_256x32_c2_bm_bist    416.64 x     6      296,929
 Total                                           13     863,810
 =================================  ===========  =====  ==============
 
-The first outline was sized for 0.60 to 0.65 mm2 of cells. The full netlists came out near twice that,
-and run place-2 measured 1.129 mm2 of cells after placement (scan flops and design repair included), which
-put the planned core at 69.8%. The outline is now derived as follows:
+The first outline was sized for 0.60 to 0.65 mm2 of cells. The full netlists came out at twice that and
+more, and the netlist with the registered-state decode loop measured 1.407 mm2 of cells after placement
+(run place-loop3-3, scan flops and repair included). The outline is derived as follows:
 
-- Cells and macros need 1.993 mm2, so the core needs 3.760 mm2 at 53%.
+- Cells and macros need 2.271 mm2, so the core needs 4.285 mm2 at 53%.
 - The die adds 33.6 um at the sides and 22.68 um at the top and bottom for the pins. Holding the die at
-  1.5:1 with that margin gives a quadratic in the core height, whose root is 1,582.97 um.
-- The height is rounded to 419 rows of 3.78 um and the width to 4,951 sites of 0.48 um, which gives a
-  core of 2,376.48 by 1,583.82 um (3.764 mm2) and a die of 2,443.68 by 1,629.18 um, a ratio of 1.49995.
+  1.5:1 with that margin gives a quadratic in the core height, whose root is 1,689.9 um.
+- The height is rounded to 447 rows of 3.78 um and the width to 5,282 sites of 0.48 um, which gives a
+  core of 2,535.36 by 1,689.66 um (4.284 mm2) and a die of 2,602.56 by 1,735.02 um, a ratio of 1.50002.
 
-Run cluster-1 measured 52.8% on this outline, and run cluster-6, with setup repair at placement, 54.5%.
+Run cluster-9 measured 52.5% on this outline. The earlier netlist (1.129 mm2 of cells) had a core of
+2,376.48 by 1,583.82 um by the same derivation (run cluster-1).
 
 Utilization counts cells and macros over the core. The CI check holds it to 53% within 3 points.
 
@@ -56,9 +57,9 @@ East         ``u_fifo_ram_lo``, ``u_fifo_ram_hi``   R270         118.78 wide
 ===========  =====================================  ===========  ====================
 
 With the 40 um halo on the core side the north band is 398.6 um deep and the south band 344.1 um, which
-leaves 841 um of height for the decode core. The north rows are centred with 20 um between the two
-banks. The south rows are flush with the core's sides and leave a centre gap of 670 um in the outer row
-and 808 um in the inner row. The gap carries the south pins, the clock root and region gates,
+leaves 947 um of height for the decode core. The north rows are centred with 20 um between the two
+banks. The south rows are flush with the core's sides and leave a centre gap of 829 um in the outer row
+and 966 um in the inner row. The gap carries the south pins, the clock root and region gates,
 ``ring_node``, ``tap_ctrl`` and ``mbist``. The bitstream buffer stands on the west edge from the top of
 the south band, and the two FIFO banks stand on the east edge at the same height. Both clear the north
 band by more than 40 um.
@@ -71,8 +72,8 @@ Decode loop region
 The core of the decode loop is placed in one inclusive region at the centre of the core's width, with
 its lower edge on the top of the south band, so it faces the context banks' side and the clock root. The
 region is sized at placement from the area of the cells it holds at 0.6 density with the die's 1.5:1
-shape. For the current netlist that is 4,203 cells and 378.3 by 252.2 um, which leaves the rest of the
-841 um of decode-core height, and the centre gap of the south band, to the logic around it. The
+shape. For the current netlist that is 861 cells and 167.4 by 111.6 um, which leaves the rest of the
+947 um of decode-core height, and the centre gap of the south band, to the logic around it. The
 selection and the runs behind it are described with the placement.
 
 Pins
@@ -114,11 +115,11 @@ sign-off power sources name the same points.
 =====  ======================  =====================
 Rail   South taps (y, um)      North taps (y, um)
 =====  ======================  =====================
-VDD    60.18                   1560.18
-VSS    30.18                   1590.18
+VDD    60.18                   1680.18
+VSS    30.18                   1710.18
 =====  ======================  =====================
 
-The x positions are 407.28, 1221.84 and 2036.40 um. The grid writes them to supply_taps.txt, and the
+The x positions are 433.76, 1301.28 and 2168.80 um. The grid writes them to supply_taps.txt, and the
 sign-off power sources must name the same points. ``check_power_grid`` runs on both nets after the
 grid step.
 

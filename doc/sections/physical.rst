@@ -170,14 +170,16 @@ cluster-1  placement      outline for 53%, setup repair at placement: WNS -1.04 
 cluster-6  placement      timing-driven placement, loop region of 4,203 cells: WNS -0.82 ns,
                           TNS -621 ns, 54.5% utilization, trial global route 4,598 tracks
                           over the held-back capacity
+cluster-9  global route   registered-state loop netlist on its own outline: WNS -0.59 ns
+                          placed, -0.67 ns after the tree, -1.32 ns on global routes, hold
+                          0.09 ns, 2,726 tracks over the held-back capacity
 =========  =============  ================================================================
 
-The runs up to grt-4 used the planned outline at 72% utilization. The cluster runs use the derived outline
-and the netlist of commit 49dd15f, and their record lists the steps between cluster-1 and cluster-6. In
-cluster-6 the worst path runs from the command register back into the working set (-0.82 ns) and the loop
-from the working set misses by 0.74 ns. Both are sized inverter pairs and small gates without an outlier,
-so the rest is logic depth. The clock tree and routing have not been run on the new outline, because
-placement is still 0.8 ns from timing.
+The runs up to grt-4 used the planned outline at 72% utilization. Runs cluster-1 to cluster-8 used the
+netlist of commit 49dd15f on an outline derived from its cell area, and cluster-9 the netlist with the
+registered-state loop on an outline derived from its own. In cluster-9 the loop from the working set
+meets with 1.91 ns to spare after placement, and the worst path runs inside the element sequencer
+(``below_q`` to ``state_q``), -0.67 ns after the tree and -1.32 ns on global routes.
 
 Detailed routing, the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were
 exercised on a copy of the global-route database with the detailed router and extraction left out, which
@@ -188,8 +190,7 @@ Open items from these runs:
 
 - ``scan_en`` keeps the chains that placement builds (up to 44 buffers deep). It is held constant in
   every mode, so no check sees them, but they cost area.
-- The trial global route of cluster-6 has 3,217 gcell edges over the held-back capacity, at the loop
-  region's south-west corner and in the centre gap of the south band. Routing has to confirm that the
-  router's reserve covers them.
+- The global route of cluster-9 has 2,253 gcell edges over the held-back capacity, all with free
+  tracks. Detailed routing has to confirm that the router's reserve covers them.
 - The macro data outputs (``A_DOUT``) show as capacitance violations at every placement (448 drivers in
   cluster-6), since the timing views give them a limit that reads 0.00 pF. Design repair cannot mend them.
