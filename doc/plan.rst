@@ -300,13 +300,18 @@ layout at RTL freeze. The first estimate follows from the macro area and the pla
    * - core at 53%
      - 2,761,909
 
-A 1.5:1 core of that area is about 2,035 by 1,357 um, and we start from 2,070 by 1,380 um to leave room for the halos.
+A 1.5:1 core of that area is about 2,035 by 1,357 um, and the first layouts used 2,070 by 1,380 um. The first full
+synthesis gave about 70,000 cells, and the decode loop's registered-state structure took the design to 84,093 cells
+and 1.407 mm2 of placed standard cells (run place-loop3-3). At 53% with the same macros the core is then 4.284 mm2,
+so the outline is now derived from that placed area in the flow settings: a core of 2,535.36 by 1,689.66 um in a die
+of 2,602.56 by 1,735.02 um, which placed at 52.5% (run cluster-9). The floorplan section below gives the derivation.
+The outline is fixed at RTL freeze, which has not been declared.
 
 Macros sit on the core's edges with their pin edges facing the logic and 40 um halos. Where two rows stack, they
 stand at least 120 um apart, which leaves 40 um of placement rows between the halos for the outer row's read registers
 and for ``ctx_init``. The north band (two rows of 118.78 um, a 120 um channel and a 40 um inner halo) is then about
-400 um deep, the south band (118.78 and 64.36 um rows, the channel and the halo) about 345 um, which leaves about 640 um
-of height for the decode core.
+400 um deep, the south band (118.78 and 64.36 um rows, the channel and the halo) about 345 um, which leaves about 945 um
+of height for the decode core in the present outline.
 
 - North band: the top-macroblock banks in the outer row and the bottom-macroblock banks in the inner row, pins facing
   south, centred over the decode core.
