@@ -51,6 +51,8 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 # BUILD
 synthesize -stages $out_dir/stages
+# Equivalence guide: inferred clock gates and kept registers, with the stages.
+write_hints $out_dir/hints
 report_results
 report_cell_usage
 report_design_area
