@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the
 plan. Each finding below was worked through as a concrete case, and the plan was fixed. No requirement was eased. The
-last column names the test or run that covers the finding and its state at the commit that last changed this table.
+last column names the test or run that covers the finding and its state when this table last changed.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ last column names the test or run that covers the finding and its state at the c
      - high
      - Each side receives the other side's reset through a synchronizer and ignores the handshake while it is
        asserted. Events in flight are dropped.
-     - Bench run ``resets``: each reset alone after odd and even event counts on every crossing.
+     - Bench run ``resets``: each reset alone after odd and even event counts on every crossing. Passes.
    * - DR-02
      - The ring has no back-pressure. A toggle handshake passes one word per two to three ring cycles, and init reads
        block table writes for about twelve ring cycles, so a back-to-back load of 920 words keeps about one in three.
@@ -29,13 +29,14 @@ last column names the test or run that covers the finding and its state at the c
      - A 16-entry asynchronous FIFO with Gray pointers carries every ring write into ``clk``. ``ctx_init`` drains it
        between init reads.
      - Bench run ``ring``: back-to-back packets and a packet landing during slice-start init, then a slice decoded
-       against the model.
+       against the model. Passes.
    * - DR-03
      - ``tdo`` is launched on the falling edge at 25 ns and captured at the next rising edge with a 25 ns output
        budget, which leaves about -0.9 ns of slack at slow and -0.5 ns at fast in every mode.
      - high
      - The output budget of ``tdo`` is referenced to the falling edge of ``tck``, with the reason in the SDC.
-     - ``signoff run --early`` on the placed design, then setup and hold in all four modes at both corners.
+     - ``signoff run --early`` on the placed design passes (sdc, constrained, exceptions in all four modes). Setup and
+       hold at both corners wait for the routed sign-off.
    * - DR-04
      - A reset synchronizer on a chain asserts its reset when a 0 is shifted through it: a 0 in the ``rst_n``
        synchronizer clears every ``clk`` flop mid-load, and a 0 in the ``trst_n`` synchronizer resets the TAP and
@@ -43,7 +44,8 @@ last column names the test or run that covers the finding and its state at the c
      - high
      - In scan mode each reset synchronizer passes its raw reset port. The ``trst_n`` synchronizer stays off the chains
        with the TAP.
-     - Scan shift simulation of the routed netlist through every chain with all-zero, all-one and 0011 patterns.
+     - Scan shift simulation through every chain with all-zero, all-one and 0011 patterns; passes on the placed
+       netlist in CI. The routed netlist is not built yet.
    * - DR-05
      - The TAP sets ``bist_mode`` asynchronously to ``clk`` while the macros are read, against the datasheet's idle cycle
        around an ``A_BIST_EN`` change. After March C- or scan the init tables hold background values (m = n = 0 gives
@@ -53,7 +55,8 @@ last column names the test or run that covers the finding and its state at the c
        between idle cycles. ``tables_valid`` is cleared on scan or BIST entry, and a slice start is refused until the
        tables are reloaded.
      - Bench run ``bist``: BIST through the TAP started during traffic, the enable-rule assertion in every SRAM
-       wrapper, a refused start before reload and a correct slice after it.
+       wrapper, a refused start before reload and a correct slice after it. Passes. The gate-level BIST run on the
+       placed netlist passes in 5,137 cycles with no enable-rule breach.
    * - DR-06
      - An inter B macroblock needs 104 bits of bottom-row mvd if the vertical magnitude is kept to 66 (a field
        macroblock halves a frame neighbor's value), plus reference flags and the rest: 131 bits, over the 128 of the
@@ -62,7 +65,8 @@ last column names the test or run that covers the finding and its state at the c
      - The vertical magnitude is coded in 6 bits as 51 classes (0 to 33 exact, 34 to 65 in pairs, 66 and above). The
        bit map is in the interface specification.
      - ``model/check_nbr_record.py`` over every field/frame and top/bottom combination and magnitudes 0 to 200; the
-       ``mbaff`` case with vertical mvds of 16, 17 and 64 to 67 across field/frame pairs.
+       ``mbaff`` case in bench run ``mbaff``. Both pass (11,635,488 record cases, in CI). The case has 16 only in
+       frame and 65 only in field macroblocks.
    * - DR-07
      - After a dense I_NxN bottom macroblock the 16-word working set has evicted the words of mb_field_decoding_flag
        and mb_skip_flag. A bank fetch takes three cycles, so the first bin of the next pair lands in cycle 8, or 9 if
@@ -71,7 +75,8 @@ last column names the test or run that covers the finding and its state at the c
      - The three pair-start context words, fixed by the slice type, are fetched at every pair start in parallel with
        the neighbor read.
      - Assertion in ``bin_seq`` that every pair reaches its first bin within six cycles, on the ``mbaff`` case of dense
-       intra pairs followed by P and B pairs; ``PAIR_START_MAX`` read by the bench; the scheduling model's count.
+       intra pairs followed by P and B pairs; ``PAIR_START_MAX`` read by the bench (6); the scheduling model's count
+       (6 at 16 words).
    * - DR-08
      - The single-port FIFO carries at most 0.5 words a cycle. A dense 4x4 block of levels of 1 needs 0.52 words a
        cycle at two bins a cycle, and one-word header elements fill the skid, taking the rate to about 1.38 bins a
@@ -79,43 +84,47 @@ last column names the test or run that covers the finding and its state at the c
      - medium
      - Bound stated as 0.5 words a cycle through the macros, bypass from the write skid to the output skid while the
        FIFO is empty, at most one word per level, and busy header groups share words.
-     - Scheduling model's words per cycle and FIFO stalls; bench ``workload`` with ``se_ready`` high; the
-       ``dense_level1`` case.
+     - Scheduling model: 0.50 words a cycle and no FIFO stall on ``dense_level1``. Bench ``workload`` with
+       ``se_ready`` high: 1.67 bins a cycle.
    * - DR-09
      - A dense 4x4 luma block cycles through 10 to 11 context words. At 8 words every block misses every word, about
        1.17 bins a cycle, so sizing the working set to the cell count alone can lose the rate.
      - medium
      - The size is chosen first by the scheduling model for 1.5 bins a cycle with margin, then among those that reach
        it, the one nearest 31,000 cells.
-     - Scheduling model at 8, 16 and 32 words; bench ``bins_per_cycle`` at the chosen size.
+     - Scheduling model at 8, 16 and 32 words: 1.41, 1.88 and 1.91 bins a cycle, so 16 words. Bench
+       ``bins_per_cycle`` 1.67 at 16 words.
    * - DR-10
      - Stacked macro rows 60 um apart leave no rows between two 40 um halos, so the outer row's read registers and
        ``ctx_init`` have nowhere to go.
      - medium
      - Stacked rows stand at least 120 um apart, leaving 40 um of rows between the halos. The band depths and core
        height were recomputed.
-     - Floorplan check script in CI: placeable rows in every channel, read register distance to its macro; global
-       route overflow at the channel mouths.
+     - Floorplan check script in CI: the north channel measures 121 um with 9 rows and the south 120.6 um with 31
+       rows. Global route of run cluster-9 has 2,726 tracks over the adjusted capacity, all on edges with free tracks.
    * - DR-11
      - A turned macro's Metal4 supply pins run parallel to the horizontal Metal5 straps, so no via is made and the
        bitstream buffer and FIFO macros stay unpowered.
      - high
      - Turned macros get their own grid with vertical TopMetal1 straps stacked to Metal4, or stay unturned.
-     - ``check_power_grid`` after the grid step in the CI flow; sign-off grid checks.
+     - ``check_power_grid`` after the grid step in the CI flow passes on both rails; the sign-off grid check waits
+       for the routed design.
    * - DR-12
      - The loop budget assumed plain flops. With scan flops (clock-to-output 0.36 ns, setup 0.34 ns) and leaf skew the
        two-bin loop has about 6.2 ns of logic, not 6.4.
      - medium
      - Budget restated as 6.2 ns with scan flops.
-     - Trial synthesis of the engine and working set with scan flops at slow; sign-off setup in ``func`` at slow.
+     - Trial syntheses of the engine and working set. With registered context states the engine loop meets after
+       placement, and the worst placed path is on the element side (run cluster-9, -0.59 ns). Sign-off setup waits
+       for the routed design.
    * - DR-13
      - At-speed BIST of all 13 macros draws about 94 mW of macro power alone, more than the decode workload, so an IR
        check on the decode run does not cover the requirement. Mid-slice starvation also kept three regions clocked.
      - medium
      - The sign-off power workload is the heavier run, and the project's script gives the other. Regions also close
        when the bit window cannot supply a pair.
-     - Power script on both runs with the ratio in runs/; sign-off IR at the heavier run; idle runs mid-slice and
-       between slices.
+     - Sign-off's power workload is the bench run ``bist``. Bench run ``idle`` starves a slice mid-way and idles
+       between slices (passes). The power script and the IR run are not written or run yet.
 
 A second reading of the plan found these cases. They were taken into the specification and the tests.
 
@@ -135,14 +144,15 @@ A second reading of the plan found these cases. They were taken into the specifi
      - high
      - ``bs_last`` is the slice boundary. Data running out or a macroblock address beyond the picture ends the slice
        with an error in the SLICE_END record, and after every slice end the input is discarded through ``bs_last``.
-     - Case ``damaged`` (a cut slice and a slice with cabac_zero_words), in the bench run ``frame``.
+     - Case ``damaged`` (a cut slice and a slice with cabac_zero_words), in the bench run ``frame``. The records
+       match. The cut slice's bin count is one short and stands open.
    * - DR-15
      - A core reset of three ``clk`` cycles between two ``ring_clk`` edges returns the FIFO's read pointer to 0 while the
        write pointer stays at 5, so the core executes the last five ring writes again, a slice start among them.
      - high
      - Either reset clears both FIFO pointers asynchronously, each side is released through its own synchronizer, and
        transfers wait until both sides have seen the clear.
-     - Bench run ``resets``: a three-cycle ``rst_n`` pulse after ring writes; no command is replayed.
+     - Bench run ``resets``: a three-cycle ``rst_n`` pulse after ring writes; no command is replayed. Passes.
    * - DR-16
      - An asynchronous reset that falls just before a clock edge during an init read or a table write changes a macro
        address or enable inside its setup window, which can corrupt the tables that ``rst_n`` must keep. Recovery and
@@ -150,8 +160,8 @@ A second reading of the plan found these cases. They were taken into the specifi
      - medium
      - Flops that drive the macro pins and clock-gate enables take a synchronous reset, synchronized to ``clk`` on
        assertion too, so that these paths are timed.
-     - Sign-off setup and hold on the synchronous reset paths; bench run ``resets`` decodes after ``rst_n`` alone with
-       the old tables.
+     - Bench run ``resets`` decodes after ``rst_n`` alone with the old tables (passes). Sign-off setup and hold on the
+       synchronous reset paths wait for the routed design.
    * - DR-17
      - A core reset of 1 us during the first table load drops about 25 ring words, but the load runs on to word 920 and
        ``tables_valid`` is set with holes in the tables.
@@ -159,6 +169,7 @@ A second reading of the plan found these cases. They were taken into the specifi
      - ``rst_n`` also cancels a load in progress. ``tables_valid`` is cleared when a load begins and set only when the
        core has written all 920 words in order with no reset in between.
      - Bench run ``ring``: a load interrupted by ``rst_n`` leaves ``tables_valid`` clear and starts are refused.
+       Passes.
    * - DR-18
      - High profile allows monochrome (chroma_format_idc 0). A monochrome stream has no intra_chroma_pred_mode and no
        chroma part in coded_block_pattern, so a 4:2:0-only sequencer takes the wrong bins and every later element of the
@@ -166,4 +177,4 @@ A second reading of the plan found these cases. They were taken into the specifi
      - high
      - A monochrome bit in the slice parameters makes ``bin_seq`` skip intra_chroma_pred_mode, the chroma part of
        coded_block_pattern, the chroma residual and the chroma I_PCM samples.
-     - Case ``monochrome`` from the model, in the bench run ``field``.
+     - Case ``monochrome`` from the model, in the bench run ``frame``, matches word for word.
