@@ -116,26 +116,30 @@ proc tied_low {net} {
     return 0
 }
 
-# Buffers and inverters left without loads are removed back towards their source.
-proc remove_unloaded {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} return
-    while {$net ne ""} {
-        if {[llength [$net getBTerms]]} return
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} return
-        }
-        set driver [net_driver $net]
-        if {$driver eq ""} { odb::dbNet_destroy $net; return }
-        set cell [$driver getInst]
+# Buffers and inverters under a constant whose outputs reach no load are removed, leaves first.
+proc has_loads {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { return 1 }
+    }
+    return 0
+}
+
+proc prune_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
         switch -glob [[$cell getMaster] getName] {
             sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* {}
-            default return
+            default continue
         }
-        set source [inst_net $cell A]
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $net
-        set net $source
+        set output [$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]]
+        set output [$output getNet]
+        if {$output ne "NULL"} { prune_buffers $output }
+        if {$output eq "NULL" || ![has_loads $output]} {
+            odb::dbInst_destroy $cell
+            if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        }
     }
 }
 
@@ -244,7 +248,6 @@ proc stitch_scan_chains {} {
     # Their tie-low net may already be buffered by the timing-driven first placement, so the constant is traced back
     # through the buffers; a gate left on the tie stops its branch's clock whenever its functional enable, itself a
     # chain flop, shifts a 0.
-    set released {}
     set hooked 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
@@ -252,18 +255,17 @@ proc stitch_scan_chains {} {
         if {$enable eq "" || [tied_low $enable]} {
             [$inst findITerm SCE] disconnect
             [$inst findITerm SCE] connect $scan_enable
-            if {$enable ne ""} { lappend released [$enable getName] }
             incr hooked
         }
     }
-    foreach net [lsort -unique $released] { remove_unloaded $net }
     puts "scan: $hooked clock gates take scan_en on their test enable"
 
-    # Tie cells and nets that the stitching left without loads are removed.
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+    # Tie cells, and the buffers that placement put under them, that the stitching left without loads are removed.
+    set ties [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue; set inst }]
+    foreach inst $ties {
         set net [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getNet }] 0]
-        if {$net eq "" || $net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        if {$net ne "" && $net ne "NULL"} { prune_buffers $net }
+        if {$net eq "" || $net eq "NULL" || ![has_loads $net]} {
             odb::dbInst_destroy $inst
             if {$net ne "" && $net ne "NULL"} { odb::dbNet_destroy $net }
         }
