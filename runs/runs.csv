@@ -24,3 +24,4 @@ cluster-8,equivalence,,,,,,,placed netlist of cluster-6 (setup repair at placeme
 cluster-9,global placement,-0.59,-12.90,-0.59,,,2248624,bcbbfd1 netlist (84093 cells at synthesis) on the outline derived from its cell area (2602.56 x 1735.02 um die); loop region 861 cells; 52.5% utilization
 cluster-9,clock tree,-0.67,-43.35,0.10,,,2292803,cluster-9 placement; worst path u_bin_seq.u_elem.below_q to state_q; test-mode hold 0.01
 cluster-9,global route,-1.32,-307.08,0.09,2726,,2291222,cluster-9 tree; -1.88 before repair on global routes; overflow over the adjusted capacity with free tracks everywhere; detailed routing not run
+scan-1,global placement,-0.49,-21.91,-0.57,,,2234981,stitching ties the 33 synthesis clock gates to scan_en through the buffered tie net and removes the 2717 dead buffers under the scan tie; 105332 instances against 108064 (scan-0: fix alone; WNS -0.53 TNS -10.70 2255509 um2); scan shift passes on all 16 chains
