@@ -1,5 +1,5 @@
-GATE_NETLIST ?= build/flow/results/place.v
-GATE_BUILD := build/gate
+GATE_NETLIST ?= $(RESULTS)/place.v
+GATE_BUILD = $(BUILD)/gate
 
 .PHONY: gate-checks gate-scan gate-reset gate-bist
 

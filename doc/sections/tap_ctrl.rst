@@ -6,10 +6,12 @@ the ``trst_n`` synchronizer. It holds the two test mode registers, ``scan_mode``
 commands to ``mbist`` and its results back. The block has no boundary scan register, so only the five instructions
 below exist.
 
-Every flop of ``tap_ctrl`` stays off the scan chains. The state machine, the instruction register and the mode
-registers keep the block in scan mode while the chains shift on the same ``tck``, so shifting a pattern through
-them would leave scan mode in the middle of a load. The data registers and the handshake flops share the TAP's
-clock and reset and are left off with it.
+The state machine, the instruction and instruction shift registers, the mode registers and the falling-edge
+``tdo`` flop stay off the scan chains. They keep the block in scan mode while the chains shift on the same ``tck``,
+so shifting a pattern through them would leave scan mode in the middle of a load. The data registers
+(``dr_shift``, the MBIST control fields) and the handshake flops with their synchronizers are on the chains. They
+can shift safely because the TAP stays in Run-Test/Idle during shift, which never loads or shifts its data register,
+and because the synchronizer of the core reset passes its raw input in scan mode.
 
 Ports
 -----
