@@ -1,6 +1,6 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 place-1,global placement,-4.63,-4458.68,-0.63,0.150,,2042756,first full placement at 7.518 ns; func and bist at slow; 72% utilization
-place-2,global placement,-3.73,-3533.99,,,,,69273-cell netlist after the candidate-path and area cuts in seq_elem (commit 4c830e2); 70.6% utilization
+place-2a,global placement,-3.73,-3533.99,,,,,69273-cell netlist after the candidate-path and area cuts in seq_elem (commit 4c830e2); 70.6% utilization
 cts-1,clock tree,-1.92,-1440.84,0.10,,,2037790,trees per region after fixed root gates; 69578-cell netlist; repair took WNS from -3.66; decode reset recovery -0.31
 grt-1,global route,-3.73,-4813.80,0.09,7517,,2046246,overflow is tracks over the adjusted capacity at the north channel mouths; detailed routing not run
 cts-2,clock tree,-1.73,-1607.30,0.10,,,2041272,cts-1 netlist; reset nets rebuilt as balanced trees before the clock trees; recovery from -0.31 to +0.76
@@ -19,7 +19,7 @@ cluster-6,global placement,-0.82,-621.28,-0.59,4598,,2050829,region for the loop
 cluster-7,global placement,-1.02,-873.31,-0.60,30112,,2029353,cluster-6 with every loop register in the region (1718 registers and 4003 logic cells at 0.6); worse on both; not kept
 place-loop3-1,global placement,-0.94,-116.27,-0.59,,,2267259,registered context states with six working-set word reads and a two-step element lookahead; 84665 cells; 60% utilization; not landed
 place-loop3-2,global placement,-0.64,-127.04,-0.60,,,2219517,place-loop3-1 with the first-command and retry reads restricted to their words; 81893 cells; 59% utilization; not landed
-place-loop3-3,global placement,-0.47,-28.32,-0.58,,,2271215,place-loop3-2 with the level step and map events formed per outcome; engine loop -0.34; element path -0.47; 84093 cells against 67740; not landed
+place-loop3-3,global placement,-0.47,-28.32,-0.58,,,2271215,place-loop3-2 with the level step and map events formed per outcome; engine loop -0.34; element path -0.47; 84093 cells against 67740; kept out at first, then landed as bcbbfd1
 cluster-8,equivalence,,,,,,,placed netlist of cluster-6 (setup repair at placement rebuilds logic cones) against its RTL: no answer (exit 2) after 899 s of search, as eqcheck-2 on the earlier flow
 cluster-9,global placement,-0.59,-12.90,-0.59,,,2248624,bcbbfd1 netlist (84093 cells at synthesis) on the outline derived from its cell area (2602.56 x 1735.02 um die); loop region 861 cells; 52.5% utilization
 cluster-9,clock tree,-0.67,-43.35,0.10,,,2292803,cluster-9 placement; worst path u_bin_seq.u_elem.below_q to state_q; test-mode hold 0.01

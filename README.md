@@ -3,31 +3,42 @@
 Nampula-CABAC is the CABAC entropy decoder of an H.264 High-profile broadcast decoder for interlaced pictures up to
 4096 pixels wide. It decodes two bins per cycle at 133 MHz, derives neighbor contexts for frame, field and MBAFF
 pictures, and emits the macroblock-layer syntax as 64-bit records. It is a flat block, `cabac_dec`, in IHP SG13G2
-with 13 SRAM macros, full scan, and a memory BIST run through an IEEE 1149.1 TAP.
+with 13 SRAM macros, full scan on 16 chains, and a March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Placed layout](doc/layout.png)
+![Layout at global route, run cluster-9](doc/layout.png)
 
-The design is **not signed off**. The first landing is the trial netlist: specification, reference model, full RTL,
-testbench, constraints and the flow through placement. The figures below say which run made them.
+The design is **not signed off**. What has landed is the trial netlist: the specification, the reference model, the
+full RTL, the testbench, constraints for the four modes and the flow through placement, with the clock tree and
+global routing stages run. Detailed routing, the GDS and the full sign-off run have not been done.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 133 MHz (7.518 ns) at slow with OCV | see runs/runs.csv | placement only |
-| Sustained rate, intra residual | at least 1.5 bins a cycle | not yet measured | bench `workload` |
-| Slice-start initialization | under 240 cycles | not yet measured | bench `workload` |
-| Pair start to first bin | at most 6 cycles | assertion in `bin_seq` | every bench run |
-| Full BIST run, all macros | under 20,000 cycles | 5,133 cycles (derived, and seen in the unit simulation of `mbist`) | unit simulation |
-| Idle standard-cell power | at most 15% of full load | not yet measured | |
-| Static IR drop | 1.6% at the heavier workload's power | not yet measured | |
-| Scan chains | 16, lengths within 2% | not yet stitched on a routed design | |
-| Outline | 1.5:1 at 53% utilization | core 2,069.8 x 1,379.7 um planned | floorplan |
+| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | -0.49 ns after placement (func); on the netlist before the scan fix -0.67 ns after the clock tree and -1.32 ns on global routes | scan-1, cluster-9 |
+| Sustained rate, intra residual | at least 1.5 bins a cycle | 1.67 bins a cycle | bench `test=workload` |
+| Slice-start initialization | under 240 cycles | 88 cycles | bench `test=workload` |
+| Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | bench |
+| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge | gate-level BIST on the placed netlist |
+| Scan chains | 16, lengths within 2% | 16 chains of 480 and 481 flops, 41 lockup latches; shift passes in gate-level simulation | scan-1 |
+| Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, 52.5% at placement | cluster-9 |
+| Cell count | planned 31,000 (estimate) | 84,093 at synthesis | place-loop3-3 |
+| Idle standard-cell power | at most 15% of full load | not measured | |
+| Static IR drop | 1.6% at the heavier workload's own power | not measured | |
+| Equivalence of the placed netlist | proved | no verdict yet | eqcheck-2, cluster-8 |
+
+The bench figures come from `signoff run signoff/cabac_dec.toml --only design,bench` on the registered-state loop
+(commit bcbbfd1). The rest name their run in runs/runs.csv, where each run's record also gives its commit.
 
 ## Open items
 
-Every miss of the sign-off stands in signoff/pending with its figure. Timing has been judged at placement only, and
-no routed database exists yet.
+- The decode loop's element side misses the clock by 0.49 ns after placement (run scan-1). Three RTL restructures
+  and a clustered placement are recorded in runs/; the engine loop itself now meets.
+- The cell count is 2.7 times the plan's estimate, most of it in the syntax sequencer's candidate logic and the
+  context working set, and the outline was derived again from the placed area.
+- The bench run `test=frame` fails on one figure: a slice whose data are cut short counts one bin fewer than the
+  model, because the engine reports underrun for a whole bin pair. It stands in signoff/pending.
+- No routed database, GDS, power or IR figure exists yet, and the equivalence check has given no verdict.
 
 ## Building and testing
 
@@ -36,11 +47,14 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench`, the flow through global placement with its
-checks, the equivalence check of that netlist against the RTL, `signoff run --early` on the placed design, and the
-project's floorplan and neighbor-record checks.
+constraint and floorplan checks, the gate-level scan shift, four-state reset and BIST runs on the placed netlist, the
+equivalence check of that netlist against the RTL, `signoff run --early` on the placed design, and the neighbor record
+check. A check listed in signoff/pending is reported as open and does not stop CI.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`, `make cases` (regenerates tests/cases
-from the model), `make model-check` (the model against streams from x264, outside CI).
+Other targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `signoff` (the whole
+sign-off and the project's own checks on the final netlist), `report STAGE=name`, `picture`, `gate-checks`,
+`cases` (regenerates tests/cases from the model) and `model-check` (the model against streams from x264, outside CI).
+`BUILD` and `THREADS` can be set on the command line.
 
 Tools needed: the `signoff` command (the project's sign-off), Verilator, OpenROAD, Yosys, KLayout, Python 3 with
 numpy, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst.
@@ -50,4 +64,5 @@ numpy, and the synthesis, layout, simulation and equivalence tools named in tool
 - doc/plan.rst: the specification, with its floorplan, clocking and budgets.
 - doc/interface.rst: ports, registers, records and the outcome of every conflict.
 - doc/design_review.rst: faults found in the plan and the tests that cover them.
+- model/README.rst: the reference model, the scheduling estimate and the x264 check.
 - runs/: the table of runs and a record of each run that decided something.
