@@ -874,15 +874,18 @@ module seq_elem
   pair_cmd_t   cmd_init;
 
   // LEVEL ORDER
-  // The significant indices below the level index are registered, so the next levels come
-  // from priority encoders on a register.
+  // The significant indices below the level index are registered with their highest two, so
+  // the next levels come from registers. The tree encoder finds the highest two after a level
+  // from the register, off the decode path.
   logic [63:0] below_q;
+  top_t        below_top;
   logic [63:0] below_rest;
   logic [63:0] below_next;
-  top_t        below_top;
+  top_t        rest_top;
+  top_t        top_next;
 
-  assign below_top = top_two(below_q);
   assign below_rest = below_q & ~(64'd1 << below_top.n1);
+  assign rest_top = top_two(below_rest);
 
   // MAP CONTEXTS
   // The significance and last contexts of indices i to i + 3 are registered. Within a map the
@@ -1086,18 +1089,63 @@ module seq_elem
     end
   end
 
+  // Within a map the new indices below the next level index are the level index and the one
+  // above it, both higher than every registered index. The highest two are formed for each
+  // outcome and picked with it.
+  logic  map_li;
+  logic  map_li1;
+  top_t  top_of [2][2];
+
+  assign map_li = sig_map_q[e_q.li];
+  assign map_li1 = sig_map_q[e_q.li + 6'd1];
+
+  always_comb begin
+    for (int b0 = 0; b0 < 2; b0++) begin
+      for (int b1 = 0; b1 < 2; b1++) begin
+        logic at_li;
+        logic at_li1;
+        at_li = map_li || (v1[b0].sig && (v1[b0].idx == e_q.li)) || (v2[b0][b1].sig && (v2[b0][b1].idx == e_q.li));
+        at_li1 = map_li1 || (v1[b0].sig && (v1[b0].idx == e_q.li + 6'd1))
+                 || (v2[b0][b1].sig && (v2[b0][b1].idx == e_q.li + 6'd1));
+        top_of[b0][b1] = rest_top;
+        if (below_of[b0][b1] == 2'd0) begin
+          top_of[b0][b1] = below_top;
+        end else if (below_of[b0][b1] == 2'd1) begin
+          top_of[b0][b1] = below_top;
+          if (at_li) begin
+            top_of[b0][b1] = {1'b1, e_q.li, below_top.v1, below_top.n1};
+          end
+        end else if (below_of[b0][b1] == 2'd2) begin
+          top_of[b0][b1] = below_top;
+          if (at_li1 && at_li) begin
+            top_of[b0][b1] = {1'b1, e_q.li + 6'd1, 1'b1, e_q.li};
+          end else if (at_li1) begin
+            top_of[b0][b1] = {1'b1, e_q.li + 6'd1, below_top.v1, below_top.n1};
+          end else if (at_li) begin
+            top_of[b0][b1] = {1'b1, e_q.li, below_top.v1, below_top.n1};
+          end
+        end
+      end
+    end
+  end
+
+  assign top_next = top_of[res_bin0][res_bin1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sig_map_q <= '0;
       below_q <= '0;
+      below_top <= '0;
       modes_q <= '0;
     end else if (job_start) begin
       sig_map_q <= '0;
       below_q <= '0;
+      below_top <= '0;
       modes_q <= '0;
     end else if (take) begin
       sig_map_q <= sig_map_next;
       below_q <= below_next;
+      below_top <= top_next;
       if (ev0.mode) begin
         modes_q[4 * ev0.idx[3:0] +: 4] <= ev0.nibble;
       end
@@ -1420,6 +1468,10 @@ module seq_elem
     if (rst_n && pend_q && (e_q.kind == EL_RES)) begin
       assert (below_q == (sig_map_q & ((64'd1 << e_q.li) - 64'd1)))
         else $error("%m: registered significant indices below level %0d differ", e_q.li);
+    end
+    if (rst_n) begin
+      assert (below_top == top_two(below_q))
+        else $error("%m: registered highest significant indices below level %0d differ", e_q.li);
     end
     if (rst_n && job_start) begin
       assert (!pend_q)

@@ -25,3 +25,5 @@ cluster-9,global placement,-0.59,-12.90,-0.59,,,2248624,bcbbfd1 netlist (84093 c
 cluster-9,clock tree,-0.67,-43.35,0.10,,,2292803,cluster-9 placement; worst path u_bin_seq.u_elem.below_q to state_q; test-mode hold 0.01
 cluster-9,global route,-1.32,-307.08,0.09,2726,,2291222,cluster-9 tree; -1.88 before repair on global routes; overflow over the adjusted capacity with free tracks everywhere; detailed routing not run
 scan-1,global placement,-0.49,-21.91,-0.57,,,2234981,stitching ties the 33 synthesis clock gates to scan_en through the buffered tie net and removes the 2717 dead buffers under the scan tie; 105332 instances against 108064 (scan-0: fix alone; WNS -0.53 TNS -10.70 2255509 um2); scan shift passes on all 16 chains
+place-loop4-1,global placement,-0.49,-21.91,-0.57,,,2234981,reference: bcbbfd1 RTL placed with 4 threads on the cluster-9 outline; 84093 cells; worst path u_bin_seq.u_elem.below_q to state_q; not a change
+place-loop4-2,global placement,0.00,0.00,-0.57,,,2216333,highest two significant indices below the level registered (tree encoder off the decode path); 82437 cells; worst setup slack +0.12 ns (look_q to state_q); engine loop +0.14 ns; 4 threads

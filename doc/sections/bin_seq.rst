@@ -173,13 +173,19 @@ Levels are decoded from the highest significant index down. The significance map
 chosen path's events. A step that leaves a level's sign looks up the next set bit below the level's index. Within one
 cycle such a step can start from three places:
 
-- the registered index, whose next index n1 comes from a priority encoder on the registered map,
+- the registered index, whose next index n1 is registered,
 - n1 itself, three bins deep,
 - the registered index plus one (a last coefficient inferred in this cycle), three bins deep.
 
 No state three bins deep is registered, so the last two need only to know whether a next index exists: at least two
 set bits below the registered index for the second, and the bit at the registered index or n1 for the third. Bits set
 in the current cycle always lie above every index looked up in it.
+
+The set bits below the level index are kept in a 64-bit register, and their highest two indices n1 and n2 in another.
+Within a map the next pair is made of the level index and the index above it, where the chosen path sets their bits,
+followed by the registered pair, since both lie above every bit below the level index. After a level the pair comes
+from a tree encoder on the register without n1. The encoder thus runs from registers into a register, off the path to
+the next command's states. An assertion compares the registered pair with the encoder on the register every cycle.
 
 Record emission points
 ----------------------
