@@ -15,14 +15,14 @@ global routing stages run. Detailed routing, the GDS and the full sign-off run h
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | -0.49 ns after placement (func); on the netlist before the scan fix -0.67 ns after the clock tree and -1.32 ns on global routes | scan-1, cluster-9 |
+| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | +0.12 ns after placement (func), TNS 0; an earlier netlist lost 0.1 ns to the clock tree and 0.7 ns more on global routes | place-loop4-2, cluster-9 |
 | Sustained rate, intra residual | at least 1.5 bins a cycle | 1.67 bins a cycle | bench `test=workload` |
 | Slice-start initialization | under 240 cycles | 88 cycles | bench `test=workload` |
 | Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | bench |
 | Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge | gate-level BIST on the placed netlist |
 | Scan chains | 16, lengths within 2% | 16 chains of 480 and 481 flops, 41 lockup latches; shift passes in gate-level simulation | scan-1 |
 | Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, 52.5% at placement | cluster-9 |
-| Cell count | planned 31,000 (estimate) | 84,093 at synthesis | place-loop3-3 |
+| Cell count | planned 31,000 (estimate) | 82,437 at synthesis | place-loop4-2 |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Static IR drop | 1.6% at the heavier workload's own power | not measured | |
 | Equivalence of the placed netlist | proved | no verdict yet | eqcheck-2, cluster-8 |
@@ -32,8 +32,9 @@ The bench figures come from `signoff run signoff/cabac_dec.toml --only design,be
 
 ## Open items
 
-- The decode loop's element side misses the clock by 0.49 ns after placement (run scan-1). Three RTL restructures
-  and a clustered placement are recorded in runs/; the engine loop itself now meets.
+- Setup is met after placement with 0.12 ns to spare (run place-loop4-2), after three RTL restructures of the decode
+  loop, a clustered placement and a registered lookahead on the element side. The clock tree and global routing cost
+  an earlier netlist 0.1 and 0.7 ns, so the routed design is expected to miss until those stages are repaired.
 - The cell count is 2.7 times the plan's estimate, most of it in the syntax sequencer's candidate logic and the
   context working set, and the outline was derived again from the placed area.
 - The bench run `test=frame` fails on one figure: a slice whose data are cut short counts one bin fewer than the
