@@ -88,7 +88,19 @@ cycle after a change of ``A_BIST_EN``.
 Results
 -------
 
-Placed netlist of the current flow (83,005 instances, 7,239 scan flops, 2 lockup latches):
+The first placed netlist (83,005 instances, 7,239 scan flops, 2 lockup latches) passed the scan shift and failed
+the other two checks. ``se_last`` of ``se_fifo`` had no reset and reloaded an unreset flop while ``se_valid`` was 0,
+so it stayed unknown, and the BIST sequencer took its synchronous reset from the decode side's ``srst``, which the
+top holds while BIST mode is on, so the run never started. Both were fixed in the RTL (``se_last`` is reset and
+loads only with a word, and ``mbist`` takes a synchronous reset from the core reset alone).
+
+Later placements showed two faults of the stitching. With all clock gates traced through to their root, a chain
+passed between gated branches without a lockup latch and raced in the zero-delay simulation on 13 of 16 chains, so
+each clock gate now counts as a tree of its own (41 lockup latches). The timing-driven first placement had buffered
+the tie-low net of the synthesis clock gates' test enables, so those 33 gates kept their test enable at 0 and left
+chain 0 unknown. The stitching now traces that net through its buffers (runs/scan-1.rst).
+
+Results on the placed netlist of commit d608aa8 in the CI flow:
 
 .. list-table::
    :header-rows: 1
@@ -99,33 +111,17 @@ Placed netlist of the current flow (83,005 instances, 7,239 scan flops, 2 lockup
      - Wall time
    * - scan shift
      - pass
-     - 16 chains of 452 and 453 flops, every length as traced, no mismatch, ``scan_mode`` 1 in all 1,812 shift
-       cycles
-     - 5.6 s
+     - 16 chains of 480 and 481 flops with 41 lockup latches, every length as traced, no mismatch, ``scan_mode`` 1
+       in all shift cycles
+     - 5.9 s
    * - four-state reset
-     - fail
-     - ``se_last`` unknown in 400 of 400 samples. The other seven outputs are known from the first sample, and the
-       39 macro enables are known throughout.
-     - 0.5 s
+     - pass
+     - the eight control outputs known from 7.5 ns, no unknown macro enable
+     - 0.4 s
    * - memory BIST
-     - fail
-     - no acknowledge, ``A_BIST_EN`` never rises, every status bit 0 at the 20,000-cycle limit
-     - 5.2 s
-
-We also ran the scan shift and the four-state check on a netlist written from the DEF after the clock tree, with
-the same outcome (chains of 453 and 454 flops, 3.4 s of simulation). The clock tree buffers cause no races in the
-zero-delay simulation.
-
-``se_last`` is a data flop of ``se_fifo`` without reset. While ``se_valid`` is 0 it loads ``stage_in_last`` on every
-edge, and that flop has no reset either, so it stays unknown after reset. A reset on ``se_last`` alone is not
-enough, as a netlist copy with that change showed. It also needs to load only when a word moves.
-
-The BIST run never starts because the mbist sequencer's synchronous reset is the decode side's ``srst``. The top
-asserts the decode reset while ``bist_hold`` is 1, so the sequencer is held in IDLE for as long as BIST mode is on.
-The same bench on the RTL fails in the same way. With ``srst`` of ``mbist`` taken from the core reset alone (a
-copy of the top in ``build/``), the RTL and the synthesized netlist of that copy both pass: done on all 13 macros,
-no fail, 5,137 ``clk`` cycles from start to acknowledge, ``A_BIST_EN`` high for 5,125 cycles, no enable rule breach,
-3.2 s of simulation.
+     - pass
+     - done on all 13 macros, no fail, 5,137 ``clk`` cycles from start to acknowledge, ``A_BIST_EN`` high for 5,125
+     - 4.3 s
 
 Failing inputs
 --------------
