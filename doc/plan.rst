@@ -373,3 +373,7 @@ Unit designs
 .. include:: sections/floorplan.rst
 
 .. include:: sections/physical.rst
+
+.. include:: sections/testbench.rst
+
+.. include:: sections/gate_checks.rst
