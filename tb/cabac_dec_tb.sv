@@ -1814,6 +1814,17 @@ module cabac_dec_tb;
     scan_mode_access(1'b0, mode);
     if (mode !== 1'b0)
       fail("SCAN_MODE captured 1 after leaving scan mode");
+
+    note("enter scan mode again and leave it by trst_n");
+    scan_mode_access(1'b1, mode);
+    scan_mode_access(1'b1, mode);
+    if (mode !== 1'b1)
+      fail("SCAN_MODE captured 0 after the second scan entry");
+    pulse_trst(4);
+    tap_reset();
+    scan_mode_access(1'b0, mode);
+    if (mode !== 1'b0)
+      fail("SCAN_MODE captured 1 after trst_n");
     @(negedge clk);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;

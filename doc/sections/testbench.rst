@@ -219,7 +219,8 @@ Scan run
 IDCODE reads ``0x1CABA001`` after Test-Logic-Reset and under its own instruction. BYPASS and the unused code 7 delay
 ``tdi`` by one bit and capture 0. A slice decodes while ``scan_in`` changes on every test clock, with ``scan_out``
 checked at 0. SCAN_MODE is then written with 1 and reads back 1, and BIST mode cannot be set while it is. With TMS
-held at 0, ``scan_en`` is raised for 64 test clocks. The bench writes SCAN_MODE to 0, checks that it reads 0, applies
+held at 0, ``scan_en`` is raised for 64 test clocks. The bench writes SCAN_MODE to 0 and checks that it reads 0, then
+enters scan mode once more and leaves it with a ``trst_n`` pulse, after which SCAN_MODE must read 0. It then applies
 all three resets, checks that STATUS reads 0 and that SLICE_START is refused, then reloads the tables and decodes the
 remaining slices. Port checks are off from scan entry to the end of the resets, since the ``clk`` and ``ring_clk``
 trees then run on ``tck``. The chains themselves are checked by the scan shift simulation of the netlist, not here.
