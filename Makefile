@@ -122,7 +122,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 
 eqcheck: place
-	tools/eqcheck.sh $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/eqcheck
+	tools/eqcheck.sh $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/synth $(BUILD)/eqcheck
 
 # CI
 # The sign-off's function checks, the flow through global placement with its checks, the gate-level scan, reset and
