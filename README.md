@@ -40,6 +40,11 @@ The bench figures come from `signoff run signoff/cabac_dec.toml --only design,be
 - The bench run `test=frame` fails on one figure: a slice whose data are cut short counts one bin fewer than the
   model, because the engine reports underrun for a whole bin pair. It stands in signoff/pending.
 - No routed database, GDS, power or IR figure exists yet, and the equivalence check has given no verdict.
+- A weakness found in the ring FIFO's design and not yet removed: either reset clears both pointers asynchronously,
+  so a ring reset alone changes the core side's read pointer, and with it the FIFO's valid flag and head entry,
+  asynchronously to `clk`. The head register of `ctx_init` loads only on a pop, but a pop decided in the cycle of
+  such a reset can capture a mixed entry. No test shows it, because RTL simulation has no metastability.
+- Mutants and coverage are not run: mutants join CI once every bench run passes, coverage at RTL freeze.
 
 ## Building and testing
 
