@@ -1,7 +1,7 @@
 #!/bin/bash
 # Proves a layout netlist equal to the RTL in two steps: eqcheck.sh TOP NETLIST FILE_LIST SYNTH_DIR WORK_DIR
-#   rtl:    the RTL against the synthesis netlist, guided by the hints that synthesis wrote
 #   layout: the synthesis netlist against the layout netlist (scan flops, lockup latches, buffers, sizing)
+#   rtl:    the RTL against the synthesis netlist, guided by the hints that synthesis wrote
 # Both have to pass; the two proofs together give the RTL against the layout netlist.
 set -euo pipefail
 top=$1
@@ -52,7 +52,7 @@ cp -rL "$synth/hints" "$work/rtl/in/hints"
 
 lib_list=$(cd "$work/rtl" && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)
 status=0
-for step in rtl layout; do
+for step in layout rtl; do
     job=$tools/eqcheck_job.yaml
     [ $step = layout ] && job=$tools/eqcheck_layout_job.yaml
     sed -e "s/@TOP@/$top/" -e "s/@THREADS@/${THREADS:-4}/" -e "s|\['in/cells.lib'\]|[$lib_list]|" "$job" > "$work/$step/job.yaml"
