@@ -27,3 +27,8 @@ cluster-9,global route,-1.32,-307.08,0.09,2726,,2291222,cluster-9 tree; -1.88 be
 scan-1,global placement,-0.49,-21.91,-0.57,,,2234981,stitching ties the 33 synthesis clock gates to scan_en through the buffered tie net and removes the 2717 dead buffers under the scan tie; 105332 instances against 108064 (scan-0: fix alone; WNS -0.53 TNS -10.70 2255509 um2); scan shift passes on all 16 chains
 place-loop4-1,global placement,-0.49,-21.91,-0.57,,,2234981,reference: bcbbfd1 RTL placed with 4 threads on the cluster-9 outline; 84093 cells; worst path u_bin_seq.u_elem.below_q to state_q; not a change
 place-loop4-2,global placement,0.00,0.00,-0.57,,,2216333,highest two significant indices below the level registered (tree encoder off the decode path); 82437 cells; worst setup slack +0.12 ns (look_q to state_q); engine loop +0.14 ns; 4 threads
+eqcheck-3,equivalence,,,,,,,placed 68677-cell netlist against its RTL with the synthesis hints: no answer (exit 2) after 1183 s; the hints name the synthesis netlist only
+eqcheck-4,equivalence,,,,,,,layout step: synthesis netlist against the placed netlist (scan flops and lockup latches; scan_en low): equivalent (exit 0) in 31 s
+eqcheck-5,equivalence,,,,,,,layout step on a copy with one NAND2 made a NOR2 (bs_valid and bs_ready): not equivalent (exit 1) in 80 s; the changed gate named as the cause
+eqcheck-6,equivalence,,,,,,,RTL step: RTL against the synthesis netlist with its own hints; no answer (exit 2) after 1163 s; macro clock pins behind the region gates open
+eqcheck-7,equivalence,,,,,,,RTL step with registers paired one to one: no answer (exit 2) after 610 s; the core region gate u_cg_core.u_cell unpaired on both sides
