@@ -15,7 +15,7 @@ global routing stages run. Detailed routing, the GDS and the full sign-off run h
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | +0.12 ns after placement (func), TNS 0; an earlier netlist lost 0.1 ns to the clock tree and 0.7 ns more on global routes | place-loop4-2, cluster-9 |
+| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | met after placement (+0.12 ns at 4 threads, 0.00 at 6) and after the clock tree (func, TNS 0); -1.88 ns on global routes | place-loop4-2, place-3, cts-5, grt-5 |
 | Sustained rate, intra residual | at least 1.5 bins a cycle | 1.67 bins a cycle | bench `test=workload` |
 | Slice-start initialization | under 240 cycles | 88 cycles | bench `test=workload` |
 | Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | bench |
@@ -32,9 +32,10 @@ The bench figures come from `signoff run signoff/cabac_dec.toml --only design,be
 
 ## Open items
 
-- Setup is met after placement with 0.12 ns to spare (run place-loop4-2), after three RTL restructures of the decode
-  loop, a clustered placement and a registered lookahead on the element side. The clock tree and global routing cost
-  an earlier netlist 0.1 and 0.7 ns, so the routed design is expected to miss until those stages are repaired.
+- Setup is met after placement (runs place-loop4-2 and place-3) and after the clock tree (run cts-5), after three
+  RTL restructures of the decode loop, a clustered placement and a registered lookahead on the element side. On
+  global routes it reads -1.88 ns with 4,389 tracks of overflow (run grt-5), so detailed routing has not been
+  started.
 - The cell count is 2.7 times the plan's estimate, most of it in the syntax sequencer's candidate logic and the
   context working set, and the outline was derived again from the placed area.
 - The bench run `test=frame` fails on one figure: a slice whose data are cut short counts one bin fewer than the
