@@ -269,7 +269,8 @@ Run time
 
 Every run has a watchdog of 1.5 ms of simulated time, and every wait for a slice end a limit of 100,000 core cycles.
 A watchdog or wait that expires is a failure. The table below gives the simulated time and the Verilator run time of
-each run on the RTL, built once (about a minute with two threads). All twelve runs take about 4.5 s together.
+each run on the RTL. The build takes about ten minutes on two threads, nearly all of it in the C++ compile, and the
+twelve runs then take 4 to 6 s together.
 
 .. list-table::
    :header-rows: 1
