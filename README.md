@@ -46,6 +46,10 @@ The bench figures come from `signoff run signoff/cabac_dec.toml --only design,be
   asynchronously to `clk`. The head register of `ctx_init` loads only on a pop, but a pop decided in the cycle of
   such a reset can capture a mixed entry. No test shows it, because RTL simulation has no metastability.
 - Mutants and coverage are not run: mutants join CI once every bench run passes, coverage at RTL freeze.
+- Two register fields are not held exactly by the bench, because the specification does not yet define them: whether
+  SLICE_MBS counts the macroblock in which an error slice stopped, and how SLICE_STATUS bits 31:16 relate to the
+  SLICE_END record's address. The SRAM wrappers' enable-rule assertions fire at the first edge from a random start,
+  before the synchronous reset has acted, which the sign-off's gate simulation from random starts will show.
 
 ## Building and testing
 
