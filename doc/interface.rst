@@ -377,7 +377,9 @@ The registers are 32 bits wide at 12-bit word addresses, reached over the ring (
      - table t (0 for I slices, 1 to 3 for cabac_init_idc 0 to 2), word w (0 to 229) at 0x400 + 256 t + w; word w
        holds contexts 2w and 2w + 1 as [7:0] m(2w), [15:8] n(2w), [23:16] m(2w+1), [31:24] n(2w+1), signed
 
-A table load is a write of LOAD_BEGIN followed by the 920 table words in order, table 0 word 0 first. The load
+A table load is a write of LOAD_BEGIN followed by the 920 table words in order, table 0 word 0 first. After
+``rst_n`` rises the ring node sees the core released within six ring cycles; a write into the core before then is
+dropped, and a table load then in progress is cancelled. The load
 completes when the core has written the 920th word, and ``tables_valid`` is then set. A reset of either domain or an
 out-of-order word cancels the load and sets load_cancelled. SLICE_START is refused (start_refused) while
 ``tables_valid`` is clear. Entry to scan mode or BIST mode clears ``tables_valid``.
