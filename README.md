@@ -59,10 +59,9 @@ The test command, which CI runs through `.ci/run`:
 
 `make ci` passed on commit 3b743a2 from a clean export with an empty HOME in 18 minutes, with two items open: the
 bench run `test=frame` and the equivalence check's RTL step. It runs `signoff run signoff/cabac_dec.toml --only
-lock,design,bench`, the flow through global placement with its
-constraint and floorplan checks, the gate-level scan shift, four-state reset and BIST runs on the placed netlist, the
-equivalence check of that netlist against the RTL, `signoff run --early` on the placed design, and the neighbor record
-check. A check listed in signoff/pending is reported as open and does not stop CI.
+lock,design,bench`, the flow through global placement with its constraint and floorplan checks, the gate-level scan
+shift, four-state reset and BIST runs on the placed netlist, the equivalence check of that netlist against the RTL,
+`signoff run --early` on the placed design, and the neighbor record check. A check listed in signoff/pending is reported as open and does not stop CI.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `signoff` (the whole
 sign-off and the project's own checks on the final netlist), `report STAGE=name`, `picture`, `gate-checks`,
