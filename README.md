@@ -13,22 +13,22 @@ global routing stages run. Detailed routing, the GDS and the full sign-off run h
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | met after placement (+0.12 ns at 4 threads, 0.00 at 6) and after the clock tree (func, TNS 0); -1.88 ns on global routes | place-loop4-2, place-3, cts-5, grt-5 |
-| Sustained rate, intra residual | at least 1.5 bins a cycle | 1.67 bins a cycle | bench `test=workload` |
-| Slice-start initialization | under 240 cycles | 88 cycles | bench `test=workload` |
-| Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | bench |
-| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge | gate-level BIST on the placed netlist |
-| Scan chains | 16, lengths within 2% | 16 chains of 480 and 481 flops, 41 lockup latches; shift passes in gate-level simulation | scan-1 |
-| Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, 52.5% at placement | cluster-9 |
-| Cell count | planned 31,000 (estimate) | 82,437 at synthesis | place-loop4-2 |
+| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | met after placement (+0.12 ns at 4 threads, 0.00 at 6) and after the clock tree (func, TNS 0); -1.88 ns on global routes | place-loop4-2 (0d9eabf); place-3, cts-5, grt-5 (47f802f) |
+| Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle | bench `test=workload` in `make ci` (3b743a2) |
+| Slice-start initialization | under 240 cycles | 88 cycles | bench `test=workload` in `make ci` (3b743a2) |
+| Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | bench in `make ci` (3b743a2) |
+| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge | gate-level BIST on the placed netlist in `make ci` (3b743a2) |
+| Scan chains | 16, lengths within 2% | 16 chains of 480 and 481 flops, 41 lockup latches; shift passes in gate-level simulation | gate-level scan shift in `make ci` (3b743a2) |
+| Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, 52.5% at placement | cluster-9 (bcbbfd1 with e69f2de) |
+| Cell count | planned 31,000 (estimate) | 82,437 at synthesis | place-loop4-2 (0d9eabf) |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Static IR drop | 1.6% at the heavier workload's own power | not measured | |
-| Equivalence of the placed netlist | proved | no verdict yet | eqcheck-2, cluster-8 |
+| Equivalence of the placed netlist with the RTL | proved | placed netlist equal to the synthesis netlist; synthesis netlist against the RTL without a verdict | eqcheck-8 (4618e35) |
 
-The bench figures come from `signoff run signoff/cabac_dec.toml --only design,bench` on the registered-state loop
-(commit bcbbfd1). The rest name their run in runs/runs.csv, where each run's record also gives its commit.
+The commit in brackets is the one whose files the run read. The runs are listed in runs/runs.csv, and those that
+decided something have a record in runs/.
 
 ## Open items
 
@@ -45,6 +45,9 @@ The bench figures come from `signoff run signoff/cabac_dec.toml --only design,be
   so a ring reset alone changes the core side's read pointer, and with it the FIFO's valid flag and head entry,
   asynchronously to `clk`. The head register of `ctx_init` loads only on a pop, but a pop decided in the cycle of
   such a reset can capture a mixed entry. No test shows it, because RTL simulation has no metastability.
+- The reference build of the equivalence check flags an unknown value in `seq_elem`: an index can point past the
+  end of a 63-entry table. Whether a legal stream reaches it has not been examined; RTL simulation reads 0 there,
+  while synthesis may pick any value.
 - Mutants and coverage are not run: mutants join CI once every bench run passes, coverage at RTL freeze.
 - Two register fields are not held exactly by the bench, because the specification does not yet define them: whether
   SLICE_MBS counts the macroblock in which an error slice stopped, and how SLICE_STATUS bits 31:16 relate to the
