@@ -32,7 +32,7 @@ eqcheck-4,equivalence,,,,,,,layout step: synthesis netlist against the placed ne
 eqcheck-5,equivalence,,,,,,,layout step on a copy with one NAND2 made a NOR2 (bs_valid and bs_ready): not equivalent (exit 1) in 80 s; the changed gate named as the cause
 eqcheck-6,equivalence,,,,,,,RTL step: RTL against the synthesis netlist with its own hints; no answer (exit 2) after 1163 s; macro clock pins behind the region gates open
 eqcheck-7,equivalence,,,,,,,RTL step with registers paired one to one: no answer (exit 2) after 610 s; the core region gate u_cg_core.u_cell unpaired on both sides
-place-3,global placement,0.00,0.00,-0.57,0.0984,,2216333,commit 47f802f (place-loop4-2 RTL) in the CI flow at 6 threads; setup met with TNS 0; hold with ideal clocks
+place-3,global placement,0.00,0.00,-0.57,0.0984,,2216333,commit 47f802f (place-loop4-2 RTL) in the CI flow at 6 threads; setup met, worst slack +0.12 ns (u_bin_seq.u_elem.state_q); hold with ideal clocks
 cts-5,clock tree,0.00,0.00,0.10,,,2253285,place-3 database; -0.06 ns before repair; all modes timed; test-mode hold repaired
 grt-5,global route,-1.88,-371.73,0.09,4389,,2221156,cts-5 database; -1.67 ns before setup repair on global routes; overflow over the adjusted capacity; detailed routing not run
 eqcheck-8,equivalence,,,,,,,make eqcheck on a fresh build of the current RTL (82437 cells at synthesis): layout step equivalent (exit 0) in 27 s; RTL step no answer (exit 2) at its 720 s budget; 14.9 min with synthesis and placement

@@ -15,7 +15,7 @@ global routing stages run. Detailed routing, the GDS and the full sign-off run h
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | met after placement (+0.12 ns at 4 threads, 0.00 at 6) and after the clock tree (func, TNS 0); -1.88 ns on global routes | place-loop4-2 (0d9eabf); place-3, cts-5, grt-5 (47f802f) |
+| Core clock at slow, 5% OCV | 7.518 ns, setup slack at placement no worse than -0.376 ns | met after placement (worst slack +0.12 ns at 4 and at 6 threads, TNS 0) and after the clock tree (func); -1.88 ns on global routes | place-loop4-2 (0d9eabf); place-3, cts-5, grt-5 (47f802f) |
 | Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle | bench `test=workload` in `make ci` (3b743a2) |
 | Slice-start initialization | under 240 cycles | 88 cycles | bench `test=workload` in `make ci` (3b743a2) |
 | Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | bench in `make ci` (3b743a2) |
@@ -46,7 +46,7 @@ decided something have a record in runs/.
   asynchronously to `clk`. The head register of `ctx_init` loads only on a pop, but a pop decided in the cycle of
   such a reset can capture a mixed entry. No test shows it, because RTL simulation has no metastability.
 - The reference build of the equivalence check flags an unknown value in `seq_elem`: an index can point past the
-  end of a 63-entry table. Whether a legal stream reaches it has not been examined; RTL simulation reads 0 there,
+  end of a 63-entry table. Whether a legal stream reaches it has not been examined. Simulators read an out-of-range index in their own way,
   while synthesis may pick any value.
 - Mutants and coverage are not run: mutants join CI once every bench run passes, coverage at RTL freeze.
 - Two register fields are not held exactly by the bench, because the specification does not yet define them: whether
