@@ -101,7 +101,7 @@ last column names the test or run that covers the finding and its state when thi
      - Stacked rows stand at least 120 um apart, leaving 40 um of rows between the halos. The band depths and core
        height were recomputed.
      - Floorplan check script in CI: the north channel measures 121 um with 9 rows and the south 120.6 um with 31
-       rows. Global route of run cluster-9 has 2,726 tracks over the adjusted capacity, all on edges with free tracks.
+       rows. Global route of run grt-5 has 4,389 tracks over the adjusted capacity; detailed routing has not been run.
    * - DR-11
      - A turned macro's Metal4 supply pins run parallel to the horizontal Metal5 straps, so no via is made and the
        bitstream buffer and FIFO macros stay unpowered.
@@ -114,9 +114,9 @@ last column names the test or run that covers the finding and its state when thi
        two-bin loop has about 6.2 ns of logic, not 6.4.
      - medium
      - Budget restated as 6.2 ns with scan flops.
-     - Trial syntheses of the engine and working set. With registered context states the engine loop meets after
-       placement, and the worst placed path is on the element side (run cluster-9, -0.59 ns). Sign-off setup waits
-       for the routed design.
+     - Trial syntheses of the engine and working set. With registered context states and the element-side lookahead,
+       setup is met after placement (worst slack +0.12 ns, runs place-loop4-2 and place-3) and after the clock tree
+       (run cts-5); global routes read -1.88 ns (run grt-5). Sign-off setup waits for the routed design.
    * - DR-13
      - At-speed BIST of all 13 macros draws about 94 mW of macro power alone, more than the decode workload, so an IR
        check on the decode run does not cover the requirement. Mid-slice starvation also kept three regions clocked.

@@ -302,7 +302,8 @@ layout at RTL freeze. The first estimate follows from the macro area and the pla
 
 A 1.5:1 core of that area is about 2,035 by 1,357 um, and the first layouts used 2,070 by 1,380 um. The first full
 synthesis gave about 70,000 cells, and the decode loop's registered-state structure took the design to 84,093 cells
-and 1.407 mm2 of placed standard cells (run place-loop3-3). At 53% with the same macros the core is then 4.284 mm2,
+and 1.407 mm2 of placed standard cells (run place-loop3-3); the element-side lookahead brought it to 82,437 cells
+(run place-loop4-2), which the outline below still holds at 52%. At 53% with the same macros the core is then 4.284 mm2,
 so the outline is now derived from that placed area in the flow settings: a core of 2,535.36 by 1,689.66 um in a die
 of 2,602.56 by 1,735.02 um, which placed at 52.5% (run cluster-9). The floorplan section below gives the derivation.
 The outline is fixed at RTL freeze, which has not been declared.
