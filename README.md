@@ -60,7 +60,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` passed on commit 3b743a2 from a clean export with an empty HOME in 18 minutes, with two items open: the
+`make ci` passed through `.ci/run` on a fresh clone of commit 08bfcce with an empty HOME in 17 minutes (and on
+3b743a2 in 18), with two items open: the
 bench run `test=frame` and the equivalence check's RTL step. It runs `signoff run signoff/cabac_dec.toml --only
 lock,design,bench`, the flow through global placement with its constraint and floorplan checks, the gate-level scan
 shift, four-state reset and BIST runs on the placed netlist, the equivalence check of that netlist against the RTL,
