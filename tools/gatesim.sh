@@ -29,6 +29,16 @@ for argument in "$@"; do
     esac
 done
 
+# ACTIVITY WINDOW
+# With ACTIVITY_FILE set, the switching activity of ACTIVITY_SCOPE from ACTIVITY_FROM_NS is written as SAIF and the
+# run ends at ACTIVITY_TO_NS. Both times are counted in ticks of 1 ps, the precision of the top-level benches.
+window=()
+if [ -n "${ACTIVITY_FILE:-}" ]; then
+    ticks() { awk -v ns="$1" 'BEGIN { printf "%d", ns * 1000 + 0.5 }'; }
+    window=(--activity "$ACTIVITY_FILE" --activity-scope "$ACTIVITY_SCOPE"
+            --activity-from "$(ticks "$ACTIVITY_FROM_NS")" -timeout "$(ticks "$ACTIVITY_TO_NS")")
+fi
+
 # Timing checks are off because the netlist carries no delays.
 exec poppy sim -f "$work/sources.f" --top "$top" --seed 1 -DFUNCTIONAL -nospecify -notimingchecks \
-    --timescale 1ns/10ps --threads 1 --cache "$work/cache" "${plusargs[@]}"
+    --timescale 1ns/10ps --threads 1 --cache "$work/cache" "${window[@]}" "${plusargs[@]}"
