@@ -1,8 +1,10 @@
 include tools/tools.mk
 include scripts/gate_checks.mk
 
-# The router's result depends on its thread count, so every layout stage runs with the same one.
+# The router's result depends on its thread count, so every layout stage runs with a fixed one. Detailed routing
+# and the ECO after it take most of the run and get more.
 THREADS := 6
+ROUTE_THREADS := 8
 TOP := cabac_dec
 BUILD := build/flow
 RESULTS := $(BUILD)/results
@@ -66,11 +68,11 @@ grt: cts
 
 route: grt
 	$(call stage,route,$(RESULTS)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl constraints/func.sdc tools/tools.mk,\
-	    THREADS=$(THREADS) $(PNR_CMD) flow/detail_route.tcl,$(RESULTS)/route.log)
+	    THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/detail_route.tcl,$(RESULTS)/route.log)
 
 eco: route
 	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl constraints/func.sdc tools/tools.mk,\
-	    THREADS=$(THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
+	    THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
 
 final: eco
 	$(call stage,final,$(RESULTS)/eco.odb $(FLOW_COMMON) flow/final.tcl flow/clock_report.tcl constraints/func.sdc tools/tools.mk,\

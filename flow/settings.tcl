@@ -109,8 +109,10 @@ set hold_margin 0.1                 ;# hold into the SRAM pins needs more than t
 set repair_reach 0.75               ;# ns of setup miss that repair on extracted routes takes on
 
 # GLOBAL ROUTE
-# Metal2 is the crowded pin layer and Metal3 carries most of the rest, so both keep spare tracks for the detailed router.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 is the crowded pin layer and Metal3 carries most of the rest, so both keep more spare tracks for the
+# detailed router than the upper layers. With 0.65 and 0.5 the routes overflowed the reserved capacity by 2,142
+# tracks over the west half of the decode core, mostly vertical, while real tracks were free (run grt-6).
+set route_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 set clock_layers Metal3-Metal5
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30               ;# percent below the antenna ratio limits
