@@ -36,3 +36,8 @@ place-3,global placement,0.00,0.00,-0.57,0.0984,,2216333,commit 47f802f (place-l
 cts-5,clock tree,0.00,0.00,0.10,,,2253285,place-3 database; -0.06 ns before repair; all modes timed; test-mode hold repaired
 grt-5,global route,-1.88,-371.73,0.09,4389,,2221156,cts-5 database; -1.67 ns before setup repair on global routes; overflow over the adjusted capacity; detailed routing not run
 eqcheck-8,equivalence,,,,,,,make eqcheck on a fresh build of the current RTL (82437 cells at synthesis): layout step equivalent (exit 0) in 27 s; RTL step no answer (exit 2) at its 720 s budget; 14.9 min with synthesis and placement
+grt-6,global route,-1.88,-371.73,0.09,2142,,,d0864a7 rebuilt on a new machine; repeats grt-5's timing; overflow of 1835 edges by 2142 tracks after repair (1098 before) against the reserve of 0.65/0.5/0.15/0.15
+place-4,global placement,0.00,0.00,-0.57,1099,,2207542,routability-driven spreading on the grt-6 floorplan; trial global route -1.72 ns with ideal clocks against -0.71 for the plain placement and 1099 tracks over against 1152; not kept
+grt-7,global route,-1.16,-328.25,0.10,693,,2254457,grt-6 clock tree with a reserve of 0.5/0.4/0.15/0.15 on Metal2 to Metal5; -1.28 ns before repair
+grt-8,global route,-1.80,-529.85,0.10,86,,2239011,grt-6 clock tree with a reserve of 0.4/0.4/0.1/0.1; -1.73 ns before repair
+grt-9,global route,-2.19,-714.04,0.10,53,,2242700,grt-6 clock tree with a reserve of 0.35/0.35/0.05/0.05 (kept, 48cd4c2); -1.71 ns before repair; overflow one track over at the north channel mouths
