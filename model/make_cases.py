@@ -105,6 +105,10 @@ def case_field():
     param = SliceParam(B_SLICE, cabac_init_idc=0, slice_qp=33, num_ref_l0_minus1=1, num_ref_l1_minus1=1,
                        **common)
     slices.append(build(param, Profile(coeff=0.2, skip=0.4), "field-b"))
+
+    # SliceQPY above 51 is clipped at initialization
+    param = SliceParam(P_SLICE, cabac_init_idc=1, slice_qp=63, bottom_field=True, num_ref_l0_minus1=1, **common)
+    slices.append(build(param, Profile(coeff=0.3), "field-p-qp63", count=6))
     return slices
 
 
@@ -191,6 +195,27 @@ def case_damaged():
                 mb.qp_delta = 26
                 return
     slices.append(build(param, Profile(coeff=0.3, skip=0.0), "damaged-qp", count=10, edit=bad_qp))
+
+    # Exp-Golomb suffixes with a 17th 1 bin
+    def long_mvd(source):
+        for mb in source:
+            if mb.mvd[0]:
+                part = next(iter(mb.mvd[0]))
+                mb.mvd[0][part] = (1 << 21, 0)
+                return
+    slices.append(build(param, Profile(coeff=0.2, intra=0.0, skip=0.0), "damaged-mvd", count=6, edit=long_mvd))
+
+    def long_level(source):
+        for mb in source:
+            for key, coeffs in mb.blocks.items():
+                for i, level in enumerate(coeffs):
+                    if level:
+                        coeffs[i] = -(1 << 18)
+                        return
+    slices.append(build(param, Profile(coeff=0.3, skip=0.0), "damaged-level", count=6, edit=long_level))
+
+    # first address already beyond the picture, with one word for the block to discard
+    slices.append(Slice(replace(param, first_mb=param.pic_size), [0x5A5A5A5A5A5A5A5A]))
     slices.append(build(param, Profile(coeff=0.3), "damaged-after", count=20))
     return slices
 

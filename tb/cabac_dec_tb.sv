@@ -293,6 +293,8 @@ module cabac_dec_tb;
   int     out_ptr;
   int     out_limit;
   int     out_stall_pct;
+  int     out_slow_pct;         // stalls in every second phase
+  int     out_phase_cycles;
   bit     out_valid_seen;
   bit     out_ready_seen;
   logic [64:0] out_word_seen;
@@ -409,7 +411,10 @@ module cabac_dec_tb;
         fail($sformatf("output word changed while stalled: %h became %h", out_word_seen, {se_last, se_data}));
     end
 
-    se_ready = (out_stall_pct == 0) || ($urandom_range(99) >= out_stall_pct);
+    if (out_phase_cycles > 0 && (clk_cycles / out_phase_cycles) % 2 == 1)
+      se_ready = $urandom_range(99) >= out_slow_pct;
+    else
+      se_ready = (out_stall_pct == 0) || ($urandom_range(99) >= out_stall_pct);
     out_valid_seen = (se_valid === 1'b1);
     out_ready_seen = se_ready;
     out_word_seen = {se_last, se_data};
@@ -730,6 +735,67 @@ module cabac_dec_tb;
     tap_cycle(1'b0, 1'b0, unused);
     tap_capture_time = $realtime + TCK_PERIOD_NS / 4.0;
     tap_shift(length, value, captured);
+  endtask
+
+  // Shifts a register in two parts with a stay in Pause between them, and leaves through Pause and Exit2.
+  task automatic tap_shift_paused(input int length, input int first_part, input logic [255:0] value,
+                                  output logic [255:0] captured);
+    bit bit_out;
+
+    captured = '0;
+    for (int i = 0; i < first_part; i++) begin
+      tap_cycle(i == first_part - 1, value[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = first_part; i < length; i++) begin
+      tap_cycle(i == length - 1, value[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic tap_instruction_paused(input logic [3:0] code);
+    bit unused;
+    logic [255:0] captured;
+
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_shift_paused(4, 2, 256'(code), captured);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("Capture-IR gave %b across Pause-IR, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_data_paused(input int length, input int first_part, input logic [255:0] value,
+                                 output logic [255:0] captured);
+    bit unused;
+
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_shift_paused(length, first_part, value, captured);
+  endtask
+
+  // Capture then straight to Exit1 and Update, so the captured value is written back unshifted.
+  task automatic tap_capture_update(input bit instruction);
+    bit unused;
+
+    tap_cycle(1'b1, 1'b0, unused);
+    if (instruction)
+      tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
   endtask
 
   task automatic expect_idcode(input string what);
@@ -1094,6 +1160,8 @@ module cabac_dec_tb;
   task automatic run_backpressure();
     in_gap_pct = 30;
     out_stall_pct = 50;
+    out_slow_pct = 90;
+    out_phase_cycles = 3000;
     in_free = 1'b1;
     run_stream("dense_level1,mbaff");
   endtask
@@ -1295,7 +1363,15 @@ module cabac_dec_tb;
     ring_write(REG_TABLE + 12'd1, table_words[1]);
     ring_wait(12);
     expect_status(32'h1 << STATUS_LOAD_CANCELLED, "load with an out-of-order word");
-    ring_write(REG_STATUS, STATUS_PENDING);
+
+    note("each pending bit clears alone");
+    ring_write(REG_CONTROL, 32'h1);
+    ring_wait(3);
+    expect_status((32'h1 << STATUS_LOAD_CANCELLED) | (32'h1 << STATUS_START_REFUSED), "two bits pending");
+    ring_write(REG_STATUS, 32'h1 << STATUS_LOAD_CANCELLED);
+    expect_status(32'h1 << STATUS_START_REFUSED, "after clearing load_cancelled alone");
+    ring_write(REG_STATUS, 32'h1 << STATUS_START_REFUSED);
+    expect_status(32'h0, "after clearing start_refused alone");
 
     note("load interrupted by the core reset");
     words.delete();
@@ -1311,6 +1387,32 @@ module cabac_dec_tb;
     expect_status(32'h1 << STATUS_LOAD_CANCELLED, "load interrupted by rst_n");
     ring_write(REG_STATUS, STATUS_PENDING);
     expect_refused_start("load interrupted by rst_n");
+
+    note("core reset while table words stream in");
+    words.delete();
+    words.push_back(32'h2);
+    ring_queue_packet(NODE_ADDR, 2'd0, REG_CONTROL, words);
+    queue_table_load(0, TABLE_WORDS);
+    ring_wait(200);
+    pulse_rst(12);
+    ring_drain();
+    ring_wait(12);
+    expect_status(32'h1 << STATUS_LOAD_CANCELLED, "load with rst_n during its words");
+    ring_write(REG_STATUS, STATUS_PENDING);
+
+    note("LOAD_BEGIN while rst_n is low");
+    @(negedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b0;
+    ring_wait(8);
+    ring_write(REG_CONTROL, 32'h2);
+    ring_wait(2);
+    @(negedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+    ring_wait(12);
+    expect_status(32'h1 << STATUS_LOAD_CANCELLED, "LOAD_BEGIN during rst_n");
+    ring_write(REG_STATUS, STATUS_PENDING);
 
     note("a second LOAD_BEGIN restarts the load, and a start in the same word is refused");
     words.delete();
@@ -1637,6 +1739,42 @@ module cabac_dec_tb;
   endtask
 
   // MEMORY BIST
+  task automatic bist_poll_idle(input logic [16:0] setting, input string what);
+    logic [16:0] ctrl;
+    int polls;
+
+    polls = 0;
+    do begin
+      mbist_ctrl_access(setting, ctrl);
+      polls++;
+    end while (ctrl[1] === 1'b1 && polls < 400);
+    if (ctrl[1] !== 1'b0)
+      fail($sformatf("%s: BIST still busy after 400 polls", what));
+  endtask
+
+  task automatic expect_bist_status(input logic overall, input logic [12:0] macros, input string what);
+    logic [255:0] captured;
+
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(131, 256'h0, captured);
+    if (captured[0] !== overall || captured[13:1] !== macros || captured[130:14] !== '0)
+      fail($sformatf("%s: MBIST_STATUS %h, expected done %b, macros %h and no failure", what, captured[130:0],
+                     overall, macros));
+  endtask
+
+  // Runs the macros of a mask on the backgrounds that the setting chooses, already in bist mode.
+  task automatic bist_partial_run(input logic [16:0] setting, input string what);
+    logic [16:0] ctrl;
+
+    mbist_ctrl_access(setting, ctrl);
+    mbist_ctrl_access(setting | 17'h2, ctrl);
+    if (ctrl !== setting)
+      fail($sformatf("%s: MBIST_CTRL captures %h on the start scan, expected %h", what, ctrl, setting));
+    tap_idle(40);
+    bist_poll_idle(setting, what);
+    expect_bist_status(1'b1, setting[16:4], what);
+  endtask
+
   task automatic run_bist();
     string name;
     logic [16:0] ctrl;
@@ -1704,6 +1842,31 @@ module cabac_dec_tb;
     tap_data(131, 256'h0, captured);
     if (captured[0] !== 1'b1 || captured[13:1] !== 13'h1FFF || captured[130:14] !== '0)
       fail($sformatf("MBIST_STATUS %h, expected done, every macro done and no failure", captured[130:0]));
+
+    note("runs on the context banks alone, on one background each");
+    bist_partial_run(17'h00609, "context banks, checkerboard");
+    bist_partial_run(17'h00201, "context bank 0, no background bit");
+
+    note("a run aborted by clearing bist mode is answered with every done bit clear");
+    mbist_ctrl_access(MBIST_START, ctrl);
+    tap_idle(40);
+    decode_held = 1'b0;
+    mbist_ctrl_access(17'h1FFFC, ctrl);
+    if (ctrl[1:0] !== 2'b11)
+      fail($sformatf("MBIST_CTRL captures %h 40 test clocks after a start, bist mode and busy expected", ctrl));
+    bist_poll_idle(17'h1FFFC, "run aborted by clearing bist mode");
+    expect_bist_status(1'b0, 13'h0, "run aborted by clearing bist mode");
+
+    note("a run aborted by Test-Logic-Reset is answered the same way");
+    mbist_ctrl_access(MBIST_ENTER, ctrl);
+    repeat (20) @(negedge clk);
+    decode_held = 1'b1;
+    mbist_ctrl_access(MBIST_START, ctrl);
+    tap_idle(40);
+    decode_held = 1'b0;
+    tap_reset();
+    bist_poll_idle(17'h0, "run aborted by Test-Logic-Reset");
+    expect_bist_status(1'b0, 13'h0, "run aborted by Test-Logic-Reset");
 
     note("leave bist mode; the tables now hold test patterns");
     decode_held = 1'b0;
@@ -1775,6 +1938,19 @@ module cabac_dec_tb;
     tap_instruction(IR_IDCODE);
     expect_idcode("IDCODE instruction");
 
+    note("scans across Pause-IR and Pause-DR, and updates without a shift");
+    tap_instruction_paused(IR_BYPASS);
+    tap_data_paused(9, 4, 256'h0A5, captured);
+    if (captured[8:0] !== 9'h14A)
+      fail($sformatf("BYPASS across Pause-DR shifted out %h, expected 14A", captured[8:0]));
+    tap_capture_update(1'b1);
+    expect_idcode("instruction loaded from Capture-IR alone");
+    tap_data_paused(32, 13, 256'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE across Pause-DR reads %h, expected %h", captured[31:0], IDCODE_VALUE));
+    tap_capture_update(1'b0);
+    expect_idcode("IDCODE after a capture and update without a shift");
+
     note("functional decode with scan inputs moving");
     load_table_file();
     setup_ring();
@@ -1793,6 +1969,7 @@ module cabac_dec_tb;
     scan_mode_access(1'b1, mode);
     if (mode !== 1'b1)
       fail("SCAN_MODE captured 0 after scan entry");
+    tap_capture_update(1'b0);
     mbist_ctrl_access(MBIST_ENTER, ctrl);
     mbist_ctrl_access(17'h0, ctrl);
     if (ctrl[0] !== 1'b0)
@@ -1864,6 +2041,8 @@ module cabac_dec_tb;
     watchdog_ns = 1.5e6;
     in_gap_pct = 0;
     out_stall_pct = 0;
+    out_slow_pct = 0;
+    out_phase_cycles = 0;
     ring_gap_pct = 0;
     in_hold_in_reset = 1'b0;
     in_stop = 1'b0;
