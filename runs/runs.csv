@@ -36,6 +36,8 @@ place-3,global placement,0.00,0.00,-0.57,0.0984,,2216333,commit 47f802f (place-l
 cts-5,clock tree,0.00,0.00,0.10,,,2253285,place-3 database; -0.06 ns before repair; all modes timed; test-mode hold repaired
 grt-5,global route,-1.88,-371.73,0.09,4389,,2221156,cts-5 database; -1.67 ns before setup repair on global routes; overflow over the adjusted capacity; detailed routing not run
 eqcheck-8,equivalence,,,,,,,make eqcheck on a fresh build of the current RTL (82437 cells at synthesis): layout step equivalent (exit 0) in 27 s; RTL step no answer (exit 2) at its 720 s budget; 14.9 min with synthesis and placement
+power-1,power,,,,,,2216333,placed netlist of the main layout run (d0864a7 RTL) at typical; placement wire estimates without extracted parasitics and no clock tree; standard cells 35.6 mW full load; idle ratio 61.2% starved mid-slice and 7.2% between slices (limit 15%); workload 35.9 mW and bist 89.5 mW (heavier)
+power-2,power,,,,,,2253285,power-1 on the netlist after the clock tree of the same layout run; standard cells 45.7 mW full load; idle ratio 69.7% starved and 9.0% between slices; workload 46.0 mW and bist 101.2 mW (heavier)
 grt-6,global route,-1.88,-371.73,0.09,2142,,,d0864a7 rebuilt on a new machine; repeats grt-5's timing; overflow of 1835 edges by 2142 tracks after repair (1098 before) against the reserve of 0.65/0.5/0.15/0.15
 place-4,global placement,0.00,0.00,-0.57,1099,,2207542,routability-driven spreading on the grt-6 floorplan; trial global route -1.72 ns with ideal clocks against -0.71 for the plain placement and 1099 tracks over against 1152; not kept
 grt-7,global route,-1.16,-328.25,0.10,693,,2254457,grt-6 clock tree with a reserve of 0.5/0.4/0.15/0.15 on Metal2 to Metal5; -1.28 ns before repair

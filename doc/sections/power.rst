@@ -1,0 +1,132 @@
+Power measurement
+=================
+
+We measure power from the bench's own runs on the layout netlist, at the typical corner (1.20 V, 25 C) that
+sign-off's power check also reads. Sign-off reports the power of the run named in its configuration (``bist``) and
+judges the drop at it. Our script covers the rest of the power requirements: the idle ratio, and the power of the
+decode workload, so that the heavier of the two workloads is known.
+
+Windows
+-------
+
+Each figure is the average power over one window of one bench run. A window holds only the state it stands for, so
+table loads, resets and TAP sequences stay outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Bench run
+     - From
+     - To
+     - Length (power-1)
+   * - ``workload``
+     - ``test=workload``
+     - first input word accepted
+     - last output word of the slice
+     - 23,510 cycles
+   * - ``idle_starved``
+     - ``test=idle``
+     - start of the quiet window with slice 0 held at half its input (``FIGURE idle_start_ns``)
+     - end of that window (``FIGURE idle_end_ns``)
+     - 3,999 cycles
+   * - ``idle_between``
+     - ``test=idle``
+     - start of the quiet window after slice 0 has ended
+     - end of that window, before slice 1 starts
+     - 999 cycles
+   * - ``bist``
+     - ``test=bist``
+     - first rise of ``A_BIST_EN`` (all 13 macros together)
+     - last fall of ``A_BIST_EN`` in that run
+     - 5,125 cycles
+
+Full load is the ``workload`` window. The idle ratio is the standard-cell power of the larger idle window over the
+standard-cell power at full load, and it must not exceed 15%. Standard-cell power is the sum of the sequential,
+combinational and clock groups of the report, and the macros are reported apart. The heavier workload is the one
+of ``workload`` and ``bist`` with the larger total power, macros included.
+
+Method
+------
+
+``make power`` runs three steps on ``NETLIST`` (default ``$(RESULTS)/final.v``), with ``SPEF`` optional:
+
+#. ``scripts/power_activity.py`` copies the netlist and runs the ``workload``, ``idle`` and ``bist`` runs of the
+   top-level testbench on it to their end, with the kit's cell models and no delays. Every run must print its pass
+   line. Two monitors are bound into the bench (``tb/gate/power_window.sv`` and, in every macro model,
+   ``tb/gate/power_bist_watch.sv``) and print the times of the window events. Each window is then simulated again
+   from time 0, with activity recorded from the window's start and the run ended at its end. The start event must
+   come at the same time again, and the recorded length must equal the window.
+#. The simulator records one entry per net of the netlist, while the power report takes activity by pin. The script
+   therefore gives every cell pin the activity of its net, macro bus pins bit by bit, and writes one SAIF file per
+   window. It also prints the share of ``clk`` edges that pass each region gate and reach the flops of each unit.
+#. ``flow/power.tcl`` runs once per window in the layout tool. It reads the typical Liberty of the cells and macros,
+   the netlist and the SDC of the run's mode (``func``, or ``bist`` for the BIST window). Parasitics come from
+   ``SPEF`` when given. Otherwise the wires are estimated from the placement in the DEF beside the netlist, with the
+   kit's typical resistance and capacitance per micron. The report holds the activity annotation counts, the power
+   groups and the power of each unit, taken from the first level of the instance names. ``scripts/power_check.py``
+   then reads the four reports.
+
+The check fails on a missing report, on any report line it does not recognize, on a window where under 90% of the
+pins have activity of their own, and on an idle ratio over 15%. It prints the power of both workloads and names
+the heavier. The reports and SAIF files are in ``$(POWER_BUILD)`` (default ``build/flow/power``). The whole
+target takes about four minutes, most of it in the ``workload`` window.
+
+Results
+-------
+
+Run power-1 is the placed netlist of the main layout run on the RTL of commit d0864a7. The figures are estimates,
+because the wires are placement estimates without extracted parasitics and the netlist has no clock tree yet. Run
+power-2 is the netlist after the clock tree of the same layout run, with the same wire estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - power-1 (placed)
+     - power-2 (clock tree)
+   * - ``workload`` standard cells
+     - 35.6 mW
+     - 45.7 mW
+   * - ``idle_starved`` standard cells
+     - 21.8 mW
+     - 31.8 mW
+   * - ``idle_between`` standard cells
+     - 2.6 mW
+     - 4.1 mW
+   * - idle ratio (limit 15%)
+     - 61.2% (``idle_starved``), 7.2% between slices
+     - 69.7% (``idle_starved``), 9.0% between slices
+   * - ``workload`` total
+     - 35.9 mW (macros 0.3 mW)
+     - 46.0 mW (macros 0.3 mW)
+   * - ``bist`` total
+     - 89.5 mW (macros 61.4 mW)
+     - 101.2 mW (macros 61.4 mW)
+   * - heavier workload
+     - ``bist``
+     - ``bist``
+
+The ``bist`` window is the heavier by a wide margin, so sign-off's power workload stands as chosen. The macro
+power of the ``bist`` window (61.4 mW) is below the 94 mW that the plan took from the datasheets, because this is
+the typical corner.
+
+The idle ratio misses the limit in the starved window. Between slices every region gate is closed and the ratio is
+7.2%. While a slice waits for input mid-way, the region gates of the decode core, neighbor store, context banks,
+bitstream buffer and output FIFO pass every ``clk`` edge. The cause is the ``active`` output of ``bin_seq``, which
+is high whenever a slice is in progress (the bin_seq section gives it so), and ``enable_core`` takes it without
+regard to the bit window. ``enable_nbr``, ``enable_ctx``, ``enable_bsbuf`` and ``enable_fifo`` all contain
+``enable_core``, so one term keeps five regions clocked. The plan's rule that the decode, neighbor and context
+regions close when the bit window cannot supply the next pair is not in the RTL. The engine's own ``active``
+already follows the window (``cmd_valid`` with a full window or the last word).
+
+Smaller terms remain in both idle windows. ``u_mbist`` sits on the ungated root and 86% of its flops see every
+edge, and the ``clk`` side of ``ring_node`` runs on the root too.
+
+What is not covered
+-------------------
+
+* Extracted parasitics. No stage writes a SPEF yet, so every figure so far rests on placement estimates.
+* Glitches. The simulation has no delays, so only functional transitions are counted.
+* The typical corner alone, with the kit's typical SRAM Liberty.
+* Idle before the first slice, which the ``idle`` run also holds, is not a window of its own.
