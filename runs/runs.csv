@@ -43,3 +43,5 @@ place-4,global placement,0.00,0.00,-0.57,1099,,2207542,routability-driven spread
 grt-7,global route,-1.16,-328.25,0.10,693,,2254457,grt-6 clock tree with a reserve of 0.5/0.4/0.15/0.15 on Metal2 to Metal5; -1.28 ns before repair
 grt-8,global route,-1.80,-529.85,0.10,86,,2239011,grt-6 clock tree with a reserve of 0.4/0.4/0.1/0.1; -1.73 ns before repair
 grt-9,global route,-2.19,-714.04,0.10,53,,2242700,grt-6 clock tree with a reserve of 0.35/0.35/0.05/0.05 (kept, 48cd4c2); -1.71 ns before repair; overflow one track over at the north channel mouths
+handoff-1,hand-off views,,,,,,,cts database of d0864a7 copied; extraction refused the unrouted layout so an estimated SPEF stood in; 245 signal pins in all four views; 16 chains of 481 and 482 flops with 39 lockup latches
+handoff-2,hand-off views,-1.67,-252.28,0.03,,3,,grt database of d0864a7 routed at 1 thread and taken through final without the ECO; make handoff passed in 2 min 54 s; slack from the timing model sessions on the scaled SPEF
