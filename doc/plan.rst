@@ -378,3 +378,5 @@ Unit designs
 .. include:: sections/testbench.rst
 
 .. include:: sections/gate_checks.rst
+
+.. include:: integration.rst
