@@ -15,6 +15,7 @@ module arith_engine
   output logic        res_bin1,
   output logic [15:0] res_raw,
   output logic        underrun,
+  output logic        underrun_bin0,  // bin 0 of the starved pair has its bits, value in res_bin0
 
   // BIT WINDOW
   input  logic [95:0] win_data,
@@ -423,6 +424,7 @@ module arith_engine
   logic tail_wait;
   logic tail_known_q;
   logic tail_short_q;
+  logic tail_fit0_q;
 
   assign window_full  = (win_count >= {2'b00, need_bits});
   assign window_short = ({2'b00, total_bits} > win_count);
@@ -430,6 +432,10 @@ module arith_engine
   assign tail_wait    = cmd_valid && ctx_ok && !window_full && win_last;
   assign res_valid    = cmd_valid && ctx_ok && (window_full || (tail_wait && tail_known_q && !tail_short_q));
   assign underrun     = tail_wait && tail_known_q && tail_short_q;
+
+  // A pair whose bin 1 runs short still decoded bin 0, which the slice counts
+  assign underrun_bin0 = underrun && tail_fit0_q && (cmd.op == CMD_PAIR);
+
   assign consume      = res_valid ? total_bits : 5'd0;
   assign res_count    = two_bins ? 2'd2 : 2'd1;
   assign res_bin0     = val0;
@@ -449,9 +455,11 @@ module arith_engine
     if (!rst_n) begin
       tail_known_q <= 1'b0;
       tail_short_q <= 1'b0;
+      tail_fit0_q <= 1'b0;
     end else begin
       tail_known_q <= tail_wait && !res_valid;
       tail_short_q <= window_short;
+      tail_fit0_q <= ({4'b0000, used0} <= win_count);
     end
   end
 

@@ -22,6 +22,7 @@ module bin_seq
   input  logic              res_bin1,
   input  logic [15:0]       res_raw,
   input  logic              underrun,
+  input  logic              underrun_bin0,
   input  logic [2:0]        bit_phase,
 
   // CONTEXT STATES
@@ -577,6 +578,7 @@ module bin_seq
   logic [1:0]  raw_op;
   logic [4:0]  raw_bits;
   logic        abort;
+  logic        part_bin0;
   logic        room;
   logic        elem_done;
   logic [23:0] elem_result;
@@ -609,6 +611,7 @@ module bin_seq
     .raw_op      (raw_op),
     .raw_bits    (raw_bits),
     .abort       (abort),
+    .part_bin0   (part_bin0),
     .room        (room),
     .cmd         (cmd),
     .cmd_valid   (cmd_valid),
@@ -653,6 +656,12 @@ module bin_seq
   assign queue_push = (push && room) || elem_push;
   assign queue_in = elem_push ? {1'b0, elem_word} : {push_last, push_word};
   assign pop = rec_valid && rec_ready;
+
+  // SLICE_END can meet the record of a pair cut short by underrun, which enters the
+  // queue in the cycle after the abort, so it waits that cycle out.
+  logic end_room;
+
+  assign end_room = room && !elem_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -773,7 +782,7 @@ module bin_seq
         push_word = {pcm_buf_q, res_raw};
       end
       S_END: begin
-        push = 1'b1;
+        push = !elem_push;
         push_word = end_word;
         push_last = 1'b1;
       end
@@ -809,7 +818,9 @@ module bin_seq
   logic        fail_value;
   logic [16:0] next_addr;
 
+  // Bin 0 of a pair whose bin 1 runs short is decoded, so it is counted and its record written
   assign fail_underrun = cmd_valid && underrun && (state_q != S_END) && (state_q != S_IDLE);
+  assign part_bin0 = fail_underrun && underrun_bin0;
   assign fail_value = jwait_q && elem_done && elem_error && job_state;
   assign abort = fail_underrun || fail_value;
   assign next_addr = {1'b0, addr_q} + 17'd1;
@@ -1426,7 +1437,7 @@ module bin_seq
         end
 
         S_END: begin
-          if (room) begin
+          if (end_room) begin
             state_q <= S_IDLE;
           end
         end
@@ -1499,9 +1510,9 @@ module bin_seq
       slice_error <= 1'b0;
       slice_flush <= 1'b0;
     end else begin
-      slice_end <= (state_q == S_END) && room;
-      slice_error <= (state_q == S_END) && room && end_err_q;
-      slice_flush <= (state_q == S_END) && room;
+      slice_end <= (state_q == S_END) && end_room;
+      slice_error <= (state_q == S_END) && end_room && end_err_q;
+      slice_flush <= (state_q == S_END) && end_room;
     end
   end
 
@@ -1531,6 +1542,7 @@ module bin_seq
   end
 
   // COUNTERS
+  logic        part_bin0_q;
   logic        first_bin_q;
   logic        ps_open_q;
   logic [7:0]  ps_count_q;
@@ -1542,6 +1554,7 @@ module bin_seq
       pair_start_max <= '0;
       slice_mbs <= '0;
       slice_status <= '0;
+      part_bin0_q <= 1'b0;
       first_bin_q <= 1'b0;
       ps_open_q <= 1'b0;
       ps_count_q <= '0;
@@ -1551,12 +1564,16 @@ module bin_seq
       pair_start_max <= '0;
       slice_mbs <= '0;
       slice_status <= '0;
+      part_bin0_q <= 1'b0;
       first_bin_q <= 1'b0;
       ps_open_q <= 1'b0;
     end else if (state_q != S_IDLE) begin
+      part_bin0_q <= part_bin0;
       if (take_pair) begin
         slice_bins <= slice_bins + 32'(res_count);
         first_bin_q <= 1'b1;
+      end else if (part_bin0_q) begin
+        slice_bins <= slice_bins + 32'd1;
       end
       if (first_bin_q || take_pair) begin
         slice_cycles <= slice_cycles + 32'd1;
@@ -1578,7 +1595,7 @@ module bin_seq
           end
         end
       end
-      if ((state_q == S_END) && room) begin
+      if ((state_q == S_END) && end_room) begin
         slice_status <= {end_addr_q, 12'd0, end_cause_q, end_err_q};
       end
     end

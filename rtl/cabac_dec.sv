@@ -216,6 +216,7 @@ module cabac_dec
   logic         res_bin1;
   logic [15:0]  res_raw;
   logic         underrun;
+  logic         underrun_bin0;
   logic [95:0]  win_data;
   logic [6:0]   win_count;
   logic         win_last;
@@ -409,6 +410,7 @@ module cabac_dec
     .res_bin1      (res_bin1),
     .res_raw       (res_raw),
     .underrun      (underrun),
+    .underrun_bin0 (underrun_bin0),
     .win_data      (win_data),
     .win_count     (win_count),
     .win_last      (win_last),
@@ -537,6 +539,7 @@ module cabac_dec
     .res_bin1            (res_bin1),
     .res_raw             (res_raw),
     .underrun            (underrun),
+    .underrun_bin0       (underrun_bin0),
     .bit_phase           (bit_phase),
     .word_tag            (word_tag),
     .word_hit            (word_hit),

@@ -25,6 +25,7 @@ module seq_elem
   input  logic [1:0]  raw_op,
   input  logic [4:0]  raw_bits,
   input  logic        abort,
+  input  logic        part_bin0,          // abort with bin 0 of the pair decoded, value in res_bin0
   input  logic        room,               // the record queue can take a word
 
   // ENGINE
@@ -1419,7 +1420,7 @@ module seq_elem
       rec_push_q <= 1'b0;
       ev_rec_q <= '0;
     end else begin
-      rec_push_q <= take && (ev0.block || ev0.level || ev1.block || ev1.level);
+      rec_push_q <= ((take || part_bin0) && (ev0.block || ev0.level)) || (take && (ev1.block || ev1.level));
       ev_rec_q <= ev_rec;
     end
   end

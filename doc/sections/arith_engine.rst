@@ -75,6 +75,10 @@ Ports
      - out
      - 1
      - the command needs bits beyond the end of the slice; ``res_valid`` is low
+   * - ``underrun_bin0``
+     - out
+     - 1
+     - with ``underrun``, bin 0 of the pair has all its bits and its value is on ``res_bin0``
    * - ``win_data``, ``win_count``, ``win_last``
      - in
      - 96, 7, 1
@@ -117,6 +121,12 @@ is decided on its exact count. The count is registered in the first such cycle a
 cycle the command completes if its bits are in the window, or ``underrun`` is raised, and stays raised while the
 command is held, so that ``bin_seq`` ends the slice with cause 1. The check relies on the window and the command
 holding between the two cycles, which they do because nothing is consumed.
+
+A pair can run short in bin 1 alone. Bin 0 is then decoded, since all its renormalization bits are in the window,
+and it counts in SLICE_BINS, because only the bin that needs a missing bit goes uncounted (Nampula-CABAC interface
+specification, Output records). The first cycle also registers whether bin 0's own bits fit, and the second raises
+``underrun_bin0`` together with ``underrun``. The engine does not write bin 0's context
+back, because the slice ends and the next one initializes every context.
 
 Loop structure
 --------------

@@ -296,6 +296,13 @@ After every SLICE_END ``slice_flush`` asks the bitstream buffer to discard input
 ``bs_last``. Records written before the error stay in the output, so a damaged slice ends with the records of its
 complete elements, then SLICE_END.
 
+When ``underrun_bin0`` comes with the underrun, bin 0 of the pair was decoded and bin 1 was not. A pair never
+spans two jobs, so the slice still ends in the same macroblock, but bin 0 can end a significance map or a level.
+The abort cycle therefore registers bin 0's event in ``seq_elem`` as a take would, which writes the BLOCK or LEVEL
+record in the next cycle, and registers the bin for ``SLICE_BINS``, which counts it in the next cycle. END holds
+for that cycle so that SLICE_END follows the record. None of this feeds the command, element or state registers of
+the decode loop.
+
 Ports
 -----
 
@@ -314,7 +321,7 @@ Ports
    * - ``cmd``, ``cmd_valid``
      - out
      - pair, raw or init command, from registers
-   * - ``res_valid``, ``res_count``, ``res_bin0``, ``res_bin1``, ``res_raw``, ``underrun``
+   * - ``res_valid``, ``res_count``, ``res_bin0``, ``res_bin1``, ``res_raw``, ``underrun``, ``underrun_bin0``
      - in
      - engine result in the same cycle
    * - ``bit_phase``

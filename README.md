@@ -38,8 +38,6 @@ decided something have a record in runs/.
   started.
 - The cell count is 2.7 times the plan's estimate, most of it in the syntax sequencer's candidate logic and the
   context working set, and the outline was derived again from the placed area.
-- The bench run `test=frame` fails on one figure: a slice whose data are cut short counts one bin fewer than the
-  model, because the engine reports underrun for a whole bin pair. It stands in signoff/pending.
 - No routed database, GDS, power or IR figure exists yet, and the equivalence check has given no verdict.
 - A weakness found in the ring FIFO's design and not yet removed: either reset clears both pointers asynchronously,
   so a ring reset alone changes the core side's read pointer, and with it the FIFO's valid flag and head entry,
