@@ -124,7 +124,10 @@ last column names the test or run that covers the finding and its state when thi
      - The sign-off power workload is the heavier run, and the project's script gives the other. Regions also close
        when the bit window cannot supply a pair.
      - Sign-off's power workload is the bench run ``bist``. Bench run ``idle`` starves a slice mid-way and idles
-       between slices (passes). The power script and the IR run are not written or run yet.
+       between slices (passes). ``make power`` measures both workloads and both idle windows on the layout netlist:
+       ``bist`` is the heavier (89.5 mW against 35.9 mW, run power-1). The idle ratio misses in the starved window
+       (61.2%, 7.2% between slices), because ``bin_seq`` keeps five regions clocked for the whole slice. The region
+       enables are not fixed yet, and the IR run has not been made.
 
 A second reading of the plan found these cases. They were taken into the specification and the tests.
 

@@ -98,18 +98,20 @@ def windows_of(test, lines):
         return {"idle_starved": (starts[QUIET_STARVED][0], ends[QUIET_STARVED][0], "quiet_start"),
                 "idle_between": (starts[QUIET_BETWEEN][0], ends[QUIET_BETWEEN][0], "quiet_start")}
     if test == "bist":
-        # The first all-macro run; the second is cut short by trst_n on purpose.
-        ons = found.get("bist_on", [])
-        if not ons:
-            raise ValueError("bist: no macro entered BIST")
-        start = min(moment for moment, _ in ons)
+        # The first run that starts all 13 macros at once; the later runs of the bench are partial or aborted.
+        started = {}
+        for moment, macro in found.get("bist_on", []):
+            started.setdefault(moment, set()).add(macro)
+        full = [moment for moment, macros in sorted(started.items()) if len(macros) == MACRO_COUNT]
+        if not full:
+            raise ValueError(f"bist: no run started all {MACRO_COUNT} macros at once")
+        start = full[0]
         ends = {}
         for moment, macro in found.get("bist_off", []):
             if moment > start and macro not in ends:
                 ends[macro] = moment
-        macros = {macro for moment, macro in ons if moment == start}
-        if len(macros) != MACRO_COUNT or len(ends) != MACRO_COUNT:
-            raise ValueError(f"bist: {len(macros)} macros started together and {len(ends)} ended, {MACRO_COUNT} expected")
+        if len(ends) != MACRO_COUNT:
+            raise ValueError(f"bist: {len(ends)} of {MACRO_COUNT} macros left BIST after the full run started")
         return {"bist": (start, max(ends.values()), "bist_on")}
     raise ValueError(f"unknown run {test}")
 
