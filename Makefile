@@ -1,5 +1,6 @@
 include tools/tools.mk
 include scripts/gate_checks.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 # The router's result depends on its thread count, so every layout stage runs with a fixed one. Detailed routing

@@ -338,6 +338,8 @@ the at-speed BIST of all macros. Static drop scales with current, so we hold it 
 own power. From the datasheets the all-macro BIST run is the heavier (about 94 mW of macro power alone), so the sign-off
 power run uses it, and a script of the project's own gives the power of the decode workload.
 
+.. include:: sections/power.rst
+
 ************
 Verification
 ************
