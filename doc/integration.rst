@@ -165,9 +165,9 @@ Notes on the views:
   no arcs on the scan ports. Those ports are timed by shift.sdc.
 - The models leave out the bounds on crossings between the block's clocks, because those exceptions name a clock with
   ``-to``. This can only make the models tighter.
-- The constraints source the sign-off's helper (/opt/signoff/sdc.tcl), which counts each port budget from the mean
-  clock arrival at the block's registers. Where that file is missing, ``-clock`` with the clock's name gives budgets
-  from the clock pin instead, which leave the tree's insertion delay to the chip.
+- The constraints source the sign-off's clock arrival procedures (/opt/signoff/sdc.tcl), which count each port
+  budget from the mean clock arrival at the block's registers. Where that file is missing, ``-clock`` with the
+  clock's name gives budgets from the clock pin instead, which leave the tree's insertion delay to the chip.
 
 ``make handoff`` reads every view back in a fresh session: the abstract by ``read_lef`` after the technology LEF, the
 netlist by ``read_verilog`` and ``link_design`` against the kit's LEFs, and each timing model by ``read_liberty`` in
