@@ -37,6 +37,21 @@ place_decaps
 check_placement -verbose
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \
     -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
+
+# ANTENNAS
+# The first detailed route left a few hundred nets over the cumulative ratio on Metal3 and Metal4 (run route-1).
+# Diodes go in next to the gates and the touched nets are routed again, a round at a time.
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    if {[check_antennas -report_file $results/eco_antenna.rpt] == 0} break
+    remove_fillers
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    place_decaps
+    check_placement -verbose
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \
+        -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
+}
 check_antennas -report_file $results/eco_antenna.rpt
 
 write_stage eco
