@@ -1,5 +1,7 @@
 include = "signoff/cabac_dec.limits.toml"
 design = "design.json"
+# About 110,000 instances on a 4.5 mm2 die: every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/flow/synth/synth.v"
@@ -79,3 +81,8 @@ reason = "a fail bit and its first failing address are set only when a BIST read
 module = "mbist"
 text = ["default: begin"]
 reason = "the sequencer state is loaded only with its nine named codes, by srst and by the case arms, so the default arm is taken only from a power-up value before srst acts, which no input chooses"
+
+# DECKS
+# Over 10,000 cells a release runs the kit's main rules alone, and so does every run here.
+[decks]
+extra_rules = false
