@@ -4,12 +4,15 @@ Power of the placed netlist: idle ratio and workloads
 First run of ``make power`` on the placed netlist of the main layout run (RTL of commit d0864a7, 102,275
 instances), at the typical corner with wires estimated from the placement. No parasitics were extracted and the
 netlist has no clock tree, so the figures are estimates. Run power-2 repeats the measurement on the netlist after
-the clock tree of the same layout run.
+the clock tree of the same layout run, and run power-3 on its routed netlist (three router markers left) with
+parasitics extracted at nominal RC. The netlists of power-2 and power-3 and the SPEF were written from copies of
+the layout run's databases with ``write_verilog``, ``extract_parasitics`` and ``write_spef``.
 
 ::
 
     make power NETLIST=build/h_power/place.v POWER_BUILD=build/h_power/power-1
     make power NETLIST=build/h_power/cts.v POWER_BUILD=build/h_power/power-2
+    make power NETLIST=build/h_power/route.v SPEF=build/h_power/route.spef POWER_BUILD=build/h_power/power-3
 
 The netlist passed the ``workload``, ``idle`` and ``bist`` runs of the testbench, and every one of its 354,877 pins
 received activity from the windows. The check fails on the idle ratio:
@@ -46,7 +49,7 @@ bit window cannot supply the next pair, which the clock gating section of the pl
 ``u_bin_seq`` (5.3 mW), ``u_ctx_store`` (4.4 mW), ``u_nbr_store`` (3.5 mW), ``u_se_fifo`` (1.8 mW) and the core
 region gate with its load (1.8 mW).
 
-With the clock tree the buffers add about 10 mW to each window in which the regions are clocked, and the ratio grows:
+With the clock tree the buffers add 10 to 14 mW to each window in which the regions are clocked, and the ratio grows:
 
 .. list-table::
    :header-rows: 1
@@ -54,30 +57,46 @@ With the clock tree the buffers add about 10 mW to each window in which the regi
    * - Figure
      - power-1 (placed)
      - power-2 (clock tree)
+     - power-3 (routed, extracted)
    * - ``workload`` standard cells
      - 35.6 mW
      - 45.7 mW
+     - 49.7 mW
    * - ``idle_starved`` standard cells
      - 21.8 mW
      - 31.8 mW
+     - 36.3 mW
    * - ``idle_between`` standard cells
      - 2.6 mW
      - 4.1 mW
+     - 4.8 mW
    * - idle ratio, starved and between slices
      - 61.2%, 7.2%
      - 69.7%, 9.0%
+     - 72.9%, 9.6%
    * - ``workload`` total
      - 35.9 mW
      - 46.0 mW
+     - 50.0 mW
    * - ``bist`` total (macros)
      - 89.5 mW (61.4 mW)
      - 101.2 mW (61.4 mW)
+     - 106.2 mW (61.4 mW)
 
-The ``bist`` window is the heavier workload in both runs, which confirms sign-off's choice of ``test=bist``.
+The ``bist`` window is the heavier workload in all three runs, which confirms sign-off's choice of ``test=bist``.
+Sign-off's own power check, however, is configured with no window, so it averages the whole ``bist`` run, which
+also loads the tables three times and decodes slices. Over that whole run (0 to 303,559 ns, recorded once by hand
+with the same runner and report) the placed netlist draws 19.4 mW, 4.4 mW of it in the macros, which is less than
+the ``workload`` window. The drop would then be judged at the lighter load. A window on the March C- run in the
+sign-off power table needs the bench to print the run's start and end as figures, which it does not yet.
+
+With every region gate closed, as between slices, the ratio is 7.2%, so closing the regions while a slice starves
+is expected to meet the limit.
 
 The check was also run on two damaged copies of the power-1 reports in ``build/h_power/bad/``. With
 ``idle_between.rpt`` removed it stops with "report missing", and with a word appended to the ``Clock`` row of
 ``workload.rpt`` it stops with "line not understood" on that line. Both exit 1.
 
-Not checked: extracted parasitics, glitch power, corners other than typical, and the routed and final netlists,
-which the layout run had not written yet.
+Not checked: glitch power, corners other than typical, and the final netlist, which the layout run had not written
+yet. The extraction of power-3 is the layout tool's at nominal RC on a routed database that still has three router
+markers.

@@ -70,14 +70,16 @@ Method
 The check fails on a missing report, on any report line it does not recognize, on a window where under 90% of the
 pins have activity of their own, and on an idle ratio over 15%. It prints the power of both workloads and names
 the heavier. The reports and SAIF files are in ``$(POWER_BUILD)`` (default ``build/flow/power``). The whole
-target takes about four minutes, most of it in the ``workload`` window.
+target takes about four minutes, most of it in the ``workload`` window. The check was seen to fail on a folder
+without ``idle_between.rpt`` and on a ``workload.rpt`` whose ``Clock`` row had a word appended (runs/power-1.rst).
 
 Results
 -------
 
-Run power-1 is the placed netlist of the main layout run on the RTL of commit d0864a7. The figures are estimates,
-because the wires are placement estimates without extracted parasitics and the netlist has no clock tree yet. Run
-power-2 is the netlist after the clock tree of the same layout run, with the same wire estimates.
+Run power-1 is the placed netlist of the main layout run on the RTL of commit d0864a7. Its figures are estimates,
+because the wires are placement estimates and the netlist has no clock tree yet. Run power-2 is the netlist after
+the clock tree of the same layout run, with the same wire estimates, and run power-3 its routed netlist with
+parasitics extracted at nominal RC.
 
 .. list-table::
    :header-rows: 1
@@ -85,40 +87,52 @@ power-2 is the netlist after the clock tree of the same layout run, with the sam
    * - Figure
      - power-1 (placed)
      - power-2 (clock tree)
+     - power-3 (routed)
    * - ``workload`` standard cells
      - 35.6 mW
      - 45.7 mW
+     - 49.7 mW
    * - ``idle_starved`` standard cells
      - 21.8 mW
      - 31.8 mW
+     - 36.3 mW
    * - ``idle_between`` standard cells
      - 2.6 mW
      - 4.1 mW
+     - 4.8 mW
    * - idle ratio (limit 15%)
-     - 61.2% (``idle_starved``), 7.2% between slices
-     - 69.7% (``idle_starved``), 9.0% between slices
+     - 61.2% starved, 7.2% between slices
+     - 69.7% starved, 9.0% between slices
+     - 72.9% starved, 9.6% between slices
    * - ``workload`` total
      - 35.9 mW (macros 0.3 mW)
      - 46.0 mW (macros 0.3 mW)
+     - 50.0 mW (macros 0.3 mW)
    * - ``bist`` total
      - 89.5 mW (macros 61.4 mW)
      - 101.2 mW (macros 61.4 mW)
+     - 106.2 mW (macros 61.4 mW)
    * - heavier workload
      - ``bist``
      - ``bist``
+     - ``bist``
 
-The ``bist`` window is the heavier by a wide margin, so sign-off's power workload stands as chosen. The macro
-power of the ``bist`` window (61.4 mW) is below the 94 mW that the plan took from the datasheets, because this is
-the typical corner.
+The ``bist`` window is the heavier by a wide margin, so sign-off's power workload is the right run. Its power table
+has no window, though, and the whole ``bist`` run averages only 19.4 mW on the placed netlist, because it also loads
+the tables three times and decodes slices. The drop must be judged over the March C- run alone, which needs the
+bench to print that run's start and end as figures for the table's window. The macro power of the ``bist`` window
+(61.4 mW) is below the 94 mW that the plan took from the datasheets.
 
-The idle ratio misses the limit in the starved window. Between slices every region gate is closed and the ratio is
-7.2%. While a slice waits for input mid-way, the region gates of the decode core, neighbor store, context banks,
-bitstream buffer and output FIFO pass every ``clk`` edge. The cause is the ``active`` output of ``bin_seq``, which
-is high whenever a slice is in progress (the bin_seq section gives it so), and ``enable_core`` takes it without
-regard to the bit window. ``enable_nbr``, ``enable_ctx``, ``enable_bsbuf`` and ``enable_fifo`` all contain
-``enable_core``, so one term keeps five regions clocked. The plan's rule that the decode, neighbor and context
-regions close when the bit window cannot supply the next pair is not in the RTL. The engine's own ``active``
-already follows the window (``cmd_valid`` with a full window or the last word).
+The idle ratio misses the limit in the starved window. While a slice waits for input mid-way, the region gates of
+the decode core, neighbor store, context banks, bitstream buffer and output FIFO pass every ``clk`` edge. The cause
+is the ``active`` output of ``bin_seq``, which is high whenever a slice is in progress (the bin_seq section gives it
+so), and ``enable_core`` takes it without regard to the bit window. ``enable_nbr``, ``enable_ctx``, ``enable_bsbuf``
+and ``enable_fifo`` all contain ``enable_core``, so one term keeps five regions clocked. The plan's rule that the
+decode, neighbor and context regions close when the bit window cannot supply the next pair is not in the RTL. The
+engine's own ``active`` already follows the window (``cmd_valid`` with a full window or the last word).
+
+Between slices every region gate is closed and the ratio is 7.2% on the placed netlist (9.6% routed), so closing the
+regions while the slice starves is expected to bring the starved window under the limit as well.
 
 Smaller terms remain in both idle windows. ``u_mbist`` sits on the ungated root and 86% of its flops see every
 edge, and the ``clk`` side of ``ring_node`` runs on the root too.
@@ -126,7 +140,8 @@ edge, and the ``clk`` side of ``ring_node`` runs on the root too.
 What is not covered
 -------------------
 
-* Extracted parasitics. No stage writes a SPEF yet, so every figure so far rests on placement estimates.
+* Extracted parasitics from sign-off's own extraction. The flow writes no SPEF yet, and power-3 used a SPEF written
+  by the layout tool from a copy of the routed database.
 * Glitches. The simulation has no delays, so only functional transitions are counted.
 * The typical corner alone, with the kit's typical SRAM Liberty.
 * Idle before the first slice, which the ``idle`` run also holds, is not a window of its own.
