@@ -13,6 +13,7 @@ the layout run's databases with ``write_verilog``, ``extract_parasitics`` and ``
     make power NETLIST=build/h_power/place.v POWER_BUILD=build/h_power/power-1
     make power NETLIST=build/h_power/cts.v POWER_BUILD=build/h_power/power-2
     make power NETLIST=build/h_power/route.v SPEF=build/h_power/route.spef POWER_BUILD=build/h_power/power-3
+    make power NETLIST=build/h_power/final.v SPEF=build/h_power/final.spef POWER_BUILD=build/h_power/power-4
 
 The netlist passed the ``workload``, ``idle`` and ``bist`` runs of the testbench, and every one of its 354,877 pins
 received activity from the windows. The check fails on the idle ratio:
@@ -83,7 +84,11 @@ With the clock tree the buffers add 10 to 14 mW to each window in which the regi
      - 101.2 mW (61.4 mW)
      - 106.2 mW (61.4 mW)
 
-The ``bist`` window is the heavier workload in all three runs, which confirms sign-off's choice of ``test=bist``.
+Run power-4 takes the final netlist of the same layout run, after the ECO's antenna diodes and the fill, with its
+own extraction, through the default path of ``make power``. It gives the figures of power-3 within 0.02 mW: 72.9%
+starved, 9.6% between slices, ``workload`` 50.0 mW and ``bist`` 106.2 mW.
+
+The ``bist`` window is the heavier workload in all four runs, which confirms sign-off's choice of ``test=bist``.
 Sign-off's own power check, however, is configured with no window, so it averages the whole ``bist`` run, which
 also loads the tables three times and decodes slices. Over that whole run (0 to 303,559 ns, recorded once by hand
 with the same runner and report) the placed netlist draws 19.4 mW, 4.4 mW of it in the macros, which is less than
@@ -97,6 +102,5 @@ The check was also run on two damaged copies of the power-1 reports in ``build/h
 ``idle_between.rpt`` removed it stops with "report missing", and with a word appended to the ``Clock`` row of
 ``workload.rpt`` it stops with "line not understood" on that line. Both exit 1.
 
-Not checked: glitch power, corners other than typical, and the final netlist, which the layout run had not written
-yet. The extraction of power-3 is the layout tool's at nominal RC on a routed database that still has three router
-markers.
+Not checked: glitch power and corners other than typical. The extractions of power-3 and power-4 are the layout
+tool's at nominal RC, not sign-off's.

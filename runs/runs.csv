@@ -47,3 +47,4 @@ handoff-1,hand-off views,,,,,,,cts database of d0864a7 copied; extraction refuse
 handoff-2,hand-off views,-1.67,-252.28,0.03,,3,,grt database of d0864a7 routed at 1 thread and taken through final without the ECO; make handoff passed in 2 min 54 s; slack from the timing model sessions on the scaled SPEF
 underrun-1,global placement,0.00,0.00,-0.57,0.0985,,2215175,commit e9ff6a6 at 4 threads; bin 0 of a pair cut short by underrun counted and its record written in the next cycle; setup met, worst slack +0.12 ns (u_bin_seq.u_elem.e_q -> state_q); 82750 cells at synthesis; hold with ideal clocks
 power-3,power,,,,,3,,power-1 on the routed netlist of the same layout run with parasitics extracted at nominal RC; standard cells 49.7 mW full load; idle ratio 72.9% starved and 9.6% between slices; workload 50.0 mW and bist 106.2 mW (heavier)
+power-4,power,,,,,,,power-1 on the final netlist of the same layout run with its own extraction at nominal RC; figures of power-3 within 0.02 mW: idle ratio 72.9% starved and 9.6% between slices; workload 50.0 mW and bist 106.2 mW (heavier)
