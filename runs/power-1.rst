@@ -84,7 +84,7 @@ With the clock tree the buffers add 10 to 14 mW to each window in which the regi
      - 101.2 mW (61.4 mW)
      - 106.2 mW (61.4 mW)
 
-Run power-4 takes the final netlist of the same layout run, after the ECO's antenna diodes and the fill, with its
+Run power-4 takes the final netlist of the same layout run, after the ECO stage and the fill, with its
 own extraction, through the default path of ``make power``. It gives the figures of power-3 within 0.02 mW: 72.9%
 starved, 9.6% between slices, ``workload`` 50.0 mW and ``bist`` 106.2 mW.
 
