@@ -12,7 +12,10 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # TIMING ON ROUTES
+# The extraction reaches the timer only through a SPEF file. Both corners read the nominal extraction here.
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/route.spef
+read_spef $results/route.spef
 report_wns
 report_tns
 report_worst_slack -min

@@ -29,6 +29,8 @@ close $handle
 
 # REPORT
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/final.spef
+read_spef $results/final.spef
 report_clock_trees $results/final_clock_tree.rpt "routing"
 report_design_area
 report_tns

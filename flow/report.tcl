@@ -14,6 +14,8 @@ if {$stage in {floorplan place}} {
         estimate_parasitics -global_routing
     } else {
         extract_parasitics -ext_model_file $rcx_rules
+        write_spef $results/${stage}_$::env(MODE).spef
+        read_spef $results/${stage}_$::env(MODE).spef
     }
 }
 
