@@ -18,7 +18,7 @@ BENCH_FILES = [PROJECT / "tb" / "cabac_dec_tb.sv", PROJECT / "tb" / "gate" / "po
                PROJECT / "tb" / "gate" / "power_bist_watch.sv"]
 TOP = "cabac_dec_tb"
 SCOPE = "cabac_dec_tb/dut"
-PERIOD_NS = 7.518
+PERIOD_NS = json.loads((PROJECT / "design.json").read_text())["clocks"][0]["period_ns"]
 MACRO_COUNT = 13
 QUIET_STARVED = 1
 QUIET_BETWEEN = 2
@@ -52,6 +52,7 @@ def simulate(work, netlist, test, window=None, timeout=900):
     work.mkdir(parents=True, exist_ok=True)
     environment = dict(os.environ)
     if window:
+        (work / "activity.saif").unlink(missing_ok=True)
         environment.update(ACTIVITY_FILE=str(work / "activity.saif"), ACTIVITY_SCOPE=SCOPE.replace("/", "."),
                            ACTIVITY_FROM_NS=f"{window[0]:.3f}", ACTIVITY_TO_NS=f"{window[1]:.3f}")
     command = [str(gate_bench.SIMULATE), str(work / "sim"), TOP, str(netlist), *map(str, BENCH_FILES),
@@ -226,11 +227,11 @@ def main():
             reason = bad[0] if bad else (f"exit {code}" if code is not None else "timed out")
             problems.append(f"run {test} on the netlist fails: {reason} (log {work / f'{test}_full' / 'sim.log'})")
             continue
+        print(f"run {test}: BENCH PASS in {seconds:.0f} s")
         try:
             windows.update({name: (*window, test) for name, window in windows_of(test, lines).items()})
         except ValueError as error:
             problems.append(str(error))
-        print(f"run {test}: BENCH PASS in {seconds:.0f} s")
     if problems:
         print("\n".join(problems))
         print("power_activity: FAIL")
@@ -280,7 +281,7 @@ def main():
         print(f"{'clock edges reaching':<34}" + "".join(f"{name:>14}" for name in names))
         for index, (label, _) in enumerate(summary[names[0]]["clocks"]):
             print(f"{label:<34}" + "".join(f"{summary[name]['clocks'][index][1]:>14.3f}" for name in names))
-    if problems or len(summary) != 4:
+    if problems or len(summary) != len(windows):
         print("\n".join(problems))
         print(f"power_activity: FAIL after {time.monotonic() - start:.0f} s")
         return 1

@@ -52,6 +52,9 @@ def read_report(path):
     missing = [name for name in GROUPS if name not in report["groups"]]
     if missing:
         raise ReportError(f"{path}: no row for {', '.join(missing)}")
+    absent = [key for key in ("run", "mode", "netlist", "parasitics", "activity") if key not in report["keys"]]
+    if absent:
+        raise ReportError(f"{path}: no line for {', '.join(absent)}")
     if "saif" not in report["annotation"] or "unannotated" not in report["annotation"]:
         raise ReportError(f"{path}: no activity annotation counts")
     return report
@@ -95,6 +98,7 @@ def main():
         return 1
 
     # TABLE
+    print(f"netlist {reports[FULL_LOAD]['keys']['netlist']}, parasitics {reports[FULL_LOAD]['keys']['parasitics']}")
     print(f"{'window':<14}{'cells mW':>10}{'seq':>9}{'comb':>9}{'clock':>9}{'macro mW':>10}{'total mW':>10}{'annotated':>11}")
     for name, report in reports.items():
         groups = report["groups"]
