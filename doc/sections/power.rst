@@ -67,9 +67,9 @@ Method
    groups and the power of each unit, taken from the first level of the instance names. ``scripts/power_check.py``
    then reads the four reports.
 
-The check fails on a missing report, on any report line it does not recognize, on a window where under 90% of the
-pins have activity of their own, and on an idle ratio over 15%. It prints the power of both workloads and names
-the heavier. The reports and SAIF files are in ``$(POWER_BUILD)`` (default ``build/flow/power``). The whole
+The check fails on a missing report or report line, on any line it does not recognize, on a window where under 90%
+of the pins have activity of their own, and on an idle ratio over 15%. It prints the power of both workloads and
+names the heavier. The reports and SAIF files are in ``$(POWER_BUILD)`` (default ``build/flow/power``). The whole
 target takes about four minutes, most of it in the ``workload`` window. The check was seen to fail on a folder
 without ``idle_between.rpt`` and on a ``workload.rpt`` whose ``Clock`` row had a word appended (runs/power-1.rst).
 
