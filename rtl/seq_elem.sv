@@ -362,14 +362,15 @@ module seq_elem
     return (count == 3'd7) ? count : count + 3'd1;
   endfunction
 
-  function automatic void start_levels(inout elem_t n, inout event_t ev, input logic [5:0] j);
+  function automatic elem_t start_levels(input elem_t e, input logic [5:0] j);
+    elem_t n;
+    n = e;
     n.i = j;
     n.li = j;
     n.ph = PH_PRE;
     n.val = '0;
     n.k = '0;
-    ev.block = 1'b1;
-    ev.nz = n.nz;
+    return n;
   endfunction
 
   function automatic void step(input elem_t e, input logic b, input param_t p, input chain_t c,
@@ -707,14 +708,18 @@ module seq_elem
                 ev.sig = 1'b1;
                 ev.idx = e.i + 6'd1;
                 n.nz = e.nz + 7'd1;
-                start_levels(n, ev, e.i + 6'd1);
+                n = start_levels(n, e.i + 6'd1);
+                ev.block = 1'b1;
+                ev.nz = n.nz;
               end
             end
           end
           PH_LAST: begin
             if (b) begin
               n.nc = 7'(e.i) + 7'd1;
-              start_levels(n, ev, e.i);
+              n = start_levels(n, e.i);
+              ev.block = 1'b1;
+              ev.nz = n.nz;
             end else begin
               n.i = e.i + 6'd1;
               n.li = e.i + 6'd1;
@@ -722,7 +727,9 @@ module seq_elem
                 ev.sig = 1'b1;
                 ev.idx = e.i + 6'd1;
                 n.nz = e.nz + 7'd1;
-                start_levels(n, ev, e.i + 6'd1);
+                n = start_levels(n, e.i + 6'd1);
+                ev.block = 1'b1;
+                ev.nz = n.nz;
               end else begin
                 n.ph = PH_SIG;
               end
