@@ -65,6 +65,40 @@ from = ["rst_n", "ring_rst_n", "trst_n"]
 modes = ["shift", "capture"]
 reason = "in scan mode each reset synchronizer passes its raw port, which the tester drives from tck"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.bist_ack", "u_tap_ctrl.bist_request", "u_ring_node.u_load_report.request", "u_ring_node.u_load_report.acknowledge",
+        "u_ring_node.u_slice_report.request", "u_ring_node.u_slice_report.acknowledge", "u_ring_node.u_write_fifo.wr_gray",
+        "u_ring_node.u_write_fifo.rd_gray"]
+reason = "handshake toggles between the TAP and the BIST controller and between the core and the ring registers, and the Gray-coded pointers of the ring write FIFO, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.held", "u_ring_rst_sync.held", "u_trst_sync.held"]
+reason = "each domain's synchronized reset also clears the two-flop synchronizers that tell the other side of its crossings, so that a side ignores the handshake while the other is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_write_fifo.entries"]
+to = ["u_ctx_init.head_addr_q", "u_ctx_init.head_data_q"]
+reason = "words of the ring write FIFO, read in the core domain only from entries that the synchronized write pointer shows as filled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_slice_report.held", "u_ring_node.u_load_report.held"]
+reason = "slice and table-load reports held stable by the core while their request toggle passes; the ring registers take them when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_ctrl.bist_select", "u_tap_ctrl.bist_solid", "u_tap_ctrl.bist_checker"]
+reason = "BIST settings held stable by the TAP while the start toggle passes; the BIST controller takes them when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.done", "u_mbist.fail", "u_mbist.first_fail_addr", "u_mbist.overall_done"]
+to = ["u_tap_ctrl.dr_shift"]
+reason = "BIST results held stable by the controller once its completion toggle is sent; the TAP captures them only while the synchronized completion toggle equals its request, and zeros otherwise"
+
 # POWER
 # The all-macro BIST run draws more than the decode workload, so it sets the drop. Each rail is fed at three
 # TopMetal2 taps on its lowest strap and three on its highest.
