@@ -1,5 +1,5 @@
-# gatesyn script: tools/synth.tcl OUT_DIR TOP SDC FILE_LIST THREADS
-lassign $argv out_dir top sdc file_list threads
+# gatesyn script: tools/synth.tcl OUT_DIR TOP SDC FILE_LIST THREADS [ungated]
+lassign $argv out_dir top sdc file_list threads gating
 
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -47,7 +47,10 @@ link_design $top
 
 # CONSTRAINTS AND CLOCK GATES
 read_sdc -read_dir /opt/signoff $sdc
-set_clock_gating -cells sg13g2_slgcp_1
+# The ungated build is only the middle netlist of the equivalence check, never laid out.
+if {$gating ne "ungated"} {
+    set_clock_gating -cells sg13g2_slgcp_1
+}
 
 # BUILD
 synthesize -stages $out_dir/stages
