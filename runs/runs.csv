@@ -48,3 +48,8 @@ handoff-2,hand-off views,-1.67,-252.28,0.03,,3,,grt database of d0864a7 routed a
 underrun-1,global placement,0.00,0.00,-0.57,0.0985,,2215175,commit e9ff6a6 at 4 threads; bin 0 of a pair cut short by underrun counted and its record written in the next cycle; setup met, worst slack +0.12 ns (u_bin_seq.u_elem.e_q -> state_q); 82750 cells at synthesis; hold with ideal clocks
 power-3,power,,,,,3,,power-1 on the routed netlist of the same layout run with parasitics extracted at nominal RC; standard cells 49.7 mW full load; idle ratio 72.9% starved and 9.6% between slices; workload 50.0 mW and bist 106.2 mW (heavier)
 power-4,power,,,,,,,power-1 on the final netlist of the same layout run with its own extraction at nominal RC; figures of power-3 within 0.02 mW: idle ratio 72.9% starved and 9.6% between slices; workload 50.0 mW and bist 106.2 mW (heavier)
+eqcheck-9,equivalence,,,,,,,make eqcheck on d0864a7 (82437 cells) with the RTL step taken through an ungated synthesis netlist: layout 37 s; gates 20 s; rtl 79 s; all equivalent (exit 0); ungated synthesis 80 s; synthesis netlist identical to the one before the change
+eqcheck-10,equivalence,,,,,,,eqcheck-9 on a copy of the synthesis netlist with one NAND2 in the range_q[0] data cone made a NOR2: gates step not equivalent (exit 1) in 82 s naming the cell; layout step no answer after 159 s; script exit 1
+eqcheck-11,equivalence,,,,,,,make eqcheck on a fresh build of 04bf648 (82750 cells at synthesis): layout 37 s; gates 19 s; rtl 87 s; all equivalent (exit 0); ungated synthesis 94 s; 8 min 43 s with synthesis and placement at 4 threads
+eqcheck-12,equivalence,,,,,,,RTL step of eqcheck-11 on a copy of the ungated netlist with the bs_valid and bs_ready NAND2 made a NOR2: not equivalent (exit 1) in 316 s naming the cell; a NAND2 in the range_q[0] cone instead gave no answer in 360 s
+eqcheck-13,equivalence,,,,,,,make eqcheck on 5871233 (the committed three-step check and its budgets): layout 36 s; gates 20 s; rtl 86 s; all equivalent (exit 0); ungated synthesis 90 s; synthesis netlist identical to that of eqcheck-11 so placement was not rerun; 5 min 31 s at 4 threads

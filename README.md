@@ -25,7 +25,7 @@ global routing stages run. Detailed routing, the GDS and the full sign-off run h
 | Cell count | planned 31,000 (estimate) | 82,437 at synthesis | place-loop4-2 (0d9eabf) |
 | Idle standard-cell power | at most 15% of full load | missed: 72.9% while a slice waits for input mid-way, 9.6% between slices (routed netlist, extracted at nominal RC, typical corner; 61.2% and 7.2% placed) | power-3, power-1 (d0864a7) with `make power` |
 | Static IR drop | 1.6% at the heavier workload's own power | not measured | |
-| Equivalence of the placed netlist with the RTL | proved | placed netlist equal to the synthesis netlist; synthesis netlist against the RTL without a verdict | eqcheck-8 (4618e35) |
+| Equivalence of the placed netlist with the RTL | proved | proved in three steps through an ungated synthesis netlist, in 2.4 min of proofs and 1.5 min of synthesis at 4 threads | eqcheck-13 (5871233); eqcheck-11 (04bf648) |
 
 The commit in brackets is the one whose files the run read. The runs are listed in runs/runs.csv, and those that
 decided something have a record in runs/.
@@ -38,7 +38,7 @@ decided something have a record in runs/.
   started.
 - The cell count is 2.7 times the plan's estimate, most of it in the syntax sequencer's candidate logic and the
   context working set, and the outline was derived again from the placed area.
-- No routed database, GDS or IR figure exists yet, and the equivalence check has given no verdict.
+- No routed database, GDS or IR figure exists yet.
 - The idle limit is missed while a slice waits for input: `bin_seq` holds its `active` output for the whole slice,
   and every region enable but the init tables' contains the core's, so five regions stay clocked (runs power-1 to
   power-3). The all-macro BIST run is the heavier workload (106.2 mW against 50.0 mW, run power-3), but sign-off's
@@ -49,7 +49,8 @@ decided something have a record in runs/.
   such a reset can capture a mixed entry. No test shows it, because RTL simulation has no metastability.
 - The reference build of the equivalence check flags an unknown value in `seq_elem`: an index can point past the
   end of a 63-entry table. Whether a legal stream reaches it has not been examined. Simulators read an out-of-range index in their own way,
-  while synthesis may pick any value.
+  while synthesis may pick any value. The equivalence proof reads that value as any value, so it does not cover it
+  (run eqcheck-9).
 - Mutants and coverage are not run: mutants join CI once every bench run passes, coverage at RTL freeze.
 - Two register fields are not held exactly by the bench, because the specification does not yet define them: whether
   SLICE_MBS counts the macroblock in which an error slice stopped, and how SLICE_STATUS bits 31:16 relate to the
