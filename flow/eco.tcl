@@ -11,35 +11,39 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# TIMING ON ROUTES
-# The extraction reaches the timer only through a SPEF file. Both corners read the nominal extraction here.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/route.spef
-read_spef $results/route.spef
-report_wns
-report_tns
-report_worst_slack -min
-report_tns -min
-
-# FIXES
+# REPAIR ROUNDS
+# Each round times the routed design, repairs hold, sizes cells on late paths and routes the touched nets again.
+# The extraction reaches the timer only through a SPEF file. Each corner reads it scaled by the extraction rules'
+# 11%, as sign-off's maximum and minimum RC.
 # Hold buffers and resized cells need room, so the decap cells leave the rows and come back before the router
-# mends the touched nets. Setup is repaired by sizing alone, and only within reach.
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin {*}[tool_args REPAIR_TOOL_ARGS]
-with_output_to_variable worst { report_worst_slack -max }
-regexp {worst slack max (\S+)} $worst -> setup_slack
-if {$setup_slack > -$repair_reach} {
+# mends the nets. Setup is repaired by sizing alone, which keeps the placement and most of the wires. On the
+# first routed layout two rounds took setup at slow from -1.39 ns to -0.45 ns and -0.35 ns; adding buffers in
+# the first round gained nothing over sizing (runs eco-3 and eco-4).
+set repair_rounds 3
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $results/eco_$round.spef
+    foreach {corner factor} {slow 1.11 fast 0.89} {
+        exec python3 $project/scripts/scale_spef.py --nominal $results/eco_$round.spef --factor $factor \
+            --out $results/eco_${round}_$corner.spef
+        read_spef -corner $corner $results/eco_${round}_$corner.spef
+    }
+    report_wns
+    report_tns
+    report_worst_slack -min
+    report_tns -min
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin {*}[tool_args REPAIR_TOOL_ARGS]
     repair_timing -setup -setup_margin $setup_margin -sequence size {*}[tool_args REPAIR_TOOL_ARGS]
-} else {
-    puts "eco: setup repair skipped, worst slack $setup_slack ns"
+    detailed_placement
+    global_route -end_incremental
+    place_decaps
+    check_placement -verbose
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \
+        -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
 }
-detailed_placement
-global_route -end_incremental
-place_decaps
-check_placement -verbose
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \
-    -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
 
 # ANTENNAS
 # The first detailed route left a few hundred nets over the cumulative ratio on Metal3 and Metal4 (run route-1).

@@ -30,7 +30,11 @@ close $handle
 # REPORT
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+foreach {corner factor} {slow 1.11 fast 0.89} {
+    exec python3 $project/scripts/scale_spef.py --nominal $results/final.spef --factor $factor \
+        --out $results/final_$corner.spef
+    read_spef -corner $corner $results/final_$corner.spef
+}
 report_clock_trees $results/final_clock_tree.rpt "routing"
 report_design_area
 report_tns
