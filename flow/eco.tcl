@@ -12,7 +12,8 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # REPAIR ROUNDS
-# Each round times the routed design, repairs hold, sizes cells on late paths and routes the touched nets again.
+# Each round times the routed design, repairs slew and load limits and hold, sizes cells on late paths and routes
+# the touched nets again. The limits were broken by 17 pins after routing (run full-1).
 # The extraction reaches the timer only through a SPEF file. Each corner reads it scaled by the extraction rules'
 # 11%, as sign-off's maximum and minimum RC.
 # Hold buffers and resized cells need room, so the decap cells leave the rows and come back before the router
@@ -35,6 +36,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 
     remove_fillers
     global_route -start_incremental
+    repair_design
     repair_timing -hold -hold_margin $hold_margin {*}[tool_args REPAIR_TOOL_ARGS]
     repair_timing -setup -setup_margin $setup_margin -sequence size {*}[tool_args REPAIR_TOOL_ARGS]
     detailed_placement

@@ -96,7 +96,10 @@ stitch_scan_chains
 global_placement -incremental -density $place_density -random_seed $place_seed -timing_driven
 
 # REPAIR AND LEGALIZE
+# Each input and output gets a buffer of its own at the pin. Without them 58 ports met logic directly, which the
+# sign-off's electrical check refuses (run full-1).
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 
