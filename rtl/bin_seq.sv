@@ -1601,7 +1601,13 @@ module bin_seq
     end
   end
 
-  assign active = (state_q != S_IDLE) || slice_go || rec_valid || slice_end;
+  // CLOCK REQUEST
+  // A job or raw command that waits only for bits changes no register here until the engine answers, so the
+  // request drops and the engine's own request reopens the region once the window can supply the command.
+  logic engine_wait;
+
+  assign engine_wait = jwait_q && cmd_valid;
+  assign active = ((state_q != S_IDLE) && !engine_wait) || slice_go || rec_valid || elem_push || slice_end;
 
 `ifndef SYNTHESIS
   // PAIR-START BUDGET

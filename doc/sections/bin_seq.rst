@@ -350,14 +350,29 @@ Ports
      - counters of the ring registers, cleared at ``slice_go`` and held after the slice end
    * - ``active``
      - out
-     - a slice is in progress or records are queued
+     - a slice is in progress and needs more than the engine's bits, or records are queued
 
 The edge records carry the values that context selection needs, already reduced: a skipped, intra or direct
 partition has reference flags and mvd of 0, an I_PCM macroblock has every coded block flag set and a coded block
 pattern of 47, and the coded block flags of an 8x8-transformed block follow its coded_block_pattern bit.
 
-``SLICE_CYCLES`` counts cycles of the decode-core clock from the first bin to the slice end. The unit holds its state
-when its clock stops, so a stopped clock is not counted.
+Clock request
+-------------
+
+``active`` is high from ``slice_go`` to ``slice_end``, while the record queue holds a word and while ``seq_elem``
+pushes a record, except in a cycle in which the unit waits for the engine alone. That is the case when a job or raw
+command is outstanding (``jwait_q``) and its command is presented with ``cmd_valid``. No register of the unit then
+changes until the engine answers, apart from the cycle counters below and the retry of the command's states after a
+working-set miss, which simply resumes with the clock, so the decode region may close. The engine's
+own ``active`` opens it again once the window holds enough bits for the command or the last word, and ``ctx_store``
+keeps it open for its own fetches and hints. While the region is closed the neighbor, context, bitstream and output
+regions run only for their own requests.
+
+A word in the record queue keeps the request high, because ``se_fifo`` takes it on its own clock and the queue's
+read pointer must move in the same cycle.
+
+``SLICE_CYCLES``, ``INIT_CYCLES`` and ``PAIR_START_MAX`` count cycles of the decode-core clock. The unit holds its
+state when its clock stops, so most of the time a slice spends waiting for input is not counted.
 
 Verification
 ------------
