@@ -53,3 +53,10 @@ eqcheck-10,equivalence,,,,,,,eqcheck-9 on a copy of the synthesis netlist with o
 eqcheck-11,equivalence,,,,,,,make eqcheck on a fresh build of 04bf648 (82750 cells at synthesis): layout 37 s; gates 19 s; rtl 87 s; all equivalent (exit 0); ungated synthesis 94 s; 8 min 43 s with synthesis and placement at 4 threads
 eqcheck-12,equivalence,,,,,,,RTL step of eqcheck-11 on a copy of the ungated netlist with the bs_valid and bs_ready NAND2 made a NOR2: not equivalent (exit 1) in 316 s naming the cell; a NAND2 in the range_q[0] cone instead gave no answer in 360 s
 eqcheck-13,equivalence,,,,,,,make eqcheck on 5871233 (the committed three-step check and its budgets): layout 36 s; gates 20 s; rtl 86 s; all equivalent (exit 0); ungated synthesis 90 s; synthesis netlist identical to that of eqcheck-11 so placement was not rerun; 5 min 31 s at 4 threads
+route-1,detailed route,,,,,3,,grt-9 database (d0864a7 RTL); 3 min 52 s at 8 threads; three Metal2 spacing markers at the turned bitstream-buffer macro's pins; 312 nets over the antenna ratio
+eco-1,eco,,,,,3,,route-1 timed without wire load (extraction not handed to the timer); one round of 10 diodes cleared the antenna nets
+eco-2,eco,-0.95,-113.49,0.00,,3,,route-1 timed on the extraction read back as SPEF at nominal RC; 465 hold buffers; setup repair skipped beyond 0.75 ns
+final-1,final,-0.95,-113.58,0.11,,3,2246800,eco-2 with fill; nominal RC at both corners; GDS merged (480 cells); sign-off run full-1 on it
+eco-3,eco,-0.23,-32.70,0.03,,3,,copy of route-1: one round of hold repair and cell sizing at nominal RC (1821 cells resized) and rerouting
+eco-3b,eco,-0.23,-31.34,0.11,,3,,eco-3 with buffering allowed in the setup repair; no gain over sizing
+eco-4,eco,-0.35,-96.22,0.02,,3,,copy of route-1: two rounds of sizing on the extraction scaled to max and min RC; -1.39 before the first round and -0.45 after it
