@@ -214,6 +214,10 @@ def case_damaged():
                         return
     slices.append(build(param, Profile(coeff=0.3, skip=0.0), "damaged-level", count=6, edit=long_level))
 
+    # cabac_zero_words that leave the last word in the buffer's read register at the slice end
+    for zero_words in range(3, 8):
+        slices.append(build(param, Profile(coeff=0.3), f"damaged-tail-{zero_words}", count=3, zero_words=zero_words))
+
     # first address already beyond the picture, with one word for the block to discard
     slices.append(Slice(replace(param, first_mb=param.pic_size), [0x5A5A5A5A5A5A5A5A]))
     slices.append(build(param, Profile(coeff=0.3), "damaged-after", count=20))

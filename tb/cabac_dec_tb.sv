@@ -90,6 +90,7 @@ module cabac_dec_tb;
 
   localparam int TABLE_WORDS = 920;
   localparam int INIT_CYCLES_LIMIT = 240;
+  localparam real RATE_LIMIT = 1.5;
   localparam int PAIR_START_LIMIT = 6;
 
   // TAP CODES
@@ -459,6 +460,7 @@ module cabac_dec_tb;
   bit           irq_must_be_low;
   longint       ring_cycles;
   int           ring_gap_pct;
+  bit           ring_hold;      // the run drives ring_in itself
 
   function automatic ring_expect_t ring_predict(input logic [33:0] word);
     ring_expect_t expect_word;
@@ -537,7 +539,8 @@ module cabac_dec_tb;
       if (ring_gap_pct == 0 || ring_tx[0][32] || $urandom_range(99) >= ring_gap_pct)
         word = ring_tx.pop_front();
     end
-    {ring_in_valid, ring_in_sop, ring_in_data} = word;
+    if (!ring_hold)
+      {ring_in_valid, ring_in_sop, ring_in_data} = word;
     if (!ring_rst_n || ring_release_drop > 0) begin
       ring_expect_1 = '{kind: EXPECT_IDLE, sop: 1'b0, data: 32'h0};
       if (ring_rst_n)
@@ -1152,6 +1155,8 @@ module cabac_dec_tb;
       rate = real'(measured_bins) / real'(measured_cycles);
       $display("FIGURE bins_per_cycle %0.3f", rate);
       $display("FIGURE cycles %0d", measured_cycles);
+      if (rate < RATE_LIMIT)
+        fail($sformatf("case %s decodes %0.3f bins a cycle, at least %0.1f required", name, rate, RATE_LIMIT));
     end
     $display("FIGURE init_cycles %0d", init_cycles_max);
     $display("FIGURE pair_start_max %0d", pair_start_max);
@@ -1984,6 +1989,20 @@ module cabac_dec_tb;
     scan_in_toggle = 1'b0;
     scan_in = '0;
 
+    note("the ring tree runs on tck in scan mode, so a stray word passes on test clocks");
+    ring_hold = 1'b1;
+    @(negedge tck);
+    {ring_in_valid, ring_in_sop, ring_in_data} = {1'b1, 1'b0, 32'hC0DE5CA5};
+    repeat (4) @(negedge tck);
+    if ({ring_out_valid, ring_out_sop, ring_out_data} !== {1'b1, 1'b0, 32'hC0DE5CA5})
+      fail($sformatf("ring_out %b %b %h in scan mode, expected the stray word forwarded", ring_out_valid, ring_out_sop,
+                     ring_out_data));
+    {ring_in_valid, ring_in_sop, ring_in_data} = '0;
+    repeat (4) @(negedge tck);
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out_valid still high in scan mode after the stray word");
+    ring_hold = 1'b0;
+
     note("leave scan mode, then all three resets");
     scan_mode_access(1'b0, mode);
     if (mode !== 1'b1)
@@ -2044,6 +2063,7 @@ module cabac_dec_tb;
     out_slow_pct = 0;
     out_phase_cycles = 0;
     ring_gap_pct = 0;
+    ring_hold = 1'b0;
     in_hold_in_reset = 1'b0;
     in_stop = 1'b0;
     out_discard = 1'b0;
