@@ -125,10 +125,12 @@ last column names the test or run that covers the finding and its state when thi
        when the bit window cannot supply a pair.
      - Sign-off's power workload is the bench run ``bist``. Bench run ``idle`` starves a slice mid-way and idles
        between slices (passes). ``make power`` measures both workloads and both idle windows on the layout netlist:
-       ``bist`` is the heavier (106.2 mW against 50.0 mW on the routed netlist, run power-3). The idle ratio misses
-       in the starved window (72.9%, 9.6% between slices), because ``bin_seq`` keeps five regions clocked for the
-       whole slice. The region enables are not fixed yet, sign-off's power table has no window on the March C- run,
-       and the IR run has not been made.
+       ``bist`` is the heavier (106.2 mW against 50.0 mW on the routed netlist, run power-3). ``bin_seq`` drops its
+       clock request while a command waits for bits alone, and the placed netlist then meets the idle ratio with
+       7.2% starved and 7.2% between slices (72.9% starved on routes before, run power-3), with no ``clk`` edge
+       through the core, neighbor or context gate in the starved window (run power-5). The ratio has not been
+       measured on routes since, sign-off's power table has no window on the March C- run, and the IR run has not
+       been made.
 
 A second reading of the plan found these cases. They were taken into the specification and the tests.
 

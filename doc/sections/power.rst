@@ -123,16 +123,34 @@ the tables three times and decodes slices. The drop must be judged over the Marc
 bench to print that run's start and end as figures for the table's window. The macro power of the ``bist`` window
 (61.4 mW) is below the 94 mW that the plan took from the datasheets.
 
-The idle ratio misses the limit in the starved window. While a slice waits for input mid-way, the region gates of
-the decode core, neighbor store, context banks, bitstream buffer and output FIFO pass every ``clk`` edge. The cause
-is the ``active`` output of ``bin_seq``, which is high whenever a slice is in progress (the bin_seq section gives it
-so), and ``enable_core`` takes it without regard to the bit window. ``enable_nbr``, ``enable_ctx``, ``enable_bsbuf``
-and ``enable_fifo`` all contain ``enable_core``, so one term keeps five regions clocked. The plan's rule that the
-decode, neighbor and context regions close when the bit window cannot supply the next pair is not in the RTL. The
-engine's own ``active`` already follows the window (``cmd_valid`` with a full window or the last word).
+In runs power-1 to power-3 the idle ratio missed the limit in the starved window. The ``active`` output of
+``bin_seq`` was high for the whole slice, and ``enable_nbr``, ``enable_ctx``, ``enable_bsbuf`` and ``enable_fifo``
+all contain ``enable_core``, so one term kept five regions clocked while the slice waited for input. ``bin_seq`` now
+drops its request while a command waits for bits alone (the bin_seq section gives the rule), and the engine's own
+``active`` reopens the core when the window can supply the command. Run power-5 repeats power-1 on the placed
+netlist of that RTL:
 
-Between slices every region gate is closed and the ratio is 7.2% on the placed netlist (9.6% routed), so closing the
-regions while the slice starves is expected to bring the starved window under the limit as well.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - power-5 (placed)
+   * - ``workload`` standard cells
+     - 35.7 mW
+   * - ``idle_starved`` standard cells
+     - 2.6 mW
+   * - ``idle_between`` standard cells
+     - 2.6 mW
+   * - idle ratio (limit 15%)
+     - 7.2% starved, 7.2% between slices
+   * - ``workload`` total
+     - 36.0 mW (macros 0.3 mW)
+   * - ``bist`` total
+     - 89.4 mW (macros 61.4 mW)
+
+No ``clk`` edge passes a region gate in the starved window, which now costs what the block costs between slices.
+The clock tree and routes, which added 1.8 and 2.4 points between slices in runs power-2 and power-3, have not been
+measured on this RTL.
 
 Smaller terms remain in both idle windows. ``u_mbist`` sits on the ungated root and 86% of its flops see every
 edge, and the ``clk`` side of ``ring_node`` runs on the root too.

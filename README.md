@@ -23,7 +23,7 @@ global routing stages run. Detailed routing, the GDS and the full sign-off run h
 | Scan chains | 16, lengths within 2% | 16 chains of 480 and 481 flops, 41 lockup latches; shift passes in gate-level simulation | gate-level scan shift in `make ci` (3b743a2) |
 | Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, 52.5% at placement | cluster-9 (bcbbfd1 with e69f2de) |
 | Cell count | planned 31,000 (estimate) | 82,437 at synthesis | place-loop4-2 (0d9eabf) |
-| Idle standard-cell power | at most 15% of full load | missed: 72.9% while a slice waits for input mid-way, 9.6% between slices (routed netlist, extracted at nominal RC, typical corner; 61.2% and 7.2% placed) | power-3, power-1 (d0864a7) with `make power` |
+| Idle standard-cell power | at most 15% of full load | met on the placed netlist: 7.2% while a slice waits for input mid-way and 7.2% between slices (estimate: typical corner, placement wires); before the fix 72.9% starved on the routed netlist (power-3) | power-5 (98a9fc9) with `make power` |
 | Static IR drop | 1.6% at the heavier workload's own power | not measured | |
 | Equivalence of the placed netlist with the RTL | proved | proved in three steps through an ungated synthesis netlist, in 2.4 min of proofs and 1.5 min of synthesis at 4 threads | eqcheck-13 (5871233); eqcheck-11 (04bf648) |
 
@@ -39,10 +39,10 @@ decided something have a record in runs/.
 - The cell count is 2.7 times the plan's estimate, most of it in the syntax sequencer's candidate logic and the
   context working set, and the outline was derived again from the placed area.
 - No routed database, GDS or IR figure exists yet.
-- The idle limit is missed while a slice waits for input: `bin_seq` holds its `active` output for the whole slice,
-  and every region enable but the init tables' contains the core's, so five regions stay clocked (runs power-1 to
-  power-3). The all-macro BIST run is the heavier workload (106.2 mW against 50.0 mW, run power-3), but sign-off's
-  power table averages the whole `bist` bench run, about 19 mW, for lack of a window on the March C- run.
+- The idle ratio is met on the placed netlist only (run power-5). It has not been measured with the clock tree or on
+  routes since the fix, where runs power-2 and power-3 added 1.8 and 2.4 points between slices. The all-macro BIST run
+  is the heavier workload (106.2 mW against 50.0 mW, run power-3), but sign-off's power table averages the whole
+  `bist` bench run, about 19 mW, for lack of a window on the March C- run.
 - A weakness found in the ring FIFO's design and not yet removed: either reset clears both pointers asynchronously,
   so a ring reset alone changes the core side's read pointer, and with it the FIFO's valid flag and head entry,
   asynchronously to `clk`. The head register of `ctx_init` loads only on a pop, but a pop decided in the cycle of
