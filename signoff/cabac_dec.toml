@@ -3,10 +3,14 @@ design = "design.json"
 # About 110,000 instances on a 4.5 mm2 die: every tool gets four times its usual time.
 patience = 4
 
+# The layout folder can be set on the command line (-D layout=FOLDER) to judge a copy while the flow runs on.
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/results/final.def"
+gds = "$layout/results/final.gds"
 
 # MODES
 [[mode]]
