@@ -1130,17 +1130,11 @@ module cabac_dec_tb;
       play_case(names[i]);
   endtask
 
-  task automatic run_workload();
-    string name;
+  // Plays a case with input and output never stalled and measures its rate over the slices.
+  task automatic measure_case(input string name, input string figure);
     real rate;
 
-    if (!$value$plusargs("case=%s", name))
-      name = "workload";
-    load_table_file();
-    setup_ring();
-    load_tables();
     play_case(name);
-
     measured_bins = 0;
     measured_cycles = 0;
     if (!bins_known)
@@ -1153,22 +1147,42 @@ module cabac_dec_tb;
     end
     if (measured_cycles > 0) begin
       rate = real'(measured_bins) / real'(measured_cycles);
-      $display("FIGURE bins_per_cycle %0.3f", rate);
-      $display("FIGURE cycles %0d", measured_cycles);
+      $display("FIGURE %s %0.3f", figure, rate);
       if (rate < RATE_LIMIT)
         fail($sformatf("case %s decodes %0.3f bins a cycle, at least %0.1f required", name, rate, RATE_LIMIT));
     end
+  endtask
+
+  task automatic run_workload();
+    string name;
+
+    if (!$value$plusargs("case=%s", name))
+      name = "workload";
+    load_table_file();
+    setup_ring();
+    load_tables();
+    measure_case(name, "bins_per_cycle");
+    $display("FIGURE cycles %0d", measured_cycles);
     $display("FIGURE init_cycles %0d", init_cycles_max);
     $display("FIGURE pair_start_max %0d", pair_start_max);
   endtask
 
   task automatic run_backpressure();
+    load_table_file();
+    setup_ring();
+    load_tables();
+
+    // Levels of 1 in every position give the most output words per bin, which the output FIFO must carry
+    // at the full rate while nothing stalls.
+    measure_case("dense_level1", "dense_bins_per_cycle");
+
     in_gap_pct = 30;
     out_stall_pct = 50;
     out_slow_pct = 90;
     out_phase_cycles = 3000;
     in_free = 1'b1;
-    run_stream("dense_level1,mbaff");
+    play_case("dense_level1");
+    play_case("mbaff");
   endtask
 
 
