@@ -134,6 +134,10 @@ The sign-off groups were run on commit 98a9fc9 with ``signoff run signoff/cabac_
     PASS  bench        17 of 17 items passed, 96 s
     SIGNOFF PARTIAL cabac_dec (not signed off): 3 passed; not run: coverage, mutants, gatesim, ...
 
+The bench changed after these runs (5d35c0d: a rate floor on the workload run and five more damaged slices). On an
+export of 062b742, which holds it, ``tb/run.sh`` passes all 12 runs again with the same figures, and the three
+sign-off groups pass with bench 17 of 17 items in 92 s.
+
 Not checked: the clock tree, routing and extracted stages (power-2 to power-4 grew the ratio by up to 2.4 points
 between slices, which leaves a wide margin), the other modes and the fast corner, glitch power and corners other
 than typical. The 55 fewer cells at synthesis were not traced to their logic.
