@@ -25,3 +25,6 @@ export CTS_TOOL_ARGS := -max_skew 0.15 -no_gate_clones
 export REPAIR_TOOL_ARGS :=
 export GRT_TOOL_ARGS :=
 export DRT_TOOL_ARGS :=
+
+# after the ECO's routing: nets of the router's remaining markers are routed again ahead of the others
+export ECO_ROUTE_HOOK := tools/route_markers.tcl
