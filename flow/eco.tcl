@@ -17,9 +17,9 @@ foreach {layer adjustment} $route_adjustments {
 # The extraction reaches the timer only through a SPEF file. Each corner reads it scaled by the extraction rules'
 # 11%, as sign-off's maximum and minimum RC.
 # Hold buffers and resized cells need room, so the decap cells leave the rows and come back before the router
-# mends the nets. Setup is repaired by sizing alone, which keeps the placement and most of the wires. On the
-# first routed layout two rounds took setup at slow from -1.39 ns to -0.45 ns and -0.35 ns; adding buffers in
-# the first round gained nothing over sizing (runs eco-3 and eco-4).
+# mends the nets. On the first routed layout two rounds of sizing took setup at slow from -1.39 ns to -0.45 ns and
+# -0.35 ns (run eco-4). On the second, sizing stopped at -1.73 ns behind long nets from the slice parameters, and
+# the first round with buffers reached -0.59 ns (run eco-5), so setup repair may add buffers.
 set repair_rounds 3
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     extract_parasitics -ext_model_file $rcx_rules
@@ -38,7 +38,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -hold -hold_margin $hold_margin {*}[tool_args REPAIR_TOOL_ARGS]
-    repair_timing -setup -setup_margin $setup_margin -sequence size {*}[tool_args REPAIR_TOOL_ARGS]
+    repair_timing -setup -setup_margin $setup_margin {*}[tool_args REPAIR_TOOL_ARGS]
     detailed_placement
     global_route -end_incremental
     place_decaps
@@ -60,6 +60,13 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     check_placement -verbose
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \
         -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
+}
+
+# ROUTER MARKERS
+# Pins of the turned bitstream-buffer macro stand 0.25 um apart, and the router can leave a Metal2 spacing marker
+# between two of their access wires (runs route-1 and full-1). The router's own step routes those nets again.
+if {[tool_args ECO_ROUTE_HOOK] ne ""} {
+    source $project/[tool_args ECO_ROUTE_HOOK]
 }
 check_antennas -report_file $results/eco_antenna.rpt
 
