@@ -203,7 +203,12 @@ proc stitch_scan_chains {} {
             set members [linsert [lreplace $members $tail $tail] end $moved]
         }
 
-        set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+        # Each scan port gets a buffer of its own. The functional constraints hold the ports constant, so the
+        # placement's port buffering passes them by (run full-2).
+        set port_buffer [new_inst $scan_port_buffer scan_in_buffer_$chain]
+        set previous [new_net scan_in_buffered_$chain]
+        [$port_buffer findITerm A] connect [[$block findBTerm scan_in\[$chain\]] getNet]
+        [$port_buffer findITerm X] connect $previous
         set previous_root ""
         set previous_clock ""
         foreach member $members {
@@ -238,9 +243,13 @@ proc stitch_scan_chains {} {
             if {[$iterm isOutputSignal]} { $iterm disconnect }
         }
         set gate [new_inst $scan_gate_cell scan_out_gate_$chain]
+        set gated [new_net scan_out_gated_$chain]
         [$gate findITerm A] connect $previous
         [$gate findITerm B] connect $scan_mode
-        [$gate findITerm X] connect $port_net
+        [$gate findITerm X] connect $gated
+        set port_buffer [new_inst $scan_port_buffer scan_out_buffer_$chain]
+        [$port_buffer findITerm A] connect $gated
+        [$port_buffer findITerm X] connect $port_net
         puts "scan: chain $chain has [llength $members] flops"
     }
 

@@ -74,6 +74,7 @@ set scan_flop_map {
 }
 set scan_lockup_cell sg13g2_dllrq_1
 set scan_gate_cell sg13g2_and2_1
+set scan_port_buffer sg13g2_buf_2
 set scan_tie_cell sg13g2_tiehi
 # The TAP, its mode registers and the trst_n synchronizer hold the test mode while the chains shift.
 set scan_exclude {u_tap_ctrl.state* u_tap_ctrl.ir_shift* u_tap_ctrl.instruction* u_tap_ctrl.scan_mode* u_tap_ctrl.bist_mode* u_tap_ctrl.tdo* u_trst_sync.*}
