@@ -62,3 +62,4 @@ eco-3b,eco,-0.23,-31.34,0.11,,3,,eco-3 with buffering allowed in the setup repai
 eco-4,eco,-0.35,-96.22,0.02,,3,,copy of route-1: two rounds of sizing on the extraction scaled to max and min RC; -1.39 before the first round and -0.45 after it
 power-5,power,0.03,0.00,-0.60,0.0985,,2203458,98a9fc9 at 4 threads; bin_seq drops its clock request while a command waits for bits alone; placed setup met (worst +0.03 ns u_bin_seq.u_elem.look_q -> state_q, ports buffered at their pins as in 933b4d5); 82695 cells at synthesis; hold with ideal clocks; idle ratio 7.2% starved mid-slice and 7.2% between slices (limit 15%) at typical with placement wire estimates; workload 36.0 mW and bist 89.4 mW (heavier)
 full-1,sign-off,-1.27,-193.3,0.029,,3,1383000,whole sign-off on final-1 (d0864a7 RTL) in 90 min: 19 checks pass; fail coverage mutants gatesim rtl crossings routing drc slack electrical record; open bench; LVS and IR pass
+seqpath-1,global placement,0.12,0.00,-0.57,,,2215175,2a3c074 RTL unchanged at 4 threads (82750 cells); worst u_bin_seq.u_elem.e_q -> state_q; 469 of 669 element-decoder flop inputs under +0.45 ns; a two-bin lookahead gave 92696 cells and -0.56 ns and outcome candidates alone 86676 cells and +0.02 ns; the engine's bin 1 value reaches the decoder at 6.52 ns (+0.34 ns into a bare flop) so +0.45 ns is out of reach for the decoder alone; RTL not changed
