@@ -1,3 +1,5 @@
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include scripts/gate_checks.mk
 include scripts/power.mk
@@ -85,11 +87,13 @@ gds: final
 	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESULTS)/final.def --out $(RESULTS)/final.gds @$(RESULTS)/final_views.txt,$(RESULTS)/gds.log)
 
 # The whole sign-off on the streamed layout, one run at a time.
-# The sign-off command, then the project's own checks on the final netlist; every one runs, and any miss fails.
+# The sign-off command, which records its figures in runs/signoff.csv, then the project's own checks on the final
+# netlist: scan shift, four-state reset, BIST, idle ratio and workload power; every one runs, and any miss fails.
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/full || status=1; \
+	signoff run signoff/$(TOP).toml --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory gate-checks GATE_NETLIST=$(RESULTS)/final.v || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(RESULTS)/final.v SPEF=$(RESULTS)/final.spef || status=1; \
 	python3 model/check_nbr_record.py || status=1; \
 	exit $$status
 
