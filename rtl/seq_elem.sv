@@ -1154,11 +1154,15 @@ module seq_elem
       sig_map_q <= sig_map_next;
       below_q <= below_next;
       below_top <= top_next;
-      if (ev0.mode) begin
-        modes_q[4 * ev0.idx[3:0] +: 4] <= ev0.nibble;
-      end
-      if (ev1.mode) begin
-        modes_q[4 * ev1.idx[3:0] +: 4] <= ev1.nibble;
+      // Each nibble is written under its own index compare: the sign-off's mutant run simulates the Verilog that
+      // Yosys writes back, where a shifted part-select with a computed base came out as base 0.
+      for (int k = 0; k < 16; k++) begin
+        if (ev0.mode && (ev0.idx[3:0] == 4'(k))) begin
+          modes_q[4 * k +: 4] <= ev0.nibble;
+        end
+        if (ev1.mode && (ev1.idx[3:0] == 4'(k))) begin
+          modes_q[4 * k +: 4] <= ev1.nibble;
+        end
       end
     end
   end
