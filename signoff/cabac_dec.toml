@@ -29,6 +29,18 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# OUTLINE
+# Fixed at RTL freeze from the first full layout: die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um.
+[[goal]]
+figure = "die_area_um2"
+min = 4515000
+max = 4516000
+
+[[goal]]
+figure = "core_area_um2"
+min = 4283500
+max = 4284300
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
