@@ -155,7 +155,7 @@ proc first_stage {inst} {
 # Flops are taken tree by tree in a serpentine over the die and cut into chains of equal length. A chain that
 # passes from one tree to another gets a lockup latch on the launching tree's clock.
 proc stitch_scan_chains {} {
-    global scan_chain_count scan_mode_net scan_sync_first_stage scan_lockup_cell scan_gate_cell scan_tie_cell scan_flop_map
+    global scan_chain_count scan_mode_net scan_sync_first_stage scan_lockup_cell scan_gate_cell scan_port_buffer scan_tie_cell scan_flop_map
     set block [ord::get_db_block]
     set twins [dict values $scan_flop_map]
     set flops {}
