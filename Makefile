@@ -151,7 +151,7 @@ ci-eqcheck: ci-flow
 	$(OPEN_ITEM) eqcheck -- $(MAKE) --no-print-directory eqcheck
 
 bench-check:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out build/signoff/ci-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 nbr-check:
 	python3 model/check_nbr_record.py
