@@ -48,8 +48,9 @@ seen high. The TAP is driven and ``tdo`` sampled a quarter period before each ri
   gaps (``bs_valid`` low between words) are set per run. Input of a slice is released when its SLICE_START write
   has left the bench, except in the back-pressure run, where all input is offered from the start.
 * The syntax sink takes words with ``se_ready`` high or with random stalls, and compares every word and ``se_last``
-  with ``out.hex``. A word beyond the slices started so far, or any word inside a quiet window, is an error. While a
-  word is stalled, ``se_valid``, ``se_data`` and ``se_last`` must hold.
+  with ``out.hex``. A run can alternate two stall rates in phases of a set number of cycles. A word beyond the slices
+  started so far, or any word inside a quiet window, is an error. While a word is stalled, ``se_valid``,
+  ``se_data`` and ``se_last`` must hold.
 * The ring master sends packets from a queue, one word per ring cycle unless a run asks for gaps. The ring monitor
   runs a model of the node's packet parser: for every word sent it predicts what leaves the node two edges later
   (nothing, the word forwarded unchanged, a read response header, or a response data word) and compares
@@ -76,6 +77,13 @@ The cases in tests/cases are written by the reference model. A case is played as
 #. The bench waits for the SLICE_END word of that slice, with a limit of 100,000 cycles.
 #. The ring registers are read back and compared with the slice, as listed below, and the pending status bits are
    cleared.
+
+Every case is written by model/make_cases.py. The damaged case holds, in order: a slice cut short (cause 1), one
+with cabac_zero_words after its stop bit, one whose last macroblock does not end the slice (cause 2), a ref_idx and an
+mb_qp_delta out of range, an mvd and a level whose Exp-Golomb suffix gets a 17th 1 bin (cause 3 for all four), five
+slices with 3 to 7 cabac_zero_words, which end while the last word is still on its way into the bit window, a slice
+whose first address is already beyond the picture (cause 2, one word to discard), and a good slice that must decode
+after all of them. The field case ends with a P slice at SliceQPY 63.
 
 Tables are loaded before the first slice of a run from tests/cases/tables.hex: a LOAD_BEGIN write, then the 920 words
 as four write packets of 230 words at one word per ring cycle. The load must set tables_valid and leave
@@ -120,16 +128,18 @@ Runs
      - inter MBAFF pairs, field and frame neighbors
    * - ``frame``
      - frame, monochrome, damaged
-     - frame pictures, 4:0:0, and slices that end in error
+     - frame pictures, 4:0:0, and slices that end in error for each of the three causes
    * - ``field``
      - field
-     - field pictures, top and bottom
+     - field pictures, top and bottom, and a slice at SliceQPY 63, which initialization clips to 51
    * - ``pcm``
      - pcm
      - I_PCM alignment, samples and re-initialization
    * - ``backpressure``
      - dense_level1, mbaff
-     - 30% random gaps on ``bs_valid``, ``se_ready`` low in 50% of cycles, input offered ahead of the slice starts
+     - dense_level1 first with nothing stalled, at 1.5 bins a cycle or more; then both cases with 30% random gaps
+       on ``bs_valid``, input offered ahead of the slice starts, and ``se_ready`` low in 50% of cycles, or in 90%
+       during every second phase of 3,000 cycles, which fills the output FIFO
    * - ``width``
      - width
      - pictures one macroblock and 256 macroblocks wide
@@ -144,10 +154,11 @@ Runs
      - each reset alone at idle and in mid-traffic, after both event parities, with an access in its first cycle after
    * - ``bist``
      - short
-     - March C- through the TAP during traffic, refused start without reload, a run cut short by ``trst_n``
+     - March C- through the TAP during traffic, runs on some macros and one background, runs aborted by clearing
+       bist mode, by Test-Logic-Reset and by ``trst_n``, refused start without reload
    * - ``scan``
      - short
-     - TAP identification and bypass, scan entry and exit, resets and reload
+     - TAP identification and bypass, scans across Pause-IR and Pause-DR, scan entry and exit, resets and reload
 
 Ring run
 ~~~~~~~~
@@ -163,9 +174,12 @@ Ring run
 * ``ring_irq`` against STATUS and IRQ_ENABLE: low with the enables clear, high one cycle after an enable is written,
   low after the bit is cleared.
 * SLICE_START without tables is refused (start_refused set, no output for 400 cycles). An out-of-order table word
-  cancels the load. A load cut by a ``rst_n`` pulse, followed by the rest of its words, leaves tables_valid clear and
-  sets load_cancelled. A LOAD_BEGIN with SLICE_START in the same word refuses the start. A second LOAD_BEGIN restarts
-  the load without setting load_cancelled.
+  cancels the load. With start_refused and load_cancelled both pending, a write of the load_cancelled bit alone
+  clears only that bit, and a write of the start_refused bit then clears the other.
+* A load cut by a ``rst_n`` pulse, followed by the rest of its words, leaves tables_valid clear and sets
+  load_cancelled. So does a ``rst_n`` pulse while the table words stream in at one per ring cycle, and a LOAD_BEGIN
+  written while ``rst_n`` is held low. A LOAD_BEGIN with SLICE_START in the same word refuses the start. A second
+  LOAD_BEGIN restarts the load without setting load_cancelled.
 * Two slices started back to back: the second slice's parameters and start are queued straight behind the first
   start, so they reach the core during its initialization, together with a read and a packet for another node.
   Both slices must decode against the model, and the registers then report the second.
@@ -208,6 +222,14 @@ expected output. SCAN_MODE is written with 1 and must read back 0. The run is st
 must capture ``0x1FFFD``. After 600 test clocks the bench polls MBIST_CTRL until busy reads 0, then reads MBIST_STATUS,
 which must show done, all 13 macros done and no failure. The run must take under 20,000 cycles.
 
+Still in BIST mode, two shorter runs follow, each started with start 0 and then start 1 and polled to its end. The
+first tests the two context banks on the checkerboard background alone (``0x00609``), the second context bank 0 with
+neither background bit, which selects the solid background (``0x00201``). Each must read done, the done bits of its
+own macros only and no failure. A full run is then aborted 40 test clocks after its start by writing MBIST_CTRL with
+bit 0 clear (``0x1FFFC``), whose scan must capture bist_mode and busy set. Busy must clear, and MBIST_STATUS must read
+every done bit clear and no failure. BIST mode is entered once more and a run is aborted by Test-Logic-Reset through
+TMS, with the same result.
+
 The bench then leaves BIST mode and applies ``trst_n`` and ``rst_n`` but not ``ring_rst_n``, so that tables_valid is
 seen clear because of the BIST entry alone. A slice start is refused, and after ``ring_rst_n`` and a reload the next
 slice decodes. Last, a second run is cut short by ``trst_n`` after 100 test clocks: it must have been busy, its done
@@ -217,13 +239,21 @@ Scan run
 ~~~~~~~~
 
 IDCODE reads ``0x1CABA001`` after Test-Logic-Reset and under its own instruction. BYPASS and the unused code 7 delay
-``tdi`` by one bit and capture 0. A slice decodes while ``scan_in`` changes on every test clock, with ``scan_out``
+``tdi`` by one bit and capture 0. The TAP driver then loads BYPASS with the instruction scan split by three cycles in
+Pause-IR, and shifts the bypass register in two parts across Pause-DR, leaving each scan through Pause and Exit2 to
+Update. The result must be as without the pauses. An instruction scan that goes from Capture-IR straight to Exit1-IR
+and Update-IR loads the captured ``0001`` and so selects IDCODE, which then reads correctly across a Pause-DR split
+after 13 bits. A data scan from Capture-DR straight to Update-DR leaves IDCODE selected, and in scan mode it writes
+the captured 1 back into SCAN_MODE. A slice decodes while ``scan_in`` changes on every test clock, with ``scan_out``
 checked at 0. SCAN_MODE is then written with 1 and reads back 1, and BIST mode cannot be set while it is. With TMS
-held at 0, ``scan_en`` is raised for 64 test clocks. The bench writes SCAN_MODE to 0 and checks that it reads 0, then
-enters scan mode once more and leaves it with a ``trst_n`` pulse, after which SCAN_MODE must read 0. It then applies
-all three resets, checks that STATUS reads 0 and that SLICE_START is refused, then reloads the tables and decodes the
-remaining slices. Port checks are off from scan entry to the end of the resets, since the ``clk`` and ``ring_clk``
-trees then run on ``tck``. The chains themselves are checked by the scan shift simulation of the netlist, not here.
+held at 0, ``scan_en`` is raised for 64 test clocks. With ``scan_en`` low again, a stray ring word (valid, no start
+of packet) is driven on ``ring_in`` for four test clocks and must then stand on ``ring_out`` unchanged, and
+``ring_out_valid`` must fall four test clocks after the word is removed. This shows the ring tree running on ``tck``
+in scan mode. The bench writes SCAN_MODE to 0 and checks that it reads 0, then enters scan mode once more and leaves
+it with a ``trst_n`` pulse, after which SCAN_MODE must read 0. It then applies all three resets, checks that STATUS
+reads 0 and that SLICE_START is refused, then reloads the tables and decodes the remaining slices. Port checks are
+off from scan entry to the end of the resets, since the ``clk`` and ``ring_clk`` trees then run on ``tck``. The
+chains themselves are checked by the scan shift simulation of the netlist, not here.
 
 Idle run
 ~~~~~~~~
@@ -246,10 +276,13 @@ Figures
    * - ``bins_per_cycle``
      - workload
      - bins of ``bins.hex`` over the core cycles from the first accepted input word of each slice to its SLICE_END
-       word, summed over the slices
+       word, summed over the slices; the run fails below 1.5
    * - ``cycles``
      - workload
      - the core cycles of that sum
+   * - ``dense_bins_per_cycle``
+     - backpressure
+     - the same for the dense_level1 case played first with nothing stalled; the run fails below 1.5
    * - ``init_cycles``
      - workload
      - largest INIT_CYCLES over the slices
@@ -264,13 +297,100 @@ Figures
      - idle
      - the window of the starved slice, for the idle power figure
 
+Coverage and mutants
+--------------------
+
+Both are measured by the sign-off command on an export of the commit named, so that no uncommitted file takes part.
+CI runs both through ``make bench-check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Bar
+     - Result
+     - Run (commit)
+   * - RTL lines reached
+     - 90%
+     - 99.68% (3,102 of 3,112)
+     - ``signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`` (becb069)
+   * - RTL branches reached
+     - 90%
+     - 99.05% (1,456 of 1,470)
+     - the same run
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 26 of 30 (one more proved equivalent and replaced)
+     - the same run
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 15 of 20 (one more proved equivalent and replaced)
+     - the same run
+
+The five checks took 20 minutes together at three threads on a shared machine, the mutants alone 1,199 s, coverage
+391 s and the bench 285 s.
+
+Five points in ``mbist`` are excluded in signoff/cabac_dec.toml, each with its reason. The fail bits and first failing
+addresses can be set only by a read that differs from what March C- wrote, which needs a faulty macro, and the
+sequencer's default arm is reached from no named state.
+
+The branches below are not reached. None is excluded, because we have not shown that no input reaches them.
+
+* The wait arms for room in the record queue of the header word states in ``bin_seq`` and of S_END. They are not
+  reached even while the output FIFO is full, as in the slow phases of the backpressure run. The element decoder
+  issues a bin only while the queue has room, which may keep the queue from filling between the last bin of a header
+  and its word.
+* The pair-start counter saturating at 255 cycles.
+* A BIST request taken after ``bist_mode`` has fallen, which ``mbist`` answers without a run.
+* A pair end in ``nbr_store`` before the prefetch of the above pair was taken.
+* Two arms in ``seq_elem`` (lines 179 and 1130) and one in ``bin_seq`` (line 136).
+
+The mutants check reads the RTL with Yosys and simulates the Verilog that Yosys writes back. Up to 24d5263 every run
+failed there with no mutant on, at its first MODES payload word, which kept only its first nibble. ``seq_elem`` wrote
+the nibbles with ``modes_q[4 * ev0.idx[3:0] +: 4]``, whose write mask Yosys writes as a part-select with a negative
+base, and Verilator reads ``w[$signed(off) +: 64]`` at an offset of -4 as at offset 0. Since 0551b20 each nibble is
+written under a compare of its index, and the check runs.
+
+Four checks were added to the bench for mutants that survived a first run on a copy with that change: the workload run
+fails below 1.5 bins a cycle (a wrong lookahead tag of the working set gave 1.470), the backpressure run measures
+dense_level1 with nothing stalled (a lost FIFO bypass gave 0.938), the damaged case has slices that end with the last
+word still in the buffer's read path (a lost last-word flag of the held word then cut into the next slice), and the
+scan run passes a ring word on test clocks (the ring clock mux input stuck). These survivors remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Note
+   * - ``seq_pkg``: the case match of category 4 in ``sig_cat_offset``, one bit of the category inverted, as read by
+       ``sig_run`` in ``seq_elem``
+     - all
+     - not analysed
+   * - ``nbr_store``: ``above_valid_q`` cleared instead of set at the end of a pair in a one-pair-wide picture
+     - all
+     - the width run's slice one pair wide still decodes, PAIR_START_MAX stays at 6 or less
+   * - ``arith_engine``: a terminate bin of 1 as bin 0 no longer ends the pair (``other_ends0``)
+     - all
+     - not analysed
+   * - ``clk_gate``: the output FIFO region's enable stuck at 1
+     - all
+     - costs power only, which no port shows
+   * - ``seq_elem``: four changes in the lookahead steps (``top_of``, ``s2``, ``s3``, ``i_zero``)
+     - control
+     - not analysed
+   * - ``bin_seq``: the condition that closes ``ref_gt1_q`` stuck at 0
+     - control
+     - not analysed
+
 Run time
 --------
 
 Every run has a watchdog of 1.5 ms of simulated time, and every wait for a slice end a limit of 100,000 core cycles.
 A watchdog or wait that expires is a failure. The table below gives the simulated time and the Verilator run time of
-each run on the RTL. The build takes about ten minutes on two threads, nearly all of it in the C++ compile, and the
-twelve runs then take 4 to 6 s together.
+each run on the RTL, from the bench check of the run on becb069 above. The twelve runs took 7.5 s together, with the
+other checks running beside them. The build takes about three minutes at three threads, nearly all of it in the C++
+compile.
 
 .. list-table::
    :header-rows: 1
@@ -280,40 +400,40 @@ twelve runs then take 4 to 6 s together.
      - Run time
    * - ``workload``
      - 216 us
-     - 0.49 s
+     - 0.75 s
    * - ``mbaff``
      - 189 us
-     - 0.36 s
+     - 0.54 s
    * - ``frame``
-     - 400 us
-     - 0.6 s
+     - 431 us
+     - 1.28 s
    * - ``field``
-     - 152 us
-     - 0.19 s
+     - 165 us
+     - 0.76 s
    * - ``pcm``
      - 89 us
-     - 0.23 s
+     - 0.34 s
    * - ``backpressure``
-     - 345 us
-     - 0.69 s
+     - 514 us
+     - 1.45 s
    * - ``width``
      - 276 us
-     - 0.60 s
+     - 0.65 s
    * - ``idle``
      - 107 us
-     - 0.24 s
+     - 0.13 s
    * - ``ring``
-     - 128 us
-     - 0.21 s
+     - 168 us
+     - 0.20 s
    * - ``resets``
-     - 344 us
-     - 0.47 s
+     - 345 us
+     - 0.43 s
    * - ``bist``
-     - 212 us
-     - 0.35 s
+     - 304 us
+     - 0.63 s
    * - ``scan``
-     - 116 us
-     - 0.11 s
+     - 128 us
+     - 0.34 s
 
 Not checked
 -----------

@@ -26,6 +26,8 @@ global routing stages run. Detailed routing, the GDS and the full sign-off run h
 | Idle standard-cell power | at most 15% of full load | met on the placed netlist: 7.2% while a slice waits for input mid-way and 7.2% between slices (estimate: typical corner, placement wires); before the fix 72.9% starved on the routed netlist (power-3) | power-5 (98a9fc9) with `make power` |
 | Static IR drop | 1.6% at the heavier workload's own power | not measured | |
 | Equivalence of the placed netlist with the RTL | proved | proved in three steps through an ungated synthesis netlist, in 2.4 min of proofs and 1.5 min of synthesis at 4 threads | eqcheck-13 (5871233); eqcheck-11 (04bf648) |
+| Bench coverage of the RTL | 90% of lines and of branches | 99.68% of lines, 99.05% of branches, five `mbist` points excluded with reasons | `signoff run --only lock,design,bench,coverage,mutants` (becb069), in `make ci` |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 15 of 20 in control logic | the same run (becb069), in `make ci` |
 
 The commit in brackets is the one whose files the run read. The runs are listed in runs/runs.csv, and those that
 decided something have a record in runs/.
@@ -51,7 +53,9 @@ decided something have a record in runs/.
   end of a 63-entry table. Whether a legal stream reaches it has not been examined. Simulators read an out-of-range index in their own way,
   while synthesis may pick any value. The equivalence proof reads that value as any value, so it does not cover it
   (run eqcheck-9).
-- Mutants and coverage are not run: mutants join CI once every bench run passes, coverage at RTL freeze.
+- Coverage and mutants run in CI (`make bench-check`). The five checks there took 20 minutes together at three
+  threads on a shared machine, the mutants 20 of them, so CI's whole run may now pass 30 minutes. Survivors and
+  unreached branches are listed in the testbench section.
 - Two register fields are not held exactly by the bench, because the specification does not yet define them: whether
   SLICE_MBS counts the macroblock in which an error slice stopped, and how SLICE_STATUS bits 31:16 relate to the
   SLICE_END record's address. The SRAM wrappers' enable-rule assertions fire at the first edge from a random start,
