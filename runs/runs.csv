@@ -63,3 +63,14 @@ eco-4,eco,-0.35,-96.22,0.02,,3,,copy of route-1: two rounds of sizing on the ext
 power-5,power,0.03,0.00,-0.60,0.0985,,2203458,98a9fc9 at 4 threads; bin_seq drops its clock request while a command waits for bits alone; placed setup met (worst +0.03 ns u_bin_seq.u_elem.look_q -> state_q, ports buffered at their pins as in 933b4d5); 82695 cells at synthesis; hold with ideal clocks; idle ratio 7.2% starved mid-slice and 7.2% between slices (limit 15%) at typical with placement wire estimates; workload 36.0 mW and bist 89.4 mW (heavier)
 full-1,sign-off,-1.27,-193.3,0.029,,3,1383000,whole sign-off on final-1 (d0864a7 RTL) in 90 min: 19 checks pass; fail coverage mutants gatesim rtl crossings routing drc slack electrical record; open bench; LVS and IR pass
 seqpath-1,global placement,0.12,0.00,-0.57,,,2215175,2a3c074 RTL unchanged at 4 threads (82750 cells); worst u_bin_seq.u_elem.e_q -> state_q; 469 of 669 element-decoder flop inputs under +0.45 ns; a two-bin lookahead gave 92696 cells and -0.56 ns and outcome candidates alone 86676 cells and +0.02 ns; the engine's bin 1 value reaches the decoder at 6.52 ns (+0.34 ns into a bare flop) so +0.45 ns is out of reach for the decoder alone; RTL not changed
+place-5,global placement,0.00,0.00,-0.57,,,2209033,second layout: 98a9fc9 RTL (idle fix) with every functional port buffered at placement (933b4d5); 205 port buffers
+grt-10,global route,-2.95,-608.64,0.10,8,,,second layout; -1.07 ns before repair on global routes; 8 tracks over the reserve
+route-2,detailed route,,,,,2,,second layout; two Metal2 markers at the bitstream-buffer macro
+final-2,final,-1.75,-376.87,0.12,,2,2216382,second layout after three ECO rounds of sizing at scaled RC (-2.85 before); long slice-parameter nets stop sizing; sign-off run full-2
+full-2,sign-off,-1.69,-319.7,0.000,,2,,whole sign-off on a copy of final-2 (b5a6484); stopped in its routing check; crossings coverage ir lvs power pass; fail electrical (20 scan ports) slack gatesim (test=scan on the final netlist) drc (2 markers) mutants (RTL as Yosys writes it)
+eco-5,eco,-0.60,-118.77,,,,,copy of route-2: ECO round with buffers allowed in the setup repair (2902 buffers and 8253 cells resized); -2.85 before; stopped after the first round
+place-6,global placement,0.00,0.00,-0.65,,,2223422,fourth layout: 0551b20 RTL (frozen) with scan ports buffered in the stitching (e2720c7); 83625 cells at synthesis
+cts-7,clock tree,0.00,0.00,0.10,,,2286329,fourth layout; -0.07 ns before repair
+grt-11,global route,-0.67,-123.56,0.10,16,,2277244,fourth layout; -1.80 ns before repair on global routes
+route-3,detailed route,,,,,4,,fourth layout; 352 s at 8 threads; 240 nets over the antenna ratio before the ECO
+final-3,final,-0.13,-6.98,0.11,,3,2284832,fourth layout after three ECO rounds with buffers at scaled RC (-0.82; -0.16; -0.17 at the round starts); marker step left three Metal2 markers; 53% utilization; sign-off run full-3
