@@ -35,8 +35,9 @@ last column names the test or run that covers the finding and its state when thi
        budget, which leaves about -0.9 ns of slack at slow and -0.5 ns at fast in every mode.
      - high
      - The output budget of ``tdo`` is referenced to the falling edge of ``tck``, with the reason in the SDC.
-     - ``signoff run --early`` on the placed design passes (sdc, constrained, exceptions in all four modes). Setup and
-       hold at both corners wait for the routed sign-off.
+     - ``signoff run --early`` on the placed design passes (sdc, constrained, exceptions in all four modes). The
+       whole sign-off on the routed layouts (runs full-1 and full-2) meets setup and hold on every ``tck`` path in all
+       four modes at both corners, ``tdo`` included.
    * - DR-04
      - A reset synchronizer on a chain asserts its reset when a 0 is shifted through it: a 0 in the ``rst_n``
        synchronizer clears every ``clk`` flop mid-load, and a 0 in the ``trst_n`` synchronizer resets the TAP and
@@ -45,7 +46,8 @@ last column names the test or run that covers the finding and its state when thi
      - In scan mode each reset synchronizer passes its raw reset port. The ``trst_n`` synchronizer stays off the chains
        with the TAP.
      - Scan shift simulation through every chain with all-zero, all-one and 0011 patterns; passes on the placed
-       netlist in CI. The routed netlist is not built yet.
+       netlist in CI and on the routed netlist of the first layout (16 chains of 481 and 482 flops, 39 lockup
+       latches, ``scan_mode`` held in all 1,928 shift cycles).
    * - DR-05
      - The TAP sets ``bist_mode`` asynchronously to ``clk`` while the macros are read, against the datasheet's idle cycle
        around an ``A_BIST_EN`` change. After March C- or scan the init tables hold background values (m = n = 0 gives
@@ -101,14 +103,16 @@ last column names the test or run that covers the finding and its state when thi
      - Stacked rows stand at least 120 um apart, leaving 40 um of rows between the halos. The band depths and core
        height were recomputed.
      - Floorplan check script in CI: the north channel measures 121 um with 9 rows and the south 120.6 um with 31
-       rows. Global route of run grt-5 has 4,389 tracks over the adjusted capacity; detailed routing has not been run.
+       rows. With the global-route reserve of grt-9 the channel mouths are one track over on a few edges, and the
+       detailed router routes every layout (route-1 to route-3); sign-off's routing check finds only the Metal2
+       markers at the turned bitstream-buffer macro's pins (run full-1).
    * - DR-11
      - A turned macro's Metal4 supply pins run parallel to the horizontal Metal5 straps, so no via is made and the
        bitstream buffer and FIFO macros stay unpowered.
      - high
      - Turned macros get their own grid with vertical TopMetal1 straps stacked to Metal4, or stay unturned.
-     - ``check_power_grid`` after the grid step in the CI flow passes on both rails; the sign-off grid check waits
-       for the routed design.
+     - ``check_power_grid`` after the grid step in the CI flow passes on both rails. Sign-off's grid, macros and
+       static IR checks pass on the routed layouts (runs full-1 and full-2), and so does LVS.
    * - DR-12
      - The loop budget assumed plain flops. With scan flops (clock-to-output 0.36 ns, setup 0.34 ns) and leaf skew the
        two-bin loop has about 6.2 ns of logic, not 6.4.
@@ -116,7 +120,10 @@ last column names the test or run that covers the finding and its state when thi
      - Budget restated as 6.2 ns with scan flops.
      - Trial syntheses of the engine and working set. With registered context states and the element-side lookahead,
        setup is met after placement (worst slack +0.12 ns, runs place-loop4-2 and place-3) and after the clock tree
-       (run cts-5); global routes read -1.88 ns (run grt-5). Sign-off setup waits for the routed design.
+       (run cts-5). On routes the loop's element side misses: sign-off read -1.27 ns on the first layout (full-1) and
+       -1.69 ns on the second (full-2); the ECO's sizing and buffering take the fourth to -0.13 ns in the flow's own
+       reading at scaled RC (final-3). The engine's bin 1 arrives 6.52 ns after the clock, so the element sequencer
+       alone cannot close it (run seqpath-1). Open.
    * - DR-13
      - At-speed BIST of all 13 macros draws about 94 mW of macro power alone, more than the decode workload, so an IR
        check on the decode run does not cover the requirement. Mid-slice starvation also kept three regions clocked.
@@ -129,8 +136,9 @@ last column names the test or run that covers the finding and its state when thi
        clock request while a command waits for bits alone, and the placed netlist then meets the idle ratio with
        7.2% starved and 7.2% between slices (72.9% starved on routes before, run power-3), with no ``clk`` edge
        through the core, neighbor or context gate in the starved window (run power-5). The ratio has not been
-       measured on routes since, sign-off's power table has no window on the March C- run, and the IR run has not
-       been made.
+       measured on routes of the frozen RTL at 9.5% both starved and between slices, with ``bist`` at 106.1 mW
+       against 50.7 mW for the workload (run power-6). Sign-off's IR check passes at the ``bist`` run (full-1, full-2),
+       but its power table averages the whole run rather than the March C- window.
 
 A second reading of the plan found these cases. They were taken into the specification and the tests.
 

@@ -74,3 +74,4 @@ cts-7,clock tree,0.00,0.00,0.10,,,2286329,fourth layout; -0.07 ns before repair
 grt-11,global route,-0.67,-123.56,0.10,16,,2277244,fourth layout; -1.80 ns before repair on global routes
 route-3,detailed route,,,,,4,,fourth layout; 352 s at 8 threads; 240 nets over the antenna ratio before the ECO
 final-3,final,-0.13,-6.98,0.11,,3,2284832,fourth layout after three ECO rounds with buffers at scaled RC (-0.82; -0.16; -0.17 at the round starts); marker step left three Metal2 markers; 53% utilization; sign-off run full-3
+power-6,power,,,,,,2284832,final netlist of the fourth layout (0551b20 RTL frozen) with its extraction at nominal RC; typical corner; idle ratio 9.5% starved mid-slice and 9.5% between slices (limit 15%); workload 50.7 mW; bist 106.1 mW with 61.4 mW in the macros (heavier); make power in 9 min
