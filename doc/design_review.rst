@@ -135,8 +135,8 @@ last column names the test or run that covers the finding and its state when thi
        ``bist`` is the heavier (106.2 mW against 50.0 mW on the routed netlist, run power-3). ``bin_seq`` drops its
        clock request while a command waits for bits alone, and the placed netlist then meets the idle ratio with
        7.2% starved and 7.2% between slices (72.9% starved on routes before, run power-3), with no ``clk`` edge
-       through the core, neighbor or context gate in the starved window (run power-5). The ratio has not been
-       measured on routes of the frozen RTL at 9.5% both starved and between slices, with ``bist`` at 106.1 mW
+       through the core, neighbor or context gate in the starved window (run power-5). On the routed
+       netlist of the frozen RTL the ratio is 9.5% both starved and between slices, with ``bist`` at 106.1 mW
        against 50.7 mW for the workload (run power-6). Sign-off's IR check passes at the ``bist`` run (full-1, full-2),
        but its power table averages the whole run rather than the March C- window.
 
