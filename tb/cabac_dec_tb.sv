@@ -9,6 +9,8 @@ module cabac_dec_tb;
   real  clk_period_ns;
   logic clk;
   logic ring_clk;
+  logic ring_phase;
+  logic ring_clk_stopped;
   logic tck;
   logic rst_n;
   logic ring_rst_n;
@@ -146,10 +148,17 @@ module cabac_dec_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // A stop holds ring_clk low and keeps the phase of its edges when it runs again.
   initial begin
     ring_clk = 1'b0;
+    ring_phase = 1'b0;
+    ring_clk_stopped = 1'b0;
     #7.1;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_phase = ~ring_phase;
+      ring_clk = ring_phase && !ring_clk_stopped;
+    end
   end
 
   initial begin
@@ -1794,6 +1803,16 @@ module cabac_dec_tb;
     expect_bist_status(1'b1, setting[16:4], what);
   endtask
 
+  // The full run's A_BIST_EN rises on the eighth clk edge after the start edge (four to take the toggle, four with
+  // the memory clocks on) and falls 5,125 cycles later. The power window of the all-macro run is placed there.
+  task automatic print_bist_window(input real start_time);
+    #(start_time - $realtime);
+    repeat (8) @(posedge clk);
+    $display("FIGURE bist_window_start_ns %0.3f", $realtime);
+    repeat (5125) @(posedge clk);
+    $display("FIGURE bist_window_end_ns %0.3f", $realtime);
+  endtask
+
   task automatic run_bist();
     string name;
     logic [16:0] ctrl;
@@ -1841,6 +1860,9 @@ module cabac_dec_tb;
     note("full March C- run on every macro");
     mbist_ctrl_access(MBIST_START, ctrl);
     start_time = $realtime + TCK_PERIOD_NS / 4.0;
+    fork
+      print_bist_window(start_time);
+    join_none
     if (ctrl !== MBIST_ENTER)
       fail($sformatf("MBIST_CTRL captures %h on the start scan, expected %h", ctrl, MBIST_ENTER));
     tap_idle(600);
@@ -2003,8 +2025,16 @@ module cabac_dec_tb;
     scan_in_toggle = 1'b0;
     scan_in = '0;
 
-    note("the ring tree runs on tck in scan mode, so a stray word passes on test clocks");
+    // The shift leaves the ring node's state undefined. In scan mode the raw ring_rst_n reaches the node, so the
+    // tester's reset in capture brings it to idle, where a stray word is forwarded. ring_clk is stopped, so only
+    // tck can move the word.
+    note("ring_rst_n in capture, then the ring tree runs on tck, so a stray word passes on test clocks");
     ring_hold = 1'b1;
+    ring_clk_stopped = 1'b1;
+    @(negedge tck);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    ring_rst_n = 1'b1;
     @(negedge tck);
     {ring_in_valid, ring_in_sop, ring_in_data} = {1'b1, 1'b0, 32'hC0DE5CA5};
     repeat (4) @(negedge tck);
@@ -2015,6 +2045,7 @@ module cabac_dec_tb;
     repeat (4) @(negedge tck);
     if (ring_out_valid !== 1'b0)
       fail("ring_out_valid still high in scan mode after the stray word");
+    ring_clk_stopped = 1'b0;
     ring_hold = 1'b0;
 
     note("leave scan mode, then all three resets");

@@ -15,7 +15,8 @@ plusargs list in design.json, with the log of each run in build/tb/.
 Clocks and resets
 -----------------
 
-The three clocks start at unrelated phases and never share an edge by construction.
+The three clocks start at unrelated phases and never share an edge by construction. The scan run stops ``ring_clk``
+for a few test clocks, and its edges keep their phase when it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -246,14 +247,18 @@ and Update-IR loads the captured ``0001`` and so selects IDCODE, which then read
 after 13 bits. A data scan from Capture-DR straight to Update-DR leaves IDCODE selected, and in scan mode it writes
 the captured 1 back into SCAN_MODE. A slice decodes while ``scan_in`` changes on every test clock, with ``scan_out``
 checked at 0. SCAN_MODE is then written with 1 and reads back 1, and BIST mode cannot be set while it is. With TMS
-held at 0, ``scan_en`` is raised for 64 test clocks. With ``scan_en`` low again, a stray ring word (valid, no start
-of packet) is driven on ``ring_in`` for four test clocks and must then stand on ``ring_out`` unchanged, and
-``ring_out_valid`` must fall four test clocks after the word is removed. This shows the ring tree running on ``tck``
-in scan mode. The bench writes SCAN_MODE to 0 and checks that it reads 0, then enters scan mode once more and leaves
-it with a ``trst_n`` pulse, after which SCAN_MODE must read 0. It then applies all three resets, checks that STATUS
-reads 0 and that SLICE_START is refused, then reloads the tables and decodes the remaining slices. Port checks are
-off from scan entry to the end of the resets, since the ``clk`` and ``ring_clk`` trees then run on ``tck``. The
-chains themselves are checked by the scan shift simulation of the netlist, not here.
+held at 0, ``scan_en`` is raised for 64 test clocks. On the final netlist this shift loads arbitrary values into
+every chain flop, the ring node's and the reset synchronizers' included, so the node's state is undefined afterwards.
+With ``scan_en`` low again, ``ring_clk`` is stopped and ``ring_rst_n`` is held low for two test clocks, as a tester
+applies it in capture. In scan mode the raw port reaches the node, which then holds no packet. A stray ring word
+(valid, no start of packet) is driven on ``ring_in`` for four test clocks and must stand on ``ring_out`` unchanged,
+and ``ring_out_valid`` must fall four test clocks after the word is removed. With ``ring_clk`` still, only ``tck`` can
+move the word, so this shows the ring tree running on ``tck`` in scan mode. The bench writes SCAN_MODE to 0 and checks
+that it reads 0, then enters scan mode once more and leaves it with a ``trst_n`` pulse, after which SCAN_MODE must
+read 0. It then applies all three resets, checks that STATUS reads 0 and that SLICE_START is refused, then reloads the
+tables and decodes the remaining slices. Port checks are off from scan entry to the end of the resets, since the
+``clk`` and ``ring_clk`` trees then run on ``tck``. The chains themselves are checked by the scan shift simulation of
+the netlist, not here.
 
 Idle run
 ~~~~~~~~
@@ -296,6 +301,11 @@ Figures
    * - ``idle_start_ns``, ``idle_end_ns``
      - idle
      - the window of the starved slice, for the idle power figure
+   * - ``bist_window_start_ns``, ``bist_window_end_ns``
+     - bist
+     - the first run on all 13 macros, from the rise of ``A_BIST_EN`` to its fall, for the power window of sign-off.
+       The bench cannot see ``A_BIST_EN`` and places it from the mbist cycle count: the eighth rising ``clk`` edge
+       after the start edge, and 5,125 cycles later
 
 Coverage and mutants
 --------------------
