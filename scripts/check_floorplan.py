@@ -254,6 +254,22 @@ def main():
         for instance, pin in terms:
             if instance != "PIN":
                 outputs.setdefault(instance, {})[pin] = net
+    # The scan-mode gate drives its port directly or through the port's buffer.
+    def reaches_port(net, port):
+        frontier = [net]
+        visited = set()
+        while frontier:
+            current = frontier.pop(0)
+            visited.add(current)
+            if ("PIN", port) in nets.get(current, []):
+                return True
+            for instance, pin in loads.get(current, []):
+                master = components.get(instance, ("",))[0]
+                following = outputs.get(instance, {}).get("X")
+                if pin == "A" and master.startswith("sg13g2_buf") and following is not None and following not in visited:
+                    frontier.append(following)
+        return False
+
     chain_count = int(settings["scan_chain_count"])
     first_stage = settings["scan_sync_first_stage"].split()
     excluded = settings["scan_exclude"].split()
@@ -299,7 +315,7 @@ def main():
             for instance, pin in loads.get(current, []):
                 master = components.get(instance, ("",))[0]
                 following = outputs[instance].get("X", outputs[instance].get("Y"))
-                if master.startswith("sg13g2_and2") and ("PIN", f"scan_out[{chain}]") in nets.get(following, []):
+                if master.startswith("sg13g2_and2") and reaches_port(following, f"scan_out[{chain}]"):
                     ends_on_port = True
                 elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_inv")) and following not in visited:
                     frontier.append(following)
