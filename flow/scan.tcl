@@ -203,9 +203,11 @@ proc stitch_scan_chains {} {
             set members [linsert [lreplace $members $tail $tail] end $moved]
         }
 
-        # Each scan port gets a buffer of its own. The functional constraints hold the ports constant, so the
-        # placement's port buffering passes them by (run full-2).
+        # Each scan port gets a buffer of its own, which the repairs must keep. The functional constraints hold the
+        # ports constant, so placement's port buffering passes them by (run full-2), and setup repair took out six
+        # of these buffers when they could be moved (run full-3).
         set port_buffer [new_inst $scan_port_buffer scan_in_buffer_$chain]
+        $port_buffer setDoNotTouch 1
         set previous [new_net scan_in_buffered_$chain]
         [$port_buffer findITerm A] connect [[$block findBTerm scan_in\[$chain\]] getNet]
         [$port_buffer findITerm X] connect $previous
@@ -248,6 +250,7 @@ proc stitch_scan_chains {} {
         [$gate findITerm B] connect $scan_mode
         [$gate findITerm X] connect $gated
         set port_buffer [new_inst $scan_port_buffer scan_out_buffer_$chain]
+        $port_buffer setDoNotTouch 1
         [$port_buffer findITerm A] connect $gated
         [$port_buffer findITerm X] connect $port_net
         puts "scan: chain $chain has [llength $members] flops"
