@@ -207,10 +207,10 @@ proc stitch_scan_chains {} {
         # ports constant, so placement's port buffering passes them by (run full-2), and setup repair took out six
         # of these buffers when they could be moved (run full-3).
         set port_buffer [new_inst $scan_port_buffer scan_in_buffer_$chain]
-        $port_buffer setDoNotTouch 1
         set previous [new_net scan_in_buffered_$chain]
         [$port_buffer findITerm A] connect [[$block findBTerm scan_in\[$chain\]] getNet]
         [$port_buffer findITerm X] connect $previous
+        $port_buffer setDoNotTouch 1
         set previous_root ""
         set previous_clock ""
         foreach member $members {
@@ -250,9 +250,9 @@ proc stitch_scan_chains {} {
         [$gate findITerm B] connect $scan_mode
         [$gate findITerm X] connect $gated
         set port_buffer [new_inst $scan_port_buffer scan_out_buffer_$chain]
-        $port_buffer setDoNotTouch 1
         [$port_buffer findITerm A] connect $gated
         [$port_buffer findITerm X] connect $port_net
+        $port_buffer setDoNotTouch 1
         puts "scan: chain $chain has [llength $members] flops"
     }
 
