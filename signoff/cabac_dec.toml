@@ -121,6 +121,10 @@ reason = "BIST results held stable by the controller once its completion toggle 
 [power]
 workload = "test=bist"
 mode = "bist"
+# The bist run also loads tables, decodes and runs partial BIST, which would dilute the drop. The window is the
+# first run on all 13 macros, from the rise of A_BIST_EN to its fall, as the bench prints it.
+from_ns = "bist_window_start_ns"
+to_ns = "bist_window_end_ns"
 sources.VDD = [["TopMetal2", 433.76, 60.18], ["TopMetal2", 1301.28, 60.18], ["TopMetal2", 2168.8, 60.18],
                ["TopMetal2", 433.76, 1680.18], ["TopMetal2", 1301.28, 1680.18], ["TopMetal2", 2168.8, 1680.18]]
 sources.VSS = [["TopMetal2", 433.76, 30.18], ["TopMetal2", 1301.28, 30.18], ["TopMetal2", 2168.8, 30.18],

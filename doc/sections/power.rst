@@ -1,10 +1,10 @@
 Power measurement
 =================
 
-We measure power from the bench's own runs on the layout netlist, at the typical corner (1.20 V, 25 C) that
-sign-off's power check also reads. Sign-off reports the power of the run named in its configuration (``bist``) and
-judges the drop at it. Our script covers the rest of the power requirements: the idle ratio, and the power of the
-decode workload, so that the heavier of the two workloads is known.
+We measure power from the bench's own runs on the layout netlist, at the typical corner (1.20 V, 25 C) that sign-off's
+power check also reads. Sign-off reports the power of the run named in its configuration (``bist``) over the window of
+its first run on all 13 macros, and judges the drop at it. Our script covers the rest of the power requirements: the
+idle ratio, and the power of the decode workload, so that the heavier of the two workloads is known.
 
 Windows
 -------
@@ -117,11 +117,30 @@ parasitics extracted at nominal RC.
      - ``bist``
      - ``bist``
 
-The ``bist`` window is the heavier by a wide margin, so sign-off's power workload is the right run. Its power table
-has no window, though, and the whole ``bist`` run averages only 19.4 mW on the placed netlist, because it also loads
-the tables three times and decodes slices. The drop must be judged over the March C- run alone, which needs the
-bench to print that run's start and end as figures for the table's window. The macro power of the ``bist`` window
-(61.4 mW) is below the 94 mW that the plan took from the datasheets.
+The ``bist`` window is the heavier by a wide margin, so sign-off's power workload is the right run. The whole ``bist``
+run averages only 19.4 mW on the placed netlist, because it also loads the tables three times and decodes slices, so
+sign-off's power table takes the same window as our script. The bench prints it as ``FIGURE bist_window_start_ns`` and
+``FIGURE bist_window_end_ns``, placed from the mbist cycle count since the bench cannot see ``A_BIST_EN``. At the
+default period they read 50,292.961 ns and 88,822.711 ns, which are the times of the ``bist_on`` and ``bist_off``
+events in the script's ``bist`` runs of power-1 to power-4. The macro power of the ``bist`` window (61.4 mW) is below
+the 94 mW that the plan took from the datasheets.
+
+.. list-table:: Sign-off power figure of the ``bist`` run
+   :header-rows: 1
+
+   * - Window
+     - Run
+     - ``power_mw``
+   * - whole run
+     - full-1
+     - 31.8
+   * - first run on all 13 macros
+     - ``signoff run signoff/cabac_dec.toml -D layout=build/signoff_inputs/pass2 --only power`` (testbench 7c583e6)
+     - 123.94 (macros 61.4)
+
+The windowed figure is above the 106.2 mW of power-3 in its standard cells (62.6 mW against 44.8 mW). The two
+runs differ in layout and in parasitics (sign-off's own extraction against a SPEF from the layout tool), and we have
+not analysed the difference.
 
 In runs power-1 to power-3 the idle ratio missed the limit in the starved window. The ``active`` output of
 ``bin_seq`` was high for the whole slice, and ``enable_nbr``, ``enable_ctx``, ``enable_bsbuf`` and ``enable_fifo``
