@@ -306,7 +306,9 @@ and 1.407 mm2 of placed standard cells (run place-loop3-3); the element-side loo
 (run place-loop4-2), which the outline below still holds at 52%. At 53% with the same macros the core is then 4.284 mm2,
 so the outline is now derived from that placed area in the flow settings: a core of 2,535.36 by 1,689.66 um in a die
 of 2,602.56 by 1,735.02 um, which placed at 52.5% (run cluster-9). The floorplan section below gives the derivation.
-The outline is fixed at RTL freeze, which has not been declared.
+The first full layouts kept this outline at 52% to 53% utilization after the clock tree, repairs and fill (runs
+full-1 and final-3), so it is fixed with the RTL freeze below: die 2,602.56 by 1,735.02 um (4.515 mm2), core 2,535.36 by
+1,689.66 um (4.284 mm2). The sign-off configuration holds both areas as goals.
 
 Macros sit on the core's edges with their pin edges facing the logic and 40 um halos. Where two rows stack, they
 stand at least 120 um apart, which leaves 40 um of placement rows between the halos for the outer row's read registers
@@ -326,6 +328,20 @@ of height for the decode core in the present outline.
 
 A turned macro's Metal4 supply pins run horizontally, parallel to the Metal5 straps, so the turned macros get their own
 grid of vertical TopMetal1 straps stacked down to Metal4.
+
+**********
+RTL freeze
+**********
+
+The RTL is frozen at commit 0551b20. The first full layouts called for four RTL changes, all made before it: the bin
+count of a pair cut short by missing data (e9ff6a6), the clock request of ``bin_seq`` while a slice starves, for the
+idle limit (98a9fc9), and two rewrites that the sign-off's RTL reader needs, a function without inout arguments
+(2acbf21) and the MODES nibbles written under index compares (0551b20). From here on an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, and is recorded in runs/ with that reason.
+
+The known setup miss on the routed layout is not closed by this RTL. Every failing path ends in the element
+sequencer's context-state or level registers, and a restructure of ``seq_elem`` alone cannot close them because the
+engine's bin 1 arrives 6.52 ns after the clock (run seqpath-1). It is carried as an open item of the layout.
 
 **********************
 Power grid and IR drop
