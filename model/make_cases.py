@@ -124,6 +124,12 @@ def case_mbaff():
     slices.append(build(param, inter, "mbaff-b", phases=[(replace(dense, intra=1.0, skip=0.0), 4), (inter, 28)]))
     param = SliceParam(P_SLICE, cabac_init_idc=2, slice_qp=24, num_ref_l0_minus1=0, first_mb=62, **common)
     slices.append(build(param, replace(inter, skip=0.5), "mbaff-p-skip"))
+
+    # Frame pairs beside field pairs with refIdx 2 and 3, which set condTermFlagN only through the
+    # field neighbor's refIdx > 1 test
+    param = SliceParam(P_SLICE, cabac_init_idc=1, slice_qp=28, num_ref_l0_minus1=1, **common)
+    profile = replace(inter, skip=0.0, intra=0.0, coeff=0.05, eight_parts=0.5)
+    slices.append(build(param, profile, "mbaff-p-refs", count=32))
     return slices
 
 
