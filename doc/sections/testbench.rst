@@ -84,7 +84,9 @@ with cabac_zero_words after its stop bit, one whose last macroblock does not end
 mb_qp_delta out of range, an mvd and a level whose Exp-Golomb suffix gets a 17th 1 bin (cause 3 for all four), five
 slices with 3 to 7 cabac_zero_words, which end while the last word is still on its way into the bit window, a slice
 whose first address is already beyond the picture (cause 2, one word to discard), and a good slice that must decode
-after all of them. The field case ends with a P slice at SliceQPY 63.
+after all of them. The field case ends with a P slice at SliceQPY 63. The mbaff case ends with a P slice of 32
+macroblocks with no skipped or intra macroblock, in which frame pairs lie beside field pairs with refIdx 2 and 3. The
+ref_idx context of such a frame macroblock is taken from the field neighbor's refIdx > 1 test.
 
 Tables are loaded before the first slice of a run from tests/cases/tables.hex: a LOAD_BEGIN write, then the 920 words
 as four write packets of 230 words at one word per ring cycle. The load must set tables_valid and leave
@@ -323,7 +325,7 @@ CI runs both through ``make bench-check``.
    * - RTL lines reached
      - 90%
      - 99.68% (3,102 of 3,112)
-     - ``signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`` (becb069)
+     - ``signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`` (f1e6d32)
    * - RTL branches reached
      - 90%
      - 99.05% (1,456 of 1,470)
@@ -334,11 +336,12 @@ CI runs both through ``make bench-check``.
      - the same run
    * - Mutants caught, control logic
      - 14 of 20
-     - 15 of 20 (one more proved equivalent and replaced)
+     - 16 of 20 (one more proved equivalent and replaced)
      - the same run
 
-The five checks took 20 minutes together at three threads on a shared machine, the mutants alone 1,199 s, coverage
-391 s and the bench 285 s.
+The five checks took 20 minutes together at three threads on a shared machine, with the bench and coverage beside
+the mutants. The mutants took 1,166 s, coverage 284 s, the bench 273 s, the design check 4 s and the lock check 0 s.
+The run on becb069 had caught 15 of 20 in control logic.
 
 Five points in ``mbist`` are excluded in signoff/cabac_dec.toml, each with its reason. The fail bits and first failing
 addresses can be set only by a read that differs from what March C- wrote, which needs a faulty macro, and the
@@ -365,40 +368,58 @@ Four checks were added to the bench for mutants that survived a first run on a c
 fails below 1.5 bins a cycle (a wrong lookahead tag of the working set gave 1.470), the backpressure run measures
 dense_level1 with nothing stalled (a lost FIFO bypass gave 0.938), the damaged case has slices that end with the last
 word still in the buffer's read path (a lost last-word flag of the held word then cut into the next slice), and the
-scan run passes a ring word on test clocks (the ring clock mux input stuck). These survivors remain:
+scan run passes a ring word on test clocks (the ring clock mux input stuck).
+
+The survivors of the run on becb069 were then traced through the RTL towards the ports. In ``bin_seq`` the condition
+that closes ``ref_gt1_q`` was stuck at 0, so a field macroblock's refIdx > 1 never reached its neighbor records. A
+count in the model showed that no ref_idx of the mbaff case then took its context from that test, and the case got its
+last slice (see Cases). With that mutant on, the mbaff run now fails at output word 3,625, inside the new slice (the
+mutants check's bench of the run on f1e6d32, run alone with the mutant's number). For the other survivors no port
+sequence was found that shows the change. Their causes below are read from the RTL, and no proof of equivalence was
+run for any of them. These survivors remain:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Draw
-     - Note
-   * - ``seq_pkg``: the case match of category 4 in ``sig_cat_offset``, one bit of the category inverted, as read by
+     - Cause
+   * - ``seq_pkg``: the case match of category 4 in ``sig_cat_offset``, bit 1 of the category inverted, as read by
        ``sig_run`` in ``seq_elem``
      - all
-     - not analysed
-   * - ``nbr_store``: ``above_valid_q`` cleared instead of set at the end of a pair in a one-pair-wide picture
+     - not analysed. With the change, category 4 blocks would take the category 0 offset in the registered map
+       refresh. No run fails, and we have not found where the changed term is read. This is open.
+   * - ``nbr_store``: ``above_valid_q`` at the end of a pair in a one-pair-wide picture
      - all
-     - the width run's slice one pair wide still decodes, PAIR_START_MAX stays at 6 or less
+     - the width run's slice one pair wide still decodes against the model and PAIR_START_MAX stays at 6 or less. The
+       run takes 280 us of simulated time with the mutant on and 276 us without it (the mutants check's bench, run alone
+       with and without the mutant's number), so the change shows as time alone. A one-pair-wide frame I slice, tried
+       and not kept, also decoded with the mutant on. The specification gives no cycle count for such a slice to check
+       against. This is open.
    * - ``arith_engine``: a terminate bin of 1 as bin 0 no longer ends the pair (``other_ends0``)
      - all
-     - not analysed
+     - redundant in this design. The element decoder issues a terminate bin only for end_of_slice_flag and for the
+       terminate bin of an I macroblock's mb_type. Both end their element on a 1, so the command's bin 1 descriptor
+       for that outcome is not valid and the engine resolves one bin with or without ``other_ends0``.
    * - ``clk_gate``: the output FIFO region's enable stuck at 1
      - all
      - costs power only, which no port shows
-   * - ``seq_elem``: four changes in the lookahead steps (``top_of``, ``s2``, ``s3``, ``i_zero``)
+   * - ``seq_elem``: the phase case of the mvd element stuck in ``i_zero``
      - control
-     - not analysed
-   * - ``bin_seq``: the condition that closes ``ref_gt1_q`` stuck at 0
+     - redundant. ``i_zero`` is the element after a 0 bin from the job's start state, and an mvd job always starts in
+       the prefix phase with value and sign clear. A 0 there ends the element with value 0, and the sign arm that the
+       mutant falls into gives the same element.
+   * - ``seq_elem``: three changes in the lookahead steps (``top_of`` at line 1117, ``s2`` at line 434, ``s3`` at
+       line 442)
      - control
-     - not analysed
+     - not analysed. A wrong lookahead that only costs a retry would show as cycles alone.
 
 Run time
 --------
 
 Every run has a watchdog of 1.5 ms of simulated time, and every wait for a slice end a limit of 100,000 core cycles.
 A watchdog or wait that expires is a failure. The table below gives the simulated time and the Verilator run time of
-each run on the RTL, from the bench check of the run on becb069 above. The twelve runs took 7.5 s together, with the
+each run on the RTL, from the bench check of the run on f1e6d32 above. The twelve runs took 8.5 s together, with the
 other checks running beside them. The build takes about three minutes at three threads, nearly all of it in the C++
 compile.
 
@@ -410,40 +431,40 @@ compile.
      - Run time
    * - ``workload``
      - 216 us
-     - 0.75 s
+     - 0.74 s
    * - ``mbaff``
-     - 189 us
-     - 0.54 s
+     - 253 us
+     - 1.83 s
    * - ``frame``
      - 431 us
-     - 1.28 s
+     - 1.37 s
    * - ``field``
      - 165 us
-     - 0.76 s
+     - 0.43 s
    * - ``pcm``
      - 89 us
-     - 0.34 s
+     - 0.22 s
    * - ``backpressure``
-     - 514 us
-     - 1.45 s
+     - 579 us
+     - 1.66 s
    * - ``width``
      - 276 us
-     - 0.65 s
+     - 0.77 s
    * - ``idle``
      - 107 us
-     - 0.13 s
+     - 0.16 s
    * - ``ring``
      - 168 us
-     - 0.20 s
+     - 0.15 s
    * - ``resets``
      - 345 us
-     - 0.43 s
+     - 0.44 s
    * - ``bist``
      - 304 us
-     - 0.63 s
+     - 0.58 s
    * - ``scan``
-     - 128 us
-     - 0.34 s
+     - 129 us
+     - 0.15 s
 
 Not checked
 -----------
