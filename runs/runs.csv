@@ -75,3 +75,7 @@ grt-11,global route,-0.67,-123.56,0.10,16,,2277244,fourth layout; -1.80 ns befor
 route-3,detailed route,,,,,4,,fourth layout; 352 s at 8 threads; 240 nets over the antenna ratio before the ECO
 final-3,final,-0.13,-6.98,0.11,,3,2284832,fourth layout after three ECO rounds with buffers at scaled RC (-0.82; -0.16; -0.17 at the round starts); marker step left three Metal2 markers; 53% utilization; sign-off run full-3
 power-6,power,,,,,,2284832,final netlist of the fourth layout (0551b20 RTL frozen) with its extraction at nominal RC; typical corner; idle ratio 9.5% starved mid-slice and 9.5% between slices (limit 15%); workload 50.7 mW; bist 106.1 mW with 61.4 mW in the macros (heavier); make power in 9 min
+full-3,sign-off,-0.082,-1.464,-0.012,,3,,whole sign-off with --record on a copy of final-3 (0551b20 RTL frozen; c0d1763 configuration); fail slack (setup func and bist at slow; hold shift and capture at fast from unbuffered scan_in) electrical (6 scan_in ports) drc (3 Metal2 markers); gatesim coverage mutants crossings equiv lvs ir power pass
+ir-4,sign-off,,,,,,,power and ir on the copy of final-3 with the power window on the March C- run (7514e49): 124.2 mW; static drop 0.43% (5.1 mV) against 1.6%
+final-4,final,-0.24,-30.40,0.12,,1,2282072,sixth layout: the committed flow (2188bb3 scan port buffers kept; aa16e7f marker step with neighbours); ECO round starts -0.36; -0.24; -0.24 at scaled RC; one router marker left; 53% utilization
+part-6,sign-off,-0.164,-13.05,0.000,,,,slack electrical and drc on a copy of final-4: setup -0.164 ns on 186 endpoints (func and bist at slow); hold met in every mode and corner; port buffers pass; 31 SRAM mask pins 9 ps over their slew limit
