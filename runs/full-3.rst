@@ -21,7 +21,7 @@ static IR drop was judged again on the fourth layout with the power window on th
                                186 of 17032 endpoints miss, by 13.05 ns in all (bist the same); hold met everywhere
             FAIL  electrical   slew: 31 SRAM mask pins over, worst u_ctx_store.u_ctx_ram1.u_macro/A_BM[63]
                                0.6036 ns (at most 0.5952); port_buffers passes
-            drc: the deck run had not finished when this record was written; the router left one marker
+            FAIL  drc          rule/M2.b: 1 at (152.64, 826.34); hold slack +0.065 ns
     ir-4    PASS  ir           0.43% (5.1 mV) at 124.2 mW, the March C- window of test=bist
 
 ==========================================  ==============  ==============  ==============
@@ -32,7 +32,7 @@ Setup at slow, func and bist                -1.27 ns        -0.082 ns       -0.1
 Endpoints missing setup                     649             43              186
 Hold, worst mode and corner                 +0.029 ns       -0.012 ns       met
 Ports without a buffer                      58              6               0
-Metal2 markers (router)                     3               3               1
+Metal2 markers (M2.b)                       3               3               1
 ==========================================  ==============  ==============  ==============
 
 The setup misses are all on the two-bin loop's element side, from the element, lookahead and context-state

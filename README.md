@@ -29,7 +29,7 @@ open items below stand in signoff/pending.
 | Power of the two workloads | the heavier sets the IR check | all-macro BIST 106.1 mW (61.4 mW in the macros), intra residual decode 50.7 mW | power-6 |
 | Static IR drop | 1.6% at the heavier workload's own power | 0.43% (5.1 mV) at the March C- window of `test=bist`, 124.2 mW, on the fourth layout | ir-4 (7514e49 configuration) |
 | Equivalence of the netlist with the RTL | proved | placed netlist proved equal to the RTL in three steps through an ungated synthesis netlist; sign-off's equiv check passes on the routed layout | eqcheck-13 (5871233); full-3 |
-| DRC and LVS | no marker, no waiver | LVS passes; DRC **fails** on three M2.b markers (Metal2 spacing at the turned bitstream-buffer macro's pins), which the router's own check also finds; the sixth layout's router leaves one | full-3; final-4 |
+| DRC and LVS | no marker, no waiver | LVS passes; DRC **fails** on three M2.b markers (Metal2 spacing at the turned bitstream-buffer macro's pins), which the router's own check also finds; one on the sixth layout | full-3; part-6 |
 | Bench coverage of the RTL | 90% of lines and of branches | 99.68% of lines, 99.05% of branches, five `mbist` points excluded with reasons | full-3, and in `make ci` |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 16 of 20 in control logic; eight survivors listed with their causes in the testbench section | `--only ...,mutants` on f1e6d32 (run m1), and in `make ci` |
 
