@@ -47,5 +47,8 @@ repair cleared them on the fourth but not here.
 With the March C- window the power check reads 124.2 mW against 31.8 mW over the whole run, and the drop is 0.43%,
 well under the 1.6% that the specification allows at this load.
 
+Run full-3 ended with SIGNOFF FAIL after 124 minutes: 25 checks passed, and routing, drc, slack and electrical
+failed. Its figures are recorded in runs/signoff.csv (utilization 53.3%, clock skew 0.31 ns, port skew 0.18 ns).
+
 Not run on the sixth layout: the routing, LVS, IR, gate-level and function checks of the whole sign-off. The
 routing check of full-3 took 36 minutes and found the same three Metal2 markers as the deck.

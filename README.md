@@ -33,7 +33,8 @@ open items below stand in signoff/pending.
 | Bench coverage of the RTL | 90% of lines and of branches | 99.68% of lines, 99.05% of branches, five `mbist` points excluded with reasons | full-3, and in `make ci` |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 16 of 20 in control logic; eight survivors listed with their causes in the testbench section | `--only ...,mutants` on f1e6d32 (run m1), and in `make ci` |
 
-Run full-3 is the whole sign-off of the fourth layout, the last one that went through it. The commit in brackets is
+Run full-3 is the whole sign-off of the fourth layout, the last one that went through it: SIGNOFF FAIL, with 25
+checks passed and routing, drc, slack and electrical failed (124 minutes). The commit in brackets is
 the one whose files a run read. The runs are listed in runs/runs.csv, and those that decided something have a
 record in runs/. Sign-off's own figures of each whole run are in runs/signoff.csv.
 
