@@ -36,7 +36,7 @@ open items below stand in signoff/pending.
 Run full-3 is the whole sign-off of the fourth layout, the last one that went through it: SIGNOFF FAIL, with 25
 checks passed and routing, drc, slack and electrical failed (124 minutes). The commit in brackets is
 the one whose files a run read. The runs are listed in runs/runs.csv, and those that decided something have a
-record in runs/. Sign-off's own figures of each whole run are in runs/signoff.csv.
+record in runs/. Sign-off's own figures of run full-3 are in runs/signoff.csv.
 
 ## Open items
 
