@@ -35,6 +35,7 @@ What failed, and what followed:
   others cleared them on a copy, and that step now ends the ECO (8e9f8a3).
 - ``test=scan`` on the final netlist expects the ring node to forward a stray word right after 64 cycles of scan
   shift, which on the scanned netlist load arbitrary values into the ring node and its reset synchronizers. The
-  expectation belongs to the bench, not to the design; it is being restated in the bench.
+  expectation belongs to the bench, not to the design. The bench now resets the ring node in capture before the
+  stray word (7c583e6), and the run passes on both netlists of a copy of this layout.
 - The mutant check could not judge the RTL (every run failed with no mutant on); 0551b20 rewrote the MODES nibble
   write, after which it passes both bars (26 of 30, and 15 of 20 in control logic).

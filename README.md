@@ -24,7 +24,7 @@ open items below stand in signoff/pending.
 | Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach | `make gate-checks` on final-3 |
 | Scan chains | 16, lengths within 2% | 16 chains of 481 and 482 flops, 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held | `make gate-checks` on final-3 |
 | Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, 53.3% after routing and fill; fixed at RTL freeze | final-3 |
-| Cell count | planned 31,000 (estimate) | 83,625 at synthesis | make gds (0551b20) |
+| Cell count | planned 31,000 (estimate) | 83,625 at synthesis (sign-off counts 83,612) | place-6 and full-3 (0551b20) |
 | Idle standard-cell power | at most 15% of full load | 9.5% while a slice starves mid-way and 9.5% between slices (routed netlist, nominal extraction, typical corner) | power-6 with `make power` on final-3 |
 | Power of the two workloads | the heavier sets the IR check | all-macro BIST 106.1 mW (61.4 mW in the macros), intra residual decode 50.7 mW | power-6 |
 | Static IR drop | 1.6% at the heavier workload's own power | 0.43% (5.1 mV) at the March C- window of `test=bist`, 124.2 mW, on the fourth layout | ir-4 (7514e49 configuration) |
