@@ -54,7 +54,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # MACRO PINS
 [[timing.macro_pin]]
 name = ["*.u_macro/A_DOUT*"]
-reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 in libraries whose unit is 1 pF, a value in farads that no load meets; each output drives only its read register next to the pin"
+reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 in libraries whose unit is 1 pF, a value in farads that no load meets; each output drives its read register, in places through one repair buffer, and the constraints set no load limit of their own, so these pins have no load bound at sign-off"
 
 # SCAN
 [[inserted]]

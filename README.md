@@ -74,6 +74,9 @@ Every failing sign-off item stands in signoff/pending with its figure. By class:
   before the synchronous reset has acted.
 - The `tdo` flop stands about 2.5 mm of wire from its pin (0.34 to 0.40 pF). It meets its 25 ns budget, but it is not
   the flop next to its pin that the port rule of the plan asks for.
+- The SRAM read-data pins (`A_DOUT`) are listed as macro pins because their views state the load limit in farads
+  under a picofarad unit, and the constraints set no load limit of their own, so sign-off bounds no load on them.
+  Each drives its read register, in places through one repair buffer; the datasheet's 64 fF is not checked.
 - Mutant survivors (four in the general draw, five in control logic) and 14 unreached branches are listed in the
   testbench section.
 
