@@ -86,8 +86,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` passed through `.ci/run` on a fresh clone of commit 7514e49 with an empty HOME in 26 minutes, with other
-runs sharing the machine; the mutant check took 12 of them. It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`, the flow
+`make ci` passed through `.ci/run` on a fresh clone of commit bd2dde6 with an empty HOME in 17 minutes (and on
+7514e49 in 26, with other runs sharing the machine). It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its constraint and floorplan checks, the gate-level scan shift, four-state reset and
 BIST runs on the placed netlist, the equivalence check of that netlist against the RTL, `signoff run --early` on the
 placed design, and the neighbor record check. A check listed in signoff/pending is reported as open and does not
