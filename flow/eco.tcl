@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $project/flow/clock_report.tcl
+source $project/flow/scan.tcl
 
 read_db $results/route.odb
 set ::clock_tree_built 1
@@ -10,6 +11,137 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# MACRO TIES
+# Each constant input of a macro (byte masks, A_DLY) gets a tie cell of its own, placed outside the halo in front of
+# its pin. Shared and buffered by repair, 16 mask pins hung on one inverter across a context bank's edge and broke the
+# macro's 0.595 ns slew limit by 9 ps (run part-6). The buffers and inverters that drove them are removed once
+# unloaded.
+proc constant_value {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return "" }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        switch -glob [[$cell getMaster] getName] {
+            sg13g2_tielo { return $inverted }
+            sg13g2_tiehi { return [expr {!$inverted}] }
+            sg13g2_buf_* - sg13g2_dlygate* { set net [inst_net $cell A] }
+            sg13g2_inv_* { set inverted [expr {!$inverted}]; set net [inst_net $cell A] }
+            default { return "" }
+        }
+        if {$net eq ""} { return "" }
+    }
+    return ""
+}
+
+proc drop_unloaded {net} {
+    while {$net ne "" && ![has_loads $net]} {
+        set driver [net_driver $net]
+        set next ""
+        if {$driver ne ""} {
+            set cell [$driver getInst]
+            if {![string match sg13g2_tie* [[$cell getMaster] getName]]} { set next [inst_net $cell A] }
+            odb::dbInst_destroy $cell
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+proc tie_macro_pins {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set offset [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+    set tied 0
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            set value [constant_value $net]
+            if {$value eq ""} continue
+            set tie [new_inst [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}] macro_tie]
+            set tie_net [new_net macro_tie_net]
+            $iterm disconnect
+            $iterm connect $tie_net
+            [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $tie_net
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+            switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+                0 { set x [expr {[$box xMin] - $offset}] }
+                1 { set x [expr {[$box xMax] + $offset}] }
+                2 { set y [expr {[$box yMin] - $offset}] }
+                3 { set y [expr {[$box yMax] + $offset}] }
+            }
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            $tie setDoNotTouch 1
+            $tie_net setDoNotTouch 1
+            drop_unloaded $net
+            incr tied
+        }
+    }
+    puts "macro ties: $tied pins"
+}
+
+# USEFUL SKEW
+# Registers that miss setup while the paths that they launch have room take their clock later, through buffers of
+# their own ahead of the clock pin, before the cells are sized. A register whose outputs have less room than its
+# input needs takes what they can spare, which evens the slack of a loop between its registers. On the sixth layout
+# 145 of the 186 registers that missed at sign-off had over 0.25 ns to spare on their outputs, while sizing alone
+# stopped at -0.24 ns (run skew-1).
+# A chain's first register keeps its clock: its scan input comes from a port with no delay, and a later clock broke
+# hold in shift mode by 0.11 ns (run skew-2).
+proc scan_head {name} {
+    set net [inst_net [[ord::get_db_block] findInst $name] SCD]
+    for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [inst_net [$driver getInst] A]
+    }
+    return 0
+}
+
+proc delay_late_captures {} {
+    global skew_buffer skew_step skew_target skew_keep skew_limit
+    set delays {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path_end endpoint]
+        if {[get_property $end is_port] || [get_property $end direction] ne "input"} continue
+        set cell [get_cells -of_objects $end]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+        if {[llength $clock_pin] != 1 || [llength $outputs] == 0 || [scan_head [get_full_name $cell]]} continue
+        set room 1e9
+        foreach output $outputs {
+            set slack [get_property $output slack_max]
+            if {$slack < $room} { set room $slack }
+        }
+        set need [expr {$skew_target - [get_property $path_end slack]}]
+        set delay [expr {min($need, $room - $skew_keep)}]
+        if {$delay < $skew_step} continue
+        lappend delays $clock_pin [expr {min(int(round($delay / $skew_step)), $skew_limit)}]
+    }
+    set buffers 0
+    foreach {clock_pin count} $delays {
+        for {set n 0} {$n < $count} {incr n} {
+            insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -buffer_name skew_buf -net_name skew_net
+            incr buffers
+        }
+    }
+    puts "useful skew: [expr {[llength $delays] / 2}] registers take their clock later through $buffers buffers"
+}
+set skew_buffer sg13g2_buf_2
+set skew_step 0.08                  ;# ns a buffer adds at slow, one flop clock pin as load
+set skew_target 0.05                ;# ns of setup slack to reach
+set skew_keep 0.05                  ;# ns left on the paths that the register launches
+set skew_limit 4                    ;# buffers ahead of one clock pin
 
 # REPAIR ROUNDS
 # Each round times the routed design, repairs slew and load limits and hold, sizes cells on late paths and routes
@@ -36,6 +168,8 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 
     remove_fillers
     global_route -start_incremental
+    if {$round == 1} { tie_macro_pins }
+    delay_late_captures
     repair_design
     repair_timing -hold -hold_margin $hold_margin {*}[tool_args REPAIR_TOOL_ARGS]
     repair_timing -setup -setup_margin $setup_margin {*}[tool_args REPAIR_TOOL_ARGS]

@@ -86,9 +86,11 @@ set place_density 0.62
 set place_seed 1
 set place_repair_passes 5           ;# rounds of setup repair before the tree
 
-# The decode loop (working set, engine, element sequencer) is placed in one region above the context banks. Its
+# The decode loop (working set, engine, element sequencer) may be placed in one region above the context banks. Its
 # cells are the registers of these units and the logic between them with under 0.75 ns of slack on ideal wires.
-# The loop meets the clock on ideal wires, so only its wires are at stake. A wider selection (1 ns, 13,600 cells)
+# With the frozen RTL the loop's worst slack on ideal wires is 1.30 ns, so no cell is chosen, the region stays empty
+# and timing-driven placement alone places the loop. A region of the 3,936 cells within 0.2 ns of that worst lost
+# 1.3 ns at the first extraction (run cluster-10). A wider selection (1 ns, 13,600 cells on an earlier netlist)
 # pulled so many outside nets into the region's edges that global routing overflowed there (run cluster-3).
 set loop_registers {u_arith_engine.* u_ctx_store.* u_bin_seq.u_elem.*}
 set loop_excluded {u_ctx_store.u_ctx_ram*}
@@ -107,7 +109,6 @@ set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8                  ;# the library's fanout limit binds clock nets too
 set setup_margin 0.0
 set hold_margin 0.1                 ;# hold into the SRAM pins needs more than the flops
-set repair_reach 0.75               ;# ns of setup miss that repair on extracted routes takes on
 
 # GLOBAL ROUTE
 # Metal2 is the crowded pin layer and Metal3 carries most of the rest, so both keep more spare tracks for the

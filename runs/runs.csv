@@ -79,3 +79,11 @@ full-3,sign-off,-0.082,-1.464,-0.012,,3,,whole sign-off with --record on a copy 
 ir-4,sign-off,,,,,,,power and ir on the copy of final-3 with the power window on the March C- run (7514e49): 124.2 mW; static drop 0.43% (5.1 mV) against 1.6%
 final-4,final,-0.24,-30.40,0.12,,1,2282072,sixth layout: the committed flow (2188bb3 scan port buffers kept; aa16e7f marker step with neighbours); ECO round starts -0.36; -0.24; -0.24 at scaled RC; one router marker left; 53% utilization
 part-6,sign-off,-0.164,-13.05,0.000,,,,slack electrical and drc on a copy of final-4: setup -0.164 ns on 186 endpoints (func and bist at slow); hold met in every mode and corner; port buffers pass; 31 SRAM mask pins 9 ps over their slew limit
+eco-6,eco,-0.24,-30.09,0.12,,,,copy of route.odb of the sixth layout with set_opt_config -area_per_period 20 in every ECO round: setup repair only sized cells (284) and stopped at -0.261 and -0.244 at scaled RC (round starts -0.36 and -0.24); stopped in its third round; no gain over final-4
+markers-1,eco,,,,,3,,copy of eco.odb of the sixth layout: the remaining Metal2 marker at the bitstream-buffer pins A_BM[35] and A_DOUT[35] rerouted with Metal2 blocked 0.3 um around it outside the macro; the router left the three nets of those pins open (pin access fixed to planar points); not taken
+markers-2,eco,,,,,1,,copy of eco.odb of the sixth layout: the remaining Metal2 marker's three nets rerouted first with -spread_off_track and in another copy with vias held inside the Metal2 pins; the marker stayed in both (384 s each); not taken
+placemargin-1,eco,-0.50,-30.58,,,,2240067,sixth flow with macro ties and setup repair aiming 0.3 ns past the clock at placement and after the tree: +0.19 ns placed (+2.1% area; 10526 buffers); +0.16 after the tree; -0.91 and -0.75 at global route; ECO round starts -0.66 and -0.50 at scaled RC against -0.36 and -0.24 on the sixth; stopped in the ECO; not taken
+synth-2,synthesis,0.02,,,,,1901736,0551b20 RTL synthesized at high effort: 78395 cells against 83625 at medium effort; area 1901736 against 1945453 um2; the clock met with 0.02 ns by synthesis's layout estimate (0.01 at medium); 630 s at 6 threads against 187 s
+cluster-10,eco,-1.67,-1199.94,,,3,2331524,sixth flow with macro ties and the decode-loop region filled again (3936 cells within 0.2 ns of the loop's worst slack on ideal wires; 340 x 227 um): -0.34 placed; -0.40 after the tree; -1.82 and -1.14 at global route (overflow 1601 before its reroute); -1.67 at the first extraction; stopped; not taken
+cluster-11,eco,-1.87,-1024.36,,,4,2276041,cluster-10 on the high-effort netlist of synth-2 (3265 cells in the region): -0.22 placed; -0.47 after the tree; -1.59 and -1.98 at global route; -1.87 at the first extraction; stopped; not taken
+skew-5,eco,-0.23,-6.8,,,,,skew-4 with the router's high effort setting in the ECO session: the first round repaired exactly as skew-4 (-0.226 ns at scaled RC); stopped; not taken

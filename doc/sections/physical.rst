@@ -42,6 +42,13 @@ ways. Of these it keeps the cells whose outputs or data inputs have under 0.75 n
 read before any parasitics are loaded. The loop meets the clock with ideal wires, so its miss after
 placement is wire, and these are the cells whose nets must be short.
 
+With the frozen RTL the loop's worst slack on ideal wires is 1.30 ns, so the selection is empty, the region
+holds nothing and timing-driven placement alone places the loop. We tried a bar relative to that worst
+instead: the 3,936 cells within 0.2 ns of it, in a region of 340 by 227 um. Placement then missed by
+0.34 ns instead of meeting, global routing needed 1,601 tracks over the held-back capacity before its
+reroute, and the first extraction read -1.67 ns against -0.36 ns without the region (run cluster-10, and
+cluster-11 on a netlist of high synthesis effort). The flow keeps the fixed bar.
+
 The cells of the selection form one group in an inclusive region. Other cells may be placed inside it, and
 repair buffers join no group. A larger selection does not route: with 13,599 cells (1 ns) the region
 overflowed in a trial global route at 0.6 and at 0.4 density, because its cells pile up along the region's
@@ -120,16 +127,17 @@ Setting                    Value                        Reason
 Tracks, Metal1 to Metal5   0.48 um across, 0.42 along   on the cells' pin grid, set at the floorplan
 Global route layers        Metal2 to Metal5             Metal1 carries the rails and the cell pins
 Clock layers               Metal3 to Metal5             lower resistance for trunks of over 1 mm
-Capacity held back         Metal2 0.65, Metal3 0.5,     Metal2 is the pin access layer and Metal3
-                           Metal4 and Metal5 0.15       takes most of the rest, so the detailed
-                                                        router needs spare tracks there
+Capacity held back         Metal2 0.35, Metal3 0.35,    Metal2 is the pin access layer and Metal3
+                           Metal4 and Metal5 0.05       takes most of the rest; with 0.65 and 0.5 the
+                                                        routes overflowed the held-back capacity by
+                                                        2,142 tracks with real tracks free (grt-6)
 Detailed route layers      Metal1 to Metal5             Metal1 only for pin access
 Antenna repair             ``sg13g2_antennanp``,        after global route, so that the detailed
                            30% under the ratio limits   route does not have to add diodes
 Global route setup repair  always                       design repair splits wide nets with small
                                                         buffers that only setup repair sizes up
-ECO setup repair           within 0.75 ns of the clock  sizing on extracted routes gains little on
-                                                        a far miss
+ECO setup repair           sizing and buffers, after    sizing alone stopped at -1.73 ns behind long
+                           the useful skew below        nets on the second layout (eco-5)
 Hold margin                0.1 ns                       the SRAM data inputs
 =========================  ===========================  ==============================================
 
@@ -138,9 +146,26 @@ because decap placed after routing breaks the kit's Metal1 spacing rule. Fill ce
 down to ``_1``) close the remaining gaps only after routing. A global route that overflows stops the flow
 and keeps its database and congestion report for diagnosis.
 
-The ECO stage reads the routed database, extracts it, takes the decap cells out, adds hold buffers and
-resizes cells on setup paths (sizing only), puts the decap back and lets the detailed router mend the
-touched nets. It runs in every build, so a routed design always passes through it before the fill.
+The ECO stage reads the routed database and runs three rounds. Each round extracts the routes, writes the
+parasitics once scaled up and once down by the extraction rules' 11% and reads them as the slow and fast
+corners, as sign-off does. It then takes the decap cells out and makes its changes, puts the decap back
+and lets the detailed router mend the touched nets. The changes of a round, in order:
+
+- In the first round only, every constant input of a macro (the byte masks and ``A_DLY``) gets a tie cell
+  of its own, placed in front of its pin outside the halo, and the buffers and inverters that drove these
+  pins before are removed. Repair had hung 16 mask pins of a context bank on one inverter, which broke the
+  macro's 0.595 ns slew limit by 9 ps (run part-6). The 1,297 pins now meet it (run skew-2).
+- Useful skew. A register that misses setup while the paths that it launches have room takes its clock
+  later, through ``sg13g2_buf_2`` cells of its own ahead of its clock pin (about 0.08 ns each at the slow
+  corner, at most four). It takes what the register needs for +0.05 ns, or what its outputs can spare
+  beyond 0.05 ns if that is less, so the registers of a loop share its slack. The first register of a
+  chain keeps its clock, because its scan input comes from a port with no delay (run skew-2).
+- Design repair, hold repair with the 0.1 ns margin, and setup repair with sizing and buffers.
+
+After the rounds, up to three rounds of antenna repair put diodes beside the gates of nets over the
+ratio and route them again. Last, the router's own marker step (``tools/route_markers.tcl``) routes the
+nets of any remaining router marker again, first, with a second seed if needed. The stage runs in every
+build, so a routed design always passes through it before the fill.
 
 The GDS is streamed by KLayout from final.def with the technology LEF, the cell LEF and the macro LEFs
 given by full path, and the layouts of the standard cells and the three SRAM macros. The merge fails if a
