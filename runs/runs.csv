@@ -87,3 +87,6 @@ synth-2,synthesis,0.02,,,,,1901736,0551b20 RTL synthesized at high effort: 78395
 cluster-10,eco,-1.67,-1199.94,,,3,2331524,sixth flow with macro ties and the decode-loop region filled again (3936 cells within 0.2 ns of the loop's worst slack on ideal wires; 340 x 227 um): -0.34 placed; -0.40 after the tree; -1.82 and -1.14 at global route (overflow 1601 before its reroute); -1.67 at the first extraction; stopped; not taken
 cluster-11,eco,-1.87,-1024.36,,,4,2276041,cluster-10 on the high-effort netlist of synth-2 (3265 cells in the region): -0.22 placed; -0.47 after the tree; -1.59 and -1.98 at global route; -1.87 at the first extraction; stopped; not taken
 skew-5,eco,-0.23,-6.8,,,,,skew-4 with the router's high effort setting in the ECO session: the first round repaired exactly as skew-4 (-0.226 ns at scaled RC); stopped; not taken
+skew-1,analysis,-0.164,-13.05,,,,,timing read of part-6's sign-off netlist and extraction (OpenROAD; the run's effective SDC; 5% derates): 186 failing registers; 145 have over 0.25 ns more room on the paths that they launch than they miss by; the other 41 form a loop in seq_elem
+skew-2,eco,-0.157,-3.01,-0.113,,1,,ECO on the sixth layout's route.odb: a tie cell for each of 1297 constant macro pins; useful skew (283 registers; 874 sg13g2_buf_2 ahead of their clock pins); sign-off slack and electrical on a copy: setup -0.157 ns on 49 endpoints; slew met; hold -0.113 ns in shift and capture at scan_in[4] to a skewed chain head
+skew-4,eco,-0.159,-2.06,0.068,,1,,skew-2 with partial skew (a register takes what its outputs can spare beyond 0.05 ns) and chain heads left out: 267 registers and 749 buffers in the first round; sign-off slack and electrical on a copy: setup -0.159 ns on 42 endpoints (func and bist at slow); hold met in every mode (+0.068 ns); slew met

@@ -72,9 +72,9 @@ Decode loop region
 The core of the decode loop is placed in one inclusive region at the centre of the core's width, with
 its lower edge on the top of the south band, so it faces the context banks' side and the clock root. The
 region is sized at placement from the area of the cells it holds at 0.6 density with the die's 1.5:1
-shape. For the current netlist that is 861 cells and 167.4 by 111.6 um, which leaves the rest of the
-947 um of decode-core height, and the centre gap of the south band, to the logic around it. The
-selection and the runs behind it are described with the placement.
+shape. On the netlist of run cluster-9 that was 861 cells and 167.4 by 111.6 um. The frozen RTL's loop
+has more than 0.75 ns of slack on ideal wires everywhere, so the region is now empty and the placer alone
+places the loop. The selection and the runs behind it are described with the placement.
 
 Pins
 ----

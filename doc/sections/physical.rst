@@ -206,16 +206,33 @@ registered-state loop on an outline derived from its own. In cluster-9 the loop 
 meets with 1.91 ns to spare after placement, and the worst path runs inside the element sequencer
 (``below_q`` to ``state_q``), -0.67 ns after the tree and -1.32 ns on global routes.
 
-Detailed routing, the ECO, fill, the GDS and sign-off have not been run on the design. Their scripts were
-exercised on a copy of the global-route database with the detailed router and extraction left out, which
-checks their commands but not their results. All four modes were timed after the tree (cts-4) and after
-global routing (grt-4), but after global routing only the functional mode is repaired.
+Since the first full pass every build runs detailed routing, the ECO, fill and the GDS. Each routed layout
+has missed setup at the slow corner in ``func`` and ``bist``, always in the element sequencer:
 
-Open items from these runs:
+=========  ==============================================================================
+Run        Result at sign-off (slow corner)
+=========  ==============================================================================
+full-1     first routed layout: -1.27 ns, 19 checks pass
+full-3     fourth layout, frozen RTL: -0.082 ns on 43 endpoints, 25 checks pass
+part-6     sixth layout (the committed flow's placement and routes): -0.164 ns on 186
+           endpoints, 31 SRAM mask pins over their slew limit
+skew-4     the sixth layout's routes through the ECO with macro ties and useful skew:
+           -0.159 ns on 42 endpoints, TNS -2.06 ns, hold and slew met
+full-4     whole sign-off of that layout: FULL4_RESULT
+=========  ==============================================================================
 
-- ``scan_en`` keeps the chains that placement builds (up to 44 buffers deep). It is held constant in
-  every mode, so no check sees them, but they cost area.
-- The global route of cluster-9 has 2,253 gcell edges over the held-back capacity, all with free
-  tracks. Detailed routing has to confirm that the router's reserve covers them.
-- The macro data outputs (``A_DOUT``) show as capacitance violations at every placement (448 drivers in
-  cluster-6), since the timing views give them a limit that reads 0.00 pF. Design repair cannot mend them.
+The tries behind skew-4, and why the remaining loop of state registers does not close, are in the run
+record skew-1.
+
+Open items of the layout:
+
+- The setup miss above, in a loop of ``state_q``, ``look_q``, ``sig_map_q`` and ``ready_q`` whose paths run
+  1.3 mm between the element and the state registers.
+- One Metal2 spacing marker between the access wires of two neighbouring pins (``A_DOUT[35]`` and
+  ``A_BM[35]``, 0.25 um apart) of the turned bitstream buffer.
+- ``scan_en`` reaches its 7,742 loads through up to 25 buffers in a row that placement built, not a
+  balanced tree. It is held constant in every mode, so no timing check sees it, and its delay from
+  the port to the last scan flop has not been measured.
+- The macro data outputs (``A_DOUT``) show as capacitance violations at every repair (448 drivers), since
+  the timing views give them a limit that reads 0.00 pF. Design repair cannot mend them, and the sign-off
+  configuration lists them as macro pins.
