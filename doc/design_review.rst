@@ -122,8 +122,10 @@ last column names the test or run that covers the finding and its state when thi
        setup is met after placement (worst slack +0.12 ns, runs place-loop4-2 and place-3) and after the clock tree
        (run cts-5). On routes the loop's element side misses: sign-off read -1.27 ns on the first layout (full-1) and
        -1.69 ns on the second (full-2); the ECO's sizing and buffering take the fourth to -0.13 ns in the flow's own
-       reading at scaled RC (final-3). The engine's bin 1 arrives 6.52 ns after the clock, so the element sequencer
-       alone cannot close it (run seqpath-1). Open.
+       reading at scaled RC (final-3). With useful skew in the ECO, sign-off reads -0.159 ns on 42 endpoints of the
+       layout that the committed flow builds, all in a loop of the element sequencer's registers (full-4). The
+       engine's bin 1 arrives 6.52 ns after the clock, so the element sequencer alone cannot close it (run
+       seqpath-1). Open.
    * - DR-13
      - At-speed BIST of all 13 macros draws about 94 mW of macro power alone, more than the decode workload, so an IR
        check on the decode run does not cover the requirement. Mid-slice starvation also kept three regions clocked.
@@ -137,8 +139,9 @@ last column names the test or run that covers the finding and its state when thi
        7.2% starved and 7.2% between slices (72.9% starved on routes before, run power-3), with no ``clk`` edge
        through the core, neighbor or context gate in the starved window (run power-5). On the routed
        netlist of the frozen RTL the ratio is 9.5% both starved and between slices, with ``bist`` at 106.1 mW
-       against 50.7 mW for the workload (run power-6). Sign-off's IR check passes at the ``bist`` run (full-1, full-2),
-       but its power table averages the whole run rather than the March C- window.
+       against 50.7 mW for the workload (run power-6), and on the layout of the committed flow 9.0%, with ``bist`` at
+       108.7 mW against 53.1 mW (run power-7). Sign-off's power window is the March C- run of ``bist``, and its IR
+       check passes there with 0.43% at 126.7 mW (full-4).
 
 A second reading of the plan found these cases. They were taken into the specification and the tests.
 

@@ -90,3 +90,7 @@ skew-5,eco,-0.23,-6.8,,,,,skew-4 with the router's high effort setting in the EC
 skew-1,analysis,-0.164,-13.05,,,,,timing read of part-6's sign-off netlist and extraction (OpenROAD; the run's effective SDC; 5% derates): 186 failing registers; 145 have over 0.25 ns more room on the paths that they launch than they miss by; the other 41 form a loop in seq_elem
 skew-2,eco,-0.157,-3.01,-0.113,,1,,ECO on the sixth layout's route.odb: a tie cell for each of 1297 constant macro pins; useful skew (283 registers; 874 sg13g2_buf_2 ahead of their clock pins); sign-off slack and electrical on a copy: setup -0.157 ns on 49 endpoints; slew met; hold -0.113 ns in shift and capture at scan_in[4] to a skewed chain head
 skew-4,eco,-0.159,-2.06,0.068,,1,,skew-2 with partial skew (a register takes what its outputs can spare beyond 0.05 ns) and chain heads left out: 267 registers and 749 buffers in the first round; sign-off slack and electrical on a copy: setup -0.159 ns on 42 endpoints (func and bist at slow); hold met in every mode (+0.068 ns); slew met
+final-5,final,-0.24,-6.52,,,1,,make gds of 67a80b0: stages to route unchanged (the sixth layout); the ECO with macro ties and useful skew; eco.def and final.def bit-identical to the copy of skew-4; 23.7 min for eco final and gds at 8 and 6 threads
+power-7,power,,,,,,,make power on final-5 (final.v and final.spef at nominal RC; typical corner): idle ratio 9.0% starved mid-slice and between slices (limit 15%); workload 53.1 mW; bist 108.7 mW with 61.4 mW in the macros (heavier); 3.4 min
+gates-5,gate-level,,,,,,,make gate-checks on final-5: scan shift through 16 chains of 481 and 482 flops with 39 lockup latches passes (all-zero; all-one; 0011; scan_mode held); four-state reset passes; BIST of all 13 macros done in 5137 cycles with no enable-rule breach
+full-4,sign-off,-0.159,-2.057,0.068,,1,1428308,whole sign-off with --record on a copy of skew-4 (bit-identical to final-5 of 67a80b0) in 96 min: SIGNOFF OPEN; 26 checks pass; open slack (setup func and bist at slow on 42 endpoints) drc (one M2.b) routing (the same marker); utilization 53.5%; IR 0.43% at 126.7 mW

@@ -218,7 +218,8 @@ part-6     sixth layout (the committed flow's placement and routes): -0.164 ns o
            endpoints, 31 SRAM mask pins over their slew limit
 skew-4     the sixth layout's routes through the ECO with macro ties and useful skew:
            -0.159 ns on 42 endpoints, TNS -2.06 ns, hold and slew met
-full-4     whole sign-off of that layout: FULL4_RESULT
+full-4     whole sign-off of that layout: SIGNOFF OPEN, 26 checks pass; the setup miss
+           above and one Metal2 marker open; hold, slew, LVS and IR (0.43%) pass
 =========  ==============================================================================
 
 The tries behind skew-4, and why the remaining loop of state registers does not close, are in the run
