@@ -375,8 +375,11 @@ that closes ``ref_gt1_q`` was stuck at 0, so a field macroblock's refIdx > 1 nev
 count in the model showed that no ref_idx of the mbaff case then took its context from that test, and the case got its
 last slice (see Cases). With that mutant on, the mbaff run now fails at output word 3,625, inside the new slice (the
 mutants check's bench of the run on f1e6d32, run alone with the mutant's number). For the other survivors no port
-sequence was found that shows the change. Their causes below are read from the RTL, and no proof of equivalence was
-run for any of them. These survivors remain:
+sequence was found that shows the change. The mutants check of c5c28d4 (``--only mutants``) left the eight below. Their
+causes are read from the RTL and from the Verilog that the check simulates (mutants/mutated.v, with the signal names of
+mutants/rtl.json). Yosys keeps a separate copy of a function or step for every call, so a mutant sits in one copy
+only, and the copy decides whether it can be reached. No proof of equivalence was run for any of them, and the
+check's own proof did not decide them.
 
 .. list-table::
    :header-rows: 1
@@ -385,17 +388,24 @@ run for any of them. These survivors remain:
      - Draw
      - Cause
    * - ``seq_pkg``: the case match of category 4 in ``sig_cat_offset``, bit 1 of the category inverted, as read by
-       ``sig_run`` in ``seq_elem``
+       ``sig_run`` in ``seq_elem`` (mutant 1)
      - all
-     - not analysed. With the change, category 4 blocks would take the category 0 offset in the registered map
-       refresh. No run fails, and we have not found where the changed term is read. This is open.
-   * - ``nbr_store``: ``above_valid_q`` at the end of a pair in a one-pair-wide picture
+     - not reachable. The changed compare is a copy in the category 3 branch of ``sig_ctx`` for one entry of
+       ``sig_run``, the branch that adds ``(i > 2) ? 2 : i``, and its only reader is that branch's offset. There the
+       category is 3, and the compare is false with or without the inverted bit, so the offset stays 44.
+   * - ``nbr_store``: ``above_valid_q`` at the end of a pair in a one-pair-wide picture (mutant 12)
      - all
-     - the width run's slice one pair wide still decodes against the model and PAIR_START_MAX stays at 6 or less. The
-       run takes 280 us of simulated time with the mutant on and 276 us without it (the mutants check's bench, run alone
-       with and without the mutant's number), so the change shows as time alone. A one-pair-wide frame I slice, tried
-       and not kept, also decoded with the mutant on. The specification gives no cycle count for such a slice to check
-       against. This is open.
+     - costs cycles only. In the simulated Verilog the inversion covers the whole next value of ``above_valid_q``
+       except the one-pair-wide branch, so between pair ends the flag toggles every cycle. ``nbr_ready`` can then come
+       one cycle late at a pair start whose above pair is available. The above records are still loaded at the same
+       pair ends, and a prefetch lands about four cycles after its pair start, well before the pair can end, so no
+       stale record is read. A copy of the mutants check's bench that printed PAIR_START_MAX for every slice (not
+       kept) was run on the eight decode runs with and without the mutant. Of 44 slice checks, 23 rose from 5 to 6
+       with it, and none passed 6. The seven slices that reach 6 without the mutant are the first I slices of their
+       cases, where the slow pair has no above pair, and the workload slice took 15 cycles more, one for each of its
+       15 pairs below the first pair row. The specification bounds only that latency, at 6, so a port can show the
+       change only through a pair with an above pair that takes 6 cycles without the mutant, and no case has one. This
+       is open.
    * - ``arith_engine``: a terminate bin of 1 as bin 0 no longer ends the pair (``other_ends0``)
      - all
      - redundant in this design. The element decoder issues a terminate bin only for end_of_slice_flag and for the
@@ -409,10 +419,22 @@ run for any of them. These survivors remain:
      - redundant. ``i_zero`` is the element after a 0 bin from the job's start state, and an mvd job always starts in
        the prefix phase with value and sign clear. A 0 there ends the element with value 0, and the sign arm that the
        mutant falls into gives the same element.
-   * - ``seq_elem``: three changes in the lookahead steps (``top_of`` at line 1117, ``s2`` at line 434, ``s3`` at
-       line 442)
+   * - ``seq_elem``: the case match of bin 0 of the P mb_type inverted in ``s2`` (line 434, mutant 91)
      - control
-     - not analysed. A wrong lookahead that only costs a retry would show as cycles alone.
+     - not reachable. The changed match is in the step from ``look_q[0]`` with a 1 bin, and only selects that arm's
+       value and the default arm. ``look_q[0]`` holds a P mb_type only as the state after a first 0 bin, with bin 1,
+       where the match of bin 1 takes priority in both. No step leads back to a P mb_type at any other bin.
+   * - ``seq_elem``: the case match of bin 1 of the P mb_type stuck at 1 in ``s3`` (line 442, mutant 105)
+     - control
+     - not reachable. The changed match is in a step from ``s2[1][*]``, the states after a first 1 bin, which come from
+       ``look_q[1]``. A 1 as bin 0 of a P mb_type turns the job into the intra suffix, so ``look_q[1]`` and these states
+       never hold a P mb_type.
+   * - ``seq_elem``: ``v2[b0][b1].idx == e_q.li + 6'd1`` stuck at 1 in ``top_of`` (line 1117, mutant 90)
+     - control
+     - not reachable. The compare is the copy for the outcome 0 then 1, where it is ANDed with that outcome's
+       significance event, a significant_coeff_flag of 1 decoded from ``look_q[0]``. In a significance map the first
+       0 bin moves the index on by one, so that event's index is always ``e_q.li + 1`` and the compare is true
+       whenever it is read.
 
 Run time
 --------
