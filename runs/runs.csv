@@ -94,3 +94,4 @@ final-5,final,-0.24,-6.52,,,1,,make gds of 67a80b0: stages to route unchanged (t
 power-7,power,,,,,,,make power on final-5 (final.v and final.spef at nominal RC; typical corner): idle ratio 9.0% starved mid-slice and between slices (limit 15%); workload 53.1 mW; bist 108.7 mW with 61.4 mW in the macros (heavier); 3.4 min
 gates-5,gate-level,,,,,,,make gate-checks on final-5: scan shift through 16 chains of 481 and 482 flops with 39 lockup latches passes (all-zero; all-one; 0011; scan_mode held); four-state reset passes; BIST of all 13 macros done in 5137 cycles with no enable-rule breach
 full-4,sign-off,-0.159,-2.057,0.068,,1,1428308,whole sign-off with --record on a copy of skew-4 (bit-identical to final-5 of 67a80b0) in 96 min: SIGNOFF OPEN; 26 checks pass; open slack (setup func and bist at slow on 42 endpoints) drc (one M2.b) routing (the same marker); utilization 53.5%; IR 0.43% at 126.7 mW
+handoff-3,hand-off,,,,,,,make handoff on final-5 (67a80b0): chain report 7705 flops in 16 chains of 481 to 482 (spread 0.21%) and 39 lockup latches; LEF netlist and Liberty per corner with 245 signal pins each; 94 s
