@@ -84,8 +84,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` passed through `.ci/run` on a fresh clone of commit c5c28d4 with an empty HOME in 25 minutes, with the
-whole sign-off and a layout build sharing the machine (17 minutes on bd2dde6 alone). It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`, the flow
+`make ci` passed through `.ci/run` on a fresh clone of commit beb4fea with an empty HOME in 14 minutes (and on
+c5c28d4 in 25, with the whole sign-off and a layout build sharing the machine). It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its constraint and floorplan checks, the gate-level scan shift, four-state reset and
 BIST runs on the placed netlist, the equivalence check of that netlist against the RTL, `signoff run --early` on the
 placed design, and the neighbor record check. A check listed in signoff/pending is reported as open and does not
