@@ -138,7 +138,9 @@ proc delay_late_captures {} {
     puts "useful skew: [expr {[llength $delays] / 2}] registers take their clock later through $buffers buffers"
 }
 set skew_buffer sg13g2_buf_2
-set skew_step 0.08                  ;# ns a buffer adds at slow, one flop clock pin as load
+# The step is the planned delay of one buffer driving one clock pin. Sign-off read 0.10 to 0.12 ns at slow on the
+# buffers of final-5 (run full-4), so the delays come out up to half as long again as counted.
+set skew_step 0.08                  ;# ns counted per buffer
 set skew_target 0.05                ;# ns of setup slack to reach
 set skew_keep 0.05                  ;# ns left on the paths that the register launches
 set skew_limit 4                    ;# buffers ahead of one clock pin

@@ -37,10 +37,12 @@ Port skew                                   0.18 ns         not run         0.46
 ==========================================  ==============  ==============  ==============
 
 The setup miss is the loop of the element sequencer's state, lookahead and map registers that run skew-1 describes.
-The useful skew took 144 endpoints out of the miss, but the loop's own registers launch failing paths as well, so
-they cannot take a later clock. The skew doubles the spread of clock arrivals over the ``clk`` registers, as it is
-meant to, and the port skew figure rose from 0.18 to 0.46 ns; the check of the port registers passes, and which
-port registers moved was not looked into.
+On the same placement and routes, the ECO with useful skew left 42 failing endpoints where the ECO before it
+left 186, but the loop's own registers launch failing paths as well, so they cannot take a later clock. The clock
+skew figure (0.62 ns) and the port skew figure (0.46 ns) are both higher than on the fourth layout (0.31 and
+0.18 ns, full-3); part-6 did not measure them on the sixth layout before the new ECO, so how much of the rise the
+deliberate skew causes is not known. The checks on them pass. The skew buffers of final-5 (761 of them) add 0.10 to
+0.12 ns each at slow, more than the 0.08 ns that the ECO counts.
 
 The power run reads 126.7 mW in the March C- window of ``test=bist`` (61.4 mW of it in the macros), and the static
 drop is 0.43% (5.1 mV), under the 1.6% that the specification allows at that load. The project's power script on

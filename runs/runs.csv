@@ -19,8 +19,8 @@ cluster-6,global placement,-0.82,-621.28,-0.59,4598,,2050829,region for the loop
 cluster-7,global placement,-1.02,-873.31,-0.60,30112,,2029353,cluster-6 with every loop register in the region (1718 registers and 4003 logic cells at 0.6); worse on both; not kept
 place-loop3-1,global placement,-0.94,-116.27,-0.59,,,2267259,registered context states with six working-set word reads and a two-step element lookahead; 84665 cells; 60% utilization; not landed
 place-loop3-2,global placement,-0.64,-127.04,-0.60,,,2219517,place-loop3-1 with the first-command and retry reads restricted to their words; 81893 cells; 59% utilization; not landed
-place-loop3-3,global placement,-0.47,-28.32,-0.58,,,2271215,place-loop3-2 with the level step and map events formed per outcome; engine loop -0.34; element path -0.47; 84093 cells against 67740; kept out at first, then landed as bcbbfd1
-cluster-8,equivalence,,,,,,,placed netlist of cluster-6 (setup repair at placement rebuilds logic cones) against its RTL: no answer (exit 2) after 899 s of search, as eqcheck-2 on the earlier flow
+place-loop3-3,global placement,-0.47,-28.32,-0.58,,,2271215,place-loop3-2 with the level step and map events formed per outcome; engine loop -0.34; element path -0.47; 84093 cells against 67740; kept out at first; then landed as bcbbfd1
+cluster-8,equivalence,,,,,,,placed netlist of cluster-6 (setup repair at placement rebuilds logic cones) against its RTL: no answer (exit 2) after 899 s of search; as eqcheck-2 on the earlier flow
 cluster-9,global placement,-0.59,-12.90,-0.59,,,2248624,bcbbfd1 netlist (84093 cells at synthesis) on the outline derived from its cell area (2602.56 x 1735.02 um die); loop region 861 cells; 52.5% utilization
 cluster-9,clock tree,-0.67,-43.35,0.10,,,2292803,cluster-9 placement; worst path u_bin_seq.u_elem.below_q to state_q; test-mode hold 0.01
 cluster-9,global route,-1.32,-307.08,0.09,2726,,2291222,cluster-9 tree; -1.88 before repair on global routes; overflow over the adjusted capacity with free tracks everywhere; detailed routing not run
@@ -32,7 +32,7 @@ eqcheck-4,equivalence,,,,,,,layout step: synthesis netlist against the placed ne
 eqcheck-5,equivalence,,,,,,,layout step on a copy with one NAND2 made a NOR2 (bs_valid and bs_ready): not equivalent (exit 1) in 80 s; the changed gate named as the cause
 eqcheck-6,equivalence,,,,,,,RTL step: RTL against the synthesis netlist with its own hints; no answer (exit 2) after 1163 s; macro clock pins behind the region gates open
 eqcheck-7,equivalence,,,,,,,RTL step with registers paired one to one: no answer (exit 2) after 610 s; the core region gate u_cg_core.u_cell unpaired on both sides
-place-3,global placement,0.00,0.00,-0.57,0.0984,,2216333,commit 47f802f (place-loop4-2 RTL) in the CI flow at 6 threads; setup met, worst slack +0.12 ns (u_bin_seq.u_elem.state_q); hold with ideal clocks
+place-3,global placement,0.00,0.00,-0.57,0.0984,,2216333,commit 47f802f (place-loop4-2 RTL) in the CI flow at 6 threads; setup met; worst slack +0.12 ns (u_bin_seq.u_elem.state_q); hold with ideal clocks
 cts-5,clock tree,0.00,0.00,0.10,,,2253285,place-3 database; -0.06 ns before repair; all modes timed; test-mode hold repaired
 grt-5,global route,-1.88,-371.73,0.09,4389,,2221156,cts-5 database; -1.67 ns before setup repair on global routes; overflow over the adjusted capacity; detailed routing not run
 eqcheck-8,equivalence,,,,,,,make eqcheck on a fresh build of the current RTL (82437 cells at synthesis): layout step equivalent (exit 0) in 27 s; RTL step no answer (exit 2) at its 720 s budget; 14.9 min with synthesis and placement
@@ -42,10 +42,10 @@ grt-6,global route,-1.88,-371.73,0.09,2142,,,d0864a7 rebuilt on a new machine; r
 place-4,global placement,0.00,0.00,-0.57,1099,,2207542,routability-driven spreading on the grt-6 floorplan; trial global route -1.72 ns with ideal clocks against -0.71 for the plain placement and 1099 tracks over against 1152; not kept
 grt-7,global route,-1.16,-328.25,0.10,693,,2254457,grt-6 clock tree with a reserve of 0.5/0.4/0.15/0.15 on Metal2 to Metal5; -1.28 ns before repair
 grt-8,global route,-1.80,-529.85,0.10,86,,2239011,grt-6 clock tree with a reserve of 0.4/0.4/0.1/0.1; -1.73 ns before repair
-grt-9,global route,-2.19,-714.04,0.10,53,,2242700,grt-6 clock tree with a reserve of 0.35/0.35/0.05/0.05 (kept, 48cd4c2); -1.71 ns before repair; overflow one track over at the north channel mouths
+grt-9,global route,-2.19,-714.04,0.10,53,,2242700,grt-6 clock tree with a reserve of 0.35/0.35/0.05/0.05 (kept; 48cd4c2); -1.71 ns before repair; overflow one track over at the north channel mouths
 handoff-1,hand-off views,,,,,,,cts database of d0864a7 copied; extraction refused the unrouted layout so an estimated SPEF stood in; 245 signal pins in all four views; 16 chains of 481 and 482 flops with 39 lockup latches
 handoff-2,hand-off views,-1.67,-252.28,0.03,,3,,grt database of d0864a7 routed at 1 thread and taken through final without the ECO; make handoff passed in 2 min 54 s; slack from the timing model sessions on the scaled SPEF
-underrun-1,global placement,0.00,0.00,-0.57,0.0985,,2215175,commit e9ff6a6 at 4 threads; bin 0 of a pair cut short by underrun counted and its record written in the next cycle; setup met, worst slack +0.12 ns (u_bin_seq.u_elem.e_q -> state_q); 82750 cells at synthesis; hold with ideal clocks
+underrun-1,global placement,0.00,0.00,-0.57,0.0985,,2215175,commit e9ff6a6 at 4 threads; bin 0 of a pair cut short by underrun counted and its record written in the next cycle; setup met; worst slack +0.12 ns (u_bin_seq.u_elem.e_q -> state_q); 82750 cells at synthesis; hold with ideal clocks
 power-3,power,,,,,3,,power-1 on the routed netlist of the same layout run with parasitics extracted at nominal RC; standard cells 49.7 mW full load; idle ratio 72.9% starved and 9.6% between slices; workload 50.0 mW and bist 106.2 mW (heavier)
 power-4,power,,,,,,,power-1 on the final netlist of the same layout run with its own extraction at nominal RC; figures of power-3 within 0.02 mW: idle ratio 72.9% starved and 9.6% between slices; workload 50.0 mW and bist 106.2 mW (heavier)
 eqcheck-9,equivalence,,,,,,,make eqcheck on d0864a7 (82437 cells) with the RTL step taken through an ungated synthesis netlist: layout 37 s; gates 20 s; rtl 79 s; all equivalent (exit 0); ungated synthesis 80 s; synthesis netlist identical to the one before the change
@@ -60,7 +60,7 @@ final-1,final,-0.95,-113.58,0.11,,3,2246800,eco-2 with fill; nominal RC at both 
 eco-3,eco,-0.23,-32.70,0.03,,3,,copy of route-1: one round of hold repair and cell sizing at nominal RC (1821 cells resized) and rerouting
 eco-3b,eco,-0.23,-31.34,0.11,,3,,eco-3 with buffering allowed in the setup repair; no gain over sizing
 eco-4,eco,-0.35,-96.22,0.02,,3,,copy of route-1: two rounds of sizing on the extraction scaled to max and min RC; -1.39 before the first round and -0.45 after it
-power-5,power,0.03,0.00,-0.60,0.0985,,2203458,98a9fc9 at 4 threads; bin_seq drops its clock request while a command waits for bits alone; placed setup met (worst +0.03 ns u_bin_seq.u_elem.look_q -> state_q, ports buffered at their pins as in 933b4d5); 82695 cells at synthesis; hold with ideal clocks; idle ratio 7.2% starved mid-slice and 7.2% between slices (limit 15%) at typical with placement wire estimates; workload 36.0 mW and bist 89.4 mW (heavier)
+power-5,power,0.03,0.00,-0.60,0.0985,,2203458,98a9fc9 at 4 threads; bin_seq drops its clock request while a command waits for bits alone; placed setup met (worst +0.03 ns u_bin_seq.u_elem.look_q -> state_q; ports buffered at their pins as in 933b4d5); 82695 cells at synthesis; hold with ideal clocks; idle ratio 7.2% starved mid-slice and 7.2% between slices (limit 15%) at typical with placement wire estimates; workload 36.0 mW and bist 89.4 mW (heavier)
 full-1,sign-off,-1.27,-193.3,0.029,,3,1383000,whole sign-off on final-1 (d0864a7 RTL) in 90 min: 19 checks pass; fail coverage mutants gatesim rtl crossings routing drc slack electrical record; open bench; LVS and IR pass
 seqpath-1,global placement,0.12,0.00,-0.57,,,2215175,2a3c074 RTL unchanged at 4 threads (82750 cells); worst u_bin_seq.u_elem.e_q -> state_q; 469 of 669 element-decoder flop inputs under +0.45 ns; a two-bin lookahead gave 92696 cells and -0.56 ns and outcome candidates alone 86676 cells and +0.02 ns; the engine's bin 1 value reaches the decoder at 6.52 ns (+0.34 ns into a bare flop) so +0.45 ns is out of reach for the decoder alone; RTL not changed
 place-5,global placement,0.00,0.00,-0.57,,,2209033,second layout: 98a9fc9 RTL (idle fix) with every functional port buffered at placement (933b4d5); 205 port buffers
@@ -79,17 +79,17 @@ full-3,sign-off,-0.082,-1.464,-0.012,,3,,whole sign-off with --record on a copy 
 ir-4,sign-off,,,,,,,power and ir on the copy of final-3 with the power window on the March C- run (7514e49): 124.2 mW; static drop 0.43% (5.1 mV) against 1.6%
 final-4,final,-0.24,-30.40,0.12,,1,2282072,sixth layout: the committed flow (2188bb3 scan port buffers kept; aa16e7f marker step with neighbours); ECO round starts -0.36; -0.24; -0.24 at scaled RC; one router marker left; 53% utilization
 part-6,sign-off,-0.164,-13.05,0.000,,,,slack electrical and drc on a copy of final-4: setup -0.164 ns on 186 endpoints (func and bist at slow); hold met in every mode and corner; port buffers pass; 31 SRAM mask pins 9 ps over their slew limit
-eco-6,eco,-0.24,-30.09,0.12,,,,copy of route.odb of the sixth layout with set_opt_config -area_per_period 20 in every ECO round: setup repair only sized cells (284) and stopped at -0.261 and -0.244 at scaled RC (round starts -0.36 and -0.24); stopped in its third round; no gain over final-4
-markers-1,eco,,,,,3,,copy of eco.odb of the sixth layout: the remaining Metal2 marker at the bitstream-buffer pins A_BM[35] and A_DOUT[35] rerouted with Metal2 blocked 0.3 um around it outside the macro; the router left the three nets of those pins open (pin access fixed to planar points); not taken
+eco-6,eco,-0.24,-30.09,0.12,,,,e4a93e7 ECO script on a copy of route.odb of the sixth layout with set_opt_config -area_per_period 20 in every ECO round: setup repair only sized cells (284) and stopped at -0.261 and -0.244 at scaled RC (round starts -0.36 and -0.24); stopped in its third round; no gain over final-4
+markers-1,eco,,,,,3,,e4a93e7 marker step changed by hand on a copy of eco.odb of the sixth layout: the remaining Metal2 marker at the bitstream-buffer pins A_BM[35] and A_DOUT[35] rerouted with Metal2 blocked 0.3 um around it outside the macro; the router left the three nets of those pins open (pin access fixed to planar points); not taken
 markers-2,eco,,,,,1,,copy of eco.odb of the sixth layout: the remaining Metal2 marker's three nets rerouted first with -spread_off_track and in another copy with vias held inside the Metal2 pins; the marker stayed in both (384 s each); not taken
-placemargin-1,eco,-0.50,-30.58,,,,2240067,sixth flow with macro ties and setup repair aiming 0.3 ns past the clock at placement and after the tree: +0.19 ns placed (+2.1% area; 10526 buffers); +0.16 after the tree; -0.91 and -0.75 at global route; ECO round starts -0.66 and -0.50 at scaled RC against -0.36 and -0.24 on the sixth; stopped in the ECO; not taken
-synth-2,synthesis,0.02,,,,,1901736,0551b20 RTL synthesized at high effort: 78395 cells against 83625 at medium effort; area 1901736 against 1945453 um2; the clock met with 0.02 ns by synthesis's layout estimate (0.01 at medium); 630 s at 6 threads against 187 s
-cluster-10,eco,-1.67,-1199.94,,,3,2331524,sixth flow with macro ties and the decode-loop region filled again (3936 cells within 0.2 ns of the loop's worst slack on ideal wires; 340 x 227 um): -0.34 placed; -0.40 after the tree; -1.82 and -1.14 at global route (overflow 1601 before its reroute); -1.67 at the first extraction; stopped; not taken
+placemargin-1,eco,-0.50,-30.58,,,,2240067,e4a93e7 flow with macro ties and setup repair aiming 0.3 ns past the clock at placement and after the tree: +0.19 ns placed (+2.1% area; 10526 buffers); +0.16 after the tree; -0.91 and -0.75 at global route; ECO round starts -0.66 and -0.50 at scaled RC against -0.36 and -0.24 on the sixth; stopped in the ECO; not taken
+synth-2,synthesis,0.02,,,,,1901736,0551b20 RTL synthesized at high effort (e4a93e7 script with -effort high): 78395 cells against 83625 at medium effort; area 1901736 against 1945453 um2; the clock met with 0.02 ns by synthesis's layout estimate (0.01 at medium); 630 s at 6 threads against 187 s
+cluster-10,eco,-1.67,-1199.94,,,3,2331524,e4a93e7 flow with macro ties and the decode-loop region filled again (3936 cells within 0.2 ns of the loop's worst slack on ideal wires; 340 x 227 um): -0.34 placed; -0.40 after the tree; -1.82 and -1.14 at global route (overflow 1601 before its reroute); -1.67 at the first extraction; stopped; not taken
 cluster-11,eco,-1.87,-1024.36,,,4,2276041,cluster-10 on the high-effort netlist of synth-2 (3265 cells in the region): -0.22 placed; -0.47 after the tree; -1.59 and -1.98 at global route; -1.87 at the first extraction; stopped; not taken
 skew-5,eco,-0.23,-6.8,,,,,skew-4 with the router's high effort setting in the ECO session: the first round repaired exactly as skew-4 (-0.226 ns at scaled RC); stopped; not taken
 skew-1,analysis,-0.164,-13.05,,,,,timing read of part-6's sign-off netlist and extraction (OpenROAD; the run's effective SDC; 5% derates): 186 failing registers; 145 have over 0.25 ns more room on the paths that they launch than they miss by; the other 41 form a loop in seq_elem
-skew-2,eco,-0.157,-3.01,-0.113,,1,,ECO on the sixth layout's route.odb: a tie cell for each of 1297 constant macro pins; useful skew (283 registers; 874 sg13g2_buf_2 ahead of their clock pins); sign-off slack and electrical on a copy: setup -0.157 ns on 49 endpoints; slew met; hold -0.113 ns in shift and capture at scan_in[4] to a skewed chain head
-skew-4,eco,-0.159,-2.06,0.068,,1,,skew-2 with partial skew (a register takes what its outputs can spare beyond 0.05 ns) and chain heads left out: 267 registers and 749 buffers in the first round; sign-off slack and electrical on a copy: setup -0.159 ns on 42 endpoints (func and bist at slow); hold met in every mode (+0.068 ns); slew met
+skew-2,eco,-0.157,-3.01,-0.113,,1,,uncommitted first form of the ECO of 67a80b0 (the whole need skewed; chain heads not left out) on the sixth layout's route.odb: a tie cell for each of 1297 constant macro pins; useful skew (283 registers; 874 sg13g2_buf_2 ahead of their clock pins); sign-off slack and electrical on a copy: setup -0.157 ns on 49 endpoints; slew met; hold -0.113 ns in shift and capture at scan_in[4] to a skewed chain head
+skew-4,eco,-0.159,-2.06,0.068,,1,,the ECO of 67a80b0 (bit-identical result; see final-5): skew-2 with partial skew (a register takes what its outputs can spare beyond 0.05 ns) and chain heads left out: 267 registers and 749 buffers in the first round; sign-off slack and electrical on a copy: setup -0.159 ns on 42 endpoints (func and bist at slow); hold met in every mode (+0.068 ns); slew met
 final-5,final,-0.24,-6.52,,,1,,make gds of 67a80b0: stages to route unchanged (the sixth layout); the ECO with macro ties and useful skew; eco.def and final.def bit-identical to the copy of skew-4; 23.7 min for eco final and gds at 8 and 6 threads
 power-7,power,,,,,,,make power on final-5 (final.v and final.spef at nominal RC; typical corner): idle ratio 9.0% starved mid-slice and between slices (limit 15%); workload 53.1 mW; bist 108.7 mW with 61.4 mW in the macros (heavier); 3.4 min
 gates-5,gate-level,,,,,,,make gate-checks on final-5: scan shift through 16 chains of 481 and 482 flops with 39 lockup latches passes (all-zero; all-one; 0011; scan_mode held); four-state reset passes; BIST of all 13 macros done in 5137 cycles with no enable-rule breach

@@ -19,8 +19,9 @@ The worst path (``state_q[1]`` to ``below_q[46]``, 6.58 ns of data) has 55 gates
 it crosses the core twice: from ``state_q`` at x = 1,017 um west to x = 450 um, and then through five
 ``sg13g2_inv_16`` east to ``below_q`` at x = 2,331 um, 2.4 mm of wire in all. The element sequencer's registers sit
 between x = 830 and x = 2,331 um. The flow's decode-loop region was meant to hold these cells together, but its bar
-of 0.75 ns on ideal wires selected none: the loop's worst slack on ideal wires is now 1.30 ns, and every recent
-placement log reads ``loop cluster: 0 of 51008 candidates``.
+of 0.75 ns on ideal wires selected none: the loop's worst slack on ideal wires is now 1.30 ns, and the placement
+logs of the sixth layout and of every layout since the frozen RTL read ``loop cluster: 0 of`` about 51,000
+candidates.
 
 A timing read of the sign-off's own netlist and extraction (OpenROAD, the run's effective SDC, 5% derates; it
 gives the same 186 endpoints and -0.164 ns) lists for every failing register the worst slack of the paths that it
@@ -73,7 +74,8 @@ The ECO gives each constant macro input its own tie cell in front of the pin (1,
 and inverters that drove them. The slew check then passes in every mode and corner (skew-2).
 
 Before the sizing of each round, the ECO delays the clock of every register that misses setup while the paths
-that it launches have room, through ``sg13g2_buf_2`` cells ahead of its clock pin. In skew-2 the first round
+that it launches have room, through ``sg13g2_buf_2`` cells ahead of its clock pin. It counts 0.08 ns a buffer;
+sign-off read 0.10 to 0.12 ns on the buffers of final-5 (full-4). In skew-2 the first round
 delayed 283 registers through 874 buffers, which took the scaled extraction from 423 to 139 failing endpoints
 before sizing (TNS -65.9 to -17.6 ns). The worst slack did not move, because it lies in the loop of the 41
 registers. The skew added hold repair: 695 buffers in the first round against 633 without it. It also put one
@@ -105,6 +107,12 @@ Still open
   it. Its paths run 1.3 mm between the element registers (x = 2,078 um) and the state registers (x = 830 um).
 - The Metal2 marker between ``A_DOUT[35]`` and ``A_BM[35]`` of the turned bitstream buffer, 0.25 um apart, which the
   router's marker step, a blockage and two pin access settings left in place.
+
+- The skew step takes any cell that misses setup and has one clock pin, so a clock gate or latch that missed would
+  get a later clock too. On final-5 all 276 cells behind skew buffers are scan flops (``sg13g2_sdfrbpq_1`` and
+  ``_2``), read from its netlist, but the script does not hold to that.
+- The ECO repairs hold in the functional mode only, so a skewed register's chain link is judged in shift mode by
+  sign-off alone (+0.068 ns worst on full-4).
 
 Not run on these tries: routing, LVS, IR and the gate-level checks, which the whole sign-off of the layout that
 the committed flow builds covers.

@@ -156,8 +156,9 @@ and lets the detailed router mend the touched nets. The changes of a round, in o
   pins before are removed. Repair had hung 16 mask pins of a context bank on one inverter, which broke the
   macro's 0.595 ns slew limit by 9 ps (run part-6). The 1,297 pins now meet it (run skew-2).
 - Useful skew. A register that misses setup while the paths that it launches have room takes its clock
-  later, through ``sg13g2_buf_2`` cells of its own ahead of its clock pin (about 0.08 ns each at the slow
-  corner, at most four). It takes what the register needs for +0.05 ns, or what its outputs can spare
+  later, through ``sg13g2_buf_2`` cells of its own ahead of its clock pin, at most four. The script counts
+  0.08 ns a buffer, and sign-off read 0.10 to 0.12 ns at the slow corner on the 761 buffers of final-5 (run
+  full-4), so a register gets up to half as much delay again as counted. It takes what the register needs for +0.05 ns, or what its outputs can spare
   beyond 0.05 ns if that is less, so the registers of a loop share its slack. The first register of a
   chain keeps its clock, because its scan input comes from a port with no delay (run skew-2).
 - Design repair, hold repair with the 0.1 ns margin, and setup repair with sizing and buffers.

@@ -23,11 +23,11 @@ stand in signoff/pending, with the other open items below.
 | Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle | bench `test=workload` in full-4 |
 | Slice-start initialization | under 240 cycles | 88 cycles | full-4 |
 | Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | full-4 |
-| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach | gates-5 (`make gate-checks` on final-5) |
-| Scan chains | 16, lengths within 2% | 16 chains of 481 and 482 flops, 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held | gates-5 |
-| Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, 53.5% after routing and fill; fixed at RTL freeze | full-4 |
+| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach | gates-5 (`make gate-checks` on final-5, 67a80b0) |
+| Scan chains | 16, lengths within 2% | 16 chains of 481 and 482 flops, 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held | gates-5 (67a80b0) |
+| Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, 53.5% after routing and fill; fixed at RTL freeze | full-4 (67a80b0) |
 | Cell count | planned 31,000 (estimate) | 83,625 at synthesis (sign-off counts 83,612, and 80,713 logic cells) | place-6 and full-4 (0551b20) |
-| Idle standard-cell power | at most 15% of full load | 9.0% while a slice starves mid-way and 9.0% between slices (routed netlist, nominal extraction, typical corner) | power-7 with `make power` on final-5 |
+| Idle standard-cell power | at most 15% of full load | 9.0% while a slice starves mid-way and 9.0% between slices (routed netlist, nominal extraction, typical corner) | power-7 with `make power` on final-5 (67a80b0) |
 | Power of the two workloads | the heavier sets the IR check | all-macro BIST 108.7 mW (61.4 mW in the macros), intra residual decode 53.1 mW | power-7 |
 | Static IR drop | 1.6% at the heavier workload's own power | 0.43% (5.1 mV) at the March C- window of `test=bist`, 126.7 mW | full-4 |
 | Equivalence of the netlist with the RTL | proved | placed netlist proved equal to the RTL in three steps through an ungated synthesis netlist; sign-off's equiv check passes on the routed layout | eqcheck-13 (5871233), and in `make ci`; full-4 |
@@ -49,8 +49,8 @@ Every failing sign-off item stands in signoff/pending with its figure. By class:
   took the level registers and 144 endpoints out of the miss, but the loop's own registers launch failing paths too.
   Sizing and buffering on routed timing, a placement margin, a placement region for the loop, a higher synthesis
   effort and an RTL restructure of `seq_elem` alone were tried and did not close it (runs seqpath-1, eco-6,
-  placemargin-1, cluster-10, synth-2 and skew-1). Placements of the same netlist differ by 0.3 ns and more at the
-  first extraction.
+  placemargin-1, cluster-10, synth-2 and skew-1). Placements from slightly different flow settings differed by 0.3 ns
+  and more at the first extraction (placemargin-1 against final-4), so a small gain cannot be read from one layout.
 - DRC and routing: one Metal2 spacing marker (M2.b) between the access wires of `A_DOUT[35]` and `A_BM[35]` of the
   turned bitstream-buffer macro, whose pins stand 0.25 um apart. The ECO's marker step, a Metal2 blockage around it
   and two pin access settings of the router left it in place (markers-1, markers-2).
@@ -94,8 +94,8 @@ stop CI.
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the whole sign-off with `--record` (96
 minutes on full-4), then the project's own checks on the final netlist: scan shift, four-state reset, the BIST
 run, the idle ratio and the power of both workloads (`make power`), and the neighbor record check. `make handoff`
-writes the views for chip integration (doc/integration.rst). The flow from synthesis to GDS takes about 40 minutes
-at 6 and 8 threads (run final-3, and 24 minutes for the ECO, final stage and GDS of final-5).
+writes the views for chip integration (doc/integration.rst). The flow from synthesis to GDS takes about 35 minutes
+at 6 and 8 threads (run final-3), and the ECO, final stage and GDS alone took 24 minutes on final-5.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `report STAGE=name`,
 `picture`, `gate-checks`, `power`, `handoff`, `eqcheck`,
