@@ -69,3 +69,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_bins_per_cycle"
 min = 1.5
+
+# OUTLINE
+# Fixed at RTL freeze: die 2,602.56 x 1,735.02 um (1.5:1), 53% utilization over the core.
+[[goal]]
+figure = "die_area_um2"
+min = 4515000
+max = 4516000
