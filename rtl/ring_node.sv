@@ -59,32 +59,10 @@ module ring_node #(
 
   localparam int REPORT_BITS = 124;
 
-  // CROSSING RESETS
-  // Either reset clears both sides of every crossing at once, and each side
-  // leaves the clear on its own clock.
-  logic crossing_rst_n;
-  logic crossing_rst_core_n;
-  logic crossing_rst_ring_n;
-
-  assign crossing_rst_n = rst_n && ring_rst_n;
-
-  rst_sync u_crossing_rst_core (
-    .clk       (clk),
-    .rst_n_in  (crossing_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (crossing_rst_core_n)
-  );
-
-  rst_sync u_crossing_rst_ring (
-    .clk       (ring_clk),
-    .rst_n_in  (crossing_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (crossing_rst_ring_n)
-  );
-
   // RESET VIEWS
   // The first pair is cleared by rst_n itself, so a core reset shorter than
-  // a ring cycle still reaches the second pair.
+  // a ring cycle still reaches the second pair. The second pair has no reset,
+  // so after a ring reset the node knows at once whether the core is up.
   logic core_alive;
   logic core_up;
   logic ring_up_at_core;
@@ -98,7 +76,7 @@ module ring_node #(
 
   sync_2ff u_core_up (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (core_alive),
     .q     (core_up)
   );
@@ -132,6 +110,102 @@ module ring_node #(
   );
 
   assign test_mode = scan_at_ring || bist_at_ring;
+
+  // CROSSING STATE
+  // Each side of the write FIFO and of the report handshakes clears its own
+  // state on its own clock and passes transfers only once the other side has
+  // cleared. An open flag falls at once with its own reset, while its pointer
+  // is cleared only after the synchronized copy follows, so the other side
+  // always sees the flag fall before the pointer moves.
+  logic ring_open;             // ring side passed transfers in the last cycle
+  logic ring_open_late;
+  logic ring_clear;
+  logic ring_cleared;
+  logic core_cleared_at_ring;
+  logic core_ready;            // core side seen cleared since the ring side closed
+  logic core_ready_next;
+  logic ring_pass;
+
+  logic core_open;             // core side passed transfers in the last cycle
+  logic core_open_late;
+  logic core_clear;
+  logic core_cleared;
+  logic ring_open_at_core;
+  logic ring_ready;            // ring side seen closed since the core side closed
+  logic ring_ready_next;
+  logic core_pass;
+
+  sync_2ff u_ring_open_late (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (ring_open),
+    .q     (ring_open_late)
+  );
+
+  sync_2ff u_core_cleared_sync (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (core_cleared),
+    .q     (core_cleared_at_ring)
+  );
+
+  assign core_ready_next = core_cleared_at_ring || (core_ready && !ring_open_late);
+  assign ring_pass = core_up && (ring_open || (core_ready_next && ring_cleared));
+  assign ring_clear = !core_up || (!ring_open && !ring_open_late);
+
+  always_ff @(posedge ring_clk) begin
+    ring_cleared <= ring_clear;
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_open <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      ring_open <= ring_pass;
+      core_ready <= core_ready_next;
+    end
+  end
+
+  sync_2ff u_core_open_late (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_open),
+    .q     (core_open_late)
+  );
+
+  sync_2ff u_ring_open_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_open),
+    .q     (ring_open_at_core)
+  );
+
+  assign ring_ready_next = !ring_open_at_core || (ring_ready && !core_open_late);
+  assign core_pass = ring_open_at_core && (core_open || (ring_ready_next && core_cleared));
+  assign core_clear = !ring_open_at_core || (!core_open && !core_open_late);
+
+  always_ff @(posedge clk) begin
+    core_cleared <= core_clear;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_open <= 1'b0;
+      ring_ready <= 1'b0;
+    end else begin
+      core_open <= core_pass;
+      ring_ready <= ring_ready_next;
+    end
+  end
+
+  // Report handshakes are held in reset while their side is closed. In scan
+  // mode the raw reset ports rule, because the open flags are chain flops.
+  logic report_rst_core_n;
+  logic report_rst_ring_n;
+
+  assign report_rst_core_n = scan_mode ? rst_n : !core_cleared;
+  assign report_rst_ring_n = scan_mode ? ring_rst_n : ring_open;
 
   // INPUT REGISTER
   logic        in_valid;
@@ -242,7 +316,7 @@ module ring_node #(
   assign is_cfg1 = (own_addr == ADDR_SLICE_CFG1);
   assign is_table = (own_addr[11:10] == 2'b01);
 
-  assign core_room = core_up && !fifo_full;
+  assign core_room = ring_pass && !fifo_full;
   assign load_begin = write_word && is_control && in_data[1];
   assign start_request = write_word && is_control && in_data[0];
   assign start_accept = start_request && !in_data[1] && tables_valid && !test_mode && core_room;
@@ -262,9 +336,9 @@ module ring_node #(
   logic                   load_finished;
   logic                   load_failed;
 
-  assign slice_taken = slice_report && slice_busy;
-  assign load_finished = load_report && loading && load_report_done;
-  assign load_failed = load_report && loading && !load_report_done;
+  assign slice_taken = slice_report && ring_pass && slice_busy;
+  assign load_finished = load_report && ring_pass && loading && load_report_done;
+  assign load_failed = load_report && ring_pass && loading && !load_report_done;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -392,32 +466,36 @@ module ring_node #(
   end
 
   // WRITE FIFO INTO THE CORE
+  logic fifo_valid;
+
   async_fifo #(
     .WIDTH      (44),
     .DEPTH_LOG2 (4)
   ) u_write_fifo (
     .wr_clk   (ring_clk),
-    .wr_rst_n (crossing_rst_ring_n),
+    .wr_clear (ring_clear),
     .wr_en    (push),
     .wr_data  ({own_addr, push_data}),
     .wr_full  (fifo_full),
     .rd_clk   (clk),
-    .rd_rst_n (crossing_rst_core_n),
-    .rd_valid (cfg_valid),
+    .rd_clear (core_clear),
+    .rd_valid (fifo_valid),
     .rd_data  ({cfg_addr, cfg_data}),
-    .rd_take  (cfg_take)
+    .rd_take  (cfg_take && core_pass)
   );
+
+  assign cfg_valid = fifo_valid && core_pass;
 
   // REPORTS FROM THE CORE
   toggle_sync #(
     .WIDTH (REPORT_BITS)
   ) u_slice_report (
     .src_clk   (clk),
-    .src_rst_n (crossing_rst_core_n),
+    .src_rst_n (report_rst_core_n),
     .src_send  (slice_end),
     .src_data  ({slice_bins, slice_cycles, init_cycles, pair_start_max, slice_mbs, slice_next_mb, slice_cause, slice_error}),
     .dst_clk   (ring_clk),
-    .dst_rst_n (crossing_rst_ring_n),
+    .dst_rst_n (report_rst_ring_n),
     .dst_event (slice_report),
     .dst_data  (slice_report_data)
   );
@@ -426,11 +504,11 @@ module ring_node #(
     .WIDTH (1)
   ) u_load_report (
     .src_clk   (clk),
-    .src_rst_n (crossing_rst_core_n),
+    .src_rst_n (report_rst_core_n),
     .src_send  (load_done || load_abort),
     .src_data  (load_done),
     .dst_clk   (ring_clk),
-    .dst_rst_n (crossing_rst_ring_n),
+    .dst_rst_n (report_rst_ring_n),
     .dst_event (load_report),
     .dst_data  (load_report_done)
   );

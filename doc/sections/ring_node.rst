@@ -213,9 +213,9 @@ before the next SLICE_START.
 A CONTROL write is handled as follows, and is pushed into the FIFO only when bit 0 or bit 1 of the pushed word is set.
 
 * LOAD_BEGIN clears tables_valid, starts a load on the ring side and is pushed with bit 1 set.
-* SLICE_START is accepted when tables_valid is set, LOAD_BEGIN is not set in the same word, the core is up and the
-  FIFO has room. An accepted start is pushed with bit 0 set and raises slice_busy. Otherwise the start is refused: bit
-  0 is pushed as 0 and start_refused is set.
+* SLICE_START is accepted when tables_valid is set, LOAD_BEGIN is not set in the same word, the ring side of the
+  crossing passes (``ring_pass``, see below) and the FIFO has room. An accepted start is pushed with bit 0 set and
+  raises slice_busy. Otherwise the start is refused: bit 0 is pushed as 0 and start_refused is set.
 
 A SLICE_START written while a slice runs is accepted and waits in the FIFO until the core has finished that slice.
 slice_busy stays set until every accepted start has been reported back as a slice end.
@@ -327,32 +327,142 @@ A ring write whose data word is sampled at ``ring_clk`` edge n is written into t
 Crossings and resets
 --------------------
 
-Every crossing has its own view of both resets. The AND of ``rst_n`` and ``ring_rst_n`` clears the FIFO pointers and the
-handshake state on both sides asynchronously, and each side leaves this clear through a two-flop synchronizer on its
-own clock. A short reset of either side therefore empties the FIFO and drops a status event in flight, and neither side
-can see an old pointer or toggle value afterwards, so no entry or event is delivered twice or invented. In scan mode
-the two crossing resets pass the raw AND.
+Each side of the write FIFO and of the two report handshakes is cleared by its own domain alone and on its own clock.
+The ring side holds the write pointer and the destination of the reports, the core side the read pointer and their
+source. A side learns of the other domain's reset through a synchronizer, so the other reset only ever acts as a
+synchronous clear. The pointers have no asynchronous reset.
 
-The ring side also follows ``rst_n`` through a flop pair that is cleared asynchronously by it, followed by a
-two-flop synchronizer, so a core reset of any length is seen on the ring side. The ring logic acts on it from the third
-``ring_clk`` edge after ``rst_n`` asserts up to and including the fourth edge after it releases. The core side sees
-``ring_rst_n`` on ``ring_down``.
+.. list-table:: Crossing state
+   :header-rows: 1
+
+   * - Signal
+     - Side
+     - Meaning
+   * - ``ring_pass``
+     - ring
+     - writes may be pushed and reports taken: ``core_up``, and either ``ring_open`` or the core seen cleared with the
+       write pointer at zero
+   * - ``ring_open``
+     - ring
+     - ``ring_pass`` of the last cycle, cleared at once by ``ring_rst_n``; sent to the core through a synchronizer
+   * - ``core_pass``
+     - core
+     - entries may be offered and taken: ``ring_open`` seen, and either ``core_open`` or the ring seen closed with the
+       read pointer at zero
+   * - ``core_open``
+     - core
+     - ``core_pass`` of the last cycle, cleared at once by ``rst_n``
+   * - ``core_cleared``
+     - core
+     - the read pointer was cleared at the last edge; sent to the ring through a synchronizer, and holds the report
+       sources in reset
+   * - ``core_up``
+     - ring
+     - ``rst_n`` seen in ``ring_clk`` through a flop pair cleared by ``rst_n`` itself and a second pair, so a core reset
+       of any length is seen
+
+A side clears its pointer while it does not pass and its own open flag has also gone low through a synchronizer, or
+at once when the other side is seen closed (``core_up`` low on the ring side, ``ring_open`` low on the core side).
+Because an open flag falls with its reset at once but the pointer is cleared only two or three edges later, the other
+side always sees the flag fall before it can see the pointer move. A side opens only after the other side has shown
+that it is cleared, and only one edge after its own pointer reached zero, so at reopening both pointers are zero and
+neither side can read an old pointer or toggle value. The report destinations are held in reset while ``ring_open`` is
+low and the report sources while ``core_cleared`` is high. In scan mode the report resets take the raw reset ports
+instead, because the crossing flags are chain flops.
+
+The ring side follows ``rst_n`` through ``core_up`` and the core side follows ``ring_rst_n`` through the synchronized
+``ring_open``. The handshake relies on ``clk`` being several times faster than ``ring_clk`` (5.3 times at the
+specified clocks). The core side is cleared within four ``clk`` edges of seeing the ring close, well inside the
+``ring_clk`` cycle that the ring side waits before it looks.
+
+Edges below are rising edges of the named clock, counted after the reset port changes. Where a synchronizer can
+resolve one cycle late, the later edge is given in parentheses.
+
+``ring_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset alone
-     - Outcome at this interface
-   * - ``ring_rst_n``
-     - ``ring_out_valid`` and ``ring_irq`` go low at once and stay low until the reset ends; words arriving meanwhile
-       are neither forwarded nor executed. All ring registers return to their reset values, so tables_valid is clear.
-       FIFO entries not yet taken and a status event in flight are dropped, and ``ctx_init`` cancels a load in
-       progress. A slice in progress completes in the core on its latched parameters, but its end is not reported.
-       The first word sampled after the reset is handled as a header if ``ring_in_sop`` is high and otherwise
-       forwarded unchanged.
-   * - ``rst_n``
-     - The node keeps forwarding and answering reads. FIFO entries not yet taken and a status event in flight are
-       dropped. Once the core reset is seen, slice_busy clears and a load in progress is cancelled (load_cancelled
-       set, tables_valid stays clear). Up to and including the fourth edge after release, writes into the core are
-       dropped and SLICE_START is refused. Writes executed at the first two edges after ``rst_n`` asserts are dropped without a
-       flag. Every other ring register keeps its value.
+   * - When
+     - Ring side
+     - Core side
+   * - ``ring_rst_n`` falls
+     - all ring registers, ``ring_out_*`` and ``ring_irq`` reset; nothing is forwarded, executed or pushed
+     - entries are still offered and taken
+   * - ``clk`` edge 2 (3)
+     -
+     - ``cfg_valid`` low and ``cfg_take`` ignored from this cycle; ``ring_down`` rises at the same edge (its own
+       synchronizer, so it may differ by one edge). Entries taken up to the edge before are delivered, the rest are
+       dropped
+   * - ``clk`` edge 3 (4)
+     -
+     - read pointer cleared, report sources held in reset; an event sent after ``ring_rst_n`` fell is dropped
+   * - ``ring_clk`` edge 3 (4)
+     - write pointer cleared
+     -
+   * - ``ring_rst_n`` rises, ``ring_clk`` edge 2
+     - the node leaves reset; ``ring_pass`` rises at once, or by edge 4 after a reset shorter than two ``ring_clk``
+       cycles
+     - ``ring_down`` falls 2 (3) ``clk`` edges later
+   * - ``ring_clk`` edge 3
+     - first word sampled; it is a header if ``ring_in_sop`` is high, otherwise it is forwarded unchanged
+     -
+   * - ``ring_clk`` edge 4 or later
+     - the first data word of a write is executed, and pushed if it goes to the core
+     - ``core_pass`` rises 2 (3) ``clk`` edges after ``ring_open``; the first entry appears on ``cfg_valid`` 2 to 4
+       ``clk`` cycles after its push
+
+A write into the core can therefore follow a ring reset in the first packet, with no wait. All ring registers
+return to their reset values, so tables_valid is clear and ``ctx_init`` cancels a load in progress (it sees
+``ring_down``). A slice in progress completes in the core on its latched parameters, and its end is dropped, or
+ignored because slice_busy is clear.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - When
+     - Core side
+     - Ring side
+   * - ``rst_n`` falls
+     - ``cfg_valid`` low at once; ``ctx_init`` and the rest of the core reset
+     - writes are still pushed and reports still taken
+   * - ``clk`` edge 3 (4)
+     - read pointer cleared, report sources held in reset
+     -
+   * - ``ring_clk`` edge 2 (3)
+     -
+     - ``core_up`` low: ``ring_pass`` low from this cycle, so writes into the core are dropped and SLICE_START is
+       refused (start_refused set); slice_busy clears, and a load in progress is cancelled (load_cancelled set,
+       tables_valid stays clear). Reports are ignored from this cycle
+   * - ``ring_clk`` edge 3 (4)
+     -
+     - write pointer cleared, report destinations held in reset; the writes pushed at edges 1 to 2 (3) are dropped
+       without a flag
+   * - ``rst_n`` rises, ``clk`` edge 2
+     - the core leaves reset; ``core_pass`` waits for ``ring_open``
+     -
+   * - ``ring_clk`` edges 1 to 3
+     -
+     - a write whose data word is sampled here is dropped. ``core_up`` is low, so a SLICE_START is refused, unless
+       the reset was so short that ``core_up`` has not fallen yet; such a start is accepted and then cleared with
+       slice_busy
+   * - ``ring_clk`` edges 4 to 6
+     -
+     - ``core_up`` rises (edge 4 to 6 with the phase of the two clocks and the synchronizers) and ``ring_pass`` with it;
+       from edge 6 every write passes
+   * - 2 (3) ``clk`` edges after ``ring_open`` rises
+     - ``core_pass`` rises; entries are offered
+     -
+
+The node keeps forwarding and answering reads throughout. Every ring register other than slice_busy, tables_valid,
+load_cancelled and start_refused keeps its value. A status event whose pulse was sampled before ``rst_n`` fell is delivered if its
+toggle reaches the ring before ``core_up`` falls, and is dropped otherwise. It is never delivered twice, because the
+source is cleared only after ``core_up`` has fallen on the ring side.
+
+A core reset that begins within a few ``ring_clk`` cycles of the end of another reset, while the ring side is about
+to reopen, can let writes pushed before the ring sees the new core reset reach the core after it. They are delivered
+once and in order, and nothing is invented.
