@@ -120,18 +120,21 @@ module seq_elem
   } chain_t;
 
   // 8x8 BLOCK TABLES (H.264, Table 9-43)
-  localparam logic [3:0] SIG8_FRAME [0:62] = '{
+  // Index 63 has no significance flag, but the run of six map indices reads
+  // it ahead of the end of a block. It repeats index 62, so every index has a
+  // defined value at no cost in logic.
+  localparam logic [3:0] SIG8_FRAME [0:63] = '{
     4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd5, 4'd4, 4'd4, 4'd3, 4'd3, 4'd4, 4'd4, 4'd4, 4'd5, 4'd5,
     4'd4, 4'd4, 4'd4, 4'd4, 4'd3, 4'd3, 4'd6, 4'd7, 4'd7, 4'd7, 4'd8, 4'd9, 4'd10, 4'd9, 4'd8, 4'd7,
     4'd7, 4'd6, 4'd11, 4'd12, 4'd13, 4'd11, 4'd6, 4'd7, 4'd8, 4'd9, 4'd14, 4'd10, 4'd9, 4'd8, 4'd6, 4'd11,
-    4'd12, 4'd13, 4'd11, 4'd6, 4'd9, 4'd14, 4'd10, 4'd9, 4'd11, 4'd12, 4'd13, 4'd11, 4'd14, 4'd10, 4'd12
+    4'd12, 4'd13, 4'd11, 4'd6, 4'd9, 4'd14, 4'd10, 4'd9, 4'd11, 4'd12, 4'd13, 4'd11, 4'd14, 4'd10, 4'd12, 4'd12
   };
 
-  localparam logic [3:0] SIG8_FIELD [0:62] = '{
+  localparam logic [3:0] SIG8_FIELD [0:63] = '{
     4'd0, 4'd1, 4'd1, 4'd2, 4'd2, 4'd3, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd7, 4'd7, 4'd8, 4'd4, 4'd5,
     4'd6, 4'd9, 4'd10, 4'd10, 4'd8, 4'd11, 4'd12, 4'd11, 4'd9, 4'd9, 4'd10, 4'd10, 4'd8, 4'd11, 4'd12, 4'd11,
     4'd9, 4'd9, 4'd10, 4'd10, 4'd8, 4'd11, 4'd12, 4'd11, 4'd9, 4'd9, 4'd10, 4'd10, 4'd8, 4'd13, 4'd13, 4'd9,
-    4'd9, 4'd10, 4'd10, 4'd8, 4'd13, 4'd13, 4'd9, 4'd9, 4'd10, 4'd10, 4'd14, 4'd14, 4'd14, 4'd14, 4'd14
+    4'd9, 4'd10, 4'd10, 4'd8, 4'd13, 4'd13, 4'd9, 4'd9, 4'd10, 4'd10, 4'd14, 4'd14, 4'd14, 4'd14, 4'd14, 4'd14
   };
 
   function automatic logic [3:0] last8(input logic [5:0] i);
@@ -1476,6 +1479,15 @@ module seq_elem
     if (rst_n && pend_q && (e_q.kind == EL_RES) && ((e_q.ph == PH_SIG) || (e_q.ph == PH_LAST))) begin
       assert ((map_sig_q == sig_run[3:0]) && (map_last_q == last_run[3:0]) && (map_end_q == end_run[3:0]))
         else $error("%m: registered map contexts differ at index %0d", e_q.i);
+    end
+    if (rst_n && pend_q && (e_q.kind == EL_RES) && (p_q.cat == 3'd5) && ((e_q.ph == PH_SIG) || (e_q.ph == PH_LAST))) begin
+      assert (e_q.i != 6'd63)
+        else $error("%m: 8x8 significance map bin at index 63");
+    end
+    if (rst_n && take && two && (look_q[res_bin0].kind == EL_RES) && (p_q.cat == 3'd5)
+        && ((look_q[res_bin0].ph == PH_SIG) || (look_q[res_bin0].ph == PH_LAST))) begin
+      assert (look_q[res_bin0].i != 6'd63)
+        else $error("%m: 8x8 significance map bin at index 63");
     end
     if (rst_n && pend_q && (e_q.kind == EL_RES)) begin
       assert (below_q == (sig_map_q & ((64'd1 << e_q.li) - 64'd1)))

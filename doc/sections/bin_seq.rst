@@ -132,6 +132,14 @@ The candidates read as little as possible through the step chain:
 - the value field is 8 bits wide, which covers every element value except the mvd, whose result is formed from the
   prefix, suffix and sign fields.
 
+The run of map indices reaches past the end of a block. In an 8x8 block at index 62 the run reads index 63, for which
+Table 9-43 has no entry, because significant_coeff_flag is coded only for indices 0 to numCoeff - 2 (clause 7.3.5.3.3)
+and numCoeff is 64. The two tables therefore hold 64 entries, and entry 63 repeats entry 62 (12 for frame, 14 for field
+macroblocks). That value is never used for a decoded bin. In a trial synthesis of the two tables alone (generic gates),
+the 256 choices of entry 63 gave 145 to 179 gates, and the repeat gave 160, the same as with the entry left unknown. A
+bound on the index gave 175, so the 64-entry tables were kept. An assertion in ``seq_elem`` fails the
+simulation if a significance or last bin of an 8x8 block, bin 0 or bin 1 of a pair, is ever decoded at index 63.
+
 Within a job every bin boundary pairs. A job boundary costs one bubble cycle, in which the sequencer takes the result
 and starts the next job with the context from ``ctx_select``. Records written by the sequencer cost a further cycle
 each.
