@@ -226,6 +226,7 @@ module bs_buffer (
 
   sram_256x64 u_bsbuf_ram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (ram_men),
     .wen       (ram_wen),
     .ren       (ram_ren),

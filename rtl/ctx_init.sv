@@ -279,6 +279,7 @@ module ctx_init
 
   sram_256x32 u_init_ram0 (
     .clk       (clk),
+    .rst_n     (!srst),
     .men       (ram_men_q[0]),
     .wen       (ram_wen_q),
     .ren       (ram_ren_q),
@@ -295,6 +296,7 @@ module ctx_init
 
   sram_256x32 u_init_ram1 (
     .clk       (clk),
+    .rst_n     (!srst),
     .men       (ram_men_q[1]),
     .wen       (ram_wen_q),
     .ren       (ram_ren_q),
@@ -311,6 +313,7 @@ module ctx_init
 
   sram_256x32 u_init_ram2 (
     .clk       (clk),
+    .rst_n     (!srst),
     .men       (ram_men_q[2]),
     .wen       (ram_wen_q),
     .ren       (ram_ren_q),
@@ -327,6 +330,7 @@ module ctx_init
 
   sram_256x32 u_init_ram3 (
     .clk       (clk),
+    .rst_n     (!srst),
     .men       (ram_men_q[3]),
     .wen       (ram_wen_q),
     .ren       (ram_ren_q),

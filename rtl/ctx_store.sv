@@ -504,6 +504,7 @@ module ctx_store
 
   sram_64x64 u_ctx_ram0 (
     .clk       (clk_bank),
+    .rst_n     (!srst),
     .men       (bank_men_q[0]),
     .wen       (bank_wen_q[0]),
     .ren       (bank_ren_q[0]),
@@ -520,6 +521,7 @@ module ctx_store
 
   sram_64x64 u_ctx_ram1 (
     .clk       (clk_bank),
+    .rst_n     (!srst),
     .men       (bank_men_q[1]),
     .wen       (bank_wen_q[1]),
     .ren       (bank_ren_q[1]),

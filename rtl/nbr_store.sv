@@ -298,6 +298,7 @@ module nbr_store
   // BANKS
   sram_256x64 u_nbr_ram_top_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (men_top_q),
     .wen       (wen_q),
     .ren       (ren_q),
@@ -314,6 +315,7 @@ module nbr_store
 
   sram_256x64 u_nbr_ram_top_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (men_top_q),
     .wen       (wen_q),
     .ren       (ren_q),
@@ -330,6 +332,7 @@ module nbr_store
 
   sram_256x64 u_nbr_ram_bot_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (men_bottom_q),
     .wen       (wen_q),
     .ren       (ren_q),
@@ -346,6 +349,7 @@ module nbr_store
 
   sram_256x64 u_nbr_ram_bot_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (men_bottom_q),
     .wen       (wen_q),
     .ren       (ren_q),

@@ -170,6 +170,7 @@ module se_fifo (
 
   sram_256x32 u_fifo_ram_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (ram_men),
     .wen       (ram_wen),
     .ren       (ram_ren),
@@ -186,6 +187,7 @@ module se_fifo (
 
   sram_256x32 u_fifo_ram_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (ram_men),
     .wen       (ram_wen),
     .ren       (ram_ren),

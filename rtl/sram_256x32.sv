@@ -1,6 +1,7 @@
 // Wrapper of the 256x32 single-port macro with its read register and BIST port.
 module sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -48,8 +49,13 @@ module sram_256x32 (
   // ENABLE RULE CHECK
   // The datasheet forbids any access in the cycles on either side of an
   // A_BIST_EN change. The check covers one more cycle after it, a margin that
-  // mbist keeps.
+  // mbist keeps. The pins carry arbitrary values from time zero up to the
+  // first reset, so the check starts when rst_n rises after three cycles low
+  // (a synchronous reset can show a random level for a cycle or two before
+  // that). It then stays on, also while BIST holds the decode side in reset.
 `ifndef SYNTHESIS
+  logic [1:0] reset_cycles = 2'd0;
+  logic armed = 1'b0;
   logic bist_en_q;
   logic men_q;
   logic bist_men_q;
@@ -59,11 +65,20 @@ module sram_256x32 (
   assign bist_en_changed = !$isunknown({bist_en, bist_en_q}) && (bist_en != bist_en_q);
 
   always @(posedge clk) begin
-    if (bist_en_changed) begin
+    if (rst_n !== 1'b1) begin
+      if (reset_cycles != 2'd3) begin
+        reset_cycles <= reset_cycles + 2'd1;
+      end
+    end else if (reset_cycles == 2'd3) begin
+      armed <= 1'b1;
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+    if (armed && bist_en_changed) begin
       assert (!men_q && !bist_men_q && !men && !bist_men)
         else $error("A_BIST_EN changed next to an access (men %b/%b, bist_men %b/%b)", men_q, men, bist_men_q, bist_men);
     end
-    if (after_change) begin
+    if (armed && after_change) begin
       assert (!men && !bist_men)
         else $error("access in the cycle after an A_BIST_EN change");
     end

@@ -25,6 +25,10 @@ SRAM wrappers
      - in
      - 1
      - region clock, both macro clock pins and the read register
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the instantiating unit, read only by the enable rule check (unused in synthesis)
    * - ``men``, ``wen``, ``ren``
      - in
      - 1
@@ -82,6 +86,19 @@ The datasheet allows no read or write in the cycle before and the cycle after a 
 requires ``men`` and ``bist_men`` to be 0 on both edges and on the edge after, one cycle more than the datasheet.
 A breach is reported with ``$error``, which fails the simulation. The check counts the wrapper's own clock edges, so a
 gated clock that stops in between does not hide a breach.
+
+The macro pins carry arbitrary values from time zero until the first reset, and a simulation that starts from random
+state would report breaches there. The check therefore starts when ``rst_n`` rises after at least three cycles low,
+and stays on from then for the rest of the run, also while ``bist_hold`` keeps the decode side in reset during BIST.
+Three cycles are needed because ``srst``, which ``ctx_init`` and ``ctx_store`` connect (inverted) as they have no
+``rst_n`` port, can show a random level for a cycle or two before the reset reaches it. The other units connect their
+``rst_n``. No plusarg turns the check off.
+
+``tests/sram_rule/run.sh`` shows the check at work on ``sram_256x32`` alone. It builds a small bench with the open
+simulator and runs four scenarios. A breach before the first reset and two legal ``bist_en`` changes must pass
+quietly, and a breach after the reset, or while the reset is held again after it, must fire the check. The script
+fails when any scenario ends otherwise. With the check disabled the two breach scenarios fail, and with the reset
+qualification removed the scenario before reset fails.
 
 The rule is kept by ``mbist`` for the BIST side and by the hold on the decode side: functional ``men`` must fall
 within eight cycles of ``bist_hold`` rising and stay at 0 until ``bist_hold`` falls (see the mbist section).
