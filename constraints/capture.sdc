@@ -11,8 +11,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Capture: scan_en is a port and held low.
-set_case_analysis 0 [get_ports scan_en]
+# Capture: scan_en is left free, because the tester lowers it for the capture pulse and raises it again on tck.
+# Its paths to every scan enable pin are then timed against the 25 ns port budget, setup and hold.
 # scan_mode is a TAP register, so it is held at its output pin rather than at the clock mux selects. From there the
 # value also reaches the reset bypasses and the scan output gates, which a case on the selects alone would leave free.
 set_case_analysis 1 [get_pins -of_objects [get_nets u_tap_ctrl.scan_mode] -filter "direction == output"]
