@@ -59,7 +59,7 @@ floorplan: synth
 	    NETLIST=$(BUILD)/synth/synth.v $(PNR_CMD) flow/floorplan.tcl,$(RESULTS)/floorplan.log)
 
 place: floorplan
-	$(call stage,place,$(RESULTS)/floorplan.odb $(FLOW_COMMON) flow/place.tcl constraints/func.sdc,\
+	$(call stage,place,$(RESULTS)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_enable.tcl constraints/func.sdc,\
 	    $(PNR_CMD) flow/place.tcl,$(RESULTS)/place.log)
 
 cts: place

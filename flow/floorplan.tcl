@@ -55,14 +55,16 @@ lassign [macro_size u_nbr_ram_top_lo] wide_width wide_height
 lassign [macro_size u_ctx_ram0] context_width context_height
 lassign [macro_size u_init_ram0] narrow_width narrow_height
 
-# North band: top-macroblock banks outside, bottom-macroblock banks inside, pins facing south.
-set north_x [expr {($core_width - 2 * $wide_width - $macro_gap) / 2}]
+# North band: top-macroblock banks outside, bottom-macroblock banks inside, pins facing south, against the east
+# edge. The bitstream buffer stands unturned in the north-west corner of the outer row with its pins facing south.
+set north_x [expr {$core_width - 2 * $wide_width - $macro_gap}]
 set north_outer_y [expr {$core_height - $wide_height}]
 set north_inner_y [expr {$north_outer_y - $stack_gap - $wide_height}]
 put_macro u_nbr_ram_top_lo $north_x $north_outer_y R0
 put_macro u_nbr_ram_top_hi [expr {$north_x + $wide_width + $macro_gap}] $north_outer_y R0
 put_macro u_nbr_ram_bot_lo $north_x $north_inner_y R0
 put_macro u_nbr_ram_bot_hi [expr {$north_x + $wide_width + $macro_gap}] $north_inner_y R0
+put_macro u_bsbuf_ram 0 $north_outer_y R0
 
 # South band: init tables outside, context banks inside, pins facing north, a gap in the centre of both rows.
 set south_inner_y [expr {$narrow_height + $stack_gap}]
@@ -73,8 +75,7 @@ put_macro u_init_ram3 [expr {$core_width - $narrow_width}] 0 MX
 put_macro u_ctx_ram0 0 $south_inner_y MX
 put_macro u_ctx_ram1 [expr {$core_width - $context_width}] $south_inner_y MX
 
-# West edge: the bitstream buffer turned to face east. East edge: the FIFO banks turned to face west.
-put_macro u_bsbuf_ram 0 $south_band R90
+# East edge: the FIFO banks turned to face west.
 put_macro u_fifo_ram_lo [expr {$core_width - $narrow_height}] $south_band R270
 put_macro u_fifo_ram_hi [expr {$core_width - $narrow_height}] [expr {$south_band + $narrow_width + $macro_gap}] R270
 
@@ -96,10 +97,8 @@ proc port_names {patterns} {
 set gap_left [expr {$core_x + 2 * $narrow_width + $macro_gap}]
 set gap_right [expr {$core_x + $core_width - 2 * $narrow_width - $macro_gap}]
 set centre [expr {$core_x + $core_width / 2}]
-set side_low [expr {$core_y + $south_band}]
-set side_high [expr {$core_y + $south_band + $wide_width}]
-set_io_pin_constraint -pin_names [port_names {bs_*}] -region left:$side_low-$side_high
-set_io_pin_constraint -pin_names [port_names {se_*}] -region right:$side_low-[expr {$core_y + $south_band + 2 * $narrow_width + $macro_gap}]
+set_io_pin_constraint -pin_names [port_names {bs_*}] -region left:[expr {$core_y + $north_inner_y}]-[expr {$core_y + $north_outer_y}]
+set_io_pin_constraint -pin_names [port_names {se_*}] -region right:[expr {$core_y + $south_band}]-[expr {$core_y + $south_band + 2 * $narrow_width + $macro_gap}]
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
 set_io_pin_constraint -pin_names [port_names {ring_* tck trst_n tms tdi tdo scan_*}] -region bottom:$gap_left-$gap_right
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2

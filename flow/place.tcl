@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $project/flow/scan.tcl
+source $project/flow/scan_enable.tcl
 
 read_db $results/floorplan.odb
 read_sdc $project/constraints/func.sdc
@@ -41,51 +42,91 @@ proc logic_cone {starts direction} {
 set block [ord::get_db_block]
 set loop_anchors {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} continue
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
     set name [$inst getName]
     set member 0
     foreach pattern $loop_registers { if {[string match $pattern $name]} { set member 1 } }
     foreach pattern $loop_excluded { if {[string match $pattern $name]} { set member 0 } }
     if {$member} { lappend loop_anchors $inst }
 }
+set loop_cells $loop_anchors
 set forward [logic_cone $loop_anchors forward]
 set backward [logic_cone $loop_anchors backward]
-set loop_candidates $loop_anchors
 dict for {inst _} $backward {
-    if {[dict exists $forward $inst]} { lappend loop_candidates $inst }
+    if {[dict exists $forward $inst]} { lappend loop_cells $inst }
 }
-
-# No parasitics are loaded yet, so these are slacks with ideal wires. Only outputs and data inputs count, because
-# the unbuffered reset nets fail recovery by tens of ns at this point.
-set loop_cells {}
 set loop_area 0.0
-foreach inst $loop_candidates {
-    set worst 1e9
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        if {[get_property $pin direction] ne "output" && [get_property $pin lib_pin_name] ne "D"} continue
-        set slack [get_property $pin slack_max]
-        if {$slack < $worst} { set worst $slack }
-    }
-    if {$worst >= $loop_slack} continue
-    lappend loop_cells $inst
+foreach inst $loop_cells {
     set master [$inst getMaster]
     set loop_area [expr {$loop_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
+# The region spans the decode core's height, from the south band to the halo of the north inner row, and starts at
+# the west edge of the core.
 set core [$block getCoreArea]
-set region_width [expr {sqrt($loop_area / $loop_density * $loop_aspect)}]
-set region_height [expr {$region_width / $loop_aspect}]
-set region_x [expr {([$core xMin] + [$core xMax]) / 2 - [ord::microns_to_dbu [expr {$region_width / 2}]]}]
-set region_y [expr {[$core yMin] + [ord::microns_to_dbu $south_band]}]
+set north_inner [$block findInst u_nbr_store.u_nbr_ram_bot_lo.u_macro]
+set region_bottom [expr {[$core yMin] + [ord::microns_to_dbu $south_band]}]
+set region_top [expr {[[$north_inner getBBox] yMin] - [ord::microns_to_dbu $macro_halo]}]
+set region_height [ord::dbu_to_microns [expr {$region_top - $region_bottom}]]
+set region_width [expr {$loop_area / $loop_density / $region_height}]
 set region [odb::dbRegion_create $block loop]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $region_x $region_y \
-    [expr {$region_x + [ord::microns_to_dbu $region_width]}] [expr {$region_y + [ord::microns_to_dbu $region_height]}]
+odb::dbBox_create $region [$core xMin] $region_bottom [expr {[$core xMin] + [ord::microns_to_dbu $region_width]}] $region_top
 set group [odb::dbGroup_create $region loop]
 foreach inst $loop_cells { $group addInst $inst }
-puts [format "loop cluster: %d of %d candidates, %.0f um2, region %.1f x %.1f um at (%.1f, %.1f)" \
-    [llength $loop_cells] [llength $loop_candidates] $loop_area $region_width $region_height \
-    [ord::dbu_to_microns $region_x] [ord::dbu_to_microns $region_y]]
+puts [format "loop cluster: %d cells, %d of them registers, %.0f um2, region %.1f x %.1f um" \
+    [llength $loop_cells] [llength $loop_anchors] $loop_area $region_width $region_height]
+
+# TDO
+# The TAP's output register stands next to its pin, because its path to the tester counts from the falling edge.
+# The box stands on the rows nearest the pin, since the pin may lie in a macro's halo.
+set tdo_box [[lindex [[$block findBTerm tdo] getBPins] 0] getBBox]
+set tdo_x [expr {([$tdo_box xMin] + [$tdo_box xMax]) / 2}]
+set size [ord::microns_to_dbu $tdo_region]
+set tdo_place ""
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= [$core yMin] + $size || [$row_box dx] < $size} continue
+    set x [expr {max([$row_box xMin], min($tdo_x - $size / 2, [$row_box xMax] - $size))}]
+    set distance [expr {abs($x + $size / 2 - $tdo_x)}]
+    if {$tdo_place eq "" || $distance < [lindex $tdo_place 0]} { set tdo_place [list $distance $x] }
+}
+if {$tdo_place eq ""} { error "tdo: no row near the core's south edge" }
+set x [lindex $tdo_place 1]
+set tdo_region_box [odb::dbRegion_create $block tdo]
+$tdo_region_box setRegionType INCLUSIVE
+odb::dbBox_create $tdo_region_box $x [$core yMin] [expr {$x + $size}] [expr {[$core yMin] + $size}]
+set tdo_group [odb::dbGroup_create $tdo_region_box tdo]
+set tdo_cells [lmap inst [$block getInsts] { expr {[string match u_tap_ctrl.tdo* [$inst getName]] ? $inst : [continue]} }]
+if {[llength $tdo_cells] != 1} { error "tdo: [llength $tdo_cells] registers match u_tap_ctrl.tdo*" }
+$tdo_group addInst [lindex $tdo_cells 0]
+
+# READ REGISTERS
+# Each macro's read register stands in a strip along the macro's pin edge, outside its halo, because the read
+# leaves 1.7 ns after the macro's clock to output. The placer pulled the context bank's read register 460 um
+# towards the working set (run region-8).
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set wrapper [regsub {\.u_macro$} [$macro getName] ""]
+    set registers [lmap inst [$block getInsts] { expr {[string match $wrapper.rdata* [$inst getName]] ? $inst : [continue]} }]
+    if {![llength $registers]} { error "read register: none in $wrapper" }
+    set box [$macro getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    set depth [ord::microns_to_dbu $read_strip]
+    switch [$macro getOrient] {
+        R0 { set strip [list [$box xMin] [expr {[$box yMin] - $halo - $depth}] [$box xMax] [expr {[$box yMin] - $halo}]] }
+        MX { set strip [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $depth}]] }
+        R90 { set strip [list [expr {[$box xMax] + $halo}] [$box yMin] [expr {[$box xMax] + $halo + $depth}] [$box yMax]] }
+        R270 { set strip [list [expr {[$box xMin] - $halo - $depth}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]] }
+        default { error "read register: $wrapper has orientation [$macro getOrient]" }
+    }
+    set read_region [odb::dbRegion_create $block $wrapper.read]
+    $read_region setRegionType INCLUSIVE
+    odb::dbBox_create $read_region {*}$strip
+    set read_group [odb::dbGroup_create $read_region $wrapper.read]
+    foreach inst $registers { $read_group addInst $inst }
+}
 
 # FIRST PLACEMENT
 # The pins are placed with the floorplan, so this run has no -skip_io, which would also leave out the timing weights.
@@ -95,6 +136,12 @@ global_placement -density $place_density -random_seed $place_seed -timing_driven
 stitch_scan_chains
 global_placement -incremental -density $place_density -random_seed $place_seed -timing_driven
 
+# The regions only steer global placement. The buffers of repair and of the clock tree join no group, and with the
+# regions in place legalization pushed them out of the loop region, which gave the tree 0.99 ns of slew at a register
+# (run region-11). Without the regions legalization moves every cell freely.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # REPAIR AND LEGALIZE
 # Each input and output gets a buffer of its own at the pin. Without them 58 ports met logic directly, which the
 # sign-off's electrical check refuses (run full-1).
@@ -102,6 +149,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
+build_scan_enable_tree
 
 # Setup repair starts from legal places, so that the legalizer after it only has to fit the changed cells.
 estimate_parasitics -placement
@@ -119,6 +167,7 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay max -from [get_cells u_ctx_store.entry_state*] -format end -group_path_count 5
+report_checks -path_delay max -to [get_cells u_bin_seq.u_elem.*] -format end -group_path_count 10
 report_checks -path_delay max -from [get_cells u_ctx_store.entry_state*]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_verilog $results/place.v

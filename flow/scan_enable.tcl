@@ -1,9 +1,3 @@
-set scan_enable_port scan_en
-set scan_enable_fanout 8                                    ;# the library's fanout limit
-set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   ;# from the loads up, the last for every higher level
-set scan_enable_port_buffer sg13g2_buf_8
-
-# Needs the procs of scan.tcl and the macro halo of settings.tcl.
 
 # Items are {x y iterm}. A set is cut in two across its longer side, in proportion to the groups that each half
 # will hold, until no group has more than size members.

@@ -80,24 +80,32 @@ set scan_tie_cell sg13g2_tiehi
 set scan_exclude {u_tap_ctrl.state* u_tap_ctrl.ir_shift* u_tap_ctrl.instruction* u_tap_ctrl.scan_mode* u_tap_ctrl.bist_mode* u_tap_ctrl.tdo* u_trst_sync.*}
 set scan_mode_net u_tap_ctrl.scan_mode
 set scan_sync_first_stage {*.meta*}
+set scan_enable_port scan_en
+set scan_enable_fanout 8             ;# the library's fanout limit
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   ;# from the loads up, the last for higher levels
+set scan_enable_port_buffer sg13g2_buf_8
 
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
 set place_repair_passes 5           ;# rounds of setup repair before the tree
 
-# The decode loop (working set, engine, element sequencer) may be placed in one region above the context banks. Its
-# cells are the registers of these units and the logic between them with under 0.75 ns of slack on ideal wires.
-# With the frozen RTL the loop's worst slack on ideal wires is 1.30 ns, so no cell is chosen, the region stays empty
-# and timing-driven placement alone places the loop. A region of the 3,936 cells within 0.2 ns of that worst lost
-# 1.3 ns at the first extraction (run cluster-10). A wider selection (1 ns, 13,600 cells on an earlier netlist)
-# pulled so many outside nets into the region's edges that global routing overflowed there (run cluster-3).
-set loop_registers {u_arith_engine.* u_ctx_store.* u_bin_seq.u_elem.*}
-set loop_excluded {u_ctx_store.u_ctx_ram*}
-set loop_slack 0.75                 ;# ns, on ideal wires
+# The decode loop is placed in one region at the west end of the decode core, beside the context bank below it and
+# the bit window above it. Its cells are chosen by unit: the registers of the engine, the context working set, the
+# element sequencer, the syntax sequencer's state, and the bit window, and the logic on paths between them. The region
+# is sized from their own cell area. Without it the loop spread over 2 mm of the core and its paths ran 1.3 mm at
+# sign-off (full-4). Regions chosen by slack crowded too few cells into too little room (cluster-10), and one that held
+# the registers alone left their logic outside (region-1).
+set loop_registers {u_arith_engine.* u_ctx_store.* u_bin_seq.u_elem.* u_bin_seq.state_q* u_bin_seq.it_part_q*
+    u_bs_buffer.consume_q* u_bs_buffer.window*}
+set loop_excluded {u_ctx_store.bank_* u_ctx_store.u_ctx_ram*}   ;# bank ports and read registers stay at the banks
 set loop_fanout 64                  ;# select and enable nets wider than this end the search
-set loop_density 0.6
-set loop_aspect 1.5
+# At 0.6 the region left no room for other cells, and the channel between the south-west macros overflowed in global
+# routing (run region-8). At 0.5 the loop placed with 0.27 ns of slack and routed globally at -0.06 ns, against -0.67 ns
+# without the region (runs region-12 and grt-11).
+set loop_density 0.5
+set tdo_region 30.0                 ;# um, square at the tdo pin
+set read_strip 36.0                 ;# um of rows along each macro's pin edge beyond the halo
 
 # CLOCK TREE
 set reset_tree_drivers {*rst_sync.u_bypass}   ;# each synchronizer's output mux drives its domain's resets

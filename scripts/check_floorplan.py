@@ -27,7 +27,7 @@ MACRO_PLACES = [
     ("u_nbr_ram_bot_*", "N", "north inner"),
     ("u_init_ram*", "FS", "south outer"),
     ("u_ctx_ram*", "FS", "south inner"),
-    ("u_bsbuf_ram", "W", "west"),
+    ("u_bsbuf_ram", "N", "north outer"),
     ("u_fifo_ram_*", "E", "east"),
 ]
 STACK_GAP = 120.0
