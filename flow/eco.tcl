@@ -108,8 +108,27 @@ proc scan_head {name} {
     return 0
 }
 
+# The step is the mean delay of the skew buffers already in place, as the round's extraction times them; the first
+# round counts the mean that sign-off read on the buffers of final-5 (run full-4).
+proc skew_buffer_delay {} {
+    global skew_step
+    set total 0.0
+    set count 0
+    foreach buffer [get_cells -quiet skew_buf*] {
+        set name [get_full_name $buffer]
+        set total [expr {$total + [get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} { return $skew_step }
+    puts [format "useful skew: %d buffers in place, %.3f ns each on the extraction" $count [expr {$total / $count}]]
+    return [expr {$total / $count}]
+}
+
+# Only flip-flops take a later clock. A clock gate or latch that misses setup while its outputs have room stops
+# the ECO, because a later clock there moves the timing of every register behind it.
 proc delay_late_captures {} {
-    global skew_buffer skew_step skew_target skew_keep skew_limit
+    global skew_buffer skew_target skew_keep skew_limit skew_flops
+    set step [skew_buffer_delay]
     set delays {}
     foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
         set end [get_property $path_end endpoint]
@@ -125,8 +144,12 @@ proc delay_late_captures {} {
         }
         set need [expr {$skew_target - [get_property $path_end slack]}]
         set delay [expr {min($need, $room - $skew_keep)}]
-        if {$delay < $skew_step} continue
-        lappend delays $clock_pin [expr {min(int(round($delay / $skew_step)), $skew_limit)}]
+        if {$delay < $step} continue
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {$master ni $skew_flops} {
+            error "useful skew: [get_full_name $cell] ($master) misses setup with room on its outputs, and is no flip-flop"
+        }
+        lappend delays $clock_pin [expr {min(int(round($delay / $step)), $skew_limit)}]
     }
     set buffers 0
     foreach {clock_pin count} $delays {
@@ -138,9 +161,8 @@ proc delay_late_captures {} {
     puts "useful skew: [expr {[llength $delays] / 2}] registers take their clock later through $buffers buffers"
 }
 set skew_buffer sg13g2_buf_2
-# The step is the planned delay of one buffer driving one clock pin. Sign-off read 0.10 to 0.12 ns at slow on the
-# buffers of final-5 (run full-4), so the delays come out up to half as long again as counted.
-set skew_step 0.08                  ;# ns counted per buffer
+set skew_flops [lsort -unique [concat {*}$scan_flop_map]]
+set skew_step 0.11                  ;# ns, first round
 set skew_target 0.05                ;# ns of setup slack to reach
 set skew_keep 0.05                  ;# ns left on the paths that the register launches
 set skew_limit 4                    ;# buffers ahead of one clock pin
@@ -199,8 +221,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 }
 
 # ROUTER MARKERS
-# Pins of the turned bitstream-buffer macro stand 0.25 um apart, and the router can leave a Metal2 spacing marker
-# between two of their access wires (runs route-1 and full-1). The router's own step routes those nets again.
+# A macro's data and mask pins stand 0.25 um apart, and the router can leave a Metal2 spacing marker between two of
+# their access wires, as it did at the turned bitstream buffer (runs route-1, full-1 and full-4). The router's own
+# step routes those nets again.
 if {[tool_args ECO_ROUTE_HOOK] ne ""} {
     source $project/[tool_args ECO_ROUTE_HOOK]
 }
