@@ -85,13 +85,13 @@ reason = "in scan mode each reset synchronizer passes its raw port, which the te
 scheme = "synchroniser"
 from = ["u_mbist.bist_ack", "u_tap_ctrl.bist_request", "u_ring_node.u_load_report.request", "u_ring_node.u_load_report.acknowledge",
         "u_ring_node.u_slice_report.request", "u_ring_node.u_slice_report.acknowledge", "u_ring_node.u_write_fifo.wr_gray",
-        "u_ring_node.u_write_fifo.rd_gray"]
-reason = "handshake toggles between the TAP and the BIST controller and between the core and the ring registers, and the Gray-coded pointers of the ring write FIFO, each into a two-flop synchronizer"
+        "u_ring_node.u_write_fifo.rd_gray", "u_ring_node.core_cleared", "u_ring_node.ring_open"]
+reason = "handshake toggles between the TAP and the BIST controller and between the core and the ring registers, the Gray-coded pointers of the ring write FIFO, and the open and cleared flags by which each side of the ring crossing learns of the other side's reset, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_rst_sync.held", "u_ring_rst_sync.held", "u_trst_sync.held"]
-reason = "each domain's synchronized reset also clears the two-flop synchronizers that tell the other side of its crossings, so that a side ignores the handshake while the other is in reset"
+reason = "each domain's synchronized reset also clears synchronizers that carry another domain's handshake into it, so that a side ignores the handshake while it is in reset; the ring FIFO's two sides instead clear on their own clocks and learn of the other side's reset through the open and cleared flags"
 
 [[crossing]]
 scheme = "qualified"
