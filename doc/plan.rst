@@ -317,17 +317,20 @@ and for ``ctx_init``. The north band (two rows of 118.78 um, a 120 um channel an
 of height for the decode core in the present outline.
 
 - North band: the top-macroblock banks in the outer row and the bottom-macroblock banks in the inner row, pins facing
-  south, centred over the decode core.
+  south, against the east edge. The bitstream buffer stands unturned at the west end of the outer row, pins facing
+  south, with the ``bs_`` pins on the west edge below it.
 - South band: the four init tables in the outer row and the two context banks in the inner row, pins facing north, with
   ``ctx_init`` in the channel between them. A gap at the centre of both rows carries the south pins, the clock root and
   gates, ``ring_node``, ``tap_ctrl`` and ``mbist``.
-- West edge: the bitstream buffer turned to face east, with the ``bs_`` pins beside it.
 - East edge: the two FIFO macros turned to face west, with the ``se_`` pins beside them.
-- Centre: the decode core, with the bit window on its west side, the engine and working set in the middle and
-  ``bin_seq`` to the east.
+- Centre: the decode core. The decode loop (engine, working set, element sequencer, the syntax sequencer's state and
+  the bit window) is placed in one region at its west end, beside the first context bank and below the bitstream
+  buffer, and the rest of ``bin_seq`` and the neighbor path lie to the east.
 
-A turned macro's Metal4 supply pins run horizontally, parallel to the Metal5 straps, so the turned macros get their own
-grid of vertical TopMetal1 straps stacked down to Metal4.
+A turned macro's Metal4 supply pins run horizontally, parallel to the Metal5 straps, so the turned FIFO macros get their
+own grid of vertical TopMetal1 straps stacked down to Metal4. The bitstream buffer first stood turned on the west edge.
+Its pins, 0.25 um apart on Metal2, left a spacing marker there that the router could not remove (run full-4), so it
+now stands unturned.
 
 **********
 RTL freeze

@@ -95,3 +95,16 @@ power-7,power,,,,,,,make power on final-5 (final.v and final.spef at nominal RC;
 gates-5,gate-level,,,,,,,make gate-checks on final-5: scan shift through 16 chains of 481 and 482 flops with 39 lockup latches passes (all-zero; all-one; 0011; scan_mode held); four-state reset passes; BIST of all 13 macros done in 5137 cycles with no enable-rule breach
 full-4,sign-off,-0.159,-2.057,0.068,,1,1428308,whole sign-off with --record on a copy of skew-4 (bit-identical to final-5 of 67a80b0) in 96 min: SIGNOFF OPEN; 26 checks pass; open slack (setup func and bist at slow on 42 endpoints) drc (one M2.b) routing (the same marker); utilization 53.5%; IR 0.43% at 126.7 mW
 handoff-3,hand-off,,,,,,,make handoff on final-5 (67a80b0): chain report 7705 flops in 16 chains of 481 to 482 (spread 0.21%) and 39 lockup latches; LEF netlist and Liberty per corner with 245 signal pins each; 94 s
+region-1,global placement,-2.44,-1929.38,-0.50,,,2221792,0551b20 netlist on the sixth floorplan at 4 threads; 2066 loop registers (engine; working set; element sequencer; bit window) alone in a region of 1020 x 790 um at the west of the decode core: -8.73 ns before repair; not taken
+region-2,global placement,-0.71,-20.69,-0.58,,,2189407,region-1 with the logic between the loop registers in the region too (52403 cells; 604319 um2; 75% of the box): -4.92 ns before repair; paths from the syntax sequencer's state outside the region fail; not taken
+region-3,global placement,-0.58,-155.12,-0.56,,,2208467,no region; the placer's register spreading switched off: the same placement as region-4 to the last figure; not taken
+region-4,global placement,-0.58,-155.12,-0.56,,,2208467,control of region-1 to region-7: the sixth floorplan and its flow at 4 threads without a region; -1.81 ns before repair; 149 registers under 0.4 ns after repair
+region-5,global placement,-0.04,-0.04,-0.57,,,2191653,region-2 with the syntax sequencer's state registers and all working-set registers (55191 cells) in 1300 x 790 um: 26 registers under 0.4 ns after repair against 149 in region-4
+region-6,global placement,-0.40,-5.75,-0.57,,,2227281,region-5 with all syntax-sequencer registers (62288 cells) in 1400 x 946 um: the context banks' read registers pulled away; not taken
+region-7,global placement,0.08,0.00,-0.57,,,2212122,region-5 over the decode core's full height (1100 x 946 um): +0.08 ns after repair; 26 registers under 0.4 ns
+floor-8,floorplan,,,,,,,bitstream buffer unturned in the north-west corner of the outer row; neighbor banks against the north-east; bs pins on the west edge below the buffer
+region-8,global route,,,,,,2188797,floor-8 with the region-7 selection at 0.6 density (1100 x 946 um): +0.08 ns placed with 17 registers under 0.4 ns; the clock tree reached 0.72 ns of slew at a register (skew 0.61 ns); global routing failed with 1001 nets through the south-west macro channel; stopped
+region-9,global placement,-0.69,-199.71,-0.58,,,2193816,control of region-8: floor-8 without a region at 4 threads; -3.15 ns before repair
+region-10,global placement,-1.47,-43.80,-0.57,,,2161335,region-8 at 0.45 density (1483 x 946 um): -1.58 ns after repair; not taken
+region-11,clock tree,-0.69,-170.00,-0.70,,,2198194,region-8 at 0.5 density (1334 x 946 um): -0.14 ns placed; the tree reached 0.99 ns of slew at a register (skew 0.66 ns) because legalization pushed the tree's buffers out of the region; stopped
+region-12,global route,-0.06,-0.25,0.10,1295,,2307824,region-11 with the regions removed after global placement and the read registers in strips along their macros: +0.27 ns placed (3 registers under 0.4 ns); tree skew 0.19 ns and 86 ps of slew; -0.64 ns on global routes before repair and -0.06 ns after against -1.80 and -0.67 (grt-11); 1295 gcell edges over the reserved capacity (1075 by one track)

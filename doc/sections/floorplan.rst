@@ -48,33 +48,45 @@ remain between the two 40 um halos. That channel takes the read registers of the
 ===========  =====================================  ===========  ====================
 Band         Macros                                 Orientation  Depth (um)
 ===========  =====================================  ===========  ====================
-North outer  ``u_nbr_ram_top_lo``, ``_hi``          R0           118.78
-North inner  ``u_nbr_ram_bot_lo``, ``_hi``          R0           118.78 + 121 channel
+North outer  ``u_bsbuf_ram`` (west),                R0           118.78
+             ``u_nbr_ram_top_lo``, ``_hi`` (east)
+North inner  ``u_nbr_ram_bot_lo``, ``_hi`` (east)   R0           118.78 + 121 channel
 South outer  ``u_init_ram0`` to ``u_init_ram3``     MX           118.78
 South inner  ``u_ctx_ram0``, ``u_ctx_ram1``         MX           64.36 + 121 channel
-West         ``u_bsbuf_ram``                        R90          118.78 wide
 East         ``u_fifo_ram_lo``, ``u_fifo_ram_hi``   R270         118.78 wide
 ===========  =====================================  ===========  ====================
 
 With the 40 um halo on the core side the north band is 398.6 um deep and the south band 344.1 um, which
-leaves 947 um of height for the decode core. The north rows are centred with 20 um between the two
-banks. The south rows are flush with the core's sides and leave a centre gap of 829 um in the outer row
-and 966 um in the inner row. The gap carries the south pins, the clock root and region gates,
-``ring_node``, ``tap_ctrl`` and ``mbist``. The bitstream buffer stands on the west edge from the top of
-the south band, and the two FIFO banks stand on the east edge at the same height. Both clear the north
-band by more than 40 um.
+leaves 947 um of height for the decode core. The neighbor banks stand against the east edge with 20 um
+between the two banks of a row. The bitstream buffer stands unturned in the north-west corner of the outer
+row, with its pins facing south into the open rows west of the neighbor banks, and the ``bs_`` pins sit on
+the west edge just below it. The south rows are flush with the core's sides and leave a centre gap of 829
+um in the outer row and 966 um in the inner row. The gap carries the south pins, the clock root and region
+gates, ``ring_node``, ``tap_ctrl`` and ``mbist``. The two FIFO banks stand on the east edge from the top of
+the south band and clear the north band by more than 40 um.
+
+Until run final-5 the bitstream buffer stood on the west edge turned to R90. Its data and mask pins stand
+0.25 um apart on Metal2. Turned, the pin edge runs along Metal2's own direction, each pin is reached through
+a via or a jog, and two of these access wires left one M2.b marker between ``A_DOUT[35]`` and ``A_BM[35]`` that neither the router's marker step nor a
+blockage removed (runs markers-1, markers-2 and full-4). Unturned, every pin is reached straight down its own
+Metal2 track, as on the ten other upright macros, and the west end of the decode core is free for the loop.
 
 The kit needs no well taps, so the tap step only cuts the rows under the macros and their halos.
 
 Decode loop region
 ------------------
 
-The core of the decode loop is placed in one inclusive region at the centre of the core's width, with
-its lower edge on the top of the south band, so it faces the context banks' side and the clock root. The
-region is sized at placement from the area of the cells it holds at 0.6 density with the die's 1.5:1
-shape. On the netlist of run cluster-9 that was 861 cells and 167.4 by 111.6 um. The frozen RTL's loop
-has more than 0.75 ns of slack on ideal wires everywhere, so the region is now empty and the placer alone
-places the loop. The selection and the runs behind it are described with the placement.
+The decode loop is placed in one inclusive region at the west end of the decode core, over its full height
+from the south band to the halo of the north inner row, beside the first context bank below and the
+bitstream buffer above. Its cells are the registers of the engine, the context working set, the element
+sequencer, the syntax sequencer's state and the bit window, and the logic on paths from these registers
+back to them. The region's width follows from their cell area at 0.5 density. On the frozen netlist that
+is 55,191 cells of 631,174 um2 in 1,334 by 946 um. The region steers global placement only and is removed
+before repair, the tree and legalization, together with the read-register strips and the tdo box. The
+selection and the runs behind it are described with the placement.
+
+Each macro's read register is placed in a strip 36 um deep along the macro's pin edge outside its halo,
+and the ``tdo`` register in a 30 um box on the rows nearest its pin.
 
 Pins
 ----
@@ -82,7 +94,7 @@ Pins
 ==========================================  ======  ======================================
 Ports                                       Edge    Stretch
 ==========================================  ======  ======================================
-``bs_*``                                    west    beside the bitstream buffer
+``bs_*``                                    west    below the bitstream buffer
 ``se_*``                                    east    beside the FIFO banks
 ``ring_*``, TAP, ``scan_*``                 south   the centre gap of the init tables
 ``clk``, ``rst_n``                          south   20 um at the centre
