@@ -366,11 +366,11 @@ The registers are 32 bits wide at 12-bit word addresses, reached over the ring (
    * - 0x024
      - SLICE_MBS
      - R
-     - macroblocks decoded in the last slice
+     - [15:0] macroblocks of the last slice that were decoded completely, as defined below; bits 31:16 read 0
    * - 0x025
      - SLICE_STATUS
      - R
-     - [0] error, [3:1] cause, [31:16] macroblock address at the end
+     - [0] error, [3:1] cause, [31:16] the address field of the SLICE_END record; bits 15:4 read 0
    * - 0x400 to 0x7FF
      - TABLE
      - W
@@ -387,6 +387,14 @@ out-of-order word cancels the load and sets load_cancelled. SLICE_START is refus
 A slice is decoded by writing SLICE_CFG0 and SLICE_CFG1, then SLICE_START. The parameters are latched at the start, so
 they can be rewritten for the next slice while one decodes. A SLICE_START while a slice is busy waits in the ring FIFO
 until the slice ends.
+
+SLICE_BINS to SLICE_STATUS are replaced together at every slice end, error slices included. SLICE_MBS counts a
+macroblock once its last syntax element before end_of_slice_flag has been decoded and its records have been emitted
+(for a skipped macroblock, its MB record). A slice that ends normally therefore reports all of its macroblocks. On an
+error, the macroblock in which decoding stopped is counted only when the error came at its end_of_slice_flag, and a
+skipped top macroblock still waiting for its field flag is not counted. SLICE_STATUS[31:16] then holds the address of
+the macroblock in which decoding stopped, so on cause 1 and cause 3 the macroblocks from the first address up to but
+not including that address have been decoded, apart from such a skipped top macroblock.
 
 ***************
 Unit interfaces

@@ -32,6 +32,11 @@ class Slice:
         self.output = decoder.words
         self.bins = decoder.bins
         self.cause = decoder.cause
+        self.mbs = decoder.mbs_done
+        self.end_addr = decoder.end_addr
+
+    def status(self):
+        return (self.end_addr & 0xFFFF) << 16 | self.cause << 1 | int(self.cause != 0)
 
 
 def build(param, profile, seed, count=None, edit=None, zero_words=0, cut_words=None, phases=None):
@@ -284,6 +289,7 @@ def write_case(name, slices):
     write_lines(folder / "in.hex", stream)
     write_lines(folder / "out.hex", output)
     write_lines(folder / "bins.hex", [f"{item.bins:x}" for item in slices])
+    write_lines(folder / "registers.hex", [f"{item.mbs:08x}{item.status():08x}" for item in slices])
 
 
 def write_tables():

@@ -185,6 +185,7 @@ class SliceCoder:
         self.mps = mps
         self.cause = 0
         self.end_addr = 0
+        self.mbs_done = 0          # SLICE_MBS
 
     # ENTRY POINTS
 
@@ -331,6 +332,7 @@ class SliceCoder:
                     self._flush_pending_top()
                     syntax.field = mb.field
                     self._macroblock_layer(mb, src, syntax)
+                    self.mbs_done += 1
                 else:
                     mb.skip = True
                     mb.kind = SKIP
@@ -346,6 +348,7 @@ class SliceCoder:
                         syntax.field = mb.field
                         self._element("mb_word")
                         self._emit(records.mb_word(addr, True, mb.field, 0, False))
+                        self.mbs_done += 1
                 self.prev_mb = mb
                 prev_skipped = skip
                 self.syntax.append(syntax)
@@ -384,6 +387,7 @@ class SliceCoder:
         self.pending_top = None
         self._element("mb_word")
         self._emit(records.mb_word(top_mb.addr, True, top_mb.field, 0, False))
+        self.mbs_done += 1
 
     # NEIGHBORS (clauses 6.4.10 to 6.4.12)
 

@@ -185,6 +185,8 @@ module cabac_dec_tb;
   logic [43:0] ring_cmds [$];
   logic [31:0] table_words [$];
   int          slice_bins [$];
+  logic [31:0] slice_mbs [$];
+  logic [31:0] slice_status [$];
   int          in_slice_first [$];
   int          out_slice_first [$];
   int          group_first [$];
@@ -254,6 +256,13 @@ module cabac_dec_tb;
       foreach (raw[i])
         slice_bins.push_back(int'(raw[i][31:0]));
     end
+    read_hex_file({dir, "registers.hex"}, 1'b1, found, raw);
+    slice_mbs.delete();
+    slice_status.delete();
+    foreach (raw[i]) begin
+      slice_mbs.push_back(raw[i][63:32]);
+      slice_status.push_back(raw[i][31:0]);
+    end
 
     in_slice_first.delete();
     in_slice_first.push_back(0);
@@ -282,6 +291,8 @@ module cabac_dec_tb;
                      in_slice_first.size() - 1, out_slice_first.size() - 1));
     if (bins_known && slice_bins.size() != group_count)
       fail($sformatf("case %s: bins.hex lists %0d slices, ring.hex %0d", name, slice_bins.size(), group_count));
+    if (slice_mbs.size() != group_count)
+      fail($sformatf("case %s: registers.hex lists %0d slices, ring.hex %0d", name, slice_mbs.size(), group_count));
     note($sformatf("case %s: %0d slices, %0d input words, %0d output words", name, group_count, in_words.size(),
                    out_words.size()));
     reset_case_pointers();
@@ -911,7 +922,6 @@ module cabac_dec_tb;
   int     slices_started;
   logic [31:0] status_word;
   logic [31:0] ring_cfg_last [2];
-  logic [31:0] group_cfg0;
   logic [31:0] irq_enable;
   bit     in_free;
   int     init_cycles_max;
@@ -934,8 +944,6 @@ module cabac_dec_tb;
       {address, data} = ring_cmds[i];
       if (address == 12'hfff)
         continue;
-      if (address == REG_SLICE_CFG0)
-        group_cfg0 = data;
       if (address == REG_IRQ_ENABLE)
         irq_enable = data & STATUS_PENDING;
       ring_write(address, data);
@@ -959,52 +967,11 @@ module cabac_dec_tb;
                      count - 1, limit_cycles, out_ptr, out_limit));
   endtask
 
-  function automatic int count_macroblocks(input int slice, input logic [31:0] cfg0);
-    int mbs;
-    int i;
-    int nxn_type;
-    int pcm_type;
-    int pcm_words;
-
-    case (cfg0[1:0])
-      2'd2: begin
-        nxn_type = 0;
-        pcm_type = 25;
-      end
-      2'd0: begin
-        nxn_type = 5;
-        pcm_type = 30;
-      end
-      default: begin
-        nxn_type = 23;
-        pcm_type = 48;
-      end
-    endcase
-    pcm_words = cfg0[15] ? 32 : 48;
-    mbs = 0;
-    i = out_slice_first[slice];
-    while (i < out_slice_first[slice + 1]) begin
-      logic [63:0] word;
-
-      word = out_words[i][63:0];
-      i++;
-      if (word[63:60] == 4'h1) begin
-        mbs++;
-        if (!word[43] && int'(word[41:36]) == nxn_type)
-          i++;
-        else if (!word[43] && int'(word[41:36]) == pcm_type)
-          i += pcm_words;
-      end
-    end
-    return mbs;
-  endfunction
-
   task automatic check_slice_registers(input int slice);
     logic [31:0] status;
     logic [31:0] counters [$];
     logic [63:0] end_word;
     int polls;
-    int macroblocks;
     logic [31:0] expected;
 
     end_word = out_words[out_slice_first[slice + 1] - 1][63:0];
@@ -1031,12 +998,16 @@ module cabac_dec_tb;
       fail($sformatf("slice %0d: INIT_CYCLES %0d, limit under %0d", slice, counters[2], INIT_CYCLES_LIMIT));
     if (counters[3] > PAIR_START_LIMIT)
       fail($sformatf("slice %0d: PAIR_START_MAX %0d, limit %0d", slice, counters[3], PAIR_START_LIMIT));
-    // A slice that ends in error may or may not count the macroblock it stopped in.
-    macroblocks = count_macroblocks(slice, group_cfg0);
-    if (counters[4] !== 32'(macroblocks) && !(end_word[56] && counters[4] === 32'(macroblocks - 1)))
-      fail($sformatf("slice %0d: SLICE_MBS %0d, the output holds %0d macroblocks", slice, counters[4], macroblocks));
-    if (counters[5][3:0] !== {end_word[55:53], end_word[56]})
-      fail($sformatf("slice %0d: SLICE_STATUS %h does not match SLICE_END %h", slice, counters[5], end_word));
+    if (counters[4] !== slice_mbs[slice])
+      fail($sformatf("case %s slice %0d: SLICE_MBS %0d, the model completes %0d macroblocks", case_name, slice,
+                     counters[4], slice_mbs[slice]));
+    expected = {end_word[15:0], 12'h000, end_word[55:53], end_word[56]};
+    if (slice_status[slice] !== expected)
+      fail($sformatf("case %s slice %0d: registers.hex gives SLICE_STATUS %h, SLICE_END %h", case_name, slice,
+                     slice_status[slice], end_word));
+    if (counters[5] !== expected)
+      fail($sformatf("case %s slice %0d: SLICE_STATUS %h, expected %h from SLICE_END %h", case_name, slice, counters[5],
+                     expected, end_word));
     if (int'(counters[2]) > init_cycles_max)
       init_cycles_max = int'(counters[2]);
     if (int'(counters[3]) > pair_start_max)
@@ -1485,8 +1456,6 @@ module cabac_dec_tb;
       {address, data} = ring_cmds[i];
       if (address == 12'hfff)
         continue;
-      if (address == REG_SLICE_CFG0)
-        group_cfg0 = data;
       words.delete();
       words.push_back(data);
       ring_queue_packet(NODE_ADDR, 2'd0, address, words);
@@ -2138,7 +2107,6 @@ module cabac_dec_tb;
     init_cycles_max = 0;
     pair_start_max = 0;
     irq_enable = 32'h0;
-    group_cfg0 = 32'h0;
     reset_case_pointers();
 
     $timeformat(-9, 1, " ns", 12);

@@ -79,7 +79,8 @@ The cases in tests/cases are written by the reference model. A case is played as
 #. The ring registers are read back and compared with the slice, as listed below, and the pending status bits are
    cleared.
 
-Every case is written by model/make_cases.py. The damaged case holds, in order: a slice cut short (cause 1), one
+Every case is written by model/make_cases.py, with the expected SLICE_MBS and SLICE_STATUS of each slice in
+``registers.hex``. The damaged case holds, in order: a slice cut short (cause 1), one
 with cabac_zero_words after its stop bit, one whose last macroblock does not end the slice (cause 2), a ref_idx and an
 mb_qp_delta out of range, an mvd and a level whose Exp-Golomb suffix gets a 17th 1 bin (cause 3 for all four), five
 slices with 3 to 7 cabac_zero_words, which end while the last word is still on its way into the bit window, a slice
@@ -110,9 +111,10 @@ load_cancelled clear.
    * - PAIR_START_MAX
      - at most 6
    * - SLICE_MBS
-     - the number of MB records in the slice's expected output (MODES and PCM payload words skipped by mb_type)
+     - the slice's entry in ``registers.hex``, the macroblocks that the model decodes completely
    * - SLICE_STATUS
-     - error and cause equal to the SLICE_END word
+     - all 32 bits equal to the slice's entry in ``registers.hex``, which must itself equal the error, cause and
+       address of the SLICE_END word with bits 15:4 clear
 
 Runs
 ----
