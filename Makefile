@@ -88,12 +88,15 @@ gds: final
 
 # The whole sign-off on the streamed layout, one run at a time.
 # The sign-off command, which records its figures in runs/signoff.csv, then the project's own checks on the final
-# netlist: scan shift, four-state reset, BIST, idle ratio and workload power; every one runs, and any miss fails.
+# netlist: scan shift, four-state reset, BIST, idle ratio and workload power, the SRAM read-data loads, and the
+# insertion and skew of every clock tree; every one runs, and any miss fails.
 signoff: gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory gate-checks GATE_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) --no-print-directory power NETLIST=$(RESULTS)/final.v SPEF=$(RESULTS)/final.spef || status=1; \
+	$(MAKE) --no-print-directory sram-load || status=1; \
+	cat $(RESULTS)/final_clock_tree.rpt || status=1; \
 	python3 model/check_nbr_record.py || status=1; \
 	exit $$status
 
