@@ -75,7 +75,7 @@ route: grt
 	    THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/detail_route.tcl,$(RESULTS)/route.log)
 
 eco: route
-	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl scripts/scale_spef.py constraints/func.sdc tools/tools.mk tools/route_markers.tcl,\
+	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk tools/route_markers.tcl,\
 	    THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
 
 final: eco

@@ -4,8 +4,21 @@ source $project/flow/scan.tcl
 
 read_db $results/route.odb
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc -mode func $project/constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# TEST MODES
+# Shift and capture are timed beside the functional mode, so that hold repair also sees the chain links and the
+# scan enable into registers whose clock the skew step delays. Their scenes take each round's extraction.
+set test_modes {shift capture}
+foreach mode $test_modes {
+    read_sdc -mode $mode $project/constraints/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set corner_libraries [dict create slow [lmap library [get_libs *slow*] { get_name $library }] \
+    fast [lmap library [get_libs *fast*] { get_name $library }]]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -184,7 +197,12 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         exec python3 $project/scripts/scale_spef.py --nominal $results/eco_$round.spef --factor $factor \
             --out $results/eco_${round}_$corner.spef
         read_spef -corner $corner $results/eco_${round}_$corner.spef
+        read_spef -name ${corner}_$round $results/eco_${round}_$corner.spef
+        foreach mode $test_modes {
+            define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner] -spef ${corner}_$round
+        }
     }
+    set_mode func
     report_wns
     report_tns
     report_worst_slack -min
