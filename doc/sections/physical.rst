@@ -26,33 +26,42 @@ Placement
 
 Placement runs in this order:
 
-- The decode loop's cells are chosen and given a region (below).
+- The decode loop's cells are chosen and given a region, each macro's read register a strip along the
+  macro's pin edge, and the ``tdo`` register a box at its pin (below).
 - A timing-driven global placement places every cell. The pins are already placed at the floorplan, so it
   runs without ``-skip_io``, which would also leave out the timing weights (run cluster-3).
 - The scan chains are stitched by location, and an incremental timing-driven placement places the cells
   that stitching adds.
-- Design repair, legalization, a setup repair of at most five rounds, and legalization again. Setup repair
-  starts from legal places because the legalizer after a repair of unlegalized cells moved them up to
-  256 um and lost 2.7 ns (run cluster-2).
+- The regions are removed. They only steer global placement: the buffers of repair and of the clock tree
+  join no group, and while the regions stood the legalizer pushed the tree's buffers out of the loop
+  region, which gave 0.99 ns of slew at a register (run region-11).
+- Design repair and legalization, then the ``scan_en`` tree (below).
+- A setup repair of at most five rounds, and legalization again. Setup repair starts from legal places
+  because the legalizer after a repair of unlegalized cells moved them up to 256 um and lost 2.7 ns (run
+  cluster-2).
 
-Synthesis is flat, so only registers keep their unit names. The loop's cells are found from its registers
-(``u_arith_engine``, ``u_ctx_store`` without its bank wrappers, and ``u_bin_seq.u_elem``): the flow walks
-the logic forward and backward from them, through nets of up to 64 loads, and keeps the cells reached both
-ways. Of these it keeps the cells whose outputs or data inputs have under 0.75 ns of slack with ideal wires,
-read before any parasitics are loaded. The loop meets the clock with ideal wires, so its miss after
-placement is wire, and these are the cells whose nets must be short.
+Synthesis is flat, so only registers keep their unit names. The loop's registers are those of the engine,
+the context working set (without the bank ports and read registers), the element sequencer, the syntax
+sequencer's state (``state_q`` and ``it_part_q``) and the bit window. The flow walks the logic forward and
+backward from them, through nets of up to 64 loads, and keeps the cells reached both ways: 54,873 cells of
+627,759 um2 on the netlist of run final-6. The region spans the decode core's height (946 um) from the
+west edge of the core, and its width follows from the cells' area at 0.5 density, 1,327 um on final-6.
 
-With the frozen RTL the loop's worst slack on ideal wires is 1.30 ns, so the selection is empty, the region
-holds nothing and timing-driven placement alone places the loop. We tried a bar relative to that worst
-instead: the 3,936 cells within 0.2 ns of it, in a region of 340 by 227 um. Placement then missed by
-0.34 ns instead of meeting, global routing needed 1,601 tracks over the held-back capacity before its
-reroute, and the first extraction read -1.67 ns against -0.36 ns without the region (run cluster-10, and
-cluster-11 on a netlist of high synthesis effort). The flow keeps the fixed bar.
+The choice came from a cell-level timing read of final-5. Its worst loop path had 4.5 ns of logic and
+2.3 ns of buffers and wire over 1.0 mm, where ideal wires would have taken 0.03 ns, so the miss was
+placement. Regions chosen by slack had crowded too few cells into too little room (runs cluster-3 and
+cluster-10). The runs region-1 to region-12 tried regions chosen by unit: the registers alone left their
+logic outside, the element sequencer without the syntax sequencer's state left the paths from that state
+long, and 0.6 density left no room for the channel between the south-west macros. The run record
+region-12 has the figures. On the frozen netlist the kept region placed at +0.27 ns with three registers
+under 0.4 ns, against -0.58 ns and 149 without it, and routed globally at -0.06 ns against -0.67 ns.
 
-The cells of the selection form one group in an inclusive region. Other cells may be placed inside it, and
-repair buffers join no group. A larger selection does not route: with 13,599 cells (1 ns) the region
-overflowed in a trial global route at 0.6 and at 0.4 density, because its cells pile up along the region's
-edges towards the logic outside (runs cluster-2 to cluster-4).
+The ``scan_en`` port reaches its loads (every scan flop's SCE pin and the clock gates' test enables)
+through a tree that ``flow/scan_enable.tcl`` builds after design repair. It removes the buffers that
+repair hung on the net, splits the loads across the longer side of their area into groups of at most
+eight, puts one buffer at each group's centre (outside any macro halo) and repeats on the buffers up to a
+buffer at the pin. On final-6 that is 969, 122, 16 and 2 buffers and the pin buffer, five from the pin to
+every load. The tree is marked do-not-touch.
 
 Clock trees
 -----------
@@ -155,13 +164,20 @@ and lets the detailed router mend the touched nets. The changes of a round, in o
   of its own, placed in front of its pin outside the halo, and the buffers and inverters that drove these
   pins before are removed. Repair had hung 16 mask pins of a context bank on one inverter, which broke the
   macro's 0.595 ns slew limit by 9 ps (run part-6). The 1,297 pins now meet it (run skew-2).
-- Useful skew. A register that misses setup while the paths that it launches have room takes its clock
-  later, through ``sg13g2_buf_2`` cells of its own ahead of its clock pin, at most four. The script counts
-  0.08 ns a buffer, and sign-off read 0.10 to 0.12 ns at the slow corner on the 761 buffers of final-5 (run
-  full-4), so a register gets up to half as much delay again as counted. It takes what the register needs for +0.05 ns, or what its outputs can spare
-  beyond 0.05 ns if that is less, so the registers of a loop share its slack. The first register of a
-  chain keeps its clock, because its scan input comes from a port with no delay (run skew-2).
-- Design repair, hold repair with the 0.1 ns margin, and setup repair with sizing and buffers.
+- Useful skew. A flip-flop that misses setup while the paths that it launches have room takes its clock
+  later, through ``sg13g2_buf_2`` cells of its own ahead of its clock pin, at most four. A clock gate or
+  latch in that place stops the ECO instead. Each round counts a buffer at the mean delay that its own
+  extraction gives the skew buffers already in place, and the first round at 0.11 ns, the mean that
+  sign-off read on final-5 (run full-4). A register takes what it needs for +0.05 ns, or what its
+  outputs can spare beyond 0.05 ns if that is less, so the registers of a loop share its slack. The first
+  register of a chain keeps its clock, because its scan input comes from a port with no delay (run
+  skew-2). On final-6 the first round delayed 6 registers through 10 buffers, which the next round's
+  extraction timed at 0.123 ns each.
+- Design repair, hold repair with the 0.1 ns margin, and setup repair with sizing and buffers. The
+  ``shift`` and ``capture`` modes are timed beside ``func``, each at both corners on the round's
+  extraction, so hold repair also sees the chain links and the scan enables. On the routed database of
+  final-6 the first round found 252 hold misses in the three modes where ``func`` alone showed 126
+  (run eco-7).
 
 After the rounds, up to three rounds of antenna repair put diodes beside the gates of nets over the
 ratio and route them again. Last, the router's own marker step (``tools/route_markers.tcl``) routes the
@@ -207,8 +223,8 @@ registered-state loop on an outline derived from its own. In cluster-9 the loop 
 meets with 1.91 ns to spare after placement, and the worst path runs inside the element sequencer
 (``below_q`` to ``state_q``), -0.67 ns after the tree and -1.32 ns on global routes.
 
-Since the first full pass every build runs detailed routing, the ECO, fill and the GDS. Each routed layout
-has missed setup at the slow corner in ``func`` and ``bist``, always in the element sequencer:
+Since the first full pass every build runs detailed routing, the ECO, fill and the GDS. Up to full-4 each
+routed layout missed setup at the slow corner in ``func`` and ``bist``, always in the element sequencer:
 
 =========  ==============================================================================
 Run        Result at sign-off (slow corner)
@@ -221,20 +237,16 @@ skew-4     the sixth layout's routes through the ECO with macro ties and useful 
            -0.159 ns on 42 endpoints, TNS -2.06 ns, hold and slew met
 full-4     whole sign-off of that layout: SIGNOFF OPEN, 26 checks pass; the setup miss
            above and one Metal2 marker open; hold, slew, LVS and IR (0.43%) pass
+full-5     the loop region and the unturned bitstream buffer (final-6): setup +0.063 ns
+           at slow, hold +0.052 ns, no router marker
 =========  ==============================================================================
 
-The tries behind skew-4, and why the remaining loop of state registers does not close, are in the run
-record skew-1.
+The tries behind skew-4, and why sizing and skew could not close the loop of state registers, are in the
+run record skew-1. The run record region-12 has the runs behind full-5.
 
 Open items of the layout:
 
-- The setup miss above, in a loop of ``state_q``, ``look_q``, ``sig_map_q`` and ``ready_q`` whose paths run
-  1.3 mm between the element and the state registers.
-- One Metal2 spacing marker between the access wires of two neighbouring pins (``A_DOUT[35]`` and
-  ``A_BM[35]``, 0.25 um apart) of the turned bitstream buffer.
-- ``scan_en`` reaches its 7,742 loads through up to 25 buffers in a row that placement built, not a
-  balanced tree. It is held constant in every mode, so no timing check sees it, and its delay from
-  the port to the last scan flop has not been measured.
 - The macro data outputs (``A_DOUT``) show as capacitance violations at every repair (448 drivers), since
-  the timing views give them a limit that reads 0.00 pF. Design repair cannot mend them, and the sign-off
-  configuration lists them as macro pins.
+  the timing views give them a limit that reads 0.00 pF. Design repair cannot mend them, the sign-off
+  configuration lists them as macro pins, and ``make sram-load`` holds their loads to the datasheet's
+  64 fF (29.7 fF worst on final-6).
