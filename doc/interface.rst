@@ -377,12 +377,11 @@ The registers are 32 bits wide at 12-bit word addresses, reached over the ring (
      - table t (0 for I slices, 1 to 3 for cabac_init_idc 0 to 2), word w (0 to 229) at 0x400 + 256 t + w; word w
        holds contexts 2w and 2w + 1 as [7:0] m(2w), [15:8] n(2w), [23:16] m(2w+1), [31:24] n(2w+1), signed
 
-A table load is a write of LOAD_BEGIN followed by the 920 table words in order, table 0 word 0 first. After
-``rst_n`` rises the ring node sees the core released within six ring cycles; a write into the core before then is
-dropped, and a table load then in progress is cancelled. The load
-completes when the core has written the 920th word, and ``tables_valid`` is then set. A reset of either domain or an
-out-of-order word cancels the load and sets load_cancelled. SLICE_START is refused (start_refused) while
-``tables_valid`` is clear. Entry to scan mode or BIST mode clears ``tables_valid``.
+A table load is a write of LOAD_BEGIN followed by the 920 table words in order, table 0 word 0 first. The load
+completes when the core has written the 920th word, and ``tables_valid`` is then set. A core reset or an out-of-order
+word cancels the load and sets load_cancelled. A ring reset cancels it too, and leaves every STATUS bit clear (see
+Resets). SLICE_START is refused (start_refused) while ``tables_valid`` is clear. Entry to scan mode or BIST mode
+clears ``tables_valid``.
 
 A slice is decoded by writing SLICE_CFG0 and SLICE_CFG1, then SLICE_START. The parameters are latched at the start, so
 they can be rewritten for the next slice while one decodes. A SLICE_START while a slice is busy waits in the ring FIFO
@@ -395,6 +394,53 @@ error, the macroblock in which decoding stopped is counted only when the error c
 skipped top macroblock still waiting for its field flag is not counted. SLICE_STATUS[31:16] then holds the address of
 the macroblock in which decoding stopped, so on cause 1 and cause 3 the macroblocks from the first address up to but
 not including that address have been decoded, apart from such a skipped top macroblock.
+
+******
+Resets
+******
+
+Each clock domain has its own reset port, asserted asynchronously and released through a two-flop synchronizer on
+its own clock. A reset of one domain alone leaves the other domain running. Writes into the core (SLICE_CFG0,
+SLICE_CFG1, CONTROL and TABLE) cross from ``ring_clk`` to ``clk`` through the ring write FIFO. Each side of the FIFO is
+cleared by its own reset, and it also holds still while the other side's reset, seen through a synchronizer, is
+asserted. A write is therefore either taken by the core whole and once, or dropped. No entry is replayed after a reset
+of either side, and no entry reaches the core that the ring did not write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Ring port and registers
+     - Write FIFO and core
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` and ``ring_irq`` go low at once. Words sampled while ``ring_rst_n`` is low and at the first
+       two ``ring_clk`` edges after it rises are neither executed nor forwarded. The word at the third edge is the
+       first that the node handles, as a header if ``ring_in_sop`` is high and otherwise forwarded unchanged. Every
+       register returns to its reset value, so STATUS reads 0 and the core copies no longer match SLICE_CFG0 and
+       SLICE_CFG1 as read.
+     - Entries that the core has not taken when it sees the ring reset, two to three ``clk`` cycles after
+       ``ring_rst_n`` falls, are dropped. A table load in progress is cancelled in the core. The table words taken
+       before the cancel are written, so a complete load must follow. The first write after the reset (its data word
+       at the fourth edge or later) is taken by the core. A slice in progress completes on its latched parameters, and
+       its end is not reported.
+   * - ``rst_n``
+     - The node keeps forwarding and answering reads, and registers other than STATUS keep their values. By the
+       third ``ring_clk`` edge after ``rst_n`` falls, slice_busy is clear and a load in progress is cancelled
+       (load_cancelled set). Writes into the core sampled from then on are dropped, a SLICE_START among them is
+       refused, and a LOAD_BEGIN among them sets load_cancelled. This lasts at least through the third edge after
+       ``rst_n`` rises and at most through the fifth, so every write whose data word is sampled at the sixth edge or
+       later is taken.
+     - Entries not yet taken are dropped, together with writes sampled at the first two ``ring_clk`` edges after
+       ``rst_n`` falls, which set no flag. The core copies of SLICE_CFG0 and SLICE_CFG1 are cleared, so both must be
+       written before the next SLICE_START. The current slice is abandoned without a SLICE_END, and the bitstream
+       buffer and the output FIFO are emptied. The init tables keep their contents, so ``tables_valid`` stays set
+       unless a load was in progress.
+   * - ``trst_n``
+     - no effect
+     - no effect on the FIFO. The TAP enters Test-Logic-Reset, which clears scan mode and BIST mode.
+
+No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` is low, ``bs_ready`` and
+``se_valid`` are low.
 
 ***************
 Unit interfaces

@@ -1571,6 +1571,134 @@ module cabac_dec_tb;
     load_tables();
   endtask
 
+  // Complemented table words, so that any of them left in the tables spoils a later decode.
+  task automatic queue_spoiled_load();
+    logic [31:0] words [$];
+
+    words.push_back(32'h2);
+    ring_queue_packet(NODE_ADDR, 2'd0, REG_CONTROL, words);
+    for (int t = 0; t < 4; t++) begin
+      words.delete();
+      for (int w = 0; w < 230; w++)
+        words.push_back(~table_words[230 * t + w]);
+      ring_queue_packet(NODE_ADDR, 2'd0, REG_TABLE + 12'(256 * t), words);
+    end
+  endtask
+
+  // Waits until a load has completed or been cancelled, then compares STATUS.
+  task automatic expect_load_result(input logic [31:0] value, input string what);
+    logic [31:0] status;
+    int polls;
+
+    ring_drain();
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[STATUS_TABLES_VALID] !== 1'b1 && polls < 40);
+    if (status !== value)
+      fail($sformatf("%s: STATUS %h after the load, expected %h", what, status, value));
+  endtask
+
+  // Moves to a reset edge in mid-load: the index sets how far the load has run, the clk edge after the last ring
+  // edge and the phase within that clk cycle.
+  task automatic wait_load_phase(input int index);
+    ring_wait(60 + 173 * index);
+    @(posedge ring_clk);
+    repeat (index) @(posedge clk);
+    #(clk_period_ns * (0.1 + 0.21 * real'(index)));
+  endtask
+
+  task automatic ring_reset_in_load(input int index);
+    logic [31:0] words [$];
+    string what;
+
+    what = $sformatf("ring_rst_n in mid-load, phase %0d", index);
+    note(what);
+    quiet_output = 1'b1;
+    queue_spoiled_load();
+    wait_load_phase(index);
+    ring_rst_n = 1'b0;
+    ring_wait(1 + index);
+
+    // Two stray words meet the release and must be dropped. The load that follows has its header at the first
+    // edge the node handles, so its LOAD_BEGIN is the first write into the core after the reset.
+    @(posedge ring_clk);
+    ring_tx.delete();
+    ring_tx.push_back({1'b1, 1'b0, 32'hD1CE0001});
+    ring_tx.push_back({1'b1, 1'b0, 32'hD1CE0002});
+    words.push_back(32'h2);
+    ring_queue_packet(NODE_ADDR, 2'd0, REG_CONTROL, words);
+    queue_table_load(0, TABLE_WORDS);
+    #(RING_PERIOD_NS * 0.75);
+    ring_rst_n = 1'b1;
+    ring_release_drop = RING_RELEASE_DROP;
+
+    expect_load_result(32'h1, what);
+    expect_register(REG_IRQ_ENABLE, 32'h0, what);
+    ring_read_burst(REG_SLICE_CFG0, 2, words);
+    if (words[0] !== 32'h0 || words[1] !== 32'h0)
+      fail($sformatf("%s: SLICE_CFG0/1 read %h %h", what, words[0], words[1]));
+    ring_read_burst(REG_SLICE_BINS, 6, words);
+    foreach (words[i])
+      if (words[i] !== 32'h0)
+        fail($sformatf("%s: register %h reads %h", what, REG_SLICE_BINS + 12'(i), words[i]));
+    quiet_output = 1'b0;
+    irq_enable = 32'h0;
+    setup_ring();
+    next_slice_ready();
+    note_group_cfg(next_group);
+    play_next();
+  endtask
+
+  task automatic core_reset_in_load(input int index);
+    logic [31:0] words [$];
+    logic [31:0] status;
+    string what;
+
+    what = $sformatf("rst_n in mid-load, phase %0d", index);
+    note(what);
+    quiet_output = 1'b1;
+    queue_spoiled_load();
+    wait_load_phase(index);
+    rst_n = 1'b0;
+
+    // Odd steps hold the reset long enough to see the cancel and clear it while the core is still down.
+    if (index % 2 == 1) begin
+      ring_wait(4);
+      ring_tx.delete();
+      read_status(status);
+      if (status !== (32'h1 << STATUS_LOAD_CANCELLED))
+        fail($sformatf("%s: STATUS %h while rst_n is low, load_cancelled alone expected", what, status));
+      ring_write(REG_STATUS, STATUS_PENDING);
+      expect_status(32'h0, what);
+    end else begin
+      repeat (3 + 7 * index) @(negedge clk);
+    end
+
+    // A LOAD_BEGIN sampled at the first ring edge after the release is dropped and cancels its load. The one
+    // sampled at the sixth edge is taken, and its table words follow at once.
+    @(posedge ring_clk);
+    ring_tx.delete();
+    words.push_back(32'h2);
+    ring_queue_packet(NODE_ADDR, 2'd0, REG_CONTROL, words);
+    repeat (3) ring_tx.push_back(34'h0);
+    ring_queue_packet(NODE_ADDR, 2'd0, REG_CONTROL, words);
+    queue_table_load(0, TABLE_WORDS);
+    #(RING_PERIOD_NS * 1.25);
+    @(posedge clk);
+    #(clk_period_ns * (0.94 - 0.21 * real'(index)));
+    rst_n = 1'b1;
+
+    expect_load_result((32'h1 << STATUS_LOAD_CANCELLED) | 32'h1, what);
+    expect_ring_kept(what);
+    ring_write(REG_STATUS, STATUS_PENDING);
+    quiet_output = 1'b0;
+    next_slice_ready();
+    note_group_cfg(next_group);
+    play_next();
+  endtask
+
   task automatic run_resets();
     string name;
     logic [31:0] status;
@@ -1685,6 +1813,12 @@ module cabac_dec_tb;
     end
     load_tables();
     play_next();
+
+    note("each reset alone in mid-load at five phases against clk");
+    for (int i = 0; i < 5; i++)
+      ring_reset_in_load(i);
+    for (int i = 0; i < 5; i++)
+      core_reset_in_load(i);
 
     note("TAP reset in mid-slice, with an access in its first cycle after");
     next_slice_ready();
@@ -2115,6 +2249,8 @@ module cabac_dec_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    if (test_name == "resets")
+      watchdog_ns = 3.0e6;
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
 
     bring_up();

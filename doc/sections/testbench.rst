@@ -211,6 +211,17 @@ entries.
   read 0).
 * ``ring_rst_n`` in mid-load, then the rest of the words without LOAD_BEGIN: tables_valid stays clear and SLICE_START
   is refused.
+* ``ring_rst_n`` alone in mid-load, at five points: after 60 to 752 table words, and 0 to 4 ``clk`` edges plus 0.1 to
+  0.9 of a period after a ring edge. The load carries complemented table words, so that a word of it left in the
+  tables spoils a later decode, and words keep arriving through the reset. The two words at the first two edges after
+  the release must be dropped, and the header of a complete load follows at the third edge, so its LOAD_BEGIN is the
+  first write into the core. The load must end with STATUS reading tables_valid alone, IRQ_ENABLE, SLICE_CFG0,
+  SLICE_CFG1 and the slice counters must read 0, and the next slice decodes against the model.
+* ``rst_n`` alone in mid-load at the same five points, held for 3, 17 or 31 cycles, or long enough to read STATUS
+  (load_cancelled alone) and clear it while the core is down. The release falls between two ring edges at 0.1 to 0.9
+  of a ``clk`` period after a ``clk`` edge. A LOAD_BEGIN sampled at the first ring edge after the release must be
+  dropped and set load_cancelled, and the one sampled at the sixth edge starts a complete load. STATUS must then
+  read tables_valid and load_cancelled, the other ring registers keep their values, and the next slice decodes.
 * ``trst_n`` in mid-slice: the slice completes, and IDCODE reads correctly in the first TAP access after the release.
 * BIST mode entered without a run holds the decode side (``bs_ready`` and ``se_valid`` low), and ``trst_n`` clears it.
   tables_valid reads clear afterwards, and the tables are reloaded.
