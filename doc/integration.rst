@@ -2,306 +2,422 @@ Chip integration
 ================
 
 ``cabac_dec`` is delivered as one hard block in IHP SG13G2, placed and routed flat with its 13 SRAM macros. The die
-is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the block's power grid uses the Metal1 rails,
+is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the block's own grid uses the Metal1 rails,
 Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over the block. The abstract blocks every layer from
 Metal1 to TopMetal2 over the whole die.
 
-The ports, registers and record formats are specified in the interface specification, which governs wherever this
-note repeats it.
+The layout described here is run final-6. Its sign-off is run full-5, its power figures come from run power-8 and its
+gate-level simulations from run gates-6. The ports, registers and record formats are specified in the interface
+specification, which governs wherever this note repeats it.
+
+The pin, supply tap and scan chain tables below are generated from the layout by ``scripts/integration_tables.py``
+(pins and taps from final.def, chains from the routed netlist final.v). Each generated file names the file and the
+checksum it was made from. The tables of final-6 were written with::
+
+   python3 scripts/integration_tables.py --run final-6
+
+The script fails when a pin is off the die edge, a chain cannot be traced, a chain inverts, or a chain changes
+clock without a lockup latch. It was seen to fail on a copy of the final-6 netlist with the lockup latch of chain 1
+bypassed, and on a DEF with one pin moved 5 um inside the die.
 
 Pins
 ----
 
-Signal pins are 0.2 um wide and 0.72 um deep. Pins on the west and east edges are on Metal3, pins on the south edge on
-Metal2. The north edge carries only supply taps. Positions are along the edge, from the die's lower left corner.
+Signal pins are 0.2 by 0.72 um. The west and east pins are on Metal3, the south pins on Metal2, and the north edge
+carries only supply taps. Positions are pin centres along the edge, measured from the die's lower left corner.
+The ring and TAP pins share one stretch of the south edge and are interleaved, so the table gives each group's
+extent only. The abstract gives the position of every bit.
 
-.. list-table::
-   :header-rows: 1
+.. include:: generated/pins.rst
 
-   * - Interface
-     - Ports
-     - Edge
-     - Span (um)
-     - Clock
-   * - Bitstream in
-     - ``bs_data[63:0]``, ``bs_last``, ``bs_valid`` in, ``bs_ready`` out
-     - west
-     - y 625.38 to 973.98
-     - ``clk``
-   * - Syntax out
-     - ``se_data[63:0]``, ``se_last``, ``se_valid`` out, ``se_ready`` in
-     - east
-     - y 833.28 to 1,097.88
-     - ``clk``
-   * - Core clock and reset
-     - ``clk``, ``rst_n``
-     - south
-     - x 1,307.04 and 1,309.44
-     -
-   * - Scan
-     - ``scan_in[15:0]``, ``scan_en``, ``scan_out[15:0]``
-     - south
-     - x 887.04 to 1,367.04
-     - ``tck``
-   * - TAP
-     - ``trst_n``, ``tms``, ``tdo``, ``tdi``, ``tck``
-     - south
-     - x 1,535.04 to 1,544.64
-     - ``tck``
-   * - Ring
-     - ``ring_rst_n``, ``ring_out_*``, ``ring_irq``, ``ring_in_*``, ``ring_clk``
-     - south
-     - x 1,547.04 to 1,715.04
-     - ``ring_clk``
+Every input is captured in a flop next to its pin and every output comes straight from a flop. ``bs_ready`` and
+``se_ready`` are registered through skid buffers. Scan outputs are gated by ``scan_mode`` and stay at 0 outside
+scan mode.
 
-Every input is captured in a flop next to its pin, and every output comes straight from a flop. The input and output
-budgets, the port drive and the load are those of the constraints (below). ``tdo`` changes on the falling edge of
-``tck``, and its budget counts from that edge.
-
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Frequency
-     - Reset
-     - A reset of this domain alone
+     - Period
+     - Drives
+     - Insertion at slow, min to max (final-6)
+     - Insertion at fast, min to max (final-6)
    * - ``clk``
      - 133 MHz
-     - ``rst_n``
-     - abandons the slice, empties the bitstream buffer, the ring FIFO and the output FIFO, cancels a table load
+     - 7.518 ns
+     - decode logic, the 13 macros, the memory BIST
+     - 1.872 to 2.324 ns, mean 2.002 ns
+     - 0.796 to 0.988 ns, mean 0.852 ns
    * - ``ring_clk``
      - 25 MHz
-     - ``ring_rst_n``
-     - returns the ring registers to their reset values and cancels a table load
+     - 40 ns
+     - ring node, its registers, the write side of the ring FIFO
+     - 1.215 to 1.264 ns, mean 1.231 ns
+     - 0.507 to 0.528 ns, mean 0.514 ns
    * - ``tck``
      - 20 MHz
-     - ``trst_n``
-     - puts the TAP into Test-Logic-Reset, which clears scan and BIST mode and aborts a BIST run
+     - 50 ns
+     - TAP and its data registers, and every scanned flop in shift and capture
+     - 2.384 to 2.433 ns, mean 2.409 ns
+     - 1.012 to 1.039 ns, mean 1.027 ns
 
-The three clocks are mutually asynchronous, and the block needs no phase relation between them. Each reset is active
-low, asserted asynchronously and released inside the block through its own two-flop synchronizer. While a domain is in
-reset its ports accept nothing: ``bs_ready`` and ``se_valid`` are low, and the ring node forwards nothing.
+The three clocks are mutually asynchronous, and the block needs no phase or frequency relation between them. Every
+crossing inside the block passes a synchronizer, a held-data toggle handshake or the Gray-pointer ring FIFO. Setup
+uncertainty is 0.225 ns and hold uncertainty 0.05 ns on every clock, with 5% derates.
 
-The core clock enters at the centre of the south edge, where the clock mux and the region clock gates stand in one row
-above the pin. The chip must bring ``clk`` to that pin with the slew of a ``sg13g2_buf_4`` or better, which is how the
-block's port paths were timed.
+In scan mode two clock muxes at the root put ``tck`` on the ``clk`` and ``ring_clk`` trees, so ``tck`` is then
+the only clock and ``clk`` and ``ring_clk`` may run or stop. The ``clk`` pin enters at the centre of the south edge,
+below the clock mux and the six region gates. Insertion is the late arrival from the clock pin to the registers and
+macro clock pins in the flow's clock report of final-6 (final_clock_tree.rpt). The port budgets below count from
+the mean arrival at the block's registers, so a chip register on one of these interfaces should see its clock about
+that much later than the block's clock pin.
 
-Supply
+Resets
 ------
 
-The block has one supply net and one ground net, ``VDD`` and ``VSS``, at 1.2 V nominal. Each enters at six 8 by 8 um
-taps on TopMetal2, three on the south edge and three on the north edge, which the chip's grid must reach. The table
-gives the tap centres.
+Each clock domain has its own active-low reset port. It is asserted asynchronously and released through a two-flop
+synchronizer on its own clock, and a reset of one domain leaves the other two running. Each port is timed to its
+synchronizer within 7.5 ns and has no hold check.
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - x (um)
-     - y, south (um)
-     - y, north (um)
-   * - ``VDD``
-     - 433.76, 1,301.28, 2,168.8
-     - 60.18
-     - 1,680.18
-   * - ``VSS``
-     - 433.76, 1,301.28, 2,168.8
-     - 30.18
-     - 1,710.18
+   * - Reset
+     - Domain
+     - A reset of this domain alone
+   * - ``rst_n``
+     - ``clk``
+     - Abandons the current slice without a SLICE_END record, empties the bitstream buffer and the output FIFO, drops
+       ring writes not yet taken by the core, cancels a table load in progress (load_cancelled) and clears the core
+       copies of SLICE_CFG0 and SLICE_CFG1. A BIST run stops and its result is cleared. The init tables keep their
+       contents, and the ring node keeps forwarding and answering reads. ``bs_ready`` and ``se_valid`` are low while
+       it is asserted.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - ``ring_out_valid`` and ``ring_irq`` fall at once and every ring register returns to its reset value, so
+       STATUS reads 0. Words sampled during the reset and at the first two ``ring_clk`` edges after it are neither
+       executed nor forwarded. A table load in progress is cancelled in the core. A slice in progress completes on
+       its latched parameters, and its end is not reported.
+   * - ``trst_n``
+     - ``tck``
+     - Puts the TAP into Test-Logic-Reset, which clears scan mode and BIST mode and aborts a BIST run. It has no
+       effect on the decode side or the ring.
 
-The block is held to a static drop of 2% of the supply from its taps to the cells, at 1.25 times the heavier of the
-intra residual workload and the all-macro BIST run. The drop in the chip's grid up to the taps adds to it, so the
-chip's own limit must leave room for these 2%. The block's drop has not been measured yet.
+No port accepts a transfer while the logic behind it is in reset. In scan mode each reset synchronizer passes its
+raw port, so the tester holds ``rst_n`` and ``ring_rst_n`` high during shift and may pulse them in capture.
 
-Views
------
+Port budgets
+------------
 
-``make handoff`` writes the views from the final database into ``$(BUILD)/handoff`` (build/flow/handoff by default),
-and ``make gds`` streams the layout.
+A budget is the part of the clock period that the chip may use outside the block, given as the block's input or
+output delay against the named clock. Minimum delays are 0 ns in every mode. The block was timed with every input
+driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Made by
-   * - layout
-     - build/flow/results/final.gds
-     - ``make gds``, scripts/merge_gds.py
-   * - abstract
-     - cabac_dec.lef
-     - flow/handoff.tcl, ``write_abstract_lef -bloat_occupied_layers``
-   * - LVS netlist
-     - cabac_dec.v
-     - flow/handoff.tcl, ``write_verilog -include_pwr_gnd``
-   * - parasitics
-     - cabac_dec_slow.spef, cabac_dec_fast.spef
-     - flow/handoff.tcl, then scripts/scale_spef.py
-   * - timing models
-     - cabac_dec_slow.lib, cabac_dec_fast.lib
-     - flow/timing_model.tcl, one layout session per corner
-   * - constraints
-     - func.sdc, shift.sdc, capture.sdc, bist.sdc
-     - copies of constraints/
-   * - scan chain order
-     - scan_chains.txt
-     - scripts/chain_report.py
+   * - Ports
+     - ``func`` and ``bist``
+     - ``shift``
+     - ``capture``
+   * - ``bs_data[63:0]``, ``bs_last``, ``bs_valid`` in, ``bs_ready`` out
+     - 3.0 ns on ``clk``
+     - 25 ns on ``tck``
+     - 25 ns on ``tck``
+   * - ``se_data[63:0]``, ``se_last``, ``se_valid`` out, ``se_ready`` in
+     - 3.4 ns on ``clk``
+     - 25 ns on ``tck``
+     - 25 ns on ``tck``
+   * - ``ring_in_*`` in, ``ring_out_*`` and ``ring_irq`` out
+     - 20 ns on ``ring_clk``
+     - 25 ns on ``tck``
+     - 25 ns on ``tck``
+   * - ``tms``, ``tdi`` in
+     - 25 ns on ``tck``
+     - 25 ns on ``tck``
+     - 25 ns on ``tck``
+   * - ``tdo`` out
+     - 25 ns on the falling edge of ``tck``
+     - 25 ns on the falling edge of ``tck``
+     - 25 ns on the falling edge of ``tck``
+   * - ``scan_en`` in
+     - held at 0
+     - held at 1
+     - 25 ns on ``tck``, to every scan enable pin
+   * - ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - ``scan_in`` held at 0, ``scan_out`` constant
+     - 25 ns on ``tck``
+     - 25 ns on ``tck``
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n`` in
+     - asynchronous, 7.5 ns to the synchronizer
+     - 25 ns on ``tck``
+     - 25 ns on ``tck``
 
-Notes on the views:
+``tdo`` changes on the falling edge of ``tck`` as IEEE 1149.1 requires, so its budget counts from that edge and the
+tester samples it on the following rising edge.
 
-- The LVS netlist has the supply connections of every cell and macro. Fill cells hold no devices and are left out.
-  Decap cells and antenna diodes hold devices that the layout extraction finds, so they are kept.
-- The kit's extraction rules hold one nominal model, and the layout tool cannot scale an extraction. The nominal
-  SPEF is therefore scaled by 1.11 for the slow corner (maximum RC) and by 0.89 for the fast corner (minimum RC),
-  the same spread that the flow's layer values take for the two corners.
-- Each timing model is written in a session with that corner's libraries alone, because with both loaded the fast
-  model would take the slow clock-to-output delays. It is written in the functional mode, with the clock tree's
-  delay inside its arcs, from the functional constraints without ``set_driving_cell``, since a driving cell would
-  be counted into every arc.
-- In the functional mode ``scan_en`` and ``scan_in`` are held at 0 and ``scan_out`` is constant, so the models have
-  no arcs on the scan ports. Those ports are timed by shift.sdc.
-- The models leave out the bounds on crossings between the block's clocks, because those exceptions name a clock with
-  ``-to``. This can only make the models tighter.
-- The constraints source the sign-off's clock arrival procedures (/opt/signoff/sdc.tcl), which count each port
-  budget from the mean clock arrival at the block's registers. Where that file is missing, ``-clock`` with the
-  clock's name gives budgets from the clock pin instead, which leave the tree's insertion delay to the chip.
+Scan chains
+-----------
 
-``make handoff`` reads every view back in a fresh session: the abstract by ``read_lef`` after the technology LEF, the
-netlist by ``read_verilog`` and ``link_design`` against the kit's LEFs, and each timing model by ``read_liberty`` in
-``sta``. The signal pins of the four views, bit by bit, must be the same list, or the target fails.
+The block is full scan with muxed scan flops on 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
+ordered by placement and cut into equal lengths. In final-6 they hold 7,715 flops, 482 or 483 to a chain (a spread
+of 0.21%), with 39 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
+``scan_mode`` and ``bist_mode`` registers, the falling-edge ``tdo`` flop and the ``trst_n`` synchronizer are not on
+the chains, because they hold the test mode while the chains shift.
 
-Scan
-----
+The table is traced from the routed netlist of final-6. Each chain is walked back from ``scan_out[k]`` to
+``scan_in[k]``, and the clock of every flop is traced back from its clock pin to the region clock gate, clock mux or
+port that roots its tree. The tree names are those of the clock report:
 
-The block is full scan with muxed scan flops on 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains are
-ordered by placement and cut into equal lengths, so they differ by at most one flop. A lockup latch
-(``sg13g2_dllrq_1``) stands wherever a chain passes from one clock tree or gated branch to another. It adds no shift
-cycle. The TAP state machine, its instruction registers, the ``scan_mode`` and ``bist_mode`` registers, the ``tdo``
-flop and the ``trst_n`` synchronizer are not on the chains, because they hold the test mode while the chains shift.
+- ``clk_root``, the ungated ``clk`` trunk after the clock mux (``mbist``, crossings, input skid register),
+- ``core``, ``nbr``, ``ctx``, ``init``, ``bsbuf`` and ``fifo``, the trees of the six region gates,
+- ``ring_root``, the ``ring_clk`` tree after its clock mux,
+- ``tck``, the TAP's data registers on the test clock itself.
 
-In run handoff-1 the chains held 7,703 flops, 481 or 482 to a chain, with 39 lockup latches, and no chain inverts.
-The order changes with every layout, so the chip must take it from the scan_chains.txt of the same build as the
-netlist and the GDS. That file is generated by scripts/chain_report.py, which traces every chain in the LVS netlist
-from ``scan_out[i]`` back to ``scan_in[i]`` and lists its flops and lockup latches in shift order.
+The first flop is next to ``scan_in``, so the first bit shifted in ends in the last flop. The last column of the
+first table lists the trees in shift order with the number of consecutive flops on each. The second table gives
+every lockup latch with its position (the number of flops between it and ``scan_in``), the flops on either side and
+their clocks, with the leaf gate where there is one.
 
-A scan test runs as follows:
+.. include:: generated/scan_chains.rst
 
-#. Reset the TAP (``trst_n`` low, or five TMS ones) and go to Run-Test/Idle with TMS 0.
-#. Load the SCAN_MODE instruction (``0x2``) and scan a 1 into its one-bit register. From the rising edge that leaves
-   Update-DR, the ``clk`` and ``ring_clk`` trees run on ``tck`` and ``scan_out`` follows the chains.
-#. Hold TMS at 0, so the TAP stays in Run-Test/Idle, and hold ``trst_n``, ``rst_n`` and ``ring_rst_n`` high while
-   shifting. In scan mode the reset synchronizers pass their ports straight through, so ``rst_n`` and ``ring_rst_n``
-   can be pulsed in capture.
-#. Shift with ``scan_en`` at 1 and capture with ``scan_en`` at 0, on ``tck`` at up to 20 MHz.
-#. Leave scan mode with five TMS ones, then apply all three resets and reload the four init tables, since every flop
-   and macro holds test data.
+A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one clock tree, or from one branch of a leaf
+gate that synthesis added, to another. It is clocked by the flop before it and is transparent while that clock is
+low, so it adds no shift cycle. The script checks that every such change has a latch and that no latch stands
+elsewhere. Chain 0 holds 32 of the 39 latches because it passes the leaf-gated registers of ``mbist`` and
+``ctx_init``. The complete order, flop by flop, is written by ``scripts/chain_report.py`` from the same netlist.
 
-TAP and memory BIST
--------------------
+In gates-6 the scan shift simulation of final.v passed on all 16 chains. Each chain shifted all zeros, all ones and
+``0011`` for one chain length each, 1,932 shift cycles in all, with no mismatch or unknown bit. Every measured
+length equalled the traced one, and ``scan_mode`` stayed at 1 on every shift cycle.
 
-The TAP follows IEEE 1149.1 and has no boundary scan register. The instruction register is 4 bits wide and captures
-``0001``. Every register is shifted least significant bit first on ``tdi``, and bit 0 is the first to appear on
-``tdo``.
+TAP sequences
+-------------
+
+The TAP follows IEEE 1149.1 without a boundary scan register. The instruction register is 4 bits wide and captures
+``0001``, and Test-Logic-Reset selects IDCODE (``0x1CABA001``). Every register is shifted least significant bit first,
+and bit 0 is the first to appear on ``tdo``. TMS and TDI are given per rising edge of ``tck`` in shift order.
 
 .. list-table::
    :header-rows: 1
 
    * - Code
      - Instruction
-     - Data register length
+     - Data register
    * - ``0x1``
-     - IDCODE (selected by Test-Logic-Reset, reads ``0x1CABA001``)
-     - 32
+     - IDCODE
+     - 32 bits
    * - ``0x2``
      - SCAN_MODE
-     - 1
+     - 1 bit, ``scan_mode``
    * - ``0x3``
      - MBIST_CTRL
-     - 17
+     - 17 bits: 0 ``bist_mode``, 1 start (captures busy), 2 solid background, 3 checkerboard background, 16:4
+       macro select mask
    * - ``0x4``
      - MBIST_STATUS
-     - 131
+     - 131 bits: 0 done, 13:1 done of macro i in bit 1 + i, 26:14 fail of macro i in bit 14 + i, 130:27 first
+       failing address of macro i in bits 27 + 8i to 34 + 8i
    * - any other
      - BYPASS
-     - 1
+     - 1 bit
 
-MBIST_CTRL, from bit 0:
+Every sequence starts and ends in Run-Test/Idle. Loading an instruction takes TMS ``1 1 0 0``, then ``0 0 0 1``
+with the four instruction bits on TDI, then ``1 0`` (10 cycles). Scanning a data register of n bits takes TMS
+``1 0 0``, then n - 1 zeros and a one with the n bits on TDI, then ``1 0`` (n + 5 cycles). TDI is free outside the
+shift cycles.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Read (Capture-DR)
-     - Written (Update-DR)
-   * - 0
-     - ``bist_mode``
-     - ``bist_mode``, ignored while scan mode is set
-   * - 1
-     - busy, a run is outstanding
-     - start, taken only with bit 0 at 1, ``bist_mode`` already 1 and busy at 0
-   * - 2
-     - solid background
-     - solid background
-   * - 3
-     - checkerboard background
-     - checkerboard background
-   * - 16:4
-     - macro select mask
-     - macro select mask, bit 4 + i for macro i
-
-Bits 16:2 are written only while busy is 0. Writing bit 0 as 0 while busy aborts the run. With neither background bit
-set the run uses the solid background.
-
-MBIST_STATUS is read only and captures all zeros while busy or while the core reset is asserted. From bit 0:
+Scan mode
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits
-     - Field
-   * - 0
-     - done, every element of every chosen background completed
-   * - 13:1
-     - done of macro i in bit 1 + i
-   * - 26:14
-     - fail of macro i in bit 14 + i
-   * - 130:27
-     - first failing word address of macro i in bits 27 + 8i to 34 + 8i, 0 if it has not failed
+   * - Step
+     - TMS
+     - TDI (shift cycles)
+     - ``tck`` cycles
+   * - reset the TAP (or pulse ``trst_n``)
+     - ``1 1 1 1 1 0``
+     -
+     - 6
+   * - load SCAN_MODE (``0x2``)
+     - ``1 1 0 0 0 0 0 1 1 0``
+     - ``0 1 0 0``
+     - 10
+   * - write ``scan_mode`` = 1
+     - ``1 0 0 1 1 0``
+     - ``1``
+     - 6
+   * - shift and capture
+     - 0 throughout
+     -
+     - 483 per load
+   * - leave by Test-Logic-Reset
+     - ``1 1 1 1 1 0``
+     -
+     - 6
+   * - or leave by writing ``scan_mode`` = 0
+     - load ``0x2``, then ``1 0 0 1 1 0``
+     - ``0 1 0 0``, then ``0``
+     - 16
+
+``scan_mode`` rises on the rising edge that leaves Update-DR, the last of the 22 cycles of entry, and from then on the
+``clk`` and ``ring_clk`` trees run on ``tck``. With TMS at 0 the TAP stays in Run-Test/Idle while ``scan_en`` and the
+chains are driven: ``scan_en`` at 1 to shift, at 0 for the capture pulse, ``tck`` at up to 20 MHz, and ``trst_n``,
+``rst_n`` and ``ring_rst_n`` high during shift. The longest chain needs 483 shift cycles per load.
+
+Leaving scan mode leaves every flop and macro with test data, so all three resets must then be applied and the four
+init tables reloaded. SLICE_START is refused until the load completes. The gates-6 shift simulation entered scan mode
+as above and did not leave it. Leaving both ways, with the resets and a reload after, is covered by the
+testbench's scan run, which passed in the gate-level runs of full-5 on the final-6 netlist.
+
+Memory BIST
+~~~~~~~~~~~
+
+A full run tests all 13 macros on both backgrounds with ``clk`` running at 133 MHz and ``rst_n`` high. This is the
+sequence that ``scripts/gate_bist.py`` drives on the routed netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro i
-     - Instance
-   * - 0
-     - ``u_bsbuf_ram``
-   * - 1 to 4
-     - ``u_nbr_ram_top_lo``, ``u_nbr_ram_top_hi``, ``u_nbr_ram_bot_lo``, ``u_nbr_ram_bot_hi``
-   * - 5, 6
-     - ``u_ctx_ram0``, ``u_ctx_ram1`` (64 words, so the two high address bits read 0)
-   * - 7 to 10
-     - ``u_init_ram0`` to ``u_init_ram3``
-   * - 11, 12
-     - ``u_fifo_ram_lo``, ``u_fifo_ram_hi``
+   * - Step
+     - TMS
+     - TDI (shift cycles)
+     - ``tck`` cycles
+   * - reset the TAP
+     - ``1 1 1 1 1 0``
+     -
+     - 6
+   * - load MBIST_CTRL (``0x3``)
+     - ``1 1 0 0 0 0 0 1 1 0``
+     - ``1 1 0 0``
+     - 10
+   * - write ``0x1FFFD``: ``bist_mode``, both backgrounds, all macros, no start
+     - ``1 0 0``, 16 zeros and a one, ``1 0``
+     - ``1 0 1 1``, then thirteen ones
+     - 22
+   * - write ``0x1FFFF``: the same with start (captures ``0x1FFFD``)
+     - as above
+     - seventeen ones
+     - 22
+   * - wait in Run-Test/Idle
+     - 0 throughout
+     -
+     - at least 1,000
+   * - load MBIST_STATUS (``0x4``)
+     - ``1 1 0 0 0 0 0 1 1 0``
+     - ``0 0 1 0``
+     - 10
+   * - read 131 bits
+     - ``1 0 0``, 130 zeros and a one, ``1 0``
+     - any
+     - 136
+   * - leave: load MBIST_CTRL and write ``0x00000``, or reset the TAP
+     - as above
+     - ``1 1 0 0``, then seventeen zeros
+     - 32 or 6
 
-From Run-Test/Idle, an instruction is loaded with TMS ``1 1 0 0``, the four instruction bits with TMS ``0 0 0 1``,
-then TMS ``1 0`` (10 ``tck`` cycles). A data register of n bits is scanned with TMS ``1 0 0``, the n bits with TMS 0
-on all but the last, then TMS ``1 0`` (n + 5 cycles). Both end in Run-Test/Idle. A full BIST run of all 13 macros on
-both backgrounds goes as follows, with ``clk`` running at 133 MHz and ``rst_n`` high:
+The decode side is held as in reset from a few ``clk`` cycles after ``bist_mode`` rises. Instead of the fixed wait
+the tester can poll, writing ``0x1FFFD`` into MBIST_CTRL until the captured value is ``0x1FFFD`` (busy clear) rather
+than ``0x1FFFF``. A clean run reads MBIST_STATUS as ``0x3FFF``: bit 0 and bits 13:1 at 1, bits 130:14 at 0. A failing
+macro i sets bit 14 + i and its first failing word address. After leaving BIST mode, all three resets must be applied
+and the init tables reloaded, since the macros hold test patterns.
 
-#. Reset the TAP and go to Run-Test/Idle.
-#. Load MBIST_CTRL (``0x3``, ``tdi`` 1 1 0 0) and scan ``0x1FFFD``: ``bist_mode`` 1, start 0, both backgrounds, all
-   macros. The decode side is held as in reset a few ``clk`` cycles later.
-#. Scan ``0x1FFFF`` (the same with start at 1). The value shifted out is ``0x1FFFD``.
-#. Wait at least 1,000 ``tck`` cycles in Run-Test/Idle, or scan ``0x1FFFD`` into MBIST_CTRL until bit 1 (busy)
-   reads 0. A full run takes 5,137 ``clk`` cycles from the start to its completion, 38.6 us (design plan, section
-   mbist).
-#. Load MBIST_STATUS (``0x4``) and scan 131 bits. A clean run reads bit 0 at 1, bits 13:1 all 1 and bits 130:14 all 0.
-#. Scan ``0x00000`` into MBIST_CTRL or reset the TAP to leave BIST mode. Then apply all three resets and reload the
-   init tables, since the macros hold test patterns.
+.. list-table:: Full run on the routed netlist (gates-6)
+   :header-rows: 1
 
-To test some macros only, set only their bits in 16:4. With one background the memory clocks run for 2,573 cycles
-instead of 5,133.
+   * - Figure
+     - Value
+   * - start toggle to acknowledge
+     - 5,137 ``clk`` cycles (38.6 us, 773 ``tck`` cycles), limit 20,000
+   * - ``A_BIST_EN`` high
+     - 5,125 ``clk`` cycles
+   * - busy seen clear
+     - after 12 polls of 72 ``tck`` cycles, 5,745 ``clk`` cycles after the start update
+   * - MBIST_STATUS
+     - ``0x3FFF``, done and no failure on all 13 macros
+   * - enable rule on the 13 macros
+     - no breach
+
+The bench polled every 50 idle cycles, so busy was seen clear up to one poll after the acknowledge. The 1,000-cycle
+wait leaves about 227 ``tck`` cycles over the measured run. The whole sequence with the fixed wait takes 1,238
+``tck`` cycles (61.9 us). A run on one background or on some macros only is set through bits 3:2 and 16:4 of
+MBIST_CTRL and was not simulated on the routed netlist.
+
+Power
+-----
+
+The block has one supply and one ground net, ``VDD`` and ``VSS``, at 1.2 V nominal. Each enters at six 8 by 8 um
+taps on TopMetal2, three on the south edge and three on the north edge, on the lowest and highest TopMetal2 straps
+of its net. The chip's grid must reach all twelve.
+
+.. include:: generated/supply_taps.rst
+
+The current per rail is the block's power at the typical corner (1.2 V, 25 C) over 1.2 V, since ``VDD`` and
+``VSS`` carry the same current. The power figures are those of run power-8 on the final-6 netlist with its own
+extraction. The share per tap assumes the six taps of a rail share evenly, which the grid does not enforce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load (power-8)
+     - Power
+     - Current per rail
+     - At 1.25 times
+     - Per tap at 1.25 times
+   * - intra residual workload
+     - 51.4 mW
+     - 42.9 mA
+     - 53.6 mA
+     - 8.9 mA
+   * - at-speed BIST of all 13 macros (61.4 mW in the macros)
+     - 106.4 mW
+     - 88.6 mA
+     - 110.8 mA
+     - 18.5 mA
+   * - idle between slices
+     - 4.7 mW
+     - 3.9 mA
+     -
+     -
+
+The BIST run is the heavier load. Idle standard-cell power is 9.1% of the workload's. Sign-off judges the static drop
+at its own power figure of the BIST window, 124 mW (103 mA) in full-5. Sign-off extracts and annotates the layout
+itself, and we have not analysed its difference to power-8.
+
+The static drop within the block is sign-off's analysis of full-5, from the taps to the cell pins at 124 mW. Since
+the drop scales with the current, we scale it by 1.25 for the limit. The rest of the 2% (24 mV) allowed from the
+chip's supply to the cells is left for the chip's grid up to the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (full-5)
+     - Average drop (full-5)
+     - Worst drop at 1.25 times
+     - Left for the chip's grid
+   * - ``VDD``
+     - 5.61 mV, 0.47%
+     - 3.05 mV
+     - 7.0 mV, 0.58%
+     - 17.0 mV, 1.42%
+   * - ``VSS``
+     - 4.11 mV, 0.34%
+     - 3.09 mV
+     - 5.1 mV, 0.43%
+     - 18.9 mV, 1.57%
+
+The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so a later layout may take more of the
+2%, and the chip's share must be read again from that layout's sign-off.
+
+Views
+-----
+
+``make gds`` streams the layout, and ``make handoff`` writes the other hand-off views from the final database. The
+README lists the targets.
