@@ -337,24 +337,24 @@ CI runs both through ``make bench-check``.
      - Run (commit)
    * - RTL lines reached
      - 90%
-     - 99.68% (3,102 of 3,112)
-     - ``signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`` (f1e6d32)
+     - 99.49% (3,143 of 3,159)
+     - ``signoff run signoff/cabac_dec.toml --only mutants,coverage`` (bf58f8b)
    * - RTL branches reached
      - 90%
-     - 99.05% (1,456 of 1,470)
+     - 98.86% (1,478 of 1,495)
      - the same run
    * - Mutants caught, all modules
      - 26 of 30
-     - 26 of 30 (one more proved equivalent and replaced)
+     - 26 of 30
      - the same run
    * - Mutants caught, control logic
      - 14 of 20
      - 16 of 20 (one more proved equivalent and replaced)
      - the same run
 
-The five checks took 20 minutes together at three threads on a shared machine, with the bench and coverage beside
-the mutants. The mutants took 1,166 s, coverage 284 s, the bench 273 s, the design check 4 s and the lock check 0 s.
-The run on becb069 had caught 15 of 20 in control logic.
+On bf58f8b the mutants took 533 s and coverage 130 s, and the bench check, run on its own, 120 s. The run on
+f1e6d32 had reached 99.68% of 3,112 lines and 99.05% of 1,470 branches, before the ring crossing and SRAM wrapper
+changes added lines, and the run on becb069 had caught 15 of 20 mutants in control logic.
 
 Five points in ``mbist`` are excluded in signoff/cabac_dec.toml, each with its reason. The fail bits and first failing
 addresses can be set only by a read that differs from what March C- wrote, which needs a faulty macro, and the
@@ -417,8 +417,10 @@ check's own proof did not decide them.
        with it, and none passed 6. The seven slices that reach 6 without the mutant are the first I slices of their
        cases, where the slow pair has no above pair, and the workload slice took 15 cycles more, one for each of its
        15 pairs below the first pair row. The specification bounds only that latency, at 6, so a port can show the
-       change only through a pair with an above pair that takes 6 cycles without the mutant, and no case has one. This
-       is open.
+       change only through a pair with an above pair that takes 6 cycles without the mutant, and no case has one. An
+       exact check of PAIR_START_MAX against the scheduling model would catch it, but the model (``schedule.py``, 16 words) gives 6
+       cycles for 35 of the 39 slices of the cases and 10, 31 and 47 for three others, so it cannot yet tell 5 from 6. The mutant still
+       survives in the run on bf58f8b, and this is open.
    * - ``arith_engine``: a terminate bin of 1 as bin 0 no longer ends the pair (``other_ends0``)
      - all
      - redundant in this design. The element decoder issues a terminate bin only for end_of_slice_flag and for the
@@ -452,7 +454,7 @@ check's own proof did not decide them.
 Run time
 --------
 
-Every run has a watchdog of 1.5 ms of simulated time, and every wait for a slice end a limit of 100,000 core cycles.
+Every run has a watchdog of 1.5 ms of simulated time (3 ms for the reset run), and every wait for a slice end a limit of 100,000 core cycles.
 A watchdog or wait that expires is a failure. The table below gives the simulated time and the Verilator run time of
 each run on the RTL, from the bench check of the run on f1e6d32 above. The twelve runs took 8.5 s together, with the
 other checks running beside them. The build takes about three minutes at three threads, nearly all of it in the C++
@@ -492,8 +494,8 @@ compile.
      - 168 us
      - 0.15 s
    * - ``resets``
-     - 345 us
-     - 0.44 s
+     - 956 us
+     - 1.9 s (bench check of bf58f8b)
    * - ``bist``
      - 304 us
      - 0.58 s
