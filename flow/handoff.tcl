@@ -6,6 +6,8 @@ file mkdir $output $output/work
 read_db $::env(HANDOFF_DB)
 
 # ABSTRACT
+# Every layer up to TopMetal2 is obstructed over the whole block, and the supply taps stay pins of VDD and VSS, so
+# the chip grid can join the block at its six taps a rail and nowhere else.
 write_abstract_lef -bloat_occupied_layers $output/$design.lef
 
 # LVS NETLIST
@@ -14,7 +16,7 @@ write_abstract_lef -bloat_occupied_layers $output/$design.lef
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $output/$design.v
 
 # PARASITICS
-# The rules hold one nominal model, and the layout tool cannot scale an extraction, so the nominal SPEF is written
-# here and scaled to each corner afterwards.
+# The rules hold one nominal model, which serves as the typical corner. The layout tool cannot scale an extraction,
+# so slow and fast are scaled from this file afterwards.
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $output/work/nominal.spef
+write_spef $output/${design}_typical.spef

@@ -1,38 +1,128 @@
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/handoff_corners.tcl
 
 set output $::env(HANDOFF_DIR)
 set view $::env(VIEW)
 
-# Each view is read in a fresh session, and its signal pins, bit by bit, are listed for comparison with the others.
+# Each view is read in a fresh session, as the chip reads it. The views with signal pins list them, bit by bit, for
+# comparison with the others.
+proc fail {message} {
+    global view
+    puts "$view: FAIL, $message"
+    exit 1
+}
+
+proc read_cell_lefs {} {
+    global macro_masters
+    read_lef [view lef sg13g2_tech.lef]
+    read_lef [view lef sg13g2_stdcell.lef]
+    foreach macro $macro_masters {
+        read_lef [view lef $macro.lef]
+    }
+}
+
+# Ports by clock, as the functional constraints time them. The scan ports are held in that mode.
+set port_clocks {
+    clk {bs_* se_* rst_n}
+    ring_clk {ring_in_* ring_out_* ring_irq ring_rst_n}
+    tck {tms tdi tdo trst_n}
+}
+proc port_clock {name} {
+    global port_clocks
+    dict for {clock patterns} $port_clocks {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { return $clock }
+        }
+    }
+    return ""
+}
+set arc_names {setup setup hold hold {Reg Clk to Q} {clock to output}}
+
+set pins {}
 switch -glob $view {
     lef {
         read_lef [view lef sg13g2_tech.lef]
         read_lef $output/$design.lef
+        set tech [ord::get_db_tech]
+        set micron [expr {double([$tech getDbUnitsPerMicron])}]
         set master [[ord::get_db] findMaster $design]
-        if {$master eq "NULL"} { error "$design.lef has no macro $design" }
-        set pins [lmap mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL"} continue
-            $mterm getName
-        }]
-        set supplies [lmap mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL"} continue
-            $mterm getName
-        }]
-        puts "lef: $design [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um,\
-            supply pins [lsort $supplies]"
+        if {$master eq "NULL"} { fail "$design.lef has no macro $design" }
+
+        # SIZE
+        set width [expr {[$master getWidth] / $micron}]
+        set height [expr {[$master getHeight] / $micron}]
+        lassign $die_box - - die_width die_height
+        if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+            fail "size $width x $height um, the die is $die_width x $die_height um"
+        }
+
+        # SIGNAL PINS
+        # Bitstream pins stand on the west edge, syntax pins on the east and the rest on the south, each on the
+        # pin layer that runs across its edge.
+        set sides {}
+        set supplies {}
+        foreach mterm [$master getMTerms] {
+            set name [$mterm getName]
+            set boxes [concat {*}[lmap mpin [$mterm getMPins] { $mpin getGeometry }]]
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                dict set supplies $name $boxes
+                continue
+            }
+            lappend pins $name
+            if {[llength $boxes] != 1} { fail "pin $name has [llength $boxes] shapes" }
+            set box [lindex $boxes 0]
+            set edges [dict create \
+                west [$box xMin] east [expr {[$master getWidth] - [$box xMax]}] \
+                south [$box yMin] north [expr {[$master getHeight] - [$box yMax]}]]
+            set side [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+            if {[dict get $edges $side] != 0} { fail "pin $name does not reach the edge" }
+            set expected [expr {[string match bs_* $name] ? "west" : [string match se_* $name] ? "east" : "south"}]
+            set layer [[$box getTechLayer] getName]
+            set expected_layer [expr {$side in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
+            if {$side ne $expected || $layer ne $expected_layer} {
+                fail "pin $name is on the $side edge on $layer, expected the $expected edge on $expected_layer"
+            }
+            dict incr sides "$side $layer"
+        }
+
+        # SUPPLY TAPS
+        set taps {}
+        foreach name {VDD VSS} {
+            if {![dict exists $supplies $name]} { fail "no supply pin $name" }
+            set north 0
+            set south 0
+            foreach box [dict get $supplies $name] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer ne "TopMetal2"} { fail "$name has a shape on $layer" }
+                if {[$box yMin] > [$master getHeight] / 2} { incr north } else { incr south }
+            }
+            if {$north != $tap_count_per_edge || $south != $tap_count_per_edge} {
+                fail "$name has $north taps in the north half and $south in the south, not $tap_count_per_edge each"
+            }
+            lappend taps "$name $north north $south south"
+        }
+
+        # OBSTRUCTIONS
+        set routing {}
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] eq "ROUTING"} { lappend routing [$layer getName] }
+            if {[$layer getName] eq "TopMetal2"} break
+        }
+        set obstructed [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
+        foreach layer $routing {
+            if {$layer ni $obstructed} { fail "no obstruction on $layer" }
+        }
+
+        set edge_pins [lmap {key count} $sides { format "%d %s" $count $key }]
+        puts "lef: $design $width x $height um, pins [join $edge_pins {, }], taps on TopMetal2 [join $taps {, }],\
+            obstructions on [join $routing { }]"
     }
     netlist {
         # Linked against the LEFs alone, since the Liberty cells list no supply pins and the netlist connects them.
-        read_lef [view lef sg13g2_tech.lef]
-        read_lef [view lef sg13g2_stdcell.lef]
-        foreach macro $macro_masters {
-            read_lef [view lef $macro.lef]
-        }
+        read_cell_lefs
         read_verilog $output/$design.v
         link_design $design
         set block [ord::get_db_block]
         set supplies {}
-        set pins {}
         foreach bterm [$block getBTerms] {
             if {[$bterm getIoType] eq "INOUT"} {
                 lappend supplies [$bterm getName]
@@ -40,26 +130,149 @@ switch -glob $view {
                 lappend pins [$bterm getName]
             }
         }
+        if {[lsort $supplies] ne {VDD VSS}} { fail "supply ports [lsort $supplies], expected VDD VSS" }
         puts "netlist: [llength [$block getInsts]] instances, supply ports [lsort $supplies]"
     }
     liberty_* {
         set corner [string range $view 8 end]
-        read_liberty $output/${design}_$corner.lib
-        set cell [get_lib_cells ${design}_$corner/$design]
-        if {$cell eq ""} { error "${design}_$corner.lib has no cell $design" }
-        set pins [lmap pin [get_lib_pins ${design}_$corner/$design/*] {
+        set library ${design}_$corner
+        read_liberty $output/$library.lib
+        set cell [get_lib_cells $library/$design]
+        if {$cell eq ""} { fail "$library.lib has no cell $design" }
+        set pins [lmap pin [get_lib_pins $library/$design/*] {
             if {[$pin is_bus]} continue
             get_name $pin
         }]
-        puts "liberty $corner: cell $design"
+
+        # ARCS
+        # Every timed input has a capacitance and a setup arc against its clock, and a hold arc unless it is a reset.
+        # Every timed output has a clock-to-output arc.
+        set arcs {}
+        foreach arc_set [$cell timing_arc_sets] {
+            if {[$arc_set from] eq "NULL"} continue
+            dict lappend arcs [get_name [$arc_set to]] "[get_name [$arc_set from]] [$arc_set role]"
+        }
+        set counts {}
+        foreach name $pins {
+            set clock [port_clock $name]
+            if {$clock eq ""} continue
+            set pin [get_lib_pins $library/$design/$name]
+            set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+            if {[get_property $pin direction] eq "input"} {
+                set needed [expr {[string match *rst_n $name] ? {setup} : {setup hold}}]
+                if {[get_property $pin capacitance] <= 0} { fail "$name has no capacitance" }
+            } else {
+                set needed {{Reg Clk to Q}}
+            }
+            foreach role $needed {
+                if {"$clock $role" ni $found} { fail "$name has no [dict get $arc_names $role] arc from $clock" }
+                dict incr counts [dict get $arc_names $role]
+            }
+        }
+
+        # BLACK BOX
+        # The model is instantiated in a top of its own with propagated clocks, as the chip times it, and a few arcs
+        # are read at the instance.
+        set ports {}
+        foreach name $pins {
+            set direction [get_property [get_lib_pins $library/$design/$name] direction]
+            if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
+                set width [expr {[dict exists $ports $base] ? [lindex [dict get $ports $base] 1] : 0}]
+                dict set ports $base [list $direction [expr {max($width, $index + 1)}]]
+            } else {
+                dict set ports $name [list $direction 0]
+            }
+        }
+        set top $output/work/top_$corner.v
+        set handle [open $top w]
+        puts $handle "module top ([join [dict keys $ports] {, }]);"
+        dict for {name port} $ports {
+            lassign $port direction width
+            puts $handle "  $direction [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$name;"
+        }
+        puts $handle "  $design u_block ([join [lmap name [dict keys $ports] { format ".%s(%s)" $name $name }] {, }]);"
+        puts $handle "endmodule"
+        close $handle
+        read_verilog $top
+        link_design top
+        create_clock -name clk -period 7.518 [get_ports clk]
+        create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+        create_clock -name tck -period 50.0 [get_ports tck]
+        set_propagated_clock [all_clocks]
+        set_load 0.010 [all_outputs]
+
+        set samples {clk bs_data[0] clk rst_n clk se_data[0] ring_clk ring_in_data[0] ring_clk ring_out_data[0] tck tdi
+            tck tdo}
+        foreach {clock name} $samples {
+            set arc [list report_edges -from [get_pins u_block/$clock] -to [get_pins u_block/$name]]
+            with_output_to_variable text $arc
+            set times {}
+            foreach line [split $text \n] {
+                if {[regexp {^\S+ -> \S+ (.+)$} $line -> role]} continue
+                if {[regexp {(\S+):(\S+)$} $line -> early late]} { dict lappend times $role $early $late }
+            }
+            if {![dict size $times]} { fail "no arc from $clock to $name" }
+            set ranges [lmap {role values} $times {
+                format "%s %.2f to %.2f ns" [dict get $arc_names $role] \
+                    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+            }]
+            puts "liberty $corner: $name from $clock, [join $ranges {, }]"
+        }
+        set loads [lmap name {bs_data[0] clk} {
+            format "%.4f pF at %s" [get_property [get_lib_pins $library/$design/$name] capacitance] $name
+        }]
+        puts "liberty $corner: capacitance [join $loads {, }]"
+        puts "liberty $corner: cell $design, [join [lmap {role count} $counts { format "%d %s" $count $role }] {, }]\
+            arcs on the timed ports"
+    }
+    sdc_* {
+        set mode [string range $view 4 end]
+        set sdc $output/$mode.sdc
+        set handle [open $sdc]
+        set text [read $handle]
+        close $handle
+        foreach pattern {{^\s*source\s} /opt/signoff at_mean_arrival mean_clock_arrival} {
+            if {[regexp -line $pattern $text]} { fail "$mode.sdc holds $pattern" }
+        }
+
+        # NETLIST
+        read_cell_lefs
+        define_corners slow fast
+        read_corner_liberty slow
+        read_corner_liberty fast
+        read_verilog $output/$design.v
+        link_design $design
+        foreach corner {slow fast} {
+            read_spef -corner $corner $output/${design}_$corner.spef
+        }
+
+        # CONSTRAINTS
+        # The SDC is read with source refused and with every object query required to match, so that a file it
+        # needs or a name it misses stops the check.
+        rename source handoff_source
+        proc source {args} { fail "the constraints source [lindex $args end]" }
+        foreach command {get_cells get_clocks get_nets get_pins get_ports} {
+            rename $command handoff_$command
+            proc $command {args} [string map [list COMMAND $command] {
+                set found [handoff_COMMAND {*}$args]
+                if {![llength $found]} { fail "COMMAND $args matches nothing" }
+                return $found
+            }]
+        }
+        read_sdc $sdc
+        set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+        puts "sdc $mode: clocks $clocks, setup [format %.3f [worst_slack -max]] ns,\
+            hold [format %.3f [worst_slack -min]] ns at slow and fast"
+        report_tns
     }
     default {
-        error "unknown view $view"
+        fail "unknown view"
     }
 }
 
-if {![llength $pins]} { error "$view: no signal pins" }
-set handle [open $output/work/pins_$view.txt w]
-puts $handle [join [lsort $pins] \n]
-close $handle
-puts "$view: [llength $pins] signal pins"
+if {[llength $pins]} {
+    set handle [open $output/work/pins_$view.txt w]
+    puts $handle [join [lsort $pins] \n]
+    close $handle
+    puts "$view: [llength $pins] signal pins"
+}

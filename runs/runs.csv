@@ -108,3 +108,4 @@ region-9,global placement,-0.69,-199.71,-0.58,,,2193816,control of region-8: flo
 region-10,global placement,-1.47,-43.80,-0.57,,,2161335,region-8 at 0.45 density (1483 x 946 um): -1.58 ns after repair; not taken
 region-11,clock tree,-0.69,-170.00,-0.70,,,2198194,region-8 at 0.5 density (1334 x 946 um): -0.14 ns placed; the tree reached 0.99 ns of slew at a register (skew 0.66 ns) because legalization pushed the tree's buffers out of the region; stopped
 region-12,global route,-0.06,-0.25,0.10,1295,,2307824,region-11 with the regions removed after global placement and the read registers in strips along their macros: +0.27 ns placed (3 registers under 0.4 ns); tree skew 0.19 ns and 86 ps of slew; -0.64 ns on global routes before repair and -0.06 ns after against -1.80 and -0.67 (grt-11); 1295 gcell edges over the reserved capacity (1075 by one track)
+handoff-4,hand-off,0.002,0.00,0.051,,,,make handoff on final-6: GDS and LEF and netlist and SPEF and Liberty at slow typical and fast and SDC per mode written back without source; 245 signal pins in every view; 7715 flops in 16 chains; SDC read back on the netlist (func setup +0.002 at slow and shift hold +0.051 at fast); 161 s at 4 threads
