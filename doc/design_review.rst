@@ -167,8 +167,9 @@ A second reading of the plan found these cases. They were taken into the specifi
      - A core reset of three ``clk`` cycles between two ``ring_clk`` edges returns the FIFO's read pointer to 0 while the
        write pointer stays at 5, so the core executes the last five ring writes again, a slice start among them.
      - high
-     - Either reset clears both FIFO pointers asynchronously, each side is released through its own synchronizer, and
-       transfers wait until both sides have seen the clear.
+     - Each side of the FIFO clears its own pointer on its own clock, learns of the other side's reset through a
+       synchronized open flag, and passes transfers again only once the other side has shown that it is cleared (DR-25
+       replaced the first fix, in which either reset cleared both pointers asynchronously).
      - Bench run ``resets``: a three-cycle ``rst_n`` pulse after ring writes; no command is replayed. Passes.
    * - DR-16
      - An asynchronous reset that falls just before a clock edge during an init read or a table write changes a macro
@@ -195,3 +196,100 @@ A second reading of the plan found these cases. They were taken into the specifi
      - A monochrome bit in the slice parameters makes ``bin_seq`` skip intra_chroma_pred_mode, the chroma part of
        coded_block_pattern, the chroma residual and the chroma I_PCM samples.
      - Case ``monochrome`` from the model, in the bench run ``frame``, matches word for word.
+
+The first full pass of the frozen RTL (run full-4) was read against the plan and the sign-off reports, and these
+faults were found. Each led to a change of the RTL, the flow or the bench after freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-19
+     - The two-bin loop spread over the core. Its worst paths ran 1.3 mm between the element registers at x = 2,078 um
+       and the state registers at x = 830 um, and the worst crossed the core twice, so setup at slow missed by 0.159 ns
+       on 42 endpoints after sizing, buffering and skew. The cell-level timing read gave 4.5 ns of logic and 2.3 ns of
+       buffers and wire on these paths, where ideal wires would take 0.03 ns.
+     - high
+     - The loop is placed in one region by unit at the west end of the decode core, sized from its own cell area at
+       0.5 density, and the region is removed before repair and the tree. The bitstream buffer moves out of the west
+       edge (DR-21), and every read register stands in a strip along its macro's pin edge.
+     - Placement runs region-1 to region-12 on the frozen netlist: +0.27 ns placed with 3 registers under 0.4 ns,
+       against 149 without the region. Sign-off setup at slow +0.063 ns in ``func`` and ``bist`` on the layout of the
+       committed flow (full-5).
+   * - DR-20
+     - The useful-skew ECO counted 0.08 ns a buffer where extraction gives 0.10 to 0.12 ns, would also have delayed a
+       clock gate or latch, and repaired hold in the functional mode only, so a delayed register's chain link was left
+       to sign-off.
+     - medium
+     - Only flip-flops take a later clock, and any other cell that would stops the ECO. Each round counts the skew
+       buffers' delay as its extraction times them. Shift and capture are timed beside ``func`` at both corners, so
+       hold repair covers all three.
+     - With the loop closed the ECO delayed 6 registers through 10 buffers, 0.123 ns each on the extraction
+       (final-6). The three-mode ECO found 252 hold misses where ``func`` alone showed 126 (eco-7).
+   * - DR-21
+     - The turned bitstream buffer's data and mask pins stand 0.25 um apart on Metal2 along an edge that runs in
+       Metal2's own direction. Two access wires left an M2.b marker that the router's marker step and a blockage did
+       not remove, and IHP has no waiver.
+     - high
+     - The buffer stands unturned in the north-west corner of the north band with its pins facing south, where each
+       pin is reached straight down its own Metal2 track, and the neighbor banks move against the north-east.
+     - Detailed routing of the new floorplan ends with no violation (final-6), and sign-off's DRC on that layout
+       (full-5).
+   * - DR-22
+     - ``scan_en`` was held by case analysis in every mode, so its 25 ns budget was never checked, and its 7,742 loads
+       hung on chains of up to 25 repair buffers.
+     - medium
+     - A fanout-8 buffer tree is planned by region after placement repair, five buffers from the pin to every load,
+       and ``capture`` holds only ``scan_mode``, so every scan-enable pin is timed against the port budget.
+     - Timing read on sign-off's extraction of final-6: the worst scan-enable pin is reached 2.29 ns after the port,
+       +20.6 ns of setup at slow and +1.36 ns of hold; sign-off's ``capture`` timing passes (full-5).
+   * - DR-23
+     - The ``tdo`` register stood 2.5 mm of wire from its pin.
+     - low
+     - The register is placed in a 30 um box on the rows nearest the pin.
+     - final-6: 85 um from the pin, the nearest rows outside the init table's halo.
+   * - DR-24
+     - The SRAM views give the read-data pins' load limit in farads under a picofarad unit, so no check bounds their
+       load.
+     - medium
+     - A project check adds each read-data net's extracted capacitance and its loads' pin capacitance and holds them
+       to the datasheet's 64 fF. ``make signoff`` runs it.
+     - ``make sram-load`` on final-6: 640 nets, 29.7 fF worst. A bad case in tests/cases/sram_load fails.
+   * - DR-25
+     - Either reset cleared both pointers of the ring write FIFO asynchronously, so a ring reset alone moved the core
+       side's read pointer, valid flag and head entry asynchronously to ``clk``, and a pop decided in that cycle could
+       capture a mixed entry.
+     - high
+     - Each side is cleared only by its own domain on its own clock and sees the other side's reset through a
+       synchronizer; transfers wait until both sides are clear.
+     - Bench run ``resets`` (see the testbench notes), the crossings check (full-5) and the bench on the new RTL
+       (full-5).
+   * - DR-26
+     - The element sequencer's six-index lookahead read entry 63 of a 63-entry significance table when a block reached
+       index 62, and the equivalence reference read it as unknown.
+     - medium
+     - The 8x8 tables get a stated entry 63 (the value of entry 62). A legal stream has no significance flag at index
+       63, and an assertion fails any run that decodes a bin there.
+     - Every bench run carries the assertion. Sign-off's equiv and rtl checks pass (full-5).
+   * - DR-27
+     - SLICE_MBS on error slices and SLICE_STATUS bits 31:16 were undefined, so the bench did not check them.
+     - medium
+     - Both are defined in the interface specification and written by the model for every slice end.
+     - The bench compares all 32 bits of both registers at every slice end, error slices included.
+   * - DR-28
+     - The SRAM wrappers' enable-rule assertions fired from the random state before reset.
+     - low
+     - The check starts once reset has been low for three cycles and stays on in every run.
+     - tests/sram_rule: a deliberate breach fires it, and the script fails when the check is removed.
+   * - DR-29
+     - The bench held pair start to an upper bound of six cycles, so a change that costs a cycle went unseen (the
+       ``nbr_store.above_valid_q`` mutant survived).
+     - low
+     - The bench checks each pair start's cycle count against the model exactly.
+     - See the testbench notes.
+
