@@ -5,8 +5,11 @@ import subprocess
 import time
 from pathlib import Path
 
+import sdf_sim
+
 PROJECT = Path(__file__).resolve().parent.parent
 SIMULATE = PROJECT / "tools" / "gatesim.sh"
+SIMULATE_DELAYS = PROJECT / "tools" / "delaysim.sh"
 BENCH = PROJECT / "tb" / "gate"
 
 
@@ -21,9 +24,11 @@ def snapshot(netlist, work):
     return copy
 
 
-def run(work, top, netlist, plusargs=(), timeout=600, watch=True):
+def run(work, top, netlist, plusargs=(), timeout=600, watch=True, sdf=None, corner=None):
     sources = [BENCH / "gate_pkg.sv", *([BENCH / "macro_watch.sv"] if watch else []), netlist, BENCH / f"{top}.sv"]
     command = [str(SIMULATE), str(work / "sim"), top, *map(str, sources), f"+incdir+{BENCH}", *plusargs]
+    if sdf:
+        command = delay_command(work, top, netlist, sdf, corner, plusargs, watch)
     log = work / "sim.log"
     start = time.monotonic()
     try:
@@ -45,3 +50,42 @@ def verdict(code, lines, seconds, log):
         reason = errors[0] if errors else (lines[-1] if lines else "no output")
         return False, f"exit {code}: {reason.strip()} (log {log})"
     return True, f"{seconds:.1f} s"
+
+
+def delay_command(work, top, netlist, sdf, corner, plusargs, watch):
+    """Command of a delay run, with the SDF's counts written to the work folder and printed."""
+    if watch:
+        raise ValueError("the delay simulator cannot bind the macro monitors")
+    plain = work / "netlist_plain.v"
+    names = sdf_sim.plain_netlist(netlist, plain)
+    counts = sdf_sim.plain_sdf(sdf, work / "delays.sdf", names)
+    delays = sdf_sim.output_delays(work / "delays.sdf", "max" if corner == "slow" else "min")
+    expected = sum(len(pins) for pins in delays.values())
+    outputs = sdf_sim.delayed_netlist(plain, work / "netlist_delayed.v", delays)
+    summary = (f"{sdf} ({corner}): {counts['cells']} cells with {counts['paths']} paths to {expected} outputs, "
+               f"{outputs} outputs delayed in the netlist, dropped {counts['conditional']} conditional paths, "
+               f"{counts['checks']} timing checks and {counts['wires']} wire delays")
+    (work / "sdf_counts.txt").write_text(summary + "\n")
+    print(f"sdf {summary}")
+    if outputs != expected:
+        raise sdf_sim.MappingError(f"{outputs} of the SDF's {expected} cell outputs found in the netlist")
+    bench = delay_bench(work, top)
+    sources = [BENCH / "gate_pkg.sv", work / "netlist_delayed.v", bench / f"{top}.sv"]
+    return [str(SIMULATE_DELAYS), str(work / "sim"), top, *map(str, sources), f"+incdir+{bench}", *plusargs]
+
+
+def delay_bench(work, top):
+    """Copies the bench and the TAP tasks with two changes for the delay simulator.
+
+    Functions and tasks become static, because the simulator crashed reading their automatic variables, and each is
+    called from one process only. The check of scan_mode waits 10 ns after the SCAN_MODE update instead of 1 ns,
+    because the routed tck tree and the clock to output take 2 ns at slow.
+    """
+    folder = work / "bench"
+    folder.mkdir(exist_ok=True)
+    for name in (f"{top}.sv", "tap_tasks.svh"):
+        text = (BENCH / name).read_text()
+        text = text.replace("function automatic", "function").replace("task automatic", "task")
+        text = text.replace("    tap_data(1, 256'h1, captured);\n    #1;\n", "    tap_data(1, 256'h1, captured);\n    #10;\n")
+        (folder / name).write_text(text)
+    return folder

@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--netlist", default="build/flow/results/place.v")
     parser.add_argument("--work", default="build/gate/scan_shift")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")
+    parser.add_argument("--sdf", help="SDF of the routed netlist, simulated with its delays")
+    parser.add_argument("--corner", choices=["slow", "fast"], default="slow", help="corner of the SDF")
     args = parser.parse_args()
     start = time.monotonic()
     work = Path(args.work).resolve()
@@ -43,7 +45,7 @@ def main():
 
     # SIMULATION
     code, lines, seconds = gate_bench.run(work, "scan_shift_tb", copy, [f"+lengths={work / 'lengths.hex'}"],
-                                          args.timeout, watch=False)
+                                          args.timeout, watch=False, sdf=args.sdf, corner=args.corner)
     passed, note = gate_bench.verdict(code, lines, seconds, work / "sim.log")
     results = {}
     for line in lines:

@@ -147,11 +147,63 @@ Each check was run on a damaged netlist made in ``build/gate/bad/`` and failed a
      - bit 63 of ``A_BIST_DIN`` of ``u_ctx_ram1`` tied to 0, in the synthesized netlist of the corrected top
      - macro 6 fails at address 0x00, all others pass
 
+Delay runs
+----------
+
+The scan shift also runs on the routed netlist with the delays of the routed extraction, at the slow and at the fast
+corner (``make gate-delays``). ``scripts/write_sdf.tcl`` reads the routed DEF with the LEFs and one corner's
+libraries, reads that corner's SPEF and writes the SDF. ``scan_shift.py --sdf FILE --corner CORNER`` then runs the
+same bench as above through ``tools/delaysim.sh``.
+
+The simulator on that path annotates SDF, but not this SDF in useful time. Its annotator searches the whole flat
+scope for every SDF cell: it read 6% of the file in its first 6 minutes, so the 105,517 cells would have taken about
+100 minutes, and each wire delay took about 45 ms more. It also splits an instance path at every dot, escaped or
+not, cannot read a path to one bit of a macro bus, and crashed on a copy with conditional paths and timing checks.
+``scripts/sdf_sim.py`` therefore carries the SDF into the netlist itself:
+
+* Every cell output, the macro read-data bits included, drives its net through a delayed assignment with the rise
+  and fall delay of the SDF. An output with several arcs takes the largest at slow and the smallest at fast.
+* The run fails unless every output named in the SDF is found in the netlist.
+* The cell and macro models run without their specify blocks, since the delays sit in the netlist.
+
+The run uses a copy of the bench and its TAP tasks with two changes. Functions and tasks are static, because the
+simulator crashed reading their automatic variables. The ``scan_mode`` check waits 10 ns after the SCAN_MODE update
+instead of 1 ns, because at slow ``scan_mode`` rises 2 ns after the ``tck`` edge.
+
+Results on the routed netlist of final-6 (runs/gates-7.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Result
+     - Figures
+     - Wall time
+   * - slow
+     - pass
+     - 16 chains of 482 and 483 flops, every length as traced, no mismatch and no unknown bit, ``scan_mode`` 1 in
+       all 1,932 shift cycles
+     - 214 s simulation, 227 s in all
+   * - fast
+     - fail
+     - every length as traced and ``scan_mode`` 1 throughout, but 310 to 341 mismatches on each of the 16 chains,
+       the first at shift 1,344 (bit 863 of the ones pattern read as 0 on chain 14), cause not found
+     - 96 s in all
+
+The delays leave out the following:
+
+* Wire delays. The SPEF sets the cell delays through the loads, but the 257,651 wire delays of the SDF (up to
+  0.44 ns at slow) are not simulated.
+* Arc detail. A multi-input gate runs at its slowest arc at slow and its fastest at fast. Buffers, inverters, clock
+  gates and the clock to output of a flip-flop have one arc each, so the clock trees and the chain links are exact
+  up to their wires.
+* Timing checks. A hold or setup miss shows only as a wrong bit at ``scan_out``, never as a timing message.
+
 What is not checked
 -------------------
 
-* Timing. The simulation has no delays, so the lockup latches are checked for function only, and hold in shift
-  stays with the timing of the shift mode.
+* Timing of the BIST run and of the four-state check, which run without delays. The BIST bench binds its monitors
+  into the macro models and counts in package variables, and the delay simulator takes neither.
+* The scan shift at fast, whose delay run fails, and the wire delays at both corners.
 * Capture. No pattern is captured with ``scan_en`` at 0, and the chains are not checked against an ATPG pattern set.
-* The routed netlist, which the flow does not write yet.
 * Functional traffic. The benches drive no bitstream or ring words, which the top-level testbench covers.
