@@ -109,3 +109,8 @@ region-10,global placement,-1.47,-43.80,-0.57,,,2161335,region-8 at 0.45 density
 region-11,clock tree,-0.69,-170.00,-0.70,,,2198194,region-8 at 0.5 density (1334 x 946 um): -0.14 ns placed; the tree reached 0.99 ns of slew at a register (skew 0.66 ns) because legalization pushed the tree's buffers out of the region; stopped
 region-12,global route,-0.06,-0.25,0.10,1295,,2307824,region-11 with the regions removed after global placement and the read registers in strips along their macros: +0.27 ns placed (3 registers under 0.4 ns); tree skew 0.19 ns and 86 ps of slew; -0.64 ns on global routes before repair and -0.06 ns after against -1.80 and -0.67 (grt-11); 1295 gcell edges over the reserved capacity (1075 by one track)
 handoff-4,hand-off,0.002,0.00,0.051,,,,make handoff on final-6: GDS and LEF and netlist and SPEF and Liberty at slow typical and fast and SDC per mode written back without source; 245 signal pins in every view; 7715 flops in 16 chains; SDC read back on the netlist (func setup +0.002 at slow and shift hold +0.051 at fast); 161 s at 4 threads
+final-6,final,0.00,0.00,0.11,,0,2289635,make gds of 9065100 on the RTL of 314a7de (83319 cells at synthesis): bitstream buffer unturned and loop region (48c74c3); placed +0.21 ns; -0.22 ns on global routes after repair; no router violation; ECO round starts -0.42 -0.03 -0.00 ns at scaled RC with 10 skew buffers on 6 registers timed at 0.123 ns each; 16 min from synthesis to GDS
+eco-7,eco,0.00,0.00,0.11,,0,,ECO of 9e7d37f (shift and capture timed beside func at both corners) on a copy of final-6's route.odb at 6 threads: 252 hold misses in the first round (worst -0.038 ns at se_data[21]) against 126 with func alone; round starts -0.42 -0.03 -0.00 ns as final-6
+gates-6,gate-level,,,,,,,make gate-checks on final-6: scan shift through 16 chains of 482 and 483 flops with 39 lockup latches passes; four-state reset passes; BIST of all 13 macros in 5137 cycles with no enable-rule breach
+power-8,power,,,,,,,make power on final-6 (final.v and final.spef at nominal RC; typical corner): idle ratio 9.1% starved mid-slice and between slices (limit 15%); workload 51.4 mW; bist 106.4 mW with 61.4 mW in the macros (heavier)
+full-5,sign-off,0.063,0.00,0.052,,0,1425820,whole sign-off with --record on final-6 from a clone of 02bd370 in 91 min: 25 checks pass; slack drc and routing fail only on the stale pending rows of full-4 (nothing fails under them); setup +0.063 ns at slow; hold +0.052 ns; no M2.b marker; IR VDD 0.47% and VSS 0.34% at 124.4 mW; LVS passes
