@@ -267,8 +267,9 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
      - high
      - Each side is cleared only by its own domain on its own clock and sees the other side's reset through a
        synchronizer; transfers wait until both sides are clear.
-     - Bench run ``resets`` (see the testbench notes), the crossings check (full-5) and the bench on the new RTL
-       (full-5).
+     - Bench run ``resets``: each reset alone in mid-load at five ``clk`` phases, the first ring write after each,
+       then a complete load and a slice against the model; passes (bf58f8b). It passes on the old RTL too, because a
+       zero-delay simulation cannot show the asynchronous hazard. The crossings check passes (full-5).
    * - DR-26
      - The element sequencer's six-index lookahead read entry 63 of a 63-entry significance table when a block reached
        index 62, and the equivalence reference read it as unknown.
@@ -280,7 +281,9 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
      - SLICE_MBS on error slices and SLICE_STATUS bits 31:16 were undefined, so the bench did not check them.
      - medium
      - Both are defined in the interface specification and written by the model for every slice end.
-     - The bench compares all 32 bits of both registers at every slice end, error slices included.
+     - The bench compares all 32 bits of both registers at every slice end, error slices included (c87e1e0). One
+       case differs in the RTL and no test reaches it: a skipped MBAFF top is counted at its own end, so SLICE_MBS
+       is one too high if the bottom then fails before its skip or field flag. Open.
    * - DR-28
      - The SRAM wrappers' enable-rule assertions fired from the random state before reset.
      - low
@@ -291,5 +294,7 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
        ``nbr_store.above_valid_q`` mutant survived).
      - low
      - The bench checks each pair start's cycle count against the model exactly.
-     - See the testbench notes.
+     - Open. The bench reads one PAIR_START_MAX a slice, and the scheduling model gives 6 cycles or more where the
+       RTL gives 5 or 6, so it cannot be the exact reference without a cycle-exact rule for pair start. The mutant
+       survives (full-5).
 

@@ -419,5 +419,31 @@ The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so
 Views
 -----
 
-``make gds`` streams the layout, and ``make handoff`` writes the other hand-off views from the final database. The
-README lists the targets.
+``make gds`` streams the layout, and ``make handoff`` writes every hand-off view from the final database into
+build/flow/handoff and reads each one back in a session of its own. It fails if a view or a read-back fails.
+
+==================  =========================================  ==================================================
+View                File                                       Contents
+==================  =========================================  ==================================================
+Layout              cabac_dec.gds                              the merged GDS that sign-off's DRC and LVS judge
+Abstract            cabac_dec.lef                              size, 245 signal pins with their layers and edges,
+                                                               VDD and VSS with three north and three south
+                                                               TopMetal2 taps each, every layer from Metal1 to
+                                                               TopMetal2 obstructed over the block
+LVS netlist         cabac_dec.v                                with supply connections, fill cells left out
+Parasitics          cabac_dec_slow.spef, _typical, _fast       typical is the nominal extraction, slow and fast
+                                                               are scaled by 1.11 and 0.89
+Timing models       cabac_dec_slow.lib, _typical, _fast        setup and hold at the inputs and clock to output
+                                                               at the outputs against each clock, and the port
+                                                               capacitances, written in the functional mode
+Constraints         func.sdc, shift.sdc, capture.sdc,          each mode's constraints resolved on the final
+                    bist.sdc                                   database and written back, sourcing no file
+Scan chain order    scan_chains.txt                            the chains of this build, flop by flop
+==================  =========================================  ==================================================
+
+Each timing model is written in a session with only its own corner loaded, since with several corners the fast
+model takes the slow clock-to-output delays. The models include the clock tree's insertion delay, so an input's
+hold time at ``clk`` is about 1.2 ns at slow: the chip's clock must reach the block's input drivers about as late as
+the block's own registers. The models cover the functional mode only, and the scan ports have no arcs. The written
+SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its SPEF, not to the
+model. The views of final-6 and their read-back are in run record handoff-4.
