@@ -114,3 +114,5 @@ eco-7,eco,0.00,0.00,0.11,,0,,ECO of 9e7d37f (shift and capture timed beside func
 gates-6,gate-level,,,,,,,make gate-checks on final-6: scan shift through 16 chains of 482 and 483 flops with 39 lockup latches passes; four-state reset passes; BIST of all 13 macros in 5137 cycles with no enable-rule breach
 power-8,power,,,,,,,make power on final-6 (final.v and final.spef at nominal RC; typical corner): idle ratio 9.1% starved mid-slice and between slices (limit 15%); workload 51.4 mW; bist 106.4 mW with 61.4 mW in the macros (heavier)
 full-5,sign-off,0.063,0.00,0.052,,0,1425820,whole sign-off with --record on final-6 from a clone of 02bd370 in 91 min: 25 checks pass; slack drc and routing fail only on the stale pending rows of full-4 (nothing fails under them); setup +0.063 ns at slow; hold +0.052 ns; no M2.b marker; IR VDD 0.47% and VSS 0.34% at 124.4 mW; LVS passes
+gates-7-slow,gate-level,,,,,,,scan shift of final-6 with the slow SDF carried in the netlist (106144 cell outputs; wire delays and timing checks left out): 16 chains of 482 and 483 flops pass with no mismatch in 214 s
+gates-7-fast,gate-level,,,,,,,scan shift of final-6 with the fast SDF carried in the netlist: lengths as traced but 310 to 341 mismatches per chain from shift 1344; cause open; BIST not run with delays

@@ -183,7 +183,7 @@ Results on the routed netlist of final-6 (runs/gates-7.rst):
      - pass
      - 16 chains of 482 and 483 flops, every length as traced, no mismatch and no unknown bit, ``scan_mode`` 1 in
        all 1,932 shift cycles
-     - 214 s simulation, 227 s in all
+     - 227 s in all
    * - fast
      - fail
      - every length as traced and ``scan_mode`` 1 throughout, but 310 to 341 mismatches on each of the 16 chains,
