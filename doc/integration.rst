@@ -6,15 +6,15 @@ is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the bloc
 Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over the block. The abstract blocks every layer from
 Metal1 to TopMetal2 over the whole die.
 
-The layout described here is run final-6. Its sign-off is run full-5, its power figures come from run power-8 and its
-gate-level simulations from run gates-6. The ports, registers and record formats are specified in the interface
-specification, which governs wherever this note repeats it.
+The layout described here is run final-7, the release 1.0 layout. Its sign-off is run full-6, its power figures come
+from run power-9 and its gate-level simulations from run gates-8. The ports, registers and record formats are
+specified in the interface specification, which governs wherever this note repeats it.
 
 The pin, supply tap and scan chain tables below are generated from the layout by ``scripts/integration_tables.py``
 (pins and taps from final.def, chains from the routed netlist final.v). Each generated file names the file and the
-checksum it was made from. The tables of final-6 were written with::
+checksum it was made from. The tables of final-7 were written with::
 
-   python3 scripts/integration_tables.py --run final-6
+   python3 scripts/integration_tables.py --run final-7
 
 The script fails when a pin is off the die edge, a chain cannot be traced, a chain inverts, or a chain changes
 clock without a lockup latch. It was seen to fail on a copy of the final-6 netlist with the lockup latch of chain 1
@@ -44,8 +44,8 @@ Clocks
      - Frequency
      - Period
      - Drives
-     - Insertion at slow, min to max (final-6)
-     - Insertion at fast, min to max (final-6)
+     - Insertion at slow, min to max (final-7)
+     - Insertion at fast, min to max (final-7)
    * - ``clk``
      - 133 MHz
      - 7.518 ns
@@ -72,7 +72,7 @@ uncertainty is 0.225 ns and hold uncertainty 0.05 ns on every clock, with 5% der
 In scan mode two clock muxes at the root put ``tck`` on the ``clk`` and ``ring_clk`` trees, so ``tck`` is then
 the only clock and ``clk`` and ``ring_clk`` may run or stop. The ``clk`` pin enters at the centre of the south edge,
 below the clock mux and the six region gates. Insertion is the late arrival from the clock pin to the registers and
-macro clock pins in the flow's clock report of final-6 (final_clock_tree.rpt). The port budgets below count from
+macro clock pins in the flow's clock report of final-7 (final_clock_tree.rpt). The port budgets below count from
 the mean arrival at the block's registers, so a chip register on one of these interfaces should see its clock about
 that much later than the block's clock pin.
 
@@ -164,12 +164,12 @@ Scan chains
 -----------
 
 The block is full scan with muxed scan flops on 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-ordered by placement and cut into equal lengths. In final-6 they hold 7,715 flops, 482 or 483 to a chain (a spread
+ordered by placement and cut into equal lengths. In final-7 they hold 7,715 flops, 482 or 483 to a chain (a spread
 of 0.21%), with 39 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
 ``scan_mode`` and ``bist_mode`` registers, the falling-edge ``tdo`` flop and the ``trst_n`` synchronizer are not on
 the chains, because they hold the test mode while the chains shift.
 
-The table is traced from the routed netlist of final-6. Each chain is walked back from ``scan_out[k]`` to
+The table is traced from the routed netlist of final-7. Each chain is walked back from ``scan_out[k]`` to
 ``scan_in[k]``, and the clock of every flop is traced back from its clock pin to the region clock gate, clock mux or
 port that roots its tree. The tree names are those of the clock report:
 
@@ -191,7 +191,7 @@ low, so it adds no shift cycle. The script checks that every such change has a l
 elsewhere. Chain 0 holds 32 of the 39 latches because it passes the leaf-gated registers of ``mbist`` and
 ``ctx_init``. The complete order, flop by flop, is written by ``scripts/chain_report.py`` from the same netlist.
 
-In gates-6 the scan shift simulation of final.v passed on all 16 chains. Each chain shifted all zeros, all ones and
+In gates-8 the scan shift simulation of final.v passed on all 16 chains. Each chain shifted all zeros, all ones and
 ``0011`` for one chain length each, 1,932 shift cycles in all, with no mismatch or unknown bit. Every measured
 length equalled the traced one, and ``scan_mode`` stayed at 1 on every shift cycle.
 
@@ -272,9 +272,9 @@ chains are driven: ``scan_en`` at 1 to shift, at 0 for the capture pulse, ``tck`
 ``rst_n`` and ``ring_rst_n`` high during shift. The longest chain needs 483 shift cycles per load.
 
 Leaving scan mode leaves every flop and macro with test data, so all three resets must then be applied and the four
-init tables reloaded. SLICE_START is refused until the load completes. The gates-6 shift simulation entered scan mode
+init tables reloaded. SLICE_START is refused until the load completes. The gates-8 shift simulation entered scan mode
 as above and did not leave it. Leaving both ways, with the resets and a reload after, is covered by the
-testbench's scan run, which passed in the gate-level runs of full-5 on the final-6 netlist.
+testbench's scan run, which passed in the gate-level runs of full-6 on the final-7 netlist.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -328,7 +328,7 @@ than ``0x1FFFF``. A clean run reads MBIST_STATUS as ``0x3FFF``: bit 0 and bits 1
 macro i sets bit 14 + i and its first failing word address. After leaving BIST mode, all three resets must be applied
 and the init tables reloaded, since the macros hold test patterns.
 
-.. list-table:: Full run on the routed netlist (gates-6)
+.. list-table:: Full run on the routed netlist of final-6 (gates-6; gates-8 read the same cycle counts on final-7)
    :header-rows: 1
 
    * - Figure
@@ -359,13 +359,13 @@ of its net. The chip's grid must reach all twelve.
 .. include:: generated/supply_taps.rst
 
 The current per rail is the block's power at the typical corner (1.2 V, 25 C) over 1.2 V, since ``VDD`` and
-``VSS`` carry the same current. The power figures are those of run power-8 on the final-6 netlist with its own
+``VSS`` carry the same current. The power figures are those of run power-9 on the final-7 netlist with its own
 extraction. The share per tap assumes the six taps of a rail share evenly, which the grid does not enforce.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load (power-8)
+   * - Load (power-9)
      - Power
      - Current per rail
      - At 1.25 times
@@ -376,7 +376,7 @@ extraction. The share per tap assumes the six taps of a rail share evenly, which
      - 53.6 mA
      - 8.9 mA
    * - at-speed BIST of all 13 macros (61.4 mW in the macros)
-     - 106.4 mW
+     - 106.3 mW
      - 88.6 mA
      - 110.8 mA
      - 18.5 mA
@@ -387,10 +387,10 @@ extraction. The share per tap assumes the six taps of a rail share evenly, which
      -
 
 The BIST run is the heavier load. Idle standard-cell power is 9.1% of the workload's. Sign-off judges the static drop
-at its own power figure of the BIST window, 124 mW (103 mA) in full-5. Sign-off extracts and annotates the layout
-itself, and we have not analysed its difference to power-8.
+at its own power figure of the BIST window, 124 mW (103 mA) in full-6. Sign-off extracts and annotates the layout
+itself, and we have not analysed its difference to power-9.
 
-The static drop within the block is sign-off's analysis of full-5, from the taps to the cell pins at 124 mW. Since
+The static drop within the block is sign-off's analysis of full-6, from the taps to the cell pins at 124 mW. Since
 the drop scales with the current, we scale it by 1.25 for the limit. The rest of the 2% (24 mV) allowed from the
 chip's supply to the cells is left for the chip's grid up to the taps.
 
@@ -398,8 +398,8 @@ chip's supply to the cells is left for the chip's grid up to the taps.
    :header-rows: 1
 
    * - Rail
-     - Worst drop (full-5)
-     - Average drop (full-5)
+     - Worst drop (full-6)
+     - Average drop (full-6)
      - Worst drop at 1.25 times
      - Left for the chip's grid
    * - ``VDD``
@@ -446,4 +446,4 @@ model takes the slow clock-to-output delays. The models include the clock tree's
 hold time at ``clk`` is about 1.2 ns at slow: the chip's clock must reach the block's input drivers about as late as
 the block's own registers. The models cover the functional mode only, and the scan ports have no arcs. The written
 SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its SPEF, not to the
-model. The views of final-6 and their read-back are in run record handoff-4.
+model. The views of final-7 and their read-back are in run record handoff-5.

@@ -116,3 +116,8 @@ power-8,power,,,,,,,make power on final-6 (final.v and final.spef at nominal RC;
 full-5,sign-off,0.063,0.00,0.052,,0,1425820,whole sign-off with --record on final-6 from a clone of 02bd370 in 91 min: 25 checks pass; slack drc and routing fail only on the stale pending rows of full-4 (nothing fails under them); setup +0.063 ns at slow; hold +0.052 ns; no M2.b marker; IR VDD 0.47% and VSS 0.34% at 124.4 mW; LVS passes
 gates-7-slow,gate-level,,,,,,,scan shift of final-6 with the slow SDF carried in the netlist (106144 cell outputs; wire delays and timing checks left out): 16 chains of 482 and 483 flops pass with no mismatch in 214 s
 gates-7-fast,gate-level,,,,,,,scan shift of final-6 with the fast SDF carried in the netlist: lengths as traced but 310 to 341 mismatches per chain from shift 1344; cause open; BIST not run with delays
+final-7,final,0.00,0.00,0.11,,0,2294132,release run: make signoff on a fresh clone of 4eede70 with an empty build folder; flow from synthesis to GDS in 17 min; final-6 up to detailed routing; ECO with shift and capture beside func (252 hold misses in the first round)
+full-6,sign-off,0.065,0.00,0.062,,0,1430320,release run: whole sign-off with --record on final-7: SIGNOFF PASS with 28 checks; lock not applicable in a clone without the lock folder (passes in the working checkout); IR VDD 0.47% and VSS 0.34% at 124.4 mW; utilization 53.6%; 104 min for the whole make signoff with exit 0
+gates-8,gate-level,,,,,,,release run: scan shift through 16 chains of 482 and 483 flops with 39 lockup latches passes; four-state reset passes; BIST of all 13 macros in 5137 cycles with no enable-rule breach
+power-9,power,,,,,,,release run: idle ratio 9.1% (limit 15%); workload 51.4 mW; bist 106.3 mW with 61.4 mW in the macros (heavier); SRAM read-data loads 29.7 fF worst against 64 fF
+handoff-5,hand-off,0.001,0.00,0.061,,,,make handoff on final-7 in the release clone (4eede70) in 191 s: GDS and LEF and LVS netlist and SPEF and Liberty at slow typical and fast and SDC per mode written and read back; 245 signal pins in every view; 7715 flops in 16 chains of 482 to 483 with 39 lockup latches; SDC read-back setup +0.001 ns and hold +0.061 ns on the layout tool's own reading

@@ -9,16 +9,16 @@ cabac_dec,bench_idle_end_ns,81752
 cabac_dec,bench_idle_start_ns,51687
 cabac_dec,bench_init_cycles,88
 cabac_dec,bench_pair_start_max,6
-cabac_dec,cell_area_um2,1.42831e+06
+cabac_dec,cell_area_um2,1.43032e+06
 cabac_dec,core_area_um2,4.2839e+06
 cabac_dec,die_area_um2,4.51549e+06
-cabac_dec,excepted_endpoints,1436
-cabac_dec,exceptions,28
-cabac_dec,hold_slack_ns,0.068293
+cabac_dec,excepted_endpoints,1428
+cabac_dec,exceptions,27
+cabac_dec,hold_slack_ns,0.062145
 cabac_dec,max_delays_ns,7.5
 cabac_dec,period_ns,7.518
-cabac_dec,power_mw,126.732
-cabac_dec,setup_slack_ns,-0.159039
-cabac_dec,synth_cells,83612
-cabac_dec,timed_endpoints,78771
-cabac_dec,wire_length_um,7.11722e+06
+cabac_dec,power_mw,124.386
+cabac_dec,setup_slack_ns,0.064737
+cabac_dec,synth_cells,83306
+cabac_dec,timed_endpoints,86443
+cabac_dec,wire_length_um,7.88098e+06

@@ -1,4 +1,4 @@
-.. Written by scripts/integration_tables.py from build/flow/results/final.v (sha256 b830c753de17) of run final-6. Edit the script, not this file.
+.. Written by scripts/integration_tables.py from build/flow/results/final.v (sha256 4ae221084084) of run final-7. Edit the script, not this file.
 
 
 .. list-table::

@@ -66,10 +66,11 @@ gates, ``ring_node``, ``tap_ctrl`` and ``mbist``. The two FIFO banks stand on th
 the south band and clear the north band by more than 40 um.
 
 Until run final-5 the bitstream buffer stood on the west edge turned to R90. Its data and mask pins stand
-0.25 um apart on Metal2. Turned, the pin edge runs along Metal2's own direction, each pin is reached through
-a via or a jog, and two of these access wires left one M2.b marker between ``A_DOUT[35]`` and ``A_BM[35]`` that neither the router's marker step nor a
-blockage removed (runs markers-1, markers-2 and full-4). Unturned, every pin is reached straight down its own
-Metal2 track, as on the ten other upright macros, and the west end of the decode core is free for the loop.
+0.25 um apart on Metal2. Turned, the pin edge runs along Metal2's own direction, each pin is reached
+through a via or a jog, and two of these access wires left one M2.b marker between ``A_DOUT[35]`` and
+``A_BM[35]`` that neither the router's marker step nor a blockage removed (runs markers-1, markers-2 and
+full-4). Unturned, every pin is reached straight down its own Metal2 track, as on the ten other upright
+macros, and the west end of the decode core is free for the loop.
 
 The kit needs no well taps, so the tap step only cuts the rows under the macros and their halos.
 

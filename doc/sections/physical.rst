@@ -239,6 +239,8 @@ full-4     whole sign-off of that layout: SIGNOFF OPEN, 26 checks pass; the setu
            above and one Metal2 marker open; hold, slew, LVS and IR (0.43%) pass
 full-5     the loop region and the unturned bitstream buffer (final-6): setup +0.063 ns
            at slow, hold +0.052 ns, no router marker
+full-6     release run, ``make signoff`` on a fresh clone (final-7, the ECO with three
+           modes): SIGNOFF PASS, setup +0.065 ns, hold +0.062 ns
 =========  ==============================================================================
 
 The tries behind skew-4, and why sizing and skew could not close the loop of state registers, are in the

@@ -5,78 +5,99 @@ Nampula-CABAC is the CABAC entropy decoder of an H.264 High-profile broadcast de
 pictures, and emits the macroblock-layer syntax as 64-bit records. It is a flat block, `cabac_dec`, in IHP SG13G2
 with 13 SRAM macros, full scan on 16 chains, and a March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Routed layout built by the committed flow, run final-5](doc/layout.png)
+![Routed layout of the release run, final-7](doc/layout.png)
 
-The design is **not signed off**. The whole flow runs from a clean checkout to GDS (`make gds`), and the whole
-sign-off has been run on the layout that the committed flow builds (run full-4). The RTL is frozen at commit 0551b20
-and the outline is fixed. Its verdict is SIGNOFF OPEN, not PASS: setup at the slow corner misses by 0.159 ns on a
-loop of the element sequencer's registers, and one Metal2 spacing marker stands at the turned bitstream buffer. Both
-stand in signoff/pending, with the other open items below.
+The design is **signed off**. Release 1.0 is commit 4eede70: `make signoff` on a fresh clone of it with an empty
+build folder rebuilt the layout from synthesis to GDS and gave SIGNOFF PASS, with 28 checks passed, and every one of
+the project's own checks passed (run full-6 on layout final-7, 104 minutes, exit 0). The lock check does not apply
+in a clone without the locked limits beside it; in the working checkout it passes. signoff/pending is empty. The
+items that stay open are listed below; none of them is a sign-off check.
 
 ## Targets and results
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Core clock at slow, 5% OCV | 7.518 ns, setup slack at least 0 in every mode at both corners | placement met in all four modes (WNS 0, TNS 0); routed: **missed** in `func` and `bist` at slow, by 0.159 ns on 42 endpoints (TNS -2.06 ns) after the ECO's useful skew, against 0.164 ns on 186 before it; met at typical and fast (+2.13 and +2.77 ns) and in `shift` and `capture` | place-6 (03d6e95); full-4 on final-5 (0551b20 RTL, 67a80b0 flow); part-6 |
-| Hold, 5% OCV | at least 0 in every mode at both corners | met in every mode at both corners, +0.068 ns worst (`shift` and `capture` at fast) | full-4 |
-| Slew, capacitance and fanout | the library's and the macros' limits | met; the SRAM mask pins, 9 ps over on the sixth layout before the ECO's tie cells, pass | full-4; part-6 |
-| Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle | bench `test=workload` in full-4 |
-| Slice-start initialization | under 240 cycles | 88 cycles | full-4 |
-| Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | full-4 |
-| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach | gates-5 (`make gate-checks` on final-5, 67a80b0) |
-| Scan chains | 16, lengths within 2% | 16 chains of 481 and 482 flops, 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held | gates-5 (67a80b0) |
-| Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, 53.5% after routing and fill; fixed at RTL freeze | full-4 (67a80b0) |
-| Cell count | planned 31,000 (estimate) | 83,625 at synthesis (sign-off counts 83,612, and 80,713 logic cells) | place-6 and full-4 (0551b20) |
-| Idle standard-cell power | at most 15% of full load | 9.0% while a slice starves mid-way and 9.0% between slices (routed netlist, nominal extraction, typical corner) | power-7 with `make power` on final-5 (67a80b0) |
-| Power of the two workloads | the heavier sets the IR check | all-macro BIST 108.7 mW (61.4 mW in the macros), intra residual decode 53.1 mW | power-7 |
-| Static IR drop | 1.6% at the heavier workload's own power | 0.43% (5.1 mV) at the March C- window of `test=bist`, 126.7 mW | full-4 |
-| Equivalence of the netlist with the RTL | proved | placed netlist proved equal to the RTL in three steps through an ungated synthesis netlist; sign-off's equiv check passes on the routed layout | eqcheck-13 (5871233), and in `make ci`; full-4 |
-| DRC and LVS | no marker, no waiver | LVS passes; DRC **fails** on one M2.b marker (Metal2 spacing between two pins of the turned bitstream-buffer macro), which the router's own check also finds | full-4 |
-| Bench coverage of the RTL | 90% of lines and of branches | 99.68% of lines, 99.05% of branches, five `mbist` points excluded with reasons | full-4, and in `make ci` |
-| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 16 of 20 in control logic; the survivors are listed with their causes in the testbench section | full-4, and in `make ci` |
+| Core clock at slow, 5% OCV | 7.518 ns, setup slack at least 0 in every mode at both corners | met: +0.065 ns at slow in `func` and `bist`, +2.15 ns at typical and +2.74 ns at fast; `shift` and `capture` +19.06 ns; placement +0.21 ns | full-6 on final-7 (4eede70); place stage of final-7 |
+| Hold, 5% OCV | at least 0 in every mode at both corners | met, +0.062 ns worst (`shift` and `capture` at fast); `func` and `bist` +0.108 ns at fast | full-6 |
+| Slew, capacitance and fanout | the library's and the macros' limits | met | full-6 |
+| SRAM read-data loads | the datasheet's 64 fF | 29.7 fF worst of 640 nets (the views give no usable limit) | `make sram-load` in the release run |
+| Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle, on the RTL and on the routed netlist | bench `test=workload` and gate-level bench in full-6 |
+| Slice-start initialization | under 240 cycles | 88 cycles | full-6 |
+| Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | full-6 |
+| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach | gates-8 (release run) |
+| Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops, 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held | gates-8 |
+| Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, 53.6% after routing and fill; fixed at RTL freeze | full-6 |
+| Cell count | planned 31,000 (estimate) | 83,319 at synthesis (sign-off counts 83,306) | final-7 |
+| Idle standard-cell power | at most 15% of full load | 9.1% while a slice starves mid-way and between slices (routed netlist, nominal extraction, typical corner) | power-9 (release run) |
+| Power of the two workloads | the heavier sets the IR check | all-macro BIST 106.4 mW (61.4 mW in the macros), intra residual decode 51.4 mW | power-9 |
+| Static IR drop | 1.6% at the heavier workload's own power (2% at 1.25 times) | VDD 0.47% (5.61 mV) and VSS 0.34% (4.11 mV) at 124.4 mW in the March C- window of `test=bist`; 0.59% and 0.43% at 1.25 times, scaled | full-6 |
+| Equivalence of the netlist with the RTL | proved | sign-off's equiv and rtl checks pass on the routed layout; the placed netlist is proved equal to the RTL in `make ci` | full-6; ci-9 |
+| DRC and LVS | no marker, no waiver | DRC clean with the kit's main rules, LVS passes, router clean (the macros are black boxes in LVS, as the kit gives them) | full-6 |
+| Clock trees | skew and insertion per tree reported | at slow, `clk` 1.87 to 2.32 ns of insertion and 0.45 ns of skew over its seven trees (0.10 to 0.41 ns within each), `ring_clk` 1.22 to 1.27 ns and 0.05 ns, `tck` 2.39 to 2.43 ns and 0.05 ns; sign-off's own arrivals spread 0.43 ns over the `clk` sinks | final_clock_tree.rpt of final-7; full-6 |
+| Bench coverage of the RTL | 90% of lines and of branches | 99.49% of lines, 98.86% of branches, five `mbist` points excluded with reasons | full-6, and in `make ci` |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 16 of 20 in control logic; the survivors are listed with their causes in the testbench section | full-6, and in `make ci` |
 
-Run full-4 is the whole sign-off of the layout that the committed flow builds: SIGNOFF OPEN, with 26 checks passed and
-slack, drc and routing open on the items of signoff/pending (96 minutes). The commit in brackets is the one whose
-files a run read. The runs are listed in runs/runs.csv, and those that decided something have a record in runs/.
-Sign-off's own figures of run full-4 are in runs/signoff.csv.
+The release run is `make signoff` on a fresh clone of 4eede70 with an empty build folder: the flow from synthesis to
+GDS (final-7, 17 minutes), the whole sign-off with `--record` (full-6, 82 minutes), and the project's own
+checks on the final netlist (gates-8, power-9, the SRAM load check and the clock tree report). The runs are listed in
+runs/runs.csv, and those that decided something have a record in runs/. Sign-off's own figures of full-6 are in
+runs/signoff.csv.
 
-## Open items
+## Closed in this pass and open
 
-Every failing sign-off item stands in signoff/pending with its figure. By class:
+The first full pass (full-4) left setup at slow 0.159 ns short in a loop of the element sequencer, one M2.b marker
+at the turned bitstream buffer, and a list of weaknesses. Closed since, with the run that shows it:
 
-- Setup at slow (`func` and `bist`), 42 endpoints: a loop of the element sequencer's state, lookahead and map
-  registers in `seq_elem`, whose paths run 1.3 mm between the element and the state registers. The ECO's useful skew
-  took the level registers and 144 endpoints out of the miss, but the loop's own registers launch failing paths too.
-  Sizing and buffering on routed timing, a placement margin, a placement region for the loop, a higher synthesis
-  effort and an RTL restructure of `seq_elem` alone were tried and did not close it (runs seqpath-1, eco-6,
-  placemargin-1, cluster-10, synth-2 and skew-1). Placements from slightly different flow settings differed by 0.3 ns
-  and more at the first extraction (placemargin-1 against final-4), so a small gain cannot be read from one layout.
-- DRC and routing: one Metal2 spacing marker (M2.b) between the access wires of `A_DOUT[35]` and `A_BM[35]` of the
-  turned bitstream-buffer macro, whose pins stand 0.25 um apart. The ECO's marker step, a Metal2 blockage around it
-  and two pin access settings of the router left it in place (markers-1, markers-2).
-- The cell count is 2.7 times the plan's estimate of 31,000. Sign-off's size check passes, with 80,713 logic cells
-  against its bound of 93,000 (full-4); most of the cells are the syntax sequencer's candidate logic and the context
-  working set.
-- `scan_en` reaches its 7,742 loads through up to 25 buffers in a row, as placement built them, not through a
-  balanced tree. It is held constant in every mode, so no timing check sees it, and its delay has not been measured.
-- A weakness found in the ring FIFO's design and not yet removed: either reset clears both pointers asynchronously,
-  so a ring reset alone changes the core side's read pointer, and with it the FIFO's valid flag and head entry,
-  asynchronously to `clk`. The head register of `ctx_init` loads only on a pop, but a pop decided in the cycle of
-  such a reset can capture a mixed entry. No test shows it, because RTL simulation has no metastability.
-- The reference build of the equivalence check flags an unknown value in `seq_elem`: an index can point past the
-  end of a 63-entry table. Whether a legal stream reaches it has not been examined. Simulators read an out-of-range
-  index in their own way, while synthesis may pick any value. The equivalence proof reads that value as any value,
-  so it does not cover it (run eqcheck-9).
-- Two register fields are not held exactly by the bench, because the specification does not yet define them: whether
-  SLICE_MBS counts the macroblock in which an error slice stopped, and how SLICE_STATUS bits 31:16 relate to the
-  SLICE_END record's address. The SRAM wrappers' enable-rule assertions fire at the first edge from a random start,
-  before the synchronous reset has acted.
-- The `tdo` flop stands about 2.5 mm of wire from its pin (0.34 to 0.40 pF). It meets its 25 ns budget, but it is not
-  the flop next to its pin that the port rule of the plan asks for.
-- The SRAM read-data pins (`A_DOUT`) are listed as macro pins because their views state the load limit in farads
-  under a picofarad unit, and the constraints set no load limit of their own, so sign-off bounds no load on them.
-  Each drives its read register, in places through one repair buffer; the datasheet's 64 fF is not checked.
-- Mutant survivors and 14 unreached branches are listed in the testbench section.
+- Setup at slow: the loop's paths ran 1 to 1.3 mm with 2.3 ns of buffers and wire where ideal wires would take
+  0.03 ns. The loop is now placed in one region chosen by unit at the west end of the decode core (region-12), and
+  sign-off setup at slow reads +0.065 ns (full-6). The ECO's useful skew now takes 10 buffers on 6 flip-flops where
+  it took 761 on 276, takes flip-flops only, counts the delay that its extraction gives, and repairs hold in
+  `shift` and `capture` beside `func`.
+- DRC: the bitstream buffer stands unturned in the north-west corner, so its pins are reached down their own Metal2
+  tracks; detailed routing ends with no violation and sign-off's DRC is clean (full-6).
+- `scan_en` reaches its 7,752 loads through a tree of five levels planned by region, and `capture` times it against
+  its 25 ns budget: the worst load is reached 2.29 ns after the port (a timing read on sign-off's extraction of
+  final-6).
+- The `tdo` register stands 85 um from its pin, where it stood 2.5 mm away.
+- The SRAM read-data loads are held to the datasheet's 64 fF by `make sram-load`.
+- The ring FIFO's two sides are each cleared only by their own domain on their own clock, and the bench's reset run
+  applies each reset alone in mid-load at five phases (bf58f8b).
+- The 8x8 significance table's entry 63 is stated, and an assertion shows that no decoded bin reaches it.
+- SLICE_MBS on error slices and SLICE_STATUS bits 31:16 are defined, and the bench holds all 32 bits of both.
+- The SRAM wrappers' enable-rule assertions start at the first reset, and a deliberate breach fires them
+  (tests/sram_rule).
+
+Open, each written down where it belongs:
+
+- The bench checks pair start against the upper bound of six cycles, not each pair's exact count, because the
+  scheduling model gives 6 cycles or more where the RTL gives 5 or 6. The `nbr_store.above_valid_q` mutant survives
+  for that reason (testbench notes).
+- One case of SLICE_MBS differs from the specification and no test reaches it: a skipped MBAFF top is counted at its
+  own end, so the count is one too high if the bottom then fails before its skip or field flag (design review
+  DR-27).
+- The reset run passes on the RTL before the ring FIFO fix too, since a zero-delay simulation cannot show the
+  asynchronous hazard that the fix removes.
+- Scan shift with the routed delays (gates-7) passes at slow and fails at fast from shift 1,344 on every chain; the
+  cause is not found. The delay model takes one delay per cell output and no wire delays, so the failure may be
+  the model's; sign-off's hold in `shift` at fast is +0.062 ns. The BIST run and the four-state check have not run
+  with delays.
+- The timing models cover the functional mode, and the scan ports have no arcs in them.
+- The cell count is 2.7 times the plan's estimate of 31,000; most of the cells are the syntax sequencer's candidate
+  logic and the context working set. Sign-off's size check passes.
+- Mutant survivors 13, 20 and 95 are open with their causes, and 1, 90, 91 and 105 are traced to unreachable code,
+  as the testbench section lists.
+
+## Release 1.0
+
+| | |
+|---|---|
+| Commit | 4eede70, tagged v1.0 |
+| Sign-off verdict | SIGNOFF PASS, 28 checks (full-6), from `make signoff` on a fresh clone with an empty build folder |
+| Project checks | scan shift, four-state reset, BIST, idle ratio and workloads, SRAM read-data loads, clock trees: all pass (gates-8, power-9) |
+| Hand-off views | GDS, LVS netlist, LEF, Liberty and SPEF at slow, typical and fast, SDC per mode, scan chain order, each read back (handoff-5) |
+| Items in signoff/pending | none |
+
+The commits after 4eede70 change records and documents only; no stage of the flow reads them.
 
 ## Building and testing
 
@@ -84,26 +105,27 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` passed through `.ci/run` on a fresh clone of commit beb4fea with an empty HOME in 14 minutes (and on
-c5c28d4 in 25, with the whole sign-off and a layout build sharing the machine). It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with its constraint and floorplan checks, the gate-level scan shift, four-state reset and
-BIST runs on the placed netlist, the equivalence check of that netlist against the RTL, `signoff run --early` on the
-placed design, and the neighbor record check. A check listed in signoff/pending is reported as open and does not
-stop CI.
+It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`, the flow through global
+placement with its constraint and floorplan checks, the gate-level scan shift, four-state reset and BIST runs on the
+placed netlist, the equivalence check of that netlist against the RTL, `signoff run --early` on the placed design,
+and the neighbor record check. A check listed in signoff/pending is reported as open and does not stop CI.
+CI_FIGURE
 
-`make signoff` rebuilds the layout from a clean checkout to GDS, runs the whole sign-off with `--record` (96
-minutes on full-4), then the project's own checks on the final netlist: scan shift, four-state reset, the BIST
-run, the idle ratio and the power of both workloads (`make power`), and the neighbor record check. `make handoff`
-writes the views for chip integration (doc/integration.rst). The flow from synthesis to GDS takes about 35 minutes
-at 6 and 8 threads (run final-3), and the ECO, final stage and GDS alone took 24 minutes on final-5.
+`make signoff` rebuilds the layout from a clean checkout to GDS, runs the whole sign-off with `--record`, then the
+project's own checks on the final netlist: scan shift, four-state reset, the BIST run, the idle ratio and the power
+of both workloads (`make power`), the SRAM read-data loads (`make sram-load`), the insertion and skew of every clock
+tree, and the neighbor record check. `make handoff` writes the views for chip integration and reads each one back
+(doc/integration.rst). `make gate-delays` runs the scan shift with the routed delays of each corner.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `report STAGE=name`,
-`picture`, `gate-checks`, `power`, `handoff`, `eqcheck`,
-`cases` (regenerates tests/cases from the model) and `model-check` (the model against streams from x264, outside CI).
-`BUILD` and `THREADS` can be set on the command line.
+`picture`, `gate-checks`, `power`, `handoff`, `eqcheck`, `cases` (regenerates tests/cases from the model) and
+`model-check` (the model against streams from x264, outside CI). `BUILD` and `THREADS` can be set on the command
+line. scripts/unit_picture.py draws a placed or routed DEF with its cells coloured by unit
+(doc/placement_final5.png before the loop region, doc/placement.png after it).
 
-Tools needed: the `signoff` command (the project's sign-off), Verilator, OpenROAD, Yosys, KLayout, Python 3 with
-numpy, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst.
+Tools needed: the `signoff` command, which is the project's sign-off, Verilator, Icarus Verilog, OpenROAD, Yosys,
+KLayout, ImageMagick, Python 3 with numpy, and the synthesis, layout, simulation and equivalence tools named in
+tools/README.rst.
 
 ## Documents
 
