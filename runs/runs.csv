@@ -121,3 +121,5 @@ full-6,sign-off,0.065,0.00,0.062,,0,1430320,release run: whole sign-off with --r
 gates-8,gate-level,,,,,,,release run: scan shift through 16 chains of 482 and 483 flops with 39 lockup latches passes; four-state reset passes; BIST of all 13 macros in 5137 cycles with no enable-rule breach
 power-9,power,,,,,,,release run: idle ratio 9.1% (limit 15%); workload 51.4 mW; bist 106.3 mW with 61.4 mW in the macros (heavier); SRAM read-data loads 29.7 fF worst against 64 fF
 handoff-5,hand-off,0.001,0.00,0.061,,,,make handoff on final-7 in the release clone (4eede70) in 191 s: GDS and LEF and LVS netlist and SPEF and Liberty at slow typical and fast and SDC per mode written and read back; 245 signal pins in every view; 7715 flops in 16 chains of 482 to 483 with 39 lockup latches; SDC read-back setup +0.001 ns and hold +0.061 ns on the layout tool's own reading
+ci-9,ci,,,,,,,.ci/run on a fresh clone of 6df8b08 with an empty HOME: make ci passed in 15 min (bench coverage mutants; flow through placement with its checks; gate-level runs; eqcheck in three steps; early sign-off; neighbor record)
+ci-8,ci,,,,,,,.ci/run on a fresh clone of f20a2ad with an empty HOME: make ci passed in 17 min

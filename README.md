@@ -25,11 +25,11 @@ items that stay open are listed below; none of them is a sign-off check.
 | Slice-start initialization | under 240 cycles | 88 cycles | full-6 |
 | Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | full-6 |
 | Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach | gates-8 (release run) |
-| Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops, 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held | gates-8 |
+| Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops (0.21% apart), 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held | gates-8 |
 | Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, 53.6% after routing and fill; fixed at RTL freeze | full-6 |
 | Cell count | planned 31,000 (estimate) | 83,319 at synthesis (sign-off counts 83,306) | final-7 |
 | Idle standard-cell power | at most 15% of full load | 9.1% while a slice starves mid-way and between slices (routed netlist, nominal extraction, typical corner) | power-9 (release run) |
-| Power of the two workloads | the heavier sets the IR check | all-macro BIST 106.4 mW (61.4 mW in the macros), intra residual decode 51.4 mW | power-9 |
+| Power of the two workloads | the heavier sets the IR check | all-macro BIST 106.3 mW (61.4 mW in the macros), intra residual decode 51.4 mW | power-9 |
 | Static IR drop | 1.6% at the heavier workload's own power (2% at 1.25 times) | VDD 0.47% (5.61 mV) and VSS 0.34% (4.11 mV) at 124.4 mW in the March C- window of `test=bist`; 0.59% and 0.43% at 1.25 times, scaled | full-6 |
 | Equivalence of the netlist with the RTL | proved | sign-off's equiv and rtl checks pass on the routed layout; the placed netlist is proved equal to the RTL in `make ci` | full-6; ci-9 |
 | DRC and LVS | no marker, no waiver | DRC clean with the kit's main rules, LVS passes, router clean (the macros are black boxes in LVS, as the kit gives them) | full-6 |
@@ -97,7 +97,8 @@ Open, each written down where it belongs:
 | Hand-off views | GDS, LVS netlist, LEF, Liberty and SPEF at slow, typical and fast, SDC per mode, scan chain order, each read back (handoff-5) |
 | Items in signoff/pending | none |
 
-The commits after 4eede70 change records and documents only; no stage of the flow reads them.
+The commits after 4eede70 change records and documents, and add the scan shift's delay runs (`make gate-delays`, with
+its scripts and a tools file, run gates-7); no stage of the flow reads them.
 
 ## Building and testing
 
@@ -109,7 +110,8 @@ It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mu
 placement with its constraint and floorplan checks, the gate-level scan shift, four-state reset and BIST runs on the
 placed netlist, the equivalence check of that netlist against the RTL, `signoff run --early` on the placed design,
 and the neighbor record check. A check listed in signoff/pending is reported as open and does not stop CI.
-CI_FIGURE
+`make ci` passed through `.ci/run` on a fresh clone of 6df8b08 with an empty HOME in 15 minutes (run ci-9), and on
+f20a2ad in 17 minutes (ci-8).
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the whole sign-off with `--record`, then the
 project's own checks on the final netlist: scan shift, four-state reset, the BIST run, the idle ratio and the power
