@@ -52,3 +52,25 @@ Not run with delays: the BIST run (its bench binds monitors into the macro model
 which this simulator takes neither of) and the four-state check. Not checked at either corner: wire delays and
 timing checks. ``make gate-delays`` was not run as a whole. Its two steps were run by hand in a folder outside the
 checkout.
+
+Cause of the fast failure
+-------------------------
+
+A probe of chain 14 printed its 482 flops at every ``tck`` edge from shift 1,250 on. Two links broke the shift: at
+``wr_gray[4]`` to ``wr_bin[1]`` and ``entries[13][1]`` to ``entries[15][1]`` of the ring write FIFO, a falling bit
+passed two flops in one edge, and the zeros so gained ate the ones behind them. The delayed netlist gave every
+flip-flop's Q a fall delay of 0.0000 ns::
+
+    (IOPATH CLK Q (0.1605::0.1605) (0.1606::0.1606))
+    (IOPATH RESET_B Q () (0.0000::0.0000))
+    assign #(0.1605, 0.0000) \u_ring_node.u_write_fifo.wr_gray[4] = sdf_delay_105289;
+
+The SDF writer gives the reset arc no delay, and the fast run took the smallest arc of each output, so every falling
+Q left at once. Sign-off gives both links +0.19 ns of hold in ``shift`` at fast (full-5 and full-6). The reset arcs
+are now left out of the delays, since the resets stand still while the chains shift; with that the fast run of
+final-6 passes on all 16 chains with no mismatch (153.6 s of simulation). The runs on the release layout are in
+gates-9.
+
+``make gate-delays`` on the release layout (final-7) with that change passes at both corners, with no mismatch and no
+unknown bit on any chain and ``scan_mode`` held in all 1,932 shift cycles: 165.5 s of simulation at slow and 118.9 s
+at fast (gates-9). The BIST run and the four-state check still have no delay run, and wire delays are not simulated.

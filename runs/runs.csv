@@ -123,3 +123,5 @@ power-9,power,,,,,,,release run: idle ratio 9.1% (limit 15%); workload 51.4 mW; 
 handoff-5,hand-off,0.001,0.00,0.061,,,,make handoff on final-7 in the release clone (4eede70) in 191 s: GDS and LEF and LVS netlist and SPEF and Liberty at slow typical and fast and SDC per mode written and read back; 245 signal pins in every view; 7715 flops in 16 chains of 482 to 483 with 39 lockup latches; SDC read-back setup +0.001 ns and hold +0.061 ns on the layout tool's own reading
 ci-9,ci,,,,,,,.ci/run on a fresh clone of 6df8b08 with an empty HOME: make ci passed in 15 min (bench coverage mutants; flow through placement with its checks; gate-level runs; eqcheck in three steps; early sign-off; neighbor record)
 ci-8,ci,,,,,,,.ci/run on a fresh clone of f20a2ad with an empty HOME: make ci passed in 17 min
+gates-9-slow,gate-level,,,,,,,make gate-delays on final-7 (release build) at slow with the reset arcs left out of the delays: scan shift through 16 chains passes with no mismatch and no unknown bit; 165.5 s of simulation
+gates-9-fast,gate-level,,,,,,,make gate-delays on final-7 at fast with the reset arcs left out: scan shift through 16 chains passes with no mismatch; 118.9 s of simulation; the same fix also passes the fast run of final-6 that failed in gates-7

@@ -102,6 +102,10 @@ def plain_sdf(source, target, names):
 
 IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) \(([^)]*)\)(?: \(([^)]*)\))?\)")
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+# The reset arcs of the flops are left out. The SDF gives RESET_B to Q a fall delay of 0.0000, which as the smallest
+# arc at fast let every falling Q pass the next flop of its chain in the same clock edge (run gates-7). The resets
+# stand still while the chains shift and the BIST runs.
+ASYNC_PINS = {"RESET_B", "SET_B"}
 
 
 def _value(triple, pick):
@@ -120,7 +124,7 @@ def output_delays(sdf, pick):
                 instance = match.group(2)
                 continue
             match = IOPATH.search(line)
-            if not match:
+            if not match or match.group(1) in ASYNC_PINS:
                 continue
             pin = delays.setdefault(instance, {}).setdefault(match.group(2), [None, None])
             for edge, triple in enumerate((match.group(3), match.group(4) or match.group(3))):

@@ -162,7 +162,10 @@ not, cannot read a path to one bit of a macro bus, and crashed on a copy with co
 ``scripts/sdf_sim.py`` therefore carries the SDF into the netlist itself:
 
 * Every cell output, the macro read-data bits included, drives its net through a delayed assignment with the rise
-  and fall delay of the SDF. An output with several arcs takes the largest at slow and the smallest at fast.
+  and fall delay of the SDF. An output with several arcs takes the largest at slow and the smallest at fast. The
+  reset arcs of the flip-flops are left out: the SDF gives RESET_B to Q a fall delay of 0.0000 ns, which as the
+  smallest arc let every falling Q pass the next flop of its chain in one edge (run gates-7), and the resets stand
+  still while the chains shift.
 * The run fails unless every output named in the SDF is found in the netlist.
 * The cell and macro models run without their specify blocks, since the delays sit in the netlist.
 
@@ -170,7 +173,8 @@ The run uses a copy of the bench and its TAP tasks with two changes. Functions a
 simulator crashed reading their automatic variables. The ``scan_mode`` check waits 10 ns after the SCAN_MODE update
 instead of 1 ns, because at slow ``scan_mode`` rises 2 ns after the ``tck`` edge.
 
-Results on the routed netlist of final-6 (runs/gates-7.rst):
+Results on the routed netlist of the release layout, final-7 (run gates-9, ``make gate-delays`` with the release
+build's results):
 
 .. list-table::
    :header-rows: 1
@@ -178,25 +182,27 @@ Results on the routed netlist of final-6 (runs/gates-7.rst):
    * - Corner
      - Result
      - Figures
-     - Wall time
+     - Time
    * - slow
      - pass
      - 16 chains of 482 and 483 flops, every length as traced, no mismatch and no unknown bit, ``scan_mode`` 1 in
        all 1,932 shift cycles
-     - 227 s in all
+     - 165.5 s of simulation
    * - fast
-     - fail
-     - every length as traced and ``scan_mode`` 1 throughout, but 310 to 341 mismatches on each of the 16 chains,
-       the first at shift 1,344 (bit 863 of the ones pattern read as 0 on chain 14), cause not found
-     - 96 s in all
+     - pass
+     - the same
+     - 118.9 s of simulation
+
+On final-6 the fast run first failed with 310 to 341 mismatches on every chain, because the reset arcs gave each
+falling Q no delay (runs/gates-7.rst). It passes on final-6 too once they are left out.
 
 The delays leave out the following:
 
 * Wire delays. The SPEF sets the cell delays through the loads, but the 257,651 wire delays of the SDF (up to
   0.44 ns at slow) are not simulated.
-* Arc detail. A multi-input gate runs at its slowest arc at slow and its fastest at fast. Buffers, inverters, clock
-  gates and the clock to output of a flip-flop have one arc each, so the clock trees and the chain links are exact
-  up to their wires.
+* Arc detail. A multi-input gate runs at its slowest arc at slow and its fastest at fast. Buffers, inverters and
+  clock gates have one arc each, and a flip-flop's clock to output is taken over its scan-enable conditions, so the
+  clock trees and the chain links are exact up to their wires.
 * Timing checks. A hold or setup miss shows only as a wrong bit at ``scan_out``, never as a timing message.
 
 What is not checked
@@ -204,6 +210,6 @@ What is not checked
 
 * Timing of the BIST run and of the four-state check, which run without delays. The BIST bench binds its monitors
   into the macro models and counts in package variables, and the delay simulator takes neither.
-* The scan shift at fast, whose delay run fails, and the wire delays at both corners.
+* The wire delays at both corners.
 * Capture. No pattern is captured with ``scan_en`` at 0, and the chains are not checked against an ATPG pattern set.
 * Functional traffic. The benches drive no bitstream or ring words, which the top-level testbench covers.

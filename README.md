@@ -25,7 +25,7 @@ items that stay open are listed below; none of them is a sign-off check.
 | Slice-start initialization | under 240 cycles | 88 cycles | full-6 |
 | Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | full-6 |
 | Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach | gates-8 (release run) |
-| Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops (0.21% apart), 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held | gates-8 |
+| Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops (0.21% apart), 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held, also with the routed delays at slow and at fast | gates-8; gates-9 |
 | Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, 53.6% after routing and fill; fixed at RTL freeze | full-6 |
 | Cell count | planned 31,000 (estimate) | 83,319 at synthesis (sign-off counts 83,306) | final-7 |
 | Idle standard-cell power | at most 15% of full load | 9.1% while a slice starves mid-way and between slices (routed netlist, nominal extraction, typical corner) | power-9 (release run) |
@@ -77,10 +77,9 @@ Open, each written down where it belongs:
   DR-27).
 - The reset run passes on the RTL before the ring FIFO fix too, since a zero-delay simulation cannot show the
   asynchronous hazard that the fix removes.
-- Scan shift with the routed delays (gates-7) passes at slow and fails at fast from shift 1,344 on every chain; the
-  cause is not found. The delay model takes one delay per cell output and no wire delays, so the failure may be
-  the model's; sign-off's hold in `shift` at fast is +0.062 ns. The BIST run and the four-state check have not run
-  with delays.
+- The BIST run and the four-state check have not run with the routed delays, and no delay run simulates wire
+  delays. The scan shift with the routed delays passes at slow and at fast on the release layout (gates-9), after a
+  fault of the delay model that failed the first fast run was found and mended (gates-7).
 - The timing models cover the functional mode, and the scan ports have no arcs in them.
 - The cell count is 2.7 times the plan's estimate of 31,000; most of the cells are the syntax sequencer's candidate
   logic and the context working set. Sign-off's size check passes.
@@ -98,7 +97,7 @@ Open, each written down where it belongs:
 | Items in signoff/pending | none |
 
 The commits after 4eede70 change records and documents, and add the scan shift's delay runs (`make gate-delays`, with
-its scripts and a tools file, run gates-7); no stage of the flow reads them.
+its scripts and a tools file, runs gates-7 and gates-9); no stage of the flow reads them.
 
 ## Building and testing
 
