@@ -54,7 +54,7 @@ at the turned bitstream buffer, and a list of weaknesses. Closed since, with the
   it took 761 on 276, takes flip-flops only, counts the delay that its extraction gives, and repairs hold in
   `shift` and `capture` beside `func`.
 - DRC: the bitstream buffer stands unturned in the north-west corner, so its pins are reached down their own Metal2
-  tracks; detailed routing ends with no violation and sign-off's DRC is clean (full-6).
+  tracks. Detailed routing ends with no violation, and sign-off's DRC is clean (full-6).
 - `scan_en` reaches its 7,752 loads through a tree of five levels planned by region, and `capture` times it against
   its 25 ns budget: the worst load is reached 2.29 ns after the port (a timing read on sign-off's extraction of
   final-6).
@@ -81,8 +81,8 @@ Open, each written down where it belongs:
   delays. The scan shift with the routed delays passes at slow and at fast on the release layout (gates-9), after a
   fault of the delay model that failed the first fast run was found and mended (gates-7).
 - The timing models cover the functional mode, and the scan ports have no arcs in them.
-- The cell count is 2.7 times the plan's estimate of 31,000; most of the cells are the syntax sequencer's candidate
-  logic and the context working set. Sign-off's size check passes.
+- The cell count is 2.7 times the plan's estimate of 31,000. Most of the cells are the syntax sequencer's candidate
+  logic and the context working set, and sign-off's size check passes.
 - Mutant survivors 13, 20 and 95 are open with their causes, and 1, 90, 91 and 105 are traced to unreachable code,
   as the testbench section lists.
 
@@ -97,7 +97,7 @@ Open, each written down where it belongs:
 | Items in signoff/pending | none |
 
 The commits after 4eede70 change records and documents, and add the scan shift's delay runs (`make gate-delays`, with
-its scripts and a tools file, runs gates-7 and gates-9); no stage of the flow reads them.
+its scripts and a tools file, runs gates-7 and gates-9). No stage of the flow reads them.
 
 ## Building and testing
 
