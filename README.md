@@ -109,8 +109,8 @@ It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mu
 placement with its constraint and floorplan checks, the gate-level scan shift, four-state reset and BIST runs on the
 placed netlist, the equivalence check of that netlist against the RTL, `signoff run --early` on the placed design,
 and the neighbor record check. A check listed in signoff/pending is reported as open and does not stop CI.
-`make ci` passed through `.ci/run` on a fresh clone of 6df8b08 with an empty HOME in 15 minutes (run ci-9), and on
-f20a2ad in 17 minutes (ci-8).
+`make ci` passed through `.ci/run` on a fresh clone of ee82b86 with an empty HOME in 16 minutes (run ci-10), on
+6df8b08 in 15 minutes (ci-9) and on f20a2ad in 17 minutes (ci-8).
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the whole sign-off with `--record`, then the
 project's own checks on the final netlist: scan shift, four-state reset, the BIST run, the idle ratio and the power
