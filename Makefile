@@ -23,7 +23,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 export RESULTS THREADS
 
-.PHONY: ci ci-gate ci-eqcheck bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff report early check-floorplan ci-flow eqcheck picture sim cases model-check clean
+.PHONY: bad-inputs ci ci-gate ci-eqcheck bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff report early check-floorplan ci-flow eqcheck picture sim cases model-check clean
 
 all: place
 
@@ -143,7 +143,7 @@ eqcheck: place
 # fails, so that the list stays true.
 OPEN_ITEM := python3 scripts/open_item.py
 
-ci: bench-check ci-flow ci-gate ci-eqcheck early nbr-check
+ci: bench-check ci-flow ci-gate ci-eqcheck early nbr-check bad-inputs
 
 ci-gate: ci-flow
 	$(OPEN_ITEM) gate_scan -- $(MAKE) --no-print-directory gate-scan
@@ -152,6 +152,27 @@ ci-gate: ci-flow
 
 ci-eqcheck: ci-flow
 	$(OPEN_ITEM) eqcheck -- $(MAKE) --no-print-directory eqcheck
+
+# CHECKS SEEN TO FAIL
+# The project's load and picture checks each run on a bad input that a script in tests/cases writes, and this target
+# passes only if each fails there with its own message.
+BAD_INPUTS := $(BUILD)/bad_inputs
+
+bad-inputs:
+	@mkdir -p $(BAD_INPUTS)
+	python3 tests/cases/sram_load/make_overload.py --out $(BAD_INPUTS)
+	python3 tests/cases/unit_picture/make_unknown_master.py --out $(BAD_INPUTS)/unknown_master.def
+	@if python3 scripts/sram_load.py --netlist $(BAD_INPUTS)/overload.v --spef $(BAD_INPUTS)/overload.spef \
+	    --liberty $(SRAM_LOAD_LIBERTY) --macros 1 > $(BAD_INPUTS)/sram_load.log 2>&1; then \
+	    echo "bad-inputs: the SRAM load check passed an overloaded pin"; exit 1; fi
+	@grep -q 'A_DOUT\[5\]: 65.50 fF over 64.0 fF' $(BAD_INPUTS)/sram_load.log \
+	    || { echo "bad-inputs: the SRAM load check failed for another reason"; cat $(BAD_INPUTS)/sram_load.log; exit 1; }
+	@if python3 scripts/unit_picture.py --def $(BAD_INPUTS)/unknown_master.def --out $(BAD_INPUTS)/unknown_master.png \
+	    > $(BAD_INPUTS)/unit_picture.log 2>&1; then \
+	    echo "bad-inputs: the picture script drew a cell of an unknown master"; exit 1; fi
+	@grep -q 'no LEF size for 1 masters' $(BAD_INPUTS)/unit_picture.log \
+	    || { echo "bad-inputs: the picture script failed for another reason"; cat $(BAD_INPUTS)/unit_picture.log; exit 1; }
+	@echo "bad-inputs: both checks fail on their bad inputs"
 
 bench-check:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -259,7 +259,8 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
      - medium
      - A project check adds each read-data net's extracted capacitance and its loads' pin capacitance and holds them
        to the datasheet's 64 fF. ``make signoff`` runs it.
-     - ``make sram-load`` on final-6: 640 nets, 29.7 fF worst. A bad case in tests/cases/sram_load fails.
+     - ``make sram-load`` on final-6: 640 nets, 29.7 fF worst. It fails on the overloaded case that
+       tests/cases/sram_load/make_overload.py writes (``make bad-inputs``, in ``make ci``).
    * - DR-25
      - Either reset cleared both pointers of the ring write FIFO asynchronously, so a ring reset alone moved the core
        side's read pointer, valid flag and head entry asynchronously to ``clk``, and a pop decided in that cycle could
