@@ -277,7 +277,8 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
      - medium
      - The 8x8 tables get a stated entry 63 (the value of entry 62). A legal stream has no significance flag at index
        63, and an assertion fails any run that decodes a bin there.
-     - Every bench run carries the assertion. Sign-off's equiv and rtl checks pass (full-5).
+     - Every bench run carries the assertion, and it has not fired. Whether the cases reach index 62 of an 8x8
+       block was not checked. Sign-off's equiv and rtl checks pass (full-5, full-6).
    * - DR-27
      - SLICE_MBS on error slices and SLICE_STATUS bits 31:16 were undefined, so the bench did not check them.
      - medium

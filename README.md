@@ -62,7 +62,8 @@ at the turned bitstream buffer, and a list of weaknesses. Closed since, with the
 - The SRAM read-data loads are held to the datasheet's 64 fF by `make sram-load`.
 - The ring FIFO's two sides are each cleared only by their own domain on their own clock, and the bench's reset run
   applies each reset alone in mid-load at five phases (bf58f8b).
-- The 8x8 significance table's entry 63 is stated, and an assertion shows that no decoded bin reaches it.
+- The 8x8 significance table's entry 63 is stated, and an assertion in every bench run fails if a decoded bin
+  reaches it. It has not fired; whether the cases reach index 62 of an 8x8 block was not checked.
 - SLICE_MBS on error slices and SLICE_STATUS bits 31:16 are defined, and the bench holds all 32 bits of both.
 - The SRAM wrappers' enable-rule assertions start at the first reset, and a deliberate breach fires them
   (tests/sram_rule).
@@ -108,7 +109,9 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its constraint and floorplan checks, the gate-level scan shift, four-state reset and BIST runs on the
 placed netlist, the equivalence check of that netlist against the RTL, `signoff run --early` on the placed design,
-and the neighbor record check. A check listed in signoff/pending is reported as open and does not stop CI.
+the neighbor record check, and `make bad-inputs`, in which the SRAM load check and the picture script must each fail
+on a bad input that a script in tests/cases writes. A check listed in signoff/pending is reported as open and does
+not stop CI.
 `make ci` passed through `.ci/run` on a fresh clone of ee82b86 with an empty HOME in 16 minutes (run ci-10), on
 6df8b08 in 15 minutes (ci-9) and on f20a2ad in 17 minutes (ci-8).
 
