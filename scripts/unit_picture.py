@@ -9,6 +9,8 @@ import subprocess
 import sys
 import tempfile
 
+from check_floorplan import lef_sizes
+
 UNITS = [
     ("engine", "#d62728", ["u_arith_engine."]),
     ("context working set", "#ff7f0e", ["u_ctx_store."]),
@@ -58,19 +60,6 @@ def view(name):
         if os.path.exists(path):
             return path
     fail(f"no LEF {name} under FLOW_HOME or PDK_ROOT (looked at {', '.join(places) or 'nothing, both unset'})")
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 # DEF READER
