@@ -4,26 +4,10 @@ set -euo pipefail
 work=$1
 top=$2
 shift 2
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-
-mkdir -p "$work"
+source "$(dirname "$0")/gate_sources.sh"
+gate_sources "$work" "$@"
 includes=()
 plusargs=()
-{
-    echo "$cells/sg13g2_udp.v"
-    echo "$cells/sg13g2_stdcell.v"
-    for size in 256x64 64x64 256x32; do
-        echo "$srams/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
-    done
-    echo "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    for argument in "$@"; do
-        case $argument in
-            +*) ;;
-            *) realpath "$argument" ;;
-        esac
-    done
-} > "$work/sources.f"
 for argument in "$@"; do
     case $argument in
         +incdir+*) includes+=("-I${argument#+incdir+}") ;;
