@@ -123,7 +123,7 @@ Run final-6 is ``make gds`` of the committed flow (48c74c3 and 9065100) on the n
 Figure                            final-5 (full-4)            final-6 (full-5)
 ================================  ==========================  ==========================
 Placed, after repair              +0.13 ns                    +0.21 ns
-Global route, after repair        -0.67 ns                    -0.22 ns
+Global route, after repair        -0.67 ns (grt-11, fourth)   -0.22 ns
 Router markers after the ECO      1                           0
 ECO round starts (scaled)         -0.36, -0.24, -0.24 ns      -0.42, -0.03, -0.00 ns
 Skew buffers                      761 on 276 registers        10 on 6 registers
