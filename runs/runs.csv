@@ -126,3 +126,4 @@ ci-8,ci,,,,,,,.ci/run on a fresh clone of f20a2ad with an empty HOME: make ci pa
 gates-9-slow,gate-level,,,,,,,make gate-delays on final-7 (release build) at slow with the reset arcs left out of the delays: scan shift through 16 chains passes with no mismatch and no unknown bit; 165.5 s of simulation
 gates-9-fast,gate-level,,,,,,,make gate-delays on final-7 at fast with the reset arcs left out: scan shift through 16 chains passes with no mismatch; 118.9 s of simulation; the same fix also passes the fast run of final-6 that failed in gates-7
 ci-10,ci,,,,,,,.ci/run on a fresh clone of ee82b86 with an empty HOME: make ci passed in 16 min
+ci-11,ci,,,,,,,.ci/run on a fresh clone of d9e0b1f with an empty HOME: make ci passed in 15 min with the bad-inputs step

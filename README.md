@@ -112,8 +112,9 @@ placed netlist, the equivalence check of that netlist against the RTL, `signoff 
 the neighbor record check, and `make bad-inputs`, in which the SRAM load check and the picture script must each fail
 on a bad input that a script in tests/cases writes. A check listed in signoff/pending is reported as open and does
 not stop CI.
-`make ci` passed through `.ci/run` on a fresh clone of ee82b86 with an empty HOME in 16 minutes (run ci-10), on
-6df8b08 in 15 minutes (ci-9) and on f20a2ad in 17 minutes (ci-8).
+
+`make ci` passed through `.ci/run` on a fresh clone of d9e0b1f with an empty HOME in 15 minutes (run ci-11), on
+ee82b86 in 16 minutes (ci-10) and on 6df8b08 in 15 minutes (ci-9).
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the whole sign-off with `--record`, then the
 project's own checks on the final netlist: scan shift, four-state reset, the BIST run, the idle ratio and the power
