@@ -97,8 +97,9 @@ Open, each written down where it belongs:
 | Hand-off views | GDS, LVS netlist, LEF, Liberty and SPEF at slow, typical and fast, SDC per mode, scan chain order, each read back (handoff-5) |
 | Items in signoff/pending | none |
 
-The commits after 4eede70 change records and documents, and add the scan shift's delay runs (`make gate-delays`, with
-its scripts and a tools file, runs gates-7 and gates-9). No stage of the flow reads them.
+The commits after 4eede70 change records and documents, add the scan shift's delay runs (`make gate-delays`, runs
+gates-7 and gates-9) and the `make bad-inputs` step of CI, and merge two copies of script code (the gate-level source
+list and the LEF size reader). No stage of the flow from synthesis to GDS reads them, and CI passed on them (ci-11).
 
 ## Building and testing
 
