@@ -235,6 +235,87 @@ def case_damaged():
     return slices
 
 
+class ElementTrace:
+    """Names of the syntax elements in decoding order."""
+
+    def __init__(self):
+        self.names = []
+
+    def element(self, name):
+        self.names.append(name)
+
+    def word(self):
+        pass
+
+    def bin(self, *args):
+        pass
+
+
+def stop_kind(param, words):
+    """How a cut stream stops, or None if it does not run out of data."""
+    trace = ElementTrace()
+    decoder = decode_slice(param, b"".join(w.to_bytes(8, "big") for w in words), trace=trace)
+    if decoder.cause != 1:
+        return None
+    addr = decoder.cur_addr
+    before = decoder.mbs.get(addr - 1)
+    return dict(failed=trace.names[-2],
+                waiting=decoder.pending_top is not None,
+                top_emitted=(param.mbaff and addr % 2 == 1 and decoder.pending_top is None
+                             and before.skip and not decoder.mbs[addr].skip),
+                after_skip=before is not None and before.skip,
+                skipped=addr in decoder.mbs and decoder.mbs[addr].skip)
+
+
+def cut_at(param, profile, prefix, wanted):
+    """The first seed and cut, in whole words, at which the slice stops as wanted."""
+    for number in range(200):
+        generator = SliceGenerator(param, profile, f"{prefix}{number}")
+        source = generator.macroblocks(param.pic_size - param.first_mb)
+        words = to_words(encode_slice(param, source)[1])
+        for cut in range(1, len(words)):
+            kind = stop_kind(param, words[:cut])
+            if kind is not None and wanted(**kind):
+                return Slice(param, words[:cut])
+    raise RuntimeError(f"{prefix}: no seed stops as wanted")
+
+
+def case_slice_mbs():
+    """Slices cut where SLICE_MBS must leave out, or count, a skipped MBAFF top macroblock."""
+    slices = []
+    sparse = Profile(skip=0.6, skip_run=0.7, coeff=0.1, intra=0.1)
+    common = dict(mbaff=True, width_mbs=4, height_mbs=4, num_ref_l0_minus1=0, num_ref_l1_minus1=0)
+    p_slice = SliceParam(P_SLICE, slice_qp=27, **common)
+    b_slice = SliceParam(B_SLICE, slice_qp=35, **common)
+
+    def waiting_at(element):
+        return lambda failed, waiting, top_emitted, after_skip, skipped: waiting and failed == element
+
+    def emitted(failed, waiting, top_emitted, after_skip, skipped):
+        return top_emitted
+
+    def skip_run_at(element):
+        return lambda failed, waiting, top_emitted, after_skip, skipped: after_skip and failed == element
+
+    def after_skip_run(failed, waiting, top_emitted, after_skip, skipped):
+        return after_skip and not skipped and failed != "mb_skip_flag"
+
+    # skipped top waiting for the field flag, data out in the bottom's mb_skip_flag or mb_field_decoding_flag
+    for param in (p_slice, b_slice):
+        slices.append(cut_at(param, sparse, "skip-", waiting_at("mb_skip_flag")))
+        slices.append(cut_at(param, sparse, "field-", waiting_at("mb_field_decoding_flag")))
+
+    # skipped top emitted, data out later in the bottom
+    for param in (p_slice, b_slice):
+        slices.append(cut_at(param, sparse, "emitted-", emitted))
+
+    # frame skip runs that end in an error, at a skip flag and in the next coded macroblock
+    frame = SliceParam(P_SLICE, slice_qp=27, width_mbs=4, height_mbs=4, num_ref_l0_minus1=0)
+    slices.append(cut_at(frame, sparse, "run-", skip_run_at("mb_skip_flag")))
+    slices.append(cut_at(frame, sparse, "coded-", after_skip_run))
+    return slices
+
+
 def case_dense_level1():
     param = SliceParam(I_SLICE, slice_qp=20, width_mbs=4, height_mbs=3)
     profile = Profile(intra16=0.0, pcm=0.0, level_one=True)
@@ -265,6 +346,7 @@ ALL = {
     "damaged": case_damaged,
     "dense_level1": case_dense_level1,
     "monochrome": case_monochrome,
+    "slice_mbs": case_slice_mbs,
 }
 
 
