@@ -1,5 +1,6 @@
 """Runs a gate-level bench from tb/gate/ through the simulator script in tools/."""
 
+import re
 import shutil
 import subprocess
 import time
@@ -54,8 +55,6 @@ def verdict(code, lines, seconds, log):
 
 def delay_command(work, top, netlist, sdf, corner, plusargs, watch):
     """Command of a delay run, with the SDF's counts written to the work folder and printed."""
-    if watch:
-        raise ValueError("the delay simulator cannot bind the macro monitors")
     plain = work / "netlist_plain.v"
     names = sdf_sim.plain_netlist(netlist, plain)
     counts = sdf_sim.plain_sdf(sdf, work / "delays.sdf", names)
@@ -69,17 +68,30 @@ def delay_command(work, top, netlist, sdf, corner, plusargs, watch):
     print(f"sdf {summary}")
     if outputs != expected:
         raise sdf_sim.MappingError(f"{outputs} of the SDF's {expected} cell outputs found in the netlist")
-    bench = delay_bench(work, top)
-    sources = [BENCH / "gate_pkg.sv", work / "netlist_delayed.v", bench / f"{top}.sv"]
+    macros = macro_instances(work / "netlist_delayed.v") if watch else []
+    bench = delay_bench(work, top, macros)
+    monitors = [bench / "macro_watch.sv"] if watch else []
+    sources = [BENCH / "gate_pkg.sv", *monitors, work / "netlist_delayed.v", bench / f"{top}.sv"]
     return [str(SIMULATE_DELAYS), str(work / "sim"), top, *map(str, sources), f"+incdir+{bench}", *plusargs]
 
 
-def delay_bench(work, top):
-    """Copies the bench and the TAP tasks with two changes for the delay simulator.
+def macro_instances(netlist):
+    """Instance names of the SRAM macros in a netlist with plain instance names."""
+    pattern = re.compile(r"^ (RM_IHPSG13_\w+) (\w+) ")
+    with open(netlist) as reader:
+        return [match.group(2) for match in map(pattern.match, reader) if match]
+
+
+def delay_bench(work, top, macros=()):
+    """Copies the bench and the TAP tasks with changes for the delay simulator.
 
     Functions and tasks become static, because the simulator crashed reading their automatic variables, and each is
     called from one process only. The check of scan_mode waits 10 ns after the SCAN_MODE update instead of 1 ns,
     because the routed tck tree and the clock to output take 2 ns at slow.
+
+    With macros given, the macro monitors are instantiated in the bench, one per macro on its pins, because the
+    simulator takes no bind. Their counters move from the package into the bench, because the simulator cannot
+    assign a package variable from a module.
     """
     folder = work / "bench"
     folder.mkdir(exist_ok=True)
@@ -87,5 +99,26 @@ def delay_bench(work, top):
         text = (BENCH / name).read_text()
         text = text.replace("function automatic", "function").replace("task automatic", "task")
         text = text.replace("    tap_data(1, 256'h1, captured);\n    #1;\n", "    tap_data(1, 256'h1, captured);\n    #10;\n")
+        if macros and name == f"{top}.sv":
+            text = watched_bench(text, top, macros)
         (folder / name).write_text(text)
+    if macros:
+        text = (BENCH / "macro_watch.sv").read_text()
+        text = "".join(line for line in text.splitlines(keepends=True) if not line.startswith("bind "))
+        (folder / "macro_watch.sv").write_text(text.replace("gate_pkg::", f"{top}."))
     return folder
+
+
+def watched_bench(text, top, macros):
+    package = (BENCH / "gate_pkg.sv").read_text()
+    counters = re.findall(r"^  (?:int unsigned|event) \w+;\n", package, re.MULTILINE)
+    monitors = [f"  macro_watch u_watch_{index} (.clk(dut.{name}.A_CLK), .men(dut.{name}.A_MEN), "
+                f".bist_en(dut.{name}.A_BIST_EN), .bist_men(dut.{name}.A_BIST_MEN));\n"
+                for index, name in enumerate(macros)]
+    header = f"module {top};\n"
+    if header not in text or "\nendmodule" not in text:
+        raise ValueError(f"bench {top} has no module header or end")
+    text = text.replace(header, header + "\n" + "".join(counters), 1)
+    end = text.rindex("endmodule")
+    text = text[:end] + "".join(monitors) + "\n" + text[end:]
+    return text.replace("gate_pkg::", f"{top}.")

@@ -22,12 +22,14 @@ def main():
     parser.add_argument("--netlist", default="build/flow/results/place.v")
     parser.add_argument("--work", default="build/gate/bist")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")
+    parser.add_argument("--sdf", help="SDF of the routed netlist, simulated with its delays")
+    parser.add_argument("--corner", choices=["slow", "fast"], default="slow", help="corner of the SDF")
     args = parser.parse_args()
     start = time.monotonic()
     work = Path(args.work).resolve()
 
     copy = gate_bench.snapshot(args.netlist, work)
-    code, lines, seconds = gate_bench.run(work, "bist_run_tb", copy, [], args.timeout)
+    code, lines, seconds = gate_bench.run(work, "bist_run_tb", copy, [], args.timeout, sdf=args.sdf, corner=args.corner)
     passed, note = gate_bench.verdict(code, lines, seconds, work / "sim.log")
     print(f"netlist {args.netlist}")
 
