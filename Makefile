@@ -28,16 +28,17 @@ export RESULTS THREADS
 all: place
 
 # A stage runs again only when the content of its inputs or its command changes. Its stamp holds the hash.
+# A fifth argument names another stamp folder.
 define stage
-@mkdir -p $(STAMPS) $(RESULTS); \
+@mkdir -p $(or $(5),$(STAMPS)) $(RESULTS); \
 hash=$$({ cat $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
-if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+if [ "$$hash" = "$$(cat $(or $(5),$(STAMPS))/$(1) 2>/dev/null)" ]; then \
     echo "$(1): inputs unchanged"; \
 else \
-    rm -f $(STAMPS)/$(1); \
+    rm -f $(or $(5),$(STAMPS))/$(1); \
     echo "$(1): running, log in $(4)"; \
     ( $(3) ) > $(4) 2>&1 || { tail -30 $(4); exit 1; }; \
-    echo $$hash > $(STAMPS)/$(1); \
+    echo $$hash > $(or $(5),$(STAMPS))/$(1); \
 fi
 endef
 
@@ -196,3 +197,7 @@ model-check:
 
 clean:
 	rm -rf $(BUILD)
+
+# RELEASE 1.1
+# The functional ECO of release 1.1 on the release layout, in a folder of its own.
+include eco/slice_mbs/slice_mbs.mk

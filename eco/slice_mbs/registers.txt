@@ -1,0 +1,1 @@
+u_bin_seq.slice_mbs*
