@@ -90,7 +90,8 @@ gds: final
 # The whole sign-off on the streamed layout, one run at a time.
 # The sign-off command, which records its figures in runs/signoff.csv, then the project's own checks on the final
 # netlist: scan shift, four-state reset, BIST, idle ratio and workload power, the SRAM read-data loads, and the
-# insertion and skew of every clock tree; every one runs, and any miss fails.
+# insertion and skew of every clock tree; every one runs, and any miss fails. The ECO of release 1.1 follows on the
+# same layout, with the same checks.
 signoff: gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record --out build/signoff/full || status=1; \
@@ -99,6 +100,7 @@ signoff: gds
 	$(MAKE) --no-print-directory sram-load || status=1; \
 	cat $(RESULTS)/final_clock_tree.rpt || status=1; \
 	python3 model/check_nbr_record.py || status=1; \
+	$(MAKE) --no-print-directory fix-signoff || status=1; \
 	exit $$status
 
 # Timing of one stage in every mode: make report STAGE=cts

@@ -29,6 +29,9 @@ proc report_patch_timing {stage pins} {
     report_checks -through $pins -path_delay max -corner slow -format full_clock_expanded
 }
 
+# The release's extraction gives the slack of each net that the patch may read.
+read_spef -corner slow $::env(START_SPEF)
+
 # START
 # The release's cells keep their places. Decap and fill cells leave the rows and come back after the patch.
 set start_status [dict create]
@@ -42,6 +45,40 @@ global_route -start_incremental
 # Each line of the patch file adds a cell, connects one of its pins, moves a register's data input to the new logic,
 # or removes a cell that fed only the old logic.
 set touched [dict create]
+
+# A patch input reads the copy of its register's output with the most setup slack: the register's own net, or the
+# output of buffers or of an even number of inverters behind it. Read straight from the registers, the patch slowed
+# the decode loop, which starts at some of them, by 0.09 ns (run eco-slice-mbs-1).
+proc driver_slack {net} {
+    set driver [net_driver $net]
+    get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max
+}
+
+proc best_copy {net} {
+    set best $net
+    set best_slack [driver_slack $net]
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending current inverted]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            switch -glob $master {
+                sg13g2_buf_* { set output [inst_net [$iterm getInst] X]; set parity $inverted }
+                sg13g2_inv_* { set output [inst_net [$iterm getInst] Y]; set parity [expr {!$inverted}] }
+                default continue
+            }
+            if {$output eq ""} continue
+            lappend pending $output $parity
+            if {!$parity && [set slack [driver_slack $output]] > $best_slack} {
+                set best $output
+                set best_slack $slack
+            }
+        }
+    }
+    return $best
+}
+
 proc patch_net {kind name} {
     global block
     switch $kind {
@@ -54,6 +91,7 @@ proc patch_net {kind name} {
             set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
             if {$inst eq "NULL"} { error "functional eco: no instance for $name" }
             set net [inst_net $inst [string range $name [expr {$split + 1}] end]]
+            if {$net ne ""} { set net [best_copy $net] }
         }
         port {
             set bterm [$block findBTerm $name]
@@ -123,43 +161,109 @@ while {[llength $pending]} {
 log "[llength $patch_cells] cells added, [llength $removals] cells removed"
 
 # PLACEMENT
-# A patch cell starts at the mean of the cells that it connects to, patch cells placed earlier included, and the
-# legalizer takes it to the nearest free sites. Every start cell is locked meanwhile.
+# A patch cell starts at the mean of the start cells that it connects to (the driver of each input, the loads of its
+# output), then moves to the mean of all its neighbors, patch cells included, for some rounds. The patch so gathers
+# between its registers instead of spreading towards far readers of its inputs. The legalizer then takes each cell to
+# the nearest free sites while every start cell is locked. Placed at the mean of its start cells alone, the count's
+# carry chain spread over 150 um and missed setup by 0.58 ns (run eco-slice-mbs-1).
+proc neighbor_mean {cell placed} {
+    global start_status
+    set xs {}
+    set ys {}
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} {
+            set others [$net getITerms]
+        } else {
+            set others [net_driver $net]
+        }
+        foreach other $others {
+            set inst [$other getInst]
+            if {$inst eq $cell} continue
+            if {![dict exists $start_status [$inst getName]] && ![dict exists $placed [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} { return "" }
+    list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+}
+
 set placed [dict create]
 for {set pass 0} {$pass < 8 && [dict size $placed] < [llength $patch_cells]} {incr pass} {
     foreach cell $patch_cells {
         if {[dict exists $placed [$cell getName]]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach other [$net getITerms] {
-                set inst [$other getInst]
-                if {$inst eq $cell} continue
-                if {![dict exists $start_status [$inst getName]] && ![dict exists $placed [$inst getName]]} continue
-                lassign [$inst getLocation] x y
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        if {[llength $xs] == 0} continue
-        $cell setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-            [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        set mean [neighbor_mean $cell $placed]
+        if {$mean eq ""} continue
+        $cell setLocation {*}$mean
         $cell setPlacementStatus PLACED
         dict set placed [$cell getName] 1
     }
 }
 if {[dict size $placed] < [llength $patch_cells]} { error "functional eco: a patch cell connects to no placed cell" }
+for {set round 0} {$round < 20} {incr round} {
+    foreach cell $patch_cells {
+        $cell setLocation {*}[neighbor_mean $cell $placed]
+    }
+}
 
+proc legalize_patch {} {
+    global block start_status
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    dict for {name status} $start_status {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+    }
+}
+legalize_patch
+estimate_parasitics -placement
+set patch_pins [get_pins -of_objects [get_cells [lmap cell $patch_cells { $cell getName }]]]
+report_patch_timing "placement" $patch_pins
+
+# TIMING REPAIR
+# Repair may size the patch's cells and buffer the patch's own nets. Every start cell and start net is held.
+set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
 }
-detailed_placement
-dict for {name status} $start_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+set patch_nets [dict create]
+foreach cell $patch_cells {
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} { dict set patch_nets [$net getName] 1 }
+    }
 }
+foreach net [$block getNets] {
+    if {![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}[tool_args REPAIR_TOOL_ARGS]
+repair_timing -hold -hold_margin $hold_margin {*}[tool_args REPAIR_TOOL_ARGS]
+foreach object $held {
+    $object setDoNotTouch 0
+}
+legalize_patch
+
+# Cells that repair added or resized are new or moved, so their nets are routed again too.
+foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[set net [$iterm getNet]] ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+        }
+    }
+}
+set patch_pins [get_pins -of_objects [get_cells [lmap inst [$block getInsts] { expr {[dict exists $start_status [$inst getName]] ? [continue] : [$inst getName]} }]]]
+report_patch_timing "repair" $patch_pins
 place_decaps
 check_placement -verbose
 
@@ -172,7 +276,6 @@ foreach name [dict keys $touched] {
 log "[dict size $touched] nets changed"
 global_route -end_incremental
 estimate_parasitics -global_routing
-set patch_pins [get_pins -of_objects [get_cells [lmap cell $patch_cells { $cell getName }]]]
 report_patch_timing "global route" $patch_pins
 
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \

@@ -60,8 +60,8 @@ fix-patch: fix-synth gds
 # LAYOUT
 # The patch goes into a copy of the release's routed database, which stays untouched.
 fix-layout: fix-patch
-	$(call stage,fix-layout,$(FIX_BUILD)/patch.tsv $(RESULTS)/final.odb $(FLOW_COMMON) flow/functional_eco.tcl flow/clock_report.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk,\
-	    mkdir -p $(FIX_RESULTS) && START_DB=$(RESULTS)/final.odb PATCH=$(FIX_BUILD)/patch.tsv RESULTS=$(FIX_RESULTS) \
+	$(call stage,fix-layout,$(FIX_BUILD)/patch.tsv $(RESULTS)/final.odb $(RESULTS)/final_slow.spef $(FLOW_COMMON) flow/functional_eco.tcl flow/clock_report.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk,\
+	    mkdir -p $(FIX_RESULTS) && START_DB=$(RESULTS)/final.odb START_SPEF=$(RESULTS)/final_slow.spef PATCH=$(FIX_BUILD)/patch.tsv RESULTS=$(FIX_RESULTS) \
 	        THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/functional_eco.tcl,\
 	    $(FIX_BUILD)/layout.log,$(FIX_STAMPS))
 	@grep '^functional eco:' $(FIX_BUILD)/layout.log
