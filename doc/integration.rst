@@ -421,6 +421,8 @@ Views
 
 ``make gds`` streams the layout, and ``make handoff`` writes every hand-off view from the final database into
 build/flow/handoff and reads each one back in a session of its own. It fails if a view or a read-back fails.
+It runs on another layout folder with ``RESULTS``, ``HANDOFF`` and ``STAMPS`` given on the command line, and with
+``-o gds -o final`` so that the layout there is taken as it is.
 
 ==================  =========================================  ==================================================
 View                File                                       Contents
@@ -433,17 +435,54 @@ Abstract            cabac_dec.lef                              size, 245 signal 
 LVS netlist         cabac_dec.v                                with supply connections, fill cells left out
 Parasitics          cabac_dec_slow.spef, _typical, _fast       typical is the nominal extraction, slow and fast
                                                                are scaled by 1.11 and 0.89
-Timing models       cabac_dec_slow.lib, _typical, _fast        setup and hold at the inputs and clock to output
-                                                               at the outputs against each clock, and the port
-                                                               capacitances, written in the functional mode
+Timing models       cabac_dec_slow.lib and eleven more, one    setup and hold at the inputs and clock to output
+                    per mode and corner (below)                at the outputs against each clock of the mode,
+                                                               and the port capacitances
 Constraints         func.sdc, shift.sdc, capture.sdc,          each mode's constraints resolved on the final
                     bist.sdc                                   database and written back, sourcing no file
 Scan chain order    scan_chains.txt                            the chains of this build, flop by flop
 ==================  =========================================  ==================================================
 
 Each timing model is written in a session with only its own corner loaded, since with several corners the fast
-model takes the slow clock-to-output delays. The models include the clock tree's insertion delay, so an input's
-hold time at ``clk`` is about 1.2 ns at slow: the chip's clock must reach the block's input drivers about as late as
-the block's own registers. The models cover the functional mode only, and the scan ports have no arcs. The written
-SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its SPEF, not to the
-model. The views of final-7 and their read-back are in run record handoff-5.
+model takes the slow clock-to-output delays. It is written from its mode's written SDC without the driving cells,
+so it keeps the mode's clocks, budgets and case analysis, and a port that the mode holds has no arc. The models
+include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.2 ns at slow: the chip's
+clock must reach the block's input drivers about as late as the block's own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Models
+     - Clocks with arcs
+     - Scan ports
+   * - ``func``
+     - cabac_dec_slow.lib, _typical, _fast
+     - ``clk``, ``ring_clk``, ``tck``
+     - no arcs
+   * - ``shift``
+     - cabac_dec_shift_slow.lib, _typical, _fast
+     - ``tck``
+     - setup and hold of ``scan_in`` to ``tck``, ``tck`` to ``scan_out``; ``scan_en`` is held at 1 and has no arc
+   * - ``capture``
+     - cabac_dec_capture_slow.lib, _typical, _fast
+     - ``tck``
+     - as in shift, and setup and hold of ``scan_en`` to ``tck``
+   * - ``bist``
+     - cabac_dec_bist_slow.lib, _typical, _fast
+     - ``clk``, ``ring_clk``, ``tck``
+     - no arcs
+
+In shift and capture every other signal port is timed against ``tck`` as well, as the port budgets give. At slow,
+``scan_in`` needs -1.13 ns of setup and 1.48 ns of hold at ``tck``, ``scan_en`` needs 2.07 ns of setup and 0.47 ns
+of hold, and ``scan_out`` follows ``tck`` by 5.70 to 5.88 ns (final-7). ``bist_mode`` changes no path between a
+port and the register behind it, so the bist models carry the same arcs and values as the functional ones and
+differ only in the library name. They are delivered so that chip-level BIST timing can load one model per mode.
+
+The read-back checks every timed port of a model for its arcs against the mode's clock, and fails on an arc at a
+port that the mode holds. The functional model read as a shift model fails on the missing ``tck`` arcs, and the
+capture model read as a shift model fails on the arc at ``scan_en``.
+
+The written SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its
+SPEF, not to the model. The views of final-7 and their read-back are in run record handoff-5, and the models of
+every mode in handoff-6.

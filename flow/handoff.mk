@@ -7,7 +7,8 @@ HANDOFF_ENV = HANDOFF_DB=$(RESULTS)/final.odb HANDOFF_DIR=$(HANDOFF)
 HANDOFF_INPUTS = $(RESULTS)/final.odb $(RESULTS)/final.gds $(SDC_FILES) flow/settings.tcl flow/handoff_corners.tcl \
     flow/handoff.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/handoff_check.tcl flow/handoff.mk \
     scripts/scale_spef.py scripts/chain_report.py scripts/netlist.py tools/tools.mk
-HANDOFF_PIN_VIEWS = netlist $(addprefix liberty_,$(HANDOFF_CORNERS))
+HANDOFF_MODELS = $(foreach mode,$(MODES),$(addprefix liberty_$(mode)_,$(HANDOFF_CORNERS)))
+HANDOFF_PIN_VIEWS = netlist $(HANDOFF_MODELS)
 SCALE_SPEF = python3 scripts/scale_spef.py --nominal $(HANDOFF)/$(TOP)_typical.spef
 CHECK_VIEW = $(HANDOFF_ENV) openroad -no_init -exit flow/handoff_check.tcl
 CHECK_MODEL = $(HANDOFF_ENV) sta -no_init -exit flow/handoff_check.tcl
@@ -38,7 +39,7 @@ export HANDOFF_GDS_CHECK
 
 # The layout tool cannot scale an extraction, so the nominal SPEF is the typical corner and is scaled to max RC (slow)
 # and min RC (fast) by the 11% that the flow's layer values take for the corners. The timing models read the scaled
-# files, and the constraints are resolved on the layout before the models read the functional ones.
+# files, and the constraints are resolved on the layout before each mode's models read them.
 handoff: gds
 	$(call stage,handoff,$(HANDOFF_INPUTS),\
 	    rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && cp $(RESULTS)/final.gds $(HANDOFF)/$(TOP).gds \
@@ -48,13 +49,15 @@ handoff: gds
 	    && for mode in $(MODES); do \
 	        MODE=$$mode $(HANDOFF_ENV) $(PNR_CMD) flow/handoff_sdc.tcl || exit 1; \
 	    done \
-	    && for corner in $(HANDOFF_CORNERS); do \
-	        CORNER=$$corner $(HANDOFF_ENV) $(PNR_CMD) flow/timing_model.tcl || exit 1; \
+	    && for mode in $(MODES); do \
+	        for corner in $(HANDOFF_CORNERS); do \
+	            MODE=$$mode CORNER=$$corner $(HANDOFF_ENV) $(PNR_CMD) flow/timing_model.tcl || exit 1; \
+	        done; \
 	    done \
 	    && python3 scripts/chain_report.py --netlist $(HANDOFF)/$(TOP).v --out $(HANDOFF)/scan_chains.txt \
 	    && $(CHECK_GDS) && VIEW=lef $(CHECK_VIEW) && VIEW=netlist $(CHECK_VIEW) \
-	    && for corner in $(HANDOFF_CORNERS); do \
-	        VIEW=liberty_$$corner $(CHECK_MODEL) || exit 1; \
+	    && for view in $(HANDOFF_MODELS); do \
+	        VIEW=$$view $(CHECK_MODEL) || exit 1; \
 	    done \
 	    && for mode in $(MODES); do \
 	        VIEW=sdc_$$mode $(CHECK_SDC) || exit 1; \
@@ -63,4 +66,4 @@ handoff: gds
 	        cmp $(HANDOFF)/work/pins_lef.txt $(HANDOFF)/work/pins_$$view.txt || exit 1; \
 	    done,\
 	    $(HANDOFF_LOG))
-	@grep -h '^chain_report:\|^gds:\|^lef:\|^netlist:\|^liberty [a-z]*:\|^sdc [a-z]*:\|signal pins$$' $(HANDOFF_LOG)
+	@grep -h '^chain_report:\|^gds:\|^lef:\|^netlist:\|^liberty [a-z]* [a-z]*:\|^sdc [a-z]*:\|signal pins$$' $(HANDOFF_LOG)

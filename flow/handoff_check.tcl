@@ -20,18 +20,36 @@ proc read_cell_lefs {} {
     }
 }
 
-# Ports by clock, as the functional constraints time them. The scan ports are held in that mode.
-set port_clocks {
-    clk {bs_* se_* rst_n}
-    ring_clk {ring_in_* ring_out_* ring_irq ring_rst_n}
-    tck {tms tdi tdo trst_n}
+# Ports by clock in each mode, as its constraints time them, and the ports that its case analysis holds. In shift and
+# capture tck is the only clock, and the resets pass their synchronizers raw, so they have hold arcs there.
+set functional_ports {
+    clocks {
+        clk {bs_* se_* rst_n}
+        ring_clk {ring_in_* ring_out_* ring_irq ring_rst_n}
+        tck {tms tdi tdo trst_n}
+    }
+    held {scan_en scan_in* scan_out*}
+    asynchronous {rst_n ring_rst_n trst_n}
 }
-proc port_clock {name} {
-    global port_clocks
-    dict for {clock patterns} $port_clocks {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { return $clock }
-        }
+set test_ports {bs_* se_* ring_in_* ring_out_* ring_irq rst_n ring_rst_n trst_n tms tdi tdo scan_in* scan_out*}
+set mode_ports [dict create \
+    func $functional_ports \
+    bist $functional_ports \
+    shift [dict create clocks [list tck $test_ports] held {scan_en} asynchronous {}] \
+    capture [dict create clocks [list tck [concat $test_ports scan_en]] held {} asynchronous {}]]
+proc match_port {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+proc port_list {names} {
+    if {[llength $names] == 1} { return [lindex $names 0] }
+    return "[regsub {\[\d+\]$} [lindex $names 0] {}] ([llength $names] bits)"
+}
+proc port_clock {name clocks} {
+    dict for {clock patterns} $clocks {
+        if {[match_port $name $patterns]} { return $clock }
     }
     return ""
 }
@@ -134,40 +152,59 @@ switch -glob $view {
         puts "netlist: [llength [$block getInsts]] instances, supply ports [lsort $supplies]"
     }
     liberty_* {
-        set corner [string range $view 8 end]
-        set library ${design}_$corner
-        read_liberty $output/$library.lib
+        lassign [split [string range $view 8 end] _] mode corner
+        if {![dict exists $mode_ports $mode] || $corner eq ""} { fail "unknown view" }
+        set timed [dict get $mode_ports $mode]
+        set model [model_name $mode $corner]
+        read_liberty $output/$model.lib
+        set library [get_name [lindex [get_libs *] 0]]
         set cell [get_lib_cells $library/$design]
-        if {$cell eq ""} { fail "$library.lib has no cell $design" }
+        if {$cell eq ""} { fail "$model.lib has no cell $design" }
         set pins [lmap pin [get_lib_pins $library/$design/*] {
             if {[$pin is_bus]} continue
             get_name $pin
         }]
 
         # ARCS
-        # Every timed input has a capacitance and a setup arc against its clock, and a hold arc unless it is a reset.
-        # Every timed output has a clock-to-output arc.
+        # Every timed input has a capacitance and a setup arc against its clock, and a hold arc unless it is an
+        # asynchronous reset. Every timed output has a clock-to-output arc. A port that the mode holds has no arc.
         set arcs {}
         foreach arc_set [$cell timing_arc_sets] {
             if {[$arc_set from] eq "NULL"} continue
             dict lappend arcs [get_name [$arc_set to]] "[get_name [$arc_set from]] [$arc_set role]"
         }
         set counts {}
+        set missing {}
+        set held {}
         foreach name $pins {
-            set clock [port_clock $name]
+            set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+            set base [regsub {\[\d+\]$} $name {}]
+            if {[match_port $name [dict get $timed held]]} {
+                if {[llength $found]} { dict lappend held $base $name }
+                continue
+            }
+            set clock [port_clock $name [dict get $timed clocks]]
             if {$clock eq ""} continue
             set pin [get_lib_pins $library/$design/$name]
-            set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
             if {[get_property $pin direction] eq "input"} {
-                set needed [expr {[string match *rst_n $name] ? {setup} : {setup hold}}]
+                set needed [expr {[match_port $name [dict get $timed asynchronous]] ? {setup} : {setup hold}}]
                 if {[get_property $pin capacitance] <= 0} { fail "$name has no capacitance" }
             } else {
                 set needed {{Reg Clk to Q}}
             }
             foreach role $needed {
-                if {"$clock $role" ni $found} { fail "$name has no [dict get $arc_names $role] arc from $clock" }
-                dict incr counts [dict get $arc_names $role]
+                if {"$clock $role" ni $found} {
+                    dict lappend missing [list "[dict get $arc_names $role] arc from $clock" $base] $name
+                } else {
+                    dict incr counts [dict get $arc_names $role]
+                }
             }
+        }
+        if {[dict size $missing]} {
+            fail "no [join [lmap {key names} $missing { format "%s at %s" [lindex $key 0] [port_list $names] }] {, }]"
+        }
+        if {[dict size $held]} {
+            fail "arcs on the ports that $mode holds: [join [lmap {base names} $held { port_list $names }] {, }]"
         }
 
         # BLACK BOX
@@ -183,7 +220,7 @@ switch -glob $view {
                 dict set ports $name [list $direction 0]
             }
         }
-        set top $output/work/top_$corner.v
+        set top $output/work/top_${mode}_$corner.v
         set handle [open $top w]
         puts $handle "module top ([join [dict keys $ports] {, }]);"
         dict for {name port} $ports {
@@ -203,6 +240,11 @@ switch -glob $view {
 
         set samples {clk bs_data[0] clk rst_n clk se_data[0] ring_clk ring_in_data[0] ring_clk ring_out_data[0] tck tdi
             tck tdo}
+        if {$mode eq "shift"} {
+            set samples {tck scan_in[0] tck scan_out[0] tck bs_data[0] tck rst_n tck tdi tck tdo}
+        } elseif {$mode eq "capture"} {
+            set samples {tck scan_in[0] tck scan_en tck scan_out[0] tck bs_data[0] tck se_data[0] tck tdo}
+        }
         foreach {clock name} $samples {
             set arc [list report_edges -from [get_pins u_block/$clock] -to [get_pins u_block/$name]]
             with_output_to_variable text $arc
@@ -216,14 +258,14 @@ switch -glob $view {
                 format "%s %.2f to %.2f ns" [dict get $arc_names $role] \
                     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
             }]
-            puts "liberty $corner: $name from $clock, [join $ranges {, }]"
+            puts "liberty $mode $corner: $name from $clock, [join $ranges {, }]"
         }
         set loads [lmap name {bs_data[0] clk} {
             format "%.4f pF at %s" [get_property [get_lib_pins $library/$design/$name] capacitance] $name
         }]
-        puts "liberty $corner: capacitance [join $loads {, }]"
-        puts "liberty $corner: cell $design, [join [lmap {role count} $counts { format "%d %s" $count $role }] {, }]\
-            arcs on the timed ports"
+        puts "liberty $mode $corner: capacitance [join $loads {, }]"
+        set totals [lmap {role count} $counts { format "%d %s" $count $role }]
+        puts "liberty $mode $corner: cell $design, [join $totals {, }] arcs on the timed ports"
     }
     sdc_* {
         set mode [string range $view 4 end]

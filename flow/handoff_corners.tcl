@@ -15,3 +15,9 @@ proc read_corner_liberty {corner} {
         read_liberty -corner $corner [view lib ${macro}_$macro_corner.lib]
     }
 }
+
+# The functional models keep the names that the chip's scripts already read.
+proc model_name {mode corner} {
+    global design
+    return [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+}

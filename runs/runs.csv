@@ -127,3 +127,4 @@ gates-9-slow,gate-level,,,,,,,make gate-delays on final-7 (release build) at slo
 gates-9-fast,gate-level,,,,,,,make gate-delays on final-7 at fast with the reset arcs left out: scan shift through 16 chains passes with no mismatch; 118.9 s of simulation; the same fix also passes the fast run of final-6 that failed in gates-7
 ci-10,ci,,,,,,,.ci/run on a fresh clone of ee82b86 with an empty HOME: make ci passed in 16 min
 ci-11,ci,,,,,,,.ci/run on a fresh clone of d9e0b1f with an empty HOME: make ci passed in 15 min with the bad-inputs step
+handoff-6,hand-off,0.001,0.00,0.061,,,,make handoff on the rebuild of final-7 (odb and netlist and DEF equal to the release build) in 399 s at 4 threads: timing models of func and shift and capture and bist at slow typical and fast each read back with the arcs of its mode; shift 122 setup 122 hold 119 clock-to-output arcs with scan_en held; capture 123 123 119; bist equal to func but for the library name; the func model read as a shift model fails

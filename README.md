@@ -81,7 +81,6 @@ Open, each written down where it belongs:
 - The BIST run and the four-state check have not run with the routed delays, and no delay run simulates wire
   delays. The scan shift with the routed delays passes at slow and at fast on the release layout (gates-9), after a
   fault of the delay model that failed the first fast run was found and mended (gates-7).
-- The timing models cover the functional mode, and the scan ports have no arcs in them.
 - The cell count is 2.7 times the plan's estimate of 31,000. Most of the cells are the syntax sequencer's candidate
   logic and the context working set, and sign-off's size check passes.
 - Mutant survivors 13, 20 and 95 are open with their causes, and 1, 90, 91 and 105 are traced to unreachable code,
@@ -100,6 +99,7 @@ Open, each written down where it belongs:
 The commits after 4eede70 change records and documents, add the scan shift's delay runs (`make gate-delays`, runs
 gates-7 and gates-9) and the `make bad-inputs` step of CI, and merge two copies of script code (the gate-level source
 list and the LEF size reader). No stage of the flow from synthesis to GDS reads them, and CI passed on them (ci-11).
+Since then `make handoff` also writes timing models of the shift, capture and bist modes (handoff-6).
 
 ## Building and testing
 
