@@ -150,10 +150,15 @@ Each check was run on a damaged netlist made in ``build/gate/bad/`` and failed a
 Delay runs
 ----------
 
-The scan shift also runs on the routed netlist with the delays of the routed extraction, at the slow and at the fast
-corner (``make gate-delays``). ``scripts/write_sdf.tcl`` reads the routed DEF with the LEFs and one corner's
-libraries, reads that corner's SPEF and writes the SDF. ``scan_shift.py --sdf FILE --corner CORNER`` then runs the
-same bench as above through ``tools/delaysim.sh``.
+The scan shift and the BIST run also run on the routed netlist with the delays of the routed extraction, at the
+slow and at the fast corner (``make gate-delays``). ``scripts/write_sdf.tcl`` reads the routed DEF with the LEFs and
+one corner's libraries, reads that corner's SPEF and writes the SDF. ``scan_shift.py`` and ``gate_bist.py``, each
+with ``--sdf FILE --corner CORNER``, then run the same benches as above on that SDF through ``tools/delaysim.sh``.
+The BIST run is judged as without delays: done and no fail on all 13 macros, under 20,000 cycles, 13 monitors and no
+enable-rule breach. ``RESULTS`` names the layout folder and ``DELAY_BUILD`` the work folder, so a copy of a layout
+can be run outside the flow's folders::
+
+    make gate-delays RESULTS=/path/to/results DELAY_BUILD=/path/to/work
 
 The simulator on that path annotates SDF, but not this SDF in useful time. Its annotator searches the whole flat
 scope for every SDF cell: it read 6% of the file in its first 6 minutes, so the 105,517 cells would have taken about
@@ -169,29 +174,51 @@ not, cannot read a path to one bit of a macro bus, and crashed on a copy with co
 * The run fails unless every output named in the SDF is found in the netlist.
 * The cell and macro models run without their specify blocks, since the delays sit in the netlist.
 
-The run uses a copy of the bench and its TAP tasks with two changes. Functions and tasks are static, because the
-simulator crashed reading their automatic variables. The ``scan_mode`` check waits 10 ns after the SCAN_MODE update
-instead of 1 ns, because at slow ``scan_mode`` rises 2 ns after the ``tck`` edge.
+Each run uses a copy of its bench and the TAP tasks. Functions and tasks are static, because the simulator crashed
+reading their automatic variables. The ``scan_mode`` check waits 10 ns after the SCAN_MODE update instead of 1 ns,
+because at slow ``scan_mode`` rises 2 ns after the ``tck`` edge. The simulator takes no ``bind`` and cannot assign a
+package variable from a module, so the BIST copy instantiates one macro monitor per macro of the netlist, on that
+macro's pins, and holds the monitors' counters itself.
 
-Results on the routed netlist of the release layout, final-7 (run gates-9, ``make gate-delays`` with the release
-build's results):
+Results on the routed netlist of the release layout, final-7 (scan shift in run gates-9, BIST in run gates-10, both
+with ``make gate-delays``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Run
+     - Corner
      - Result
      - Figures
      - Time
-   * - slow
+   * - scan shift
+     - slow
      - pass
      - 16 chains of 482 and 483 flops, every length as traced, no mismatch and no unknown bit, ``scan_mode`` 1 in
        all 1,932 shift cycles
      - 165.5 s of simulation
-   * - fast
+   * - scan shift
+     - fast
      - pass
      - the same
      - 118.9 s of simulation
+   * - memory BIST
+     - slow
+     - pass
+     - done on all 13 macros, no fail, 5,138 ``clk`` cycles from start to acknowledge, ``A_BIST_EN`` high for 5,125,
+       13 monitors and no enable-rule breach
+     - 165.2 s of simulation
+   * - memory BIST
+     - fast
+     - pass
+     - the same with 5,137 cycles
+     - 178.0 s of simulation
+
+The whole of ``make gate-delays`` (two SDFs and four runs) took 16 minutes on one core. ``make gate-delays-bad``
+runs the BIST on a copy of the slow SDF in which the read data of ``ctx_ram1`` comes 3 ns later, past the clock
+period (``tests/cases/bist_delay/make_late_read.py``). It passes only if that macro alone fails. On final-7 the
+macro failed at address 0x00. That is the first read of a March element, where a read one cycle late returns the
+last word of the element before, while later reads in an element expect the same value as the read before them.
 
 On final-6 the fast run first failed with 310 to 341 mismatches on every chain, because the reset arcs gave each
 falling Q no delay (runs/gates-7.rst). It passes on final-6 too once they are left out.
@@ -203,13 +230,19 @@ The delays leave out the following:
 * Arc detail. A multi-input gate runs at its slowest arc at slow and its fastest at fast. Buffers, inverters and
   clock gates have one arc each, and a flip-flop's clock to output is taken over its scan-enable conditions, so the
   clock trees and the chain links are exact up to their wires.
-* Timing checks. A hold or setup miss shows only as a wrong bit at ``scan_out``, never as a timing message.
+* Timing checks. A hold or setup miss shows only as a wrong bit at ``scan_out`` or a BIST fail, never as a timing
+  message.
+* Setup and hold windows at the macros. The macro model takes its inputs at the clock edge that reaches its pin,
+  and its only delay is the SDF's clock to ``A_DOUT`` arc. The SDF asks up to 1.00 ns of hold on ``A_BIST_DIN``
+  and up to 0.58 ns of setup on ``A_BIST_WEN`` at slow (0.39 ns and 0.25 ns at fast), which the simulator does not
+  check. These windows rest on sign-off's timing of the ``bist`` mode.
+* Reset timing in the BIST run. BIST mode holds the decode side in its asynchronous reset, and with the reset arcs
+  left out a flop takes its clock to output delay when the reset asserts. Nothing after BIST exit is checked.
 
 What is not checked
 -------------------
 
-* Timing of the BIST run and of the four-state check, which run without delays. The BIST bench binds its monitors
-  into the macro models and counts in package variables, and the delay simulator takes neither.
+* Timing of the four-state check, which runs without delays.
 * The wire delays at both corners.
 * Capture. No pattern is captured with ``scan_en`` at 0, and the chains are not checked against an ATPG pattern set.
 * Functional traffic. The benches drive no bitstream or ring words, which the top-level testbench covers.
