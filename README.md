@@ -24,7 +24,7 @@ items that stay open are listed below; none of them is a sign-off check.
 | Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle, on the RTL and on the routed netlist | bench `test=workload` and gate-level bench in full-6 |
 | Slice-start initialization | under 240 cycles | 88 cycles | full-6 |
 | Pair start to first bin | at most 6 cycles | 6 cycles (assertion in `bin_seq` on every run) | full-6 |
-| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach | gates-8 (release run) |
+| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach; with the routed delays 5,138 at slow and 5,137 at fast, all done, no fail | gates-8 (release run); gates-10 |
 | Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops (0.21% apart), 39 lockup latches; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held, also with the routed delays at slow and at fast | gates-8; gates-9 |
 | Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, 53.6% after routing and fill; fixed at RTL freeze | full-6 |
 | Cell count | planned 31,000 (estimate) | 83,319 at synthesis (sign-off counts 83,306) | final-7 |
@@ -78,9 +78,10 @@ Open, each written down where it belongs:
   DR-27).
 - The reset run passes on the RTL before the ring FIFO fix too, since a zero-delay simulation cannot show the
   asynchronous hazard that the fix removes.
-- The BIST run and the four-state check have not run with the routed delays, and no delay run simulates wire
-  delays. The scan shift with the routed delays passes at slow and at fast on the release layout (gates-9), after a
-  fault of the delay model that failed the first fast run was found and mended (gates-7).
+- The four-state check has not run with the routed delays, and no delay run simulates wire delays or the setup and
+  hold windows of the macro pins. The scan shift and the BIST run with the routed delays pass at slow and at fast on
+  the release layout (gates-9, gates-10), after a fault of the delay model that failed the first fast scan run was
+  found and mended (gates-7).
 - The cell count is 2.7 times the plan's estimate of 31,000. Most of the cells are the syntax sequencer's candidate
   logic and the context working set, and sign-off's size check passes.
 - Mutant survivors 13, 20 and 95 are open with their causes, and 1, 90, 91 and 105 are traced to unreachable code,
@@ -121,7 +122,7 @@ ee82b86 in 16 minutes (ci-10) and on 6df8b08 in 15 minutes (ci-9).
 project's own checks on the final netlist: scan shift, four-state reset, the BIST run, the idle ratio and the power
 of both workloads (`make power`), the SRAM read-data loads (`make sram-load`), the insertion and skew of every clock
 tree, and the neighbor record check. `make handoff` writes the views for chip integration and reads each one back
-(doc/integration.rst). `make gate-delays` runs the scan shift with the routed delays of each corner.
+(doc/integration.rst). `make gate-delays` runs the scan shift and the BIST run with the routed delays of each corner.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `report STAGE=name`,
 `picture`, `gate-checks`, `power`, `handoff`, `eqcheck`, `cases` (regenerates tests/cases from the model) and
