@@ -54,10 +54,21 @@ proc driver_slack {net} {
     get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max
 }
 
-proc best_copy {net} {
-    set best $net
-    set best_slack [driver_slack $net]
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+}
+
+# A copy qualifies only if the patch's loads keep it within the library's fanout limit. One copy with eight loads
+# took a ninth and broke the limit in every mode (run eco-slice-mbs-1).
+proc best_copy {net extra} {
+    global max_fanout
+    set best ""
+    set best_slack 0
     set pending [list $net 0]
+    if {[load_count $net] + $extra <= $max_fanout} {
+        set best $net
+        set best_slack [driver_slack $net]
+    }
     while {[llength $pending]} {
         set pending [lassign $pending current inverted]
         foreach iterm [$current getITerms] {
@@ -70,14 +81,18 @@ proc best_copy {net} {
             }
             if {$output eq ""} continue
             lappend pending $output $parity
-            if {!$parity && [set slack [driver_slack $output]] > $best_slack} {
+            if {$parity || [load_count $output] + $extra > $max_fanout} continue
+            set slack [driver_slack $output]
+            if {$best eq "" || $slack > $best_slack} {
                 set best $output
                 set best_slack $slack
             }
         }
     }
+    if {$best eq ""} { error "functional eco: no copy of [$net getName] has room for $extra more loads" }
     return $best
 }
+set max_fanout 8                    ;# the library's fanout limit
 
 proc patch_net {kind name} {
     global block
@@ -91,7 +106,10 @@ proc patch_net {kind name} {
             set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
             if {$inst eq "NULL"} { error "functional eco: no instance for $name" }
             set net [inst_net $inst [string range $name [expr {$split + 1}] end]]
-            if {$net ne ""} { set net [best_copy $net] }
+            if {$net ne "" && ![dict exists $::copies $name]} {
+                dict set ::copies $name [best_copy $net [dict get $::boundary_loads $name]]
+            }
+            if {$net ne ""} { set net [dict get $::copies $name] }
         }
         port {
             set bterm [$block findBTerm $name]
@@ -103,37 +121,37 @@ proc patch_net {kind name} {
     return $net
 }
 
+set handle [open $::env(PATCH)]
+set patch_lines [split [read $handle] \n]
+close $handle
+set boundary_loads [dict create]
+set copies [dict create]
+foreach line $patch_lines {
+    lassign [split $line \t] kind - - source name
+    if {$kind eq "pin" && $source eq "pin"} { dict incr boundary_loads $name }
+}
+
 set patch_cells {}
 set removals {}
-set handle [open $::env(PATCH)]
-foreach line [split [read $handle] \n] {
+set data_inputs {}
+foreach line $patch_lines {
     set fields [split $line \t]
     switch [lindex $fields 0] {
-        cell {
-            lassign $fields - name master
-            lappend patch_cells [new_inst $master $name]
-        }
-        pin {
-            lassign $fields - name pin kind net_name
-            [[$block findInst $name] findITerm $pin] connect [patch_net $kind $net_name]
-        }
-        data {
-            lassign $fields - register kind net_name
-            set iterm [[$block findInst $register] findITerm D]
-            dict set touched [[$iterm getNet] getName] 1
-            $iterm disconnect
-            $iterm connect [patch_net $kind $net_name]
-        }
-        remove {
-            lappend removals [lindex $fields 1]
-        }
+        cell - pin {}
+        data { lappend data_inputs [lrange $fields 1 end] }
+        remove { lappend removals [lindex $fields 1] }
         "" {}
         default { error "functional eco: unknown patch line '$line'" }
     }
 }
-close $handle
 
-# Cells of the old logic go once nothing reads them, outputs first.
+# The old logic goes first, so that the copies of its inputs count their loads without it. Its cells go once nothing
+# reads them, outputs first.
+foreach data $data_inputs {
+    set iterm [[$block findInst [lindex $data 0]] findITerm D]
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+}
 set pending $removals
 while {[llength $pending]} {
     set left {}
@@ -157,6 +175,25 @@ while {[llength $pending]} {
     }
     if {[llength $left] == [llength $pending]} { error "functional eco: [llength $left] cells to remove still drive loads" }
     set pending $left
+}
+
+# The new logic, and the registers' data inputs on it.
+foreach line $patch_lines {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        cell {
+            lassign $fields - name master
+            lappend patch_cells [new_inst $master $name]
+        }
+        pin {
+            lassign $fields - name pin kind net_name
+            [[$block findInst $name] findITerm $pin] connect [patch_net $kind $net_name]
+        }
+    }
+}
+foreach data $data_inputs {
+    lassign $data register kind net_name
+    [[$block findInst $register] findITerm D] connect [patch_net $kind $net_name]
 }
 log "[llength $patch_cells] cells added, [llength $removals] cells removed"
 

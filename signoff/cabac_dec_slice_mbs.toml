@@ -18,8 +18,15 @@ gds = "$layout/results/final.gds"
 [frozen]
 start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the cells of the release's SLICE_MBS logic that fed only the count's registers are removed with the old logic"
+except = ["_077340_", "_082837_", "_082838_", "_082839_", "_082840_", "_082841_", "_082842_", "_082843_", "_082844_",
+          "_083044_", "_083045_", "_083046_", "_083048_", "_083049_", "_083050_", "_083051_", "_083052_", "_083053_",
+          "_083054_", "_083055_", "_083056_", "_083057_", "_083059_", "_091860_", "_091865_", "_091866_", "_091867_",
+          "_091868_", "_091869_", "_091870_", "_091871_", "_091872_", "_091873_", "_091874_", "_091875_", "_091876_",
+          "_091877_", "_091878_", "_091879_", "_091880_", "_091881_", "_091882_", "_091883_", "_091884_", "_091885_",
+          "_091886_", "_091887_", "_091888_", "_091889_", "_091890_", "_091891_", "_091893_", "_091894_", "_091895_",
+          "_091896_", "_096050_", "_096206_", "_096244_", "_096276_", "_096277_", "_096283_", "_100669_", "_100670_",
+          "_100671_", "_100672_", "rebuffer10634", "rebuffer10921", "rebuffer10926", "rebuffer23462", "remap47076"]
+reason = "the 70 cells of the release's SLICE_MBS logic that fed only the count's registers go with the old logic; make fix-patch lists them as the patch file's removals"
 
 # ECO TARGETS
 # Set before the layout step ran, from the patch size that make fix-patch printed: 109 cells added, 70 removed and

@@ -11,7 +11,7 @@ FIX_CONFIG := signoff/$(TOP)_$(FIX).toml
 FIX_PATCHES := $(FIX_DIR)/slice_mbs.patch $(FIX_DIR)/bench.patch
 FIX_RTL = $(addprefix $(FIX_SRC)/,$(RTL_FILES))
 
-.PHONY: fix-source fix-bench fix-synth fix-patch fix-layout fix-gds fix-signoff fix-handoff
+.PHONY: fix-source fix-bench fix-synth fix-patch fix-layout fix-gds fix-signoff fix-handoff fix-gate-delays
 
 # COPY
 # The design file of the copy names the patched RTL and bench, and the cases stay where they are.
@@ -81,3 +81,13 @@ fix-signoff: fix-gds
 	$(MAKE) --no-print-directory sram-load RESULTS=$(FIX_RESULTS) || status=1; \
 	cat $(FIX_RESULTS)/final_clock_tree.rpt || status=1; \
 	exit $$status
+
+# HAND-OFF
+# The release's hand-off recipe on the ECO's layout, into a folder of its own.
+fix-handoff: fix-gds
+	$(MAKE) --no-print-directory -o gds handoff RESULTS=$(FIX_RESULTS) HANDOFF=$(FIX_BUILD)/handoff STAMPS=$(FIX_STAMPS) \
+	    HANDOFF_LOG=$(FIX_BUILD)/handoff.log
+
+# Scan shift and BIST with the routed delays of the ECO's layout, at slow and fast.
+fix-gate-delays: fix-gds
+	$(MAKE) --no-print-directory gate-delays RESULTS=$(FIX_RESULTS) DELAY_BUILD=$(FIX_BUILD)/delays
