@@ -19,21 +19,27 @@ define FIX_DESIGN
 import json
 import sys
 
-root = sys.argv[1]
+folder, root = sys.argv[1:]
 design = json.load(open("design.json"))
 design["files"] = [f"{root}/{name}" for name in design["files"]]
 design["bench"]["files"] = [f"{root}/{name}" for name in design["bench"]["files"]]
-json.dump(design, open(f"{root}/design.json", "w"), indent=2)
+json.dump(design, open(f"{folder}/design.json", "w"), indent=2)
 endef
 export FIX_DESIGN
 
+# The copy is written beside the last one and replaces it only if it differs, so that a run that reads the last one
+# is not disturbed.
 fix-source:
-	@rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC) && cp -r rtl tb $(FIX_SRC)/
+	@rm -rf $(FIX_SRC).new && mkdir -p $(FIX_SRC).new && cp -r rtl tb $(FIX_SRC).new/
 	@for patch in $(FIX_PATCHES); do \
-	    patch -d $(FIX_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "fix-source: $$patch does not apply"; exit 1; }; \
+	    patch -d $(FIX_SRC).new -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "fix-source: $$patch does not apply"; exit 1; }; \
 	done
-	@python3 -c "$$FIX_DESIGN" $(FIX_SRC)
-	@echo "fix-source: $(words $(FIX_PATCHES)) patches applied in $(FIX_SRC)"
+	@python3 -c "$$FIX_DESIGN" $(FIX_SRC).new $(FIX_SRC)
+	@if diff -r -q $(FIX_SRC).new $(FIX_SRC) > /dev/null 2>&1; then \
+	    rm -rf $(FIX_SRC).new; echo "fix-source: $(FIX_SRC) unchanged"; \
+	else \
+	    rm -rf $(FIX_SRC) && mv $(FIX_SRC).new $(FIX_SRC); echo "fix-source: $(words $(FIX_PATCHES)) patches applied in $(FIX_SRC)"; \
+	fi
 
 # Every bench run on the patched copy, the new cases included.
 fix-bench: fix-source
