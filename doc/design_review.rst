@@ -284,8 +284,11 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
      - medium
      - Both are defined in the interface specification and written by the model for every slice end.
      - The bench compares all 32 bits of both registers at every slice end, error slices included (c87e1e0). One
-       case differs in the RTL and no test reaches it: a skipped MBAFF top is counted at its own end, so SLICE_MBS
-       is one too high if the bottom then fails before its skip or field flag. Open.
+       case differed in the release 1.0 RTL: a skipped MBAFF top was counted at its own end, so SLICE_MBS read one
+       too high when the bottom then failed before its skip or field flag. The cases in tests/cases/slice_mbs reach
+       it, and their four slices of that kind fail on the release 1.0 RTL. Release 1.1 counts such a top when its
+       MB record leaves, as an ECO on the release layout (eco/slice_mbs), and the patched bench passes (run
+       eco-mbs-4).
    * - DR-28
      - The SRAM wrappers' enable-rule assertions fired from the random state before reset.
      - low

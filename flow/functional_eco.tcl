@@ -48,7 +48,7 @@ set touched [dict create]
 
 # A patch input reads the copy of its register's output with the most setup slack: the register's own net, or the
 # output of buffers or of an even number of inverters behind it. Read straight from the registers, the patch slowed
-# the decode loop, which starts at some of them, by 0.09 ns (run eco-slice-mbs-1).
+# the decode loop, which starts at some of them, by 0.09 ns (run eco-mbs-2).
 proc driver_slack {net} {
     set driver [net_driver $net]
     get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max
@@ -59,7 +59,7 @@ proc load_count {net} {
 }
 
 # A copy qualifies only if the patch's loads keep it within the library's fanout limit. One copy with eight loads
-# took a ninth and broke the limit in every mode (run eco-slice-mbs-1).
+# took a ninth and broke the limit in every mode (run signoff-eco-1).
 proc best_copy {net extra} {
     global max_fanout
     set best ""
@@ -202,7 +202,7 @@ log "[llength $patch_cells] cells added, [llength $removals] cells removed"
 # output), then moves to the mean of all its neighbors, patch cells included, for some rounds. The patch so gathers
 # between its registers instead of spreading towards far readers of its inputs. The legalizer then takes each cell to
 # the nearest free sites while every start cell is locked. Placed at the mean of its start cells alone, the count's
-# carry chain spread over 150 um and missed setup by 0.58 ns (run eco-slice-mbs-1).
+# carry chain spread over 150 um and missed setup by 0.58 ns (run eco-mbs-1).
 proc neighbor_mean {cell placed} {
     global start_status
     set xs {}

@@ -53,7 +53,7 @@ the model's decoder stops as described below.
      - a skip flag after a skip run, and a coded macroblock after a skip run
      - equal
 
-The run record runs/eco-slice-mbs-1.rst gives the bench results on both RTL versions.
+The run record runs/eco-mbs-4.rst gives the bench results on both RTL versions.
 
 Build
 -----
