@@ -141,12 +141,12 @@ eqcheck: place
 # CI
 # The sign-off's function checks, the flow through global placement with its checks, the gate-level scan, reset and
 # BIST runs on the placed netlist, the equivalence of that netlist with the RTL, the early sign-off on the placed
-# design and the neighbor record check.
+# design, the neighbor record check, and the bench on the patched copy of the release 1.1 ECO.
 # A check listed in signoff/pending runs and is reported as open instead of stopping CI; a listed check that passes
 # fails, so that the list stays true.
 OPEN_ITEM := python3 scripts/open_item.py
 
-ci: bench-check ci-flow ci-gate ci-eqcheck early nbr-check bad-inputs
+ci: bench-check ci-flow ci-gate ci-eqcheck early nbr-check bad-inputs fix-bench
 
 ci-gate: ci-flow
 	$(OPEN_ITEM) gate_scan -- $(MAKE) --no-print-directory gate-scan
