@@ -6,6 +6,7 @@ from dataclasses import replace
 from pathlib import Path
 
 from generate import Profile, SliceGenerator
+from pair_start import slice_range
 from syntax import B_SLICE, I_SLICE, P_SLICE, SliceParam, decode_slice, encode_slice
 from tables import INIT_TABLES
 
@@ -34,6 +35,7 @@ class Slice:
         self.cause = decoder.cause
         self.mbs = decoder.mbs_done
         self.end_addr = decoder.end_addr
+        self.pair_start = slice_range(param, words)
 
     def status(self):
         return (self.end_addr & 0xFFFF) << 16 | self.cause << 1 | int(self.cause != 0)
@@ -372,6 +374,7 @@ def write_case(name, slices):
     write_lines(folder / "out.hex", output)
     write_lines(folder / "bins.hex", [f"{item.bins:x}" for item in slices])
     write_lines(folder / "registers.hex", [f"{item.mbs:08x}{item.status():08x}" for item in slices])
+    write_lines(folder / "pair_start.hex", [f"{item.pair_start[0]:02x}{item.pair_start[1]:02x}" for item in slices])
 
 
 def write_tables():

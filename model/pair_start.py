@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+from engine import REGULAR
+from syntax import I_SLICE, decode_slice
+
+# Cycles from pair_start to the first bin, pair_start counted as cycle 1
+PIPELINE = 5
+WRITE_BACK = 1
+
+# ctxIdx 72 of mb_field_decoding_flag sits in word 9, the word that the hint at the end of every pair of an MBAFF
+# I slice fetches.
+FIELD_HINT_WORD = 9
+
+
+class FirstBins:
+    """Context word of the first bin of each pair, in decoding order."""
+
+    def __init__(self):
+        self.words = []
+        self.waiting = False
+
+    def element(self, name):
+        if name == "pair_start":
+            self.waiting = True
+
+    def word(self):
+        pass
+
+    def bin(self, kind, ctx, value):
+        if self.waiting:
+            self.words.append(ctx >> 3 if kind == REGULAR else None)
+            self.waiting = False
+
+
+def pair_latencies(param, first_word):
+    """Least and most cycles of one pair, by the pair-start rule."""
+    if first_word is None or param.slice_type != I_SLICE:
+        return PIPELINE, PIPELINE
+    if param.mbaff and first_word == FIELD_HINT_WORD:
+        return PIPELINE, PIPELINE
+    return PIPELINE, PIPELINE + WRITE_BACK
+
+
+def slice_range(param, words):
+    """Least and most PAIR_START_MAX of a slice given as bitstream words."""
+    trace = FirstBins()
+    decode_slice(param, b"".join(w.to_bytes(8, "big") for w in words), trace=trace)
+    if not trace.words:
+        return 0, 0
+
+    # The working set is empty after initialization, so the first pair's word takes a free entry.
+    ranges = [(PIPELINE, PIPELINE)] + [pair_latencies(param, word) for word in trace.words[1:]]
+    return max(least for least, _ in ranges), max(most for _, most in ranges)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to list (default: all)")
+    args = parser.parse_args()
+
+    from make_cases import ALL
+    exact = 0
+    total = 0
+    for name in args.names or ALL:
+        for index, item in enumerate(ALL[name]()):
+            least, most = slice_range(item.param, item.words)
+            print(f"{name} slice {index}: {least}" + (f" to {most}" if most != least else ""))
+            exact += least == most
+            total += 1
+    print(f"{total} slices, {exact} exact")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
