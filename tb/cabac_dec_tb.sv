@@ -187,6 +187,8 @@ module cabac_dec_tb;
   int          slice_bins [$];
   logic [31:0] slice_mbs [$];
   logic [31:0] slice_status [$];
+  int          pair_start_least [$];
+  int          pair_start_most [$];
   int          in_slice_first [$];
   int          out_slice_first [$];
   int          group_first [$];
@@ -263,6 +265,13 @@ module cabac_dec_tb;
       slice_mbs.push_back(raw[i][63:32]);
       slice_status.push_back(raw[i][31:0]);
     end
+    read_hex_file({dir, "pair_start.hex"}, 1'b1, found, raw);
+    pair_start_least.delete();
+    pair_start_most.delete();
+    foreach (raw[i]) begin
+      pair_start_least.push_back(int'(raw[i][15:8]));
+      pair_start_most.push_back(int'(raw[i][7:0]));
+    end
 
     in_slice_first.delete();
     in_slice_first.push_back(0);
@@ -293,6 +302,9 @@ module cabac_dec_tb;
       fail($sformatf("case %s: bins.hex lists %0d slices, ring.hex %0d", name, slice_bins.size(), group_count));
     if (slice_mbs.size() != group_count)
       fail($sformatf("case %s: registers.hex lists %0d slices, ring.hex %0d", name, slice_mbs.size(), group_count));
+    if (pair_start_least.size() != group_count)
+      fail($sformatf("case %s: pair_start.hex lists %0d slices, ring.hex %0d", name, pair_start_least.size(),
+                     group_count));
     note($sformatf("case %s: %0d slices, %0d input words, %0d output words", name, group_count, in_words.size(),
                    out_words.size()));
     reset_case_pointers();
@@ -998,6 +1010,13 @@ module cabac_dec_tb;
       fail($sformatf("slice %0d: INIT_CYCLES %0d, limit under %0d", slice, counters[2], INIT_CYCLES_LIMIT));
     if (counters[3] > PAIR_START_LIMIT)
       fail($sformatf("slice %0d: PAIR_START_MAX %0d, limit %0d", slice, counters[3], PAIR_START_LIMIT));
+    if (pair_start_least[slice] == pair_start_most[slice] && counters[3] !== 32'(pair_start_most[slice]))
+      fail($sformatf("case %s slice %0d: PAIR_START_MAX %0d, the model gives %0d", case_name, slice, counters[3],
+                     pair_start_most[slice]));
+    if (pair_start_least[slice] != pair_start_most[slice] &&
+        (counters[3] < 32'(pair_start_least[slice]) || counters[3] > 32'(pair_start_most[slice])))
+      fail($sformatf("case %s slice %0d: PAIR_START_MAX %0d, the model gives %0d to %0d", case_name, slice,
+                     counters[3], pair_start_least[slice], pair_start_most[slice]));
     if (counters[4] !== slice_mbs[slice])
       fail($sformatf("case %s slice %0d: SLICE_MBS %0d, the model completes %0d macroblocks", case_name, slice,
                      counters[4], slice_mbs[slice]));
