@@ -362,7 +362,7 @@ The registers are 32 bits wide at 12-bit word addresses, reached over the ring (
    * - 0x023
      - PAIR_START_MAX
      - R
-     - largest pair-start latency of the last slice, in cycles
+     - largest pair-start latency of the last slice, in cycles, as defined below
    * - 0x024
      - SLICE_MBS
      - R
@@ -394,6 +394,42 @@ error, the macroblock in which decoding stopped is counted only when the error c
 skipped top macroblock still waiting for its field flag is not counted. SLICE_STATUS[31:16] then holds the address of
 the macroblock in which decoding stopped, so on cause 1 and cause 3 the macroblocks from the first address up to but
 not including that address have been decoded, apart from such a skipped top macroblock.
+
+PAIR_START_MAX counts core cycles from the start of a pair (a macroblock pair in MBAFF, a macroblock otherwise), which is
+cycle 1, to the cycle that decodes the pair's first bin. It reads the largest count over the pairs of the slice whose
+first bin was decoded, and 0 when there is none, as for a slice whose first address is beyond the picture. The count of
+a pair is as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Cycles
+   * - first pair of a slice
+     - 5
+   * - every pair of a P or B slice
+     - 5
+   * - MBAFF I slice, mb_field_decoding_flag with ctxIdx 72 (both neighbor pairs available and field)
+     - 5
+   * - other pairs of an I slice, first context word held in the working set
+     - 5
+   * - other pairs of an I slice, first context word absent, and the entry it replaces holds a modified word of the
+       same bank
+     - 6
+   * - other pairs of an I slice, first context word absent, and the entry it replaces is free, unmodified or of the
+       other bank
+     - 5
+
+The first context word is word 0 (ctxIdx 0 to 7, mb_type) outside MBAFF and word 8 (ctxIdx 64 to 71,
+mb_field_decoding_flag) in MBAFF. A modified word of the same bank must be written back in the cycle of the pair start,
+so the fetch of the first word goes out one cycle later. In P and B slices the hint at the end of every pair has already
+fetched the mb_skip_flag word, and after the slice initialization every entry is free. The neighbor store never adds a
+cycle in decoding, because the above pair's records land from the prefetch well before the current pair ends. The table
+assumes that the bitstream input keeps up, and a first bin that waits for input comes later by the wait.
+
+Which entry is replaced follows from the working set's LRU order, which the ports do not show. PAIR_START_MAX of an I
+slice with more than one pair can therefore read 5 or 6, unless every pair after the first takes ctxIdx 72, and any
+other slice reads exactly 5, or 0 without a pair.
 
 ******
 Resets

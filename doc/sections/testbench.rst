@@ -80,14 +80,22 @@ The cases in tests/cases are written by the reference model. A case is played as
    cleared.
 
 Every case is written by model/make_cases.py, with the expected SLICE_MBS and SLICE_STATUS of each slice in
-``registers.hex``. The damaged case holds, in order: a slice cut short (cause 1), one
-with cabac_zero_words after its stop bit, one whose last macroblock does not end the slice (cause 2), a ref_idx and an
-mb_qp_delta out of range, an mvd and a level whose Exp-Golomb suffix gets a 17th 1 bin (cause 3 for all four), five
+``registers.hex`` and the least and most PAIR_START_MAX of each slice in ``pair_start.hex``. The damaged case holds, in
+order: a slice cut short (cause 1), one with cabac_zero_words after its stop bit, one whose last macroblock does not
+end the slice (cause 2), a ref_idx and an mb_qp_delta out of range, an mvd and a level whose Exp-Golomb suffix gets a 17th 1 bin (cause 3 for all four), five
 slices with 3 to 7 cabac_zero_words, which end while the last word is still on its way into the bit window, a slice
 whose first address is already beyond the picture (cause 2, one word to discard), and a good slice that must decode
 after all of them. The field case ends with a P slice at SliceQPY 63. The mbaff case ends with a P slice of 32
 macroblocks with no skipped or intra macroblock, in which frame pairs lie beside field pairs with refIdx 2 and 3. The
 ref_idx context of such a frame macroblock is taken from the field neighbor's refIdx > 1 test.
+
+The model applies the pair-start rule of the interface specification (Registers) to every pair of a slice and writes
+the largest count. The bench cannot see a single pair's latency, because it reaches no signal inside ``dut``, so each
+pair is checked only through the slice's maximum. In a P or B slice every pair must take exactly 5 cycles, so a pair
+that takes a cycle more fails the slice, while a pair that comes a cycle early is seen only if every pair of the slice
+does. In the seven I slices with more than one pair (the first slice of workload, short, frame, field, pcm,
+dense_level1 and monochrome) the model gives 5 to 6, since the rule then depends on the working set's replacement
+order, and a pair there can go from 5 to 6 unseen.
 
 Tables are loaded before the first slice of a run from tests/cases/tables.hex: a LOAD_BEGIN write, then the 920 words
 as four write packets of 230 words at one word per ring cycle. The load must set tables_valid and leave
@@ -109,7 +117,7 @@ load_cancelled clear.
    * - INIT_CYCLES
      - from 1 to 239
    * - PAIR_START_MAX
-     - at most 6
+     - at most 6, and equal to the slice's entry in ``pair_start.hex``, or within its two bounds where they differ
    * - SLICE_MBS
      - the slice's entry in ``registers.hex``, the macroblocks that the model decodes completely
    * - SLICE_STATUS
