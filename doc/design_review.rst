@@ -298,8 +298,8 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
      - The bench held pair start to an upper bound of six cycles, so a change that costs a cycle went unseen (the
        ``nbr_store.above_valid_q`` mutant survived).
      - low
-     - The bench checks each pair start's cycle count against the model exactly.
-     - Open. The bench reads one PAIR_START_MAX a slice, and the scheduling model gives 6 cycles or more where the
-       RTL gives 5 or 6, so it cannot be the exact reference without a cycle-exact rule for pair start. The mutant
-       survives (full-5).
+     - The interface specification gives the pair-start count by condition, and the bench compares every slice's
+       PAIR_START_MAX with the model's bounds from that rule.
+     - Bench runs: exactly 5 in every P and B slice, 5 to 6 in the seven I slices with more than one pair, where a
+       pair can still go from 5 to 6 unseen (open). The mutant is caught in the idle run (pairstart-1).
 

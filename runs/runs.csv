@@ -130,3 +130,4 @@ ci-11,ci,,,,,,,.ci/run on a fresh clone of d9e0b1f with an empty HOME: make ci p
 handoff-6,hand-off,0.001,0.00,0.061,,,,make handoff on the rebuild of final-7 (odb and netlist and DEF equal to the release build) in 399 s at 4 threads: timing models of func and shift and capture and bist at slow typical and fast each read back with the arcs of its mode; shift 122 setup 122 hold 119 clock-to-output arcs with scan_en held; capture 123 123 119; bist equal to func but for the library name; the func model read as a shift model fails
 gates-10-slow,gate-level,,,,,,,make gate-delays on a copy of the rebuilt release layout (identical to final-7) at slow: full BIST through the TAP done on all 13 macros with no fail in 5138 cycles and no enable-rule breach; 165.2 s of simulation; scan shift passes as in gates-9; make gate-delays-bad fails ctx_ram1 alone with its read data 3 ns late
 gates-10-fast,gate-level,,,,,,,make gate-delays on the same copy at fast: full BIST done on all 13 macros with no fail in 5137 cycles and no enable-rule breach; 178.0 s of simulation; whole recipe 16 min 11 s on one core; macro setup and hold windows and wire delays not simulated
+pairstart-1,bench,,,,,,,PAIR_START_MAX of every slice against the model's pair-start bounds (one value in 40 of 47 slices, 5 to 6 in 7 multi-pair I slices): 12 runs pass on the release RTL; signoff bench 17 of 17 in 191 s; mutants on f0bf607 27 of 30 all and 16 of 20 control in 898 s; mutant 12 caught in test=idle

@@ -360,8 +360,9 @@ CI runs both through ``make bench-check``.
      - 16 of 20 (one more proved equivalent and replaced)
      - the same run
 
-On bf58f8b the mutants took 533 s and coverage 130 s, and the bench check, run on its own, 120 s. The run on
-f1e6d32 had reached 99.68% of 3,112 lines and 99.05% of 1,470 branches, before the ring crossing and SRAM wrapper
+The mutants check of f0bf607 (``--only mutants``, 898 s at three cores) caught 27 of 30 mutants in all modules and 16
+of 20 in control logic. Mutant 12 of the list below is now caught. On bf58f8b the mutants took 533 s and coverage
+130 s, and the bench check, run on its own, 120 s. The run on f1e6d32 had reached 99.68% of 3,112 lines and 99.05% of 1,470 branches, before the ring crossing and SRAM wrapper
 changes added lines, and the run on becb069 had caught 15 of 20 mutants in control logic.
 
 Five points in ``mbist`` are excluded in signoff/cabac_dec.toml, each with its reason. The fail bits and first failing
@@ -423,12 +424,11 @@ check's own proof did not decide them.
        stale record is read. A copy of the mutants check's bench that printed PAIR_START_MAX for every slice (not
        kept) was run on the eight decode runs with and without the mutant. Of 44 slice checks, 23 rose from 5 to 6
        with it, and none passed 6. The seven slices that reach 6 without the mutant are the first I slices of their
-       cases, where the slow pair has no above pair, and the workload slice took 15 cycles more, one for each of its
-       15 pairs below the first pair row. The specification bounds only that latency, at 6, so a port can show the
-       change only through a pair with an above pair that takes 6 cycles without the mutant, and no case has one. An
-       exact check of PAIR_START_MAX against the scheduling model would catch it, but the model (``schedule.py``, 16 words) gives 6
-       cycles for 35 of the 39 slices of the cases and 10, 31 and 47 for three others, so it cannot yet tell 5 from 6. The mutant still
-       survives in the run on bf58f8b, and this is open.
+       cases, where a pair's first context word can wait for a write-back, and the workload slice took 15 cycles more, one for each of its
+       15 pairs below the first pair row. The interface specification now gives the pair-start count by condition,
+       and the bench compares PAIR_START_MAX with the model's bounds (see Cases), exactly 5 in every P and B slice.
+       The mutants check of f0bf607 catches the mutant in the idle run, at slice 1 of the short case (6 cycles
+       against 5).
    * - ``arith_engine``: a terminate bin of 1 as bin 0 no longer ends the pair (``other_ends0``)
      - all
      - redundant in this design. The element decoder issues a terminate bin only for end_of_slice_flag and for the
