@@ -70,9 +70,10 @@ at the turned bitstream buffer, and a list of weaknesses. Closed since, with the
 
 Open, each written down where it belongs:
 
-- The bench checks pair start against the upper bound of six cycles, not each pair's exact count, because the
-  scheduling model gives 6 cycles or more where the RTL gives 5 or 6. The `nbr_store.above_valid_q` mutant survives
-  for that reason (testbench notes).
+- The bench compares each slice's PAIR_START_MAX with the bounds that the model derives from the pair-start rule of
+  the interface specification: exactly 5 in every P and B slice, and 5 to 6 in the seven I slices with more than one
+  pair, where the count depends on the context working set's replacement order. A pair of such a slice can still go
+  from 5 to 6 unseen. The `nbr_store.above_valid_q` mutant is now caught (pairstart-1).
 - One case of SLICE_MBS differs from the specification and no test reaches it: a skipped MBAFF top is counted at its
   own end, so the count is one too high if the bottom then fails before its skip or field flag (design review
   DR-27).
