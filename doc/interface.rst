@@ -427,9 +427,14 @@ fetched the mb_skip_flag word, and after the slice initialization every entry is
 cycle in decoding, because the above pair's records land from the prefetch well before the current pair ends. The table
 assumes that the bitstream input keeps up, and a first bin that waits for input comes later by the wait.
 
+A pair also takes one cycle more than the table gives when fewer than 14 bits of the slice data are left at its start,
+counted from the engine's read position to the end of the word flagged ``bs_last``. A pair of bins waits for 14 bits in
+the window, and once the last word is there the engine decides from a register, a cycle later, whether the bits left
+are enough. This happens in slices whose data runs out (cause 1) a few bins after a pair start.
+
 Which entry is replaced follows from the working set's LRU order, which the ports do not show. PAIR_START_MAX of an I
-slice with more than one pair can therefore read 5 or 6, unless every pair after the first takes ctxIdx 72, and any
-other slice reads exactly 5, or 0 without a pair.
+slice with more than one pair can therefore read 5 or 6 (one more at the tail), unless every pair after the first
+takes ctxIdx 72, and any other slice reads exactly 5 or, at the tail, 6, or 0 without a pair.
 
 ******
 Resets
