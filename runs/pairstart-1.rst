@@ -80,6 +80,6 @@ Not checked
 * A pair that comes a cycle early is seen only if every pair of its slice does.
 * Pairs whose first bin waits for bitstream input, which the rule leaves out. None of the printed pairs took more
   than 6 cycles, the idle run's starved slice included.
-* The bench of the release 1.1 ECO copy (``make fix-bench``) was not run with this change. Its patch still applies
-  to the bench, its RTL patch touches only the SLICE_MBS counter, and the model gives 5 for every slice of the
-  slice_mbs case.
+* ``make fix-bench`` itself was not run. In its place both ECO patches were applied to a copy of the RTL and bench of
+  2394d8b in our own folder, built with the sign-off command's Verilator options, and all 12 runs passed, the
+  mbaff run with the slice_mbs case (5 in each of its eight slices).
