@@ -80,6 +80,10 @@ Not checked
 * A pair that comes a cycle early is seen only if every pair of its slice does.
 * Pairs whose first bin waits for bitstream input, which the rule leaves out. None of the printed pairs took more
   than 6 cycles, the idle run's starved slice included.
-* ``make fix-bench`` itself was not run. In its place both ECO patches were applied to a copy of the RTL and bench of
-  2394d8b in our own folder, built with the sign-off command's Verilator options, and all 12 runs passed, the
-  mbaff run with the slice_mbs case (5 in each of its eight slices).
+* ``make fix-bench`` on 5ef8e78, where the model gave 5 for every slice of tests/cases/slice_mbs, failed the mbaff run
+  at that case's slice 0 with ``PAIR_START_MAX 6, the model gives 5``. Run one slice at a time, five of its eight
+  slices read 6: each is cut so that its data runs out a few bins after a pair start, and the engine then decides the
+  tail a cycle later. The rule gained that case (a345621), the model gives 6 for those five slices and 5 for the
+  other three, no other case file changed, and ``make fix-bench`` passes all 12 runs. A copy of the ECO's RTL and
+  bench built in another folder from the same cases had been reported as passing with 5 in every slice; that result
+  was not reproduced and is not relied on.

@@ -130,4 +130,17 @@ ci-11,ci,,,,,,,.ci/run on a fresh clone of d9e0b1f with an empty HOME: make ci p
 handoff-6,hand-off,0.001,0.00,0.061,,,,make handoff on the rebuild of final-7 (odb and netlist and DEF equal to the release build) in 399 s at 4 threads: timing models of func and shift and capture and bist at slow typical and fast each read back with the arcs of its mode; shift 122 setup 122 hold 119 clock-to-output arcs with scan_en held; capture 123 123 119; bist equal to func but for the library name; the func model read as a shift model fails
 gates-10-slow,gate-level,,,,,,,make gate-delays on a copy of the rebuilt release layout (identical to final-7) at slow: full BIST through the TAP done on all 13 macros with no fail in 5138 cycles and no enable-rule breach; 165.2 s of simulation; scan shift passes as in gates-9; make gate-delays-bad fails ctx_ram1 alone with its read data 3 ns late
 gates-10-fast,gate-level,,,,,,,make gate-delays on the same copy at fast: full BIST done on all 13 macros with no fail in 5137 cycles and no enable-rule breach; 178.0 s of simulation; whole recipe 16 min 11 s on one core; macro setup and hold windows and wire delays not simulated
-pairstart-1,bench,,,,,,,PAIR_START_MAX of every slice against the model's pair-start bounds (one value in 40 of 47 slices, 5 to 6 in 7 multi-pair I slices): 12 runs pass on the release RTL; signoff bench 17 of 17 in 191 s; mutants on f0bf607 27 of 30 all and 16 of 20 control in 898 s; mutant 12 caught in test=idle
+pairstart-1,bench,,,,,,,PAIR_START_MAX of every slice against the model's pair-start bounds (one value in 40 of 47 slices; 5 to 6 in 7 multi-pair I slices): 12 runs pass on the release RTL; signoff bench 17 of 17 in 191 s; mutants on f0bf607 27 of 30 all and 16 of 20 control in 898 s; mutant 12 caught in test=idle
+slice-mbs-cases,bench,,,,,,,the eight slices of tests/cases/slice_mbs one at a time on the release 1.0 RTL with the ECO's bench patch: slices 0 to 3 (skipped MBAFF top waiting; data out in the bottom's skip or field flag) read SLICE_MBS one too high (11 for 10 and 7 for 6 three times) and slices 4 to 7 pass; on the patched copy make fix-bench passes all 12 runs
+eco-mbs-1,functional eco,-0.58,,0.11,,0,,patch of 109 cells added and 70 removed placed at the mean of its start cells in a copy of final-7 and routed: the count's carry chain spread over 150 um and its paths missed setup by 0.581 ns at slow (layout tool's timing)
+eco-mbs-2,functional eco,-0.09,,0.11,,0,,patch cells moved to the mean of all neighbors for 20 rounds and repaired with every start cell and net held: patch paths +1.276 ns; the design's worst path fell to -0.09 ns through the patch's load on u_bin_seq.state_q[2]
+eco-mbs-3,functional eco,-0.003,,0.11,,0,,each patch input reads the copy of its register output with the most setup slack: worst path -0.003 ns against the release's +0.001 ns (2.2 fF of coupling to new wires on net22967); patch paths +0.903 ns; signoff-eco-1 then found a copy driving 9 loads
+eco-mbs-4,functional eco,0.002,,0.11,,0,,old logic removed before the new is connected and copies held to 8 loads: patch paths +0.820 ns setup at slow and +0.285 ns hold at fast; 150 nets routed again with no violation; wire length 7888642 um against 7880976; clock report within 3 ps of final-7; about 5 minutes at 8 threads
+signoff-eco-1,signoff,,,,,,,whole sign-off of eco-mbs-3 with signoff/cabac_dec_slice_mbs.toml: electrical failed 12 of 37 items (rebuffer75747/X drives 9 loads against 8 in every mode and corner); stopped after slack and corners had passed
+signoff-eco-2,signoff,0.069,0.00,0.062,,0,,whole sign-off of eco-mbs-4: lock design size placement bench structure antenna grid equiv macros crossings parasitics electrical slack corners coverage gatesim mutants constrained exceptions clocks sdc frozen (7 of 7 with the 70 removed cells listed) power ir lvs drc passed; the process was then killed by the machine's out-of-memory handler while a second whole sign-off ran beside it; routing rtl goals and record did not report
+gates-12,gate-level,,,,,,,make fix-signoff's project checks on the eco-mbs-4 netlist: scan shift through 16 chains of 482 to 483 flops with 39 lockup latches passes; four-state reset passes; BIST 5137 cycles with no enable-rule breach; SRAM loads 29.67 fF worst
+power-10,power,,,,,,,make power on the eco-mbs-4 netlist with its extraction: idle ratio 9.1% (4.679 of 51.139 mW); workload 51.427 mW; bist 106.340 mW with 61.374 in the macros (power-9 on final-7: 51.423 and 106.330 mW)
+gates-11-slow,gate-level,,,,,,,make gate-delays on eco-mbs-4 at slow: scan shift through 16 chains passes (165.7 s of simulation); full BIST done on all 13 macros with no fail in 5138 cycles and no enable-rule breach (164.2 s)
+gates-11-fast,gate-level,,,,,,,make gate-delays on eco-mbs-4 at fast: scan shift passes (167.3 s); full BIST done with no fail in 5137 cycles (169.3 s); whole recipe 15.5 min on one core
+handoff-7,hand-off,0.002,0.00,0.062,,,,make handoff's recipe on eco-mbs-4 (make fix-handoff) in about 6 min at 4 threads: every view read back; 5 of 124 check lines differ from handoff-6 (one more GDS cell sg13g2_fill_8; 4 fewer instances; SDC slacks within 3 ps)
+pairstart-2,bench,,,,,,,make fix-bench on 5ef8e78 failed the mbaff run at slice_mbs slice 0 (PAIR_START_MAX 6 against the model's 5); one slice at a time five of the eight read 6; the rule gained the tail wait (fewer than 14 bits left at the pair start) in a345621 and the ECO's bench then passed all 12 runs

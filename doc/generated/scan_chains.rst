@@ -1,4 +1,4 @@
-.. Written by scripts/integration_tables.py from build/flow/results/final.v (sha256 4ae221084084) of run final-7. Edit the script, not this file.
+.. Written by scripts/integration_tables.py from build/slice_mbs/results/final.v (sha256 467c4ee29187) of run eco-mbs-4. Edit the script, not this file.
 
 
 .. list-table::
