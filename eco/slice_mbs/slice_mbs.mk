@@ -1,6 +1,3 @@
-# The SLICE_MBS count of release 1.1, as an ECO on the routed database of release 1.0. The frozen RTL, bench and
-# flow stay as they are, so the targets above still rebuild the release. The patches apply to a copy, the copy is
-# synthesized again, and its changed registers' fan-in cones go into a copy of the release database.
 FIX := slice_mbs
 FIX_DIR := eco/$(FIX)
 FIX_BUILD := build/$(FIX)
@@ -14,7 +11,8 @@ FIX_RTL = $(addprefix $(FIX_SRC)/,$(RTL_FILES))
 .PHONY: fix-source fix-bench fix-synth fix-patch fix-layout fix-gds fix-signoff fix-handoff fix-gate-delays
 
 # COPY
-# The design file of the copy names the patched RTL and bench, and the cases stay where they are.
+# The release's RTL and flow stay as they are, so that make still rebuilds release 1.0, and the patches apply to a
+# copy. The design file of the copy names the patched RTL and bench, and the cases stay where they are.
 define FIX_DESIGN
 import json
 import sys
