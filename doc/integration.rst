@@ -6,15 +6,32 @@ is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the bloc
 Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over the block. The abstract blocks every layer from
 Metal1 to TopMetal2 over the whole die.
 
-The layout described here is run final-7, the release 1.0 layout. Its sign-off is run full-6, its power figures come
-from run power-9 and its gate-level simulations from run gates-8. The ports, registers and record formats are
-specified in the interface specification, which governs wherever this note repeats it.
+The layout described here is run eco-mbs-4, the release 1.1 layout: the release 1.0 layout final-7 with the ECO of the
+SLICE_MBS count routed into it. Its sign-off is signoff-eco-3, its power figures come from run power-10 and its
+gate-level simulations from runs gates-11 and gates-12. Figures marked final-7 were read on release 1.0 and are
+unchanged by the ECO, as the sections below say. The ports, registers and record formats are specified in the
+interface specification, which governs wherever this note repeats it.
+
+Changes from release 1.0
+------------------------
+
+- SLICE_MBS no longer counts a skipped MBAFF top macroblock whose bottom fails before the pair's field flag. No port,
+  register address or record format changes.
+- 109 cells were added and 70 removed in bin_seq's count logic. No other cell moved, and the pins, the outline, the
+  supply taps, the clock trees and the scan chains are those of final-7 (sign-off's [frozen] check).
+- Clock insertion and skew differ from final-7 by at most 3 ps in any row of the clock report, and setup at slow in
+  ``func`` and ``bist`` reads +0.069 ns where final-7 read +0.065 ns.
+- The views were written again from the ECO layout (handoff-7): the GDS holds one more cell, ``sg13g2_fill_8``, and
+  the timing models and written SDCs differ by at most 3 ps from release 1.0's.
 
 The pin, supply tap and scan chain tables below are generated from the layout by ``scripts/integration_tables.py``
 (pins and taps from final.def, chains from the routed netlist final.v). Each generated file names the file and the
-checksum it was made from. The tables of final-7 were written with::
+checksum it was made from. The tables of eco-mbs-4 were written with::
 
-   python3 scripts/integration_tables.py --run final-7
+   python3 scripts/integration_tables.py --netlist build/slice_mbs/results/final.v \
+       --def build/slice_mbs/results/final.def --run eco-mbs-4
+
+Apart from their first lines they equal those of final-7.
 
 The script fails when a pin is off the die edge, a chain cannot be traced, a chain inverts, or a chain changes
 clock without a lockup latch. It was seen to fail on a copy of the final-6 netlist with the lockup latch of chain 1
@@ -44,8 +61,8 @@ Clocks
      - Frequency
      - Period
      - Drives
-     - Insertion at slow, min to max (final-7)
-     - Insertion at fast, min to max (final-7)
+     - Insertion at slow, min to max (final-7, within 3 ps in eco-mbs-4)
+     - Insertion at fast, min to max (final-7, within 3 ps in eco-mbs-4)
    * - ``clk``
      - 133 MHz
      - 7.518 ns
@@ -164,12 +181,12 @@ Scan chains
 -----------
 
 The block is full scan with muxed scan flops on 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-ordered by placement and cut into equal lengths. In final-7 they hold 7,715 flops, 482 or 483 to a chain (a spread
+ordered by placement and cut into equal lengths. In eco-mbs-4, as in final-7, they hold 7,715 flops, 482 or 483 to a chain (a spread
 of 0.21%), with 39 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
 ``scan_mode`` and ``bist_mode`` registers, the falling-edge ``tdo`` flop and the ``trst_n`` synchronizer are not on
 the chains, because they hold the test mode while the chains shift.
 
-The table is traced from the routed netlist of final-7. Each chain is walked back from ``scan_out[k]`` to
+The table is traced from the routed netlist of eco-mbs-4. Each chain is walked back from ``scan_out[k]`` to
 ``scan_in[k]``, and the clock of every flop is traced back from its clock pin to the region clock gate, clock mux or
 port that roots its tree. The tree names are those of the clock report:
 
@@ -191,7 +208,7 @@ low, so it adds no shift cycle. The script checks that every such change has a l
 elsewhere. Chain 0 holds 32 of the 39 latches because it passes the leaf-gated registers of ``mbist`` and
 ``ctx_init``. The complete order, flop by flop, is written by ``scripts/chain_report.py`` from the same netlist.
 
-In gates-8 the scan shift simulation of final.v passed on all 16 chains. Each chain shifted all zeros, all ones and
+In gates-12 the scan shift simulation of the ECO's final.v passed on all 16 chains, as gates-8 did on final-7. Each chain shifted all zeros, all ones and
 ``0011`` for one chain length each, 1,932 shift cycles in all, with no mismatch or unknown bit. Every measured
 length equalled the traced one, and ``scan_mode`` stayed at 1 on every shift cycle.
 
@@ -328,7 +345,7 @@ than ``0x1FFFF``. A clean run reads MBIST_STATUS as ``0x3FFF``: bit 0 and bits 1
 macro i sets bit 14 + i and its first failing word address. After leaving BIST mode, all three resets must be applied
 and the init tables reloaded, since the macros hold test patterns.
 
-.. list-table:: Full run on the routed netlist of final-6 (gates-6; gates-8 read the same cycle counts on final-7)
+.. list-table:: Full run on the routed netlist of final-6 (gates-6; gates-8 on final-7 and gates-12 on eco-mbs-4 read the same cycle counts)
    :header-rows: 1
 
    * - Figure
@@ -359,13 +376,13 @@ of its net. The chip's grid must reach all twelve.
 .. include:: generated/supply_taps.rst
 
 The current per rail is the block's power at the typical corner (1.2 V, 25 C) over 1.2 V, since ``VDD`` and
-``VSS`` carry the same current. The power figures are those of run power-9 on the final-7 netlist with its own
+``VSS`` carry the same current. The power figures are those of run power-10 on the eco-mbs-4 netlist with its own
 extraction. The share per tap assumes the six taps of a rail share evenly, which the grid does not enforce.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load (power-9)
+   * - Load (power-10)
      - Power
      - Current per rail
      - At 1.25 times
@@ -387,10 +404,10 @@ extraction. The share per tap assumes the six taps of a rail share evenly, which
      -
 
 The BIST run is the heavier load. Idle standard-cell power is 9.1% of the workload's. Sign-off judges the static drop
-at its own power figure of the BIST window, 124 mW (103 mA) in full-6. Sign-off extracts and annotates the layout
-itself, and we have not analysed its difference to power-9.
+at its own power figure of the BIST window, 124 mW (103 mA) in signoff-eco-3, as in full-6. Sign-off extracts and annotates the layout
+itself, and we have not analysed its difference to power-10.
 
-The static drop within the block is sign-off's analysis of full-6, from the taps to the cell pins at 124 mW. Since
+The static drop within the block is sign-off's analysis of signoff-eco-3, from the taps to the cell pins at 124 mW. Since
 the drop scales with the current, we scale it by 1.25 for the limit. The rest of the 2% (24 mV) allowed from the
 chip's supply to the cells is left for the chip's grid up to the taps.
 
@@ -398,8 +415,8 @@ chip's supply to the cells is left for the chip's grid up to the taps.
    :header-rows: 1
 
    * - Rail
-     - Worst drop (full-6)
-     - Average drop (full-6)
+     - Worst drop (signoff-eco-3)
+     - Average drop (signoff-eco-3)
      - Worst drop at 1.25 times
      - Left for the chip's grid
    * - ``VDD``
@@ -475,7 +492,7 @@ clock must reach the block's input drivers about as late as the block's own regi
 
 In shift and capture every other signal port is timed against ``tck`` as well, as the port budgets give. At slow,
 ``scan_in`` needs -1.13 ns of setup and 1.48 ns of hold at ``tck``, ``scan_en`` needs 2.07 ns of setup and 0.47 ns
-of hold, and ``scan_out`` follows ``tck`` by 5.70 to 5.88 ns (final-7). ``bist_mode`` changes no path between a
+of hold, and ``scan_out`` follows ``tck`` by 5.70 to 5.88 ns (final-7 and eco-mbs-4). ``bist_mode`` changes no path between a
 port and the register behind it, so the bist models carry the same arcs and values as the functional ones and
 differ only in the library name. They are delivered so that chip-level BIST timing can load one model per mode.
 
@@ -484,5 +501,6 @@ port that the mode holds. The functional model read as a shift model fails on th
 capture model read as a shift model fails on the arc at ``scan_en``.
 
 The written SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its
-SPEF, not to the model. The views of final-7 and their read-back are in run record handoff-5, and the models of
-every mode in handoff-6.
+SPEF, not to the model. The views of final-7 and their read-back are in run record handoff-5, the models of every
+mode in handoff-6, and the views of eco-mbs-4, which ``make fix-handoff`` writes into build/slice_mbs/handoff, in
+handoff-7.

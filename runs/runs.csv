@@ -144,3 +144,6 @@ gates-11-slow,gate-level,,,,,,,make gate-delays on eco-mbs-4 at slow: scan shift
 gates-11-fast,gate-level,,,,,,,make gate-delays on eco-mbs-4 at fast: scan shift passes (167.3 s); full BIST done with no fail in 5137 cycles (169.3 s); whole recipe 15.5 min on one core
 handoff-7,hand-off,0.002,0.00,0.062,,,,make handoff's recipe on eco-mbs-4 (make fix-handoff) in about 6 min at 4 threads: every view read back; 5 of 124 check lines differ from handoff-6 (one more GDS cell sg13g2_fill_8; 4 fewer instances; SDC slacks within 3 ps)
 pairstart-2,bench,,,,,,,make fix-bench on 5ef8e78 failed the mbaff run at slice_mbs slice 0 (PAIR_START_MAX 6 against the model's 5); one slice at a time five of the eight read 6; the rule gained the tail wait (fewer than 14 bits left at the pair start) in a345621 and the ECO's bench then passed all 12 runs
+ci-12,ci,,,,,,,.ci/run on a fresh clone of bca9ab0 with an empty HOME: make ci passed in 19 min 17 s with make fix-bench (design 14 of 14; bench 17 of 17 on the patched copy) and mutants 2 of 2
+full-7,signoff,0.065,0.00,0.062,,0,1430321,make signoff on a clean clone (layout built at 5f23491 and signed off at 5ef8e78; the frozen inputs are equal): SIGNOFF PASS for release 1.0 with 29 checks (lock included) in 100 min; mutants 27 of 30 and 16 of 20 with the exact pair-start check; rtl leaves 66 of 26220 compare points on 20000 random cycles
+signoff-eco-3,signoff,0.069,0.00,0.062,,0,1430524,the ECO part of make signoff on the clean clone (a345621): SIGNOFF PASS for signoff/cabac_dec_slice_mbs.toml with 30 checks in 101 min; frozen 7 of 7 with 70 listed removals; cells_added 95 (bound 130) cells_moved 0 cells_resized 0 nets_rerouted 219 (bound 420); rtl 66 of 26220 points on random cycles as in the release; mutants 27 of 30 and 16 of 20

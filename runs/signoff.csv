@@ -22,3 +22,26 @@ cabac_dec,setup_slack_ns,0.064737
 cabac_dec,synth_cells,83306
 cabac_dec,timed_endpoints,86443
 cabac_dec,wire_length_um,7.88098e+06
+cabac_dec_slice_mbs,bench_bins_per_cycle,1.671
+cabac_dec_slice_mbs,bench_bist_cycles,5354
+cabac_dec_slice_mbs,bench_bist_window_end_ns,88822.7
+cabac_dec_slice_mbs,bench_bist_window_start_ns,50293
+cabac_dec_slice_mbs,bench_cycles,23510
+cabac_dec_slice_mbs,bench_dense_bins_per_cycle,1.671
+cabac_dec_slice_mbs,bench_idle_end_ns,81752
+cabac_dec_slice_mbs,bench_idle_start_ns,51687
+cabac_dec_slice_mbs,bench_init_cycles,88
+cabac_dec_slice_mbs,bench_pair_start_max,6
+cabac_dec_slice_mbs,cell_area_um2,1.43052e+06
+cabac_dec_slice_mbs,core_area_um2,4.2839e+06
+cabac_dec_slice_mbs,die_area_um2,4.51549e+06
+cabac_dec_slice_mbs,excepted_endpoints,1428
+cabac_dec_slice_mbs,exceptions,27
+cabac_dec_slice_mbs,hold_slack_ns,0.062198
+cabac_dec_slice_mbs,max_delays_ns,7.5
+cabac_dec_slice_mbs,period_ns,7.518
+cabac_dec_slice_mbs,power_mw,124.389
+cabac_dec_slice_mbs,setup_slack_ns,0.06874
+cabac_dec_slice_mbs,synth_cells,83021
+cabac_dec_slice_mbs,timed_endpoints,86443
+cabac_dec_slice_mbs,wire_length_um,7.88864e+06
