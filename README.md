@@ -43,7 +43,7 @@ otherwise, its figure follows in brackets (full-6 on final-7).
 | Bench coverage of the RTL | 90% of lines and of branches | 99.49% of lines, 98.86% of branches, five `mbist` points excluded with reasons | signoff-eco-3 |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 16 of 20 in control logic (26 and 16 in release 1.0, before the exact pair-start check); the survivors are listed with their causes in the testbench section | signoff-eco-3 |
 
-The release run is `make signoff` on a clean clone with an empty build folder. The clone was made at 5f23491, where `make gds` built final-7 from synthesis to GDS in 32 minutes, and was advanced to 5ef8e78 for `make signoff`. Release 1.0's sign-off (full-7) passed in 100 minutes and its project checks passed. While it ran, the clone was advanced to a345621, whose changes (the model's pair-start rule, one file of tests/cases/slice_mbs and the interface specification) the release's sign-off does not read, and `make fix-gds` made the ECO's synthesis, patch, layout and GDS beside it in 3 minutes. The ECO part of `make signoff` then found those stages unchanged and ran the ECO's sign-off (signoff-eco-3, 101 minutes) and its project checks. The ECO layout's DEF is byte for byte that of eco-mbs-4 in the working build, and final-7's that of the release build. The runs are listed in runs/runs.csv, and those that decided something have a record in runs/. Sign-off's own figures are in runs/signoff.csv.
+The release run is `make signoff` on a clean clone with an empty build folder. The clone was made at 5f23491, where `make gds` built final-7 from synthesis to GDS in 32 minutes, and was advanced to 5ef8e78 for `make signoff`. Release 1.0's sign-off (full-7) passed in 100 minutes and its project checks passed. While it ran, the clone was advanced to a345621, whose changes (the model's pair-start rule, one file of tests/cases/slice_mbs and the interface specification) the release's sign-off does not read, and `make fix-gds` made the ECO's synthesis, patch, layout and GDS beside it in 3 minutes. The ECO part of `make signoff` then found those stages unchanged and ran the ECO's sign-off (signoff-eco-3, 101 minutes) and its project checks. `make signoff` ended with exit 0 after 3 hours 29 minutes. The ECO layout's DEF is byte for byte that of eco-mbs-4 in the working build, and final-7's that of the release build. The runs are listed in runs/runs.csv, and those that decided something have a record in runs/. Sign-off's own figures are in runs/signoff.csv.
 
 ## Closed in this pass and open
 
