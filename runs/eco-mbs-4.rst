@@ -83,3 +83,12 @@ was added. Total wire length went from 7,880,976 um to 7,888,642 um (+0.1%).
 
 The clock tree report of the ECO layout equals the release's to within 3 ps in every row (for example ``clk`` over
 all trees at slow: 1.872 to 2.323 ns and 0.451 ns of skew in both).
+
+Checks of the ECO's own scripts
+-------------------------------
+
+scripts/eco_cone.py fails on a register list that matches nothing in the new netlist (``eco_cone: no register for
+u_bin_seq.no_such_register*``, exit 1, run by hand on the ECO's netlists). The layout step's copy rule was seen to
+fail once, in the first attempt at eco-mbs-4 before the old logic was removed first (``no copy of
+u_bin_seq.slice_mbs\[0\] has room for 4 more loads``). The other failure paths of both scripts (a register missing
+from the layout, a cell to remove that still drives loads, a patch file line of an unknown kind) were not exercised.

@@ -78,6 +78,11 @@ Open, each written down where it belongs:
   holds it at 1.
 - The ECO's patch cells come from a fresh synthesis of the patched RTL. Repair rebuilt 7 small cones of the patch, so
   the patch in the layout differs from the new netlist's cones in structure; sign-off's equiv proves them equal.
+- flow/functional_eco.tcl repeats a few blocks of the frozen flow: the opening settings of the routing steps, the
+  antenna rounds of flow/eco.tcl and the outputs of flow/final.tcl. Sharing them would change the frozen scripts
+  that rebuild release 1.0, and the ECO script is the one that release 1.1 was signed off with, so they stand.
+- The ECO scripts' failure paths were seen to fire for an unmatched register list and a copy without room for the
+  patch's loads only (eco-mbs-4).
 - The cell count is 2.7 times the plan's estimate of 31,000. Most of the cells are the syntax sequencer's candidate
   logic and the context working set, and sign-off's size check passes.
 - Mutant survivors 13, 20 and 95 are open with their causes, and 1, 90, 91 and 105 are traced to unreachable code,
