@@ -157,14 +157,15 @@ ci-eqcheck: ci-flow
 	$(OPEN_ITEM) eqcheck -- $(MAKE) --no-print-directory eqcheck
 
 # CHECKS SEEN TO FAIL
-# The project's load and picture checks each run on a bad input that a script in tests/cases writes, and this target
-# passes only if each fails there with its own message.
+# The project's load, picture and power breakdown checks each run on a bad input that a script in tests/cases
+# writes, and this target passes only if each fails there with its own message.
 BAD_INPUTS := $(BUILD)/bad_inputs
 
 bad-inputs:
 	@mkdir -p $(BAD_INPUTS)
 	python3 tests/cases/sram_load/make_overload.py --out $(BAD_INPUTS)
 	python3 tests/cases/unit_picture/make_unknown_master.py --out $(BAD_INPUTS)/unknown_master.def
+	python3 tests/cases/power_breakdown/make_missing_net.py --out $(BAD_INPUTS)/missing_net
 	@if python3 scripts/sram_load.py --netlist $(BAD_INPUTS)/overload.v --spef $(BAD_INPUTS)/overload.spef \
 	    --liberty $(SRAM_LOAD_LIBERTY) --macros 1 > $(BAD_INPUTS)/sram_load.log 2>&1; then \
 	    echo "bad-inputs: the SRAM load check passed an overloaded pin"; exit 1; fi
@@ -175,7 +176,12 @@ bad-inputs:
 	    echo "bad-inputs: the picture script drew a cell of an unknown master"; exit 1; fi
 	@grep -q 'no LEF size for 1 masters' $(BAD_INPUTS)/unit_picture.log \
 	    || { echo "bad-inputs: the picture script failed for another reason"; cat $(BAD_INPUTS)/unit_picture.log; exit 1; }
-	@echo "bad-inputs: both checks fail on their bad inputs"
+	@if python3 scripts/power_breakdown.py --netlist $(BAD_INPUTS)/missing_net/netlist.v --build $(BAD_INPUTS)/missing_net \
+	    --out $(BAD_INPUTS)/missing_net/breakdown.rst > $(BAD_INPUTS)/power_breakdown.log 2>&1; then \
+	    echo "bad-inputs: the power breakdown passed a SAIF without a flop's Q net"; exit 1; fi
+	@grep -q 'has no activity for 1 nets at flop pins, e.g. u_arith_engine.range_q\[1\]' $(BAD_INPUTS)/power_breakdown.log \
+	    || { echo "bad-inputs: the power breakdown failed for another reason"; cat $(BAD_INPUTS)/power_breakdown.log; exit 1; }
+	@echo "bad-inputs: the three checks fail on their bad inputs"
 
 bench-check:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
