@@ -23,7 +23,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 export RESULTS THREADS
 
-.PHONY: bad-inputs ci ci-gate ci-eqcheck bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff report early check-floorplan ci-flow eqcheck picture sim cases model-check clean
+.PHONY: bad-inputs ci ci-gate ci-equivalence bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff signoff-1.0 signoff-1.1 report early check-floorplan ci-flow equivalence picture sim cases model-check clean
 
 all: place
 
@@ -87,12 +87,15 @@ gds: final
 	$(call stage,gds,$(RESULTS)/final.def $(RESULTS)/final_views.txt scripts/merge_gds.py,\
 	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESULTS)/final.def --out $(RESULTS)/final.gds @$(RESULTS)/final_views.txt,$(RESULTS)/gds.log)
 
-# The whole sign-off on the streamed layout, one run at a time.
-# The sign-off command, which records its figures in runs/signoff.csv, then the project's own checks on the final
-# netlist: scan shift, four-state reset, BIST, idle ratio and workload power, the SRAM read-data loads, and the
-# insertion and skew of every clock tree; every one runs, and any miss fails. The ECO of release 1.1 follows on the
-# same layout, with the same checks.
-signoff: gds
+# SIGN-OFF
+# make signoff builds release 1.2 from its RTL and signs it off (release_1_2/release_1_2.mk). Releases 1.0 and 1.1
+# keep their own targets, one whole sign-off at a time.
+signoff: signoff-1.2
+
+# Release 1.0: the sign-off command, which records its figures in runs/signoff.csv, then the project's own checks on
+# the final netlist: scan shift, four-state reset, BIST, idle ratio and workload power, the SRAM read-data loads, and
+# the insertion and skew of every clock tree; every one runs, and any miss fails.
+signoff-1.0: gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory gate-checks GATE_NETLIST=$(RESULTS)/final.v || status=1; \
@@ -100,8 +103,10 @@ signoff: gds
 	$(MAKE) --no-print-directory sram-load || status=1; \
 	cat $(RESULTS)/final_clock_tree.rpt || status=1; \
 	python3 model/check_nbr_record.py || status=1; \
-	$(MAKE) --no-print-directory fix-signoff || status=1; \
 	exit $$status
+
+# Release 1.1: the ECO on release 1.0's layout, with the same checks.
+signoff-1.1: fix-signoff
 
 # Timing of one stage in every mode: make report STAGE=cts
 STAGE ?= place
@@ -135,8 +140,8 @@ ci-flow: place
 	done
 	$(MAKE) --no-print-directory check-floorplan
 
-eqcheck: place
-	tools/eqcheck.sh $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/synth $(BUILD)/eqcheck
+equivalence: place
+	tools/eqcheck.sh $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/synth $(BUILD)/equivalence
 
 # CI
 # The sign-off's function checks, the flow through global placement with its checks, the gate-level scan, reset and
@@ -146,15 +151,15 @@ eqcheck: place
 # fails, so that the list stays true.
 OPEN_ITEM := python3 scripts/open_item.py
 
-ci: bench-check ci-flow ci-gate ci-eqcheck early nbr-check bad-inputs fix-bench
+ci: bench-check ci-flow ci-gate ci-equivalence early nbr-check bad-inputs fix-bench bench-1.2
 
 ci-gate: ci-flow
 	$(OPEN_ITEM) gate_scan -- $(MAKE) --no-print-directory gate-scan
 	$(OPEN_ITEM) gate_reset -- $(MAKE) --no-print-directory gate-reset
 	$(OPEN_ITEM) gate_bist -- $(MAKE) --no-print-directory gate-bist
 
-ci-eqcheck: ci-flow
-	$(OPEN_ITEM) eqcheck -- $(MAKE) --no-print-directory eqcheck
+ci-equivalence: ci-flow
+	$(OPEN_ITEM) equivalence -- $(MAKE) --no-print-directory equivalence
 
 # CHECKS SEEN TO FAIL
 # The project's load, picture and power breakdown checks each run on a bad input that a script in tests/cases
@@ -209,3 +214,7 @@ clean:
 # RELEASE 1.1
 # The functional ECO of release 1.1 on the release layout, in a folder of its own.
 include eco/slice_mbs/slice_mbs.mk
+
+# RELEASE 1.2
+# Leaf clock gates for power, as a new layout of the release 1.1 RTL.
+include release_1_2/release_1_2.mk

@@ -32,7 +32,7 @@ otherwise, its figure follows in brackets (full-6 on final-7).
 | Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach; with the routed delays 5,138 at slow and 5,137 at fast, all done, no fail | gates-12; gates-11 |
 | Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops (0.21% apart), 39 lockup latches, as in release 1.0; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held, also with the routed delays at slow and at fast | gates-12; gates-11 |
 | Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, unchanged by the ECO ([frozen] outline) | signoff-eco-3 |
-| ECO size | bounds set from the patch before the layout ran | 95 cells added (at most 130), 0 start cells moved or resized, 70 removed and listed, 219 nets routed again (at most 420); the patch file held 109 cells, and repair took out 14 net | signoff-eco-3 |
+| ECO size | bounds set from the patch before the layout ran | 95 cells added (at most 130), 0 start cells moved or resized, 70 removed and listed, 219 nets routed again (at most 420); the patch file held 109 cells, of which repair at placement removed 11 buffers, added 5 and rebuilt 7 small cones, which left 95 | signoff-eco-3 |
 | Cell count | planned 31,000 (estimate) | 83,319 at the release's synthesis, 83,034 at the ECO's, of which only the patch's cones are used | final-7; eco-mbs-4 |
 | Idle standard-cell power | at most 15% of full load | 9.1% while a slice starves mid-way and between slices (routed netlist, nominal extraction, typical corner) | power-10 |
 | Power of the two workloads | the heavier sets the IR check | all-macro BIST 106.3 mW (61.4 mW in the macros), intra residual decode 51.4 mW | power-10 |
@@ -144,7 +144,7 @@ database (flow/functional_eco.tcl), and `fix-gds` streams it. signoff/cabac_dec_
 configuration, with the same locked limits and a [frozen] table.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `report STAGE=name`,
-`picture`, `gate-checks`, `power`, `handoff`, `eqcheck`, `cases` (regenerates tests/cases from the model) and
+`picture`, `gate-checks`, `power`, `handoff`, `equivalence`, `cases` (regenerates tests/cases from the model) and
 `model-check` (the model against streams from x264, outside CI). `BUILD` and `THREADS` can be set on the command
 line. scripts/unit_picture.py draws a placed or routed DEF with its cells coloured by unit
 (doc/placement_final5.png before the loop region, doc/placement.png after it).
