@@ -26,5 +26,10 @@ export REPAIR_TOOL_ARGS :=
 export GRT_TOOL_ARGS :=
 export DRT_TOOL_ARGS :=
 
+# Tcl sourced by the placement, clock tree and global route steps after the database is read; empty for releases
+# 1.0 and 1.1, whose layouts are frozen, and set by release 1.2
+export LAYOUT_HOOK :=
+RELEASE_1_2_LAYOUT_HOOK := tools/layout_effort.tcl
+
 # after the ECO's routing: nets of the router's remaining markers are routed again ahead of the others
 export ECO_ROUTE_HOOK := tools/route_markers.tcl
