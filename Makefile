@@ -60,15 +60,15 @@ floorplan: synth
 	    NETLIST=$(BUILD)/synth/synth.v $(PNR_CMD) flow/floorplan.tcl,$(RESULTS)/floorplan.log)
 
 place: floorplan
-	$(call stage,place,$(RESULTS)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_enable.tcl constraints/func.sdc,\
+	$(call stage,place,$(RESULTS)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_enable.tcl constraints/func.sdc $(LAYOUT_HOOK),\
 	    $(PNR_CMD) flow/place.tcl,$(RESULTS)/place.log)
 
 cts: place
-	$(call stage,cts,$(RESULTS)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl flow/test_hold.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk,\
+	$(call stage,cts,$(RESULTS)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl flow/test_hold.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk $(LAYOUT_HOOK),\
 	    THREADS=$(THREADS) $(PNR_CMD) flow/cts.tcl && THREADS=$(THREADS) STAGE=cts $(PNR_CMD) flow/test_hold.tcl,$(RESULTS)/cts.log)
 
 grt: cts
-	$(call stage,grt,$(RESULTS)/cts.odb $(FLOW_COMMON) flow/global_route.tcl constraints/func.sdc tools/tools.mk,\
+	$(call stage,grt,$(RESULTS)/cts.odb $(FLOW_COMMON) flow/global_route.tcl constraints/func.sdc tools/tools.mk $(LAYOUT_HOOK),\
 	    THREADS=$(THREADS) $(PNR_CMD) flow/global_route.tcl,$(RESULTS)/grt.log)
 
 route: grt

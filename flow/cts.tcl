@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source $project/flow/clock_report.tcl
 
 read_db $results/place.odb
+if {[tool_args LAYOUT_HOOK] ne ""} { source $project/[tool_args LAYOUT_HOOK] }
 read_sdc $project/constraints/func.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $results/cts.odb
+if {[tool_args LAYOUT_HOOK] ne ""} { source $project/[tool_args LAYOUT_HOOK] }
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
 set_propagated_clock [all_clocks]

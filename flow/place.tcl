@@ -3,6 +3,7 @@ source $project/flow/scan.tcl
 source $project/flow/scan_enable.tcl
 
 read_db $results/floorplan.odb
+if {[tool_args LAYOUT_HOOK] ne ""} { source $project/[tool_args LAYOUT_HOOK] }
 read_sdc $project/constraints/func.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
