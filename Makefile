@@ -23,6 +23,10 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 export RESULTS THREADS
 
+# A later release keeps the pins of the released layout from a list (release_1_2/pins.txt); empty, the floorplan
+# places them.
+export PIN_LIST :=
+
 .PHONY: bad-inputs ci ci-gate ci-equivalence bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff signoff-1.0 signoff-1.1 report early check-floorplan ci-flow equivalence picture sim cases model-check clean
 
 all: place
@@ -56,7 +60,7 @@ synth:
 
 # LAYOUT
 floorplan: synth
-	$(call stage,floorplan,$(BUILD)/synth/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/grid.tcl constraints/func.sdc,\
+	$(call stage,floorplan,$(BUILD)/synth/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/grid.tcl constraints/func.sdc $(PIN_LIST),\
 	    NETLIST=$(BUILD)/synth/synth.v $(PNR_CMD) flow/floorplan.tcl,$(RESULTS)/floorplan.log)
 
 place: floorplan

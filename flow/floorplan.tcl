@@ -101,7 +101,28 @@ set_io_pin_constraint -pin_names [port_names {bs_*}] -region left:[expr {$core_y
 set_io_pin_constraint -pin_names [port_names {se_*}] -region right:[expr {$core_y + $south_band}]-[expr {$core_y + $south_band + 2 * $narrow_width + $macro_gap}]
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
 set_io_pin_constraint -pin_names [port_names {ring_* tck trst_n tms tdi tdo scan_*}] -region bottom:$gap_left-$gap_right
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+# A later release of the same ports keeps the released pins. place_pins orders each region by the netlist, so it
+# would move them, and chip integration keeps the positions of the released abstract.
+if {[info exists ::env(PIN_LIST)] && $::env(PIN_LIST) ne ""} {
+    set listed {}
+    set handle [open $::env(PIN_LIST)]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} { error "pin list: no port $name" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        lappend listed $name
+    }
+    close $handle
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] ni {POWER GROUND} && [$term getName] ni $listed} {
+            error "pin list: port [$term getName] is not listed"
+        }
+    }
+    puts "pin list: [llength $listed] pins placed from $::env(PIN_LIST)"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+}
 
 # CLOCK ROOT
 # The mux and the region gates are fixed in a row centred on the clk pin before placement, so that every region's

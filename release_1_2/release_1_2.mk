@@ -8,10 +8,11 @@ RELEASE_PATCHES := $(FIX_PATCHES) $(RELEASE_DIR)/clock_gates.patch
 RELEASE_RTL = $(addprefix $(RELEASE_SRC)/,$(RTL_FILES))
 
 # The release 1.1 RTL with its bench, and the leaf clock gates, are a copy beside the frozen RTL. The flow's stages run
-# on that copy in a build folder of their own, with the flow's scripts and settings. Placement, the clock tree and
-# global routing also source the release's layout hook, which the frozen releases leave empty.
+# on that copy in a build folder of their own, with the flow's scripts and settings. The floorplan takes release
+# 1.1's pins from a list that scripts/pin_list.py wrote from the eco-mbs-4 layout, and placement, the clock tree and
+# global routing source the release's layout hook. The frozen releases leave both empty.
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) RTL_FILES="$(RELEASE_RTL)" \
-    LAYOUT_HOOK=$(RELEASE_1_2_LAYOUT_HOOK)
+    LAYOUT_HOOK=$(RELEASE_1_2_LAYOUT_HOOK) PIN_LIST=$(RELEASE_DIR)/pins.txt
 
 .PHONY: source-1.2 bench-1.2 synth-1.2 place-1.2 cts-1.2 grt-1.2 gds-1.2 power-1.2 equivalence-1.2 handoff-1.2 \
     gate-delays-1.2 signoff-1.2
