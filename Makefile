@@ -26,6 +26,8 @@ export RESULTS THREADS
 # A later release keeps the pins of the released layout from a list (release_1_2/pins.txt); empty, the floorplan
 # places them.
 export PIN_LIST :=
+# Release 1.2 buffers the long last nets of flops that still miss setup after the ECO's rounds.
+ECO_LATE_NETS :=
 
 .PHONY: bad-inputs ci ci-gate ci-equivalence bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff signoff-1.0 signoff-1.1 report early check-floorplan ci-flow equivalence picture sim cases model-check clean
 
@@ -81,7 +83,7 @@ route: grt
 
 eco: route
 	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk tools/route_markers.tcl,\
-	    THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
+	    ECO_LATE_NETS=$(ECO_LATE_NETS) THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
 
 final: eco
 	$(call stage,final,$(RESULTS)/eco.odb $(FLOW_COMMON) flow/final.tcl flow/clock_report.tcl scripts/scale_spef.py constraints/func.sdc tools/tools.mk,\

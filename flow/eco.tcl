@@ -223,6 +223,75 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
 }
 
+# LAST SETUP MISSES
+# Where a flop still misses setup behind a long last net that a small gate drives with a slow edge, a buffer at the
+# gate drives the wire. Setup repair takes such a step back while other ends miss by as much: on release 1.2 a
+# sg13g2_nor2_2 drove 63 fF to u_bin_seq.u_elem.state_q[1] with 0.43 ns of slew after the last round (run rel12).
+# Release 1.2 sets ECO_LATE_NETS.
+set late_net_buffer sg13g2_buf_8
+set late_net_wire 0.02                ;# pF of wire on the flop's net
+set late_net_slew 0.2                 ;# ns at the flop's pin
+set late_skew_buffer sg13g2_buf_1
+set late_skew_step 0.08               ;# ns, one sg13g2_buf_1 into a clock pin at slow
+if {[info exists ::env(ECO_LATE_NETS)] && $::env(ECO_LATE_NETS) ne ""} {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $results/eco_late.spef
+    foreach {corner factor} {slow 1.11 fast 0.89} {
+        exec python3 $project/scripts/scale_spef.py --nominal $results/eco_late.spef --factor $factor \
+            --out $results/eco_late_$corner.spef
+        read_spef -corner $corner $results/eco_late_$corner.spef
+    }
+    set late_nets {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin is_port] || [get_property $pin slew_max] < $late_net_slew} continue
+        set net [get_nets -of_objects $pin]
+        if {[get_property $net wire_capacitance] < $late_net_wire} continue
+        lappend late_nets [get_full_name $net]
+    }
+    set late_nets [lsort -unique $late_nets]
+
+    # A flop that misses with less room on its outputs than a skew buffer's step takes the smaller step of one
+    # sg13g2_buf_1 where that room covers it. u_bin_seq.u_elem.state_q[15] missed by 0.013 ns at sign-off with
+    # 0.09 ns of room, under the 0.12 ns step (run rel12).
+    set late_skew {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path_end endpoint]
+        if {[get_property $end is_port] || [get_property $end direction] ne "input"} continue
+        set cell [get_cells -of_objects $end]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+        if {[llength $clock_pin] != 1 || [llength $outputs] == 0 || [scan_head [get_full_name $cell]]} continue
+        if {[get_property [get_lib_cells -of_objects $cell] name] ni $skew_flops} continue
+        set room 1e9
+        foreach output $outputs {
+            set room [expr {min($room, [get_property $output slack_max])}]
+        }
+        if {$room >= $late_skew_step} { lappend late_skew $clock_pin }
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach clock_pin $late_skew {
+        insert_buffer -buffer_cell $late_skew_buffer -load_pins $clock_pin -buffer_name late_skew -net_name late_skew_net
+    }
+    puts "last setup misses: [llength $late_skew] flops take one $late_skew_buffer ahead of the clock"
+    foreach name $late_nets {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        insert_buffer -buffer_cell $late_net_buffer -net $name -location $location -buffer_name late_buf \
+            -net_name late_net
+    }
+    puts "last setup misses: [llength $late_nets] long nets buffered"
+    detailed_placement
+    global_route -end_incremental
+    place_decaps
+    check_placement -verbose
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \
+        -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
+}
+
 # ANTENNAS
 # The first detailed route left a few hundred nets over the cumulative ratio on Metal3 and Metal4 (run route-1).
 # Diodes go in next to the gates and the touched nets are routed again, a round at a time.

@@ -12,7 +12,7 @@ RELEASE_RTL = $(addprefix $(RELEASE_SRC)/,$(RTL_FILES))
 # 1.1's pins from a list that scripts/pin_list.py wrote from the eco-mbs-4 layout, and placement, the clock tree and
 # global routing source the release's layout hook. The frozen releases leave both empty.
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) RTL_FILES="$(RELEASE_RTL)" \
-    LAYOUT_HOOK=$(RELEASE_1_2_LAYOUT_HOOK) PIN_LIST=$(RELEASE_DIR)/pins.txt
+    LAYOUT_HOOK=$(RELEASE_1_2_LAYOUT_HOOK) PIN_LIST=$(RELEASE_DIR)/pins.txt ECO_LATE_NETS=1
 
 .PHONY: source-1.2 bench-1.2 synth-1.2 place-1.2 cts-1.2 grt-1.2 gds-1.2 power-1.2 equivalence-1.2 handoff-1.2 \
     gate-delays-1.2 signoff-1.2
