@@ -147,3 +147,16 @@ pairstart-2,bench,,,,,,,make fix-bench on 5ef8e78 failed the mbaff run at slice_
 ci-12,ci,,,,,,,.ci/run on a fresh clone of bca9ab0 with an empty HOME: make ci passed in 19 min 17 s with make fix-bench (design 14 of 14; bench 17 of 17 on the patched copy) and mutants 2 of 2
 full-7,signoff,0.065,0.00,0.062,,0,1430321,make signoff on a clean clone (layout built at 5f23491 and signed off at 5ef8e78; the frozen inputs are equal): SIGNOFF PASS for release 1.0 with 29 checks (lock included) in 100 min; mutants 27 of 30 and 16 of 20 with the exact pair-start check; rtl leaves 66 of 26220 compare points on 20000 random cycles
 signoff-eco-3,signoff,0.069,0.00,0.062,,0,1430524,the ECO part of make signoff on the clean clone (a345621): SIGNOFF PASS for signoff/cabac_dec_slice_mbs.toml with 30 checks in 101 min; frozen 7 of 7 with 70 listed removals; cells_added 95 (bound 130) cells_moved 0 cells_resized 0 nets_rerouted 219 (bound 420); rtl 66 of 26220 points on random cycles as in the release; mutants 27 of 30 and 16 of 20
+power-11,power,,,,,,,make power-breakdown on the eco-mbs-4 netlist with its extraction (power-10's activity): 70% of 51.43 mW is clock (18.02 mW tree cells and 18.05 mW flop clock pins); the region gates open in 99.98% to 100% of the workload's cycles; synthesis gated 142 bits; plan with estimates
+rel12-1,global route,-0.54,-102.10,0.08,,,2266047,release 1.2 netlist (0b24977; 79940 cells at synthesis) with the flow as it stood at 6 threads: +0.21 placed; +0.02 after the tree; -0.66 before repair on global routes; 495 endpoints all in u_bin_seq.u_elem; release 1.0's flow rebuilt here read -0.22 and 17 endpoints
+power-12,power,,,,,,2266047,make power on grt.v of rel12-1 and of release 1.0's flow rebuilt to global route (placement estimate; typical): workload 29.233 mW against 46.077 (-36.6%); flop clock pins 7.731 against 18.045 mW; tree cells 7.478 against 13.518; idle 8.3% and 8.7%; levers 1 and 2 measured 13.0 and 3.8 mW against estimates of 10 to 14 and 3.5
+rel12-1,final,-0.36,-13.49,0.11,,0,,ECO round starts -0.65 -0.39 -0.36 ns with 384 skew buffers; sign-off slack and electrical (r12-slack1): setup -0.267 ns on 60 endpoints (look_q to state_q loop); hold +0.112; workload 34.427 mW routed
+rel12-2,eco,-0.70,,,,,,ECO of rel12-1's route.odb with the tool's effort high and area priced at 20% per 1% of period: round starts -0.65 -0.70 -0.69 ns with 1634 skew buffers; stopped; not taken
+rel12-3,final,0.06,0.00,0.11,,0,2266619,layout hook (27e9ca7; 4bdbd1e) from placement on: +0.23 placed; +0.36 after the tree; +0.04 on global routes; ECO round starts -0.01 -0.01 -0.02; sign-off setup +0.131 hold +0.100 (r12-slack3); workload 34.213 mW; pins reordered by place_pins; not the release
+rel12-4,final,-0.13,,0.07,,0,,rel12-3 with release 1.1's pins from release_1_2/pins.txt (8a2ec8e): +0.31 placed; +0.20 after the tree; -0.28 on global routes; ECO round starts -0.39 -0.12 -0.14; sign-off setup -0.050 ns on 3 endpoints (p_q to state_q[1]) hold +0.054 (r12-slack4)
+rel12-5,final,-0.08,-0.54,0.07,,0,,rel12-4 with the ECO's last step buffering 5 long last nets: sign-off setup -0.013 ns at state_q[15] alone (r12-slack5); ECO copies with the tool's high effort and -skip_placing_again or -skip_cell_moves repeated rel12-4's rounds exactly and were stopped
+rel12-6,final,-0.06,-0.08,0.07,,0,,release 1.2 layout (4938722): the last step also gives 12 state_q flops one sg13g2_buf_1 ahead of the clock pin; sign-off setup +0.020 ns hold +0.054 ns; electrical 37 of 37 (r12-slack6); equivalence of the placed netlist with the RTL in three steps passes; 12 min from synthesis to GDS
+rebuild-12,rebuild,,,,,,,make fix-gds after each change to a shared script for release 1.2 (layout hook; pin list; ECO step twice): final-7's final.def sha256 5bfbe88e92fe and eco-mbs-4's ce599b941a37 byte for byte each time
+power-13,power,,,,,,,make power on the rel12-6 netlist with its extraction (typical): workload 35.514 mW (51.427 in release 1.1); idle 8.5% (3.005 mW); bist 88.639 mW with 61.375 in the macros (heavier); breakdown: tree cells 11.263 and flop clock pins 7.731 mW
+handoff-8,hand-off,-0.056,,0.070,,,,make handoff-1.2 on rel12-6 in 7 min: GDS (480 cells) and LEF (245 signal pins; taps 3 north and 3 south a rail) and LVS netlist and SPEF and Liberty of every mode at slow typical and fast and SDC per mode written and read back; 7715 flops in 16 chains of 482 to 483 with 112 lockup latches; SDC read-back setup -0.056 ns in func and bist on the layout tool's scaled extraction (sign-off +0.020) and hold +0.070 ns
+eqcheck-13,equivalence,,,,,,,make equivalence-1.2 on rel12-6 (placed netlist with release 1.1's pins and the high layout effort): layout 34 s; gates 16 s; rtl 75 s; all equivalent (exit 0); 3 min 20 s with the ungated synthesis

@@ -174,6 +174,43 @@ measured on this RTL.
 Smaller terms remain in both idle windows. ``u_mbist`` sits on the ungated root and 86% of its flops see every
 edge, and the ``clk`` side of ``ring_node`` runs on the root too.
 
+Where it goes, and release 1.2
+------------------------------
+
+``make power-breakdown`` reports every instance in the ``workload`` and both idle windows with the activity that
+``make power`` left, and tables the power by unit, clock tree, register, added cell kind and macro. The instances
+must add up to each window's report. Release 1.1 spent 70% of its 51.4 mW on the clock, because the region gates
+were open in nearly every cycle while most registers held their value (runs/power-11.rst). Release 1.2 adds 51
+leaf gates in the RTL on about 3,790 of those bits (release_1_2/README.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``workload`` window, routed
+     - release 1.1 (power-10)
+     - release 1.2 (power-13)
+   * - clock tree cells
+     - 18.0 mW
+     - 11.3 mW
+   * - flops' clock pins
+     - 18.0 mW
+     - 7.7 mW
+   * - other register power
+     - 1.2 mW
+     - 1.3 mW
+   * - logic and repair
+     - 13.9 mW
+     - 14.9 mW
+   * - macros
+     - 0.3 mW
+     - 0.3 mW
+   * - total
+     - 51.4 mW
+     - 35.5 mW
+   * - idle ratio
+     - 9.1%
+     - 8.5%
+
 What is not covered
 -------------------
 
