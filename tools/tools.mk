@@ -16,6 +16,9 @@ EQUIV_REF_CMD = $(SYNTH) ref --top $(1) --lib $(2) --remove-port 'scan_out' --fi
 EQUIV_CMD = cd $(1) && $(EQUIV) --config job.yaml
 EQUIV_JOB = tools/eqcheck_job.yaml
 
+# the equivalence check in three steps: TOP PLACED_NETLIST FILE_LIST SYNTH_DIR OUT_DIR
+EQUIV_SCRIPT := tools/eqcheck.sh
+
 # simulation of the testbench
 SIM_CMD = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
