@@ -147,7 +147,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 
 equivalence: place
-	tools/eqcheck.sh $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/synth $(BUILD)/equivalence
+	$(EQUIV_SCRIPT) $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/synth $(BUILD)/equivalence
 
 # CI
 # The sign-off's function checks, the flow through global placement with its checks, the gate-level scan, reset and
