@@ -143,6 +143,11 @@ hold      slow       +0.325 / +0.331      +0.289 / +0.331      +0.289 / +0.331  
 hold      fast       +0.108 / +0.054      +0.062 / +0.054      +0.062 / +0.054      +0.108 / +0.054
 ========  =========  ===================  ===================  ===================  ===================
 
+On another machine, with the same final.def (sha256 bae7ff789161), ``--only slack`` (r12-slack7) and the two
+release runs (signoff-12, signoff-13) read ``shift`` and ``capture`` setup at slow as +13.486 ns, not +14.841 ns, on
+the recovery check from ``rst_n``, an input timed against ``tck``, to ``u_arith_engine.range_q[6]``; every other
+figure of the table reads the same. The cause of the difference was not found.
+
 Clock trees after routing at slow, release 1.1 (eco-mbs-4) against release 1.2 (rel12-6), from each layout's
 final_clock_tree.rpt: insertion min, mean and max, and skew within the tree, in ns.
 

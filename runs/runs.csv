@@ -159,4 +159,19 @@ rel12-6,final,-0.06,-0.08,0.07,,0,,release 1.2 layout (4938722): the last step a
 rebuild-12,rebuild,,,,,,,make fix-gds after each change to a shared script for release 1.2 (layout hook; pin list; ECO step twice): final-7's final.def sha256 5bfbe88e92fe and eco-mbs-4's ce599b941a37 byte for byte each time
 power-13,power,,,,,,,make power on the rel12-6 netlist with its extraction (typical): workload 35.514 mW (51.427 in release 1.1); idle 8.5% (3.005 mW); bist 88.639 mW with 61.375 in the macros (heavier); breakdown: tree cells 11.263 and flop clock pins 7.731 mW
 handoff-8,hand-off,-0.056,,0.070,,,,make handoff-1.2 on rel12-6 in 7 min: GDS (480 cells) and LEF (245 signal pins; taps 3 north and 3 south a rail) and LVS netlist and SPEF and Liberty of every mode at slow typical and fast and SDC per mode written and read back; 7715 flops in 16 chains of 482 to 483 with 112 lockup latches; SDC read-back setup -0.056 ns in func and bist on the layout tool's scaled extraction (sign-off +0.020) and hold +0.070 ns
-eqcheck-13,equivalence,,,,,,,make equivalence-1.2 on rel12-6 (placed netlist with release 1.1's pins and the high layout effort): layout 34 s; gates 16 s; rtl 75 s; all equivalent (exit 0); 3 min 20 s with the ungated synthesis
+eqcheck-14,equivalence,,,,,,,make equivalence-1.2 on rel12-6 (placed netlist with release 1.1's pins and the high layout effort): layout 34 s; gates 16 s; rtl 75 s; all equivalent (exit 0); 3 min 20 s with the ungated synthesis
+ci-13,ci,,,,,,,.ci/run on a fresh clone of 4938722 with an empty HOME: make ci passed in 22 min (design 14 of 14; bench 17 of 17; coverage; mutants 2 of 2; flow through placement with its checks; gate-level scan and reset and BIST; equivalence in three steps; early sign-off; neighbor record; bad-inputs; bench on the release 1.1 and release 1.2 copies 17 of 17 each)
+signoff-12,signoff,0.020,0.00,0.054,,0,1444170,make signoff on a clean clone of 914e2be on a new machine (flow 15.5 min; final.def sha256 bae7ff789161 as rel12-6): SIGNOFF FAIL for release 1.2 with 28 checks passed and rtl in error after 224 s (the RTL reader left u_ctx_store.entry_state a RAM with 16 write clocks and no mapping); sign-off 38 min and project checks 16 min, 70 min in all; mutants 28 of 30 and 16 of 20; coverage 99.56% of lines and 98.82% of branches; IR VDD 0.266% (3.20 mV) and VSS 0.253% at 96.6 mW; wire 7870469 um; 105999 placed cells
+gates-13,gate-level,,,,,,,project checks of signoff-12 on the rel12-6 netlist: scan shift through 16 chains of 482 to 483 flops with 112 lockup latches passes; four-state reset passes; BIST 5137 cycles with no enable-rule breach; SRAM loads 31.92 fF worst (u_init_ram2 A_DOUT[12]); clock tree report; neighbor record passes
+gates-13-slow,gate-level,,,,,,,make gate-delays-1.2 in signoff-12 at slow: scan shift through 16 chains passes (161.2 s of simulation); full BIST done on all 13 macros with no fail in 5138 cycles and no enable-rule breach (97.4 s)
+gates-13-fast,gate-level,,,,,,,make gate-delays-1.2 in signoff-12 at fast: scan shift passes (157.3 s); full BIST done with no fail in 5137 cycles (104.4 s)
+power-14,power,,,,,,,make power-1.2 in signoff-12 on the rel12-6 netlist with its extraction (typical): workload 35.514 mW; idle 8.5% (3.005 of 35.224 mW); bist 88.639 mW with 61.375 in the macros; the same figures as power-13
+eqcheck-15,equivalence,,,,,,,make equivalence-1.2 in signoff-12: layout 19 s; gates 10 s; rtl 46 s; all equivalent (exit 0); ungated synthesis 41 s
+r12-slack7,signoff,0.020,,0.054,,,,signoff run --only slack on signoff-12's build of rel12-6 (same final.def as r12-slack6) on a new machine: 84 of 84 items in 541 s; shift and capture setup at slow +13.486 ns on the recovery check from rst_n to u_arith_engine.range_q[6] where r12-slack6 read +14.841; func and bist +0.020; hold +0.054
+ci-14,ci,,,,,,,.ci/run on a fresh clone of 92cd729 with an empty HOME on the new machine: make ci passed in 19 min (design 14 of 14; bench 17 of 17; coverage; mutants 2 of 2; flow through placement with its checks; gate-level scan and reset and BIST; equivalence in three steps; early sign-off; neighbor record; bad-inputs; bench on the release 1.1 and release 1.2 copies 17 of 17 each)
+signoff-13,signoff,0.020,0.00,0.054,,0,1444170,release run: make signoff on a clean clone of 92cd729 with an empty build folder on the new machine in 82 min (flow 21 min with CI beside it; final.def sha256 bae7ff789161 as rel12-6; sign-off 46 min; project checks 15 min): SIGNOFF PASS for release 1.2 with 29 checks; rtl 7 of 7 in 2735 s with 65 of 26220 compare points on 20000 random cycles; mutants 29 of 30 (one more proved equivalent) and 16 of 20; coverage 99.56% of lines and 98.82% of branches; IR VDD 0.266% (3.20 mV) and VSS 0.253% at 96.6 mW; wire 7870469 um; every other figure as signoff-12
+gates-14,gate-level,,,,,,,project checks of signoff-13 on the rel12-6 netlist: scan shift through 16 chains of 482 to 483 flops with 112 lockup latches passes; four-state reset passes; BIST 5137 cycles with no enable-rule breach; SRAM loads 31.92 fF worst (u_init_ram2 A_DOUT[12]); clock tree report (clk 2.086 to 2.639 ns at slow, skew 0.554); neighbor record passes
+gates-14-slow,gate-level,,,,,,,make gate-delays-1.2 in signoff-13 at slow: scan shift through 16 chains passes (125.8 s of simulation); full BIST done on all 13 macros with no fail in 5138 cycles and no enable-rule breach (82.4 s)
+gates-14-fast,gate-level,,,,,,,make gate-delays-1.2 in signoff-13 at fast: scan shift passes (133.4 s); full BIST done with no fail in 5137 cycles and no enable-rule breach (65.6 s)
+power-15,power,,,,,,,make power-1.2 in signoff-13 on the rel12-6 netlist with its extraction (typical): workload 35.514 mW (35.224 cells and 0.289 macros); idle 8.5%; bist 88.639 mW with 61.375 in the macros; the same figures as power-13
+eqcheck-16,equivalence,,,,,,,make equivalence-1.2 in signoff-13 on 92cd729's RTL: layout 29 s; gates 11 s; rtl 51 s; all equivalent (exit 0); ungated synthesis 44 s

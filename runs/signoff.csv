@@ -22,6 +22,29 @@ cabac_dec,setup_slack_ns,0.064737
 cabac_dec,synth_cells,83306
 cabac_dec,timed_endpoints,86443
 cabac_dec,wire_length_um,7.88098e+06
+cabac_dec_release_1_2,bench_bins_per_cycle,1.671
+cabac_dec_release_1_2,bench_bist_cycles,5354
+cabac_dec_release_1_2,bench_bist_window_end_ns,88822.7
+cabac_dec_release_1_2,bench_bist_window_start_ns,50293
+cabac_dec_release_1_2,bench_cycles,23510
+cabac_dec_release_1_2,bench_dense_bins_per_cycle,1.671
+cabac_dec_release_1_2,bench_idle_end_ns,81752
+cabac_dec_release_1_2,bench_idle_start_ns,51687
+cabac_dec_release_1_2,bench_init_cycles,88
+cabac_dec_release_1_2,bench_pair_start_max,6
+cabac_dec_release_1_2,cell_area_um2,1.44417e+06
+cabac_dec_release_1_2,core_area_um2,4.2839e+06
+cabac_dec_release_1_2,die_area_um2,4.51549e+06
+cabac_dec_release_1_2,excepted_endpoints,1432
+cabac_dec_release_1_2,exceptions,27
+cabac_dec_release_1_2,hold_slack_ns,0.053946
+cabac_dec_release_1_2,max_delays_ns,7.5
+cabac_dec_release_1_2,period_ns,7.518
+cabac_dec_release_1_2,power_mw,96.5646
+cabac_dec_release_1_2,setup_slack_ns,0.019516
+cabac_dec_release_1_2,synth_cells,79927
+cabac_dec_release_1_2,timed_endpoints,87100
+cabac_dec_release_1_2,wire_length_um,7.87047e+06
 cabac_dec_slice_mbs,bench_bins_per_cycle,1.671
 cabac_dec_slice_mbs,bench_bist_cycles,5354
 cabac_dec_slice_mbs,bench_bist_window_end_ns,88822.7
