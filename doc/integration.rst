@@ -6,32 +6,36 @@ is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the bloc
 Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over the block. The abstract blocks every layer from
 Metal1 to TopMetal2 over the whole die.
 
-The layout described here is run eco-mbs-4, the release 1.1 layout: the release 1.0 layout final-7 with the ECO of the
-SLICE_MBS count routed into it. Its sign-off is signoff-eco-3, its power figures come from run power-10 and its
-gate-level simulations from runs gates-11 and gates-12. Figures marked final-7 were read on release 1.0 and are
-unchanged by the ECO, as the sections below say. The ports, registers and record formats are specified in the
+The layout described here is run rel12-6, the release 1.2 layout: the release 1.1 design with leaf clock gates on
+the register groups that hold their value in most cycles, laid out anew with release 1.1's pins, outline, macros
+and grid. Its sign-off is signoff-13, its power figures come from run power-13, its gate-level simulations from run
+gates-14 and its delay runs gates-14-slow and gates-14-fast, and its views from handoff-8. The ports, registers and record formats are specified in the
 interface specification, which governs wherever this note repeats it.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-- SLICE_MBS no longer counts a skipped MBAFF top macroblock whose bottom fails before the pair's field flag. No port,
-  register address or record format changes.
-- 109 cells were added and 70 removed in bin_seq's count logic. No other cell moved, and the pins, the outline, the
-  supply taps, the clock trees and the scan chains are those of final-7 (sign-off's [frozen] check).
-- Clock insertion and skew differ from final-7 by at most 3 ps in any row of the clock report, and setup at slow in
-  ``func`` and ``bist`` reads +0.069 ns where final-7 read +0.065 ns.
-- The views were written again from the ECO layout (handoff-7): the GDS holds one more cell, ``sg13g2_fill_8``, and
-  the timing models and written SDCs differ by at most 3 ps from release 1.0's.
+- No port, register address, record format or function changes. The 51 new gates are inside the block, and each
+  enables its registers in every cycle in which any of them can change.
+- The pins keep release 1.1's edges, order, layers, sizes and centres, and the outline, macro places and supply
+  taps are unchanged. The pin and tap tables equal release 1.1's apart from their first lines.
+- The decode workload draws 35.5 mW instead of 51.4 mW, the all-macro BIST run 88.6 mW instead of 106.3 mW and the
+  idle block 3.0 mW instead of 4.7 mW (power-13, power-10).
+- Everything inside the outline is a new layout, so cells, wires, clock trees and scan chains differ. Insertion on
+  ``clk`` at slow is 2.09 to 2.64 ns against 1.87 to 2.32 ns, because the tree builder balances the branches behind
+  the new gates against the rest. The chains keep their 16 lengths of 482 and 483 flops, with a new order and 112
+  lockup latches instead of 39, one wherever a chain passes from one gate's branch to another.
+- Setup at slow in ``func`` and ``bist`` reads +0.020 ns where release 1.1 read +0.069 ns, and hold +0.054 ns where
+  it read +0.062 ns (signoff-13, signoff-eco-3). The timing models and written SDCs were made again (handoff-8).
+
+Release 1.1 had changed release 1.0 only by the SLICE_MBS fix of design review item DR-27, made as an ECO.
 
 The pin, supply tap and scan chain tables below are generated from the layout by ``scripts/integration_tables.py``
 (pins and taps from final.def, chains from the routed netlist final.v). Each generated file names the file and the
-checksum it was made from. The tables of eco-mbs-4 were written with::
+checksum it was made from. The tables of rel12-6 were written with::
 
-   python3 scripts/integration_tables.py --netlist build/slice_mbs/results/final.v \
-       --def build/slice_mbs/results/final.def --run eco-mbs-4
-
-Apart from their first lines they equal those of final-7.
+   python3 scripts/integration_tables.py --netlist build/release_1_2/results/final.v \
+       --def build/release_1_2/results/final.def --run rel12-6
 
 The script fails when a pin is off the die edge, a chain cannot be traced, a chain inverts, or a chain changes
 clock without a lockup latch. It was seen to fail on a copy of the final-6 netlist with the lockup latch of chain 1
@@ -61,26 +65,26 @@ Clocks
      - Frequency
      - Period
      - Drives
-     - Insertion at slow, min to max (final-7, within 3 ps in eco-mbs-4)
-     - Insertion at fast, min to max (final-7, within 3 ps in eco-mbs-4)
+     - Insertion at slow, min to max (rel12-6)
+     - Insertion at fast, min to max (rel12-6)
    * - ``clk``
      - 133 MHz
      - 7.518 ns
      - decode logic, the 13 macros, the memory BIST
-     - 1.872 to 2.324 ns, mean 2.002 ns
-     - 0.796 to 0.988 ns, mean 0.852 ns
+     - 2.086 to 2.639 ns, mean 2.272 ns
+     - 0.866 to 1.114 ns, mean 0.953 ns
    * - ``ring_clk``
      - 25 MHz
      - 40 ns
      - ring node, its registers, the write side of the ring FIFO
-     - 1.215 to 1.264 ns, mean 1.231 ns
-     - 0.507 to 0.528 ns, mean 0.514 ns
+     - 1.196 to 1.229 ns, mean 1.212 ns
+     - 0.501 to 0.519 ns, mean 0.511 ns
    * - ``tck``
      - 20 MHz
      - 50 ns
      - TAP and its data registers, and every scanned flop in shift and capture
-     - 2.384 to 2.433 ns, mean 2.409 ns
-     - 1.012 to 1.039 ns, mean 1.027 ns
+     - 2.308 to 2.324 ns, mean 2.316 ns
+     - 0.984 to 1.000 ns, mean 0.994 ns
 
 The three clocks are mutually asynchronous, and the block needs no phase or frequency relation between them. Every
 crossing inside the block passes a synchronizer, a held-data toggle handshake or the Gray-pointer ring FIFO. Setup
@@ -89,7 +93,7 @@ uncertainty is 0.225 ns and hold uncertainty 0.05 ns on every clock, with 5% der
 In scan mode two clock muxes at the root put ``tck`` on the ``clk`` and ``ring_clk`` trees, so ``tck`` is then
 the only clock and ``clk`` and ``ring_clk`` may run or stop. The ``clk`` pin enters at the centre of the south edge,
 below the clock mux and the six region gates. Insertion is the late arrival from the clock pin to the registers and
-macro clock pins in the flow's clock report of final-7 (final_clock_tree.rpt). The port budgets below count from
+macro clock pins in the flow's clock report of rel12-6 (final_clock_tree.rpt). The port budgets below count from
 the mean arrival at the block's registers, so a chip register on one of these interfaces should see its clock about
 that much later than the block's clock pin.
 
@@ -181,12 +185,12 @@ Scan chains
 -----------
 
 The block is full scan with muxed scan flops on 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-ordered by placement and cut into equal lengths. In eco-mbs-4, as in final-7, they hold 7,715 flops, 482 or 483 to a chain (a spread
-of 0.21%), with 39 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
+ordered by placement and cut into equal lengths. In rel12-6 they hold 7,715 flops, 482 or 483 to a chain (a spread
+of 0.21%), with 112 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
 ``scan_mode`` and ``bist_mode`` registers, the falling-edge ``tdo`` flop and the ``trst_n`` synchronizer are not on
 the chains, because they hold the test mode while the chains shift.
 
-The table is traced from the routed netlist of eco-mbs-4. Each chain is walked back from ``scan_out[k]`` to
+The table is traced from the routed netlist of rel12-6. Each chain is walked back from ``scan_out[k]`` to
 ``scan_in[k]``, and the clock of every flop is traced back from its clock pin to the region clock gate, clock mux or
 port that roots its tree. The tree names are those of the clock report:
 
@@ -205,12 +209,13 @@ their clocks, with the leaf gate where there is one.
 A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one clock tree, or from one branch of a leaf
 gate that synthesis added, to another. It is clocked by the flop before it and is transparent while that clock is
 low, so it adds no shift cycle. The script checks that every such change has a latch and that no latch stands
-elsewhere. Chain 0 holds 32 of the 39 latches because it passes the leaf-gated registers of ``mbist`` and
-``ctx_init``. The complete order, flop by flop, is written by ``scripts/chain_report.py`` from the same netlist.
+elsewhere. Chain 0 holds 55 of the 112 latches because it passes the leaf-gated registers of ``ctx_init``, the
+working set's per-entry gates in ``ctx_store`` and the gated sequencer of ``mbist``. The complete order, flop by flop, is written by ``scripts/chain_report.py`` from the same netlist.
 
-In gates-12 the scan shift simulation of the ECO's final.v passed on all 16 chains, as gates-8 did on final-7. Each chain shifted all zeros, all ones and
-``0011`` for one chain length each, 1,932 shift cycles in all, with no mismatch or unknown bit. Every measured
-length equalled the traced one, and ``scan_mode`` stayed at 1 on every shift cycle.
+In gates-14 the scan shift simulation of rel12-6's final.v passed on all 16 chains. Each chain shifted all zeros,
+all ones and ``0011`` for one chain length each, 1,932 shift cycles in all, with no mismatch or unknown bit. Every
+measured length equalled the traced one, and ``scan_mode`` stayed at 1 on every shift cycle. With the routed delays
+at slow and at fast (gates-14-slow, gates-14-fast) it passed as well.
 
 TAP sequences
 -------------
@@ -289,9 +294,9 @@ chains are driven: ``scan_en`` at 1 to shift, at 0 for the capture pulse, ``tck`
 ``rst_n`` and ``ring_rst_n`` high during shift. The longest chain needs 483 shift cycles per load.
 
 Leaving scan mode leaves every flop and macro with test data, so all three resets must then be applied and the four
-init tables reloaded. SLICE_START is refused until the load completes. The gates-8 shift simulation entered scan mode
-as above and did not leave it. Leaving both ways, with the resets and a reload after, is covered by the
-testbench's scan run, which passed in the gate-level runs of full-6 on the final-7 netlist.
+init tables reloaded. SLICE_START is refused until the load completes. The gates-14 shift simulation entered scan mode
+as above and did not leave it. Leaving both ways, with the resets and a reload after, is part of the testbench's scan
+run, which passed in sign-off's gate-level runs of the bench on the rel12-6 netlist (signoff-13).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -345,19 +350,21 @@ than ``0x1FFFF``. A clean run reads MBIST_STATUS as ``0x3FFF``: bit 0 and bits 1
 macro i sets bit 14 + i and its first failing word address. After leaving BIST mode, all three resets must be applied
 and the init tables reloaded, since the macros hold test patterns.
 
-.. list-table:: Full run on the routed netlist of final-6 (gates-6; gates-8 on final-7 and gates-12 on eco-mbs-4 read the same cycle counts)
+.. list-table:: Full run on the routed netlist of rel12-6, without delays (gates-14) and with the routed delays at slow and at fast (gates-14-slow, gates-14-fast)
    :header-rows: 1
 
    * - Figure
      - Value
    * - start toggle to acknowledge
-     - 5,137 ``clk`` cycles (38.6 us, 773 ``tck`` cycles), limit 20,000
+     - 5,137 ``clk`` cycles (38.6 us, 773 ``tck`` cycles), limit 20,000; 5,138 at slow and 5,137 at fast with
+       the routed delays
    * - ``A_BIST_EN`` high
      - 5,125 ``clk`` cycles
    * - busy seen clear
-     - after 12 polls of 72 ``tck`` cycles, 5,745 ``clk`` cycles after the start update
-   * - MBIST_STATUS
-     - ``0x3FFF``, done and no failure on all 13 macros
+     - after 12 polls of 72 ``tck`` cycles, 5,745 ``clk`` cycles after the start update, in gates-6 on release
+       1.0's final-6; the gate-level BIST run of release 1.2 does not print it
+   * - done and fail bits
+     - done and no failure on all 13 macros
    * - enable rule on the 13 macros
      - no breach
 
@@ -376,59 +383,62 @@ of its net. The chip's grid must reach all twelve.
 .. include:: generated/supply_taps.rst
 
 The current per rail is the block's power at the typical corner (1.2 V, 25 C) over 1.2 V, since ``VDD`` and
-``VSS`` carry the same current. The power figures are those of run power-10 on the eco-mbs-4 netlist with its own
+``VSS`` carry the same current. The power figures are those of run power-13 on the rel12-6 netlist with its own
 extraction. The share per tap assumes the six taps of a rail share evenly, which the grid does not enforce.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load (power-10)
+   * - Load (power-13)
      - Power
      - Current per rail
      - At 1.25 times
      - Per tap at 1.25 times
    * - intra residual workload
-     - 51.4 mW
-     - 42.9 mA
-     - 53.6 mA
-     - 8.9 mA
+     - 35.5 mW
+     - 29.6 mA
+     - 37.0 mA
+     - 6.2 mA
    * - at-speed BIST of all 13 macros (61.4 mW in the macros)
-     - 106.3 mW
-     - 88.6 mA
-     - 110.8 mA
-     - 18.5 mA
+     - 88.6 mW
+     - 73.9 mA
+     - 92.3 mA
+     - 15.4 mA
    * - idle between slices
-     - 4.7 mW
-     - 3.9 mA
+     - 3.0 mW
+     - 2.5 mA
      -
      -
 
-The BIST run is the heavier load. Idle standard-cell power is 9.1% of the workload's. Sign-off judges the static drop
-at its own power figure of the BIST window, 124 mW (103 mA) in signoff-eco-3, as in full-6. Sign-off extracts and annotates the layout
-itself, and we have not analysed its difference to power-10.
+The BIST run is the heavier load. Idle standard-cell power is 8.5% of the workload's. Sign-off judges the static drop
+at its own power figure of the BIST window, 96.6 mW (80.5 mA) in signoff-13, against 124 mW in release 1.1
+(signoff-eco-3). Sign-off extracts and annotates the layout itself; its difference to power-13's 88.6 mW was not
+analysed.
 
-The static drop within the block is sign-off's analysis of signoff-eco-3, from the taps to the cell pins at 124 mW. Since
-the drop scales with the current, we scale it by 1.25 for the limit. The rest of the 2% (24 mV) allowed from the
-chip's supply to the cells is left for the chip's grid up to the taps.
+The static drop within the block is sign-off's analysis of signoff-13, from the taps to the cell pins at 96.6 mW.
+Since the drop scales with the current, it is scaled by 1.25 for the limit. The rest of the 2% (24 mV) allowed from
+the chip's supply to the cells is left for the chip's grid up to the taps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop (signoff-eco-3)
-     - Average drop (signoff-eco-3)
+     - Worst drop (signoff-13)
+     - Average drop (signoff-13)
      - Worst drop at 1.25 times
      - Left for the chip's grid
    * - ``VDD``
-     - 5.61 mV, 0.47%
-     - 3.05 mV
-     - 7.0 mV, 0.58%
-     - 17.0 mV, 1.42%
+     - 3.20 mV, 0.27%
+     - 2.18 mV
+     - 4.0 mV, 0.33%
+     - 20.0 mV, 1.67%
    * - ``VSS``
-     - 4.11 mV, 0.34%
-     - 3.09 mV
-     - 5.1 mV, 0.43%
-     - 18.9 mV, 1.57%
+     - 3.03 mV, 0.25%
+     - 2.23 mV
+     - 3.8 mV, 0.32%
+     - 20.2 mV, 1.68%
+
+Release 1.1 read 5.61 mV (0.47%) on ``VDD`` and 4.11 mV (0.34%) on ``VSS`` at 124 mW (signoff-eco-3).
 
 The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so a later layout may take more of the
 2%, and the chip's share must be read again from that layout's sign-off.
@@ -436,10 +446,9 @@ The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so
 Views
 -----
 
-``make gds`` streams the layout, and ``make handoff`` writes every hand-off view from the final database into
-build/flow/handoff and reads each one back in a session of its own. It fails if a view or a read-back fails.
-It runs on another layout folder with ``RESULTS``, ``HANDOFF`` and ``STAMPS`` given on the command line, and with
-``-o gds -o final`` so that the layout there is taken as it is.
+``make gds-1.2`` streams the layout, and ``make handoff-1.2`` writes every hand-off view from the final database
+into build/release_1_2/handoff and reads each one back in a session of its own. It fails if a view or a read-back
+fails. ``make handoff`` and ``make fix-handoff`` do the same for the layouts of releases 1.0 and 1.1.
 
 ==================  =========================================  ==================================================
 View                File                                       Contents
@@ -463,7 +472,7 @@ Scan chain order    scan_chains.txt                            the chains of thi
 Each timing model is written in a session with only its own corner loaded, since with several corners the fast
 model takes the slow clock-to-output delays. It is written from its mode's written SDC without the driving cells,
 so it keeps the mode's clocks, budgets and case analysis, and a port that the mode holds has no arc. The models
-include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.2 ns at slow: the chip's
+include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.3 ns at slow: the chip's
 clock must reach the block's input drivers about as late as the block's own registers.
 
 .. list-table::
@@ -491,8 +500,9 @@ clock must reach the block's input drivers about as late as the block's own regi
      - no arcs
 
 In shift and capture every other signal port is timed against ``tck`` as well, as the port budgets give. At slow,
-``scan_in`` needs -1.13 ns of setup and 1.48 ns of hold at ``tck``, ``scan_en`` needs 2.07 ns of setup and 0.47 ns
-of hold, and ``scan_out`` follows ``tck`` by 5.70 to 5.88 ns (final-7 and eco-mbs-4). ``bist_mode`` changes no path between a
+``scan_in`` needs -1.08 to -1.04 ns of setup and 1.44 to 1.45 ns of hold at ``tck``, ``scan_en`` needs 1.94 to
+2.06 ns of setup and 0.54 to 0.67 ns of hold, and ``scan_out`` follows ``tck`` by 3.91 to 4.08 ns (handoff-8; release
+1.1 read -1.13, 1.48, 2.07, 0.47 and 5.70 to 5.88 ns). ``bist_mode`` changes no path between a
 port and the register behind it, so the bist models carry the same arcs and values as the functional ones and
 differ only in the library name. They are delivered so that chip-level BIST timing can load one model per mode.
 
@@ -501,6 +511,9 @@ port that the mode holds. The functional model read as a shift model fails on th
 capture model read as a shift model fails on the arc at ``scan_en``.
 
 The written SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its
-SPEF, not to the model. The views of final-7 and their read-back are in run record handoff-5, the models of every
-mode in handoff-6, and the views of eco-mbs-4, which ``make fix-handoff`` writes into build/slice_mbs/handoff, in
-handoff-7.
+SPEF, not to the model. Read back on the netlist with the written SPEF at slow and fast, they give setup -0.056 ns
+in ``func`` and ``bist`` and +13.37 ns in ``shift`` and ``capture``, and hold +0.070 ns in every mode (handoff-8).
+That setup figure is the layout tool's timing on the scaled nominal extraction, which reads the element loop 0.07 to
+0.09 ns later than sign-off's own extraction; sign-off reads +0.020 ns on the same layout (signoff-13). The views of
+final-7 and their read-back are in run record handoff-5, the models of every mode in handoff-6, the views of
+eco-mbs-4 in handoff-7, and those of rel12-6 in handoff-8.

@@ -103,6 +103,12 @@ Ports                                       Edge    Stretch
 
 Horizontal pins are on Metal3 and vertical ones on Metal2. Signals route on Metal2 to Metal5.
 
+Within each stretch the placer orders the pins by the netlist. A later release of the same ports keeps the
+released pins instead: release 1.2's floorplan places every signal pin from release_1_2/pins.txt, which
+``scripts/pin_list.py`` wrote from release 1.1's final.def with each pin's layer, centre and size, and stops on a
+port that the list does not name. Placed by the netlist, release 1.2's south pins had come out in another order
+(run rel12).
+
 Power grid
 ----------
 

@@ -179,6 +179,15 @@ and lets the detailed router mend the touched nets. The changes of a round, in o
   final-6 the first round found 252 hold misses in the three modes where ``func`` alone showed 126
   (run eco-7).
 
+Release 1.2 sets ``ECO_LATE_NETS``, which adds one step after the rounds. On a fresh extraction it takes
+the flip-flops that still miss setup, puts a ``sg13g2_buf_8`` at the driver of a flop's data net where a small
+gate drives over 20 fF of wire with an edge slower than 0.2 ns at the flop, and gives a flop whose outputs have
+at least 0.08 ns of room one ``sg13g2_buf_1`` ahead of its clock pin, a smaller step than the rounds' skew
+buffers. Setup repair had taken such changes back while other ends missed by as much. On rel12-6 it buffered 5
+nets and 12 clock pins and took sign-off setup from -0.050 ns to +0.020 ns (run rel12). Release 1.2's placement,
+clock tree and global route also source ``tools/layout_effort.tcl``, which raises the place and route tool's
+effort and its price of area against period.
+
 After the rounds, up to three rounds of antenna repair put diodes beside the gates of nets over the
 ratio and route them again. Last, the router's own marker step (``tools/route_markers.tcl``) routes the
 nets of any remaining router marker again, first, with a second seed if needed. The stage runs in every

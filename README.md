@@ -5,68 +5,78 @@ Nampula-CABAC is the CABAC entropy decoder of an H.264 High-profile broadcast de
 pictures, and emits the macroblock-layer syntax as 64-bit records. It is a flat block, `cabac_dec`, in IHP SG13G2
 with 13 SRAM macros, full scan on 16 chains, and a March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Routed layout of release 1.1 (eco-mbs-4)](doc/layout.png)
+![Routed layout of release 1.2 (rel12-6)](doc/layout.png)
 
-The design is **signed off**. Release 1.1 is release 1.0 with one functional fix made as an ECO on its routed
-database: SLICE_MBS no longer counts a skipped MBAFF top macroblock whose bottom fails before the pair's field flag
-is known (design review DR-27). `make signoff` on a clean checkout builds release 1.0's layout from synthesis to GDS
-and signs it off, then synthesizes the patched RTL, routes the patch into a copy of the release database and signs
-that off with its own configuration. On a clean clone it gave SIGNOFF PASS for release 1.0 (29 checks, run full-7) and for release 1.1 (30 checks, run signoff-eco-3), and every one of the project's own checks passed on both. signoff/pending is empty. The items that stay open are listed below;
-none of them is a sign-off check.
+Release 1.2 is the release 1.1 design with leaf clock gates on the register groups that were clocked in every
+cycle with nothing to load, laid out anew beside the released layouts with release 1.1's clock, outline, pins,
+macros, grid, modes, constraints and limits. Its decode workload draws 35.5 mW against release 1.1's 51.4 mW. `make
+signoff` on a clean checkout builds release 1.2 from synthesis to GDS and signs it off: SIGNOFF PASS, 29 checks (signoff-13).
+Releases 1.0 and 1.1 stay signed off and keep their own targets, `make signoff-1.0` and `make signoff-1.1`, which rebuild their
+layouts byte for byte. signoff/pending is empty. The items that stay open are listed below; none of them is a
+sign-off check.
 
 ## Targets and results
 
-The results are those of release 1.1, the ECO layout eco-mbs-4 and its sign-off signoff-eco-3. Where release 1.0 read
-otherwise, its figure follows in brackets (full-6 on final-7).
+The results are those of release 1.2, the layout rel12-6 and its sign-off signoff-13 in the release run. Where
+release 1.1 read otherwise, its figure follows in brackets (signoff-eco-3 on eco-mbs-4, power-10).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at slow, 5% OCV | 7.518 ns, setup slack at least 0 in every mode at both corners | met: +0.069 ns at slow in `func` and `bist` (+0.065), +2.15 ns at typical and +2.74 ns at fast; `shift` and `capture` +19.05 ns (+19.06); the patch's own paths +0.82 ns by the layout tool | signoff-eco-3; eco-mbs-4 |
-| Hold, 5% OCV | at least 0 in every mode at both corners | met, +0.062 ns worst (`shift` and `capture` at fast); `func` and `bist` +0.108 ns at fast | signoff-eco-3 |
-| Slew, capacitance and fanout | the library's and the macros' limits | met | signoff-eco-3 |
-| SRAM read-data loads | the datasheet's 64 fF | 29.7 fF worst of 640 nets, as in release 1.0; the views give no usable limit | `make sram-load` in `make fix-signoff` |
-| Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle, on the RTL and on the routed netlist | bench `test=workload`, gatesim in signoff-eco-3 |
-| Slice-start initialization | under 240 cycles | 88 cycles | signoff-eco-3 |
-| Pair start to first bin | at most 6 cycles | 6 cycles; every slice's PAIR_START_MAX equals the model's by the rule of the interface specification, or lies in its 5 to 6 where the rule leaves the count open | signoff-eco-3; pairstart-1 |
-| SLICE_MBS on error slices | as the interface specification defines it | every slice of every case equals the model, the four slices that reach DR-27 included (one too high on the release 1.0 RTL) | signoff-eco-3; eco-mbs-4 |
-| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, no enable-rule breach; with the routed delays 5,138 at slow and 5,137 at fast, all done, no fail | gates-12; gates-11 |
-| Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops (0.21% apart), 39 lockup latches, as in release 1.0; shift with all-zero, all-one and 0011 patterns passes on the routed netlist, `scan_mode` held, also with the routed delays at slow and at fast | gates-12; gates-11 |
-| Outline | 1.5:1 at 53% utilization | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um, unchanged by the ECO ([frozen] outline) | signoff-eco-3 |
-| ECO size | bounds set from the patch before the layout ran | 95 cells added (at most 130), 0 start cells moved or resized, 70 removed and listed, 219 nets routed again (at most 420); the patch file held 109 cells, of which repair at placement removed 11 buffers, added 5 and rebuilt 7 small cones, which left 95 | signoff-eco-3 |
-| Cell count | planned 31,000 (estimate) | 83,319 at the release's synthesis, 83,034 at the ECO's, of which only the patch's cones are used | final-7; eco-mbs-4 |
-| Idle standard-cell power | at most 15% of full load | 9.1% while a slice starves mid-way and between slices (routed netlist, nominal extraction, typical corner) | power-10 |
-| Power of the two workloads | the heavier sets the IR check | all-macro BIST 106.3 mW (61.4 mW in the macros), intra residual decode 51.4 mW | power-10 |
-| Static IR drop | 1.6% at the heavier workload's own power (2% at 1.25 times) | VDD 0.47% (5.61 mV) and VSS 0.34% (4.11 mV) at 124 mW in the March C- window of `test=bist`; 0.59% and 0.43% at 1.25 times, scaled | signoff-eco-3 |
-| Equivalence of the netlist with the RTL | proved | equiv against the patched copy's netlist and rtl against the patched RTL pass on the ECO layout | signoff-eco-3 |
-| DRC and LVS | no marker, no waiver | DRC clean with the kit's main rules, LVS passes, router clean (the macros are black boxes, as the kit gives them) | signoff-eco-3 |
-| Clock trees | skew and insertion per tree reported | at slow, `clk` 1.87 to 2.32 ns of insertion and 0.45 ns of skew over its seven trees (0.10 to 0.41 ns within each), `ring_clk` 1.22 to 1.27 ns and 0.05 ns, `tck` 2.39 to 2.43 ns and 0.05 ns; every row within 3 ps of release 1.0 | final_clock_tree.rpt of eco-mbs-4 |
-| Bench coverage of the RTL | 90% of lines and of branches | 99.49% of lines, 98.86% of branches, five `mbist` points excluded with reasons | signoff-eco-3 |
-| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 16 of 20 in control logic (26 and 16 in release 1.0, before the exact pair-start check); the survivors are listed with their causes in the testbench section | signoff-eco-3 |
+| Core clock at slow, 5% OCV | 7.518 ns, setup slack at least 0 in every mode at both corners | met: +0.020 ns at slow in `func` and `bist` (+0.069), +1.85 ns at typical and +2.46 ns at fast; `shift` and `capture` +13.49 ns at slow (+19.05) | signoff-13 |
+| Hold, 5% OCV | at least 0 in every mode at both corners | met, +0.054 ns worst, in every mode at fast; release 1.1 read +0.062 ns in `shift` and `capture` and +0.108 ns in `func` and `bist` at fast | signoff-13 |
+| Slew, capacitance and fanout | the library's and the macros' limits | met | signoff-13 |
+| SRAM read-data loads | the datasheet's 64 fF | 31.9 fF worst, at `u_init_ram2` A_DOUT[12] (29.7) | `make sram-load` in the release run (gates-14) |
+| Decode workload power | at most 43.7 mW, 15% below release 1.1 | 35.51 mW (51.43), 31% below; the clock trees 11.3 mW (18.0) and the flops' clock pins 7.7 mW (18.0) | power-13 |
+| Idle standard-cell power | at most 15% of full load | 8.5% while a slice starves mid-way and between slices (9.1%) | power-13 |
+| Power of the two workloads | the heavier sets the IR check | all-macro BIST 88.6 mW (106.3), 61.4 mW of it in the macros | power-13 |
+| Static IR drop | 1.6% at the heavier workload's own power (2% at 1.25 times) | VDD 0.27% (3.20 mV) and VSS 0.25% (3.03 mV) at sign-off's 96.6 mW in the March C- window of `test=bist` (0.47% and 0.34% at 124 mW); 0.33% and 0.32% at 1.25 times, scaled | signoff-13 |
+| Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle, on the RTL and on the routed netlist, as in release 1.1 | signoff-13 |
+| Slice-start initialization | under 240 cycles | 88 cycles | signoff-13 |
+| Pair start to first bin | at most 6 cycles | 6 cycles; every slice's PAIR_START_MAX equals the model's by the rule of the interface specification, or lies in its 5 to 6 where the rule leaves the count open | signoff-13 |
+| Full BIST run, all 13 macros | under 20,000 cycles | 5,137 cycles from start to acknowledge on the routed netlist, 5,138 at slow and 5,137 at fast with the routed delays (as in release 1.1); 5,354 in the bench on the RTL | gates-14 |
+| Scan chains | 16, lengths within 2% | 16 chains of 482 and 483 flops (0.21% apart), 112 lockup latches (39), one at every change of clock tree; shift through every chain passes on the routed netlist, and with the routed delays at slow and at fast | gates-14 |
+| Outline and pins | 1.5:1 at 53% utilization; release 1.1's pins | die 2,602.56 x 1,735.02 um, core 2,535.36 x 1,689.66 um; the 245 signal pins at release 1.1's places, layers and sizes | signoff-13; rel12-6 |
+| Cell count | planned 31,000 (estimate) | 79,927 at synthesis by sign-off's count (83,021), 105,999 placed | signoff-13 |
+| Equivalence of the netlist with the RTL | proved | equiv against release 1.2's synthesis netlist and rtl against release 1.2's RTL pass; the project's three-step equivalence of the placed netlist passes too | signoff-13; eqcheck-16 |
+| DRC and LVS | no marker, no waiver | DRC clean with the kit's main rules, LVS passes, router clean (the macros are black boxes, as the kit gives them) | signoff-13 |
+| Clock trees | skew and insertion per tree reported | at slow, `clk` 2.09 to 2.64 ns of insertion and 0.55 ns of skew over its seven trees (0.12 to 0.47 ns within each), `ring_clk` 1.20 to 1.23 ns and 0.03 ns, `tck` 2.31 to 2.32 ns and 0.02 ns; release 1.1 read 1.87 to 2.32 ns on `clk` | final_clock_tree.rpt of rel12-6 |
+| Bench coverage of the RTL | 90% of lines and of branches | 99.56% of lines, 98.82% of branches (99.49% and 98.86%), five `mbist` points excluded with reasons | signoff-13 |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 29 of 30, after one drawn mutant was proved equivalent and replaced, and 16 of 20 in control logic (27 and 16); the five survivors are listed below | signoff-13 |
 
-The release run is `make signoff` on a clean clone with an empty build folder. The clone was made at 5f23491, where `make gds` built final-7 from synthesis to GDS in 32 minutes, and was advanced to 5ef8e78 for `make signoff`. Release 1.0's sign-off (full-7) passed in 100 minutes and its project checks passed. While it ran, the clone was advanced to a345621, whose changes (the model's pair-start rule, one file of tests/cases/slice_mbs and the interface specification) the release's sign-off does not read, and `make fix-gds` made the ECO's synthesis, patch, layout and GDS beside it in 3 minutes. The ECO part of `make signoff` then found those stages unchanged and ran the ECO's sign-off (signoff-eco-3, 101 minutes) and its project checks. `make signoff` ended with exit 0 after 3 hours 29 minutes. The ECO layout's DEF is byte for byte that of eco-mbs-4 in the working build, and final-7's that of the release build. The runs are listed in runs/runs.csv, and those that decided something have a record in runs/. Sign-off's own figures are in runs/signoff.csv.
+The release run is `make signoff` on a clean clone of 92cd729 with an empty build folder, on a machine that held
+none of the earlier builds. The flow took 21 minutes and wrote rel12-6's final.def byte for byte (sha256
+bae7ff789161); the sign-off gave SIGNOFF PASS for release 1.2 with 29 checks in 46 minutes (signoff-13); the
+project's checks passed in 15 minutes (gates-14, power-15, eqcheck-16, gates-14-slow, gates-14-fast); 82 minutes in
+all. The run before it, on 914e2be (signoff-12), failed only the rtl check: sign-off's RTL reader took the context
+store's entry states, written under 16 clocks, for one RAM that it could not map. 92cd729 reads the array whole,
+and synthesis gives the same netlist byte for byte (runs/signoff-12.rst). The record of release 1.2's sign-off
+figures is in runs/signoff.csv.
 
 ## Closed in this pass and open
 
-Release 1.1 closes, with the run that shows it:
+Release 1.2 closes, with the run that shows it:
 
-- SLICE_MBS on error slices (DR-27). tests/cases/slice_mbs holds eight slices that the model cuts where the count
-  can go wrong. Its four waiting-top slices read one too high on the release 1.0 RTL, and every slice passes on the
-  patched RTL (eco-mbs-4). The fix is an ECO on the release's routed database (eco/slice_mbs): 109 cells added, 70
-  removed, no start cell moved, the clock trees and pins untouched, and setup at slow kept at the release's.
-- The exact pair-start check. The interface specification gives the count of every pair by condition, the model
-  writes each slice's PAIR_START_MAX, and the bench compares it on every slice of every run. The
-  `nbr_store.above_valid_q` mutant is now caught (pairstart-1).
-- The BIST run with the routed delays passes at slow and at fast, on release 1.0 and on release 1.1 (gates-10,
-  gates-11).
-- The hand-off has timing models of every mode, so the scan ports and `tck` in `shift` and `capture`, and the
-  `bist` mode, have arcs (handoff-6, handoff-7).
-
-Release 1.0 closed setup at slow by placing the decode loop in a region of its own, DRC at the bitstream buffer, the
-`scan_en` tree, the `tdo` register's place, the SRAM read-data loads, the ring FIFO's reset per side, the stated
-entry 63 of the 8x8 significance table, and the SRAM wrappers' assertions (runs region-12, full-5 and full-6).
+- The decode workload's power: 35.51 mW on the routed netlist against 51.43 mW, with the idle ratio at 8.5%
+  (power-13). Where the power went and the plan are in runs/power-11.rst, the levers with their estimates and
+  measured savings in runs/power-12.rst, the layout runs in runs/rel12.rst and the sign-off in runs/signoff-12.rst.
+- The review of release 1.1: the make targets that check equivalence are named `equivalence` and
+  `ci-equivalence`, and the Makefile runs the equivalence script by a name that tools/tools.mk gives, so that no
+  tool is named outside tools/; the release 1.1 table below says what repair removed and added in the ECO.
 
 Open, each written down where it belongs:
 
+- Setup at slow closes by 0.020 ns in the element loop of the syntax sequencer. Release 1.2's layout needed the
+  place and route tool's high effort and a last ECO step on five long nets and twelve clock pins; the loop moved by
+  about 0.2 ns between layouts that differed only in their pins (rel12).
+- The hand-off's SPEF is the layout tool's scaled extraction. Read back with it, the written SDCs give setup
+  -0.056 ns in `func` and `bist`, where sign-off's own extraction of the same layout gives +0.020 ns (handoff-8,
+  signoff-13). A chip-level timing run with the SPEF would read the element loop that much late.
+- The new RTL's gates were checked by the locked bench, its coverage and mutants, and the equivalence of each
+  netlist with the patched RTL. No proof compares release 1.2's RTL with release 1.1's.
+- The leaf gates add 73 lockup latches to the scan chains and raise the clock insertion on `clk` by about 0.3 ns,
+  which the timing models carry.
+- The plan gives the leaf gates to synthesis. Release 1.2 writes 51 of them in the RTL (release_1_2/README.rst), and
+  the plan's design review was not repeated for that change.
 - In the seven I slices with more than one pair the bench holds PAIR_START_MAX to 5 to 6 only, because the count
   depends on the context working set's replacement order, which the model does not follow. A pair of such a slice
   can still go from 5 to 6 unseen (pairstart-1).
@@ -76,17 +86,25 @@ Open, each written down where it belongs:
   hold windows of the macro pins.
 - No chip-level timing run has read the timing models, and the shift models have no `scan_en` arc, since `shift`
   holds it at 1.
-- The ECO's patch cells come from a fresh synthesis of the patched RTL. Repair rebuilt 7 small cones of the patch, so
-  the patch in the layout differs from the new netlist's cones in structure; sign-off's equiv proves them equal.
-- flow/functional_eco.tcl repeats a few blocks of the frozen flow: the opening settings of the routing steps, the
-  antenna rounds of flow/eco.tcl and the outputs of flow/final.tcl. Sharing them would change the frozen scripts
-  that rebuild release 1.0, and the ECO script is the one that release 1.1 was signed off with, so they stand.
-- The ECO scripts' failure paths were seen to fire for an unmatched register list and a copy without room for the
-  patch's loads only (eco-mbs-4).
-- The cell count is 2.7 times the plan's estimate of 31,000. Most of the cells are the syntax sequencer's candidate
+- flow/functional_eco.tcl repeats a few blocks of the frozen flow, which release 1.1 was signed off with.
+- The cell count is 2.6 times the plan's estimate of 31,000. Most of the cells are the syntax sequencer's candidate
   logic and the context working set, and sign-off's size check passes.
-- Mutant survivors 13, 20 and 95 are open with their causes, and 1, 90, 91 and 105 are traced to unreachable code,
-  as the testbench section lists.
+- The mutants check of release 1.2 (signoff-13) leaves five survivors: 14 (`other_ends0` in the engine) and 95
+  (the mvd phase case in `i_zero`), which the testbench section traces to redundant logic, and 90, 91 and 104 in
+  `seq_elem`, which it traces to unreachable code (there numbered as in release 1.1, 104 as 105). No proof of
+  equivalence was run for any of them. Release 1.1 left 13, 20 and 95 open with their causes.
+
+## Release 1.2
+
+| | |
+|---|---|
+| Commit | 92cd729; the commits after it hold records and documents |
+| What changed | 51 leaf clock gates in the RTL on about 3,790 register bits (release_1_2/clock_gates.patch, on a copy of release 1.1's RTL), with the context store's entry states read whole so that sign-off's RTL reader takes them for registers; a new layout with release 1.1's pins placed from a list, high layout effort, and a last ECO step on long nets and clock pins |
+| Power | workload 51.43 mW to 35.51 mW; clock tree cells 18.02 to 11.34 mW, flop clock pins 18.05 to 7.73 mW; idle 9.1% to 8.5%; BIST window 106.3 to 88.6 mW (power-10, power-13) |
+| Sign-off verdict | SIGNOFF PASS, 29 checks (signoff-13), from `make signoff` on a clean clone; the run before it, on 914e2be, failed only the rtl check (signoff-12) |
+| Project checks | scan shift, four-state reset, BIST, idle ratio and workloads, SRAM read-data loads, clock trees, neighbor record, equivalence of the placed netlist with the RTL: all pass on the routed netlist (gates-14, power-15, eqcheck-16); scan shift and BIST with the routed delays at slow and fast (gates-14-slow, gates-14-fast) |
+| Hand-off views | GDS, LVS netlist, LEF, Liberty at slow, typical and fast for each of the four modes, SPEF at the three corners, SDC per mode, scan chain order, each read back (`make handoff-1.2`, handoff-8) |
+| Items in signoff/pending | none |
 
 ## Release 1.1
 
@@ -94,6 +112,7 @@ Open, each written down where it belongs:
 |---|---|
 | Commit | a345621; the commits after it hold records and documents |
 | What changed | SLICE_MBS counts a skipped MBAFF top when its MB record leaves (DR-27), as an ECO on release 1.0's routed database; the exact pair-start check in the bench; timing models of every mode; the BIST run with the routed delays |
+| ECO size | 95 cells added (at most 130), 0 start cells moved or resized, 70 removed and listed, 219 nets routed again (at most 420), within bounds set from the patch before the layout ran; the patch file held 109 cells, of which repair at placement removed 11 buffers, added 5 and rebuilt 7 small cones, which left 95 (signoff-eco-3) |
 | Sign-off verdict | SIGNOFF PASS, 30 checks (signoff-eco-3), with SIGNOFF PASS for release 1.0 in the same `make signoff` on a clean clone (full-7, 29 checks) |
 | Project checks | scan shift, four-state reset, BIST, idle ratio and workloads, SRAM read-data loads, clock trees: all pass on the ECO's netlist (gates-12, power-10); scan shift and BIST with the routed delays at slow and fast (gates-11) |
 | Hand-off views | GDS, LVS netlist, LEF, Liberty at slow, typical and fast for each of the four modes, SPEF at the three corners, SDC per mode, scan chain order, each read back (`make fix-handoff`, handoff-7) |
@@ -122,29 +141,39 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/cabac_dec.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its constraint and floorplan checks, the gate-level scan shift, four-state reset and BIST runs on the
 placed netlist, the equivalence check of that netlist against the RTL, `signoff run --early` on the placed design,
-the neighbor record check, `make bad-inputs`, in which the SRAM load check and the picture script must each fail
-on a bad input that a script in tests/cases writes, and `make fix-bench`, every bench run on the patched copy of
-release 1.1. A check listed in signoff/pending is reported as open and does not stop CI.
+the neighbor record check, `make bad-inputs`, in which the SRAM load check, the picture script and the power
+breakdown must each fail on a bad input that a script in tests/cases writes, `make fix-bench`, every bench run on
+the patched copy of release 1.1, and `make bench-1.2`, every bench run on release 1.2's copy. A check listed in
+signoff/pending is reported as open and does not stop CI.
 
-`make ci` passed through `.ci/run` on a fresh clone of bca9ab0 with an empty HOME in 19 minutes, the bench on the
-release 1.1 copy included (run ci-12), and before that on d9e0b1f in 15 minutes (ci-11).
+`make ci` passed through `.ci/run` on a fresh clone of 92cd729 with an empty HOME in 19 minutes, with the bench
+on the release 1.1 and release 1.2 copies (run ci-14), and before that on 4938722 in 22 minutes (ci-13).
 
-`make signoff` rebuilds the release 1.0 layout from a clean checkout to GDS, runs the whole sign-off with
-`--record`, then the project's own checks on the final netlist: scan shift, four-state reset, the BIST run, the idle
-ratio and the power of both workloads (`make power`), the SRAM read-data loads (`make sram-load`), the insertion and
-skew of every clock tree, and the neighbor record check. It then makes the release 1.1 ECO and signs it off the same
-way (`make fix-signoff`). `make handoff` and `make fix-handoff` write the views of either layout for chip integration
-and read each one back (doc/integration.rst). `make gate-delays` and `make fix-gate-delays` run the scan shift and
-the BIST run with the routed delays of each corner.
+`make signoff` builds release 1.2 from a clean checkout to GDS (release_1_2/release_1_2.mk), runs the whole
+sign-off with its own configuration, signoff/cabac_dec_release_1_2.toml, and `--record`, then the project's own
+checks on the routed netlist: scan shift, four-state reset, the BIST run, the idle ratio and the power of both
+workloads (`make power-1.2`), the SRAM read-data loads (`make sram-load`), the insertion and skew of every clock
+tree, the neighbor record check, the equivalence of the placed netlist with release 1.2's RTL
+(`make equivalence-1.2`), and the scan shift and BIST run with the routed delays at slow and at fast
+(`make gate-delays-1.2`). Every check runs even when one before it fails. `make handoff-1.2` writes release 1.2's
+views for chip integration and reads each one back (doc/integration.rst).
+
+Releases 1.0 and 1.1 keep their targets. `make signoff-1.0` rebuilds final-7 from synthesis to GDS and signs it off
+with signoff/cabac_dec.toml, and `make signoff-1.1` makes the ECO on it (eco/slice_mbs) and signs that off with
+signoff/cabac_dec_slice_mbs.toml. Run one of the three whole sign-offs at a time, since two at once exceed the
+machine's memory. `make handoff` and `make fix-handoff` write the views of those layouts, and `make gate-delays` and
+`make fix-gate-delays` run their delay simulations. The frozen RTL, flow and settings still rebuild final-7 and
+eco-mbs-4 byte for byte after every change that release 1.2 made to a shared script (run rebuild-12).
 
 The ECO's targets work on copies in build/slice_mbs: `fix-source` applies the patches in eco/slice_mbs to a copy of
 the RTL and bench, `fix-bench` runs the bench on it, `fix-synth` synthesizes it, `fix-patch` takes the changed
 registers' fan-in cones and prints the patch size, `fix-layout` places and routes the patch in a copy of the release
 database (flow/functional_eco.tcl), and `fix-gds` streams it. signoff/cabac_dec_slice_mbs.toml is its sign-off
-configuration, with the same locked limits and a [frozen] table.
+configuration, with the same locked limits and a [frozen] table. Release 1.2's targets work the same way on
+build/release_1_2 (release_1_2/README.rst).
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `report STAGE=name`,
-`picture`, `gate-checks`, `power`, `handoff`, `equivalence`, `cases` (regenerates tests/cases from the model) and
+`picture`, `gate-checks`, `power`, `power-breakdown`, `handoff`, `equivalence`, `cases` (regenerates tests/cases from the model) and
 `model-check` (the model against streams from x264, outside CI). `BUILD` and `THREADS` can be set on the command
 line. scripts/unit_picture.py draws a placed or routed DEF with its cells coloured by unit
 (doc/placement_final5.png before the loop region, doc/placement.png after it).
