@@ -175,3 +175,5 @@ gates-14-slow,gate-level,,,,,,,make gate-delays-1.2 in signoff-13 at slow: scan 
 gates-14-fast,gate-level,,,,,,,make gate-delays-1.2 in signoff-13 at fast: scan shift passes (133.4 s); full BIST done with no fail in 5137 cycles and no enable-rule breach (65.6 s)
 power-15,power,,,,,,,make power-1.2 in signoff-13 on the rel12-6 netlist with its extraction (typical): workload 35.514 mW (35.224 cells and 0.289 macros); idle 8.5%; bist 88.639 mW with 61.375 in the macros; the same figures as power-13
 eqcheck-16,equivalence,,,,,,,make equivalence-1.2 in signoff-13 on 92cd729's RTL: layout 29 s; gates 11 s; rtl 51 s; all equivalent (exit 0); ungated synthesis 44 s
+rebuild-13,rebuild,,,,,,,after tools.mk named the equivalence script (dd78b5a; 8a94af0) on a clean clone of 8a94af0: make fix-gds in 15 min gave final-7's final.def (sha256 5bfbe88e92fe) and eco-mbs-4's (ce599b941a37) byte for byte; make gds-1.2 in 17 min gave synth.v and final.v of the release run (signoff-13) byte for byte and rel12-6's final.def (bae7ff789161)
+ci-15,ci,,,,,,,.ci/run on a fresh clone of 8a94af0 with an empty HOME: make ci passed in 15 min (the same checks as ci-14; the equivalence through the script that tools.mk names: layout 29 s; gates 12 s; rtl 52 s)

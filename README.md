@@ -98,7 +98,7 @@ Open, each written down where it belongs:
 
 | | |
 |---|---|
-| Commit | 92cd729; the commits after it hold records and documents |
+| Commit | 92cd729 (the release run); after it, dd78b5a and 8a94af0 give the equivalence script's name from tools/tools.mk, with which the three releases' layouts rebuild byte for byte (rebuild-13), and the rest hold records and documents |
 | What changed | 51 leaf clock gates in the RTL on about 3,790 register bits (release_1_2/clock_gates.patch, on a copy of release 1.1's RTL), with the context store's entry states read whole so that sign-off's RTL reader takes them for registers; a new layout with release 1.1's pins placed from a list, high layout effort, and a last ECO step on long nets and clock pins |
 | Power | workload 51.43 mW to 35.51 mW; clock tree cells 18.02 to 11.34 mW, flop clock pins 18.05 to 7.73 mW; idle 9.1% to 8.5%; BIST window 106.3 to 88.6 mW (power-10, power-13) |
 | Sign-off verdict | SIGNOFF PASS, 29 checks (signoff-13), from `make signoff` on a clean clone; the run before it, on 914e2be, failed only the rtl check (signoff-12) |
@@ -146,8 +146,8 @@ breakdown must each fail on a bad input that a script in tests/cases writes, `ma
 the patched copy of release 1.1, and `make bench-1.2`, every bench run on release 1.2's copy. A check listed in
 signoff/pending is reported as open and does not stop CI.
 
-`make ci` passed through `.ci/run` on a fresh clone of 92cd729 with an empty HOME in 19 minutes, with the bench
-on the release 1.1 and release 1.2 copies (run ci-14), and before that on 4938722 in 22 minutes (ci-13).
+`make ci` passed through `.ci/run` on a fresh clone of 8a94af0 with an empty HOME in 15 minutes, with the bench
+on the release 1.1 and release 1.2 copies (run ci-15), and before that on 92cd729 in 19 minutes (ci-14).
 
 `make signoff` builds release 1.2 from a clean checkout to GDS (release_1_2/release_1_2.mk), runs the whole
 sign-off with its own configuration, signoff/cabac_dec_release_1_2.toml, and `--record`, then the project's own
@@ -163,7 +163,7 @@ with signoff/cabac_dec.toml, and `make signoff-1.1` makes the ECO on it (eco/sli
 signoff/cabac_dec_slice_mbs.toml. Run one of the three whole sign-offs at a time, since two at once exceed the
 machine's memory. `make handoff` and `make fix-handoff` write the views of those layouts, and `make gate-delays` and
 `make fix-gate-delays` run their delay simulations. The frozen RTL, flow and settings still rebuild final-7 and
-eco-mbs-4 byte for byte after every change that release 1.2 made to a shared script (run rebuild-12).
+eco-mbs-4 byte for byte after every change that release 1.2 made to a shared script (runs rebuild-12 and rebuild-13).
 
 The ECO's targets work on copies in build/slice_mbs: `fix-source` applies the patches in eco/slice_mbs to a copy of
 the RTL and bench, `fix-bench` runs the bench on it, `fix-synth` synthesizes it, `fix-patch` takes the changed
