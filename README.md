@@ -100,7 +100,7 @@ Open, each written down where it belongs:
 |---|---|
 | Commit | 92cd729 (the release run); after it, dd78b5a and 8a94af0 give the equivalence script's name from tools/tools.mk, with which the three releases' layouts rebuild byte for byte (rebuild-13), and the rest hold records and documents |
 | What changed | 51 leaf clock gates in the RTL on about 3,790 register bits (release_1_2/clock_gates.patch, on a copy of release 1.1's RTL), with the context store's entry states read whole so that sign-off's RTL reader takes them for registers; a new layout with release 1.1's pins placed from a list, high layout effort, and a last ECO step on long nets and clock pins |
-| Power | workload 51.43 mW to 35.51 mW; clock tree cells 18.02 to 11.34 mW, flop clock pins 18.05 to 7.73 mW; idle 9.1% to 8.5%; BIST window 106.3 to 88.6 mW (power-10, power-13) |
+| Power | workload 51.43 mW to 35.51 mW; clock tree cells 18.02 to 11.26 mW, flop clock pins 18.05 to 7.73 mW; idle 9.1% to 8.5%; BIST window 106.3 to 88.6 mW (power-10, power-13) |
 | Sign-off verdict | SIGNOFF PASS, 29 checks (signoff-13), from `make signoff` on a clean clone; the run before it, on 914e2be, failed only the rtl check (signoff-12) |
 | Project checks | scan shift, four-state reset, BIST, idle ratio and workloads, SRAM read-data loads, clock trees, neighbor record, equivalence of the placed netlist with the RTL: all pass on the routed netlist (gates-14, power-15, eqcheck-16); scan shift and BIST with the routed delays at slow and fast (gates-14-slow, gates-14-fast) |
 | Hand-off views | GDS, LVS netlist, LEF, Liberty at slow, typical and fast for each of the four modes, SPEF at the three corners, SDC per mode, scan chain order, each read back (`make handoff-1.2`, handoff-8) |
