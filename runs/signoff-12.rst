@@ -24,10 +24,12 @@ Its reading script, run again with its log kept, named the cause::
 
     Not mapping memory \u_ctx_store.entry_state in module \cabac_dec (write clock 24 is incompatible with other clocks).
 
-Release 1.2 writes each of the working set's 16 entries under its own leaf gate. The RTL reader takes every array
-with an unpacked dimension for a RAM unless the array is used whole, so ``entry_state`` became one RAM with 16 write
-clocks, which the next step cannot turn into registers. The second reader that the check falls back on does not
-parse SystemVerilog packages. In release 1.1 the same array had one clock.
+Release 1.2 writes each of the working set's 16 entries under its own leaf gate. The reader's own help gives every
+variable with an unpacked dimension as a candidate for a RAM, so ``entry_state`` became one RAM with 16 write
+clocks, which the next step cannot turn into registers. The second reader that the check falls back on stopped on a
+syntax error in eng_tables_pkg.sv. In release 1.1 the same array had one clock. In small test modules read with the
+same commands (not kept), an array written under two clocks stayed a RAM with or without the usual memory-style
+attributes, and became two registers once a continuous assignment also read it whole.
 
 The fix (92cd729) reads the array whole through ``state_read``, which the two read loops use in its place. The
 reader then takes the states for registers: the same script ran clean on the changed copy, with no RAM left.
@@ -55,8 +57,10 @@ The rtl check proved all 103 outputs, 7,686 of 7,751 registers' next states, eve
 reset and all 2,890 macro inputs; the 65 points left to the random runs are of the same kind as release 1.1's 66
 (``u_bin_seq.pic_size_q`` and others), and 64 runs of 20,000 cycles found no difference. The record check had no
 earlier row of release 1.2 to compare with and wrote 23 figures to runs/signoff.csv. Every figure that both runs
-report is the same, but the mutants: with the array read whole, the check's own proof could model the design, and
-took mutant 1 as equivalent, so signoff-13 caught 29 of 30 and 16 of 20, with the survivors 14, 90, 91, 95 and 104.
+report is the same, but the mutants. signoff-12 noted that its survivors were not tried for equivalence, because
+the design held a cell that the prover could not model (its proof_model.log: no model for
+``$mem_v2``, the unmapped RAM). signoff-13 has no such note, proved mutant
+1 equivalent and replaced it, and caught 29 of 30 and 16 of 20, with the survivors 14, 90, 91, 95 and 104.
 The project's checks are gates-14, gates-14-slow, gates-14-fast, power-15 and eqcheck-16 in runs/runs.csv.
 
 Figures

@@ -39,7 +39,7 @@ release 1.1 read otherwise, its figure follows in brackets (signoff-eco-3 on eco
 | Cell count | planned 31,000 (estimate) | 79,927 at synthesis by sign-off's count (83,021), 105,999 placed | signoff-13 |
 | Equivalence of the netlist with the RTL | proved | equiv against release 1.2's synthesis netlist and rtl against release 1.2's RTL pass; the project's three-step equivalence of the placed netlist passes too | signoff-13; eqcheck-16 |
 | DRC and LVS | no marker, no waiver | DRC clean with the kit's main rules, LVS passes, router clean (the macros are black boxes, as the kit gives them) | signoff-13 |
-| Clock trees | skew and insertion per tree reported | at slow, `clk` 2.09 to 2.64 ns of insertion and 0.55 ns of skew over its seven trees (0.12 to 0.47 ns within each), `ring_clk` 1.20 to 1.23 ns and 0.03 ns, `tck` 2.31 to 2.32 ns and 0.02 ns; release 1.1 read 1.87 to 2.32 ns on `clk` | final_clock_tree.rpt of rel12-6 |
+| Clock trees | skew and insertion per tree reported | at slow, `clk` 2.09 to 2.64 ns of insertion and 0.55 ns of skew over its seven trees (0.12 to 0.47 ns within each), `ring_clk` 1.20 to 1.23 ns and 0.03 ns, `tck` 2.31 to 2.32 ns and 0.02 ns; release 1.1 read 1.87 to 2.32 ns on `clk` | final_clock_tree.rpt of rel12-6, printed in the release run (gates-14) |
 | Bench coverage of the RTL | 90% of lines and of branches | 99.56% of lines, 98.82% of branches (99.49% and 98.86%), five `mbist` points excluded with reasons | signoff-13 |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 29 of 30, after one drawn mutant was proved equivalent and replaced, and 16 of 20 in control logic (27 and 16); the five survivors are listed below | signoff-13 |
 
