@@ -82,11 +82,11 @@ route: grt
 	    THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/detail_route.tcl,$(RESULTS)/route.log)
 
 eco: route
-	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk tools/route_markers.tcl,\
+	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl flow/extraction.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk tools/route_markers.tcl,\
 	    ECO_LATE_NETS=$(ECO_LATE_NETS) THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
 
 final: eco
-	$(call stage,final,$(RESULTS)/eco.odb $(FLOW_COMMON) flow/final.tcl flow/clock_report.tcl scripts/scale_spef.py constraints/func.sdc tools/tools.mk,\
+	$(call stage,final,$(RESULTS)/eco.odb $(FLOW_COMMON) flow/final.tcl flow/clock_report.tcl flow/extraction.tcl scripts/scale_spef.py constraints/func.sdc tools/tools.mk,\
 	    THREADS=$(THREADS) $(PNR_CMD) flow/final.tcl,$(RESULTS)/final.log)
 
 gds: final

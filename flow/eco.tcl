@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $project/flow/clock_report.tcl
 source $project/flow/scan.tcl
+source $project/flow/extraction.tcl
 
 read_db $results/route.odb
 set ::clock_tree_built 1
@@ -137,12 +138,11 @@ proc skew_buffer_delay {} {
     return [expr {$total / $count}]
 }
 
-# Only flip-flops take a later clock. A clock gate or latch that misses setup while its outputs have room stops
-# the ECO, because a later clock there moves the timing of every register behind it.
-proc delay_late_captures {} {
-    global skew_buffer skew_target skew_keep skew_limit skew_flops
-    set step [skew_buffer_delay]
-    set delays {}
+# The registers at the ends of paths that miss setup, each as its cell, its clock pin, the path's slack and its
+# room: the least setup slack of the paths that it launches. Ports, scan heads and cells without one clock pin or
+# without outputs are left out.
+proc late_registers {} {
+    set found {}
     foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
         set end [get_property $path_end endpoint]
         if {[get_property $end is_port] || [get_property $end direction] ne "input"} continue
@@ -152,10 +152,22 @@ proc delay_late_captures {} {
         if {[llength $clock_pin] != 1 || [llength $outputs] == 0 || [scan_head [get_full_name $cell]]} continue
         set room 1e9
         foreach output $outputs {
-            set slack [get_property $output slack_max]
-            if {$slack < $room} { set room $slack }
+            set room [expr {min($room, [get_property $output slack_max])}]
         }
-        set need [expr {$skew_target - [get_property $path_end slack]}]
+        lappend found [list $cell $clock_pin [get_property $path_end slack] $room]
+    }
+    return $found
+}
+
+# Only flip-flops take a later clock. A clock gate or latch that misses setup while its outputs have room stops
+# the ECO, because a later clock there moves the timing of every register behind it.
+proc delay_late_captures {} {
+    global skew_buffer skew_target skew_keep skew_limit skew_flops
+    set step [skew_buffer_delay]
+    set delays {}
+    foreach register [late_registers] {
+        lassign $register cell clock_pin slack room
+        set need [expr {$skew_target - $slack}]
         set delay [expr {min($need, $room - $skew_keep)}]
         if {$delay < $step} continue
         set master [get_property [get_lib_cells -of_objects $cell] name]
@@ -234,13 +246,7 @@ set late_net_slew 0.2                 ;# ns at the flop's pin
 set late_skew_buffer sg13g2_buf_1
 set late_skew_step 0.08               ;# ns, one sg13g2_buf_1 into a clock pin at slow
 if {[info exists ::env(ECO_LATE_NETS)] && $::env(ECO_LATE_NETS) ne ""} {
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $results/eco_late.spef
-    foreach {corner factor} {slow 1.11 fast 0.89} {
-        exec python3 $project/scripts/scale_spef.py --nominal $results/eco_late.spef --factor $factor \
-            --out $results/eco_late_$corner.spef
-        read_spef -corner $corner $results/eco_late_$corner.spef
-    }
+    read_scaled_extraction eco_late
     set late_nets {}
     foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
         set pin [get_property $path_end endpoint]
@@ -255,18 +261,9 @@ if {[info exists ::env(ECO_LATE_NETS)] && $::env(ECO_LATE_NETS) ne ""} {
     # sg13g2_buf_1 where that room covers it. u_bin_seq.u_elem.state_q[15] missed by 0.013 ns at sign-off with
     # 0.09 ns of room, under the 0.12 ns step (run rel12).
     set late_skew {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        set end [get_property $path_end endpoint]
-        if {[get_property $end is_port] || [get_property $end direction] ne "input"} continue
-        set cell [get_cells -of_objects $end]
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
-        set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
-        if {[llength $clock_pin] != 1 || [llength $outputs] == 0 || [scan_head [get_full_name $cell]]} continue
+    foreach register [late_registers] {
+        lassign $register cell clock_pin slack room
         if {[get_property [get_lib_cells -of_objects $cell] name] ni $skew_flops} continue
-        set room 1e9
-        foreach output $outputs {
-            set room [expr {min($room, [get_property $output slack_max])}]
-        }
         if {$room >= $late_skew_step} { lappend late_skew $clock_pin }
     }
     remove_fillers

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $project/flow/clock_report.tcl
+source $project/flow/extraction.tcl
 
 read_db $results/eco.odb
 set ::clock_tree_built 1
@@ -28,13 +29,7 @@ puts $handle [join [list --tech $layout_tech --map $layer_map --lef {*}$lefs --g
 close $handle
 
 # REPORT
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/final.spef
-foreach {corner factor} {slow 1.11 fast 0.89} {
-    exec python3 $project/scripts/scale_spef.py --nominal $results/final.spef --factor $factor \
-        --out $results/final_$corner.spef
-    read_spef -corner $corner $results/final_$corner.spef
-}
+read_scaled_extraction final
 report_clock_trees $results/final_clock_tree.rpt "routing"
 report_design_area
 report_tns
