@@ -98,7 +98,7 @@ Open, each written down where it belongs:
 
 | | |
 |---|---|
-| Commit | 92cd729 (the release run); after it, dd78b5a and 8a94af0 give the equivalence script's name from tools/tools.mk, with which the three releases' layouts rebuild byte for byte (rebuild-13), and the rest hold records and documents |
+| Commit | 92cd729 (the release run); after it, dd78b5a and 8a94af0 give the equivalence script's name from tools/tools.mk, with which the three releases' layouts rebuild byte for byte (rebuild-13); a later commit shares the flow's extraction and late-register procs, with the same layouts again (rebuild-14); the rest hold records and documents |
 | What changed | 51 leaf clock gates in the RTL on about 3,790 register bits (release_1_2/clock_gates.patch, on a copy of release 1.1's RTL), with the context store's entry states read whole so that sign-off's RTL reader takes them for registers; a new layout with release 1.1's pins placed from a list, high layout effort, and a last ECO step on long nets and clock pins |
 | Power | workload 51.43 mW to 35.51 mW; clock tree cells 18.02 to 11.26 mW, flop clock pins 18.05 to 7.73 mW; idle 9.1% to 8.5%; BIST window 106.3 to 88.6 mW (power-10, power-13) |
 | Sign-off verdict | SIGNOFF PASS, 29 checks (signoff-13), from `make signoff` on a clean clone; the run before it, on 914e2be, failed only the rtl check (signoff-12) |
@@ -163,7 +163,7 @@ with signoff/cabac_dec.toml, and `make signoff-1.1` makes the ECO on it (eco/sli
 signoff/cabac_dec_slice_mbs.toml. Run one of the three whole sign-offs at a time, since two at once exceed the
 machine's memory. `make handoff` and `make fix-handoff` write the views of those layouts, and `make gate-delays` and
 `make fix-gate-delays` run their delay simulations. The frozen RTL, flow and settings still rebuild final-7 and
-eco-mbs-4 byte for byte after every change that release 1.2 made to a shared script (runs rebuild-12 and rebuild-13).
+eco-mbs-4 byte for byte after every change that release 1.2 made to a shared script (runs rebuild-12, rebuild-13 and rebuild-14).
 
 The ECO's targets work on copies in build/slice_mbs: `fix-source` applies the patches in eco/slice_mbs to a copy of
 the RTL and bench, `fix-bench` runs the bench on it, `fix-synth` synthesizes it, `fix-patch` takes the changed
