@@ -178,3 +178,4 @@ eqcheck-16,equivalence,,,,,,,make equivalence-1.2 in signoff-13 on 92cd729's RTL
 rebuild-13,rebuild,,,,,,,after tools.mk named the equivalence script (dd78b5a; 8a94af0) on a clean clone of 8a94af0: make fix-gds in 15 min gave final-7's final.def (sha256 5bfbe88e92fe) and eco-mbs-4's (ce599b941a37) byte for byte; make gds-1.2 in 17 min gave synth.v and final.v of the release run (signoff-13) byte for byte and rel12-6's final.def (bae7ff789161)
 ci-15,ci,,,,,,,.ci/run on a fresh clone of 8a94af0 with an empty HOME: make ci passed in 15 min (the same checks as ci-14; the equivalence through the script that tools.mk names: layout 29 s; gates 12 s; rtl 52 s)
 rebuild-14,rebuild,,,,,,,after the flow's extraction and late-register procs were shared (flow/extraction.tcl; eco.tcl; final.tcl) on the rebuild-13 clone with those files: the eco and final stages of release 1.0 and release 1.2 and the ECO of release 1.1 ran again; final.def of final-7 (5bfbe88e92fe) eco-mbs-4 (ce599b941a37) and rel12-6 (bae7ff789161) and rel12-6's final.v (ec0f3033ca41) byte for byte; the last step again gave 12 flops a clock buffer and buffered 5 nets
+ci-16,ci,,,,,,,.ci/run on a fresh clone of bbaf173 with an empty HOME: make ci passed in 12 min (the same checks as ci-15; equivalence layout 24 s gates 11 s rtl 35 s; bad-inputs: the three checks fail on their bad inputs)

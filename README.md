@@ -146,8 +146,8 @@ breakdown must each fail on a bad input that a script in tests/cases writes, `ma
 the patched copy of release 1.1, and `make bench-1.2`, every bench run on release 1.2's copy. A check listed in
 signoff/pending is reported as open and does not stop CI.
 
-`make ci` passed through `.ci/run` on a fresh clone of 8a94af0 with an empty HOME in 15 minutes, with the bench
-on the release 1.1 and release 1.2 copies (run ci-15), and before that on 92cd729 in 19 minutes (ci-14).
+`make ci` passed through `.ci/run` on a fresh clone of bbaf173 with an empty HOME in 12 minutes, with the bench
+on the release 1.1 and release 1.2 copies (run ci-16), and before that on 8a94af0 in 15 minutes (ci-15).
 
 `make signoff` builds release 1.2 from a clean checkout to GDS (release_1_2/release_1_2.mk), runs the whole
 sign-off with its own configuration, signoff/cabac_dec_release_1_2.toml, and `--record`, then the project's own
