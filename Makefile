@@ -28,6 +28,10 @@ export RESULTS THREADS
 export PIN_LIST :=
 # Release 1.2 buffers the long last nets of flops that still miss setup after the ECO's rounds.
 ECO_LATE_NETS :=
+# Release 1.3 times the ECO's rounds and the final report on OpenROAD's extraction (flow/extraction.tcl), and ends
+# the rounds with the place and route tool's repair on extracted routes, aimed at a setup margin.
+EXTRACTION :=
+ECO_ROUTED_MARGIN :=
 
 .PHONY: bad-inputs ci ci-gate ci-equivalence bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff signoff-1.0 signoff-1.1 report early check-floorplan ci-flow equivalence picture sim cases model-check clean
 
@@ -82,12 +86,12 @@ route: grt
 	    THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/detail_route.tcl,$(RESULTS)/route.log)
 
 eco: route
-	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl flow/extraction.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk tools/route_markers.tcl,\
-	    ECO_LATE_NETS=$(ECO_LATE_NETS) THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
+	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl flow/extraction.tcl flow/extract.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk tools/route_markers.tcl $(ECO_REPAIR_HOOK),\
+	    ECO_LATE_NETS=$(ECO_LATE_NETS) EXTRACTION=$(EXTRACTION) ECO_ROUTED_MARGIN=$(ECO_ROUTED_MARGIN) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
 
 final: eco
-	$(call stage,final,$(RESULTS)/eco.odb $(FLOW_COMMON) flow/final.tcl flow/clock_report.tcl flow/extraction.tcl scripts/scale_spef.py constraints/func.sdc tools/tools.mk,\
-	    THREADS=$(THREADS) $(PNR_CMD) flow/final.tcl,$(RESULTS)/final.log)
+	$(call stage,final,$(RESULTS)/eco.odb $(FLOW_COMMON) flow/final.tcl flow/clock_report.tcl flow/extraction.tcl flow/extract.tcl scripts/scale_spef.py constraints/func.sdc tools/tools.mk,\
+	    EXTRACTION=$(EXTRACTION) THREADS=$(THREADS) $(PNR_CMD) flow/final.tcl,$(RESULTS)/final.log)
 
 gds: final
 	$(call stage,gds,$(RESULTS)/final.def $(RESULTS)/final_views.txt scripts/merge_gds.py,\
@@ -224,3 +228,4 @@ include eco/slice_mbs/slice_mbs.mk
 # RELEASE 1.2
 # Leaf clock gates for power, as a new layout of the release 1.1 RTL.
 include release_1_2/release_1_2.mk
+

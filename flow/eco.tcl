@@ -195,19 +195,15 @@ set skew_limit 4                    ;# buffers ahead of one clock pin
 # REPAIR ROUNDS
 # Each round times the routed design, repairs slew and load limits and hold, sizes cells on late paths and routes
 # the touched nets again. The limits were broken by 17 pins after routing (run full-1).
-# The extraction reaches the timer only through a SPEF file. Each corner reads it scaled by the extraction rules'
-# 11%, as sign-off's maximum and minimum RC.
+# Each round reads the release's extraction (flow/extraction.tcl) into the corners and the test modes' scenes.
 # Hold buffers and resized cells need room, so the decap cells leave the rows and come back before the router
 # mends the nets. On the first routed layout two rounds of sizing took setup at slow from -1.39 ns to -0.45 ns and
 # -0.35 ns (run eco-4). On the second, sizing stopped at -1.73 ns behind long nets from the slice parameters, and
 # the first round with buffers reached -0.59 ns (run eco-5), so setup repair may add buffers.
 set repair_rounds 3
 for {set round 1} {$round <= $repair_rounds} {incr round} {
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $results/eco_$round.spef
-    foreach {corner factor} {slow 1.11 fast 0.89} {
-        exec python3 $project/scripts/scale_spef.py --nominal $results/eco_$round.spef --factor $factor \
-            --out $results/eco_${round}_$corner.spef
+    write_extraction eco_$round
+    foreach corner [dict keys $extraction_spread] {
         read_spef -corner $corner $results/eco_${round}_$corner.spef
         read_spef -name ${corner}_$round $results/eco_${round}_$corner.spef
         foreach mode $test_modes {
@@ -229,6 +225,21 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_timing -setup -setup_margin $setup_margin {*}[tool_args REPAIR_TOOL_ARGS]
     detailed_placement
     global_route -end_incremental
+    place_decaps
+    check_placement -verbose
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \
+        -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
+}
+
+# REPAIR ON EXTRACTED ROUTES
+# Release 1.3 ends the rounds with the place and route tool's own repair on extracted routes (ECO_REPAIR_HOOK), aimed
+# at a setup margin (ECO_ROUTED_MARGIN). A margin in the rounds' own repair changed 13,000 nets in the first round
+# and left the second at -0.76 ns (run r13-3). Its cells need the decap cells' room: with the decaps in place its
+# first round could not legalize and was undone (run r13-4). They come back before the wires are mended.
+if {[tool_args ECO_REPAIR_HOOK] ne ""} {
+    set routed_margin [tool_args ECO_ROUTED_MARGIN]
+    remove_fillers
+    source $project/[tool_args ECO_REPAIR_HOOK]
     place_decaps
     check_placement -verbose
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Writes a corner's SPEF from the nominal extraction by scaling every resistance and capacitance."""
+"""Writes a corner's SPEF from the nominal extraction by scaling its capacitance and its resistance."""
 
 import argparse
 import sys
-
-SCALED_SECTIONS = {"*CAP", "*RES"}
 
 
 def scale_value(text, factor):
@@ -14,11 +12,18 @@ def scale_value(text, factor):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--nominal", required=True)
-    parser.add_argument("--factor", type=float, required=True)
+    parser.add_argument("--factor", type=float, help="one factor for both")
+    parser.add_argument("--capacitance", type=float)
+    parser.add_argument("--resistance", type=float)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    capacitance = args.capacitance if args.capacitance is not None else args.factor
+    resistance = args.resistance if args.resistance is not None else args.factor
+    if capacitance is None or resistance is None:
+        parser.error("give --factor, or --capacitance and --resistance")
+    factors = {"*CAP": capacitance, "*RES": resistance}
 
-    section = False
+    section = None
     nets = 0
     values = 0
     with open(args.nominal) as source, open(args.out, "w") as target:
@@ -31,14 +36,14 @@ def main():
 
             # A net's total capacitance on its header line, then its capacitors and resistors by section
             if keyword == "*D_NET" and len(fields) == 3:
-                fields[2] = scale_value(fields[2], args.factor)
+                fields[2] = scale_value(fields[2], capacitance)
                 line = " ".join(fields) + "\n"
                 nets += 1
-                section = False
+                section = None
             elif keyword.startswith("*"):
-                section = keyword in SCALED_SECTIONS
-            elif section and len(fields) >= 3:
-                fields[-1] = scale_value(fields[-1], args.factor)
+                section = factors.get(keyword)
+            elif section is not None and len(fields) >= 3:
+                fields[-1] = scale_value(fields[-1], section)
                 line = " ".join(fields) + "\n"
                 values += 1
             target.write(line)
@@ -46,7 +51,7 @@ def main():
     if not nets:
         print(f"scale_spef: {args.nominal} holds no *D_NET", file=sys.stderr)
         return 1
-    print(f"scale_spef: {nets} nets, {values} values scaled by {args.factor} into {args.out}")
+    print(f"scale_spef: {nets} nets, {values} values scaled by {capacitance} (C) and {resistance} (R) into {args.out}")
     return 0
 
 
