@@ -15,8 +15,3 @@ write_abstract_lef -bloat_occupied_layers $output/$design.lef
 # extraction of the layout finds, so they stay in.
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $output/$design.v
 
-# PARASITICS
-# The rules hold one nominal model, which serves as the typical corner. The layout tool cannot scale an extraction,
-# so slow and fast are scaled from this file afterwards.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $output/${design}_typical.spef

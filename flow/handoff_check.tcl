@@ -268,7 +268,8 @@ switch -glob $view {
         puts "liberty $mode $corner: cell $design, [join $totals {, }] arcs on the timed ports"
     }
     sdc_* {
-        set mode [string range $view 4 end]
+        lassign [split [string range $view 4 end] _] mode corner
+        if {![dict exists $handoff_corners $corner]} { fail "unknown corner $corner" }
         set sdc $output/$mode.sdc
         set handle [open $sdc]
         set text [read $handle]
@@ -278,15 +279,17 @@ switch -glob $view {
         }
 
         # NETLIST
+        # One corner a session, with the corner's Liberty, SPEF and the timer's settings of the sign-off: on-chip
+        # variation, recovery and removal checks, and clock gating checks.
         read_cell_lefs
-        define_corners slow fast
-        read_corner_liberty slow
-        read_corner_liberty fast
+        define_corners $corner
+        read_corner_liberty $corner
         read_verilog $output/$design.v
         link_design $design
-        foreach corner {slow fast} {
-            read_spef -corner $corner $output/${design}_$corner.spef
-        }
+        read_spef -corner $corner $output/${design}_$corner.spef
+        set_operating_conditions -analysis_type on_chip_variation
+        set ::sta_recovery_removal_checks_enabled 1
+        set ::sta_gated_clock_checks_enabled 1
 
         # CONSTRAINTS
         # The SDC is read with source refused and with every object query required to match, so that a file it
@@ -302,10 +305,27 @@ switch -glob $view {
             }]
         }
         read_sdc $sdc
+        foreach command {get_cells get_clocks get_nets get_pins get_ports} {
+            rename $command {}
+            rename handoff_$command $command
+        }
+
+        # SLACK
         set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
-        puts "sdc $mode: clocks $clocks, setup [format %.3f [worst_slack -max]] ns,\
-            hold [format %.3f [worst_slack -min]] ns at slow and fast"
-        report_tns
+        set slacks {}
+        set ends {}
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+            if {$path eq ""} { fail "no $side path" }
+            lappend slacks [format %.6f [get_property $path slack]]
+            lappend ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        }
+        lassign $slacks setup hold
+        puts "sdc $mode $corner: clocks $clocks, setup [format %.4f $setup] ns ([lindex $ends 0]),\
+            hold [format %.4f $hold] ns ([lindex $ends 1])"
+        set handle [open $output/work/slack_${mode}_$corner.txt w]
+        puts $handle "$mode $corner $setup $hold"
+        close $handle
     }
     default {
         fail "unknown view"

@@ -36,7 +36,7 @@ equivalence-1.2: place-1.2
 	$(RELEASE_MAKE) equivalence
 
 handoff-1.2: gds-1.2
-	$(RELEASE_MAKE) -o gds handoff
+	$(RELEASE_MAKE) -o gds handoff HANDOFF_SIGNOFF=build/signoff/$(RELEASE)
 
 gate-delays-1.2: gds-1.2
 	$(MAKE) --no-print-directory gate-delays RESULTS=$(RELEASE_RESULTS) DELAY_BUILD=$(RELEASE_BUILD)/delays
