@@ -229,3 +229,10 @@ include eco/slice_mbs/slice_mbs.mk
 # Leaf clock gates for power, as a new layout of the release 1.1 RTL.
 include release_1_2/release_1_2.mk
 
+# RELEASE 1.3
+# The element loop's setup margin and an extraction that agrees with sign-off, as a new layout of release 1.2's RTL.
+include release_1_3/release_1_3.mk
+
+# PROOFS
+# The clock-gated units of release 1.2 against their release 1.1 form, and the mutants that the bench leaves.
+include proofs/clock_gates/clock_gates.mk

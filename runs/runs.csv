@@ -179,3 +179,14 @@ rebuild-13,rebuild,,,,,,,after tools.mk named the equivalence script (dd78b5a; 8
 ci-15,ci,,,,,,,.ci/run on a fresh clone of 8a94af0 with an empty HOME: make ci passed in 15 min (the same checks as ci-14; the equivalence through the script that tools.mk names: layout 29 s; gates 12 s; rtl 52 s)
 rebuild-14,rebuild,,,,,,,after the flow's extraction and late-register procs were shared (flow/extraction.tcl; eco.tcl; final.tcl) on the rebuild-13 clone with those files: the eco and final stages of release 1.0 and release 1.2 and the ECO of release 1.1 ran again; final.def of final-7 (5bfbe88e92fe) eco-mbs-4 (ce599b941a37) and rel12-6 (bae7ff789161) and rel12-6's final.v (ec0f3033ca41) byte for byte; the last step again gave 12 flops a clock buffer and buffered 5 nets
 ci-16,ci,,,,,,,.ci/run on a fresh clone of bbaf173 with an empty HOME: make ci passed in 12 min (the same checks as ci-15; equivalence layout 24 s gates 11 s rtl 35 s; bad-inputs: the three checks fail on their bad inputs)
+loop-1,analysis,0.020,,,,,,rel12-6's clk paths at slow from sign-off's extraction (flow/loop_report.tcl and scripts/loop_paths.py; same slacks as signoff-13): 73 endpoints under +0.150 ns; 56 start at u_bin_seq.u_elem.state_q[0]; 33 to 53 cells a path; ends 0.4 to 1.2 mm apart; nets 1.2 to 3.1 mm; engine at x 70 um; state registers x 525; lookahead x 1030; with no wire parasitics the worst slack is +1.14 ns
+extraction-1,extraction,,,,,,,rel12-6 extracted by the layout tool and by OpenROAD as sign-off does (flow/extract.tcl; 69 s at one thread; sign-off's nominal SPEF line for line but the date); net C layout/sign-off p50 1.071 p90 1.243 and R p50 0.994; 20 worst clk setup paths in OpenROAD: sign-off SPEF 0.0195 worst 0.0934 mean; flow SPEF -0.0457 and 0.0116 (56 to 121 ps later); engine -78 ps worst and -91 to -93 mean; C 1.11 for 1.12 +23 to +25 and +17 to +18; R x1.11 -10 to -11 and -7 to -8; coupling threshold and via resistance none; OpenROAD SPEF with C x1.12 gives sign-off's 20 slacks to 1e-6 ns
+handoff-9,hand-off,0.020,0.00,0.054,,,,make -o gds handoff on rel12-6 with HANDOFF_SIGNOFF on signoff-12 in 7 min 34 s at THREADS=2: SPEF by OpenROAD's extraction (typical equal to sign-off's; slow and fast C x1.12 and x0.88 equal within 1e-5); SDC read back per mode and corner in OpenROAD: every setup and hold within 3.8 ps of sign-off (shift and capture setup +2.2 -3.8 -3.1 ps from the reference register); no negative slack; handoff_timing PASS
+handoff-9-layout,hand-off,,,,,,,handoff-9's SDC read-back run by hand in the layout tool one corner a session: 2 s a corner; setup within 3.3 ps of sign-off; hold of shift and capture at typical 0.1702 against 0.1913 (ring_out_data[7]); fails the 5 ps comparison so the read-back runs in OpenROAD
+handoff-9-altered,hand-off,,,,,,,the handoff-9 recipe with HANDOFF_SIGNOFF on a copy of signoff-12's report with func setup at slow raised by 10 ps in 7 min 51 s: handoff_timing FAIL (-0.0100 ns); make exits 1 with no stamp
+proof-gates-1,equivalence,,,,,,,make proof-gates with each clock gate as a load enable and test_enable 0 (release 1.1 against release 1.2) in 3 min 10 s: bin_seq se_fifo bs_buffer nbr_store and ring_node proved by matched registers (bin_seq 1868 bits 117141 AND in 104 s); mbist proved from reset by abc pdr (476 latches); ctx_store not proved (the script paired entry 0 of one release with entry 15 of the other); mutant with rec_ready and take dropped fails in se_fifo (frame 7) and mbist (frame 6)
+proof-gates-2,equivalence,,,,,,,clock gates of release 1.2 against release 1.1 with each gate as a load enable and test_enable 0: all seven units proved in 5 min 1 s on 2 cores; ctx_store by matched registers under the update-with-pair constraint (27224 AND) after the entry states were mapped by entry; engine keeps the constraint and cabac_dec wires both units to the same nets; mutants of se_fifo mbist and ctx_store fail
+r13-1,global route,-1.31,-193.11,-0.04,,,,release 1.3 trial: engine and context state registers (6850 cells) in a region of their own at density 0.6 between the bit window and the element sequencer: placement -0.03 ns; global route -1.04 ns before repair and -1.31 after (rel12: -0.60 and -0.28) on paths into state_q; 11% of the die over routing capacity near the region; dropped
+r13-2,global route,-0.91,-379.27,0.09,,,,release 1.3 trial: engine registers alone (3743 cells) in their region at density 0.5: global route -0.79 ns before repair and -0.91 after on paths into state_q and below_q; 10% of the die over capacity; dropped
+r13-3,eco,-0.76,-403.64,0.11,,,,release 1.3 trial on rel12-6's routes: OpenROAD's extraction and a setup margin of 0.15 ns in the ECO's repair rounds: the first round added 3968 buffers and resized 9658 cells and rerouted 13259 nets; the second read -0.76 ns and the skew step delayed 1137 registers; stopped
+r13-4,final,0.01,0.00,0.11,,,,release 1.3 trial on rel12-6's routes: OpenROAD's extraction in the ECO's rounds (round 1 -0.27 ns; rounds 2 and 3 -0.02 ns) and the layout tool's repair on routes aimed at 0.15 ns (its own extraction read +0.083 ns; its first round reached +0.153 and was undone by a placement failure with the decaps in place); the last step buffered 2 nets and 3 clock pins; final +0.01 ns on OpenROAD's extraction
