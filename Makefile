@@ -236,3 +236,4 @@ include release_1_3/release_1_3.mk
 # PROOFS
 # The clock-gated units of release 1.2 against their release 1.1 form, and the mutants that the bench leaves.
 include proofs/clock_gates/clock_gates.mk
+include proofs/mutants/mutants.mk
