@@ -37,7 +37,5 @@ RELEASE_1_2_LAYOUT_HOOK := tools/layout_effort.tcl
 # after the ECO's routing: nets of the router's remaining markers are routed again ahead of the others
 export ECO_ROUTE_HOOK := tools/route_markers.tcl
 
-# after the ECO's repair rounds: the tool's own repair on extracted routes; empty for releases 1.0 to 1.2, whose
-# layouts are frozen, and set by release 1.3
-export ECO_REPAIR_HOOK :=
-RELEASE_1_3_REPAIR_HOOK := tools/routed_repair.tcl
+# the ECO's margin round (release 1.3): setup repair changes few cells at a time and places none again
+export MARGIN_TOOL_ARGS := -few_cells -skip_placing_again
