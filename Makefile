@@ -28,10 +28,11 @@ export RESULTS THREADS
 export PIN_LIST :=
 # Release 1.2 buffers the long last nets of flops that still miss setup after the ECO's rounds.
 ECO_LATE_NETS :=
-# Release 1.3 times the ECO's rounds and the final report on OpenROAD's extraction (flow/extraction.tcl), and ends
-# the rounds with the place and route tool's repair on extracted routes, aimed at a setup margin.
+# Release 1.3 weights the placer's late nets more (flow/place.tcl), times the ECO's rounds and the final report on
+# OpenROAD's extraction (flow/extraction.tcl), and ends the rounds with a repair aimed at a setup margin.
+PLACE_LOOP_WEIGHTS :=
 EXTRACTION :=
-ECO_ROUTED_MARGIN :=
+ECO_SETUP_MARGIN :=
 
 .PHONY: bad-inputs ci ci-gate ci-equivalence bench-check nbr-check all synth floorplan place cts grt route eco final gds signoff signoff-1.0 signoff-1.1 report early check-floorplan ci-flow equivalence picture sim cases model-check clean
 
@@ -71,7 +72,7 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(RESULTS)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_enable.tcl constraints/func.sdc $(LAYOUT_HOOK),\
-	    $(PNR_CMD) flow/place.tcl,$(RESULTS)/place.log)
+	    PLACE_LOOP_WEIGHTS=$(PLACE_LOOP_WEIGHTS) $(PNR_CMD) flow/place.tcl,$(RESULTS)/place.log)
 
 cts: place
 	$(call stage,cts,$(RESULTS)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl flow/test_hold.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk $(LAYOUT_HOOK),\
@@ -86,8 +87,8 @@ route: grt
 	    THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/detail_route.tcl,$(RESULTS)/route.log)
 
 eco: route
-	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl flow/extraction.tcl flow/extract.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk tools/route_markers.tcl $(ECO_REPAIR_HOOK),\
-	    ECO_LATE_NETS=$(ECO_LATE_NETS) EXTRACTION=$(EXTRACTION) ECO_ROUTED_MARGIN=$(ECO_ROUTED_MARGIN) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
+	$(call stage,eco,$(RESULTS)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl flow/extraction.tcl flow/extract.tcl scripts/scale_spef.py $(SDC_FILES) tools/tools.mk tools/route_markers.tcl,\
+	    ECO_LATE_NETS=$(ECO_LATE_NETS) EXTRACTION=$(EXTRACTION) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco.tcl,$(RESULTS)/eco.log)
 
 final: eco
 	$(call stage,final,$(RESULTS)/eco.odb $(FLOW_COMMON) flow/final.tcl flow/clock_report.tcl flow/extraction.tcl flow/extract.tcl scripts/scale_spef.py constraints/func.sdc tools/tools.mk,\
@@ -98,9 +99,9 @@ gds: final
 	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESULTS)/final.def --out $(RESULTS)/final.gds @$(RESULTS)/final_views.txt,$(RESULTS)/gds.log)
 
 # SIGN-OFF
-# make signoff builds release 1.2 from its RTL and signs it off (release_1_2/release_1_2.mk). Releases 1.0 and 1.1
-# keep their own targets, one whole sign-off at a time.
-signoff: signoff-1.2
+# make signoff builds release 1.3 from its RTL and signs it off (release_1_3/release_1_3.mk). Releases 1.0, 1.1 and
+# 1.2 keep their own targets, one whole sign-off at a time.
+signoff: signoff-1.3
 
 # Release 1.0: the sign-off command, which records its figures in runs/signoff.csv, then the project's own checks on
 # the final netlist: scan shift, four-state reset, BIST, idle ratio and workload power, the SRAM read-data loads, and
@@ -156,12 +157,13 @@ equivalence: place
 # CI
 # The sign-off's function checks, the flow through global placement with its checks, the gate-level scan, reset and
 # BIST runs on the placed netlist, the equivalence of that netlist with the RTL, the early sign-off on the placed
-# design, the neighbor record check, and the bench on the patched copy of the release 1.1 ECO.
+# design, the neighbor record check, the bench on the patched copies of releases 1.1 and 1.2, the proofs of release
+# 1.2's clock gates and mutant survivors, and the BIST reset bench.
 # A check listed in signoff/pending runs and is reported as open instead of stopping CI; a listed check that passes
 # fails, so that the list stays true.
 OPEN_ITEM := python3 scripts/open_item.py
 
-ci: bench-check ci-flow ci-gate ci-equivalence early nbr-check bad-inputs fix-bench bench-1.2
+ci: bench-check ci-flow ci-gate ci-equivalence early nbr-check bad-inputs fix-bench bench-1.2 proof-gates proof-mutants mbist-reset
 
 ci-gate: ci-flow
 	$(OPEN_ITEM) gate_scan -- $(MAKE) --no-print-directory gate-scan
@@ -237,3 +239,7 @@ include release_1_3/release_1_3.mk
 # The clock-gated units of release 1.2 against their release 1.1 form, and the mutants that the bench leaves.
 include proofs/clock_gates/clock_gates.mk
 include proofs/mutants/mutants.mk
+
+# UNIT BENCHES
+# Resets in the middle of a BIST run, with the SRAM enable rule checked on every macro.
+include tests/units/mbist_reset/mbist_reset.mk

@@ -303,3 +303,104 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
      - Bench runs: exactly 5 in every P and B slice, 5 to 6 in the seven I slices with more than one pair, where a
        pair can still go from 5 to 6 unseen (open). The mutant is caught in the idle run (pairstart-1).
 
+
+The leaf gates of release 1.2 and the plan for the release 1.3 loop were reviewed in the same way. Each case was
+then checked against the release 1.2 RTL, the constraints, the flow and the release run's sign-off reports
+(signoff-13). Five cases do not occur in the design, but the plan said too little or the wrong thing, so only its
+text changes. One case stands open until release 1.3 is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-30
+     - At power-up, or after ``rst_n`` while the block idles, the region gates would stay closed, so the flops on
+       macro pins and gate enables would never see their synchronous reset and ``A_BIST_EN`` could stay unknown.
+     - none
+     - None needed. Every region gate's enable and the BIST sequencer's gate enable include the synchronous reset
+       (``srst``), so every region is clocked while a reset acts. Only the plan's text gains that sentence.
+     - The four-state reset simulation of the routed netlist finds no unknown ``A_MEN``, ``A_BIST_EN`` or
+       ``A_BIST_MEN`` on the 13 macros after reset (gates-14). Bench run ``resets`` applies ``rst_n`` alone in
+       mid-traffic. Passes.
+   * - DR-31
+     - The working set's entry states are gated and take bin 0's and bin 1's updated states, so they end loop paths
+       behind their own gates, while the plan says that no loop register is gated.
+     - low
+     - The plan's text only. Sign-off times the 896 entry state bits with the gate in the capture clock path. The
+       worst of them at slow (``entry_state[7][4][1]`` from ``u_elem.state_q[0]``) has +0.136 ns, one of the 73 loop
+       endpoints under +0.150 ns.
+     - Sign-off setup at slow in ``func`` and ``bist`` (signoff-13). The loop report (loop-1) lists these endpoints
+       only by count.
+   * - DR-32
+     - The loop budget derates only the data path. The 5% derate on the two clock paths less their common part
+       costs more than the 0.05 ns skew allowance, and the leaf gates raised the insertion by 0.3 ns.
+     - low
+     - The plan's text only. Sign-off applies the derates to clock and data. The loop's clock share (skew and
+       derates less the common path) is about 0.4 ns over its two legs, the same within 0.04 ns before and after
+       the leaf gates, so the higher insertion did not reach the loop. The budget table gains a line for it.
+     - Clock share over the two legs in rel12-1 against release 1.0's flow. Sign-off setup at slow +0.020 ns
+       (signoff-13).
+   * - DR-33
+     - The plan closes every mode at slow with maximum RC and at fast with minimum RC. Sign-off and the release 1.3
+       flow both spread only the capacitance (1.12 at slow, 0.88 at fast) and keep the resistance nominal, and no
+       crosstalk delay is computed.
+     - medium
+     - The plan's corner names are corrected. The release 1.3 extraction does equal sign-off's. The kit's extraction
+       rules hold one nominal model, so no corner rules exist to use. Raising the resistance by 11% at slow costs about
+       11 ps on the loop's worst path, which a release 1.3 margin must cover. No limit asks for crosstalk.
+     - extraction-1 (OpenROAD's extraction with the capacitance times 1.12 gives sign-off's 20 worst slacks to
+       1e-6 ns) and handoff-9 (every mode and corner within 3.8 ps of sign-off). Hold at fast with less resistance
+       is not run (open).
+   * - DR-34
+     - The plan says that repair closes the loop in release 1.3, but names no run, slack or margin, and a later
+       metal change moves the loop's capacitance.
+     - medium
+     - Holds. The best trial reached +0.01 ns in the flow's reading (r13-4), against a goal of +0.150 ns at slow.
+       The plan will state the goal and name the trial, and release 1.2 stays the release until release 1.3 meets
+       its goal at sign-off. The flow extracts after the fillers, and sign-off extracts the final DEF, so every
+       metal change is timed. One point of capacitance is worth about 20 ps on the loop.
+     - Open. ``make signoff-1.3`` has not run.
+   * - DR-35
+     - Most gated bits are clocked only under load, so the gates cut full-load power more than idle power and the
+       idle ratio rises toward 15%.
+     - none
+     - None needed. The idle ratio fell from 9.1% to 8.5%, because the slice report and the BIST sequencer, which
+       run while the decode side idles, are gated too. The plan gains the figures.
+     - ``make power`` on the routed netlists: 4.680 mW idle against 51.427 mW (power-10) and 3.005 mW against
+       35.514 mW (power-13).
+   * - DR-36
+     - The plan puts lockup latches only where a chain passes from ``clk`` to ``ring_clk`` or ``tck``. A step from
+       ``tck`` into a ``clk`` flop would then fail hold in ``shift`` by the difference in insertion.
+     - low
+     - The plan's text only. The stitching adds a latch on the launching tree's clock wherever two neighbors hang
+       on different trees (a clock port, a clock mux or a clock gate), in either direction. The release layout has
+       all four crossings between the domains, each with its latch (``scan_lockup_0_53`` from ``tck`` to ``clk``,
+       ``scan_lockup_10`` from ``ring_clk`` to ``clk``).
+     - Sign-off hold in ``shift`` at fast +0.054 ns (signoff-13). Scan shift through 16 chains with 112 lockup
+       latches with delays at fast (gates-14-fast). Both pass.
+   * - DR-37
+     - ``capture`` holds ``scan_en`` at 0, so no mode times ``scan_en`` to the clock gates' test enables or the scan
+       enable pins.
+     - low
+     - The plan's mode table only. The ``capture`` constraints hold ``scan_mode`` alone and time ``scan_en`` against
+       its 25 ns budget. All 110 gate test enables are timed (57 in the RTL, 53 from synthesis), worst +20.353 ns of
+       setup at slow and +0.676 ns of hold at fast.
+     - Sign-off ``capture`` timing at both corners (signoff-13).
+   * - DR-38
+     - ``rst_n`` or ``trst_n`` during a March C- run clears ``A_BIST_MEN`` and ``A_BIST_EN`` on one edge, against
+       the datasheet's idle cycle.
+     - none
+     - None needed. The asynchronous core reset or the TAP reset aborts the run first, and the sequencer leaves
+       through its drain and disable cycles, which its gate clocks. The synchronous reset then finds
+       ``A_BIST_MEN`` low, and it still drops ``A_BIST_EN`` a cycle after ``A_BIST_MEN``. The plan's wording for
+       the sequencer gate changes.
+     - A unit simulation of ``mbist`` with the rule checked on all 13 macros (bist-reset-1). It covers ``rst_n`` of 1
+       to 9 cycles at six points of a run, ``trst_n`` at six points and a cleared ``bist_mode``, with 676 enable
+       changes and no breach. It fails on a sequencer that drops ``A_BIST_EN`` at an abort. Bench run ``bist``
+       covers ``trst_n`` and a cleared ``bist_mode`` in mid-run, each followed by a table load and a slice, and
+       passes. No bench case has ``rst_n`` in mid-run (open).

@@ -155,7 +155,7 @@ Modes
      - ``scan_mode`` = 1, ``scan_en`` = 1
    * - ``capture``
      - ``tck``
-     - ``scan_mode`` = 1, ``scan_en`` = 0
+     - ``scan_mode`` = 1
    * - ``bist``
      - ``clk``, ``ring_clk``, ``tck``
      - ``scan_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 1
@@ -165,8 +165,10 @@ and ``ring_clk`` trees select ``tck``, so every scanned flop shifts and captures
 synchronizer passes its raw reset port. The tester therefore holds ``rst_n`` and ``ring_rst_n`` inactive during shift.
 After scan or BIST the functional state and the macro contents are undefined: all three resets must be applied and the
 four init tables reloaded. Entry to scan or BIST clears ``tables_valid``, and a slice start is refused while it is clear.
-Each mode is closed at the slow corner (``slow_1p08V_125C``, maximum RC) and the fast corner (``fast_1p32V_m40C``,
-minimum RC).
+In ``capture`` the scan enable is left free and timed against its 25 ns budget to every scan enable pin and clock gate
+test enable. Each mode is closed at the slow corner (``slow_1p08V_125C``) and the fast corner (``fast_1p32V_m40C``),
+with the nominal extraction's capacitance raised by 12% at slow and lowered by 12% at fast and its resistance kept,
+as sign-off extracts them. The kit's extraction rules hold one nominal model.
 
 ***********
 Decode loop
@@ -201,6 +203,19 @@ The loop's logic budget at the slow corner, with scan flops, follows from the pe
      - -0.36
    * - logic of the loop
      - 6.21
+
+In the layout the loop spans the decode core. On release 1.2 its paths ran 33 to 53 cells deep between registers
+0.4 to 1.2 mm apart, over 1.2 to 3.1 mm of wire, and without their wires the worst of them would have had 1.1 ns
+more slack (runs/loop-1.rst). The budget above leaves out the clock: with the 5% derates on both clock paths less
+their common part, and the skew, the loop's clock share is about 0.4 ns over its two legs, the same before and
+after the leaf gates (runs/rel12.rst), and sign-off counts it in full.
+
+Release 1.3 keeps the RTL and aims at 0.150 ns of setup slack at slow, 2% of the period. Its flow times the ECO on
+an extraction that equals sign-off's (OpenROAD's, with the capacitance spread by 12% and the resistance kept), the
+placer weights late nets more, and a last ECO round repairs setup towards the margin a few cells at a time. The best
+layout reached +0.08 ns in that timing (run r13-8, runs/rel13.rst); a region of its own for the engine, the margin
+in every repair round and the place and route tool's repair on extracted routes did no better. The loop's depth and
+its span over the decode core set the limit, so the goal stands as a listed miss.
 
 The same arithmetic bounds every macro read. The macros give data 5.15 to 5.46 ns after the clock at the slow corner
 (Liberty of the 256x64 macro over its slew and load range), 5.73 ns with the late derate at the largest load. A read
@@ -256,7 +271,42 @@ own tree: bitstream buffer, decode core, neighbor store, context banks, init tab
 always-on group (the input skid register, the gate enables and the crossings) stays on the ungated tree. Gates open on
 registered enables when input arrives or work is pending, and close when their region is idle. When the bit window
 cannot supply the next pair, the decode, neighbor and context regions close too, and reopen when words arrive. The BIST
-controller forces the memory gates open in ``bist`` mode. Synthesis adds leaf gates inside each region.
+controller forces the memory gates open in ``bist`` mode. Every region gate's enable includes the synchronous reset,
+so every region is clocked while a reset acts.
+
+Leaf gates
+==========
+
+Inside the regions, 51 leaf gates are written in the RTL (release 1.2) on about 3,790 register bits whose clock
+would otherwise pulse in nearly every cycle of the decode workload while they hold their value: the syntax
+sequencer's record queue, motion vector and reference lists and counters, the output FIFO's write word, backlog data
+and output skid, the bit buffer's input skid and backlog data, the neighbor store's pair records, the working set's
+tags and the states of each of its 16 entries, the BIST controller's sequencer while no run is active, and the ring
+node's held slice report. Each is a ``clk_gate`` wrapper around ``sg13g2_slgcp_1``, a latch-based gate whose enable
+is sampled while the clock is low.
+
+- The enable is the condition under which any bit of the group can change in that cycle. Where that condition comes
+  late in the cycle, the gate opens on an earlier and wider one and the exact load condition stays at the registers.
+  Its setup to the gate's clock is timed as a clock gating check in every mode.
+- No enable reads the engine's bin result. The engine and the element sequencer's state and lookahead registers
+  are not gated. The working set's entry states are, and since each takes bin 0's or bin 1's updated state, they
+  end loop paths behind their own gates, timed with the gate in the capture clock.
+- Every module with leaf gates takes ``test_enable``, which the top ties to ``scan_en``, as the region gates do. In
+  ``shift`` every gate is open, and in ``capture`` each gate follows its functional enable from the state that the
+  chains loaded.
+- In ``bist`` the leaf gates follow their functional enables while the decode side is held as in reset. The BIST
+  controller's sequencer gate opens on its synchronous reset and on a start, and stays open until the sequencer is
+  idle again, so an abort by a reset or by the TAP passes through the same drain and disable cycles as the end of
+  a run.
+- Reset does not pass through a gate. The gated registers take the asynchronous reset at their own pins, so a reset
+  clears them whatever their gate does, and a register cleared by a synchronous reset has that reset in its gate's
+  enable.
+
+The scan chains are ordered by placement and take a lockup latch where two neighbors in a chain hang on different
+trees (a clock port, a clock mux or a clock gate), since each gate's output starts a tree of its own. With the leaf gates the chains hold 112 lockup latches
+(39 before), and the insertion on ``clk`` at slow rose by about 0.3 ns, to 2.09 to 2.64 ns (release 1.2's layout).
+The idle ratio fell from 9.1% (power-10) to 8.5% (power-13), because the slice report and the BIST sequencer, which
+run while the decode side idles, are gated too.
 
 ****
 Test

@@ -231,15 +231,20 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         -output_drc $results/eco_drc.rpt -verbose 1 {*}[tool_args DRT_TOOL_ARGS]
 }
 
-# REPAIR ON EXTRACTED ROUTES
-# Release 1.3 ends the rounds with the place and route tool's own repair on extracted routes (ECO_REPAIR_HOOK), aimed
-# at a setup margin (ECO_ROUTED_MARGIN). A margin in the rounds' own repair changed 13,000 nets in the first round
-# and left the second at -0.76 ns (run r13-3). Its cells need the decap cells' room: with the decaps in place its
-# first round could not legalize and was undone (run r13-4). They come back before the wires are mended.
-if {[tool_args ECO_REPAIR_HOOK] ne ""} {
-    set routed_margin [tool_args ECO_ROUTED_MARGIN]
+# MARGIN ROUND
+# Release 1.3 ends the rounds with one more on a new extraction, whose setup repair aims at its goal's margin
+# (ECO_SETUP_MARGIN) and changes few cells at a time in place. With that margin in the rounds' own repair the first
+# round changed 13,000 nets and left the second at -0.76 ns (run r13-3).
+if {[tool_args ECO_SETUP_MARGIN] ne ""} {
+    read_scaled_extraction eco_margin
+    report_wns
+    report_worst_slack -min
     remove_fillers
-    source $project/[tool_args ECO_REPAIR_HOOK]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin [tool_args ECO_SETUP_MARGIN] {*}[tool_args MARGIN_TOOL_ARGS]
+    repair_timing -hold -hold_margin $hold_margin {*}[tool_args MARGIN_TOOL_ARGS]
+    detailed_placement
+    global_route -end_incremental
     place_decaps
     check_placement -verbose
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed \

@@ -131,11 +131,16 @@ foreach macro [$block getInsts] {
 
 # FIRST PLACEMENT
 # The pins are placed with the floorplan, so this run has no -skip_io, which would also leave out the timing weights.
-global_placement -density $place_density -random_seed $place_seed -timing_driven
+# Release 1.3 sets PLACE_LOOP_WEIGHTS: the decode loop's wires cost it about 1.1 ns (runs/loop-1.rst), so the placer
+# weights twice as many late nets twice as strongly, which took global routing after repair from -0.28 ns to 0.00
+# (run r13-7).
+set timing_weights {}
+if {[tool_args PLACE_LOOP_WEIGHTS] ne ""} { set timing_weights $loop_timing_weights }
+global_placement -density $place_density -random_seed $place_seed -timing_driven {*}$timing_weights
 
 # SCAN CHAINS
 stitch_scan_chains
-global_placement -incremental -density $place_density -random_seed $place_seed -timing_driven
+global_placement -incremental -density $place_density -random_seed $place_seed -timing_driven {*}$timing_weights
 
 # The regions only steer global placement. The buffers of repair and of the clock tree join no group, and with the
 # regions in place legalization pushed them out of the loop region, which gave the tree 0.99 ns of slew at a register

@@ -104,6 +104,7 @@ set loop_fanout 64                  ;# select and enable nets wider than this en
 # routing (run region-8). At 0.5 the loop placed with 0.27 ns of slack and routed globally at -0.06 ns, against -0.67 ns
 # without the region (runs region-12 and grt-11).
 set loop_density 0.5
+set loop_timing_weights {-timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20}   ;# release 1.3
 set tdo_region 30.0                 ;# um, square at the tdo pin
 set read_strip 36.0                 ;# um of rows along each macro's pin edge beyond the halo
 

@@ -4,16 +4,14 @@ R13_BUILD := build/$(R13)
 R13_SRC := $(R13_BUILD)/src
 R13_RESULTS := $(R13_BUILD)/results
 R13_CONFIG := signoff/$(TOP)_$(R13).toml
-R13_PATCHES := $(RELEASE_PATCHES) $(wildcard $(R13_DIR)/*.patch)
+R13_PATCHES := $(RELEASE_PATCHES)
 R13_RTL = $(addprefix $(R13_SRC)/,$(RTL_FILES))
 
-# Release 1.3 is release 1.2's RTL, with the patches in release_1_3/, laid out again beside the released layouts
-# with release 1.1's pins from the list. The ECO's rounds and the final report time OpenROAD's extraction, as
-# sign-off does, and the place and route tool's repair on extracted routes follows them. That repair times its own
-# extraction, which read the element loop 0.10 ns better than OpenROAD's at slow on the same routes (+0.083 against
-# -0.02 ns, run r13-4), so it aims at 0.25 ns for the goal's 0.15.
-R13_LAYOUT = LAYOUT_HOOK=$(RELEASE_1_2_LAYOUT_HOOK) ECO_LATE_NETS=1 EXTRACTION=openroad ECO_ROUTED_MARGIN=0.25 \
-    ECO_REPAIR_HOOK=$(RELEASE_1_3_REPAIR_HOOK)
+# Release 1.3 is release 1.2's RTL laid out again beside the released layouts with release 1.1's pins from the
+# list. The placer weights late nets more, the ECO's rounds and the final report time OpenROAD's extraction, as
+# sign-off does, and a last round repairs setup to the goal's margin.
+R13_LAYOUT = LAYOUT_HOOK=$(RELEASE_1_2_LAYOUT_HOOK) ECO_LATE_NETS=1 PLACE_LOOP_WEIGHTS=1 EXTRACTION=openroad \
+    ECO_SETUP_MARGIN=0.15
 R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_BUILD) RTL_FILES="$(R13_RTL)" $(R13_LAYOUT) \
     PIN_LIST=$(RELEASE_DIR)/pins.txt
 

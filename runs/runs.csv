@@ -191,3 +191,4 @@ r13-2,global route,-0.91,-379.27,0.09,,,,release 1.3 trial: engine registers alo
 r13-3,eco,-0.76,-403.64,0.11,,,,release 1.3 trial on rel12-6's routes: OpenROAD's extraction and a setup margin of 0.15 ns in the ECO's repair rounds: the first round added 3968 buffers and resized 9658 cells and rerouted 13259 nets; the second read -0.76 ns and the skew step delayed 1137 registers; stopped
 r13-4,final,0.01,0.00,0.11,,,,release 1.3 trial on rel12-6's routes: OpenROAD's extraction in the ECO's rounds (round 1 -0.27 ns; rounds 2 and 3 -0.02 ns) and the layout tool's repair on routes aimed at 0.15 ns (its own extraction read +0.083 ns; its first round reached +0.153 and was undone by a placement failure with the decaps in place); the last step buffered 2 nets and 3 clock pins; final +0.01 ns on OpenROAD's extraction
 proof-mutants-1,mutant proofs,,,,,,,make proof-mutants on release 1.2's RTL (3 jobs; 5 min 13 s): mutants 14 90 91 95 104 proved equal from reset (base case to depth 3; invariants by k-induction; equiv_induct over 996 to 4348 matched points); input rules proved on arith_engine seq_elem and bin_seq (mutant 14 differs at the engine's own ports without the command rule); mutant 0 and mutant 14 without its command rule differ at cycle 2
+bist-reset-1,unit simulation,,,,,,,make mbist-reset on release 1.2's mbist (1 core; under 1 s): 26 scenarios with rst_n or trst_n or a cleared bist_mode in mid-march; 676 A_BIST_EN changes and no breach; the abort mutant (abort_mutant.patch) gives 287 breaches and exit 1
