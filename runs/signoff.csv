@@ -45,6 +45,29 @@ cabac_dec_release_1_2,setup_slack_ns,0.019516
 cabac_dec_release_1_2,synth_cells,79927
 cabac_dec_release_1_2,timed_endpoints,87100
 cabac_dec_release_1_2,wire_length_um,7.87047e+06
+cabac_dec_release_1_3,bench_bins_per_cycle,1.671
+cabac_dec_release_1_3,bench_bist_cycles,5354
+cabac_dec_release_1_3,bench_bist_window_end_ns,88822.7
+cabac_dec_release_1_3,bench_bist_window_start_ns,50293
+cabac_dec_release_1_3,bench_cycles,23510
+cabac_dec_release_1_3,bench_dense_bins_per_cycle,1.671
+cabac_dec_release_1_3,bench_idle_end_ns,81752
+cabac_dec_release_1_3,bench_idle_start_ns,51687
+cabac_dec_release_1_3,bench_init_cycles,88
+cabac_dec_release_1_3,bench_pair_start_max,6
+cabac_dec_release_1_3,cell_area_um2,1.43627e+06
+cabac_dec_release_1_3,core_area_um2,4.2839e+06
+cabac_dec_release_1_3,die_area_um2,4.51549e+06
+cabac_dec_release_1_3,excepted_endpoints,1432
+cabac_dec_release_1_3,exceptions,27
+cabac_dec_release_1_3,hold_slack_ns,0.110765
+cabac_dec_release_1_3,max_delays_ns,7.5
+cabac_dec_release_1_3,period_ns,7.518
+cabac_dec_release_1_3,power_mw,96.2389
+cabac_dec_release_1_3,setup_slack_ns,0.080017
+cabac_dec_release_1_3,synth_cells,79927
+cabac_dec_release_1_3,timed_endpoints,87100
+cabac_dec_release_1_3,wire_length_um,7.75547e+06
 cabac_dec_slice_mbs,bench_bins_per_cycle,1.671
 cabac_dec_slice_mbs,bench_bist_cycles,5354
 cabac_dec_slice_mbs,bench_bist_window_end_ns,88822.7
