@@ -6,36 +6,45 @@ is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the bloc
 Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over the block. The abstract blocks every layer from
 Metal1 to TopMetal2 over the whole die.
 
-The layout described here is run rel12-6, the release 1.2 layout: the release 1.1 design with leaf clock gates on
-the register groups that hold their value in most cycles, laid out anew with release 1.1's pins, outline, macros
-and grid. Its sign-off is signoff-13, its power figures come from run power-13, its gate-level simulations from run
-gates-14 and its delay runs gates-14-slow and gates-14-fast, and its views from handoff-8. The ports, registers and record formats are specified in the
-interface specification, which governs wherever this note repeats it.
+The layout described here is run r13-8, the release 1.3 layout. It is release 1.2's RTL and pins laid out again with a
+flow that times its ECO on the same extraction as sign-off, weights late nets more strongly in placement and ends with
+a setup repair round towards a margin of +0.150 ns. Its sign-off is signoff-14, whose verdict is SIGNOFF OPEN. Every
+check passes except release 1.3's own goal of +0.150 ns of setup slack at slow, which the layout misses with +0.080 ns
+and which signoff/pending lists. The specification's limits are all met, and release 1.2 (rel12-6, SIGNOFF PASS in
+signoff-13) remains the signed-off release. The power figures of r13-8 come from run power-16, its gate-level
+simulations from run gates-15, its delay runs from gates-15-slow and gates-15-fast, and its views from handoff-10. The
+ports, registers and record formats are specified in the interface specification, which governs wherever this note
+repeats it.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-- No port, register address, record format or function changes. The 51 new gates are inside the block, and each
-  enables its registers in every cycle in which any of them can change.
-- The pins keep release 1.1's edges, order, layers, sizes and centres, and the outline, macro places and supply
-  taps are unchanged. The pin and tap tables equal release 1.1's apart from their first lines.
-- The decode workload draws 35.5 mW instead of 51.4 mW, the all-macro BIST run 88.6 mW instead of 106.3 mW and the
-  idle block 3.0 mW instead of 4.7 mW (power-13, power-10).
+- No port, register address, record format or function changes. The RTL and the synthesis netlist are release
+  1.2's.
+- The pins keep their edges, order, layers, sizes and centres, and the outline, macro places and supply taps are
+  unchanged. The pin and tap tables equal release 1.2's apart from their first lines.
 - Everything inside the outline is a new layout, so cells, wires, clock trees and scan chains differ. Insertion on
-  ``clk`` at slow is 2.09 to 2.64 ns against 1.87 to 2.32 ns, because the tree builder balances the branches behind
-  the new gates against the rest. The chains keep their 16 lengths of 482 and 483 flops, with a new order and 112
-  lockup latches instead of 39, one wherever a chain passes from one gate's branch to another.
-- Setup at slow in ``func`` and ``bist`` reads +0.020 ns where release 1.1 read +0.069 ns, and hold +0.054 ns where
-  it read +0.062 ns (signoff-13, signoff-eco-3). The timing models and written SDCs were made again (handoff-8).
+  ``clk`` at slow is 2.25 to 2.64 ns against 2.09 to 2.64 ns, and the skew over its seven trees 0.40 ns against
+  0.55 ns (the clock reports of r13-8 and rel12-6). The chains keep their 16 lengths of 482 and 483 flops and their
+  112 lockup latches, each latch at the same position in its chain, but the flops are in a new order.
+- Setup at slow in ``func`` and ``bist`` reads +0.080 ns where release 1.2 read +0.020 ns, and hold +0.111 ns where
+  it read +0.054 ns (signoff-14, signoff-13). The timing models and written SDCs were made again (handoff-10).
+- The decode workload draws 33.8 mW where release 1.2 drew 35.2 mW on the same kind of extraction (power-16,
+  power-17). The all-macro BIST run draws 88.1 mW instead of 88.4 mW, and the idle block 3.1 mW (9.3%) instead of
+  3.0 mW (8.6%).
+- The hand-off SPEF is now sign-off's own extraction, and the hand-off holds the read-back timing of the written
+  SDCs to sign-off's report (see Views).
 
-Release 1.1 had changed release 1.0 only by the SLICE_MBS fix of design review item DR-27, made as an ECO.
+Release 1.2 had changed release 1.1 by 51 leaf clock gates inside the block and a new layout, which took the
+workload from 51.4 to 35.5 mW (power-10, power-13). Release 1.1 had changed release 1.0 only by the SLICE_MBS fix
+of design review item DR-27, made as an ECO.
 
 The pin, supply tap and scan chain tables below are generated from the layout by ``scripts/integration_tables.py``
 (pins and taps from final.def, chains from the routed netlist final.v). Each generated file names the file and the
-checksum it was made from. The tables of rel12-6 were written with::
+checksum it was made from. The tables of r13-8 were written from the release run's results with::
 
-   python3 scripts/integration_tables.py --netlist build/release_1_2/results/final.v \
-       --def build/release_1_2/results/final.def --run rel12-6
+   python3 scripts/integration_tables.py --netlist build/release_1_3/results/final.v \
+       --def build/release_1_3/results/final.def --run r13-8
 
 The script fails when a pin is off the die edge, a chain cannot be traced, a chain inverts, or a chain changes
 clock without a lockup latch. It was seen to fail on a copy of the final-6 netlist with the lockup latch of chain 1
@@ -65,26 +74,26 @@ Clocks
      - Frequency
      - Period
      - Drives
-     - Insertion at slow, min to max (rel12-6)
-     - Insertion at fast, min to max (rel12-6)
+     - Insertion at slow, min to max (r13-8)
+     - Insertion at fast, min to max (r13-8)
    * - ``clk``
      - 133 MHz
      - 7.518 ns
      - decode logic, the 13 macros, the memory BIST
-     - 2.086 to 2.639 ns, mean 2.272 ns
-     - 0.866 to 1.114 ns, mean 0.953 ns
+     - 2.245 to 2.639 ns, mean 2.401 ns
+     - 0.958 to 1.125 ns, mean 1.028 ns
    * - ``ring_clk``
      - 25 MHz
      - 40 ns
      - ring node, its registers, the write side of the ring FIFO
-     - 1.196 to 1.229 ns, mean 1.212 ns
-     - 0.501 to 0.519 ns, mean 0.511 ns
+     - 1.180 to 1.212 ns, mean 1.199 ns
+     - 0.511 to 0.532 ns, mean 0.525 ns
    * - ``tck``
      - 20 MHz
      - 50 ns
      - TAP and its data registers, and every scanned flop in shift and capture
-     - 2.308 to 2.324 ns, mean 2.316 ns
-     - 0.984 to 1.000 ns, mean 0.994 ns
+     - 2.422 to 2.442 ns, mean 2.431 ns
+     - 1.031 to 1.039 ns, mean 1.036 ns
 
 The three clocks are mutually asynchronous, and the block needs no phase or frequency relation between them. Every
 crossing inside the block passes a synchronizer, a held-data toggle handshake or the Gray-pointer ring FIFO. Setup
@@ -93,7 +102,7 @@ uncertainty is 0.225 ns and hold uncertainty 0.05 ns on every clock, with 5% der
 In scan mode two clock muxes at the root put ``tck`` on the ``clk`` and ``ring_clk`` trees, so ``tck`` is then
 the only clock and ``clk`` and ``ring_clk`` may run or stop. The ``clk`` pin enters at the centre of the south edge,
 below the clock mux and the six region gates. Insertion is the late arrival from the clock pin to the registers and
-macro clock pins in the flow's clock report of rel12-6 (final_clock_tree.rpt). The port budgets below count from
+macro clock pins in the flow's clock report of r13-8 (final_clock_tree.rpt). The port budgets below count from
 the mean arrival at the block's registers, so a chip register on one of these interfaces should see its clock about
 that much later than the block's clock pin.
 
@@ -185,12 +194,12 @@ Scan chains
 -----------
 
 The block is full scan with muxed scan flops on 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-ordered by placement and cut into equal lengths. In rel12-6 they hold 7,715 flops, 482 or 483 to a chain (a spread
+ordered by placement and cut into equal lengths. In r13-8 they hold 7,715 flops, 482 or 483 to a chain (a spread
 of 0.21%), with 112 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
 ``scan_mode`` and ``bist_mode`` registers, the falling-edge ``tdo`` flop and the ``trst_n`` synchronizer are not on
 the chains, because they hold the test mode while the chains shift.
 
-The table is traced from the routed netlist of rel12-6. Each chain is walked back from ``scan_out[k]`` to
+The table is traced from the routed netlist of r13-8. Each chain is walked back from ``scan_out[k]`` to
 ``scan_in[k]``, and the clock of every flop is traced back from its clock pin to the region clock gate, clock mux or
 port that roots its tree. The tree names are those of the clock report:
 
@@ -210,12 +219,13 @@ A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one cloc
 gate that synthesis added, to another. It is clocked by the flop before it and is transparent while that clock is
 low, so it adds no shift cycle. The script checks that every such change has a latch and that no latch stands
 elsewhere. Chain 0 holds 55 of the 112 latches because it passes the leaf-gated registers of ``ctx_init``, the
-working set's per-entry gates in ``ctx_store`` and the gated sequencer of ``mbist``. The complete order, flop by flop, is written by ``scripts/chain_report.py`` from the same netlist.
+working set's per-entry gates in ``ctx_store`` and the gated sequencer of ``mbist``. The complete order, flop by
+flop, is written by ``scripts/chain_report.py`` from the same netlist.
 
-In gates-14 the scan shift simulation of rel12-6's final.v passed on all 16 chains. Each chain shifted all zeros,
+In gates-15 the scan shift simulation of r13-8's final.v passed on all 16 chains. Each chain shifted all zeros,
 all ones and ``0011`` for one chain length each, 1,932 shift cycles in all, with no mismatch or unknown bit. Every
 measured length equalled the traced one, and ``scan_mode`` stayed at 1 on every shift cycle. With the routed delays
-at slow and at fast (gates-14-slow, gates-14-fast) it passed as well.
+at slow and at fast (gates-15-slow, gates-15-fast) it passed as well.
 
 TAP sequences
 -------------
@@ -294,9 +304,9 @@ chains are driven: ``scan_en`` at 1 to shift, at 0 for the capture pulse, ``tck`
 ``rst_n`` and ``ring_rst_n`` high during shift. The longest chain needs 483 shift cycles per load.
 
 Leaving scan mode leaves every flop and macro with test data, so all three resets must then be applied and the four
-init tables reloaded. SLICE_START is refused until the load completes. The gates-14 shift simulation entered scan mode
+init tables reloaded. SLICE_START is refused until the load completes. The gates-15 shift simulation entered scan mode
 as above and did not leave it. Leaving both ways, with the resets and a reload after, is part of the testbench's scan
-run, which passed in sign-off's gate-level runs of the bench on the rel12-6 netlist (signoff-13).
+run, which passed in sign-off's gate-level runs of the bench on the r13-8 netlist (signoff-14).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -350,19 +360,19 @@ than ``0x1FFFF``. A clean run reads MBIST_STATUS as ``0x3FFF``: bit 0 and bits 1
 macro i sets bit 14 + i and its first failing word address. After leaving BIST mode, all three resets must be applied
 and the init tables reloaded, since the macros hold test patterns.
 
-.. list-table:: Full run on the routed netlist of rel12-6, without delays (gates-14) and with the routed delays at slow and at fast (gates-14-slow, gates-14-fast)
+.. list-table:: Full run on the routed netlist of r13-8, without delays (gates-15) and with the routed delays at slow and at fast (gates-15-slow, gates-15-fast)
    :header-rows: 1
 
    * - Figure
      - Value
    * - start toggle to acknowledge
-     - 5,137 ``clk`` cycles (38.6 us, 773 ``tck`` cycles), limit 20,000; 5,138 at slow and 5,137 at fast with
-       the routed delays
+     - 5,137 ``clk`` cycles (38.6 us, 773 ``tck`` cycles), limit 20,000; 5,137 at slow and at fast with the
+       routed delays
    * - ``A_BIST_EN`` high
      - 5,125 ``clk`` cycles
    * - busy seen clear
      - after 12 polls of 72 ``tck`` cycles, 5,745 ``clk`` cycles after the start update, in gates-6 on release
-       1.0's final-6; the gate-level BIST run of release 1.2 does not print it
+       1.0's final-6; the gate-level BIST runs of releases 1.2 and 1.3 do not print it
    * - done and fail bits
      - done and no failure on all 13 macros
    * - enable rule on the 13 macros
@@ -383,39 +393,40 @@ of its net. The chip's grid must reach all twelve.
 .. include:: generated/supply_taps.rst
 
 The current per rail is the block's power at the typical corner (1.2 V, 25 C) over 1.2 V, since ``VDD`` and
-``VSS`` carry the same current. The power figures are those of run power-13 on the rel12-6 netlist with its own
+``VSS`` carry the same current. The power figures are those of run power-16 on the r13-8 netlist with its own
 extraction. The share per tap assumes the six taps of a rail share evenly, which the grid does not enforce.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load (power-13)
+   * - Load (power-16)
      - Power
      - Current per rail
      - At 1.25 times
      - Per tap at 1.25 times
    * - intra residual workload
-     - 35.5 mW
-     - 29.6 mA
-     - 37.0 mA
-     - 6.2 mA
+     - 33.8 mW
+     - 28.2 mA
+     - 35.2 mA
+     - 5.9 mA
    * - at-speed BIST of all 13 macros (61.4 mW in the macros)
-     - 88.6 mW
-     - 73.9 mA
-     - 92.3 mA
-     - 15.4 mA
+     - 88.1 mW
+     - 73.4 mA
+     - 91.8 mA
+     - 15.3 mA
    * - idle between slices
-     - 3.0 mW
-     - 2.5 mA
+     - 3.1 mW
+     - 2.6 mA
      -
      -
 
-The BIST run is the heavier load. Idle standard-cell power is 8.5% of the workload's. Sign-off judges the static drop
-at its own power figure of the BIST window, 96.6 mW (80.5 mA) in signoff-13, against 124 mW in release 1.1
-(signoff-eco-3). Sign-off extracts and annotates the layout itself; its difference to power-13's 88.6 mW was not
-analysed.
+The BIST run is the heavier load. Idle standard-cell power is 9.3% of the workload's. Sign-off judges the static drop
+at its own power figure of the BIST window, 96.2 mW (80.2 mA) in signoff-14, against 96.6 mW for release 1.2
+(signoff-13). It annotates the same window of the BIST run as power-16, on the same typical extraction (power-16's
+SPEF equals sign-off's but for its date line), yet reads 8.1 mW more, most of it in what it counts as sequential power
+(19.0 against 10.8 mW). That difference was not analysed.
 
-The static drop within the block is sign-off's analysis of signoff-13, from the taps to the cell pins at 96.6 mW.
+The static drop within the block is sign-off's analysis of signoff-14, from the taps to the cell pins at 96.2 mW.
 Since the drop scales with the current, it is scaled by 1.25 for the limit. The rest of the 2% (24 mV) allowed from
 the chip's supply to the cells is left for the chip's grid up to the taps.
 
@@ -423,22 +434,22 @@ the chip's supply to the cells is left for the chip's grid up to the taps.
    :header-rows: 1
 
    * - Rail
-     - Worst drop (signoff-13)
-     - Average drop (signoff-13)
+     - Worst drop (signoff-14)
+     - Average drop (signoff-14)
      - Worst drop at 1.25 times
      - Left for the chip's grid
    * - ``VDD``
-     - 3.20 mV, 0.27%
-     - 2.18 mV
-     - 4.0 mV, 0.33%
-     - 20.0 mV, 1.67%
+     - 2.95 mV, 0.25%
+     - 2.17 mV
+     - 3.7 mV, 0.31%
+     - 20.3 mV, 1.69%
    * - ``VSS``
-     - 3.03 mV, 0.25%
-     - 2.23 mV
-     - 3.8 mV, 0.32%
-     - 20.2 mV, 1.68%
+     - 2.83 mV, 0.24%
+     - 2.21 mV
+     - 3.5 mV, 0.29%
+     - 20.5 mV, 1.71%
 
-Release 1.1 read 5.61 mV (0.47%) on ``VDD`` and 4.11 mV (0.34%) on ``VSS`` at 124 mW (signoff-eco-3).
+Release 1.2 read 3.20 mV (0.27%) on ``VDD`` and 3.03 mV (0.25%) on ``VSS`` at 96.6 mW (signoff-13).
 
 The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so a later layout may take more of the
 2%, and the chip's share must be read again from that layout's sign-off.
@@ -446,9 +457,11 @@ The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so
 Views
 -----
 
-``make gds-1.2`` streams the layout, and ``make handoff-1.2`` writes every hand-off view from the final database
-into build/release_1_2/handoff and reads each one back in a session of its own. It fails if a view or a read-back
-fails. ``make handoff`` and ``make fix-handoff`` do the same for the layouts of releases 1.0 and 1.1.
+``make gds-1.3`` streams the layout, and ``make handoff-1.3`` writes every hand-off view from the final database
+into build/release_1_3/handoff and reads each one back in a session of its own. It fails if a view or a read-back
+fails. It also holds the read-back timing to the sign-off report of the same layout in build/signoff/release_1_3,
+so it runs after ``make signoff``. ``make gds-1.2`` and ``make handoff-1.2`` do the same for rel12-6, and ``make
+handoff`` and ``make fix-handoff`` write the views of releases 1.0 and 1.1 without that comparison.
 
 ==================  =========================================  ==================================================
 View                File                                       Contents
@@ -459,8 +472,10 @@ Abstract            cabac_dec.lef                              size, 245 signal 
                                                                TopMetal2 taps each, every layer from Metal1 to
                                                                TopMetal2 obstructed over the block
 LVS netlist         cabac_dec.v                                with supply connections, fill cells left out
-Parasitics          cabac_dec_slow.spef, _typical, _fast       typical is the nominal extraction, slow and fast
-                                                               are scaled by 1.11 and 0.89
+Parasitics          cabac_dec_slow.spef, _typical, _fast       typical is OpenROAD's extraction of the final DEF,
+                                                               equal to sign-off's, and slow and fast scale its
+                                                               capacitance by 1.12 and 0.88 and keep its
+                                                               resistance
 Timing models       cabac_dec_slow.lib and eleven more, one    setup and hold at the inputs and clock to output
                     per mode and corner (below)                at the outputs against each clock of the mode,
                                                                and the port capacitances
@@ -472,8 +487,8 @@ Scan chain order    scan_chains.txt                            the chains of thi
 Each timing model is written in a session with only its own corner loaded, since with several corners the fast
 model takes the slow clock-to-output delays. It is written from its mode's written SDC without the driving cells,
 so it keeps the mode's clocks, budgets and case analysis, and a port that the mode holds has no arc. The models
-include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.3 ns at slow: the chip's
-clock must reach the block's input drivers about as late as the block's own registers.
+include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.1 ns at slow (handoff-10).
+The chip's clock must reach the block's input drivers about as late as the block's own registers.
 
 .. list-table::
    :header-rows: 1
@@ -500,20 +515,29 @@ clock must reach the block's input drivers about as late as the block's own regi
      - no arcs
 
 In shift and capture every other signal port is timed against ``tck`` as well, as the port budgets give. At slow,
-``scan_in`` needs -1.08 to -1.04 ns of setup and 1.44 to 1.45 ns of hold at ``tck``, ``scan_en`` needs 1.94 to
-2.06 ns of setup and 0.54 to 0.67 ns of hold, and ``scan_out`` follows ``tck`` by 3.91 to 4.08 ns (handoff-8; release
-1.1 read -1.13, 1.48, 2.07, 0.47 and 5.70 to 5.88 ns). ``bist_mode`` changes no path between a
-port and the register behind it, so the bist models carry the same arcs and values as the functional ones and
-differ only in the library name. They are delivered so that chip-level BIST timing can load one model per mode.
+``scan_in[0]`` needs -1.08 to -1.05 ns of setup and 1.46 ns of hold at ``tck``, ``scan_en`` needs 1.60 to 1.68 ns of
+setup and 0.88 to 1.00 ns of hold, and ``scan_out[0]`` follows ``tck`` by 4.17 to 4.36 ns (handoff-10). Release 1.2
+read -1.08 to -1.04, 1.44 to 1.45, 1.94 to 2.06, 0.54 to 0.67 and 3.91 to 4.08 ns (handoff-8). ``bist_mode`` changes
+no path between a port and the register behind it, so the bist models carry the same arcs and values as the functional
+ones and differ only in the library name. They are delivered so that chip-level BIST timing can load one model per
+mode.
 
 The read-back checks every timed port of a model for its arcs against the mode's clock, and fails on an arc at a
 port that the mode holds. The functional model read as a shift model fails on the missing ``tck`` arcs, and the
 capture model read as a shift model fails on the arc at ``scan_en``.
 
 The written SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its
-SPEF, not to the model. Read back on the netlist with the written SPEF at slow and fast, they give setup -0.056 ns
-in ``func`` and ``bist`` and +13.37 ns in ``shift`` and ``capture``, and hold +0.070 ns in every mode (handoff-8).
-That setup figure is the layout tool's timing on the scaled nominal extraction, which reads the element loop 0.07 to
-0.09 ns later than sign-off's own extraction; sign-off reads +0.020 ns on the same layout (signoff-13). The views of
-final-7 and their read-back are in run record handoff-5, the models of every mode in handoff-6, the views of
-eco-mbs-4 in handoff-7, and those of rel12-6 in handoff-8.
+SPEF, not to the model. Each mode's SDC is read back at each corner in OpenROAD, on the hand-off netlist with that
+corner's SPEF, and the hand-off fails if a worst setup or hold slack differs from sign-off's by more than 5 ps or is
+negative. On r13-8 the read-back gives sign-off's worst setup and hold within 1.3 ps (handoff-10):
+
+- setup +0.080 ns in ``func`` and ``bist`` and +16.37 ns in ``shift`` and ``capture`` at slow,
+- hold +0.111 ns in every mode at fast, and +0.332 ns at slow.
+
+The only differences are in ``shift`` and ``capture`` setup. Sign-off picks the reference register of ``tck`` for
+the port budgets anew at each corner, while one written SDC serves a mode at all three corners. The same scripts
+read rel12-6 within 3.8 ps of sign-off (handoff-9). The views of release 1.2 first delivered (handoff-8) carried the
+layout tool's extraction scaled by 1.11 and 0.89 in resistance and capacitance, which read the element loop 0.07 to
+0.09 ns late, so their read-back gave -0.056 ns where sign-off reads +0.020 ns. The views of final-7 and their
+read-back are in run record handoff-5, the models of every mode in handoff-6, the views of eco-mbs-4 in handoff-7,
+those of rel12-6 in handoff-8 and handoff-9, and those of r13-8 in handoff-10.

@@ -1,4 +1,4 @@
-.. Written by scripts/integration_tables.py from build/release_1_2/results/final.v (sha256 ec0f3033ca41) of run rel12-6. Edit the script, not this file.
+.. Written by scripts/integration_tables.py from build/release_1_3/results/final.v (sha256 2bf3acaa0780) of run r13-8. Edit the script, not this file.
 
 
 .. list-table::
@@ -25,7 +25,7 @@
      - ``scan_out[1]``
      - 482
      - ``u_bin_seq.mvd_y_q[28]$_DFFE_PN0P_``
-     - ``u_bin_seq.queue_q[139]$_DFFE_PP_``
+     - ``u_bin_seq.queue_q[132]$_DFFE_PP_``
      - 7
      - core 482
    * - 2
@@ -41,70 +41,70 @@
      - ``scan_out[3]``
      - 482
      - ``u_bs_buffer.skid_data[96]$_DFF_P_``
-     - ``u_ctx_store.entry_valid[10]$_SDFFE_PP0P_``
+     - ``u_ctx_store.entry_pending[0]$_SDFFE_PP0P_``
      - 4
      - clk_root 10, bsbuf 349, core 123
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - 482
-     - ``u_ctx_store.entry_pending[4]$_SDFFE_PP0P_``
-     - ``u_bin_seq.mbtype_q[1]$_DFFE_PN0P_``
+     - ``u_ctx_store.entry_valid[7]$_SDFFE_PP0P_``
+     - ``u_bin_seq.u_elem.ev_rec_q[26]$_DFF_PN0_``
      - 0
      - core 482
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - 483
-     - ``u_bin_seq.u_elem.ev_rec_q[19]$_DFF_PN0_``
-     - ``u_bin_seq.u_elem.look_q[1][74]$_DFFE_PN0P_``
+     - ``u_bin_seq.u_elem.ev_rec_q[18]$_DFF_PN0_``
+     - ``u_bin_seq.u_elem.look_q[1][76]$_DFFE_PN0P_``
      - 0
      - core 483
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - 482
-     - ``u_bin_seq.u_elem.look_q[1][76]$_DFFE_PN0P_``
-     - ``u_ctx_init.u_init_ram3.rdata[18]$_DFF_P_``
+     - ``u_bin_seq.u_elem.look_q[1][78]$_DFFE_PN0P_``
+     - ``u_ctx_init.u_init_ram3.rdata[29]$_DFF_P_``
      - 3
      - core 35, ctx 272, fifo 165, init 10
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 482
-     - ``u_ctx_init.u_init_ram3.rdata[17]$_DFF_P_``
-     - ``u_nbr_store.u_nbr_ram_bot_hi.rdata[60]$_DFF_P_``
+     - ``u_ctx_init.u_init_ram3.rdata[18]$_DFF_P_``
+     - ``u_nbr_store.u_nbr_ram_bot_hi.rdata[62]$_DFF_P_``
      - 1
      - init 336, nbr 146
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 482
-     - ``u_nbr_store.u_nbr_ram_bot_hi.rdata[62]$_DFF_P_``
-     - ``u_ring_node.slice_cfg1[22]$_DFFE_PN0P_``
+     - ``u_nbr_store.u_nbr_ram_bot_hi.rdata[59]$_DFF_P_``
+     - ``u_ring_node.ring_out_data[6]$_DFF_PN0_``
      - 2
      - nbr 131, clk_root 207, ring_root 144
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
      - 482
-     - ``u_ring_node.reg_slice_cycles[22]$_DFFE_PN0P_``
-     - ``u_ring_node.u_write_fifo.entries[15][35]$_DFFE_PP_``
+     - ``u_ring_node.ring_out_data[3]$_DFF_PN0_``
+     - ``u_ring_node.u_write_fifo.entries[15][36]$_DFFE_PP_``
      - 0
      - ring_root 482
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - 483
-     - ``u_ring_node.u_write_fifo.entries[14][1]$_DFFE_PP_``
-     - ``u_ctx_store.entry_state[10][3][1]$_DFFE_PP_``
+     - ``u_ring_node.u_write_fifo.entries[15][35]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[10][3][5]$_DFFE_PP_``
      - 2
      - ring_root 409, core 74
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
      - 482
-     - ``u_ctx_store.entry_state[10][3][5]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[10][3][2]$_DFFE_PP_``
      - ``u_ctx_store.entry_state[3][4][4]$_DFFE_PP_``
      - 8
      - core 482
@@ -113,30 +113,30 @@
      - ``scan_out[12]``
      - 482
      - ``u_ctx_store.entry_state[3][4][0]$_DFFE_PP_``
-     - ``u_nbr_store.above_top_q[115]$_DFF_P_``
+     - ``u_nbr_store.above_top_q[79]$_DFF_P_``
      - 9
      - core 370, clk_root 48, nbr 64
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
      - 482
-     - ``u_nbr_store.above_top_q[103]$_DFF_P_``
-     - ``u_nbr_store.left_top_q[117]$_DFF_P_``
+     - ``u_nbr_store.above_bottom_q[117]$_DFF_P_``
+     - ``u_nbr_store.left_top_q[115]$_DFF_P_``
      - 3
      - nbr 482
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
      - 482
-     - ``u_nbr_store.left_top_q[0]$_DFF_P_``
-     - ``u_ring_node.u_slice_report.held[10]$_DFF_P_``
+     - ``u_nbr_store.left_top_q[63]$_DFF_P_``
+     - ``u_ring_node.u_slice_report.held[4]$_DFF_P_``
      - 3
      - nbr 391, clk_root 91
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
      - 483
-     - ``u_ring_node.u_slice_report.held[4]$_DFF_P_``
+     - ``u_ring_node.u_slice_report.held[21]$_DFF_P_``
      - ``u_se_fifo.write_data[42]$_DFF_P_``
      - 3
      - clk_root 33, fifo 450
@@ -164,7 +164,7 @@
      - ``scan_lockup_0_1``
      - ``u_ctx_init.slice_param[46]$_SDFFE_PP0P_``
      - init, ``clockgate$_10``
-     - ``u_ctx_init.slice_param[52]$_SDFFE_PP0P_``
+     - ``u_ctx_init.slice_param[50]$_SDFFE_PP0P_``
      - init, ``clockgate$_11``
    * - 0
      - 15
@@ -185,14 +185,14 @@
      - ``scan_lockup_0_4``
      - ``u_ctx_init.table_base[6]$_SDFFE_PP0P_``
      - init, ``clockgate$_13``
-     - ``u_ctx_init.ram_din_q[2]$_SDFFE_PP0P_``
+     - ``u_ctx_init.ram_din_q[4]$_SDFFE_PP0P_``
      - init, ``clockgate$_14``
    * - 0
      - 28
      - ``scan_lockup_0_5``
      - ``u_ctx_init.ram_din_q[0]$_SDFFE_PP0P_``
      - init, ``clockgate$_14``
-     - ``u_ctx_init.ram_din_q[8]$_SDFFE_PP0P_``
+     - ``u_ctx_init.ram_din_q[5]$_SDFFE_PP0P_``
      - init, ``clockgate$_15``
    * - 0
      - 33
@@ -225,9 +225,9 @@
    * - 0
      - 51
      - ``scan_lockup_0_10``
-     - ``u_ctx_init.ram_din_q[25]$_SDFFE_PP0P_``
+     - ``u_ctx_init.ram_din_q[26]$_SDFFE_PP0P_``
      - init, ``clockgate$_19``
-     - ``u_ctx_init.slice_param[5]$_SDFFE_PP0P_``
+     - ``u_ctx_init.slice_param[9]$_SDFFE_PP0P_``
      - init, ``clockgate$_2``
    * - 0
      - 56
@@ -241,7 +241,7 @@
      - ``scan_lockup_0_12``
      - ``u_ctx_init.ram_din_q[31]$_SDFFE_PP0P_``
      - init, ``clockgate$_20``
-     - ``u_ctx_init.init_word[0]$_SDFFE_PP0P_``
+     - ``u_ctx_init.init_word[1]$_SDFFE_PP0P_``
      - init, ``clockgate$_21``
    * - 0
      - 63
@@ -262,12 +262,12 @@
      - ``scan_lockup_0_15``
      - ``u_ctx_init.ram_addr_q[1]$_SDFFE_PP0P_``
      - init, ``clockgate$_23``
-     - ``u_ctx_init.ram_addr_q[7]$_SDFFE_PP0P_``
+     - ``u_ctx_init.ram_addr_q[5]$_SDFFE_PP0P_``
      - init, ``clockgate$_24``
    * - 0
      - 74
      - ``scan_lockup_0_16``
-     - ``u_ctx_init.ram_addr_q[4]$_SDFFE_PP0P_``
+     - ``u_ctx_init.ram_addr_q[7]$_SDFFE_PP0P_``
      - init, ``clockgate$_24``
      - ``u_mbist.read_addr1[3]$_DFFE_PP_``
      - clk_root, ``clockgate$_25``
@@ -290,14 +290,14 @@
      - ``scan_lockup_0_19``
      - ``u_mbist.bist_en[4]$_DFFE_PP_``
      - clk_root, ``clockgate$_27``
-     - ``u_mbist.bist_en[7]$_DFFE_PP_``
+     - ``u_mbist.bist_en[5]$_DFFE_PP_``
      - clk_root, ``clockgate$_28``
    * - 0
      - 93
      - ``scan_lockup_0_20``
      - ``u_mbist.bist_en[6]$_DFFE_PP_``
      - clk_root, ``clockgate$_28``
-     - ``u_mbist.bist_en[9]$_DFFE_PP_``
+     - ``u_mbist.bist_en[10]$_DFFE_PP_``
      - clk_root, ``clockgate$_29``
    * - 0
      - 97
@@ -311,7 +311,7 @@
      - ``scan_lockup_0_22``
      - ``u_ctx_init.slice_param[10]$_SDFFE_PP0P_``
      - init, ``clockgate$_3``
-     - ``u_mbist.read_addr2[3]$_DFFE_PP_``
+     - ``u_mbist.read_addr2[4]$_DFFE_PP_``
      - clk_root, ``clockgate$_30``
    * - 0
      - 107
@@ -325,14 +325,14 @@
      - ``scan_lockup_0_24``
      - ``u_mbist.expect_odd$_DFFE_PP_``
      - clk_root, ``clockgate$_31``
-     - ``u_ctx_store.entry_tag[15][1]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[15][0]$_DFFE_PP_``
      - core, ``clockgate$_32``
    * - 0
      - 115
      - ``scan_lockup_0_25``
-     - ``u_ctx_store.entry_tag[15][0]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[15][1]$_DFFE_PP_``
      - core, ``clockgate$_32``
-     - ``u_ctx_store.entry_tag[15][3]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[15][4]$_DFFE_PP_``
      - core, ``clockgate$_33``
    * - 0
      - 118
@@ -346,19 +346,19 @@
      - ``scan_lockup_0_27``
      - ``u_ctx_store.entry_tag[14][1]$_DFFE_PP_``
      - core, ``clockgate$_34``
-     - ``u_ctx_store.entry_tag[14][4]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[14][3]$_DFFE_PP_``
      - core, ``clockgate$_35``
    * - 0
      - 124
      - ``scan_lockup_0_28``
-     - ``u_ctx_store.entry_tag[14][3]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[14][5]$_DFFE_PP_``
      - core, ``clockgate$_35``
-     - ``u_ctx_store.entry_tag[13][0]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[13][2]$_DFFE_PP_``
      - core, ``clockgate$_36``
    * - 0
      - 127
      - ``scan_lockup_0_29``
-     - ``u_ctx_store.entry_tag[13][2]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[13][1]$_DFFE_PP_``
      - core, ``clockgate$_36``
      - ``u_ctx_store.entry_tag[13][4]$_DFFE_PP_``
      - core, ``clockgate$_37``
@@ -367,19 +367,19 @@
      - ``scan_lockup_0_30``
      - ``u_ctx_store.entry_tag[13][3]$_DFFE_PP_``
      - core, ``clockgate$_37``
-     - ``u_ctx_store.entry_tag[12][2]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[12][0]$_DFFE_PP_``
      - core, ``clockgate$_38``
    * - 0
      - 133
      - ``scan_lockup_0_31``
      - ``u_ctx_store.entry_tag[12][1]$_DFFE_PP_``
      - core, ``clockgate$_38``
-     - ``u_ctx_store.entry_tag[12][3]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[12][5]$_DFFE_PP_``
      - core, ``clockgate$_39``
    * - 0
      - 136
      - ``scan_lockup_0_32``
-     - ``u_ctx_store.entry_tag[12][5]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[12][4]$_DFFE_PP_``
      - core, ``clockgate$_39``
      - ``u_ctx_init.slice_param[15]$_SDFFE_PP0P_``
      - init, ``clockgate$_4``
@@ -402,12 +402,12 @@
      - ``scan_lockup_0_35``
      - ``u_ctx_store.entry_tag[11][5]$_DFFE_PP_``
      - core, ``clockgate$_41``
-     - ``u_ctx_store.entry_tag[10][2]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[10][1]$_DFFE_PP_``
      - core, ``clockgate$_42``
    * - 0
      - 150
      - ``scan_lockup_0_36``
-     - ``u_ctx_store.entry_tag[10][0]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[10][2]$_DFFE_PP_``
      - core, ``clockgate$_42``
      - ``u_ctx_store.entry_tag[10][5]$_DFFE_PP_``
      - core, ``clockgate$_43``
@@ -416,14 +416,14 @@
      - ``scan_lockup_0_37``
      - ``u_ctx_store.entry_tag[10][4]$_DFFE_PP_``
      - core, ``clockgate$_43``
-     - ``u_ctx_store.entry_tag[9][1]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[9][0]$_DFFE_PP_``
      - core, ``clockgate$_44``
    * - 0
      - 156
      - ``scan_lockup_0_38``
      - ``u_ctx_store.entry_tag[9][2]$_DFFE_PP_``
      - core, ``clockgate$_44``
-     - ``u_ctx_store.entry_tag[9][5]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[9][3]$_DFFE_PP_``
      - core, ``clockgate$_45``
    * - 0
      - 159
@@ -437,7 +437,7 @@
      - ``scan_lockup_0_40``
      - ``u_ctx_store.entry_tag[7][2]$_DFFE_PP_``
      - core, ``clockgate$_46``
-     - ``u_ctx_store.entry_tag[7][4]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[7][3]$_DFFE_PP_``
      - core, ``clockgate$_47``
    * - 0
      - 165
@@ -456,7 +456,7 @@
    * - 0
      - 171
      - ``scan_lockup_0_43``
-     - ``u_ctx_store.entry_tag[4][5]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[4][3]$_DFFE_PP_``
      - core, ``clockgate$_49``
      - ``u_ctx_init.slice_param[24]$_SDFFE_PP0P_``
      - init, ``clockgate$_5``
@@ -470,16 +470,16 @@
    * - 0
      - 179
      - ``scan_lockup_0_45``
-     - ``u_ctx_store.entry_tag[3][1]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[3][2]$_DFFE_PP_``
      - core, ``clockgate$_50``
-     - ``u_ctx_store.entry_tag[3][5]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[3][4]$_DFFE_PP_``
      - core, ``clockgate$_51``
    * - 0
      - 182
      - ``scan_lockup_0_46``
      - ``u_ctx_store.entry_tag[3][3]$_DFFE_PP_``
      - core, ``clockgate$_51``
-     - ``u_ctx_store.entry_tag[0][1]$_DFFE_PP_``
+     - ``u_ctx_store.entry_tag[0][0]$_DFFE_PP_``
      - core, ``clockgate$_52``
    * - 0
      - 185
@@ -526,9 +526,9 @@
    * - 0
      - 359
      - ``scan_lockup_0_53``
-     - ``u_tap_ctrl.dr_shift[61]$_DFFE_PN0P_``
+     - ``u_tap_ctrl.dr_shift[60]$_DFFE_PN0P_``
      - tck
-     - ``u_bin_seq.mvd_x_q[20]$_DFFE_PN0P_``
+     - ``u_bin_seq.mvd_x_q[47]$_DFFE_PN0P_``
      - core, ``u_bin_seq.g_list[0].u_cg_mvd_x.u_cell``
    * - 0
      - 455
@@ -540,16 +540,16 @@
    * - 1
      - 69
      - ``scan_lockup_1``
-     - ``u_bin_seq.mvd_y_q[73]$_DFFE_PN0P_``
+     - ``u_bin_seq.mvd_y_q[75]$_DFFE_PN0P_``
      - core, ``u_bin_seq.g_list[0].u_cg_mvd_y.u_cell``
-     - ``u_bin_seq.ref_q[10]$_DFFE_PN0P_``
+     - ``u_bin_seq.ref_q[1]$_DFFE_PN0P_``
      - core, ``u_bin_seq.g_list[0].u_cg_ref.u_cell``
    * - 1
      - 104
      - ``scan_lockup_1_1``
      - ``u_bin_seq.ref_gt1_q[2]$_DFFE_PN0P_``
      - core, ``u_bin_seq.g_list[0].u_cg_ref.u_cell``
-     - ``u_bin_seq.mvd_x_q[116]$_DFFE_PN0P_``
+     - ``u_bin_seq.mvd_x_q[118]$_DFFE_PN0P_``
      - core, ``u_bin_seq.g_list[1].u_cg_mvd_x.u_cell``
    * - 1
      - 200
@@ -575,14 +575,14 @@
    * - 1
      - 396
      - ``scan_lockup_1_5``
-     - ``u_bin_seq.queue_q[32]$_DFFE_PP_``
+     - ``u_bin_seq.queue_q[48]$_DFFE_PP_``
      - core, ``u_bin_seq.g_queue_entry[0].u_cg_queue.u_cell``
      - ``u_bin_seq.queue_q[89]$_DFFE_PP_``
      - core, ``u_bin_seq.g_queue_entry[1].u_cg_queue.u_cell``
    * - 1
      - 461
      - ``scan_lockup_1_6``
-     - ``u_bin_seq.queue_q[111]$_DFFE_PP_``
+     - ``u_bin_seq.queue_q[99]$_DFFE_PP_``
      - core, ``u_bin_seq.g_queue_entry[1].u_cg_queue.u_cell``
      - ``u_bin_seq.queue_q[155]$_DFFE_PP_``
      - core, ``u_bin_seq.g_queue_entry[2].u_cg_queue.u_cell``
@@ -603,14 +603,14 @@
    * - 2
      - 136
      - ``scan_lockup_2_2``
-     - ``u_bin_seq.cbf_y_q[12]$_DFFE_PN0P_``
+     - ``u_bin_seq.cbf_y_q[8]$_DFFE_PN0P_``
      - core, ``u_bin_seq.u_cg_coded_flags.u_cell``
      - ``u_bin_seq.init_cycles[14]$_DFF_PN0_``
      - core, ``u_bin_seq.u_cg_init_cycles.u_cell``
    * - 2
      - 152
      - ``scan_lockup_2_3``
-     - ``u_bin_seq.init_cycles[2]$_DFF_PN0_``
+     - ``u_bin_seq.init_cycles[0]$_DFF_PN0_``
      - core, ``u_bin_seq.u_cg_init_cycles.u_cell``
      - ``u_bin_seq.mvd_h_q[11]$_DFFE_PN0P_``
      - core, ``u_bin_seq.u_cg_mvd_word.u_cell``
@@ -631,30 +631,30 @@
    * - 2
      - 249
      - ``scan_lockup_2_6``
-     - ``u_bin_seq.pic_size_q[4]$_DFF_PN0_``
+     - ``u_bin_seq.pic_size_q[0]$_DFF_PN0_``
      - core, ``u_bin_seq.u_cg_pic_size.u_cell``
      - ``u_bin_seq.addr_q[12]$_DFFE_PN0P_``
      - core, ``u_bin_seq.u_cg_position.u_cell``
    * - 2
      - 311
      - ``scan_lockup_2_7``
-     - ``u_bin_seq.row_q[6]$_DFFE_PN0P_``
+     - ``u_bin_seq.row_q[7]$_DFFE_PN0P_``
      - core, ``u_bin_seq.u_cg_position.u_cell``
-     - ``u_bin_seq.slice_mbs[14]$_DFF_PN0_``
+     - ``u_bin_seq.slice_mbs[13]$_DFF_PN0_``
      - core, ``u_bin_seq.u_cg_slice_mbs.u_cell``
    * - 2
      - 327
      - ``scan_lockup_2_8``
      - ``u_bin_seq.slice_mbs[0]$_DFF_PN0_``
      - core, ``u_bin_seq.u_cg_slice_mbs.u_cell``
-     - ``u_bin_seq.slice_status[22]$_DFF_PN0_``
+     - ``u_bin_seq.slice_status[17]$_DFF_PN0_``
      - core, ``u_bin_seq.u_cg_slice_status.u_cell``
    * - 2
      - 346
      - ``scan_lockup_2_9``
-     - ``u_bin_seq.slice_status[17]$_DFF_PN0_``
+     - ``u_bin_seq.slice_status[19]$_DFF_PN0_``
      - core, ``u_bin_seq.u_cg_slice_status.u_cell``
-     - ``u_bin_seq.sub_q[8]$_DFFE_PN0P_``
+     - ``u_bin_seq.sub_q[10]$_DFFE_PN0P_``
      - core, ``u_bin_seq.u_cg_sub.u_cell``
    * - 2
      - 362
@@ -666,23 +666,23 @@
    * - 2
      - 427
      - ``scan_lockup_2_11``
-     - ``u_bs_buffer.skid_data[58]$_DFF_P_``
+     - ``u_bs_buffer.skid_data[57]$_DFF_P_``
      - clk_root, ``u_bs_buffer.g_skid_entry[0].u_cg_skid_data.u_cell``
      - ``u_bs_buffer.skid_last[1]$_DFF_P_``
      - clk_root, ``u_bs_buffer.g_skid_entry[1].u_cg_skid_data.u_cell``
    * - 3
      - 10
      - ``scan_lockup_3``
-     - ``u_bs_buffer.skid_data[122]$_DFF_P_``
+     - ``u_bs_buffer.skid_data[121]$_DFF_P_``
      - clk_root, ``u_bs_buffer.g_skid_entry[1].u_cg_skid_data.u_cell``
      - ``u_bs_buffer.last_addr[1][7]$_DFFE_PP_``
      - bsbuf, ``u_bs_buffer.u_cg_last_addr.u_cell``
    * - 3
      - 42
      - ``scan_lockup_3_1``
-     - ``u_bs_buffer.last_addr[3][6]$_DFFE_PP_``
+     - ``u_bs_buffer.last_addr[2][7]$_DFFE_PP_``
      - bsbuf, ``u_bs_buffer.u_cg_last_addr.u_cell``
-     - ``u_bs_buffer.ram_din[51]$_DFF_P_``
+     - ``u_bs_buffer.ram_din[62]$_DFF_P_``
      - bsbuf, ``u_bs_buffer.u_cg_ram_din.u_cell``
    * - 3
      - 106
@@ -703,12 +703,12 @@
      - ``scan_lockup_6``
      - ``u_bin_seq.slice_flush$_DFF_PN0_``
      - core
-     - ``u_ctx_store.bank_din_q[98]$_SDFF_PP0_``
+     - ``u_ctx_store.bank_din_q[121]$_SDFF_PP0_``
      - ctx
    * - 6
      - 307
      - ``scan_lockup_6_1``
-     - ``u_ctx_store.u_ctx_ram0.rdata[6]$_DFF_P_``
+     - ``u_ctx_store.u_ctx_ram0.rdata[5]$_DFF_P_``
      - ctx
      - ``u_se_fifo.u_fifo_ram_lo.rdata[23]$_DFF_P_``
      - fifo
@@ -722,7 +722,7 @@
    * - 7
      - 336
      - ``scan_lockup_7``
-     - ``u_ctx_init.cfg1_q[30]$_DFFE_PP_``
+     - ``u_ctx_init.cfg1_q[28]$_DFFE_PP_``
      - init
      - ``u_nbr_store.left_avail_q$_DFFE_PN0P_``
      - nbr
@@ -738,35 +738,35 @@
      - ``scan_lockup_8_1``
      - ``u_srst_sync.q$_DFF_P_``
      - clk_root
-     - ``u_ring_node.reg_slice_mbs[13]$_DFFE_PN0P_``
+     - ``u_ring_node.reg_slice_mbs[14]$_DFFE_PN0P_``
      - ring_root
    * - 10
      - 409
      - ``scan_lockup_10``
      - ``u_ring_node.u_write_fifo.entries[0][8]$_DFFE_PP_``
      - ring_root
-     - ``u_ctx_store.entry_state[0][0][1]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[0][0][2]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[0].u_cg_entry_state.u_cell``
    * - 10
      - 465
      - ``scan_lockup_10_1``
-     - ``u_ctx_store.entry_state[0][5][6]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[0][5][3]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[0].u_cg_entry_state.u_cell``
      - ``u_ctx_store.entry_state[10][7][4]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[10].u_cg_entry_state.u_cell``
    * - 11
      - 38
      - ``scan_lockup_11``
-     - ``u_ctx_store.entry_state[10][1][5]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[10][1][0]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[10].u_cg_entry_state.u_cell``
-     - ``u_ctx_store.entry_state[11][7][3]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[11][7][5]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[11].u_cg_entry_state.u_cell``
    * - 11
      - 94
      - ``scan_lockup_11_1``
-     - ``u_ctx_store.entry_state[11][5][4]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[11][5][6]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[11].u_cg_entry_state.u_cell``
-     - ``u_ctx_store.entry_state[12][3][2]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[12][7][5]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[12].u_cg_entry_state.u_cell``
    * - 11
      - 150
@@ -780,33 +780,33 @@
      - ``scan_lockup_11_3``
      - ``u_ctx_store.entry_state[13][0][1]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[13].u_cg_entry_state.u_cell``
-     - ``u_ctx_store.entry_state[14][7][6]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[14][7][1]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[14].u_cg_entry_state.u_cell``
    * - 11
      - 262
      - ``scan_lockup_11_4``
-     - ``u_ctx_store.entry_state[14][2][3]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[14][2][1]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[14].u_cg_entry_state.u_cell``
      - ``u_ctx_store.entry_state[15][3][1]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[15].u_cg_entry_state.u_cell``
    * - 11
      - 318
      - ``scan_lockup_11_5``
-     - ``u_ctx_store.entry_state[15][4][3]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[15][5][3]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[15].u_cg_entry_state.u_cell``
      - ``u_ctx_store.entry_state[1][2][5]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[1].u_cg_entry_state.u_cell``
    * - 11
      - 374
      - ``scan_lockup_11_6``
-     - ``u_ctx_store.entry_state[1][5][0]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[1][5][3]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[1].u_cg_entry_state.u_cell``
-     - ``u_ctx_store.entry_state[2][0][3]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[2][0][0]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[2].u_cg_entry_state.u_cell``
    * - 11
      - 430
      - ``scan_lockup_11_7``
-     - ``u_ctx_store.entry_state[2][5][2]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[2][5][6]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[2].u_cg_entry_state.u_cell``
      - ``u_ctx_store.entry_state[3][2][4]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[3].u_cg_entry_state.u_cell``
@@ -827,30 +827,30 @@
    * - 12
      - 116
      - ``scan_lockup_12_2``
-     - ``u_ctx_store.entry_state[5][5][6]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[5][5][1]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[5].u_cg_entry_state.u_cell``
-     - ``u_ctx_store.entry_state[6][4][4]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[6][4][6]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[6].u_cg_entry_state.u_cell``
    * - 12
      - 172
      - ``scan_lockup_12_3``
      - ``u_ctx_store.entry_state[6][5][4]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[6].u_cg_entry_state.u_cell``
-     - ``u_ctx_store.entry_state[7][7][4]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[7][7][2]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[7].u_cg_entry_state.u_cell``
    * - 12
      - 228
      - ``scan_lockup_12_4``
-     - ``u_ctx_store.entry_state[7][5][4]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[7][0][4]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[7].u_cg_entry_state.u_cell``
      - ``u_ctx_store.entry_state[8][6][5]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[8].u_cg_entry_state.u_cell``
    * - 12
      - 284
      - ``scan_lockup_12_5``
-     - ``u_ctx_store.entry_state[8][2][0]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[8][2][3]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[8].u_cg_entry_state.u_cell``
-     - ``u_ctx_store.entry_state[9][7][6]$_DFFE_PP_``
+     - ``u_ctx_store.entry_state[9][7][1]$_DFFE_PP_``
      - core, ``u_ctx_store.g_entry[9].u_cg_entry_state.u_cell``
    * - 12
      - 340
@@ -869,21 +869,21 @@
    * - 12
      - 418
      - ``scan_lockup_12_8``
-     - ``u_mbist.bist_men[11]$_DFF_P_``
+     - ``u_mbist.bist_men[12]$_DFF_P_``
      - clk_root, ``u_mbist.u_cg_run.u_cell``
-     - ``u_nbr_store.above_bottom_q[55]$_DFF_P_``
+     - ``u_nbr_store.above_bottom_q[121]$_DFF_P_``
      - nbr, ``u_nbr_store.u_cg_above.u_cell``
    * - 13
      - 186
      - ``scan_lockup_13``
-     - ``u_nbr_store.above_top_q[4]$_DFF_P_``
+     - ``u_nbr_store.above_top_q[14]$_DFF_P_``
      - nbr, ``u_nbr_store.u_cg_above.u_cell``
      - ``u_nbr_store.din_bottom_q[55]$_DFF_P_``
      - nbr, ``u_nbr_store.u_cg_din_bottom.u_cell``
    * - 13
      - 313
      - ``scan_lockup_13_1``
-     - ``u_nbr_store.din_bottom_q[9]$_DFF_P_``
+     - ``u_nbr_store.din_bottom_q[7]$_DFF_P_``
      - nbr, ``u_nbr_store.u_cg_din_bottom.u_cell``
      - ``u_nbr_store.din_top_q[118]$_DFFE_PP_``
      - nbr, ``u_nbr_store.u_cg_din_top.u_cell``
@@ -899,7 +899,7 @@
      - ``scan_lockup_14``
      - ``u_nbr_store.left_top_q[91]$_DFF_P_``
      - nbr, ``u_nbr_store.u_cg_left.u_cell``
-     - ``u_nbr_store.first_below_q[6]$_DFF_PN0_``
+     - ``u_nbr_store.first_q[6]$_DFF_PN0_``
      - nbr, ``u_nbr_store.u_cg_pair.u_cell``
    * - 14
      - 267
@@ -911,7 +911,7 @@
    * - 14
      - 391
      - ``scan_lockup_14_2``
-     - ``u_nbr_store.right_top_q[104]$_DFF_P_``
+     - ``u_nbr_store.right_top_q[77]$_DFF_P_``
      - nbr, ``u_nbr_store.u_cg_right_top.u_cell``
      - ``u_ring_node.u_slice_report.held[31]$_DFF_P_``
      - clk_root, ``u_ring_node.u_slice_report.g_gated.u_cg_held.u_cell``
@@ -920,7 +920,7 @@
      - ``scan_lockup_15``
      - ``u_ring_node.u_slice_report.held[18]$_DFF_P_``
      - clk_root, ``u_ring_node.u_slice_report.g_gated.u_cg_held.u_cell``
-     - ``u_se_fifo.ram_din[30]$_DFF_P_``
+     - ``u_se_fifo.ram_din[28]$_DFF_P_``
      - fifo, ``u_se_fifo.u_cg_backlog_write.u_cell``
    * - 15
      - 353

@@ -31,7 +31,7 @@ The results are those of release 1.3, the layout r13-8 and its sign-off signoff-
 | Decode workload power | release 1.3: at most 37.3 mW (release 1.2's 35.51 mW and 5%) | 33.79 mW on its own extraction; 35.19 mW for release 1.2 on the same kind of extraction, so 4% less | power-16; power-17 |
 | Idle standard-cell power | at most 15% of full load | 9.3% while a slice starves mid-way and between slices (8.6% for release 1.2 on the same extraction) | power-16; power-17 |
 | Power of the two workloads | the heavier sets the IR check | all-macro BIST 88.1 mW, 61.4 mW of it in the macros | power-16 |
-| Static IR drop | 1.6% at the heavier workload's own power (2% at 1.25 times) | VDD 0.25% (2.95 mV) and VSS 0.24% (2.83 mV) at sign-off's 96.2 mW in the March C- window of `test=bist` (0.27% and 0.25% at 96.6 mW); 0.31% and 0.30% at 1.25 times, scaled | signoff-14 |
+| Static IR drop | 1.6% at the heavier workload's own power (2% at 1.25 times) | VDD 0.25% (2.95 mV) and VSS 0.24% (2.83 mV) at sign-off's 96.2 mW in the March C- window of `test=bist` (0.27% and 0.25% at 96.6 mW); 0.31% and 0.29% at 1.25 times, scaled | signoff-14 |
 | Sustained rate, intra residual | at least 1.5 bins a cycle | 1.671 bins a cycle, on the RTL and on the routed netlist, as in release 1.2 | signoff-14 |
 | Slice-start initialization | under 240 cycles | 88 cycles | signoff-14 |
 | Pair start to first bin | at most 6 cycles | 6 cycles, by the rule of the interface specification | signoff-14 |
