@@ -307,7 +307,7 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
 The leaf gates of release 1.2 and the plan for the release 1.3 loop were reviewed in the same way. Each case was
 then checked against the release 1.2 RTL, the constraints, the flow and the release run's sign-off reports
 (signoff-13). Five cases do not occur in the design, but the plan said too little or the wrong thing, so only its
-text changes. One case stands open until release 1.3 is signed off.
+text changes. One case holds: release 1.3 misses its own setup goal, which stays listed.
 
 .. list-table::
    :header-rows: 1
@@ -360,11 +360,12 @@ text changes. One case stands open until release 1.3 is signed off.
      - The plan says that repair closes the loop in release 1.3, but names no run, slack or margin, and a later
        metal change moves the loop's capacitance.
      - medium
-     - Holds. The best trial reached +0.01 ns in the flow's reading (r13-4), against a goal of +0.150 ns at slow.
-       The plan will state the goal and name the trial, and release 1.2 stays the release until release 1.3 meets
-       its goal at sign-off. The flow extracts after the fillers, and sign-off extracts the final DEF, so every
-       metal change is timed. One point of capacitance is worth about 20 ps on the loop.
-     - Open. ``make signoff-1.3`` has not run.
+     - Holds. The plan now names the goal and the layout: +0.080 ns at slow against +0.150 ns, read alike by the
+       flow, which times the same extraction, and by sign-off, and the goal stands in signoff/pending. The flow
+       extracts after the fillers, and sign-off extracts the final DEF, so every metal change is timed. A second
+       layout with the pins that the floorplan places reads -0.193 ns, so the margin rests on the pin list (listed
+       too).
+     - signoff-14 (SIGNOFF OPEN on the goal alone), r13-8 and r13-pins in runs/rel13.rst.
    * - DR-35
      - Most gated bits are clocked only under load, so the gates cut full-load power more than idle power and the
        idle ratio rises toward 15%.

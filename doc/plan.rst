@@ -213,9 +213,11 @@ after the leaf gates (runs/rel12.rst), and sign-off counts it in full.
 Release 1.3 keeps the RTL and aims at 0.150 ns of setup slack at slow, 2% of the period. Its flow times the ECO on
 an extraction that equals sign-off's (OpenROAD's, with the capacitance spread by 12% and the resistance kept), the
 placer weights late nets more, and a last ECO round repairs setup towards the margin a few cells at a time. The best
-layout reached +0.08 ns in that timing (run r13-8, runs/rel13.rst); a region of its own for the engine, the margin
-in every repair round and the place and route tool's repair on extracted routes did no better. The loop's depth and
-its span over the decode core set the limit, so the goal stands as a listed miss.
+layout reached +0.080 ns in that timing and at sign-off (r13-8, signoff-14, runs/rel13.rst); a region of its own for
+the engine, the margin in every repair round and the place and route tool's repair on extracted routes did no
+better. With the pins that the floorplan places from the netlist the same flow reads -0.19 ns, so the margin rests
+on release 1.1's pin list. The loop's depth and its span over the decode core set the limit, so the goal stands as a
+listed miss.
 
 The same arithmetic bounds every macro read. The macros give data 5.15 to 5.46 ns after the clock at the slow corner
 (Liberty of the 256x64 macro over its slew and load range), 5.73 ns with the late derate at the largest load. A read
