@@ -83,3 +83,8 @@ Written before any of it was tried, with the estimated gain on the worst leg at 
    (about 300 cells). Risk: the locked bench, rate and pair start unchanged by construction, power about 0.2 mW.
    A deeper lookahead (registering the states two bins ahead) was not planned: it would double the element step
    logic (about 17,000 cells) and its power, against a budget of 1.8 mW.
+
+scripts/loop_paths.py stops with exit 1 on a report without paths ("no path in ...") and on a DEF that lacks the
+paths' nets (a copy of r13-8's final.def cut after 200 kB: "138 nets of the paths are not in the DEF"); both were
+run once. The roles rest on the 40 worst paths; cells of later paths are counted as "unclassified" and the script
+says so.

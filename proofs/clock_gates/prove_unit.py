@@ -175,27 +175,35 @@ def match(unit, out, timeout, gate_package=""):
                    f"read_verilog -sv {out}/constrained.sv"]
     script += [f"hierarchy -top {top}", "flatten", "setundef -zero", "techmap", "opt -fast", "aigmap",
                f"write_aiger -zinit {out}/match.aig"]
-    code, more = yosys("\n".join(script) + "\n", out / "match.ys", out / "match.log", timeout)
+    result = {"registers": registers}
+    result.update(combinational(script, out, "match", timeout, seconds,
+                                "a present state and input give different next states or outputs", "-v"))
+    return result
+
+
+# ONE COMBINATIONAL OUTPUT
+# The Yosys script writes NAME.aig with one output that is 1 where the two sides differ; iprove decides it.
+def combinational(script, out, name, timeout, seconds, differs, flags=""):
+    code, more = yosys("\n".join(script) + "\n", out / f"{name}.ys", out / f"{name}.log", timeout)
     seconds += more
     if code != 0:
-        return {"result": "error", "reason": f"miter failed ({code}), see match.log"}
-
-    code, more = run(["yosys-abc", "-c", f"read_aiger {out}/match.aig; print_stats; strash; iprove -v"],
-                     out / "match_abc.log", timeout)
+        return {"result": "error", "reason": f"miter failed ({code}), see {name}.log", "seconds": round(seconds, 1)}
+    command = f"read_aiger {out}/{name}.aig; print_stats; strash; iprove {flags}".rstrip()
+    code, more = run(["yosys-abc", "-c", command], out / f"{name}_abc.log", timeout)
     seconds += more
-    log = (out / "match_abc.log").read_text()
+    log = (out / f"{name}_abc.log").read_text()
     stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", log)
-    result = {"registers": registers, "seconds": round(seconds, 1)}
+    result = {"seconds": round(seconds, 1)}
     if stats:
         result["inputs"], result["aig_outputs"], result["ands"] = int(stats[1]), int(stats[2]), int(stats[4])
     if code != 0 or not stats or stats[2] != "1" or stats[3] != "0":
-        result.update(result="error", reason=f"the miter is not one combinational output ({code}), see match_abc.log")
+        result.update(result="error", reason=f"the miter is not one combinational output ({code}), see {name}_abc.log")
     elif re.search(r"^UNSATISFIABLE", log, re.M):
         result["result"] = "proved"
     elif re.search(r"^SATISFIABLE", log, re.M):
-        result.update(result="differs", reason="a present state and input give different next states or outputs")
+        result.update(result="differs", reason=differs)
     else:
-        result.update(result="undecided", reason="iprove gave no answer, see match_abc.log")
+        result.update(result="undecided", reason=f"iprove gave no answer, see {name}_abc.log")
     return result
 
 
@@ -306,25 +314,9 @@ def constraint(unit, source, out, timeout, driver):
     (out / "driver_check.sv").write_text("\n".join(lines))
     script = [f"read_rtlil {out}/driver.il", f"read_slang --top {module} {package} {HERE}/{module}.sv",
               f"read_verilog -sv {out}/driver_check.sv", "hierarchy -top driver_check", "flatten",
-              "setundef -zero", "techmap", "opt -fast", "aigmap", f"write_aiger -zinit {out}/driver.aig"]
-    code, more = yosys("\n".join(script) + "\n", out / "driver_check.ys", out / "driver_check.log", timeout)
-    seconds += more
-    if code != 0:
-        return {"result": "error", "reason": f"driver miter failed ({code}), see driver_check.log"}
-    code, more = run(["yosys-abc", "-c", f"read_aiger {out}/driver.aig; print_stats; strash; iprove"],
-                     out / "driver_abc.log", timeout)
-    seconds += more
-    log = (out / "driver_abc.log").read_text()
-    stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", log)
-    result = {"driver": driver, "seconds": round(seconds, 1)}
-    if code != 0 or not stats or stats[2] != "1" or stats[3] != "0":
-        result.update(result="error", reason=f"the driver check is not one combinational output, see driver_abc.log")
-    elif re.search(r"^UNSATISFIABLE", log, re.M):
-        result["result"] = "proved"
-    elif re.search(r"^SATISFIABLE", log, re.M):
-        result.update(result="differs", reason=f"{driver} can break {module}")
-    else:
-        result.update(result="undecided", reason="iprove gave no answer, see driver_abc.log")
+              "setundef -zero", "techmap", "opt -fast", "aigmap", f"write_aiger -zinit {out}/driver_check.aig"]
+    result = {"driver": driver}
+    result.update(combinational(script, out, "driver_check", timeout, seconds, f"{driver} can break {module}"))
     return result
 
 

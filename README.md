@@ -24,7 +24,7 @@ The results are those of release 1.3, the layout r13-8 and its sign-off signoff-
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock at slow, 5% OCV | 7.518 ns, setup slack at least 0 in every mode at both corners | met: +0.080 ns at slow in `func` and `bist` (+0.020), +1.92 ns at typical and +2.52 ns at fast; `shift` and `capture` +16.37 ns at slow (+13.49) | signoff-14 |
-| Release 1.3's setup goal | +0.150 ns at slow in every mode | missed: +0.080 ns, listed in signoff/pending; a second layout with the pins that the floorplan places reads -0.19 ns in the flow, which times as sign-off does | signoff-14; r13-pins |
+| Release 1.3's setup goal | +0.150 ns at slow in every mode | missed: +0.080 ns, listed in signoff/pending; a second layout with the pins that the floorplan places reads -0.193 ns at sign-off's slack check (-0.19 ns in the flow), against the robustness target of +0.100 ns, also listed | signoff-14; r13-pins |
 | Hold, 5% OCV | at least 0 in every mode at both corners | met, +0.111 ns worst, in every mode at fast (+0.054); +0.332 ns at slow | signoff-14 |
 | Slew, capacitance and fanout | the library's and the macros' limits | met | signoff-14 |
 | SRAM read-data loads | the datasheet's 64 fF | 43.6 fF worst, at `u_init_ram1` A_DOUT[13] (31.9) | `make sram-load` in the release run |
@@ -75,13 +75,22 @@ Open, each written down where it belongs:
   select, which runs 45 to 57 cells over up to 1.4 mm. A shorter leg A needs fewer levels after the decision or a
   decode core whose lookahead registers and working set stand nearer the engine.
 - The release 1.3 flow is not robust to the pins: with the pins that the floorplan places from the netlist, the
-  same netlist and flow read -0.19 ns at slow (r13-pins), where the pin list gives +0.080 ns.
+  same netlist and flow read -0.193 ns at slow at sign-off's slack check (r13-pins, `make slack-1.3-pins`), where
+  the pin list gives +0.080 ns; signoff/pending lists it as slack_1_3_pins.
 - On the same final.def, shift and capture setup at slow read +14.841 ns on an earlier machine and +13.486 ns here;
   only the figures of the earlier run were kept, and no choice of reference pin explains 1.355 ns
   (runs/shift-slack-1.rst).
 - No bench case applies `rst_n` in the middle of a BIST run; the unit bench of `make mbist-reset` does, on the RTL
   (bist-reset-1, DR-38). Hold at fast with less than the nominal resistance is not timed, since sign-off keeps the
   resistance nominal at every corner (DR-33).
+- The proofs are bounded in what they model. The gate proofs hold with `test_enable` at 0, take each gate as a load
+  enable (the gate cell's latch timing and glitches are left to sign-off) and leave the SRAM contents free; the run
+  with `test_enable` at 1 was not repeated (proof-gates-2). The mutant proofs' base case compares outputs and
+  register pairs from the second cycle, not the internal signals of the reset cycle, and the patched RTL was not
+  simulated against the sign-off's mutated netlist (proof-mutants-1).
+- The hand-off of the frozen releases (`make handoff`, `make fix-handoff`) holds its read-back to a sign-off report
+  only when `HANDOFF_SIGNOFF` names one; without it the log says that the figures were not compared, and it was
+  not run in this pass. Releases 1.2 and 1.3 pass theirs (handoff-9, handoff-10).
 - In the seven I slices with more than one pair the bench holds PAIR_START_MAX to 5 to 6 only, because the count
   depends on the context working set's replacement order, which the model does not follow. A pair of such a slice
   can still go from 5 to 6 unseen (pairstart-1).
