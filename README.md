@@ -171,8 +171,8 @@ the patched copy of release 1.1, `make bench-1.2`, every bench run on release 1.
 mbist-reset`, the unit bench of resets in the middle of a BIST run (tests/units/mbist_reset). Release 1.3's RTL is
 release 1.2's, so its bench is the same. A check listed in signoff/pending is reported as open and does not stop CI.
 
-`make ci` passed through `.ci/run` on a fresh clone of ccf9c15 with an empty HOME in 21 minutes, with the proofs
-and the BIST reset bench (run ci-17); before them it took 12 minutes on bbaf173 (ci-16).
+`make ci` passed through `.ci/run` on a fresh clone of 5b26c0a with an empty HOME in 21 minutes, with the proofs
+and the BIST reset bench (run ci-18), as on ccf9c15 (ci-17); before them it took 12 minutes on bbaf173 (ci-16).
 
 `make signoff` builds release 1.3 from a clean checkout to GDS (release_1_3/release_1_3.mk), runs the whole
 sign-off with its own configuration, signoff/cabac_dec_release_1_3.toml, and `--record`, then the project's own
