@@ -254,11 +254,13 @@ faults were found. Each led to a change of the RTL, the flow or the bench after 
      - The register is placed in a 30 um box on the rows nearest the pin.
      - final-6: 85 um from the pin, the nearest rows outside the init table's halo.
    * - DR-24
-     - The SRAM views give the read-data pins' load limit in farads under a picofarad unit, so no check bounds their
-       load.
+     - The flow platform's 256x64 and 64x64 SRAM views give the read-data pins' load limit in farads under a
+       picofarad unit, so sign-off cannot bound the load of the bitstream buffer, the neighbor banks and the context
+       banks. The 256x32 views, from the kit, give 0.064 pF.
      - medium
-     - A project check adds each read-data net's extracted capacitance and its loads' pin capacitance and holds them
-       to the datasheet's 64 fF. ``make signoff`` runs it.
+     - Sign-off waives the read-data pins of those seven macros alone and checks the six 256x32 macros against their
+       own limit. A project check adds each read-data net's extracted capacitance and its loads' pin capacitance and
+       holds all 13 macros to the datasheet's 64 fF. ``make signoff`` runs it.
      - ``make sram-load`` on final-6: 640 nets, 29.7 fF worst. It fails on the overloaded case that
        tests/cases/sram_load/make_overload.py writes (``make bad-inputs``, in ``make ci``).
    * - DR-25

@@ -70,6 +70,18 @@ load_ff = 10.0
 figure = "bench_bins_per_cycle"
 min = 1.5
 
+[[goal]]
+figure = "bench_init_cycles"
+max = 239                     # slice-start initialization under 240 cycles
+
+[[goal]]
+figure = "bench_pair_start_max"
+max = 6                       # pair start to first bin, at most 6 cycles
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 19999                   # full BIST run under 20,000 cycles
+
 # OUTLINE
 # Fixed at RTL freeze: die 2,602.56 x 1,735.02 um (1.5:1), 53% utilization over the core.
 [[goal]]

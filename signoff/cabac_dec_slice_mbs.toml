@@ -85,8 +85,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # MACRO PINS
 [[timing.macro_pin]]
-name = ["*.u_macro/A_DOUT*"]
-reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 in libraries whose unit is 1 pF, a value in farads that no load meets; each output drives its read register, in places through one repair buffer, and the constraints set no load limit of their own, so these pins have no load bound at sign-off"
+name = ["*.u_bsbuf_ram.u_macro/A_DOUT*", "*.u_nbr_ram_*.u_macro/A_DOUT*", "*.u_ctx_ram*.u_macro/A_DOUT*"]
+reason = "the flow platform's 256x64 and 64x64 views (bitstream buffer, neighbor banks, context banks) give A_DOUT a max_capacitance of 6.4e-14 in libraries whose unit is 1 pF, a value in farads that no load meets; each output drives its read register, in places through one repair buffer; make sram-load holds these nets to the datasheet's 64 fF. The 256x32 views (init tables, output FIFO) give 0.064 pF, which sign-off checks"
 
 # SCAN
 [[inserted]]
