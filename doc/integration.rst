@@ -95,9 +95,12 @@ Clocks
      - 2.422 to 2.442 ns, mean 2.431 ns
      - 1.031 to 1.039 ns, mean 1.036 ns
 
-The three clocks are mutually asynchronous, and the block needs no phase or frequency relation between them. Every
-crossing inside the block passes a synchronizer, a held-data toggle handshake or the Gray-pointer ring FIFO. Setup
-uncertainty is 0.225 ns and hold uncertainty 0.05 ns on every clock, with 5% derates.
+The three clocks are mutually asynchronous, and the block needs no phase relation between them. Every crossing
+inside the block passes a synchronizer, a held-data toggle handshake or the Gray-pointer ring FIFO. ``clk`` must run
+more than four times as fast as ``ring_clk`` (5.3 times at the specified clocks), because the core side of the ring
+FIFO clears within four ``clk`` cycles of the ring side closing, and the ring side looks for that clear one
+``ring_clk`` cycle after it closes. Setup uncertainty is 0.225 ns and hold uncertainty 0.05 ns on every clock, with 5%
+derates.
 
 In scan mode two clock muxes at the root put ``tck`` on the ``clk`` and ``ring_clk`` trees, so ``tck`` is then
 the only clock and ``clk`` and ``ring_clk`` may run or stop. The ``clk`` pin enters at the centre of the south edge,
@@ -129,9 +132,10 @@ synchronizer within 7.5 ns and has no hold check.
    * - ``ring_rst_n``
      - ``ring_clk``
      - ``ring_out_valid`` and ``ring_irq`` fall at once and every ring register returns to its reset value, so
-       STATUS reads 0. Words sampled during the reset and at the first two ``ring_clk`` edges after it are neither
-       executed nor forwarded. A table load in progress is cancelled in the core. A slice in progress completes on
-       its latched parameters, and its end is not reported.
+       STATUS reads 0, and the core copies of SLICE_CFG0 and SLICE_CFG1 are cleared with them. Words sampled during
+       the reset and at the first two ``ring_clk`` edges after it are neither executed nor forwarded. A table load in
+       progress is cancelled in the core. A slice in progress completes on its latched parameters, and its end is not
+       reported.
    * - ``trst_n``
      - ``tck``
      - Puts the TAP into Test-Logic-Reset, which clears scan mode and BIST mode and aborts a BIST run. It has no

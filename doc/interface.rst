@@ -292,14 +292,14 @@ last macroblock.
    * - Cause
      - Condition
    * - 1
-     - a bin, a PCM byte or the 9-bit initialization needs a bit beyond the last bit of the word flagged ``bs_last``;
-       that bin is not counted
+     - a bin whose decoding, renormalization included (clause 9.3.3.2), reads a bit beyond the last bit of the word
+       flagged ``bs_last``, or a PCM byte or the 9-bit initialization needs such a bit; that bin is not counted
    * - 2
      - end_of_slice_flag is 0 (or a top macroblock in MBAFF ends) and the next address is PicSizeInMbs or more, or the
        first macroblock address is already beyond the picture
    * - 3
-     - ref_idx gets more 1 bins than its largest value (2 num_ref_idx_active + 1 for field macroblocks in MBAFF),
-       mb_qp_delta decodes outside -26 to 25 or gets a 53rd 1 bin, or an Exp-Golomb suffix (mvd or
+     - ref_idx gets more 1 bins than its largest value (2 num_ref_idx_lX_active_minus1 + 1 for field macroblocks in
+       MBAFF), mb_qp_delta decodes outside -26 to 25 or gets a 53rd 1 bin, or an Exp-Golomb suffix (mvd or
        coeff_abs_level_minus1) gets a 17th 1 bin; the offending bin is counted
 
 Levels beyond 24 bits and mvds beyond 16 bits are saturated in the records. The bin count of a slice (SLICE_BINS)
@@ -354,15 +354,16 @@ The registers are 32 bits wide at 12-bit word addresses, reached over the ring (
    * - 0x021
      - SLICE_CYCLES
      - R
-     - core cycles from the first bin to the slice end
+     - core cycles from the first bin to the slice end; cycles in which the core waits for slice data are not counted
    * - 0x022
      - INIT_CYCLES
      - R
-     - core cycles from the slice-start command to the first bin
+     - [15:0] core cycles from the slice-start command to the first bin; cycles in which the core waits for slice
+       data are not counted; bits 31:16 read 0
    * - 0x023
      - PAIR_START_MAX
      - R
-     - largest pair-start latency of the last slice, in cycles, as defined below
+     - [7:0] largest pair-start latency of the last slice, in cycles, as defined below; bits 31:8 read 0
    * - 0x024
      - SLICE_MBS
      - R
@@ -395,6 +396,19 @@ skipped top macroblock still waiting for its field flag is not counted. SLICE_ST
 the macroblock in which decoding stopped, so on cause 1 and cause 3 the macroblocks from the first address up to but
 not including that address have been decoded, apart from such a skipped top macroblock.
 
+SLICE_CYCLES, INIT_CYCLES and PAIR_START_MAX count cycles of the decode core's clock, which stops while the core waits
+for slice data and has nothing else to do. A cycle of such a wait is therefore counted only when the core completes a
+record or a context fetch in it. At the start of a wait the last record takes at most two cycles while the output takes
+it at once. The context prefetch that an element issues with its first command takes two cycles when its word is already
+held, five when it reads a bank and six when a write-back goes first. The two overlap, so a wait begins with at most six
+counted cycles. More are counted while the output holds records back, and while the working set still fetches the
+waiting command's own contexts or the words of a pair start. At the end of a wait the count resumes with the cycle that
+uses the new bits.
+
+In a slice without a first bin (first address beyond the picture), SLICE_CYCLES reads 0 and INIT_CYCLES counts up to
+the slice end. SLICE_BINS, SLICE_CYCLES, INIT_CYCLES and SLICE_MBS wrap at their width, and PAIR_START_MAX is
+unspecified for a slice with a pair of more than 255 cycles.
+
 PAIR_START_MAX counts core cycles from the start of a pair (a macroblock pair in MBAFF, a macroblock otherwise), which is
 cycle 1, to the cycle that decodes the pair's first bin. It reads the largest count over the pairs of the slice whose
 first bin was decoded, and 0 when there is none, as for a slice whose first address is beyond the picture. The count of
@@ -425,16 +439,19 @@ mb_field_decoding_flag) in MBAFF. A modified word of the same bank must be writt
 so the fetch of the first word goes out one cycle later. In P and B slices the hint at the end of every pair has already
 fetched the mb_skip_flag word, and after the slice initialization every entry is free. The neighbor store never adds a
 cycle in decoding, because the above pair's records land from the prefetch well before the current pair ends. The table
-assumes that the bitstream input keeps up, and a first bin that waits for input comes later by the wait.
+assumes that the bitstream input keeps up and that the output has room. Cycles in which the first bin waits for slice
+data are not counted, apart from those at the start of a wait given above, and cycles in which the first bin waits
+for room in the output are counted.
 
 A pair also takes one cycle more than the table gives when fewer than 14 bits of the slice data are left at its start,
 counted from the engine's read position to the end of the word flagged ``bs_last``. A pair of bins waits for 14 bits in
 the window, and once the last word is there the engine decides from a register, a cycle later, whether the bits left
 are enough. This happens in slices whose data runs out (cause 1) a few bins after a pair start.
 
-Which entry is replaced follows from the working set's LRU order, which the ports do not show. PAIR_START_MAX of an I
-slice with more than one pair can therefore read 5 or 6 (one more at the tail), unless every pair after the first
-takes ctxIdx 72, and any other slice reads exactly 5 or, at the tail, 6, or 0 without a pair.
+Which entry is replaced follows from the working set's LRU order, which the ports do not show. With the input and the
+output keeping up, PAIR_START_MAX of an I slice with more than one pair can therefore read 5 or 6 (one more at the
+tail), unless every pair after the first takes ctxIdx 72, and any other slice reads exactly 5 or, at the tail, 6, or 0
+without a pair.
 
 ******
 Resets
@@ -457,8 +474,8 @@ of either side, and no entry reaches the core that the ring did not write.
      - ``ring_out_valid`` and ``ring_irq`` go low at once. Words sampled while ``ring_rst_n`` is low and at the first
        two ``ring_clk`` edges after it rises are neither executed nor forwarded. The word at the third edge is the
        first that the node handles, as a header if ``ring_in_sop`` is high and otherwise forwarded unchanged. Every
-       register returns to its reset value, so STATUS reads 0 and the core copies no longer match SLICE_CFG0 and
-       SLICE_CFG1 as read.
+       register returns to its reset value, so STATUS reads 0, and the core copies of SLICE_CFG0 and SLICE_CFG1 are
+       cleared with them.
      - Entries that the core has not taken when it sees the ring reset, two to three ``clk`` cycles after
        ``ring_rst_n`` falls, are dropped. A table load in progress is cancelled in the core. The table words taken
        before the cancel are written, so a complete load must follow. The first write after the reset (its data word
@@ -471,11 +488,11 @@ of either side, and no entry reaches the core that the ring did not write.
        refused, and a LOAD_BEGIN among them sets load_cancelled. This lasts at least through the third edge after
        ``rst_n`` rises and at most through the fifth, so every write whose data word is sampled at the sixth edge or
        later is taken.
-     - Entries not yet taken are dropped, together with writes sampled at the first two ``ring_clk`` edges after
-       ``rst_n`` falls, which set no flag. The core copies of SLICE_CFG0 and SLICE_CFG1 are cleared, so both must be
-       written before the next SLICE_START. The current slice is abandoned without a SLICE_END, and the bitstream
-       buffer and the output FIFO are emptied. The init tables keep their contents, so ``tables_valid`` stays set
-       unless a load was in progress.
+     - Entries not yet taken are dropped, and so are writes sampled at the first ``ring_clk`` edge after ``rst_n``
+       falls, and at the second unless they are refused there. These set no flag. The core copies of SLICE_CFG0 and
+       SLICE_CFG1 are cleared, so both must be written before the next SLICE_START. The current slice is abandoned
+       without a SLICE_END, and the bitstream buffer and the output FIFO are emptied. The init tables keep their
+       contents, so ``tables_valid`` stays set unless a load was in progress.
    * - ``trst_n``
      - no effect
      - no effect on the FIFO. The TAP enters Test-Logic-Reset, which clears scan mode and BIST mode.

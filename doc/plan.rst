@@ -126,11 +126,12 @@ A reset of one domain alone has this outcome:
      - Outcome
    * - ``rst_n``
      - abandons the current slice, empties the bitstream buffer, the ring FIFO and the output FIFO, cancels a table load
-       in progress (``tables_valid`` stays clear until a complete load); ring registers and the init tables keep their
-       contents
+       in progress (``tables_valid`` stays clear until a complete load) and clears the core copies of SLICE_CFG0 and
+       SLICE_CFG1; ring registers and the init tables keep their contents
    * - ``ring_rst_n``
-     - returns the ring registers to their reset values (``tables_valid`` clear) and cancels a table load in progress; a
-       slice in progress completes on the parameters it latched at its start
+     - returns the ring registers to their reset values (``tables_valid`` clear), clears the core copies of SLICE_CFG0
+       and SLICE_CFG1 with them and cancels a table load in progress; a slice in progress completes on the parameters
+       it latched at its start
    * - ``trst_n``
      - puts the TAP into Test-Logic-Reset, which clears scan mode and bist mode and aborts a BIST run
 

@@ -157,9 +157,8 @@ Reset outcomes
    * - Reset
      - Outcome
    * - ``srst`` (core reset)
-     - initialization stopped, pins idle, load count cancelled without a pulse, ``slice_param`` cleared; the table
-       contents and the SLICE_CFG copies are kept, the copies matching the ring registers, which a core reset
-       leaves alone
+     - initialization stopped, pins idle, load count cancelled without a pulse, ``slice_param`` cleared; the
+       SLICE_CFG copies are cleared, and the table contents are kept
    * - ``ring_down`` (ring reset)
      - SLICE_CFG copies cleared like the ring registers, load count cancelled; the tables keep whatever was written
    * - scan or BIST
