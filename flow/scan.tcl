@@ -152,6 +152,19 @@ proc first_stage {inst} {
     return 0
 }
 
+# No synchronizer's first stage may feed a chain's end or a lockup latch: the nearest flop before the end that is not
+# one moves to the end, since first stages of neighbouring synchronizers often lie next to each other.
+proc end_on_plain_flop {members what} {
+    set tail [expr {[llength $members] - 1}]
+    while {$tail >= 0 && [first_stage [lindex $members $tail 2]]} { incr tail -1 }
+    if {$tail < 0} { error "scan: $what holds only synchronizer first stages" }
+    if {$tail != [llength $members] - 1} {
+        set moved [lindex $members $tail]
+        set members [linsert [lreplace $members $tail $tail] end $moved]
+    }
+    return $members
+}
+
 # Flops are taken tree by tree in a serpentine over the die and cut into chains of equal length. A chain that
 # passes from one tree to another gets a lockup latch on the launching tree's clock.
 proc stitch_scan_chains {} {
@@ -177,7 +190,10 @@ proc stitch_scan_chains {} {
             set along [expr {$stripe % 2 ? -[lindex $flop 1] : [lindex $flop 1]}]
             list $stripe $along [lindex $flop 3] $root
         }]
-        foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend order $flop }
+        # A chain that runs on past this tree leaves it through a lockup latch.
+        set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+        if {$root ne [lindex $roots end]} { set sorted [end_on_plain_flop $sorted "clock tree $root"] }
+        foreach flop $sorted { lappend order $flop }
     }
 
     set scan_enable [[$block findBTerm scan_en] getNet]
@@ -193,15 +209,7 @@ proc stitch_scan_chains {} {
         set members [lrange $order $start [expr {$end - 1}]]
         set start $end
 
-        # A chain never ends on a synchronizer's first stage: the nearest flop before the end that is not one
-        # moves to the end, since first stages of neighbouring synchronizers often lie next to each other.
-        set tail [expr {[llength $members] - 1}]
-        while {$tail >= 0 && [first_stage [lindex $members $tail 2]]} { incr tail -1 }
-        if {$tail < 0} { error "scan: chain $chain holds only synchronizer first stages" }
-        if {$tail != [llength $members] - 1} {
-            set moved [lindex $members $tail]
-            set members [linsert [lreplace $members $tail $tail] end $moved]
-        }
+        set members [end_on_plain_flop $members "chain $chain"]
 
         # Each scan port gets a buffer of its own, which the repairs must keep. The functional constraints hold the
         # ports constant, so placement's port buffering passes them by (run full-2), and setup repair took out six
