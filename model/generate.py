@@ -27,6 +27,7 @@ class Profile:
     mvd_edge: float = 0.1
     qp_delta: float = 0.3
     level_one: bool = False        # every level +1 or -1 and every coefficient coded
+    intra16_ac: float = None       # Intra16x16 with luma AC blocks; None leaves it to an even draw
 
 
 def _coefficients(rng, profile, count, must_code=False):
@@ -138,7 +139,7 @@ class SliceGenerator:
         if r < prof.pcm + prof.intra16 and not prof.level_one:
             pred = rng.randrange(4)
             chroma = 0 if p.monochrome else rng.choice((0, 1, 2))
-            luma = rng.randrange(2)
+            luma = rng.randrange(2) if prof.intra16_ac is None else int(rng.random() < prof.intra16_ac)
             mb.mb_type = 1 + pred + 4 * chroma + 12 * luma
             mb.cbp_luma = 15 if luma else 0
             mb.cbp_chroma = chroma

@@ -337,6 +337,77 @@ def case_monochrome():
     return slices
 
 
+def quiet_intra(mb):
+    mb.mb_type = 0
+    mb.transform_8x8 = True
+    mb.pred_modes = [(1, 0)] * 4
+    mb.chroma_pred = 0
+    mb.cbp_luma = 0
+    mb.cbp_chroma = 0
+    mb.qp_delta = 0
+    mb.blocks = {}
+
+
+def case_pair_start():
+    """I slices whose pair starts meet a held or dirty context word, in an MBAFF slice and at the tail of the data."""
+    slices = []
+
+    # MBAFF pair start whose victim, chosen a cycle ahead, holds the field flag's word
+    param = SliceParam(I_SLICE, slice_qp=12, mbaff=True, transform_8x8_mode=True, width_mbs=3, height_mbs=4)
+    profile = Profile(coeff=0.05, pcm=0.0, intra16=0.3, field_pair=0.5)
+    slices.append(build(param, profile, "mbaff-start-1074"))
+
+    # The last pair starts with 13 bits left and a dirty victim in the first word's bank.
+    def quiet_but_one(source):
+        for mb in source[:-2] + source[-1:]:
+            quiet_intra(mb)
+    param = SliceParam(I_SLICE, cabac_init_idc=3, slice_qp=15, transform_8x8_mode=True, width_mbs=5, height_mbs=4,
+                       first_mb=12)
+    slices.append(build(param, dense_intra(transform_8x8=0.3), "tail-230", count=8, edit=quiet_but_one))
+
+    # cut slice (cause 1) with the same tail
+    param = SliceParam(I_SLICE, slice_qp=15, transform_8x8_mode=True, width_mbs=6, height_mbs=3, first_mb=5)
+    slices.append(build(param, dense_intra(coeff=0.3), "tail-cut-4", cut_words=19))
+    return slices
+
+
+def case_counters():
+    slices = []
+
+    # cut slice whose last pair decodes only its first bin
+    param = SliceParam(I_SLICE, cabac_init_idc=1, slice_qp=6, width_mbs=3, height_mbs=4)
+    profile = Profile(intra16=0.6, pcm=0.0, coeff=0.15, cbp_bit=0.5, transform_8x8=0.0)
+    slices.append(build(param, profile, "alone-2404", cut_words=11))
+
+    # first address beyond the picture, then a slice whose INIT_CYCLES must restart
+    param = SliceParam(I_SLICE, slice_qp=30, width_mbs=2, height_mbs=2, transform_8x8_mode=True)
+    slices.append(Slice(replace(param, first_mb=param.pic_size), [0x5A5A5A5A5A5A5A5A]))
+    slices.append(build(param, dense_intra(coeff=0.2), "counters-after", count=4))
+    return slices
+
+
+def case_intra_rate():
+    """4:2:0 intra residual slices of about 550 to 620 bins and 80 to 95 levels a macroblock."""
+    slices = []
+    common = dict(width_mbs=12, height_mbs=6, transform_8x8_mode=True)
+    residual = Profile(pcm=0.0, large_level=0.01, qp_delta=0.2)
+
+    param = SliceParam(I_SLICE, slice_qp=24, **common)
+    profile = replace(residual, intra16=1.0, intra16_ac=1.0, block_coded=0.55, coeff=0.55)
+    slices.append(build(param, profile, "rate-i16"))
+
+    param = SliceParam(I_SLICE, slice_qp=28, **common)
+    profile = replace(residual, intra16=0.33, intra16_ac=1.0, transform_8x8=0.0, cbp_bit=0.7, chroma=0.8,
+                      block_coded=0.6, coeff=0.55)
+    slices.append(build(param, profile, "rate-mix"))
+
+    param = SliceParam(I_SLICE, slice_qp=20, **common)
+    profile = replace(residual, intra16=0.0, transform_8x8=1.0, cbp_bit=0.45, chroma=0.7, block_coded=0.7,
+                      coeff=0.6)
+    slices.append(build(param, profile, "rate-t8"))
+    return slices
+
+
 ALL = {
     "workload": case_workload,
     "short": case_short,
@@ -349,6 +420,9 @@ ALL = {
     "dense_level1": case_dense_level1,
     "monochrome": case_monochrome,
     "slice_mbs": case_slice_mbs,
+    "pair_start": case_pair_start,
+    "counters": case_counters,
+    "intra_rate": case_intra_rate,
 }
 
 
