@@ -331,11 +331,11 @@ The registers are 32 bits wide at 12-bit word addresses, reached over the ring (
      - STATUS
      - R, W1C
      - bit 0 tables_valid, bit 1 slice_busy, bit 2 slice_done, bit 3 slice_error, bit 4 start_refused, bit 5
-       load_cancelled; bits 2 to 5 are cleared by writing 1
+       load_cancelled, bit 6 write_lost; bits 2 to 6 are cleared by writing 1
    * - 0x003
      - IRQ_ENABLE
      - RW
-     - enables for STATUS bits 2 to 5, at the same positions
+     - enables for STATUS bits 2 to 6, at the same positions
    * - 0x010
      - SLICE_CFG0
      - RW
@@ -386,7 +386,12 @@ clears ``tables_valid``.
 
 A slice is decoded by writing SLICE_CFG0 and SLICE_CFG1, then SLICE_START. The parameters are latched at the start, so
 they can be rewritten for the next slice while one decodes. A SLICE_START while a slice is busy waits in the ring FIFO
-until the slice ends.
+until the slice ends, and the writes into the core that follow it wait behind it. A write that finds the FIFO full is
+dropped and sets write_lost (the ring node section gives what a driver may queue). When a SLICE_CFG0 or SLICE_CFG1
+write is dropped, every SLICE_START is refused until that register has been written again, so a slice never decodes
+with parameters other than those written last before its start. A dropped LOAD_BEGIN or TABLE word cancels the load
+(load_cancelled). A load's completion or cancel acts only on the load of its own LOAD_BEGIN, so a report that arrives
+after a later LOAD_BEGIN is ignored.
 
 SLICE_BINS to SLICE_STATUS are replaced together at every slice end, error slices included. SLICE_MBS counts a
 macroblock once its last syntax element before end_of_slice_flag has been decoded and its records have been emitted
@@ -412,46 +417,34 @@ unspecified for a slice with a pair of more than 255 cycles.
 PAIR_START_MAX counts core cycles from the start of a pair (a macroblock pair in MBAFF, a macroblock otherwise), which is
 cycle 1, to the cycle that decodes the pair's first bin. It reads the largest count over the pairs of the slice whose
 first bin was decoded, and 0 when there is none, as for a slice whose first address is beyond the picture. The count of
-a pair is as follows:
+a pair is the same in every slice type:
 
 .. list-table::
    :header-rows: 1
 
    * - Pair
      - Cycles
-   * - first pair of a slice
+   * - at least 14 bits of slice data left at its start
      - 5
-   * - every pair of a P or B slice
-     - 5
-   * - MBAFF I slice, mb_field_decoding_flag with ctxIdx 72 (both neighbor pairs available and field)
-     - 5
-   * - other pairs of an I slice, first context word held in the working set
-     - 5
-   * - other pairs of an I slice, first context word absent, and the entry it replaces holds a modified word of the
-       same bank
+   * - fewer than 14 bits left at its start
      - 6
-   * - other pairs of an I slice, first context word absent, and the entry it replaces is free, unmodified or of the
-       other bank
-     - 5
 
-The first context word is word 0 (ctxIdx 0 to 7, mb_type) outside MBAFF and word 8 (ctxIdx 64 to 71,
-mb_field_decoding_flag) in MBAFF. A modified word of the same bank must be written back in the cycle of the pair start,
-so the fetch of the first word goes out one cycle later. In P and B slices the hint at the end of every pair has already
-fetched the mb_skip_flag word, and after the slice initialization every entry is free. The neighbor store never adds a
-cycle in decoding, because the above pair's records land from the prefetch well before the current pair ends. The table
-assumes that the bitstream input keeps up and that the output has room. Cycles in which the first bin waits for slice
-data are not counted, apart from those at the start of a wait given above, and cycles in which the first bin waits
-for room in the output are counted.
+The bits left are counted from the engine's read position to the end of the word flagged ``bs_last``. A pair of bins
+waits for 14 bits in the window, and once the last word is there the engine decides from a register, a cycle later,
+whether the bits left are enough. This happens at the pairs near the end of a slice whose stop bit lies close to the end
+of its last word, and in slices whose data runs out (cause 1).
 
-A pair also takes one cycle more than the table gives when fewer than 14 bits of the slice data are left at its start,
-counted from the engine's read position to the end of the word flagged ``bs_last``. A pair of bins waits for 14 bits in
-the window, and once the last word is there the engine decides from a register, a cycle later, whether the bits left
-are enough. This happens in slices whose data runs out (cause 1) a few bins after a pair start.
+The first context word of a pair is word 0 (ctxIdx 0 to 7, mb_type) in I slices outside MBAFF, word 8 (ctxIdx 64 to
+71, mb_field_decoding_flag) in MBAFF I slices and the mb_skip_flag word in P and B slices. When the working set does
+not hold it, it is fetched in the cycle of the pair start. The entry it replaces never holds one of the pair's own
+words, and a modified word in that entry is written back to its bank in the next cycle, after the read. The neighbor
+store never adds a cycle in decoding, because the above pair's records land from the prefetch well before the current
+pair ends. The table assumes that the bitstream input keeps up and that the output has room. Cycles in which the first
+bin waits for slice data are not counted, apart from those at the start of a wait given above, and cycles in which the
+first bin waits for room in the output are counted.
 
-Which entry is replaced follows from the working set's LRU order, which the ports do not show. With the input and the
-output keeping up, PAIR_START_MAX of an I slice with more than one pair can therefore read 5 or 6 (one more at the
-tail), unless every pair after the first takes ctxIdx 72, and any other slice reads exactly 5 or, at the tail, 6, or 0
-without a pair.
+With the input and the output keeping up, PAIR_START_MAX therefore reads 6 when one of the slice's pairs that decoded a
+first bin started with fewer than 14 bits left, 5 otherwise, and 0 without a pair.
 
 ******
 Resets
@@ -479,8 +472,9 @@ of either side, and no entry reaches the core that the ring did not write.
      - Entries that the core has not taken when it sees the ring reset, two to three ``clk`` cycles after
        ``ring_rst_n`` falls, are dropped. A table load in progress is cancelled in the core. The table words taken
        before the cancel are written, so a complete load must follow. The first write after the reset (its data word
-       at the fourth edge or later) is taken by the core. A slice in progress completes on its latched parameters, and
-       its end is not reported.
+       at the fourth edge or later) is taken by the core. A slice that the core took before it saw the reset,
+       initializing, decoding or waiting for input, completes on its latched parameters, and its end is not
+       reported. slice_busy is set again only by starts accepted after the reset.
    * - ``rst_n``
      - The node keeps forwarding and answering reads, and registers other than STATUS keep their values. By the
        third ``ring_clk`` edge after ``rst_n`` falls, slice_busy is clear and a load in progress is cancelled

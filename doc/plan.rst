@@ -230,11 +230,21 @@ Context memory and initialization
 *********************************
 
 The 460 contexts are stored eight to a 64-bit word, 58 words over the two 64x64 banks by word parity. The working set
-is fully associative with least-recently-used replacement, a prefetch hint from ``bin_seq`` per syntax group and a
-fetch of the three pair-start words (mb_skip_flag, mb_field_decoding_flag, mb_type) at every pair start, in parallel
-with the neighbor read, because the previous pair may have evicted them. ``CTX_WS_WORDS`` is set from the scheduling
-model (the smallest size that reaches 1.5 bins a cycle with margin), then among the sizes that reach the rate, to the
-one whose cell count comes nearest 31,000.
+is fully associative with least-recently-used replacement. It is filled in three ways, in order of priority:
+
+- a demand fetch of a word that the current command lacks;
+- the three pair-start words (mb_skip_flag, mb_field_decoding_flag, mb_type), fetched at every pair start in parallel
+  with the neighbor read, because the previous pair may have evicted them;
+- prefetch from ``bin_seq``: a single word for the next syntax group, or a burst for a residual category.
+
+The macroblock header names the first residual category, and the first coded block of each phase names the category
+of the next phase. The working set then walks that category's coded_block_flag, significance, last and level words
+(frame or field), one fetch a cycle, while the category before it decodes. Two neighbouring categories take at most
+14 words, so a burst replaces only words of other categories and headers. On 4:2:0 intra residual data a macroblock
+touches more words than 16 entries hold, and without the burst every category change missed word by word.
+``CTX_WS_WORDS`` was set from the scheduling model (the smallest size that reaches 1.5 bins a cycle with margin),
+then among the sizes that reach the rate, to the one whose cell count comes nearest 31,000. It is 16: 32 words would
+add about 18,500 cells and take the fixed outline past its utilization (run ws32-1).
 
 Each of the four init tables (I slices and ``cabac_init_idc`` 0 to 2) holds 460 pairs of m and n as signed 8-bit
 values, two pairs to a 32-bit word, 230 words. Each table is striped word by word over the four 256x32 macros, so one

@@ -338,9 +338,16 @@ Ports
    * - ``pf_valid``, ``pf_ctx``
      - out
      - prefetch hint: the first context of the syntax group after the job being started
+   * - ``block_hint_valid``, ``block_hint_cat``, ``block_hint_field``
+     - out
+     - burst hint: the residual category whose words are wanted next, from the header for the first category and
+       from the first coded block of each phase for the next phase's
    * - ``ps_fetch``, ``ps_ctx[2:0]``
      - out
      - pair-start fetch of the mb_type, mb_field_decoding_flag and mb_skip_flag contexts
+   * - ``ps_ahead``
+     - out
+     - high in the state before a pair start, so that the working set keeps the pair's words from the victim
    * - ``pair_start``, ``pair_col``, ``pair_row``, ``cur_field``, ``cur_bottom``
      - out
      - position of the current pair and macroblock

@@ -26,10 +26,10 @@ One entry is taken a cycle from the head of the FIFO, in order:
    * - Address
      - Action
    * - 0x001 CONTROL, bit 0 SLICE_START
-     - latch ``slice_param`` from the copies and start the initialization; waits while the previous slice decodes
-       (from ``slice_go`` to ``slice_end``)
+     - latch ``slice_param`` from the copies and the start number from bits 20:16, and start the initialization;
+       waits while the previous slice decodes (from ``slice_go`` to ``slice_end``)
    * - 0x001 CONTROL, bit 1 LOAD_BEGIN
-     - start counting table words from table 0 word 0
+     - latch the load number from bits 12:8 and start counting table words from table 0 word 0
    * - 0x010, 0x011
      - update the SLICE_CFG0 or SLICE_CFG1 copy
    * - 0x400 to 0x7FF
@@ -41,7 +41,9 @@ No entry is taken while an initialization runs, so a slice is initialized from t
 were when its SLICE_START was taken, and any ring write behind it takes effect afterwards in order. During a load,
 a table word at the expected address advances the count, and ``load_done`` pulses after the 920th (table 3 word
 229). A word at any other table address ends the load with a ``load_abort`` pulse. The word is written all the
-same. A new LOAD_BEGIN restarts the count.
+same. A new LOAD_BEGIN restarts the count. Each pulse goes to the ring node with the load number, and each slice end
+with the start number, so the ring node takes a report only for the load or start that it belongs to. A slice taken
+before ``ring_down`` was seen is marked (``skip_report``), and its end sends no report.
 
 Ports
 -----
@@ -135,10 +137,9 @@ n), then valMPS and pStateIdx as in clause 9.3.1.1. ``bin_seq`` then derives the
 division and the six-cycle pair start). Together with the 63 cycles above this stays well under the 240-cycle
 limit, which counts from the slice-start command in the core domain.
 
-A ring write that arrives during the initialization waits in the FIFO for at most 63 cycles. At one ring write per
-25 MHz ring cycle (5.3 core cycles), at most 12 writes arrive in that time, so the 16-entry FIFO holds them as long
-as it held no more than 4 when the SLICE_START was taken. The outcome of a ring write against a slice-start
-initialization is therefore always the same: the slice uses the old contents, and the write lands afterwards.
+A ring write that arrives during the initialization waits in the FIFO for at most 63 cycles, and the ring node
+section gives the limit on what a driver may queue behind a start. The outcome of a ring write against a slice-start
+initialization is always the same: the slice uses the old contents, and the write lands afterwards.
 
 Clock request
 -------------
@@ -158,8 +159,10 @@ Reset outcomes
      - Outcome
    * - ``srst`` (core reset)
      - initialization stopped, pins idle, load count cancelled without a pulse, ``slice_param`` cleared; the
-       SLICE_CFG copies are cleared, and the table contents are kept
+       SLICE_CFG copies are cleared (``ring_down`` is high while the core is in reset), and the table contents are
+       kept
    * - ``ring_down`` (ring reset)
-     - SLICE_CFG copies cleared like the ring registers, load count cancelled; the tables keep whatever was written
+     - SLICE_CFG copies cleared like the ring registers, load count cancelled, a slice in progress marked so that
+       its end is not reported; the tables keep whatever was written
    * - scan or BIST
      - table contents undefined; the ring side refuses SLICE_START until a full load completes

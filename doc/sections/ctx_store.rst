@@ -77,10 +77,18 @@ Ports
      - in
      - 1, 9
      - prefetch hint: the word of ``pf_ctx`` is wanted soon
+   * - ``block_hint_valid``, ``block_hint_cat``, ``block_hint_field``
+     - in
+     - 1, 3, 1
+     - burst hint: the words of one residual category (ctxBlockCat), frame or field
    * - ``ps_fetch``, ``ps_ctx``
      - in
      - 1, 3x9
      - pair start: the first words of the pair, fetched from ``ps_ctx[2]`` down
+   * - ``ps_ahead``
+     - in
+     - 1
+     - ``ps_fetch`` may follow in the next cycle
    * - ``init_busy``
      - in
      - 1
@@ -114,16 +122,20 @@ One request is served a cycle, in this order:
 1. a word of the current command that is not in the working set (bin 0's, then ``bin1_zero``'s, then ``bin1_one``'s);
 2. the pair-start words from ``ps_ctx[2]`` down, which ``bin_seq`` gives in decode order for the slice type, the
    first of them in the cycle of ``ps_fetch`` itself;
-3. the latest prefetch hint (a new hint replaces one not yet served).
+3. the latest prefetch hint (a new hint replaces one not yet served);
+4. the next word of a burst: a burst hint walks the coded_block_flag, significance, last and level words of its
+   category in four runs, one word a cycle, from a register that holds the next word. A new burst hint restarts the
+   walk, and ``ps_fetch`` cancels it.
 
-A hint word that is already held or in flight is dropped without costing a cycle. A pair-start word that is
-already held moves to the front of the LRU order in the cycle of ``ps_fetch`` and is not replaced in that cycle, so a
-word used at the end of the last pair is still there for the first jobs of the next. A request is allocated to the
+A hint or burst word that is already held or in flight is dropped in one cycle. A pair-start word that is already
+held moves to the front of the LRU order in the cycle of ``ps_fetch`` and is not replaced in that cycle, so a word
+used at the end of the last pair is still there for the first jobs of the next. A request is allocated to the
 victim, which is chosen a cycle ahead from registers:
 
 - a free entry, the lowest numbered first;
 - else the least recently used entry that is neither pending nor used by the current command, nor allocated in
-  that cycle.
+  that cycle, nor, in the cycle of ``ps_fetch`` and the cycle before it (``ps_ahead``), holding one of the pair's
+  own words. The victim used at ``ps_fetch`` can therefore always take the first pair-start word.
 
 The victim is checked again when it is used, and a victim that has come into use in between costs one cycle. The
 LRU order moves the entries used by a completed command and a newly allocated entry to the front. An entry becomes
@@ -144,7 +156,10 @@ issued in the order they are decided. The outcomes where requests meet on one wo
   the read returns the written data. A word cannot be read and written back in one cycle, because the victim is
   held and the requested word is not.
 - A dirty victim in the other bank is written back in the same cycle as the read of the new word. When both fall
-  on the same bank, the victim is written back alone and the allocation follows in a later cycle.
+  on the same bank, the victim is written back alone and the allocation follows in a later cycle, except for the
+  pair-start word decided in the cycle of ``ps_fetch``: that word is read first, and the victim is written back in
+  the next cycle from the bank data register, which holds it, while no other action goes out. The first word of a
+  pair is therefore always fetched in the pair's first cycle.
 - While ``init_busy`` is high no request is served, the working set is emptied, hint queues are cleared and fills
   in flight are dropped. Init writes take the pins one at a time, and the first fetch of the slice is decided
   after the last init write has been issued, so it reads the initialized word.

@@ -49,7 +49,7 @@ output is driven from a flop.
    * - ``ring_irq``
      - out
      - 1
-     - OR of the STATUS bits 2 to 5 that are set and enabled in IRQ_ENABLE
+     - OR of the STATUS bits 2 to 6 that are set and enabled in IRQ_ENABLE
 
 Packet format
 -------------
@@ -147,12 +147,13 @@ Register map
      - R, W1C
      - 0
      - bit 0 tables_valid, bit 1 slice_busy, bit 2 slice_done, bit 3 slice_error, bit 4 start_refused, bit 5
-       load_cancelled; writing 1 clears bits 2 to 5, bits 0, 1 and 6 to 31 ignore writes, bits 6 to 31 read 0
+       load_cancelled, bit 6 write_lost; writing 1 clears bits 2 to 6, bits 0, 1 and 7 to 31 ignore writes, bits 7
+       to 31 read 0
    * - 0x003
      - IRQ_ENABLE
      - RW
      - 0
-     - enables for STATUS bits 2 to 5 at the same positions; other bits read 0
+     - enables for STATUS bits 2 to 6 at the same positions; other bits read 0
    * - 0x010
      - SLICE_CFG0
      - RW
@@ -212,42 +213,63 @@ before the next SLICE_START.
 
 A CONTROL write is handled as follows, and is pushed into the FIFO only when bit 0 or bit 1 of the pushed word is set.
 
-* LOAD_BEGIN clears tables_valid, starts a load on the ring side and is pushed with bit 1 set.
-* SLICE_START is accepted when tables_valid is set, LOAD_BEGIN is not set in the same word, the ring side of the
-  crossing passes (``ring_pass``, see below) and the FIFO has room. An accepted start is pushed with bit 0 set and
-  raises slice_busy. Otherwise the start is refused: bit 0 is pushed as 0 and start_refused is set.
+* LOAD_BEGIN clears tables_valid, starts a load on the ring side and is pushed with bit 1 set and the load's number
+  in bits 12:8. Loads are numbered from 1 after a ring reset, modulo 32.
+* SLICE_START is accepted when tables_valid is set, no SLICE_CFG0 or SLICE_CFG1 write has been dropped since that
+  register was last pushed, LOAD_BEGIN is not set in the same word, the ring side of the crossing passes
+  (``ring_pass``, see below) and the FIFO has room. An accepted start is pushed with bit 0 set and its number in bits
+  20:16 (from 0 after a ring reset, modulo 32), and raises slice_busy. Otherwise the start is refused: nothing is
+  pushed for it and start_refused is set.
 
 A SLICE_START written while a slice runs is accepted and waits in the FIFO until the core has finished that slice.
 slice_busy stays set until every accepted start has been reported back as a slice end.
 
-The FIFO holds 16 entries. ``ctx_init`` takes one entry per ``clk`` cycle outside init reads, so the ring, at one
-word per ring cycle, cannot fill it. Should a write still find it full, the write is dropped: a start is refused and a
-table word cancels the load.
+The FIFO holds 16 entries. ``ctx_init`` takes one entry per ``clk`` cycle, except while a SLICE_START waits for the
+running slice to end and during the 63 cycles of a slice-start initialization. Writes into the core that follow a
+SLICE_START written while slice_busy is set therefore wait until 64 core cycles after the running slice ends. A driver
+may write at most 16 writes into the core after such a start, counted up to 13 ring cycles after a STATUS read that
+shows slice_done for the slice it waits for. Writes that follow a SLICE_START written while slice_busy is clear always
+fit, even at one write every ring cycle.
+
+A write into the core that still finds the FIFO full is dropped and sets write_lost. A dropped SLICE_START is refused
+(start_refused). A dropped LOAD_BEGIN clears tables_valid and sets load_cancelled, and a dropped TABLE word during a
+load cancels it (load_cancelled), so tables_valid stays clear until a later load completes. A dropped SLICE_CFG0 or
+SLICE_CFG1 write refuses every SLICE_START until that register has been written again and the write has entered the
+FIFO. Writes dropped while ``ring_pass`` is low (a core reset) set no write_lost.
 
 Status from the core
 ~~~~~~~~~~~~~~~~~~~~
 
-The core reports three events: the end of a slice (with its counters), ``load_done`` after the 920th in-order table
-word, and ``load_abort`` when ``ctx_init`` drops a load for an out-of-order word. An event reaches the ring registers
-at the third ``ring_clk`` edge after the ``clk`` edge that samples its pulse (the fourth if the synchronizer resolves
-late). A second event of the same kind within 20 ``clk`` cycles of the first is dropped. The core never produces one,
-because slice starts are at least an initialization apart and a load takes 920 words.
+The core reports three events: the end of a slice (with its counters and its start number), ``load_done`` after the
+920th in-order table word, and ``load_abort`` when ``ctx_init`` drops a load for an out-of-order word, each with the
+number of its load. An event reaches the ring registers at the third ``ring_clk`` edge after the ``clk`` edge that
+samples its pulse (the fourth if the synchronizer resolves late). A load report that meets one still in flight waits
+in a register, and a later load report replaces it, since only the last load's report can concern the open load.
+Slice ends are at least an initialization apart, so a slice report never meets one in flight. The core sends no
+report for a slice that it took before it saw a ring reset (``ring_down``).
+
+At most 19 accepted starts are outstanding (16 in the FIFO, one in the head register of ``ctx_init``, one
+initializing or decoding, one ended with its report in flight), so a 5-bit start number keeps them apart. A driver
+can write a load with a report every four ring cycles, or a LOAD_BEGIN alone every two, and a report reaches the
+ring at most about 9 ring cycles after its pulse, in which at most 5 more LOAD_BEGINs are accepted. Up to 17 more can
+stand in the FIFO and the head register behind a waiting start, so the open load's number is at most 22 ahead of any
+report still to arrive, and a 5-bit load number never matches a stale report.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Effect on the ring registers
-   * - slice end, while slice_busy
+   * - slice end with the number of the oldest start not yet reported, while slice_busy
      - counters and SLICE_STATUS replaced, slice_done set, slice_error set if the slice ended in error, one start
        fewer outstanding
-   * - slice end, slice_busy clear
-     - ignored (a slice started before a ring reset)
-   * - ``load_done`` during a load
+   * - any other slice end
+     - ignored
+   * - ``load_done`` with the number of the open load
      - tables_valid set, load ends
-   * - ``load_abort`` during a load
+   * - ``load_abort`` with the number of the open load
      - load_cancelled set, load ends
-   * - ``load_done`` or ``load_abort`` outside a load
+   * - a load report outside a load or with another number
      - ignored
 
 A load on the ring side runs from LOAD_BEGIN until ``load_done``, ``load_abort`` or a cancel below. A second
@@ -256,7 +278,7 @@ LOAD_BEGIN during a load restarts it without setting load_cancelled.
 Interrupt
 ~~~~~~~~~
 
-``ring_irq`` is a flop loaded with the OR of STATUS[5:2] AND IRQ_ENABLE[5:2] at every edge, so it follows a change of
+``ring_irq`` is a flop loaded with the OR of STATUS[6:2] AND IRQ_ENABLE[6:2] at every edge, so it follows a change of
 either register by one ``ring_clk`` cycle. When a status event and a write of 1 to clear the same bit meet at one
 edge, the bit stays set.
 

@@ -109,7 +109,7 @@ load_cancelled clear.
    * - STATUS
      - tables_valid and slice_done set, slice_busy clear, slice_error equal to the error bit of the SLICE_END word
    * - ``ring_irq``
-     - high while slice_done is pending and enabled, low after the write of ones to STATUS bits 2 to 5
+     - high while slice_done is pending and enabled, low after the write of ones to STATUS bits 2 to 6
    * - SLICE_BINS
      - the slice's entry in ``bins.hex``
    * - SLICE_CYCLES
