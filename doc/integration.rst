@@ -6,12 +6,17 @@ is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the bloc
 Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over the block. The abstract blocks every layer from
 Metal1 to TopMetal2 over the whole die.
 
+Release 1.4 (layout r14-2, SIGNOFF PASS in signoff-15) is the signed-off release. Its ports and pins are those
+below, and its register interface is the interface specification's, with STATUS bit 6 (write_lost) and its interrupt
+enable. Its hand-off views have not been written yet (``make handoff-1.4``), so the figures, chain order and tables
+that follow are still those of r13-8 until they are.
+
 The layout described here is run r13-8, the release 1.3 layout. It is release 1.2's RTL and pins laid out again with a
 flow that times its ECO on the same extraction as sign-off, weights late nets more strongly in placement and ends with
 a setup repair round towards a margin of +0.150 ns. Its sign-off is signoff-14, whose verdict is SIGNOFF OPEN. Every
 check passes except release 1.3's own goal of +0.150 ns of setup slack at slow, which the layout misses with +0.080 ns
 and which signoff/pending lists. The specification's limits are all met, and release 1.2 (rel12-6, SIGNOFF PASS in
-signoff-13) remains the signed-off release. The power figures of r13-8 come from run power-16, its gate-level
+signoff-13) was the signed-off release before release 1.4. The power figures of r13-8 come from run power-16, its gate-level
 simulations from run gates-15, its delay runs from gates-15-slow and gates-15-fast, and its views from handoff-10. The
 ports, registers and record formats are specified in the interface specification, which governs wherever this note
 repeats it.
