@@ -68,6 +68,33 @@ cabac_dec_release_1_3,setup_slack_ns,0.080017
 cabac_dec_release_1_3,synth_cells,79927
 cabac_dec_release_1_3,timed_endpoints,87100
 cabac_dec_release_1_3,wire_length_um,7.75547e+06
+cabac_dec_release_1_4,bench_bins_per_cycle,1.529
+cabac_dec_release_1_4,bench_bist_cycles,5354
+cabac_dec_release_1_4,bench_bist_window_end_ns,88424.3
+cabac_dec_release_1_4,bench_bist_window_start_ns,49894.5
+cabac_dec_release_1_4,bench_cycles,22593
+cabac_dec_release_1_4,bench_dense_bins_per_cycle,1.758
+cabac_dec_release_1_4,bench_idle_end_ns,81316
+cabac_dec_release_1_4,bench_idle_start_ns,51247
+cabac_dec_release_1_4,bench_init_cycles,88
+cabac_dec_release_1_4,bench_intra_rate_0_bins_per_cycle,1.546
+cabac_dec_release_1_4,bench_intra_rate_1_bins_per_cycle,1.529
+cabac_dec_release_1_4,bench_intra_rate_2_bins_per_cycle,1.722
+cabac_dec_release_1_4,bench_pair_start_max,5
+cabac_dec_release_1_4,bench_workload_0_bins_per_cycle,1.738
+cabac_dec_release_1_4,cell_area_um2,1.38428e+06
+cabac_dec_release_1_4,core_area_um2,4.2839e+06
+cabac_dec_release_1_4,die_area_um2,4.51549e+06
+cabac_dec_release_1_4,excepted_endpoints,1460
+cabac_dec_release_1_4,exceptions,27
+cabac_dec_release_1_4,hold_slack_ns,0.119129
+cabac_dec_release_1_4,max_delays_ns,7.5
+cabac_dec_release_1_4,period_ns,7.518
+cabac_dec_release_1_4,power_mw,96.3099
+cabac_dec_release_1_4,setup_slack_ns,0.266542
+cabac_dec_release_1_4,synth_cells,81173
+cabac_dec_release_1_4,timed_endpoints,87887
+cabac_dec_release_1_4,wire_length_um,7.39983e+06
 cabac_dec_slice_mbs,bench_bins_per_cycle,1.671
 cabac_dec_slice_mbs,bench_bist_cycles,5354
 cabac_dec_slice_mbs,bench_bist_window_end_ns,88822.7
