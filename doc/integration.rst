@@ -8,8 +8,9 @@ Metal1 to TopMetal2 over the whole die.
 
 Release 1.4 (layout r14-2, SIGNOFF PASS in signoff-15) is the signed-off release. Its ports and pins are those
 below, and its register interface is the interface specification's, with STATUS bit 6 (write_lost) and its interrupt
-enable. Its hand-off views have not been written yet (``make handoff-1.4``), so the figures, chain order and tables
-that follow are still those of r13-8 until they are.
+enable. The pin, supply tap and scan chain tables and the scan chain paragraphs below are those of r14-2. Its hand-off
+views have not been written yet (``make handoff-1.4``), so the clock, power, drop and hand-off figures that follow
+are still those of r13-8 until they are.
 
 The layout described here is run r13-8, the release 1.3 layout. It is release 1.2's RTL and pins laid out again with a
 flow that times its ECO on the same extraction as sign-off, weights late nets more strongly in placement and ends with
@@ -46,10 +47,10 @@ of design review item DR-27, made as an ECO.
 
 The pin, supply tap and scan chain tables below are generated from the layout by ``scripts/integration_tables.py``
 (pins and taps from final.def, chains from the routed netlist final.v). Each generated file names the file and the
-checksum it was made from. The tables of r13-8 were written from the release run's results with::
+checksum it was made from. The tables of r14-2 were written from the release run's results with::
 
-   python3 scripts/integration_tables.py --netlist build/release_1_3/results/final.v \
-       --def build/release_1_3/results/final.def --run r13-8
+   python3 scripts/integration_tables.py --netlist build/release_1_4/results/final.v \
+       --def build/release_1_4/results/final.def --run r14-2
 
 The script fails when a pin is off the die edge, a chain cannot be traced, a chain inverts, or a chain changes
 clock without a lockup latch. It was seen to fail on a copy of the final-6 netlist with the lockup latch of chain 1
@@ -203,12 +204,12 @@ Scan chains
 -----------
 
 The block is full scan with muxed scan flops on 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-ordered by placement and cut into equal lengths. In r13-8 they hold 7,715 flops, 482 or 483 to a chain (a spread
-of 0.21%), with 112 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
+ordered by placement and cut into equal lengths. In r14-2 they hold 7,788 flops, 486 or 487 to a chain (a spread
+of 0.21%), with 117 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
 ``scan_mode`` and ``bist_mode`` registers, the falling-edge ``tdo`` flop and the ``trst_n`` synchronizer are not on
 the chains, because they hold the test mode while the chains shift.
 
-The table is traced from the routed netlist of r13-8. Each chain is walked back from ``scan_out[k]`` to
+The table is traced from the routed netlist of r14-2. Each chain is walked back from ``scan_out[k]`` to
 ``scan_in[k]``, and the clock of every flop is traced back from its clock pin to the region clock gate, clock mux or
 port that roots its tree. The tree names are those of the clock report:
 
@@ -227,14 +228,13 @@ their clocks, with the leaf gate where there is one.
 A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one clock tree, or from one branch of a leaf
 gate that synthesis added, to another. It is clocked by the flop before it and is transparent while that clock is
 low, so it adds no shift cycle. The script checks that every such change has a latch and that no latch stands
-elsewhere. Chain 0 holds 55 of the 112 latches because it passes the leaf-gated registers of ``ctx_init``, the
+elsewhere. Chain 0 holds 61 of the 117 latches because it passes the leaf-gated registers of ``ctx_init``, the
 working set's per-entry gates in ``ctx_store`` and the gated sequencer of ``mbist``. The complete order, flop by
 flop, is written by ``scripts/chain_report.py`` from the same netlist.
 
-In gates-15 the scan shift simulation of r13-8's final.v passed on all 16 chains. Each chain shifted all zeros,
-all ones and ``0011`` for one chain length each, 1,932 shift cycles in all, with no mismatch or unknown bit. Every
-measured length equalled the traced one, and ``scan_mode`` stayed at 1 on every shift cycle. With the routed delays
-at slow and at fast (gates-15-slow, gates-15-fast) it passed as well.
+In gates-16 the scan shift simulation of r14-2's final.v passed on all 16 chains. Each chain shifted all zeros,
+all ones and ``0011`` for one chain length each, 1,948 shift cycles in all, with no mismatch or unknown bit, and
+``scan_mode`` stayed at 1 on every shift cycle. With the routed delays at slow and at fast it passed as well.
 
 TAP sequences
 -------------

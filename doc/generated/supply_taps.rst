@@ -1,4 +1,4 @@
-.. Written by scripts/integration_tables.py from build/release_1_3/results/final.def (sha256 5c28de933418) of run r13-8. Edit the script, not this file.
+.. Written by scripts/integration_tables.py from build/release_1_4/results/final.def (sha256 937d1d70f192) of run r14-2. Edit the script, not this file.
 
 
 .. list-table::
