@@ -8,9 +8,10 @@ Metal1 to TopMetal2 over the whole die.
 
 Release 1.4 (layout r14-2, SIGNOFF PASS in signoff-15) is the signed-off release. Its ports and pins are those
 below, and its register interface is the interface specification's, with STATUS bit 6 (write_lost) and its interrupt
-enable. The pin, supply tap and scan chain tables and the scan chain paragraphs below are those of r14-2. Its hand-off
-views have not been written yet (``make handoff-1.4``), so the clock, power, drop and hand-off figures that follow
-are still those of r13-8 until they are.
+enable. Its views come from ``make handoff-1.4`` (run handoff-11), whose SDC read-back of every mode and corner lies within
+2.8 ps of sign-off's slack. The pin, supply tap and scan chain tables and the scan chain paragraphs below are those
+of r14-2. The clock, power, drop and read-back figures in the sections that follow are still those of r13-8, whose
+layout release 1.4 replaces; release 1.4's own are in the README's targets table (signoff-15, power-18, gates-16).
 
 The layout described here is run r13-8, the release 1.3 layout. It is release 1.2's RTL and pins laid out again with a
 flow that times its ECO on the same extraction as sign-off, weights late nets more strongly in placement and ends with

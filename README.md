@@ -50,9 +50,9 @@ other work: 102 minutes in all, SIGNOFF PASS for release 1.4 with 29 checks, and
   design on release 1.2's RTL (proof-mutants-1); that proof was not rerun on release 1.4. Survivors 1 (the element
   lookahead's significance run) and 29 (the burst hint's category) change which context words are fetched early,
   and no test catches them yet.
-- The integration note (doc/integration.rst) gives the register interface of release 1.4, but its layout figures,
-  chain order and tables are still those of r13-8: `make handoff-1.4` was not run in this pass, so release 1.4 has
-  no hand-off views yet.
+- The integration note (doc/integration.rst) gives release 1.4's register interface, pins, taps and scan chains,
+  and `make handoff-1.4` wrote and read back its views (handoff-11, within 2.8 ps of sign-off), but the note's
+  clock, power, drop and read-back sections still give r13-8's figures.
 - flow/scan.tcl changed for release 1.4 (a chain leaves a clock tree on a plain flop). The frozen layouts of
   releases 1.0 to 1.3 were not rebuilt after that change; the rule leaves their chains as they were unless a tree's
   run ended on a synchronizer's first stage, which their crossings checks would have failed.
@@ -80,6 +80,7 @@ other work: 102 minutes in all, SIGNOFF PASS for release 1.4 with 29 checks, and
 | Power | workload 32.57 mW, idle 9.5%, BIST window 88.06 mW (power-18) |
 | Sign-off verdict | SIGNOFF PASS, 29 checks (signoff-15) |
 | Project checks | scan shift, four-state reset, BIST, idle ratio and workloads, SRAM read-data loads, clock trees, neighbor record, equivalence of the placed netlist with the RTL, scan shift and BIST with the routed delays at slow and fast: all pass (gates-16, power-18, eqcheck-18) |
+| Hand-off views | GDS, LVS netlist, LEF, Liberty for each mode and corner, SPEF by OpenROAD's extraction, SDC per mode read back within 2.8 ps of sign-off, scan chain order (`make handoff-1.4`, handoff-11) |
 | Items in signoff/pending | none for release 1.4 |
 
 ## Release 1.3
