@@ -152,8 +152,8 @@ mbist-reset`, the unit bench of resets in the middle of a BIST run (tests/units/
 frozen releases are not built in CI; their targets below rebuild them. A check listed in signoff/pending is reported
 as open and does not stop CI.
 
-`make ci` passed through `.ci/run` on a fresh clone of 5b26c0a with an empty HOME in 21 minutes, with the proofs
-and the BIST reset bench (run ci-18), as on ccf9c15 (ci-17); before them it took 12 minutes on bbaf173 (ci-16).
+`make ci` passed through `.ci/run` on a fresh clone of 81564c0 with an empty HOME in 40 minutes, on release 1.4,
+with the release 1.4 hand-off running beside it (run ci-19); on release 1.0's flow it took 21 minutes (ci-18).
 
 `make signoff` builds release 1.4 from a clean checkout to GDS (release_1_4/release_1_4.mk), runs the whole
 sign-off with its own configuration, signoff/cabac_dec_release_1_4.toml, and `--record`, then the project's own
