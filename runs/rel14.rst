@@ -13,7 +13,8 @@ Causes and mends
   the first bin came in cycle 7. At the tail the engine's decision on the bits left added a cycle to the 6-cycle
   write-back case. The victim now passes over the pair's words in the cycle before ``ps_fetch`` too, and a pair-start
   fetch whose victim is a modified word of the same bank reads first and writes back a cycle later. Every pair starts
-  in 5 cycles, 6 at the tail, at 8, 16 and 32 words.
+  in 5 cycles, 6 at the tail. The bench ran at 8 and 32 words only on this mend alone, before the prefetch burst
+  joined it; release 1.4's RTL as a whole ran at its 16 words only.
 - Rate. At 16 words a 4:2:0 intra macroblock touches more context words than the working set holds, and each
   category change missed word by word, one serialized bank fetch a word. A burst hint now fetches a residual
   category's words one a cycle while the category before it decodes. A working set of 32 words would have reached
