@@ -6,45 +6,45 @@ is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the bloc
 Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over the block. The abstract blocks every layer from
 Metal1 to TopMetal2 over the whole die.
 
-Release 1.4 (layout r14-2, SIGNOFF PASS in signoff-15) is the signed-off release. Its ports and pins are those
-below, and its register interface is the interface specification's, with STATUS bit 6 (write_lost) and its interrupt
-enable. Its views come from ``make handoff-1.4`` (run handoff-11), whose SDC read-back of every mode and corner lies within
-2.8 ps of sign-off's slack. The pin, supply tap and scan chain tables and the scan chain paragraphs below are those
-of r14-2. The clock, power, drop and read-back figures in the sections that follow are still those of r13-8, whose
-layout release 1.4 replaces; release 1.4's own are in the README's targets table (signoff-15, power-18, gates-16).
+Release 1.4 is the signed-off release, and the layout described here is its run r14-2. Release 1.4 is release 1.2's
+RTL with seven mends, laid out anew with release 1.3's flow settings and with release 1.1's clock, outline, pins,
+macro places, grid, modes and constraints. Its sign-off is signoff-15, SIGNOFF PASS with 29 checks, and every
+project check passes on its routed netlist. The gate-level simulations of r14-2 and their delay runs at slow and at
+fast are those of run gates-16, its power figures come from run power-18, and its views from handoff-11. Figures
+that those runs did not record come from signoff-16, which built r14-2 again byte for byte from the same files and
+repeated sign-off and the project's checks with the same results, and from handoff-12, which wrote its views again
+with the same read-back. The ports, registers and record formats are specified in the interface specification,
+which governs wherever this note repeats it.
 
-The layout described here is run r13-8, the release 1.3 layout. It is release 1.2's RTL and pins laid out again with a
-flow that times its ECO on the same extraction as sign-off, weights late nets more strongly in placement and ends with
-a setup repair round towards a margin of +0.150 ns. Its sign-off is signoff-14, whose verdict is SIGNOFF OPEN. Every
-check passes except release 1.3's own goal of +0.150 ns of setup slack at slow, which the layout misses with +0.080 ns
-and which signoff/pending lists. The specification's limits are all met, and release 1.2 (rel12-6, SIGNOFF PASS in
-signoff-13) was the signed-off release before release 1.4. The power figures of r13-8 come from run power-16, its gate-level
-simulations from run gates-15, its delay runs from gates-15-slow and gates-15-fast, and its views from handoff-10. The
-ports, registers and record formats are specified in the interface specification, which governs wherever this note
-repeats it.
-
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-- No port, register address, record format or function changes. The RTL and the synthesis netlist are release
-  1.2's.
-- The pins keep their edges, order, layers, sizes and centres, and the outline, macro places and supply taps are
-  unchanged. The pin and tap tables equal release 1.2's apart from their first lines.
-- Everything inside the outline is a new layout, so cells, wires, clock trees and scan chains differ. Insertion on
-  ``clk`` at slow is 2.25 to 2.64 ns against 2.09 to 2.64 ns, and the skew over its seven trees 0.40 ns against
-  0.55 ns (the clock reports of r13-8 and rel12-6). The chains keep their 16 lengths of 482 and 483 flops and their
-  112 lockup latches, each latch at the same position in its chain, but the flops are in a new order.
-- Setup at slow in ``func`` and ``bist`` reads +0.080 ns where release 1.2 read +0.020 ns, and hold +0.111 ns where
-  it read +0.054 ns (signoff-14, signoff-13). The timing models and written SDCs were made again (handoff-10).
-- The decode workload draws 33.8 mW where release 1.2 drew 35.2 mW on the same kind of extraction (power-16,
-  power-17). The all-macro BIST run draws 88.1 mW instead of 88.4 mW, and the idle block 3.1 mW (9.3%) instead of
-  3.0 mW (8.6%).
-- The hand-off SPEF is now sign-off's own extraction, and the hand-off holds the read-back timing of the written
-  SDCs to sign-off's report (see Views).
-
-Release 1.2 had changed release 1.1 by 51 leaf clock gates inside the block and a new layout, which took the
-workload from 51.4 to 35.5 mW (power-10, power-13). Release 1.1 had changed release 1.0 only by the SLICE_MBS fix
-of design review item DR-27, made as an ECO.
+- STATUS bit 6, write_lost, is new, with its interrupt enable in IRQ_ENABLE bit 6, and is cleared by writing 1. A
+  ring write into the core that finds the ring FIFO full is dropped and sets it. A dropped SLICE_CFG0 or SLICE_CFG1
+  write refuses every SLICE_START until that register has been written again.
+- The interface specification gives the limit on writes queued behind a waiting start: at most 16 writes into the
+  core after a SLICE_START written while slice_busy is set, counted up to 13 ring cycles after the STATUS read that
+  shows slice_done for the slice it waits for.
+- Load and slice reports are numbered. Each LOAD_BEGIN carries a 5-bit load number and a completion or cancel acts
+  only on the load of its number. Each start carries a 5-bit number that its slice report must match, and the core
+  sends no report for a slice that it took before a ring reset.
+- A pair starts in 5 cycles, 6 with fewer than 14 bits of slice data left (release 1.3 took 7 when the entry chosen
+  for replacement held one of the pair's words). INIT_CYCLES also closes at the end of a slice without a first bin,
+  and PAIR_START_MAX also closes on a pair's bin 0 decoded alone.
+- A residual category's context words are fetched as a burst while the category before it decodes, so 4:2:0 intra
+  residual data decodes at 1.529 bins a cycle or more on the bench's slices (signoff-15).
+- No port, pin or record format changes, and no register address other than the STATUS and IRQ_ENABLE bits above.
+  The outline, macro places and supply taps are unchanged, and the pin and tap tables equal release 1.3's apart from
+  their first lines.
+- Everything inside the outline is a new layout: 81,173 cells at synthesis against 79,927 and 100,430 placed against
+  107,087. Insertion on ``clk`` at slow is 2.19 to 2.46 ns against 2.25 to 2.64 ns, and the skew over its seven
+  trees 0.27 ns against 0.40 ns (the clock reports of r14-2 and r13-8). The chains hold 16 lengths of 486 and 487
+  flops with 117 lockup latches, against 482 and 483 with 112, and the stitching now ends each clock tree's run on a
+  flop that is not a synchronizer's first stage.
+- Setup at slow in ``func`` and ``bist`` reads +0.267 ns where release 1.3 read +0.080 ns, and hold +0.119 ns where
+  it read +0.111 ns (signoff-15, signoff-14). The timing models and written SDCs were made again (handoff-11).
+- The decode workload draws 32.6 mW where release 1.3 drew 33.8 mW (power-18, power-16). The all-macro BIST run
+  draws 88.1 mW as before, and the idle block 3.1 mW, 9.5% of the workload's cell power against 9.3%.
 
 The pin, supply tap and scan chain tables below are generated from the layout by ``scripts/integration_tables.py``
 (pins and taps from final.def, chains from the routed netlist final.v). Each generated file names the file and the
@@ -81,26 +81,26 @@ Clocks
      - Frequency
      - Period
      - Drives
-     - Insertion at slow, min to max (r13-8)
-     - Insertion at fast, min to max (r13-8)
+     - Insertion at slow, min to max (r14-2)
+     - Insertion at fast, min to max (r14-2)
    * - ``clk``
      - 133 MHz
      - 7.518 ns
      - decode logic, the 13 macros, the memory BIST
-     - 2.245 to 2.639 ns, mean 2.401 ns
-     - 0.958 to 1.125 ns, mean 1.028 ns
+     - 2.188 to 2.459 ns, mean 2.316 ns
+     - 0.943 to 1.069 ns, mean 0.996 ns
    * - ``ring_clk``
      - 25 MHz
      - 40 ns
      - ring node, its registers, the write side of the ring FIFO
-     - 1.180 to 1.212 ns, mean 1.199 ns
-     - 0.511 to 0.532 ns, mean 0.525 ns
+     - 1.158 to 1.180 ns, mean 1.170 ns
+     - 0.498 to 0.518 ns, mean 0.508 ns
    * - ``tck``
      - 20 MHz
      - 50 ns
      - TAP and its data registers, and every scanned flop in shift and capture
-     - 2.422 to 2.442 ns, mean 2.431 ns
-     - 1.031 to 1.039 ns, mean 1.036 ns
+     - 2.533 to 2.575 ns, mean 2.552 ns
+     - 1.065 to 1.077 ns, mean 1.070 ns
 
 The three clocks are mutually asynchronous, and the block needs no phase relation between them. Every crossing
 inside the block passes a synchronizer, a held-data toggle handshake or the Gray-pointer ring FIFO. ``clk`` must run
@@ -112,7 +112,7 @@ derates.
 In scan mode two clock muxes at the root put ``tck`` on the ``clk`` and ``ring_clk`` trees, so ``tck`` is then
 the only clock and ``clk`` and ``ring_clk`` may run or stop. The ``clk`` pin enters at the centre of the south edge,
 below the clock mux and the six region gates. Insertion is the late arrival from the clock pin to the registers and
-macro clock pins in the flow's clock report of r13-8 (final_clock_tree.rpt). The port budgets below count from
+macro clock pins in the flow's clock report of r14-2 (final_clock_tree.rpt). The port budgets below count from
 the mean arrival at the block's registers, so a chip register on one of these interfaces should see its clock about
 that much later than the block's clock pin.
 
@@ -298,7 +298,7 @@ Scan mode
    * - shift and capture
      - 0 throughout
      -
-     - 483 per load
+     - 487 per load
    * - leave by Test-Logic-Reset
      - ``1 1 1 1 1 0``
      -
@@ -311,12 +311,12 @@ Scan mode
 ``scan_mode`` rises on the rising edge that leaves Update-DR, the last of the 22 cycles of entry, and from then on the
 ``clk`` and ``ring_clk`` trees run on ``tck``. With TMS at 0 the TAP stays in Run-Test/Idle while ``scan_en`` and the
 chains are driven: ``scan_en`` at 1 to shift, at 0 for the capture pulse, ``tck`` at up to 20 MHz, and ``trst_n``,
-``rst_n`` and ``ring_rst_n`` high during shift. The longest chain needs 483 shift cycles per load.
+``rst_n`` and ``ring_rst_n`` high during shift. The longest chain needs 487 shift cycles per load.
 
 Leaving scan mode leaves every flop and macro with test data, so all three resets must then be applied and the four
-init tables reloaded. SLICE_START is refused until the load completes. The gates-15 shift simulation entered scan mode
+init tables reloaded. SLICE_START is refused until the load completes. The gates-16 shift simulation entered scan mode
 as above and did not leave it. Leaving both ways, with the resets and a reload after, is part of the testbench's scan
-run, which passed in sign-off's gate-level runs of the bench on the r13-8 netlist (signoff-14).
+run, which passed in sign-off's gate-level runs of the bench on the r14-2 netlist (signoff-15).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -370,7 +370,7 @@ than ``0x1FFFF``. A clean run reads MBIST_STATUS as ``0x3FFF``: bit 0 and bits 1
 macro i sets bit 14 + i and its first failing word address. After leaving BIST mode, all three resets must be applied
 and the init tables reloaded, since the macros hold test patterns.
 
-.. list-table:: Full run on the routed netlist of r13-8, without delays (gates-15) and with the routed delays at slow and at fast (gates-15-slow, gates-15-fast)
+.. list-table:: Full run on the routed netlist of r14-2, without delays and with the routed delays at slow and at fast (gates-16; the cycles with A_BIST_EN high and the polls from the simulation logs of the same runs in signoff-16)
    :header-rows: 1
 
    * - Figure
@@ -379,10 +379,10 @@ and the init tables reloaded, since the macros hold test patterns.
      - 5,137 ``clk`` cycles (38.6 us, 773 ``tck`` cycles), limit 20,000; 5,137 at slow and at fast with the
        routed delays
    * - ``A_BIST_EN`` high
-     - 5,125 ``clk`` cycles
+     - 5,125 ``clk`` cycles, without delays and at slow and at fast
    * - busy seen clear
-     - after 12 polls of 72 ``tck`` cycles, 5,745 ``clk`` cycles after the start update, in gates-6 on release
-       1.0's final-6; the gate-level BIST runs of releases 1.2 and 1.3 do not print it
+     - after 12 polls of 72 ``tck`` cycles, 5,745 ``clk`` cycles after the start update, without delays and at slow
+       and at fast
    * - done and fail bits
      - done and no failure on all 13 macros
    * - enable rule on the 13 macros
@@ -403,26 +403,26 @@ of its net. The chip's grid must reach all twelve.
 .. include:: generated/supply_taps.rst
 
 The current per rail is the block's power at the typical corner (1.2 V, 25 C) over 1.2 V, since ``VDD`` and
-``VSS`` carry the same current. The power figures are those of run power-16 on the r13-8 netlist with its own
+``VSS`` carry the same current. The power figures are those of run power-18 on the r14-2 netlist with its own
 extraction. The share per tap assumes the six taps of a rail share evenly, which the grid does not enforce.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load (power-16)
+   * - Load (power-18)
      - Power
      - Current per rail
      - At 1.25 times
      - Per tap at 1.25 times
    * - intra residual workload
-     - 33.8 mW
-     - 28.2 mA
-     - 35.2 mA
-     - 5.9 mA
+     - 32.6 mW
+     - 27.1 mA
+     - 33.9 mA
+     - 5.7 mA
    * - at-speed BIST of all 13 macros (61.4 mW in the macros)
      - 88.1 mW
      - 73.4 mA
-     - 91.8 mA
+     - 91.7 mA
      - 15.3 mA
    * - idle between slices
      - 3.1 mW
@@ -430,36 +430,35 @@ extraction. The share per tap assumes the six taps of a rail share evenly, which
      -
      -
 
-The BIST run is the heavier load. Idle standard-cell power is 9.3% of the workload's. Sign-off judges the static drop
-at its own power figure of the BIST window, 96.2 mW (80.2 mA) in signoff-14, against 96.6 mW for release 1.2
-(signoff-13). It annotates the same window of the BIST run as power-16, on the same typical extraction (power-16's
-SPEF equals sign-off's but for its date line), yet reads 8.1 mW more, most of it in what it counts as sequential power
-(19.0 against 10.8 mW). That difference was not analysed.
+The BIST run is the heavier load. Idle standard-cell power is 9.5% of the workload's. Sign-off judges the static drop
+at its own power figure of the BIST window, 96.3 mW (80.3 mA) in signoff-15. It annotates the same window of the
+BIST run as power-18, on the same typical extraction, yet reads 8.2 mW more, most of it in what it counts as
+sequential power (19.3 against 11.0 mW). That difference was not analysed.
 
-The static drop within the block is sign-off's analysis of signoff-14, from the taps to the cell pins at 96.2 mW.
-Since the drop scales with the current, it is scaled by 1.25 for the limit. The rest of the 2% (24 mV) allowed from
-the chip's supply to the cells is left for the chip's grid up to the taps.
+The static drop within the block is sign-off's analysis from the taps to the cell pins at 96.3 mW. The worst drop
+of ``VDD`` is signoff-15's figure; the worst drop of ``VSS`` and the averages of both rails were not recorded in
+signoff-15 and come from signoff-16, which built r14-2 again byte for byte and read the same ``VDD`` drop at the
+same power. Since the drop scales with the current, it is scaled by 1.25 for the limit. The rest of the 2% (24 mV)
+allowed from the chip's supply to the cells is left for the chip's grid up to the taps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop (signoff-14)
-     - Average drop (signoff-14)
+     - Worst drop
+     - Average drop (signoff-16)
      - Worst drop at 1.25 times
      - Left for the chip's grid
    * - ``VDD``
-     - 2.95 mV, 0.25%
-     - 2.17 mV
+     - 3.65 mV, 0.30% (signoff-15)
+     - 2.16 mV
+     - 4.6 mV, 0.38%
+     - 19.4 mV, 1.62%
+   * - ``VSS``
+     - 2.95 mV, 0.25% (signoff-16)
+     - 2.20 mV
      - 3.7 mV, 0.31%
      - 20.3 mV, 1.69%
-   * - ``VSS``
-     - 2.83 mV, 0.24%
-     - 2.21 mV
-     - 3.5 mV, 0.29%
-     - 20.5 mV, 1.71%
-
-Release 1.2 read 3.20 mV (0.27%) on ``VDD`` and 3.03 mV (0.25%) on ``VSS`` at 96.6 mW (signoff-13).
 
 The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so a later layout may take more of the
 2%, and the chip's share must be read again from that layout's sign-off.
@@ -467,11 +466,12 @@ The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so
 Views
 -----
 
-``make gds-1.3`` streams the layout, and ``make handoff-1.3`` writes every hand-off view from the final database
-into build/release_1_3/handoff and reads each one back in a session of its own. It fails if a view or a read-back
-fails. It also holds the read-back timing to the sign-off report of the same layout in build/signoff/release_1_3,
-so it runs after ``make signoff``. ``make gds-1.2`` and ``make handoff-1.2`` do the same for rel12-6, and ``make
-handoff`` and ``make fix-handoff`` write the views of releases 1.0 and 1.1 without that comparison.
+``make gds-1.4`` streams the layout, and ``make handoff-1.4`` writes every hand-off view from the final database
+into build/release_1_4/handoff and reads each one back in a session of its own. It fails if a view or a read-back
+fails. It also holds the read-back timing to the sign-off report of the same layout in build/signoff/release_1_4,
+so it runs after ``make signoff``. ``make gds-1.3`` and ``make handoff-1.3`` do the same for r13-8, ``make
+gds-1.2`` and ``make handoff-1.2`` for rel12-6, and ``make handoff`` and ``make fix-handoff`` write the views of
+releases 1.0 and 1.1 without that comparison.
 
 ==================  =========================================  ==================================================
 View                File                                       Contents
@@ -497,7 +497,7 @@ Scan chain order    scan_chains.txt                            the chains of thi
 Each timing model is written in a session with only its own corner loaded, since with several corners the fast
 model takes the slow clock-to-output delays. It is written from its mode's written SDC without the driving cells,
 so it keeps the mode's clocks, budgets and case analysis, and a port that the mode holds has no arc. The models
-include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.1 ns at slow (handoff-10).
+include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.25 ns at slow (handoff-12).
 The chip's clock must reach the block's input drivers about as late as the block's own registers.
 
 .. list-table::
@@ -525,12 +525,11 @@ The chip's clock must reach the block's input drivers about as late as the block
      - no arcs
 
 In shift and capture every other signal port is timed against ``tck`` as well, as the port budgets give. At slow,
-``scan_in[0]`` needs -1.08 to -1.05 ns of setup and 1.46 ns of hold at ``tck``, ``scan_en`` needs 1.60 to 1.68 ns of
-setup and 0.88 to 1.00 ns of hold, and ``scan_out[0]`` follows ``tck`` by 4.17 to 4.36 ns (handoff-10). Release 1.2
-read -1.08 to -1.04, 1.44 to 1.45, 1.94 to 2.06, 0.54 to 0.67 and 3.91 to 4.08 ns (handoff-8). ``bist_mode`` changes
-no path between a port and the register behind it, so the bist models carry the same arcs and values as the functional
-ones and differ only in the library name. They are delivered so that chip-level BIST timing can load one model per
-mode.
+``scan_in[0]`` needs -0.87 to -0.85 ns of setup and 1.28 ns of hold at ``tck``, ``scan_en`` needs 1.52 to 1.64 ns of
+setup and 0.84 to 0.95 ns of hold, and ``scan_out[0]`` follows ``tck`` by 3.81 to 3.96 ns (handoff-12).
+``bist_mode`` changes no path between a port and the register behind it, so the bist models carry the same arcs and
+values as the functional ones and differ only in the library name. They are delivered so that chip-level BIST
+timing can load one model per mode.
 
 The read-back checks every timed port of a model for its arcs against the mode's clock, and fails on an arc at a
 port that the mode holds. The functional model read as a shift model fails on the missing ``tck`` arcs, and the
@@ -539,15 +538,11 @@ capture model read as a shift model fails on the arc at ``scan_en``.
 The written SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its
 SPEF, not to the model. Each mode's SDC is read back at each corner in OpenROAD, on the hand-off netlist with that
 corner's SPEF, and the hand-off fails if a worst setup or hold slack differs from sign-off's by more than 5 ps or is
-negative. On r13-8 the read-back gives sign-off's worst setup and hold within 1.3 ps (handoff-10):
+negative. On r14-2 the read-back gives sign-off's worst setup and hold within 2.8 ps (handoff-11):
 
-- setup +0.080 ns in ``func`` and ``bist`` and +16.37 ns in ``shift`` and ``capture`` at slow,
-- hold +0.111 ns in every mode at fast, and +0.332 ns at slow.
+- setup +0.267 ns in ``func`` and ``bist`` and +15.04 ns in ``shift`` and ``capture`` at slow,
+- hold +0.119 ns in every mode at fast, and +0.363 ns at slow.
 
 The only differences are in ``shift`` and ``capture`` setup. Sign-off picks the reference register of ``tck`` for
-the port budgets anew at each corner, while one written SDC serves a mode at all three corners. The same scripts
-read rel12-6 within 3.8 ps of sign-off (handoff-9). The views of release 1.2 first delivered (handoff-8) carried the
-layout tool's extraction scaled by 1.11 and 0.89 in resistance and capacitance, which read the element loop 0.07 to
-0.09 ns late, so their read-back gave -0.056 ns where sign-off reads +0.020 ns. The views of final-7 and their
-read-back are in run record handoff-5, the models of every mode in handoff-6, the views of eco-mbs-4 in handoff-7,
-those of rel12-6 in handoff-8 and handoff-9, and those of r13-8 in handoff-10.
+the port budgets anew at each corner, while one written SDC serves a mode at all three corners. The views of the
+earlier releases and their read-back are in the run records handoff-5 to handoff-10.

@@ -36,13 +36,14 @@ The results are those of release 1.4, the layout r14-2 and its sign-off signoff-
 | Cell count | planned 31,000 (estimate) | 81,173 at synthesis (79,927); 100,430 placed (107,087); cell area 1,384,278 um2 (1,436,274) | signoff-15 |
 | Equivalence of the netlist with the RTL | proved | equiv and rtl pass at sign-off; the project's three-step equivalence of the placed netlist passes | signoff-15; eqcheck-18 |
 | DRC and LVS | no marker, no waiver | DRC clean with the kit's main rules, LVS passes | signoff-15 |
-| Clock trees | skew and insertion per tree reported | `clk` insertion up to 2.20 ns mean at slow, 0.27 ns of skew at sign-off | final_clock_tree.rpt of r14-2 |
+| Clock trees | skew and insertion per tree reported | `clk` insertion 2.19 to 2.46 ns at slow, mean 2.32 ns; 0.27 ns of skew over its seven trees at slow | final_clock_tree.rpt of r14-2 |
 | Bench coverage of the RTL | 90% of lines and of branches | 99.58% of lines, 98.89% of branches | signoff-15 |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20; survivors 1, 14, 29, 90, 91, 95 and 104 | signoff-15 |
 
 The release run is `make signoff` on a clean clone of bd05aaf with an empty build folder, on a machine shared with
 other work: 102 minutes in all, SIGNOFF PASS for release 1.4 with 29 checks, and the project's checks passed
-(runs/signoff-15.rst).
+(runs/signoff-15.rst). `make signoff` in a checkout of aa20376 on another machine built r14-2 again byte for byte in
+116 minutes and passed with the same figures (signoff-16).
 
 ## Open
 
@@ -50,9 +51,6 @@ other work: 102 minutes in all, SIGNOFF PASS for release 1.4 with 29 checks, and
   design on release 1.2's RTL (proof-mutants-1); that proof was not rerun on release 1.4. Survivors 1 (the element
   lookahead's significance run) and 29 (the burst hint's category) change which context words are fetched early,
   and no test catches them yet.
-- The integration note (doc/integration.rst) gives release 1.4's register interface, pins, taps and scan chains,
-  and `make handoff-1.4` wrote and read back its views (handoff-11, within 2.8 ps of sign-off), but the note's
-  clock, power, drop and read-back sections still give r13-8's figures.
 - flow/scan.tcl changed for release 1.4 (a chain leaves a clock tree on a plain flop). The frozen layouts of
   releases 1.0 to 1.3 were not rebuilt after that change; the rule leaves their chains as they were unless a tree's
   run ended on a synchronizer's first stage, which their crossings checks would have failed.
