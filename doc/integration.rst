@@ -433,7 +433,7 @@ extraction. The share per tap assumes the six taps of a rail share evenly, which
 The BIST run is the heavier load. Idle standard-cell power is 9.5% of the workload's. Sign-off judges the static drop
 at its own power figure of the BIST window, 96.3 mW (80.3 mA) in signoff-15. It annotates the same window of the
 BIST run as power-18, on the same typical extraction, yet reads 8.2 mW more, most of it in what it counts as
-sequential power (19.3 against 11.0 mW). That difference was not analysed.
+sequential power (19.3 against 11.0 mW, in signoff-16 and power-18). That difference was not analysed.
 
 The static drop within the block is sign-off's analysis from the taps to the cell pins at 96.3 mW. The worst drop
 of ``VDD`` is signoff-15's figure; the worst drop of ``VSS`` and the averages of both rails were not recorded in
