@@ -408,6 +408,29 @@ def case_intra_rate():
     return slices
 
 
+def case_intra_nxn():
+    """4:2:0 I_NxN 4x4 slices, eight fields and eight frames, of about 490 to 510 bins and 65 to 70 levels a
+    macroblock."""
+    slices = []
+    profile = Profile(intra16=0.0, pcm=0.0, cbp_bit=0.97, chroma=0.5, block_coded=0.52, coeff=0.45,
+                      large_level=0.002, qp_delta=0.2)
+    qps = (20, 31, 23, 26, 29, 21, 24, 30, 27, 22, 25, 28, 31, 20, 26, 24)
+
+    # Each slice takes the first seed that gives it 35,000 to 37,000 bins.
+    for index, qp in enumerate(qps):
+        field = index % 2 == 0
+        param = SliceParam(I_SLICE, slice_qp=qp, field_pic=field, bottom_field=field and index % 4 == 2,
+                           width_mbs=12, height_mbs=6)
+        for number in range(50):
+            item = build(param, profile, f"nxn-{index}-{number}")
+            if 35000 <= item.bins <= 37000:
+                slices.append(item)
+                break
+        else:
+            raise RuntimeError(f"intra_nxn slice {index}: no seed gives 35,000 to 37,000 bins")
+    return slices
+
+
 ALL = {
     "workload": case_workload,
     "short": case_short,
@@ -423,6 +446,7 @@ ALL = {
     "pair_start": case_pair_start,
     "counters": case_counters,
     "intra_rate": case_intra_rate,
+    "intra_nxn": case_intra_nxn,
 }
 
 
