@@ -99,9 +99,9 @@ gds: final
 	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESULTS)/final.def --out $(RESULTS)/final.gds @$(RESULTS)/final_views.txt,$(RESULTS)/gds.log)
 
 # SIGN-OFF
-# make signoff builds release 1.4 from its RTL and signs it off (release_1_4/release_1_4.mk). Releases 1.0 to 1.3
+# make signoff builds release 1.5 from its RTL and signs it off (release_1_5/release_1_5.mk). Releases 1.0 to 1.4
 # keep their own targets, one whole sign-off at a time.
-signoff: signoff-1.4
+signoff: signoff-1.5
 
 # Release 1.0: the sign-off command, which records its figures in runs/signoff.csv, then the project's own checks on
 # the final netlist: scan shift, four-state reset, BIST, idle ratio and workload power, the SRAM read-data loads, and
@@ -155,7 +155,7 @@ equivalence: place
 	$(EQUIV_SCRIPT) $(TOP) $(RESULTS)/place.v $(BUILD)/synth/files.txt $(BUILD)/synth $(BUILD)/equivalence
 
 # CI
-# On the delivered release (release 1.4): the sign-off's function checks with coverage and mutants, the flow through
+# On the delivered release (release 1.5): the sign-off's function checks with coverage and mutants, the flow through
 # global placement with its checks, the gate-level scan, reset and BIST runs on the placed netlist, the equivalence
 # of that netlist with the RTL and the early sign-off on the placed design. Then the neighbor record check, the
 # checks seen to fail on bad inputs, the bench on the patched copies of releases 1.1 and 1.2, the proofs of release
@@ -164,7 +164,7 @@ equivalence: place
 # fails, so that the list stays true.
 OPEN_ITEM := python3 scripts/open_item.py
 
-ci: ci-1.4 nbr-check bad-inputs fix-bench bench-1.2 proof-gates proof-mutants mbist-reset
+ci: ci-1.5 nbr-check bad-inputs fix-bench bench-1.2 proof-gates proof-mutants mbist-reset
 
 ci-gate: ci-flow
 	$(OPEN_ITEM) gate_scan -- $(MAKE) --no-print-directory gate-scan
@@ -239,6 +239,10 @@ include release_1_3/release_1_3.mk
 # RELEASE 1.4
 # Mends of release 1.2's RTL, as a new layout with release 1.3's flow.
 include release_1_4/release_1_4.mk
+
+# RELEASE 1.5
+# Earlier context prefetch for I_NxN macroblocks in release 1.4's RTL, as a new layout with release 1.4's flow.
+include release_1_5/release_1_5.mk
 
 # PROOFS
 # The clock-gated units of release 1.2 against their release 1.1 form, and the mutants that the bench leaves.
