@@ -158,13 +158,13 @@ equivalence: place
 # On the delivered release (release 1.5): the sign-off's function checks with coverage and mutants, the flow through
 # global placement with its checks, the gate-level scan, reset and BIST runs on the placed netlist, the equivalence
 # of that netlist with the RTL and the early sign-off on the placed design. Then the neighbor record check, the
-# checks seen to fail on bad inputs, the bench on the patched copies of releases 1.1 and 1.2, the proofs of release
-# 1.2's clock gates and mutant survivors, and the BIST reset bench.
+# checks seen to fail on bad inputs, the bench on the patched copies of releases 1.1, 1.2 and 1.4, the proofs of
+# release 1.2's clock gates and mutant survivors, and the BIST reset bench.
 # A check listed in signoff/pending runs and is reported as open instead of stopping CI; a listed check that passes
 # fails, so that the list stays true.
 OPEN_ITEM := python3 scripts/open_item.py
 
-ci: ci-1.5 nbr-check bad-inputs fix-bench bench-1.2 proof-gates proof-mutants mbist-reset
+ci: ci-1.5 nbr-check bad-inputs fix-bench bench-1.2 bench-1.4 proof-gates proof-mutants mbist-reset
 
 ci-gate: ci-flow
 	$(OPEN_ITEM) gate_scan -- $(MAKE) --no-print-directory gate-scan

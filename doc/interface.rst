@@ -407,7 +407,8 @@ record or a context fetch in it. At the start of a wait the last record takes at
 it at once. The context prefetch that an element issues with its first command takes two cycles when its word is already
 held, five when it reads a bank and six when a write-back goes first. The two overlap, so a wait begins with at most six
 counted cycles. More are counted while the output holds records back, and while the working set still fetches the
-waiting command's own contexts or the words of a pair start. At the end of a wait the count resumes with the cycle that
+waiting command's own contexts, the words of a pair start or the words of a header or category burst (one cycle a
+word, held words included). At the end of a wait the count resumes with the cycle that
 uses the new bits.
 
 In a slice without a first bin (first address beyond the picture), SLICE_CYCLES reads 0 and INIT_CYCLES counts up to

@@ -234,14 +234,23 @@ is fully associative with least-recently-used replacement. It is filled in three
 
 - a demand fetch of a word that the current command lacks;
 - the three pair-start words (mb_skip_flag, mb_field_decoding_flag, mb_type), fetched at every pair start in parallel
-  with the neighbor read, because the previous pair may have evicted them;
-- prefetch from ``bin_seq``: a single word for the next syntax group, or a burst for a residual category.
+  with the neighbor read, because the previous pair may have evicted them; an I slice without MBAFF has no flag to
+  decode and fetches the intra prediction mode word instead;
+- prefetch from ``bin_seq``: a single word for the next syntax group, or a burst of header or residual words.
 
-The macroblock header names the first residual category, and the first coded block of each phase names the category
-of the next phase. The working set then walks that category's coded_block_flag, significance, last and level words
-(frame or field), one fetch a cycle, while the category before it decodes. Two neighbouring categories take at most
-14 words, so a burst replaces only words of other categories and headers. On 4:2:0 intra residual data a macroblock
-touches more words than 16 entries hold, and without the burst every category change missed word by word.
+An I macroblock's mb_type starts a burst of the header words 7 to 10 (mb_qp_delta, the intra prediction modes,
+coded_block_pattern and the Intra16x16 coded_block_flag). The macroblock then names its first residual category: an
+I_NxN macroblock at its prediction modes, so that the category's burst follows the header words, and other
+macroblocks at intra_chroma_pred_mode or mb_qp_delta. The first coded block of each phase names the category of the
+next phase. A category burst walks its coded_block_flag, significance, last and level words (frame or field), one
+fetch a cycle, while the syntax before it decodes. Two neighbouring categories take at most 14 words, so a burst
+replaces only words of other categories and headers. A hint word that is already held moves to the front of the LRU
+order, so that the rest of its burst does not replace it before its first use.
+
+On 4:2:0 intra residual data a macroblock touches more words than 16 entries hold (an I_NxN 4x4 macroblock with
+chroma about 23), so most of its words are fetched again in every macroblock, and the rate rests on the bursts
+running ahead of the bank's read latency.
+
 ``CTX_WS_WORDS`` was set from the scheduling model (the smallest size that reaches 1.5 bins a cycle with margin),
 then among the sizes that reach the rate, to the one whose cell count comes nearest 31,000. It is 16: 32 words would
 add about 18,500 cells and take the fixed outline past its utilization (run ws32-1).
