@@ -1,4 +1,4 @@
-.. Written by scripts/integration_tables.py from build/release_1_4/results/final.def (sha256 937d1d70f192) of run r14-2. Edit the script, not this file.
+.. Written by scripts/integration_tables.py from build/release_1_5/results/final.def (sha256 7710d92faa23) of run r15-1. Edit the script, not this file.
 
 
 .. list-table::
