@@ -95,7 +95,8 @@ last column names the test or run that covers the finding and its state when thi
      - The size is chosen first by the scheduling model for 1.5 bins a cycle with margin, then among those that reach
        it, the one nearest 31,000 cells.
      - Scheduling model at 8, 16 and 32 words: 1.41, 1.88 and 1.91 bins a cycle, so 16 words. Bench
-       ``bins_per_cycle`` 1.67 at 16 words.
+       ``bins_per_cycle`` at 16 words, the worst slice of the ``workload``, ``intra_rate`` and ``intra_nxn`` cases:
+       1.540 (signoff-17).
    * - DR-10
      - Stacked macro rows 60 um apart leave no rows between two 40 um halos, so the outer row's read registers and
        ``ctx_init`` have nowhere to go.

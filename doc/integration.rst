@@ -6,52 +6,40 @@ is 2,602.56 by 1,735.02 um. Signals are routed on Metal1 to Metal5, and the bloc
 Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over the block. The abstract blocks every layer from
 Metal1 to TopMetal2 over the whole die.
 
-Release 1.4 is the signed-off release, and the layout described here is its run r14-2. Release 1.4 is release 1.2's
-RTL with seven mends, laid out anew with release 1.3's flow settings and with release 1.1's clock, outline, pins,
-macro places, grid, modes and constraints. Its sign-off is signoff-15, SIGNOFF PASS with 29 checks, and every
-project check passes on its routed netlist. The gate-level simulations of r14-2 and their delay runs at slow and at
-fast are those of run gates-16, its power figures come from run power-18, and its views from handoff-11. Figures
-that those runs did not record come from signoff-16, which built r14-2 again byte for byte from the same files and
-repeated sign-off and the project's checks with the same results, and from handoff-12, which wrote its views again
-with the same read-back. The ports, registers and record formats are specified in the interface specification,
-which governs wherever this note repeats it.
+Release 1.5 is the signed-off release, and the layout described here is its run r15-1. Release 1.5 is release 1.4's
+RTL with the context prefetch of I_NxN macroblocks mended, laid out anew with release 1.4's flow settings and with
+release 1.1's clock, outline, pins, macro places, grid, modes and constraints. Its sign-off is signoff-17, SIGNOFF
+PASS with 29 checks, and every project check passes on its routed netlist. The gate-level simulations of r15-1 and
+their delay runs at slow and at fast are those of run gates-17, its power figures come from run power-19, and its
+views from handoff-13. The ports, registers and record formats are specified in the interface specification, which
+governs wherever this note repeats it.
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-- STATUS bit 6, write_lost, is new, with its interrupt enable in IRQ_ENABLE bit 6, and is cleared by writing 1. A
-  ring write into the core that finds the ring FIFO full is dropped and sets it. A dropped SLICE_CFG0 or SLICE_CFG1
-  write refuses every SLICE_START until that register has been written again.
-- The interface specification gives the limit on writes queued behind a waiting start: at most 16 writes into the
-  core after a SLICE_START written while slice_busy is set, counted up to 13 ring cycles after the STATUS read that
-  shows slice_done for the slice it waits for.
-- Load and slice reports are numbered. Each LOAD_BEGIN carries a 5-bit load number and a completion or cancel acts
-  only on the load of its number. Each start carries a 5-bit number that its slice report must match, and the core
-  sends no report for a slice that it took before a ring reset.
-- A pair starts in 5 cycles, 6 with fewer than 14 bits of slice data left (release 1.3 took 7 when the entry chosen
-  for replacement held one of the pair's words). INIT_CYCLES also closes at the end of a slice without a first bin,
-  and PAIR_START_MAX also closes on a pair's bin 0 decoded alone.
-- A residual category's context words are fetched as a burst while the category before it decodes, so 4:2:0 intra
-  residual data decodes at 1.529 bins a cycle or more on the bench's slices (signoff-15).
-- No port, pin or record format changes, and no register address other than the STATUS and IRQ_ENABLE bits above.
-  The outline, macro places and supply taps are unchanged, and the pin and tap tables equal release 1.3's apart from
-  their first lines.
-- Everything inside the outline is a new layout: 81,173 cells at synthesis against 79,927 and 100,430 placed against
-  107,087. Insertion on ``clk`` at slow is 2.19 to 2.46 ns against 2.25 to 2.64 ns, and the skew over its seven
-  trees 0.27 ns against 0.40 ns (the clock reports of r14-2 and r13-8). The chains hold 16 lengths of 486 and 487
-  flops with 117 lockup latches, against 482 and 483 with 112, and the stitching now ends each clock tree's run on a
-  flop that is not a synchronizer's first stage.
-- Setup at slow in ``func`` and ``bist`` reads +0.267 ns where release 1.3 read +0.080 ns, and hold +0.119 ns where
-  it read +0.111 ns (signoff-15, signoff-14). The timing models and written SDCs were made again (handoff-11).
-- The decode workload draws 32.6 mW where release 1.3 drew 33.8 mW (power-18, power-16). The all-macro BIST run
-  draws 88.1 mW as before, and the idle block 3.1 mW, 9.5% of the workload's cell power against 9.3%.
+- An I macroblock's mb_type starts a burst of the header context words, and an I_NxN macroblock names its first
+  residual category at its prediction modes, so that 4:2:0 I_NxN 4x4 residual data decodes at 1.540 bins a cycle or
+  more on the bench's slices, where release 1.4 read 1.450 to 1.472 (signoff-17). The worst of all the bench's intra
+  slices is now 1.540 bins a cycle, against 1.529.
+- A wait for slice data counts a cycle for each word of a header or category burst still being fetched, as it
+  counts the words of a pair start (interface specification, SLICE_CYCLES).
+- No port, pin, register or record format changes. The outline, macro places and supply taps are unchanged, and the
+  pin and tap tables equal release 1.4's apart from their first lines.
+- Everything inside the outline is a new layout: 82,187 cells at synthesis against 81,173, and 113,140 in the routed
+  layout against 100,430. Insertion on ``clk`` at slow is 2.23 to 2.79 ns against 2.19 to 2.46 ns, and the skew over
+  its seven trees 0.56 ns against 0.27 ns, most of it in the decode core's tree (the clock reports of r15-1 and
+  r14-2). The chains hold 16 lengths of 486 and 487 flops with 110 lockup latches, against 117.
+- Setup at slow in ``func`` and ``bist`` reads +0.017 ns where release 1.4 read +0.267 ns, and hold +0.120 ns where
+  it read +0.119 ns (signoff-17, signoff-15). The timing models and written SDCs were made again (handoff-13).
+- The decode workload draws 36.5 mW where release 1.4 drew 32.6 mW (power-19, power-18). The all-macro BIST run
+  draws 88.6 mW against 88.1 mW, and the idle block 3.4 mW, 9.3% of the workload's cell power against 9.5%.
 
 The pin, supply tap and scan chain tables below are generated from the layout by ``scripts/integration_tables.py``
 (pins and taps from final.def, chains from the routed netlist final.v). Each generated file names the file and the
-checksum it was made from. The tables of r14-2 were written from the release run's results with::
+checksum it was made from. The tables of r15-1 were written from the release run's results with::
 
-   python3 scripts/integration_tables.py --netlist build/release_1_4/results/final.v \
-       --def build/release_1_4/results/final.def --run r14-2
+   python3 scripts/integration_tables.py --netlist build/release_1_5/results/final.v \
+       --def build/release_1_5/results/final.def --run r15-1
 
 The script fails when a pin is off the die edge, a chain cannot be traced, a chain inverts, or a chain changes
 clock without a lockup latch. It was seen to fail on a copy of the final-6 netlist with the lockup latch of chain 1
@@ -81,26 +69,26 @@ Clocks
      - Frequency
      - Period
      - Drives
-     - Insertion at slow, min to max (r14-2)
-     - Insertion at fast, min to max (r14-2)
+     - Insertion at slow, min to max (r15-1)
+     - Insertion at fast, min to max (r15-1)
    * - ``clk``
      - 133 MHz
      - 7.518 ns
      - decode logic, the 13 macros, the memory BIST
-     - 2.188 to 2.459 ns, mean 2.316 ns
-     - 0.943 to 1.069 ns, mean 0.996 ns
+     - 2.230 to 2.793 ns, mean 2.370 ns
+     - 0.955 to 1.169 ns, mean 1.013 ns
    * - ``ring_clk``
      - 25 MHz
      - 40 ns
      - ring node, its registers, the write side of the ring FIFO
-     - 1.158 to 1.180 ns, mean 1.170 ns
-     - 0.498 to 0.518 ns, mean 0.508 ns
+     - 1.149 to 1.172 ns, mean 1.161 ns
+     - 0.494 to 0.508 ns, mean 0.502 ns
    * - ``tck``
      - 20 MHz
      - 50 ns
      - TAP and its data registers, and every scanned flop in shift and capture
-     - 2.533 to 2.575 ns, mean 2.552 ns
-     - 1.065 to 1.077 ns, mean 1.070 ns
+     - 2.601 to 2.632 ns, mean 2.613 ns
+     - 1.099 to 1.123 ns, mean 1.114 ns
 
 The three clocks are mutually asynchronous, and the block needs no phase relation between them. Every crossing
 inside the block passes a synchronizer, a held-data toggle handshake or the Gray-pointer ring FIFO. ``clk`` must run
@@ -112,7 +100,7 @@ derates.
 In scan mode two clock muxes at the root put ``tck`` on the ``clk`` and ``ring_clk`` trees, so ``tck`` is then
 the only clock and ``clk`` and ``ring_clk`` may run or stop. The ``clk`` pin enters at the centre of the south edge,
 below the clock mux and the six region gates. Insertion is the late arrival from the clock pin to the registers and
-macro clock pins in the flow's clock report of r14-2 (final_clock_tree.rpt). The port budgets below count from
+macro clock pins in the flow's clock report of r15-1 (final_clock_tree.rpt). The port budgets below count from
 the mean arrival at the block's registers, so a chip register on one of these interfaces should see its clock about
 that much later than the block's clock pin.
 
@@ -205,12 +193,12 @@ Scan chains
 -----------
 
 The block is full scan with muxed scan flops on 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-ordered by placement and cut into equal lengths. In r14-2 they hold 7,788 flops, 486 or 487 to a chain (a spread
-of 0.21%), with 117 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
+ordered by placement and cut into equal lengths. In r15-1 they hold 7,791 flops, 486 or 487 to a chain (a spread
+of 0.21%), with 110 lockup latches, and no chain inverts. The TAP state machine, its instruction registers, the
 ``scan_mode`` and ``bist_mode`` registers, the falling-edge ``tdo`` flop and the ``trst_n`` synchronizer are not on
 the chains, because they hold the test mode while the chains shift.
 
-The table is traced from the routed netlist of r14-2. Each chain is walked back from ``scan_out[k]`` to
+The table is traced from the routed netlist of r15-1. Each chain is walked back from ``scan_out[k]`` to
 ``scan_in[k]``, and the clock of every flop is traced back from its clock pin to the region clock gate, clock mux or
 port that roots its tree. The tree names are those of the clock report:
 
@@ -229,11 +217,11 @@ their clocks, with the leaf gate where there is one.
 A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one clock tree, or from one branch of a leaf
 gate that synthesis added, to another. It is clocked by the flop before it and is transparent while that clock is
 low, so it adds no shift cycle. The script checks that every such change has a latch and that no latch stands
-elsewhere. Chain 0 holds 61 of the 117 latches because it passes the leaf-gated registers of ``ctx_init``, the
+elsewhere. Chain 0 holds 55 of the 110 latches because it passes the leaf-gated registers of ``ctx_init``, the
 working set's per-entry gates in ``ctx_store`` and the gated sequencer of ``mbist``. The complete order, flop by
 flop, is written by ``scripts/chain_report.py`` from the same netlist.
 
-In gates-16 the scan shift simulation of r14-2's final.v passed on all 16 chains. Each chain shifted all zeros,
+In gates-17 the scan shift simulation of r15-1's final.v passed on all 16 chains. Each chain shifted all zeros,
 all ones and ``0011`` for one chain length each, 1,948 shift cycles in all, with no mismatch or unknown bit, and
 ``scan_mode`` stayed at 1 on every shift cycle. With the routed delays at slow and at fast it passed as well.
 
@@ -314,9 +302,9 @@ chains are driven: ``scan_en`` at 1 to shift, at 0 for the capture pulse, ``tck`
 ``rst_n`` and ``ring_rst_n`` high during shift. The longest chain needs 487 shift cycles per load.
 
 Leaving scan mode leaves every flop and macro with test data, so all three resets must then be applied and the four
-init tables reloaded. SLICE_START is refused until the load completes. The gates-16 shift simulation entered scan mode
+init tables reloaded. SLICE_START is refused until the load completes. The gates-17 shift simulation entered scan mode
 as above and did not leave it. Leaving both ways, with the resets and a reload after, is part of the testbench's scan
-run, which passed in sign-off's gate-level runs of the bench on the r14-2 netlist (signoff-15).
+run, which passed in sign-off's gate-level runs of the bench on the r15-1 netlist (signoff-17).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -370,7 +358,7 @@ than ``0x1FFFF``. A clean run reads MBIST_STATUS as ``0x3FFF``: bit 0 and bits 1
 macro i sets bit 14 + i and its first failing word address. After leaving BIST mode, all three resets must be applied
 and the init tables reloaded, since the macros hold test patterns.
 
-.. list-table:: Full run on the routed netlist of r14-2, without delays and with the routed delays at slow and at fast (gates-16; the cycles with A_BIST_EN high and the polls from the simulation logs of the same runs in signoff-16)
+.. list-table:: Full run on the routed netlist of r15-1, without delays and with the routed delays at slow and at fast (gates-17)
    :header-rows: 1
 
    * - Figure
@@ -403,62 +391,60 @@ of its net. The chip's grid must reach all twelve.
 .. include:: generated/supply_taps.rst
 
 The current per rail is the block's power at the typical corner (1.2 V, 25 C) over 1.2 V, since ``VDD`` and
-``VSS`` carry the same current. The power figures are those of run power-18 on the r14-2 netlist with its own
+``VSS`` carry the same current. The power figures are those of run power-19 on the r15-1 netlist with its own
 extraction. The share per tap assumes the six taps of a rail share evenly, which the grid does not enforce.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load (power-18)
+   * - Load (power-19)
      - Power
      - Current per rail
      - At 1.25 times
      - Per tap at 1.25 times
    * - intra residual workload
-     - 32.6 mW
-     - 27.1 mA
-     - 33.9 mA
-     - 5.7 mA
+     - 36.5 mW
+     - 30.4 mA
+     - 38.0 mA
+     - 6.3 mA
    * - at-speed BIST of all 13 macros (61.4 mW in the macros)
-     - 88.1 mW
-     - 73.4 mA
-     - 91.7 mA
-     - 15.3 mA
+     - 88.6 mW
+     - 73.9 mA
+     - 92.3 mA
+     - 15.4 mA
    * - idle between slices
-     - 3.1 mW
-     - 2.6 mA
+     - 3.4 mW
+     - 2.8 mA
      -
      -
 
-The BIST run is the heavier load. Idle standard-cell power is 9.5% of the workload's. Sign-off judges the static drop
-at its own power figure of the BIST window, 96.3 mW (80.3 mA) in signoff-15. It annotates the same window of the
-BIST run as power-18, on the same typical extraction, yet reads 8.2 mW more, most of it in what it counts as
-sequential power (19.3 against 11.0 mW, in signoff-16 and power-18). That difference was not analysed.
+The BIST run is the heavier load. Idle standard-cell power is 9.3% of the workload's. Sign-off judges the static drop
+at its own power figure of the BIST window, 96.9 mW (80.7 mA) in signoff-17. It annotates the same window of the
+BIST run as power-19, on the same typical extraction, yet reads 8.2 mW more, most of it in what it counts as
+sequential power (19.2 against 10.9 mW). That difference was not analysed.
 
-The static drop within the block is sign-off's analysis from the taps to the cell pins at 96.3 mW. The worst drop
-of ``VDD`` is signoff-15's figure; the worst drop of ``VSS`` and the averages of both rails were not recorded in
-signoff-15 and come from signoff-16, which built r14-2 again byte for byte and read the same ``VDD`` drop at the
-same power. Since the drop scales with the current, it is scaled by 1.25 for the limit. The rest of the 2% (24 mV)
-allowed from the chip's supply to the cells is left for the chip's grid up to the taps.
+The static drop within the block is sign-off's analysis from the taps to the cell pins at 96.9 mW (signoff-17).
+Since the drop scales with the current, it is scaled by 1.25 for the limit. The rest of the 2% (24 mV) allowed from
+the chip's supply to the cells is left for the chip's grid up to the taps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Worst drop
-     - Average drop (signoff-16)
+     - Average drop
      - Worst drop at 1.25 times
      - Left for the chip's grid
    * - ``VDD``
-     - 3.65 mV, 0.30% (signoff-15)
-     - 2.16 mV
-     - 4.6 mV, 0.38%
-     - 19.4 mV, 1.62%
+     - 3.77 mV, 0.31%
+     - 2.18 mV
+     - 4.7 mV, 0.39%
+     - 19.3 mV, 1.61%
    * - ``VSS``
-     - 2.95 mV, 0.25% (signoff-16)
-     - 2.20 mV
-     - 3.7 mV, 0.31%
-     - 20.3 mV, 1.69%
+     - 2.91 mV, 0.24%
+     - 2.23 mV
+     - 3.6 mV, 0.30%
+     - 20.4 mV, 1.70%
 
 The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so a later layout may take more of the
 2%, and the chip's share must be read again from that layout's sign-off.
@@ -466,12 +452,12 @@ The block's own sign-off limit is 1.6% at the load itself (2% at 1.25 times), so
 Views
 -----
 
-``make gds-1.4`` streams the layout, and ``make handoff-1.4`` writes every hand-off view from the final database
-into build/release_1_4/handoff and reads each one back in a session of its own. It fails if a view or a read-back
-fails. It also holds the read-back timing to the sign-off report of the same layout in build/signoff/release_1_4,
-so it runs after ``make signoff``. ``make gds-1.3`` and ``make handoff-1.3`` do the same for r13-8, ``make
-gds-1.2`` and ``make handoff-1.2`` for rel12-6, and ``make handoff`` and ``make fix-handoff`` write the views of
-releases 1.0 and 1.1 without that comparison.
+``make gds-1.5`` streams the layout, and ``make handoff-1.5`` writes every hand-off view from the final database
+into build/release_1_5/handoff and reads each one back in a session of its own. It fails if a view or a read-back
+fails. It also holds the read-back timing to the sign-off report of the same layout in build/signoff/release_1_5,
+so it runs after ``make signoff``. ``make gds-1.4`` and ``make handoff-1.4`` do the same for r14-2, ``make gds-1.3``
+and ``make handoff-1.3`` for r13-8, ``make gds-1.2`` and ``make handoff-1.2`` for rel12-6, and ``make handoff`` and
+``make fix-handoff`` write the views of releases 1.0 and 1.1 without that comparison.
 
 ==================  =========================================  ==================================================
 View                File                                       Contents
@@ -497,7 +483,7 @@ Scan chain order    scan_chains.txt                            the chains of thi
 Each timing model is written in a session with only its own corner loaded, since with several corners the fast
 model takes the slow clock-to-output delays. It is written from its mode's written SDC without the driving cells,
 so it keeps the mode's clocks, budgets and case analysis, and a port that the mode holds has no arc. The models
-include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.25 ns at slow (handoff-12).
+include the clock tree's insertion delay, so an input's hold time at ``clk`` is about 1.45 ns at slow (handoff-13).
 The chip's clock must reach the block's input drivers about as late as the block's own registers.
 
 .. list-table::
@@ -525,8 +511,9 @@ The chip's clock must reach the block's input drivers about as late as the block
      - no arcs
 
 In shift and capture every other signal port is timed against ``tck`` as well, as the port budgets give. At slow,
-``scan_in[0]`` needs -0.87 to -0.85 ns of setup and 1.28 ns of hold at ``tck``, ``scan_en`` needs 1.52 to 1.64 ns of
-setup and 0.84 to 0.95 ns of hold, and ``scan_out[0]`` follows ``tck`` by 3.81 to 3.96 ns (handoff-12).
+with the smallest input slew and output load of the tables, ``scan_in[0]`` needs -1.26 to -1.25 ns of setup and 1.61
+to 1.65 ns of hold at ``tck``, ``scan_en`` needs 2.06 to 2.39 ns of setup and 0.57 to 0.70 ns of hold, and
+``scan_out[0]`` follows ``tck`` by 3.99 to 4.16 ns (handoff-13).
 ``bist_mode`` changes no path between a port and the register behind it, so the bist models carry the same arcs and
 values as the functional ones and differ only in the library name. They are delivered so that chip-level BIST
 timing can load one model per mode.
@@ -538,11 +525,13 @@ capture model read as a shift model fails on the arc at ``scan_en``.
 The written SDCs name registers and reference clock pins of this netlist, so they apply to the netlist with its
 SPEF, not to the model. Each mode's SDC is read back at each corner in OpenROAD, on the hand-off netlist with that
 corner's SPEF, and the hand-off fails if a worst setup or hold slack differs from sign-off's by more than 5 ps or is
-negative. On r14-2 the read-back gives sign-off's worst setup and hold within 2.8 ps (handoff-11):
+negative. On r15-1 the read-back gives sign-off's worst setup and hold within 1.3 ps (handoff-13):
 
-- setup +0.267 ns in ``func`` and ``bist`` and +15.04 ns in ``shift`` and ``capture`` at slow,
-- hold +0.119 ns in every mode at fast, and +0.363 ns at slow.
+- setup +0.017 ns in ``func`` and ``bist`` and +16.07 ns in ``shift`` and ``capture`` at slow,
+- hold +0.120 ns in every mode at fast, and +0.364 ns at slow.
 
-The only differences are in ``shift`` and ``capture`` setup. Sign-off picks the reference register of ``tck`` for
-the port budgets anew at each corner, while one written SDC serves a mode at all three corners. The views of the
-earlier releases and their read-back are in the run records handoff-5 to handoff-10.
+The only differences are in setup: up to 1.3 ps at typical in every mode, and up to 1.0 ps in ``shift`` and
+``capture`` at slow and fast, where sign-off picks the reference register of ``tck`` for the port budgets anew at
+each corner while one written SDC serves a mode at all three corners. The reason for the typical differences was not
+looked into. The views of the earlier releases and their read-back are in the run records handoff-5 to
+handoff-12.

@@ -40,13 +40,13 @@ its prediction modes, and the category's burst follows the header words. A held 
 LRU order. An I slice without MBAFF fetches the intra mode word at pair start in place of the field flag's words and
 fetches no skip word at a pair's end. The working set stays at 16 words.
 
-==================================  ==================  ==================  ============================
-slices                              release 1.4         release 1.5         stall cycles (all slices)
-==================================  ==================  ==================  ============================
-``intra_nxn`` (16)                  1.450 to 1.472      1.540 to 1.575      26,258 to 2,059
-``intra_rate`` (3)                  1.546, 1.529, 1.722 1.560, 1.585, 1.734
-``workload`` (MBAFF)                1.738               1.770
-==================================  ==================  ==================  ============================
+======================  ===================  ===================  ==========================
+slices                  release 1.4          release 1.5          stall cycles (all slices)
+======================  ===================  ===================  ==========================
+``intra_nxn`` (16)      1.450 to 1.472       1.540 to 1.575       26,258 to 2,059
+``intra_rate`` (3)      1.546, 1.529, 1.722  1.560, 1.585, 1.734
+``workload`` (MBAFF)    1.738                1.770
+======================  ===================  ===================  ==========================
 
 A second generated set of twelve slices with coded_block_flag 1 in 90% of the 4x4 blocks (about 490 bins a
 macroblock, not kept in the tree) read 1.477 to 1.507 on release 1.4's RTL and 1.547 to 1.573 on release 1.5's.

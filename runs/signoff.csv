@@ -95,6 +95,49 @@ cabac_dec_release_1_4,setup_slack_ns,0.266542
 cabac_dec_release_1_4,synth_cells,81173
 cabac_dec_release_1_4,timed_endpoints,87887
 cabac_dec_release_1_4,wire_length_um,7.39983e+06
+cabac_dec_release_1_5,bench_bins_per_cycle,1.54
+cabac_dec_release_1_5,bench_bist_cycles,5354
+cabac_dec_release_1_5,bench_bist_window_end_ns,88326.5
+cabac_dec_release_1_5,bench_bist_window_start_ns,49796.8
+cabac_dec_release_1_5,bench_cycles,22186
+cabac_dec_release_1_5,bench_dense_bins_per_cycle,1.776
+cabac_dec_release_1_5,bench_idle_end_ns,81278
+cabac_dec_release_1_5,bench_idle_start_ns,51207
+cabac_dec_release_1_5,bench_init_cycles,88
+cabac_dec_release_1_5,bench_intra_nxn_0_bins_per_cycle,1.54
+cabac_dec_release_1_5,bench_intra_nxn_10_bins_per_cycle,1.559
+cabac_dec_release_1_5,bench_intra_nxn_11_bins_per_cycle,1.575
+cabac_dec_release_1_5,bench_intra_nxn_12_bins_per_cycle,1.553
+cabac_dec_release_1_5,bench_intra_nxn_13_bins_per_cycle,1.568
+cabac_dec_release_1_5,bench_intra_nxn_14_bins_per_cycle,1.55
+cabac_dec_release_1_5,bench_intra_nxn_15_bins_per_cycle,1.57
+cabac_dec_release_1_5,bench_intra_nxn_1_bins_per_cycle,1.557
+cabac_dec_release_1_5,bench_intra_nxn_2_bins_per_cycle,1.547
+cabac_dec_release_1_5,bench_intra_nxn_3_bins_per_cycle,1.565
+cabac_dec_release_1_5,bench_intra_nxn_4_bins_per_cycle,1.548
+cabac_dec_release_1_5,bench_intra_nxn_5_bins_per_cycle,1.561
+cabac_dec_release_1_5,bench_intra_nxn_6_bins_per_cycle,1.549
+cabac_dec_release_1_5,bench_intra_nxn_7_bins_per_cycle,1.57
+cabac_dec_release_1_5,bench_intra_nxn_8_bins_per_cycle,1.555
+cabac_dec_release_1_5,bench_intra_nxn_9_bins_per_cycle,1.56
+cabac_dec_release_1_5,bench_intra_rate_0_bins_per_cycle,1.56
+cabac_dec_release_1_5,bench_intra_rate_1_bins_per_cycle,1.585
+cabac_dec_release_1_5,bench_intra_rate_2_bins_per_cycle,1.734
+cabac_dec_release_1_5,bench_pair_start_max,5
+cabac_dec_release_1_5,bench_workload_0_bins_per_cycle,1.77
+cabac_dec_release_1_5,cell_area_um2,1.49534e+06
+cabac_dec_release_1_5,core_area_um2,4.2839e+06
+cabac_dec_release_1_5,die_area_um2,4.51549e+06
+cabac_dec_release_1_5,excepted_endpoints,1460
+cabac_dec_release_1_5,exceptions,27
+cabac_dec_release_1_5,hold_slack_ns,0.119679
+cabac_dec_release_1_5,max_delays_ns,7.5
+cabac_dec_release_1_5,period_ns,7.518
+cabac_dec_release_1_5,power_mw,96.8676
+cabac_dec_release_1_5,setup_slack_ns,0.016621
+cabac_dec_release_1_5,synth_cells,82187
+cabac_dec_release_1_5,timed_endpoints,87860
+cabac_dec_release_1_5,wire_length_um,8.44411e+06
 cabac_dec_slice_mbs,bench_bins_per_cycle,1.671
 cabac_dec_slice_mbs,bench_bist_cycles,5354
 cabac_dec_slice_mbs,bench_bist_window_end_ns,88822.7
