@@ -56,10 +56,10 @@ Layout
 
 r15-1 is the layout of ``make gds-1.5`` with release 1.4's settings and default thread count: 82,187 cells at
 synthesis against 81,173 for release 1.4, 51.8% utilization at placement. The flow's final report read +0.02 ns of
-setup at slow, and sign-off +0.017 ns (signoff-17). The repair from the clock tree stage on added about 140,000 um2
-of cells more than on r14-2, which leaves 113,140 cells and 55.1% utilization in the routed layout. The worst path
-is the element loop in ``seq_elem``, which the mend does not change; its cells are spread further than in r14-2,
-which was not analysed.
+setup at slow, and sign-off +0.017 ns (signoff-17). The repair from the clock tree stage on added about 141,000 um2
+of cells (the flow's design area from placement to the final report), against 36,000 um2 on r14-2, which leaves
+113,140 cells and 55.1% utilization in the routed layout. The worst path is the element loop in ``seq_elem``,
+which the mend does not change. Why this layout needed more repair than r14-2 was not analysed.
 
 What was not checked
 --------------------

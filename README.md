@@ -78,7 +78,9 @@ clone of e6ec529 (ci-21).
 - Older items stand: shift and capture slack differed by 1.355 ns between machines on one final.def
   (runs/shift-slack-1.rst); hold at fast with reduced resistance is not timed (DR-33); the four-state check has not
   run with the routed delays; no chip-level timing run has read the timing models; flow/functional_eco.tcl repeats a
-  few blocks of the frozen flow; the cell count is 2.6 times the plan's estimate.
+  few blocks of the frozen flow; the cell count is 2.6 times the plan's estimate. The make includes of releases 1.2
+  to 1.5 repeat one shape (source, layout stages, checks, CI and sign-off targets) with their own names, since each
+  frozen release keeps its own file; release_1_5/release_1_5.mk is a copy of release 1.4's with its patches added.
 
 ## Release 1.5
 
